@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who got only the requirements and the plan. Each finding below is a
+concrete case worked through the plan, with the fix that the plan now carries
+and the test or run that covers it. A second round of cases, found by reading
+the plan and the requirements, follows as S1 to S6. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - In ``shift`` the core reset passed through scan registers in the top and
+       at the partition's pin, so the first 0 shifted in pulled every reset
+       low, and ``scan_en`` and ``test_mode`` followed chain data.
+     - serious
+     - ``core_rst_n``, ``scan_en`` and ``test_mode`` are never registered
+       between the pins and their roots, and the ``test_mode`` bypass sits at
+       each reset root.
+     - scan shift simulation of all 20 chains with a long run of zeros; the
+       floorplan and scan check in CI
+   * - R2
+     - After reset with D = 2 the first window read never-written SRAM words,
+       and the estimator's first dwell added onto undefined accumulators.
+     - serious
+     - A fill count makes window samples older than the count read as zero,
+       and the first dwell slot writes without reading.
+     - every bench run from random and all-ones memory contents (gate-level
+       runs of the sign-off) matching the model from the first sample
+   * - R3
+     - With one echo path at tap 5 and a step of +1, the first sample after
+       the step used the new window with unshifted taps, and the residual
+       took about 300 samples to recover.
+     - serious
+     - The taps shift at the slot start of the step, before the tap reads, and
+       both updates in flight are written to tap k - s.
+     - ``delay_step`` run (``step_recovery_samples`` at most 200), exact
+       outputs across steps of +1, -1, +5 and past the range
+   * - R4
+     - With 12 taps the update for e[n] ran after the window of n + 1 had
+       replaced each lane's only reference register, so tap k was updated with
+       its neighbour's sample.
+     - serious
+     - Each lane keeps its previous samples, and the slot schedule writes the
+       update of e[n] in slot n + 2 before its tap reads.
+     - exact comparison over the ``workload`` run; an assertion that e[n] is
+       in the taps of n + 2
+   * - R5
+     - A one-stage 16 x 16 multiply leaves 7.01 ns for a multiply of nearly
+       7 ns plus wires at the slow corner.
+     - serious
+     - Every multiplier has two register stages, and the tap-update loop still
+       closes in 32 cycles.
+     - placed timing at the slow corner within 5% of the period, worst-path
+       reports in ``runs/``
+   * - R6
+     - A four-phase handshake needed 6 ring cycles for a write and 7 for a
+       partition read, while packets for one node can come every 4.
+     - serious
+     - A two-phase toggle handshake, a ``busy`` mark for a packet that finds
+       the bridge busy, and a stated spacing of 8 ring cycles at which no
+       packet is refused.
+     - ``ring`` run at 8 and at 4 ring cycles, every access once or marked
+       busy
+   * - R7
+     - A ring reset 3 ns after a request edge cleared the holding registers
+       while the core's synchronizer held the request, so the core wrote
+       register 0 with data 0. A short core reset could fall between ring
+       edges.
+     - serious
+     - Holding registers without reset that load only while idle; each side
+       sees the other's reset asynchronously; minimum reset lengths of four
+       cycles of the slower clock.
+     - ``reset_crossing`` run, each reset alone in each ring cycle of a
+       transfer at the minimum length, from a random start state
+   * - R8
+     - Framer pacing "on average" allowed 64 slots followed by a gap of
+       192 cycles, which overflowed any small FIFO and paired sample j of
+       carriers 0 to 2 with sample j + 1 of carrier 3.
+     - minor
+     - At least 4 grants in every 16 consecutive cycles, a FIFO depth derived
+       from that, and a whole sample dropped when any FIFO is full.
+     - ``framer_pacing`` run, sparsest legal pattern without loss and an
+       illegal one with whole samples lost
+   * - R9
+     - Four missing valids made a 24-cycle slot and a 26-cycle delay command.
+     - minor
+     - A free-running slot timer and a zero sample for a missing valid.
+     - ``converter_errors`` run, which still applies a delay command on time
+   * - R10
+     - A direct command through byte registers moved D from 255 to 256
+       through 0 or 511 and cleared the taps twice; a direct command and a
+       tracker decision could meet.
+     - minor
+     - The value is sent on the high-byte write, and a mode bit separates
+       tracking from direct commands.
+     - ``clamp_direct`` run, one step of +1 from 255 to 256
+   * - R11
+     - D = 1,020 with 12 taps read y[n - 7] in lane 11, wrapping the buffer.
+     - minor
+     - The partition clamps D to 2 to 1,024 - ``TAPS`` and sets a status bit.
+     - ``clamp_direct`` run, commands of 0, 1, 1,013 and 1,023
+   * - R12
+     - One pilot symbol per slot for all 16 lags gave every lag of a group the
+       same increment, so there was no peak to interpolate.
+     - minor
+     - A 16-symbol shift register behind the delayed pilot generator.
+     - ``estimator`` run with a known fractional delay, peak and fraction
+       checked against the model
+   * - R13
+     - 320 registers did not fit one 8-bit address.
+     - minor
+     - A 3-bit block number in the command byte and 64 registers a block.
+     - ``ring`` run, which writes and reads every block
+   * - R14
+     - A TopMetal1 strap over each of the estimator SRAMs' 52 stripe pairs left
+       3.98 um gaps, too narrow for a signal.
+     - minor
+     - TopMetal1 straps over every second or fourth stripe pair only.
+     - top global route without overflow over the band; the top's IR drop run
+   * - S1
+     - With D equal to the rounded loop delay, the window covered only delays
+       at and after the peak, so a fractional echo lost the samples before its
+       peak and cancellation stayed at a few dB.
+     - serious
+     - D is the rounded tracked delay minus ``lead`` (6 after reset), so the
+       peak falls inside the window. The estimator's lag already includes the
+       pilot-to-sample offset.
+     - ``estimator`` run (command of 134 for a delay of 140.4); ``workload``
+       run, absolute suppression at a fractional delay
+   * - S2
+     - A search that found only noise still moved D and cleared the taps of
+       all four cancellers.
+     - serious
+     - A search is accepted only when its peak exceeds ``threshold`` / 4
+       times the mean magnitude, and a large move or a first acquisition
+       needs a second search that agrees within one sample. Otherwise D is
+       held and the weak-peak bit is set.
+     - ``weak_peak`` run; ``estimator`` run for the confirmation
+   * - S3
+     - Three half-band stages cannot remove a neighbouring 5 MHz carrier
+       between 2.5 and 4.875 MHz, so that part reaches the canceller and the
+       framer, and its echo cannot be cancelled.
+     - serious
+     - Open. A channel filter at 7.375 Msps with a sharp transition costs
+       about eight more multipliers per partition and has not been built.
+       The specification states the carrier spacing that the decimator
+       serves.
+     - listed as an open item; no test yet
+   * - S4
+     - The framer output budget of 2.72 ns seemed to leave out the clock's
+       insertion delay across the north channel and the band.
+     - serious
+     - The external delays count from the mean clock arrival at the top's
+       registers, and the framer registers must lie within 300 ps of that
+       mean. The tree is built to that rule.
+     - the sign-off's clock and port-skew checks at the top, after clock tree
+       synthesis (not yet run)
+   * - S5
+     - A node's own read-return packet could collide with a packet that it
+       must forward with a fixed delay, and a host could wait for a return
+       that never comes.
+     - serious
+     - A node never creates a packet. The host fetches read data with a fetch
+       packet (block 7), which carries it in its data byte.
+     - ``ring`` run with reads to two node numbers
+   * - S6
+     - A ring reset alone cleared the request toggle, and the core side could
+       see a new request and repeat the last access before it saw the reset.
+     - serious
+     - Each side sees the other's reset through a reset synchronizer whose
+       output asserts asynchronously, and either reset clears both sides'
+       handshake state.
+     - ``reset_crossing`` run, a ring reset alone after an odd number of
+       writes

@@ -1,0 +1,698 @@
+Uplink echo canceller specification
+===================================
+
+The uplink echo canceller removes the echo of its own uplink from four
+carriers of one antenna branch in a DAS remote unit. A remote that is mounted
+near the master unit's donor antenna hears its own uplink again: the donor
+rebroadcasts what the remote sent over fiber, and that signal couples back into
+the service antenna after the fiber delay plus the master's processing. The
+fiber delay drifts with temperature, so the loop delay is measured all the
+time.
+
+The design has two levels. The top level, ``echo_canceller``, takes the
+wideband uplink from the converter block, feeds it to four identical hardened
+partitions, ``carrier_canceller``, and collects their cleaned carriers for the
+framer. Between the partitions sits the delay estimator, which finds the loop
+delay from a low-level pilot that every partition adds to its output. The
+process is IHP SG13G2 and the core clock is 118 MHz.
+
+Each partition mixes its carrier to zero frequency, decimates by 8 and cancels
+the echo with a ``TAPS``-tap complex normalized-LMS filter (``TAPS`` = 12).
+The filter's reference is the partition's own output, delayed in a
+1,024-sample buffer by the bulk delay that the estimator commands. When the
+bulk delay changes, every partition shifts its taps by the same step in the
+same carrier sample, so the filter does not have to converge again.
+
+This document defines the behaviour exactly enough for a bit-exact reference
+model. The ports, registers and packet formats are in the interface
+description (``interface.rst``). The review of this plan is in the design
+review table (``design_review.rst``).
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 8.47 ns (118 MHz)
+     - every datapath register of both levels
+   * - ``ring_clk``
+     - 40 ns (25 MHz)
+     - the ring node and the ring side of the register bridge, top only
+
+The two clocks are asynchronous. The only crossings are in the register
+bridge, and each is a two-flop synchronizer behind the ``synchronizer``
+wrapper or a holding register that a synchronized toggle qualifies.
+
+A carrier sample slot is 16 ``core_clk`` cycles, which is eight wideband
+samples. The top's slot timer is a free-running 16-cycle counter. It is
+aligned once after reset, and again on a register command, to the first
+``conv_valid`` that it sees. Top slot *t* is numbered from 0 at that
+alignment. If wideband sample 8\ *t* is at the ``conv_data`` pins in cycle
+*c*, cycle 0 of top slot *t* is cycle *c* + 2. Each partition sees the same
+slot two cycles later at its input registers. Its own slot *t* starts in the
+cycle in which its registered ``slot_start`` is high, and its slot cycles
+count 0 to 15 from there.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
+synchronized in the top by a ``reset_synchronizer`` wrapper (asynchronous
+assertion, release after two clock edges). The partition's ``core_rst_n`` is
+driven from the top's core reset root and is synchronized again inside the
+partition. ``test_mode`` bypasses every reset synchronizer at its output,
+which is the reset root of its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``core_rst_n``
+     - 160 ns (4 ``ring_clk`` cycles, 19 ``core_clk`` cycles)
+     - Every core register of both levels returns to its reset value:
+       registers, taps, fill counts, estimator state, FIFOs and counters. The
+       slot timer waits for a new ``conv_valid``. The ring node keeps
+       forwarding packets, and a packet for this node during the reset is
+       marked busy and not performed.
+   * - ``ring_rst_n``
+     - 160 ns (4 ``ring_clk`` cycles)
+     - The ring node and the ring side of the bridge return to reset.
+       ``ring_out_frame`` and ``ring_out_data`` are 0 during the reset. The
+       core logic and its registers keep running and keep their values. The
+       core side of the bridge drops any request that it has not yet
+       performed and realigns its toggles.
+
+Each side of the register bridge sees the other side's reset through a
+reset synchronizer of its own domain, whose output asserts asynchronously.
+Either reset therefore clears both sides of the bridge at once, and the
+bridge accepts no transfer while either side is in reset. The minimum length
+is three cycles of the slower clock plus one for margin, so that the
+synchronizer of the other domain always sees it.
+
+A partition does nothing until the first ``slot_start`` after its reset ends.
+Its reset root releases before the first ``slot_start`` of the top can reach
+it, so all four partitions start on top slot 0.
+
+Modes
+~~~~~
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1, and
+both clocks run at 40 ns from the tester, in phase. Scan uses mux flip-flops on
+every register. Every clock gate is an ``sg13g2_slgcp_1`` behind the
+``clock_gate`` wrapper, with its test enable on ``scan_en``. Each partition has
+4 chains and the top has 4 chains of its own. The ring-domain flip-flops are at
+the end of top chain 3, behind a lockup latch. No chain ends on the first
+stage of a synchronizer. ``core_rst_n``, ``scan_en`` and ``test_mode`` are
+never registered between the pins and their roots.
+
+
+Data flow
+---------
+
+Wideband input
+~~~~~~~~~~~~~~
+
+The converter block's transport layer delivers the uplink band as signed
+16-bit I and Q (I in ``conv_data[31:16]``, Q in ``conv_data[15:0]``) with
+``conv_valid``, one complex sample every two cycles (59 Msps). After
+alignment, samples are expected in the even cycles of the slot timer. The
+converter input handles each expected cycle as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``conv_valid`` in an even cycle
+     - ``conv_valid`` in an odd cycle
+     - result
+   * - 1
+     - 0
+     - the sample is passed on
+   * - 0
+     - 0
+     - a zero sample is passed on, the missing-sample count is incremented
+       and its sticky status bit is set
+   * - either
+     - 1
+     - the odd-cycle sample is dropped, the out-of-phase count is
+       incremented and its sticky status bit is set
+
+The slot timer never waits for the converter, so every slot carries exactly
+eight wideband samples. The samples are broadcast with equal register depth
+to every partition. At a partition's input registers, ``wide_valid`` is high
+in slot cycles 0, 2, ..., 14, and the sample in cycle 0 is the first of the
+slot. Wideband samples are numbered *u* = 0, 1, 2, ... from the first sample
+of top slot 0.
+
+Carrier mixer
+~~~~~~~~~~~~~
+
+The mixer has a 32-bit phase accumulator φ, cleared by reset. For each
+wideband sample *u*, the mixer uses the current φ and then adds the phase
+increment register (``phase_increment``). The sine and cosine come from a
+quarter-wave table of 256 signed 16-bit entries::
+
+    Q[i] = round(32767 * sin(pi/2 * (i + 0.5) / 256)),   i = 0 .. 255
+
+with Python's ``round`` (half to even; no entry is a tie). With quadrant
+``q = φ[31:30]`` and index ``a = φ[29:22]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sine s
+     - cosine c
+   * - 0
+     - Q[a]
+     - Q[255 - a]
+   * - 1
+     - Q[255 - a]
+     - -Q[a]
+   * - 2
+     - -Q[a]
+     - -Q[255 - a]
+   * - 3
+     - -Q[255 - a]
+     - Q[a]
+
+The mixer multiplies the sample x = I + jQ by c - js::
+
+    m_re = sat16((I*c + Q*s + 2^14) >> 15)
+    m_im = sat16((Q*c - I*s + 2^14) >> 15)
+
+Here and below, ``>>`` is an arithmetic shift of a two's-complement integer
+(floor division by a power of two), and ``satN`` limits a value to the signed
+N-bit range.
+
+A new phase increment is written in four bytes. Bytes 0 to 2 are held, and
+the whole increment takes effect on the write of byte 3, from the next
+wideband sample on.
+
+Carrier decimator
+~~~~~~~~~~~~~~~~~
+
+Three half-band stages each decimate by 2, from 59 to 29.5, 14.75 and
+7.375 Msps. Each stage has an integer impulse response ``h`` with gain
+``2^S`` and computes, for stage output *i* from stage inputs *x*::
+
+    out[i] = sat16((sum over k of h[k] * x[2i + 1 - k]) + 2^(S-1)) >> S)
+
+where inputs before the partition's start are 0. I and Q are filtered alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rate out
+     - h
+     - S
+   * - 1
+     - 29.5 Msps
+     - -1, 0, 9, 16, 9, 0, -1
+     - 5
+   * - 2
+     - 14.75 Msps
+     - 3, 0, -28, 0, 153, 256, 153, 0, -28, 0, 3
+     - 9
+   * - 3
+     - 7.375 Msps
+     - -14, 0, 122, 0, -434, 0, 1151, 0, -2826, 0, 10193, 16384, 10193, 0,
+       -2826, 0, 1151, 0, -434, 0, 122, 0, -14
+     - 15
+
+Carrier sample *n*, called d[n], is therefore the stage 3 output whose last
+input comes from wideband sample 8\ *n* + 7, the last sample of slot *n*. The
+passband is +-2.5 MHz. Stage 3 attenuates by at least 47 dB above 4.875 MHz.
+Note that no half-band stage can reject a neighbouring carrier between
+2.5 MHz and 4.875 MHz, so carriers on one branch must be spaced so that no
+neighbour falls there.
+
+Canceller
+~~~~~~~~~
+
+The canceller keeps ``TAPS`` complex taps w[k], each a pair of signed 24-bit
+numbers in units of 2^-22, and a bulk delay D in carrier samples. The
+reference signal is the partition's own output y, delayed by D. The window
+of sample *n* is
+
+    r_n[k] = y[n - D - k],   k = 0 .. TAPS - 1,
+
+where y[j] is 0 for every j < 0, meaning any sample not written since the
+partition's reset. The reference buffer holds 1,024 samples, so D runs from
+2 to 1,024 - ``TAPS`` (1,012 with 12 taps, 137 us).
+
+For each sample *n* the canceller computes, with the taps w that are current
+for sample *n*::
+
+    t[k]   = w[k] >> 8                                  (16-bit I and Q)
+    acc    = sum over k of t[k] * r_n[k]                (complex product)
+    est    = (acc + 2^13) >> 14                         (I and Q apart)
+    e[n]   = sat16(d[n] - est)
+    y[n]   = sat16(e[n] + pilot[n])
+    P[n]   = sum over k of (re(r_n[k])^2 + im(r_n[k])^2)
+
+If cancelling is disabled in the control register, est is 0. If the pilot is
+disabled, pilot[n] is 0. y[n] goes to ``cleaned_data`` and into the reference
+buffer. d[n] goes to ``received_data``.
+
+Normalized step
+^^^^^^^^^^^^^^^
+
+The step for e[n] uses the power of the same window::
+
+    P'  = P[n] + 2^8 + (epsilon << 16)
+    p   = floor(log2(P'))                   (8 .. 36)
+    m   = P' >> (p - 8)                     (256 .. 511)
+    rcp = floor((2^24 - 1) / m)             (32,832 .. 65,535, a table)
+    a   = p + mu_shift - 14
+    g   = sat16(shift(e[n] * rcp, a))       (I and Q apart)
+
+where ``shift(v, a)`` is ``(v + 2^(a-1)) >> a`` for a > 0, v for a = 0 and
+``v << -a`` for a < 0. ``epsilon`` and ``mu_shift`` are registers. g is
+therefore e[n] * 2^(30 - mu_shift) / P' to within the table's precision.
+
+Tap update
+^^^^^^^^^^
+
+The update for e[n] is computed on the window of sample *n*, as the lanes
+hold it (see delay steps below), and for each k::
+
+    u_re[k] = (re(g) * re(r[k]) + im(g) * im(r[k]) + 2^7) >> 8
+    u_im[k] = (im(g) * re(r[k]) - re(g) * im(r[k]) + 2^7) >> 8
+
+which is g times the conjugate of r[k]. The update is added, with 24-bit
+saturation of each part, to the taps used for sample *n* + 2 (32 cycles
+later). The filter of sample *n* + 2 therefore uses taps that contain e[n],
+and no filter reads a mix of old and new taps. If adaptation is disabled in
+the control register, the update is 0.
+
+Bulk delay and tap shift
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The delay register D is 2 after reset. A command (``delay_value`` with a
+one-cycle ``delay_load``) is held in the partition's input register and
+taken at the next slot start. The partition clamps the value to 2 to
+1,024 - ``TAPS`` and sets a sticky status bit when it does. With
+s = D_new - D_old and s not 0, the order of events for the sample *m* whose
+window is read first with D_new is as follows.
+
+1. The update for e[m - 2] is added to the taps as the lanes hold it.
+2. The taps shift: w[k] takes the value of w[k + s], and a tap whose source
+   k + s lies outside 0 to ``TAPS`` - 1 is cleared.
+3. The window of sample *m* - 1, which the lanes keep for the update of
+   e[m - 1], shifts in the same way, r[k] taking r[k + s] or 0.
+4. The window of sample *m* is read with D_new, and the filter of sample *m*
+   uses the shifted taps.
+
+The update for e[m - 1] is therefore written to tap k - s, and dropped where
+k - s is out of range. A step of ``TAPS`` or more clears every tap. The
+first sample with the new D is filtered with taps that match its window.
+
+A command with s = 0 changes nothing. The clear-taps command of the control
+register clears every tap and the pending update at the next slot start,
+before a delay command of the same slot start is taken.
+
+The figure ``step_recovery_samples`` is the number of carrier samples after
+a one-sample delay step until the echo residual is again within 1 dB of its
+settled level. The limit is 200.
+
+Slot schedule of the canceller
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lane has one 16 x 16 multiplier with two register stages (partial
+products and compression, then the final adder), because a multiply takes
+nearly 7 ns at the slow corner and a scan flip-flop's clock-to-output and
+setup leave 7.0 ns of the period. In one slot a lane computes its tap's four
+filter products, the two products of the window power and the four update
+products. In the table, slot *n* is the canceller slot in which the window
+of sample *n* is read, which is partition slot *n* + 1, because d[n] is
+complete only at the end of partition slot *n*. Cycles are partition slot
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - cycles
+     - work
+   * - n
+     - 1 to 6
+     - window reads, six from each SRAM, into the lanes' current samples
+   * - n
+     - 7
+     - tap and window shift, in a slot that takes a delay command
+   * - n
+     - 9 to 10
+     - power products
+   * - n
+     - 11 to 14
+     - tap reads and filter products
+   * - n + 1
+     - 1 to 4
+     - adder tree, error e[n], output y[n]
+   * - n + 1
+     - 5 to 8
+     - reciprocal of the power, step for e[n], sent to the lanes
+   * - n + 1 and n + 2
+     - 15, then 0 to 2
+     - update products for e[n], on the lanes' previous samples
+   * - n + 2
+     - 3 to 6
+     - taps written, before the shift at 7 and the tap reads at 11
+
+A lane moves its current sample to its previous sample when the new window
+sample arrives, which is after the update products of cycle 2. With 16 taps
+the reads take two more cycles (eight from each SRAM) and the schedule still
+fits, because each SRAM then makes at most nine accesses in a slot.
+
+Reference buffer
+^^^^^^^^^^^^^^^^
+
+Sample y[j] is kept at buffer position j mod 1,024, in the even SRAM for even
+j and the odd one for odd j, at address (j mod 1,024) >> 1. Every slot, the
+buffer reads the whole window of the next sample and writes y[n]. Because
+the whole window is fetched every slot, a change of D only changes the read
+address. A fill count, cleared by reset, records how many samples have been
+written since. A window sample older than the count reads as zero, so SRAM
+contents from before the reset never reach the filter.
+
+Pilot
+~~~~~
+
+The pilot is a QPSK sequence from one 11-bit linear feedback shift register in
+the slot timer, with feedback x^11 + x^9 + 1 and a period of 2,047 slots. The
+register is all ones after reset. In top slot *t* the symbol is
+p[t] = (b1, b0) = (state[1], state[0]), then the register steps once::
+
+    state = {state[9:0], state[10] ^ state[8]}
+
+p[t] is sent with ``slot_start`` as ``pilot_symbol``. The pilot value is
+I = -A if b1 else +A, Q = -A if b0 else +A, with A = 16 times the partition's
+``pilot_level`` register. The symbol latched with the ``slot_start`` of the
+partition slot in which y[n] is formed, partition slot *n* + 2, is the one
+that y[n] carries, so y[n] carries p[n + 2]. Indices before 0 continue the
+periodic sequence backwards.
+
+Delay estimator
+~~~~~~~~~~~~~~~
+
+The estimator correlates one carrier's received samples, selected by the
+``carrier_select`` register, against the pilot. The loop delay is common to
+every carrier and the echo phase differs between them, so carriers are not
+summed. The partition sends d[n] on ``received_data`` in partition slot
+*n* + 2, and it arrives at the estimator within top slot *n* + 2. The
+estimator calls the sample that arrives in top slot *t* r_t = d[t - 2].
+
+If the echo of y[n] appears in d[n + L], r_t contains the echo of p[t - L],
+so a correlation peak at lag λ means a loop delay of L = λ carrier samples.
+L includes the processing and filter delays of both directions.
+
+Search
+^^^^^^
+
+A search covers G groups of 16 lags (G = ``group_count`` + 1, at most 32, so
+512 lags) from the base lag B. Group *g* covers lags B + 16\ *g* + *i* for
+*i* = 0 to 15, held as accumulators A[16\ *g* + *i*]. Each group takes
+16 fill slots, in which a second copy of the pilot generator is moved to run
+behind the first by B + 16\ *g* and a 16-symbol shift register refills, and
+then N dwell slots (N = 16 times (``dwell_length`` + 1)). No longer pilot
+history is stored. In dwell slot *j* (top slot *t*), for each *i*::
+
+    s      = p[t - B - 16g - i]             (+-1 +-j, as the pilot)
+    ar, ai = re(r_t) >> 4, im(r_t) >> 4
+    c_re   = sr*ar + si*ai                  (sr, si = +-1)
+    c_im   = sr*ai - si*ar
+    A[16g + i] = c                          if j = 0
+    A[16g + i] = sat24(A[16g + i] + c)      otherwise, I and Q apart
+
+The first dwell slot writes without reading, so accumulator contents from
+before a reset or an earlier dwell never enter a sum. Even window indices sit
+in one ``sram_256x48`` and odd ones in the other, at address index >> 1, one
+read, add and write per lag and cycle.
+
+Peak, interpolation and acceptance
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the last dwell slot of each group, the 16 final sums pass, in order of
+lag, through a peak tracker that runs over the whole search::
+
+    mag(w) = max(|re|, |im|) + (min(|re|, |im|) >> 1)
+    sum    = sum over every w of mag(w)
+
+The peak is the first index wp with the largest magnitude mp. ml and mr are
+the magnitudes of indices wp - 1 and wp + 1, or 0 where they lie outside the
+search. Then::
+
+    den  = 2 * (2*mp - ml - mr)
+    frac = 0 if den = 0, else trunc(16 * (mr - ml) / den), limited to -8 .. 8
+    M    = max(0, 16 * (B + wp) + frac)          (sixteenths of a sample)
+
+trunc rounds toward zero. The search is accepted if
+``mp * 64 * G >= threshold * sum``, that is if the peak is at least
+``threshold`` / 4 times the mean magnitude. A search that is not accepted
+sets the weak-peak sticky bit, clears any candidate and changes nothing else.
+
+Tracking and decision
+^^^^^^^^^^^^^^^^^^^^^
+
+The tracker holds a tracked delay T in sixteenths of a sample, a flag that T
+is valid, and a candidate C with its own flag, all cleared by reset. For an
+accepted M:
+
+1. If T is valid and ``|M - T| <= move_limit``, T becomes
+   ``T + ((M - T) >> track_shift)`` and the candidate is cleared.
+2. Otherwise, if a candidate is held and ``|M - C| <= 16``, T becomes M and
+   is valid, and the candidate is cleared. A large move, or the first
+   acquisition, is therefore confirmed by a second search.
+3. Otherwise C becomes M and a candidate is held.
+
+If T is valid, in tracking mode, the estimator then commands
+``D_new = limit((T + 8) >> 4) - lead)`` when
+``|T - 16 * (D_cur + lead)| > 8 + hysteresis`` and D_new differs from D_cur.
+``limit`` keeps the value in 0 to 1,023, and D_cur is the last commanded
+value (2 after reset). ``lead`` places the echo peak inside the window
+rather than at its first tap. Its reset value is ``TAPS`` / 2 = 6, so the
+peak falls on tap 6 and a fractional echo keeps its samples on both sides.
+
+The decision is made in top slot t_last + 2, where t_last is the last dwell
+slot of the search, and the decision register is loaded in cycle 8 of that
+slot. The next search starts in top slot t_last + 1, so searches follow each
+other without a gap. Values written to ``base_lag``, ``group_count``,
+``dwell_length`` and ``carrier_select`` take effect at the start of the next
+search. When the estimator is disabled it finishes nothing and starts a new
+search in the slot after it is enabled again.
+
+In direct mode the estimator still searches and tracks, for the status
+registers, but never commands. The direct value is held in two byte
+registers and sent on the write of the high byte, so a command is never
+torn. In tracking mode a write of the high byte is stored and not sent.
+
+Delay broadcast
+^^^^^^^^^^^^^^^
+
+The decision register drives ``delay_value`` and ``delay_load`` through one
+register stage in the top, next to each partition's pins, and the
+partition's input register. A decision in top slot *t* is therefore taken at
+the start of partition slot *t* + 1, and the first sample with the new D is
+sample *t*. The worst case is 2 + 15 + 1 = 18 cycles from the decision
+register to the cycle in which all four partitions' delay registers change,
+against a limit of 24 (the figure ``delay_apply_cycles``). The slot timer
+never waits for the converter, so the bound holds whatever ``conv_valid``
+does.
+
+Framer interleave
+~~~~~~~~~~~~~~~~~
+
+All four partitions emit their cleaned sample of a slot in the same cycle.
+The interleaver keeps one FIFO per carrier, four samples deep, and sends the
+carriers of one sample in the order 0, 1, 2, 3, each as one word of
+``framer_data`` (I in 31:16, Q in 15:0) with ``framer_index`` and
+``framer_valid``. ``framer_slot`` is registered at its pin. The word for a
+strobe in cycle *c* is in the output registers in cycle *c* + 2, for one
+cycle, and ``framer_valid`` is low in every cycle that carries no word.
+
+The framer must grant at least four slots in every 16 consecutive cycles.
+Under that rule a sample waits at most two sample periods, so two samples
+per carrier are the most that can be waiting, and a third entry covers the
+cycles between a sample's arrival and its first grant. The FIFO has four
+entries to leave one spare. If any carrier's FIFO has no room for a new
+sample, the whole sample of all four carriers is dropped, so the carriers
+stay aligned, the drop count is incremented and a sticky status bit is set.
+
+The figure ``cycles_per_sample`` is the mean number of core cycles between
+successive samples of each carrier at the framer port. The limit is 16.
+
+Register ring
+~~~~~~~~~~~~~
+
+Configuration arrives on the 8-bit ring on ``ring_clk``. A packet is four
+bytes in consecutive cycles, the first marked by ``ring_in_frame``. Every
+byte passes through the node with a fixed delay of two ``ring_clk`` cycles,
+whether the packet is for this node or not. A node never creates a packet.
+It only changes the data and status bytes of packets addressed to it. The
+packet format and the status bits are in the interface description.
+
+A packet for this node with a register block number performs one register
+access through the register bridge, or is marked busy if the bridge is still
+busy with an earlier one. A read returns its data in a later packet, because
+the ring cannot wait for the core domain. The host fetches it with a fetch
+packet, which carries the data in its data byte.
+
+The bridge uses a two-phase toggle handshake. The request's command, block,
+address and data sit in holding registers that have no reset and load only
+while the bridge is idle, so a request completes at most once and with its
+own contents, even across a reset of either side. Each side sees the other
+side's reset asynchronously, as described under Resets. Packets for one node
+whose data bytes are at least 8 ``ring_clk`` cycles apart are never refused.
+The node number comes from ``ring_node_id``, because the chip carries two of
+these subsystems on one ring.
+
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned
+     - basis
+   * - partition cells
+     - about 18,000
+     - 12 lanes with two-stage multipliers and their tap, current and
+       previous sample registers, the adder tree, the decimator, the mixer
+       and the registers
+   * - top cells of its own
+     - about 15,000
+     - the estimator, FIFOs, port registers and the ring
+   * - total as placed
+     - about 87,000 cells and 10 SRAMs
+     - four partitions and the top
+   * - partition SRAM area
+     - 0.160 mm2
+     - two 512x32 macros of 416.64 x 191.34 um
+   * - partition core
+     - about 1.1 mm2
+     - about 0.42 mm2 of cells and the SRAMs at 52% utilization
+   * - die
+     - about 2.2 x 2.7 mm
+     - two rows of partitions and a band of about 0.45 mm
+
+The first synthesis replaces these estimates; the implementation notes
+record the measured figures.
+
+
+Floorplan
+---------
+
+The partitions sit in two rows with the top's logic in a band between them.
+The band runs from the west edge, where the converter bus enters, to the east
+edge, where the framer's registers must sit. The northern partitions are
+placed R0 and the southern ones MX, so that every partition's pin edge faces
+the band. The two plain channels between P0 and P1 and between P2 and P3 are
+40 um wide and carry only the clock, reset and ring wires to the band. Each
+partition's clock pin is at the middle of its pin edge, so all four are the
+same distance from the band centre, where the clock root, the slot timer and
+the estimator sit.
+
+::
+
+               north: clocks, core reset
+         +-------------+----+-------------+
+         |     P0      | ch |     P1      |
+         |  pins south |    |  pins south |
+    west +-------------+----+-------------+ east
+    conv |  input   estimator  interleave | framer
+    scan |  stages  2 SRAMs    and FIFOs  | scan out
+         +-------------+----+-------------+
+         |     P2      | ch |     P3      |
+         | (MX) pins N |    | (MX) pins N |
+         +-------------+----+-------------+
+               south: ring
+
+Inside the partition, the two 512x32 SRAMs sit side by side along the edge
+opposite the pins, with their pins facing the logic. The lanes sit under the
+SRAMs, and the mixer, decimator and port registers sit near the pin edge.
+Signals use Metal1 to Metal5 and the grid uses Metal5 and TopMetal1, with
+Metal5 straps across the SRAMs' Metal4 supply pins. The partition's supply
+pins are its TopMetal1 straps.
+
+The top's signals use Metal1 to TopMetal1 and its grid uses TopMetal1 and
+TopMetal2, joining the partitions from TopMetal2. The estimator SRAMs'
+supplies are 52 vertical Metal4 stripes of each net, 5.62 um apart. A
+TopMetal1 strap with a via stack sits over every second or fourth stripe pair
+only, so that TopMetal1 signal tracks remain over the macros for the wires
+that cross the band.
+
+The static drop limit of 3% per rail is shared out as 2.0% inside the
+partition and 1.0% in the top, because the drops of the two levels add.
+
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - external delay
+     - left inside, after 0.25 ns uncertainty
+   * - converter input
+     - 3.80 ns
+     - 4.42 ns to the first register
+   * - framer input and output
+     - 5.50 ns
+     - 2.72 ns, so the registers sit at the east pins
+   * - ring input and output
+     - 20 ns of 40 ns on ``ring_clk``
+     - 19.75 ns
+
+Every partition port except ``core_rst_n``, ``scan_en``, ``test_mode`` and
+the chain ends is registered inside the partition next to its pin, and the
+top drives and captures it from a register next to the same pin. One set of
+input and output delays then holds for all four placed instances. The
+longest wire in the band, from a western partition to the interleaver, is
+about 1.6 mm and gets one register stage on the way.
+
+The external delays count from the mean arrival of each clock at the
+registers of its level, because the chip distributes the same clock to the
+converter and the framer with that latency. The registers on port paths must
+then lie within 300 ps of that mean at every corner. This matters most for the
+framer outputs, whose 2.72 ns leave no room for an early or late branch, so
+the framer's output registers are balanced to the mean and not to the
+partitions' deeper trees.
+
+The crossings between ``ring_clk`` and ``core_clk`` are bounded with
+set_max_delay and carry no clock groups. The design has no multicycle path.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - count
+     - contents
+   * - partition reference buffer
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2 per partition
+     - 1,024 output samples
+   * - estimator accumulators
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 2 in the top
+     - 512 complex accumulators of 24 + 24 bits
+
+The read data arrives 6.45 ns (512x32) and 5.32 ns (256x48) after the clock at
+the slow corner, so every read is captured in a register next to the macro's
+pins with no logic in between. The wrappers tie the BIST inputs to 0, the bit
+mask to all ones and ``A_DLY`` to 1.
