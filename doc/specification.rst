@@ -126,23 +126,31 @@ The converter block's transport layer delivers the uplink band as signed
 alignment, samples are expected in the even cycles of the slot timer. The
 converter input handles each expected cycle as follows.
 
+The even and the odd cycle of each pair are judged apart.
+
 .. list-table::
    :header-rows: 1
 
-   * - ``conv_valid`` in an even cycle
-     - ``conv_valid`` in an odd cycle
+   * - cycle
+     - ``conv_valid``
      - result
-   * - 1
-     - 0
+   * - even
+     - 1
      - the sample is passed on
-   * - 0
+   * - even
      - 0
      - a zero sample is passed on, the missing-sample count is incremented
        and its sticky status bit is set
-   * - either
+   * - odd
      - 1
-     - the odd-cycle sample is dropped, the out-of-phase count is
-       incremented and its sticky status bit is set
+     - the sample is dropped, the out-of-phase count is incremented and its
+       sticky status bit is set
+   * - odd
+     - 0
+     - nothing
+
+A valid in the odd cycle alone therefore counts as both a missing and an
+out-of-phase sample.
 
 The slot timer never waits for the converter, so every slot carries exactly
 eight wideband samples. The samples are broadcast with equal register depth
@@ -203,7 +211,7 @@ Three half-band stages each decimate by 2, from 59 to 29.5, 14.75 and
 7.375 Msps. Each stage has an integer impulse response ``h`` with gain
 ``2^S`` and computes, for stage output *i* from stage inputs *x*::
 
-    out[i] = sat16((sum over k of h[k] * x[2i + 1 - k]) + 2^(S-1)) >> S)
+    out[i] = sat16((sum over k of h[k] * x[2i + 1 - k] + 2^(S-1)) >> S)
 
 where inputs before the partition's start are 0. I and Q are filtered alike.
 
@@ -475,7 +483,7 @@ accepted M:
 3. Otherwise C becomes M and a candidate is held.
 
 If T is valid, in tracking mode, the estimator then commands
-``D_new = limit((T + 8) >> 4) - lead)`` when
+``D_new = limit(((T + 8) >> 4) - lead)`` when
 ``|T - 16 * (D_cur + lead)| > 8 + hysteresis`` and D_new differs from D_cur.
 ``limit`` keeps the value in 0 to 1,023, and D_cur is the last commanded
 value (2 after reset). ``lead`` places the echo peak inside the window
@@ -489,6 +497,13 @@ other without a gap. Values written to ``base_lag``, ``group_count``,
 ``dwell_length`` and ``carrier_select`` take effect at the start of the next
 search. When the estimator is disabled it finishes nothing and starts a new
 search in the slot after it is enabled again.
+
+Every completed search updates the measured delay M in the status
+registers, accepted or not, and only an accepted search can lead to a
+command. Disabling the estimator drops the search in progress and any
+decision still due. The top's delay registers show D_cur, the last value
+sent, before the partitions clamp it. The sticky delay-commanded bit is set
+by every command, tracking or direct.
 
 In direct mode the estimator still searches and tracks, for the status
 registers, but never commands. The direct value is held in two byte

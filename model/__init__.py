@@ -1,0 +1,1 @@
+# Echo canceller reference model

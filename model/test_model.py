@@ -1,0 +1,540 @@
+# Reference model checks
+
+import math
+from dataclasses import replace
+
+import numpy as np
+import pytest
+
+from model.generate_cases import clean_outputs, residual_power, run_scenario, scenarios, step_recovery
+from model.partition import (
+    DELAY_MAX, HALF_BAND_STAGES, TAPS, Canceller, Decimator, HalfBandStage, Partition, ReferenceBuffer,
+    clamp_delay, filter_estimate, mix, normalized_step, pilot_value, shift_lanes, tap_update)
+from model.tables import QUARTER_SINE, RECIPROCAL, reciprocal, sine_cosine
+from model.top import (
+    PILOT, PILOT_PERIOD, EchoCanceller, Estimator, converter_input, find_peak, pilot_symbol)
+
+SETTINGS = {"cancel": True, "adapt": True, "mu_shift": 4, "epsilon": 1}
+
+
+# Tables
+
+def test_sine_table_endpoints():
+    assert QUARTER_SINE[0] == round(32767 * math.sin(math.pi / 2 * 0.5 / 256)) == 101
+    assert QUARTER_SINE[255] == 32767
+    assert np.all(np.diff(QUARTER_SINE) > 0)
+
+
+def test_sine_cosine_quadrants():
+    quarter = 1 << 30
+    assert [tuple(int(v) for v in sine_cosine(q * quarter)) for q in range(4)] == [
+        (101, 32767), (32767, -101), (-101, -32767), (-32767, 101)]
+
+
+def test_reciprocal_endpoints():
+    assert len(RECIPROCAL) == 256
+    assert reciprocal(256) == 65535
+    assert reciprocal(511) == 32832
+    assert reciprocal(257) == 65280
+
+
+# Pilot
+
+def test_pilot_period():
+    state = 0x7FF
+    for step in range(1, PILOT_PERIOD + 1):
+        state = ((state << 1) & 0x7FF) | (((state >> 10) ^ (state >> 8)) & 1)
+        if state == 0x7FF:
+            break
+    assert step == PILOT_PERIOD
+    assert PILOT[0] == 3
+    assert pilot_symbol(-1) == PILOT[PILOT_PERIOD - 1]
+    assert pilot_symbol(PILOT_PERIOD + 5) == PILOT[5]
+
+
+def test_pilot_value():
+    assert pilot_value(0, 8) == (128, 128)
+    assert pilot_value(2, 8) == (-128, 128)
+    assert pilot_value(1, 255) == (4080, -4080)
+
+
+# Mixer
+
+def test_mixer_small_case():
+    samples_i = np.array([1000, 1000])
+    samples_q = np.array([0, 0])
+    mixed_re, mixed_im, phase = mix(samples_i, samples_q, 0, 1 << 30)
+    assert mixed_re.tolist() == [1000, -3]
+    assert mixed_im.tolist() == [-3, -1000]
+    assert phase == 1 << 31
+
+
+def test_mixer_saturates():
+    mixed_re, mixed_im, _ = mix(np.array([-32768]), np.array([-32768]), 1 << 29, 0)
+    assert mixed_re.tolist() == [-32768]
+    assert mixed_im.tolist() == [int(QUARTER_SINE[128] - QUARTER_SINE[127])]
+
+
+# Decimator
+
+def test_half_band_gains():
+    for response, shift in HALF_BAND_STAGES:
+        assert sum(response) == 2**shift
+        assert list(response) == list(reversed(response))
+
+
+def test_half_band_first_outputs():
+    stage = HalfBandStage(*HALF_BAND_STAGES[0])
+    samples = np.array([[7, 100, 0, 0], [0, 0, 0, 0]])
+    assert stage.decimate(samples)[0].tolist() == [-3, 32]
+
+
+def test_decimator_dc_gain():
+    decimator = Decimator()
+    samples = np.stack([np.full(800, 1000), np.full(800, -1000)])
+    carrier = decimator.decimate(samples)
+    assert np.all(carrier[0][20:] == 1000)
+    assert np.all(carrier[1][20:] == -1000)
+
+
+def reference_cascade(samples):
+    for response, shift in HALF_BAND_STAGES:
+        outputs = []
+        for i in range(len(samples) // 2):
+            total = sum(h * samples[2 * i + 1 - k] for k, h in enumerate(response) if 2 * i + 1 - k >= 0)
+            outputs.append(min(max((total + (1 << (shift - 1))) >> shift, -32768), 32767))
+        samples = outputs
+    return samples
+
+
+def test_decimator_matches_formula_in_chunks():
+    generator = np.random.default_rng(5)
+    samples = generator.integers(-32768, 32768, size=(2, 8 * 40))
+    decimator = Decimator()
+    pieces = [decimator.decimate(samples[:, start:start + 8 * size])
+              for start, size in zip(range(0, 320, 8 * 10), (10, 10, 10, 10))]
+    streamed = np.concatenate(pieces, axis=1)
+    assert streamed[0].tolist() == reference_cascade(samples[0].tolist())
+    assert streamed[1].tolist() == reference_cascade(samples[1].tolist())
+
+
+def test_decimator_output_ends_on_last_sample_of_slot():
+    generator = np.random.default_rng(6)
+    samples = generator.integers(-20000, 20000, size=(2, 8 * 30))
+    later = samples.copy()
+    later[:, 8 * 12:] = 0
+    first = Decimator().decimate(samples)
+    second = Decimator().decimate(later)
+    assert np.array_equal(first[:, :12], second[:, :12])
+    assert not np.array_equal(first[:, 12:], second[:, 12:])
+
+
+# Canceller steps
+
+def test_lane_shift_round_trip():
+    values = np.stack([np.arange(1, TAPS + 1), -np.arange(1, TAPS + 1)])
+    for step in range(1, TAPS + 2):
+        back = shift_lanes(shift_lanes(values, step), -step)
+        kept = np.arange(TAPS) >= step
+        assert np.array_equal(back[:, kept], values[:, kept])
+        assert np.all(back[:, ~kept] == 0)
+    assert shift_lanes(values, 3)[0].tolist() == [4, 5, 6, 7, 8, 9, 10, 11, 12, 0, 0, 0]
+    assert shift_lanes(values, -2)[0].tolist() == [0, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10]
+
+
+def test_delay_clamp():
+    assert [clamp_delay(value) for value in (0, 1, 2, 1012, 1013, 1023)] == [2, 2, 2, 1012, 1012, 1012]
+    assert DELAY_MAX == 1012
+    partition = Partition()
+    partition.received = [(0, 0)] * 3
+    partition.cancel(0, 1012)
+    assert partition.read(0x08) == 0
+    partition.cancel(0, 1013)
+    assert partition.read(0x08) == 1
+    assert (partition.read(0x09), partition.read(0x0A)) == (0xF4, 0x03)
+    partition.write(0x08, 0x01)
+    assert partition.read(0x08) == 0
+
+
+def test_filter_estimate_small_case():
+    taps = np.zeros((2, TAPS), dtype=np.int64)
+    taps[0, 0] = 2097152
+    taps[1, 1] = -1048576
+    window = np.zeros((2, TAPS), dtype=np.int64)
+    window[:, 0] = (1000, -2000)
+    window[:, 1] = (300, 400)
+    assert filter_estimate(taps, window) == (600, -1075)
+
+
+def test_normalized_step_small_cases():
+    assert normalized_step((3, -1), 0, 4, 1) == (3060, -1020)
+    assert normalized_step((100, -50), 0, 4, 1) == (32767, -32768)
+    assert normalized_step((20, 0), 58068, 4, 1) == (10855, 0)
+    assert normalized_step((1, -1), 0, 0, 0) == (32767, -32768)
+    assert normalized_step((0, 0), 0, 0, 0) == (0, 0)
+    assert normalized_step((-7, 7), 1000, 4, 0) == (-32768, 32767)
+
+
+def test_normalized_step_follows_power():
+    power = 12 * 2 * 3000**2
+    step = normalized_step((1000, 0), power, 4, 1)
+    ideal = 1000 * 2**26 / (power + 256 + 65536)
+    assert abs(step[0] - ideal) / ideal < 0.01
+
+
+def test_tap_update_small_case():
+    window = np.zeros((2, TAPS), dtype=np.int64)
+    window[:, 0] = (100, 50)
+    window[:, 1] = (228, 78)
+    update = tap_update((3060, -1020), window)
+    assert update[:, 0].tolist() == [996, -996]
+    update = tap_update((10855, 0), window)
+    assert update[:, 1].tolist() == [9668, -3307]
+
+
+def test_canceller_first_samples():
+    canceller = Canceller()
+    outputs = [canceller.process((100, -50), (128, 128), SETTINGS)[0],
+               canceller.process((3, -1), (128, -128), SETTINGS)[0],
+               canceller.process((20, 0), (0, 0), SETTINGS)[0]]
+    assert outputs == [(228, 78), (131, -129), (20, 0)]
+    canceller.process((0, 0), (0, 0), SETTINGS)
+    assert canceller.taps[:, 0].tolist() == [0, 0]
+    canceller.process((0, 0), (0, 0), SETTINGS)
+    assert canceller.taps[:, 0].tolist() == [9668, -3307]
+    assert np.all(canceller.taps[:, 1:] == 0)
+
+
+def test_canceller_without_cancel_or_adapt():
+    canceller = Canceller()
+    settings = dict(SETTINGS, cancel=False, adapt=False)
+    for _ in range(30):
+        output, _ = canceller.process((30000, -30000), (4080, -4080), settings)
+    assert output == (32767, -32768)
+    assert np.all(canceller.taps == 0)
+
+
+def test_reference_buffer_wraps():
+    buffer = ReferenceBuffer()
+    for sample in range(1100):
+        buffer.write((sample, -sample))
+    window = buffer.window(1100, 1012)
+    assert window[0].tolist() == list(range(88, 76, -1))
+    early = ReferenceBuffer()
+    for sample in range(5):
+        early.write((sample + 1, 0))
+    assert early.window(5, 2)[0].tolist() == [4, 3, 2, 1] + [0] * (TAPS - 4)
+
+
+def copy_canceller(canceller):
+    twin = Canceller(canceller.shift_taps)
+    twin.taps = canceller.taps.copy()
+    twin.delay = canceller.delay
+    twin.sample = canceller.sample
+    twin.buffer.samples = canceller.buffer.samples.copy()
+    twin.buffer.written = canceller.buffer.written
+    twin.buffer.fill = canceller.buffer.fill
+    twin.lanes = tuple((step, window.copy()) for step, window in canceller.lanes)
+    return twin
+
+
+@pytest.mark.parametrize("step", [1, -1, 5])
+def test_delay_step_order(step):
+    generator = np.random.default_rng(3)
+    canceller = Canceller()
+    canceller.process((0, 0), (0, 0), SETTINGS, command=40)
+    for _ in range(200):
+        received = tuple(int(v) for v in generator.integers(-3000, 3000, size=2))
+        canceller.process(received, (128, -128), SETTINGS)
+    stepped = copy_canceller(canceller)
+    plain = copy_canceller(canceller)
+
+    # Filter sample m with and without the step
+    older_update = tap_update(*canceller.lanes[0])
+    received = (1234, -2345)
+    stepped.process(received, (0, 0), SETTINGS, command=40 + step)
+    plain.process(received, (0, 0), SETTINGS)
+    assert stepped.delay == 40 + step
+    expected_taps = shift_lanes(np.clip(canceller.taps + older_update, -2**23, 2**23 - 1), step)
+    assert np.array_equal(stepped.taps, expected_taps)
+    assert np.array_equal(stepped.lanes[1][1], stepped.buffer.window(canceller.sample, 40 + step))
+
+    # Check that the update for e[m - 1] lands on tap k - s
+    stepped.process((0, 0), (0, 0), SETTINGS)
+    plain.process((0, 0), (0, 0), SETTINGS)
+    assert np.array_equal(stepped.taps, shift_lanes(plain.taps, step))
+
+
+def test_delay_step_of_taps_or_more_clears():
+    canceller = Canceller()
+    canceller.process((0, 0), (0, 0), SETTINGS, command=40)
+    for sample in range(100):
+        canceller.process((1000, 500), (128, 128), SETTINGS)
+    assert np.any(canceller.taps != 0)
+    canceller.process((0, 0), (0, 0), SETTINGS, command=40 + TAPS)
+    assert np.all(canceller.taps == 0)
+
+
+def test_clear_taps_before_delay_command():
+    partition = Partition()
+    partition.received = [(1000, 500)] * 200
+    partition.cancel(0, 40)
+    for _ in range(150):
+        partition.cancel(0)
+    partition.write(0x04, 0x0F)
+    assert partition.read(0x04) == 0x07
+    partition.cancel(0, 43)
+    assert np.all(partition.canceller.taps == 0)
+    assert partition.canceller.delay == 43
+
+
+# Estimator
+
+def test_find_peak_small_case():
+    accumulators = np.zeros((2, 32), dtype=np.int64)
+    accumulators[0] = 10
+    accumulators[:, 11] = (30, -60)
+    accumulators[:, 12] = (100, 40)
+    accumulators[:, 13] = (0, 50)
+    assert find_peak(accumulators, 128, 2, 16) == (16 * 140 - 1, True)
+    assert find_peak(accumulators, 128, 2, 32) == (16 * 140 - 1, False)
+
+
+def test_find_peak_fraction_limits():
+    accumulators = np.zeros((2, 16), dtype=np.int64)
+    accumulators[0, 4] = 100
+    accumulators[0, 5] = 100
+    assert find_peak(accumulators, 0, 1, 32) == (16 * 4 + 8, True)
+    flat = np.zeros((2, 16), dtype=np.int64)
+    assert find_peak(flat, 7, 1, 32) == (16 * 7, True)
+
+
+def test_tracking_sequence():
+    estimator = Estimator()
+    registers = {"move_limit": 96, "track_shift": 2}
+    states = []
+    for measured in (2243, 2250, 2246, 2500, 2510):
+        estimator.track(measured, registers)
+        states.append((estimator.tracked_valid, estimator.tracked, estimator.candidate_held))
+    assert states == [(False, 0, True), (True, 2250, False), (True, 2249, False), (True, 2249, True),
+                      (True, 2510, False)]
+
+
+def tracked_registers(**changes):
+    registers = {"threshold": 32, "move_limit": 96, "track_shift": 2, "lead": 6, "hysteresis": 3,
+                 "direct_mode": False}
+    registers.update(changes)
+    return registers
+
+
+def test_decision_commands_on_confirmation():
+    accumulators = np.zeros((2, 32), dtype=np.int64)
+    accumulators[0, 12] = 1000
+    estimator = Estimator()
+    commands = []
+    for _ in range(3):
+        estimator.finished = {"accumulators": accumulators, "base_lag": 128, "groups": 2, "decision_slot": 0}
+        commands.append(estimator.decide(tracked_registers(), 2))
+    assert commands == [(None, False), (134, False), (134, False)]
+    estimator.finished = {"accumulators": accumulators, "base_lag": 128, "groups": 2, "decision_slot": 0}
+    assert estimator.decide(tracked_registers(), 134) == (None, False)
+    estimator.finished = {"accumulators": accumulators, "base_lag": 128, "groups": 2, "decision_slot": 0}
+    assert estimator.decide(tracked_registers(direct_mode=True), 2) == (None, False)
+
+
+def test_search_on_a_clean_pilot_echo():
+    estimator = Estimator()
+    registers = {"base_lag": 128, "group_count": 1, "dwell_length": 7, "carrier_select": 0,
+                 "direct_mode": False, **tracked_registers(threshold=16)}
+    amplitude = 1600
+    loop = 140
+
+    def received_of(carrier, sample):
+        return np.array(pilot_value(pilot_symbol(sample + 2 - loop), amplitude // 16))
+
+    results = []
+    for slot in range(2 * 288 + 3):
+        command, weak = estimator.slot(slot, received_of, registers, 2)
+        if slot == 287:
+            assert estimator.accumulators[:, 12].tolist() == [128 * 200, 0]
+        if command is not None:
+            results.append((slot, command))
+    assert [(slot, round(measured / 16), accepted) for slot, measured, accepted in estimator.results] == [
+        (289, loop, True), (577, loop, True)]
+    assert results == [(577, loop - 6)]
+
+
+# Top
+
+def test_converter_rule():
+    even = np.array([(1 << 32) | 0x00010002, 0x00030004, (1 << 32) | 0x00050006, 0x00070008])
+    odd = np.array([0, 0, (1 << 32) | 0x11111111, (1 << 32) | 0x22222222])
+    data, missing, out_of_phase = converter_input(even, odd)
+    assert data.tolist() == [0x00010002, 0, 0x00050006, 0]
+    assert missing.tolist() == [False, True, False, True]
+    assert out_of_phase.tolist() == [False, False, True, True]
+
+
+def stream_lines(slots, value=0x01000200):
+    return [((1 << 32) | value) if cycle % 2 == 0 else value for cycle in range(16 * slots)]
+
+
+def test_direct_command_applies_from_its_slot():
+    top = EchoCanceller()
+    top.write(0, 0x01, 0x03)
+    top.schedule(4, 0, 0x0C, 0x50)
+    top.schedule(10, 0, 0x0D, 0x00)
+    top.feed([0, 0, 0] + stream_lines(10))
+    assert [p.canceller.delay for p in top.partitions] == [2] * 4
+    top.feed(stream_lines(1))
+    assert [p.canceller.delay for p in top.partitions] == [0x50] * 4
+    assert (top.read(0, 0x14), top.read(0, 0x10)) == (0x50, 0x10)
+
+
+def test_direct_high_byte_is_held_in_tracking_mode():
+    top = EchoCanceller()
+    top.write(0, 0x0C, 0x50)
+    top.write(0, 0x0D, 0x01)
+    top.feed(stream_lines(3))
+    assert [p.canceller.delay for p in top.partitions] == [2] * 4
+    assert (top.read(0, 0x0D), top.read(0, 0x14), top.read(0, 0x10)) == (0x01, 0x02, 0x00)
+
+
+def test_counters_and_framer_order():
+    top = EchoCanceller()
+    lines = stream_lines(4)
+    lines[6] = 0
+    lines[9] = (1 << 32) | 0x12345678
+    top.feed(lines)
+    assert (top.read(0, 0x11), top.read(0, 0x12), top.read(0, 0x10)) == (1, 1, 0x03)
+    words = top.framer_words(2)
+    assert [word >> 32 for word in words] == [0, 1, 2, 3, 0, 1, 2, 3]
+    re, im = top.partitions[1].cleaned[1]
+    assert words[5] == (1 << 32) | ((re & 0xFFFF) << 16) | (im & 0xFFFF)
+    top.write(0, 0x10, 0x01)
+    assert top.read(0, 0x10) == 0x02
+
+
+def test_register_defaults():
+    top = EchoCanceller()
+    defaults = {0x00: 0xEC, 0x01: 0x01, 0x05: 31, 0x06: 127, 0x07: 32, 0x08: 6, 0x09: 3, 0x0A: 2, 0x0B: 96,
+                0x14: 2, 0x0E: 0}
+    assert {address: top.read(0, address) for address in defaults} == defaults
+    partition = {0x04: 0x07, 0x05: 4, 0x06: 1, 0x07: 8, 0x09: 2, 0x0B: TAPS, 0x0C: 0}
+    assert {address: top.read(1, address) for address in partition} == partition
+
+
+# Closed loop at the carrier rate
+
+ECHO_TAPS = np.array([0.02, -0.05 + 0.03j, 0.3 - 0.2j, 0.25 + 0.1j, -0.06, 0.02j])
+LOOP = 100
+
+
+def carrier_loop(samples, wanted_dbfs, pilot_level, seed, step_at=None, shift_taps=True, fixed=True,
+                 settings=SETTINGS):
+    generator = np.random.default_rng(seed)
+    power = 10 ** (wanted_dbfs / 10) * 32767**2
+    wanted = (generator.standard_normal(samples) + 1j * generator.standard_normal(samples)) * math.sqrt(power / 2)
+    wanted = np.round(wanted.real) + 1j * np.round(wanted.imag)
+    outputs = np.zeros(samples, dtype=complex)
+    residual = np.zeros(samples)
+    echo_power = np.zeros(samples)
+    canceller = Canceller(shift_taps)
+    floating = FloatCanceller()
+    delay = LOOP - 2
+    for n in range(samples):
+        echo = sum(ECHO_TAPS[k] * outputs[n - LOOP - k] for k in range(len(ECHO_TAPS)) if n - LOOP - k >= 0)
+        received = wanted[n] + np.round(echo.real) + 1j * np.round(echo.imag)
+        pilot = pilot_value(pilot_symbol(n + 2), pilot_level)
+        command = delay if n == 0 else (delay + 1 if n == step_at else None)
+        if fixed:
+            output, _ = canceller.process((int(received.real), int(received.imag)), pilot, settings, command)
+            outputs[n] = complex(*output)
+        else:
+            outputs[n] = floating.process(received, complex(*pilot), delay, settings["mu_shift"])
+        residual[n] = abs(outputs[n] - wanted[n] - complex(*pilot)) ** 2
+        echo_power[n] = abs(received - wanted[n]) ** 2
+    return outputs, residual, echo_power
+
+
+class FloatCanceller:
+    def __init__(self):
+        self.taps = np.zeros(TAPS, dtype=complex)
+        self.outputs = []
+        self.lanes = [(0.0, np.zeros(TAPS, dtype=complex))] * 2
+
+    def process(self, received, pilot, delay, mu_shift):
+        step, window = self.lanes[0]
+        self.taps += step * np.conj(window)
+        n = len(self.outputs)
+        window = np.array([self.outputs[n - delay - k] if n - delay - k >= 0 else 0 for k in range(TAPS)])
+        error = received - np.sum(self.taps * window)
+        power = np.sum(np.abs(window) ** 2) + 256 + 65536
+        self.lanes = [self.lanes[1], (error * 2.0 ** -mu_shift / power, window)]
+        self.outputs.append(error + pilot)
+        return error + pilot
+
+
+def suppression(residual, echo_power, first, last):
+    return 10 * math.log10(np.mean(echo_power[first:last]) / np.mean(residual[first:last]))
+
+
+def test_fixed_point_follows_floating_point():
+    _, fixed_residual, fixed_echo = carrier_loop(1500, -20, 8, 11)
+    _, float_residual, float_echo = carrier_loop(1500, -20, 8, 11, fixed=False)
+    fixed = suppression(fixed_residual, fixed_echo, 700, 1500)
+    floating = suppression(float_residual, float_echo, 700, 1500)
+    assert abs(fixed - floating) < 1.0
+
+
+def test_suppression_when_the_output_dominates():
+    _, residual, echo_power = carrier_loop(3000, -50, 255, 12, settings=dict(SETTINGS, mu_shift=2))
+    assert suppression(residual, echo_power, 2500, 3000) >= 25.0
+
+
+def test_step_recovery_definition():
+    residual = np.ones(400)
+    assert step_recovery(residual, 200) == 0
+    residual[200:232] = 10.0
+    assert step_recovery(residual, 200) == 32
+    residual[200:232] = 10 ** 0.09
+    assert step_recovery(residual, 200) == 0
+    residual[248:264] = 10 ** 0.11
+    assert step_recovery(residual, 200) == 64
+    residual[200:] = 0.5
+    assert step_recovery(residual, 200) == 0
+    assert step_recovery(residual, 200, two_sided=True) is None
+
+
+def test_delay_step_keeps_the_residual_with_the_tap_shift():
+    step = 1500
+    shifted = np.zeros(step + 264)
+    plain = np.zeros(step + 264)
+    for seed in range(4):
+        shifted += carrier_loop(step + 264, -20, 8, 20 + seed, step_at=step)[1]
+        plain += carrier_loop(step + 264, -20, 8, 20 + seed, step_at=step, shift_taps=False)[1]
+    settled = np.mean(shifted[step - 64:step])
+    assert np.mean(shifted[step:step + 64]) <= settled * 10 ** 0.1
+    assert np.mean(plain[step:step + 64]) >= settled * 10 ** 0.6
+    recovery = step_recovery(plain, step)
+    assert recovery is None or recovery > 200
+
+
+# Case generator
+
+def test_delay_step_case_recovers_only_with_the_tap_shift():
+    case = [scenario for scenario in scenarios() if scenario.name == "delay_step"][0]
+    top, _, wanted = run_scenario(case)
+    clean = clean_outputs(case, wanted, 700)
+    assert step_recovery(residual_power(top, clean, 700), 500) <= 16
+    plain, _, _ = run_scenario(replace(case, shift_taps=False))
+    recovery = step_recovery(residual_power(plain, clean, 700), 500)
+    assert recovery is None or recovery > 200
+
+
+def test_scenario_is_repeatable():
+    short = [scenario for scenario in scenarios() if scenario.name == "short"][0]
+    first, first_lines, _ = run_scenario(short)
+    second, second_lines, _ = run_scenario(short)
+    assert first_lines == second_lines
+    assert first.framer_words(300) == second.framer_words(300)
