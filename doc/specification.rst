@@ -463,9 +463,10 @@ search. Then::
     frac = 0 if den = 0, else trunc(16 * (mr - ml) / den), limited to -8 .. 8
     M    = max(0, 16 * (B + wp) + frac)          (sixteenths of a sample)
 
-trunc rounds toward zero. The search is accepted if
+trunc rounds toward zero. The search is accepted if mp is not 0 and
 ``mp * 64 * G >= threshold * sum``, that is if the peak is at least
-``threshold`` / 4 times the mean magnitude. A search that is not accepted
+``threshold`` / 4 times the mean magnitude. A search of all-zero sums is
+never accepted. A search that is not accepted
 sets the weak-peak sticky bit, clears any candidate and changes nothing else.
 
 Tracking and decision

@@ -306,7 +306,7 @@ def test_find_peak_fraction_limits():
     accumulators[0, 5] = 100
     assert find_peak(accumulators, 0, 1, 32) == (16 * 4 + 8, True)
     flat = np.zeros((2, 16), dtype=np.int64)
-    assert find_peak(flat, 7, 1, 32) == (16 * 7, True)
+    assert find_peak(flat, 7, 1, 32) == (16 * 7, False)
 
 
 def test_tracking_sequence():

@@ -77,7 +77,7 @@ def find_peak(accumulators, base_lag, groups, threshold):
     fraction = min(max(fraction, -8), 8)
     measured = max(0, 16 * (base_lag + peak) + fraction)
 
-    accepted = peak_magnitude * 64 * groups >= threshold * total
+    accepted = peak_magnitude > 0 and peak_magnitude * 64 * groups >= threshold * total
     return measured, accepted
 
 
