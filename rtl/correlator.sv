@@ -1,0 +1,291 @@
+// Pilot correlator
+
+module correlator (
+    input  logic        clock,
+    input  logic        reset_n,
+    input  logic        scan_en,
+    input  logic [3:0]  slot_cycle,
+    input  logic        abort,
+    input  logic        dwell,
+    input  logic        dwell_first,
+    input  logic        dwell_last,
+    input  logic [4:0]  group,
+    input  logic [9:0]  search_base,
+    input  logic [4:0]  search_groups,
+    input  logic [12:0] sample_sum,
+    input  logic [12:0] sample_difference,
+    input  logic [16:0] window,
+    output logic        stream_valid,
+    output logic        stream_first,
+    output logic        stream_last,
+    output logic [10:0] stream_lag,
+    output logic [4:0]  stream_groups,
+    output logic [47:0] stream_even,
+    output logic [47:0] stream_odd
+);
+
+    logic        context_active;
+    logic        context_first;
+    logic        context_last;
+    logic [4:0]  context_group;
+    logic [9:0]  context_base;
+    logic [4:0]  context_groups;
+    logic [3:0]  next_phase;
+    logic        issue_valid;
+    logic [2:0]  issue_pair;
+    logic        token0_valid;
+    logic        token0_first;
+    logic        token0_last;
+    logic [2:0]  token0_pair;
+    logic [4:0]  token0_group;
+    logic        token1_valid;
+    logic        token1_first;
+    logic        token1_last;
+    logic [2:0]  token1_pair;
+    logic [4:0]  token1_group;
+    logic        token2_valid;
+    logic        token2_first;
+    logic        token2_last;
+    logic [2:0]  token2_pair;
+    logic [4:0]  token2_group;
+    logic        read_next;
+    logic        write_next;
+    logic        memory_enable;
+    logic        memory_write;
+    logic [7:0]  memory_address;
+    logic [47:0] read_data_even;
+    logic [47:0] read_data_odd;
+    logic [47:0] captured_even;
+    logic [47:0] captured_odd;
+    logic [47:0] base_even;
+    logic [47:0] base_odd;
+    logic [2:0]  symbols;
+    logic [47:0] sum_even;
+    logic [47:0] sum_odd;
+    logic        context_clock;
+    logic        capture_clock;
+    logic        sum_clock;
+    logic        stream_clock;
+
+    // Add with 24-bit saturation
+    function automatic logic [23:0] accumulate(input logic [23:0] base, input logic [12:0] term, input logic negate);
+        logic [24:0] addend;
+        logic [24:0] total;
+        addend = {{12{term[12]}}, term};
+        if (negate) begin
+            addend = ~addend;
+        end
+        total = {base[23], base} + addend + {24'd0, negate};
+        if (total[24] != total[23]) begin
+            accumulate = total[24] ? 24'h800000 : 24'h7fffff;
+        end else begin
+            accumulate = total[23:0];
+        end
+    endfunction
+
+    // Correlate one lag
+    // Each part of the product with the conjugate symbol is ar + ai or ar - ai, negated or not.
+    function automatic logic [47:0] correlate(input logic [47:0] base, input logic [1:0] symbol,
+                                              input logic [12:0] sum, input logic [12:0] difference);
+        logic        swap;
+        logic [12:0] real_term;
+        logic [12:0] imaginary_term;
+        swap = symbol[1] ^ symbol[0];
+        real_term = swap ? difference : sum;
+        imaginary_term = swap ? sum : difference;
+        correlate = {accumulate(base[47:24], real_term, symbol[1]), accumulate(base[23:0], imaginary_term, ~symbol[0])};
+    endfunction
+
+    // Latch the dwell slot
+    clock_gate u_context_gate (
+        .clock       (clock),
+        .enable      ((slot_cycle == 4'd12) | abort),
+        .test_enable (scan_en),
+        .gated_clock (context_clock)
+    );
+
+    always_ff @(posedge context_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            context_active <= 1'b0;
+            context_first <= 1'b0;
+            context_last <= 1'b0;
+            context_group <= 5'd0;
+            context_base <= 10'd0;
+            context_groups <= 5'd0;
+        end else begin
+            context_active <= dwell & ~abort;
+            context_first <= dwell_first;
+            context_last <= dwell_last;
+            context_group <= group;
+            context_base <= search_base;
+            context_groups <= search_groups;
+        end
+    end
+
+    // Issue schedule
+    // Phase 0 is cycle 14 of the dwell slot. Pair k is read at phase 2k and written at 2k + 3, except in a last
+    // slot, which writes nothing and reads back to back so that the decision is ready by cycle 8 two slots on.
+    always_comb begin
+        next_phase = slot_cycle + 4'd3;
+        if (context_last) begin
+            issue_valid = (next_phase == 4'd0) | (next_phase >= 4'd2) & (next_phase <= 4'd8);
+            issue_pair = (next_phase == 4'd0) ? 3'd0 : next_phase[2:0] - 3'd1;
+        end else begin
+            issue_valid = ~next_phase[0];
+            issue_pair = next_phase[3:1];
+        end
+        issue_valid = issue_valid & context_active & ~abort;
+        read_next = issue_valid & ~context_first;
+        write_next = token2_valid & ~token2_last;
+    end
+
+    // Token pipeline
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            token0_valid <= 1'b0;
+            token0_first <= 1'b0;
+            token0_last <= 1'b0;
+            token0_pair <= 3'd0;
+            token0_group <= 5'd0;
+            token1_valid <= 1'b0;
+            token1_first <= 1'b0;
+            token1_last <= 1'b0;
+            token1_pair <= 3'd0;
+            token1_group <= 5'd0;
+            token2_valid <= 1'b0;
+            token2_first <= 1'b0;
+            token2_last <= 1'b0;
+            token2_pair <= 3'd0;
+            token2_group <= 5'd0;
+        end else begin
+            token0_valid <= issue_valid;
+            token0_first <= context_first;
+            token0_last <= context_last;
+            token0_pair <= issue_pair;
+            token0_group <= context_group;
+            token1_valid <= token0_valid & ~abort;
+            token1_first <= token0_first;
+            token1_last <= token0_last;
+            token1_pair <= token0_pair;
+            token1_group <= token0_group;
+            token2_valid <= token1_valid & ~abort;
+            token2_first <= token1_first;
+            token2_last <= token1_last;
+            token2_pair <= token1_pair;
+            token2_group <= token1_group;
+        end
+    end
+
+    // Memory control
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            memory_enable <= 1'b0;
+            memory_write <= 1'b0;
+            memory_address <= 8'd0;
+        end else begin
+            memory_enable <= read_next | write_next;
+            memory_write <= write_next;
+            memory_address <= write_next ? {token2_group, token2_pair} : {context_group, issue_pair};
+        end
+    end
+
+    sram_256x48 u_memory_even (
+        .clock      (clock),
+        .enable     (memory_enable),
+        .write      (memory_write),
+        .address    (memory_address),
+        .write_data (sum_even),
+        .read_data  (read_data_even)
+    );
+
+    sram_256x48 u_memory_odd (
+        .clock      (clock),
+        .enable     (memory_enable),
+        .write      (memory_write),
+        .address    (memory_address),
+        .write_data (sum_odd),
+        .read_data  (read_data_odd)
+    );
+
+    // Capture reads at the pins
+    clock_gate u_capture_gate (
+        .clock       (clock),
+        .enable      (token1_valid & ~token1_first),
+        .test_enable (scan_en),
+        .gated_clock (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            captured_even <= 48'd0;
+            captured_odd <= 48'd0;
+        end else begin
+            captured_even <= read_data_even;
+            captured_odd <= read_data_odd;
+        end
+    end
+
+    // Add one pair of lags
+    always_comb begin
+        base_even = token2_first ? 48'd0 : captured_even;
+        base_odd = token2_first ? 48'd0 : captured_odd;
+        symbols = window[{1'b0, token2_pair, 1'b0} +: 3];
+    end
+
+    clock_gate u_sum_gate (
+        .clock       (clock),
+        .enable      (token2_valid),
+        .test_enable (scan_en),
+        .gated_clock (sum_clock)
+    );
+
+    always_ff @(posedge sum_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            sum_even <= 48'd0;
+            sum_odd <= 48'd0;
+        end else begin
+            sum_even <= correlate(base_even, symbols[1:0], sample_sum, sample_difference);
+            sum_odd <= correlate(base_odd, symbols[2:1], sample_sum, sample_difference);
+        end
+    end
+
+    // Send final sums onward
+    clock_gate u_stream_gate (
+        .clock       (clock),
+        .enable      (token2_valid & token2_last),
+        .test_enable (scan_en),
+        .gated_clock (stream_clock)
+    );
+
+    always_ff @(posedge stream_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            stream_first <= 1'b0;
+            stream_last <= 1'b0;
+            stream_lag <= 11'd0;
+            stream_groups <= 5'd0;
+        end else begin
+            stream_first <= (token2_group == 5'd0) & (token2_pair == 3'd0);
+            stream_last <= (token2_group == context_groups) & (token2_pair == 3'd7);
+            stream_lag <= {1'b0, context_base} + {2'b00, token2_group, token2_pair, 1'b0};
+            stream_groups <= context_groups;
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            stream_valid <= 1'b0;
+        end else begin
+            stream_valid <= token2_valid & token2_last & ~abort;
+        end
+    end
+
+    assign stream_even = sum_even;
+    assign stream_odd = sum_odd;
+
+    // Memory accesses never meet
+    assert property (@(posedge clock) disable iff (!reset_n) !(read_next & write_next));
+
+    // Final sums leave before the context reloads
+    assert property (@(posedge clock) disable iff (!reset_n) token2_valid & token2_last & ~abort |-> (slot_cycle <= 4'd8));
+
+endmodule
