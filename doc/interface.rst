@@ -395,7 +395,7 @@ Top registers, block 0
    * - 0x08
      - ``lead``
      - RW
-     - 6
+     - 4
      - samples between the window start and the echo peak
    * - 0x09
      - ``hysteresis``
@@ -410,7 +410,7 @@ Top registers, block 0
    * - 0x0B
      - ``move_limit``
      - RW
-     - 96
+     - 64
      - largest tracked move in sixteenths of a sample
    * - 0x0C
      - ``direct_delay_low``
@@ -546,7 +546,7 @@ Partition registers, blocks 1 to 4
    * - 0x0B
      - ``taps``
      - R
-     - 12
+     - 8
      - the ``TAPS`` parameter
 
 Reading a phase increment byte returns the value that was written, applied

@@ -17,7 +17,7 @@ delay from a low-level pilot that every partition adds to its output. The
 process is IHP SG13G2 and the core clock is 118 MHz.
 
 Each partition mixes its carrier to zero frequency, decimates by 8 and cancels
-the echo with a ``TAPS``-tap complex normalized-LMS filter (``TAPS`` = 12).
+the echo with a ``TAPS``-tap complex normalized-LMS filter (``TAPS`` = 8).
 The filter's reference is the partition's own output, delayed in a
 1,024-sample buffer by the bulk delay that the estimator commands. When the
 bulk delay changes, every partition shifts its taps by the same step in the
@@ -255,7 +255,7 @@ of sample *n* is
 
 where y[j] is 0 for every j < 0, meaning any sample not written since the
 partition's reset. The reference buffer holds 1,024 samples, so D runs from
-2 to 1,024 - ``TAPS`` (1,012 with 12 taps, 137 us).
+2 to 1,024 - ``TAPS`` (1,016 with 8 taps, 138 us).
 
 For each sample *n* the canceller computes, with the taps w that are current
 for sample *n*::
@@ -352,34 +352,56 @@ cycles.
      - cycles
      - work
    * - n
-     - 1 to 6
-     - window reads, six from each SRAM, into the lanes' current samples
+     - 0
+     - delay command and control registers taken, read addresses set with
+       the new D
+   * - n
+     - 1 to ``TAPS`` / 2
+     - window reads, one from each SRAM per cycle, captured a cycle later
+       and loaded into the lanes' current samples
    * - n
      - 7
-     - tap and window shift, in a slot that takes a delay command
-   * - n
-     - 9 to 10
-     - power products
+     - lanes whose source tap lies outside the window cleared, in a slot that
+       takes a delay step
    * - n
      - 11 to 14
      - tap reads and filter products
    * - n + 1
-     - 1 to 4
-     - adder tree, error e[n], output y[n]
+     - 0 to 2
+     - adder tree, error e[n] (I, then Q)
    * - n + 1
-     - 5 to 8
-     - reciprocal of the power, step for e[n], sent to the lanes
+     - 3
+     - output y[n] and d[n]
+   * - n + 1
+     - 3 to 4
+     - power products of window n, on the lanes' previous samples
+   * - n + 1
+     - 8 to 15
+     - leading one, mantissa, reciprocal, step multiply and rounding shift;
+       step g for e[n] to the lanes in cycles 15 and 0
+   * - n + 1
+     - 9
+     - SRAM write of y[n]
    * - n + 1 and n + 2
      - 15, then 0 to 2
      - update products for e[n], on the lanes' previous samples
    * - n + 2
-     - 3 to 6
-     - taps written, before the shift at 7 and the tap reads at 11
+     - 2 and 4
+     - taps written (I, then Q), before the tap reads at 11
 
-A lane moves its current sample to its previous sample when the new window
-sample arrives, which is after the update products of cycle 2. With 16 taps
-the reads take two more cycles (eight from each SRAM) and the schedule still
-fits, because each SRAM then makes at most nine accesses in a slot.
+The power products run on the previous samples in slot *n* + 1 rather than
+in slot *n*, because with 16 taps the window is complete only in cycle 11 and
+the lanes' multipliers are busy from then on. A lane moves its current sample
+to its previous sample when the new window sample arrives, which is after the
+update products of cycle 2. With 16 taps the reads take eight cycles and the
+schedule still fits, because each SRAM then makes at most nine accesses in a
+slot.
+
+A delay step moves no tap data. Lane *L* holds tap (*L* - offset) mod
+``TAPS``, and a step of s adds s to the offset in cycle 1. In cycle 7 the
+lanes whose new source tap lies outside the window are cleared, and their
+previous samples likewise, which gives exactly the shift rules above at a
+cost of a few gates per lane instead of a shifter across all lanes.
 
 Reference buffer
 ^^^^^^^^^^^^^^^^
@@ -488,8 +510,8 @@ If T is valid, in tracking mode, the estimator then commands
 ``|T - 16 * (D_cur + lead)| > 8 + hysteresis`` and D_new differs from D_cur.
 ``limit`` keeps the value in 0 to 1,023, and D_cur is the last commanded
 value (2 after reset). ``lead`` places the echo peak inside the window
-rather than at its first tap. Its reset value is ``TAPS`` / 2 = 6, so the
-peak falls on tap 6 and a fractional echo keeps its samples on both sides.
+rather than at its first tap. Its reset value is ``TAPS`` / 2 = 4, so the
+peak falls on tap 4 and a fractional echo keeps its samples on both sides.
 
 The decision is made in top slot t_last + 2, where t_last is the last dwell
 slot of the search, and the decision register is loaded in cycle 8 of that

@@ -9,7 +9,7 @@ from pathlib import Path
 
 import numpy as np
 
-from model.partition import DELAY_MAX, Partition, SLOT_SAMPLES, pilot_value, saturate
+from model.partition import DELAY_MAX, TAPS, Partition, SLOT_SAMPLES, pilot_value, saturate
 from model.top import PARTITIONS, SLOT_CYCLES, EchoCanceller, pilot_symbol
 
 SAMPLE_RATE = 59e6
@@ -467,7 +467,7 @@ def converter_faults():
 
 
 def scenarios():
-    workload_delay = round(100.4) - 6
+    workload_delay = round(100.4) - TAPS // 2
     steps = [(500, workload_delay + 1), (700, workload_delay), (900, workload_delay + 5), (1100, DELAY_MAX + 1)]
     clamps = [(200, 0), (280, 1), (360, DELAY_MAX + 1), (440, 1023), (520, 255), (600, 256)]
     missing, out_of_phase = converter_faults()
@@ -475,14 +475,14 @@ def scenarios():
         Scenario(
             "workload",
             ["Four carriers, each with its wanted signal and the echo of all four outputs, in direct mode.",
-             "The bulk delay D = round(L) - 6 = 94 is commanded in setup, before traffic.",
+             "The bulk delay D = round(L) - 4 = 96 is commanded in setup, before traffic.",
              "Checks the mixer, decimator, canceller, pilot and framer order bit for bit."],
             1200 + TAIL_SAMPLES, 1, lead_in=5, setup=base_setup(workload_delay), measure=(800, 1200),
             reads=configuration_reads()),
         Scenario(
             "delay_step",
-            ["The workload in direct mode, with direct delay steps of +1, -1 and +5 and a command of 1013,",
-             "one past the range with 12 taps, about 200 samples apart. The echo delay does not change.",
+            ["The workload in direct mode, with direct delay steps of +1, -1 and +5 and a command of 1017,",
+             "one past the range with 8 taps, about 200 samples apart. The echo delay does not change.",
              "Each command is written low byte first, the high byte write sends it."],
             1300 + TAIL_SAMPLES, 2, lead_in=1, setup=base_setup(workload_delay), measure=(100, 500),
             events=[event for slot, value in steps for event in direct_events(slot, value)],
@@ -491,7 +491,7 @@ def scenarios():
             "estimator",
             ["Tracking mode with a loop delay of 140.4 samples, base lag 128, G = 2 and N = 128, carrier 1.",
              "The first search ends before the echo fills group 0 and is not accepted. The next three",
-             "acquire, confirm and track, and the confirmation commands D = 134. The threshold is 16,",
+             "acquire, confirm and track, and the confirmation commands D = 136. The threshold is 16,",
              "because with N = 128 the default of 32 is above the peak-to-mean ratio that the pilot allows.",
              "The estimator is switched off in slot 1180 so that its registers hold after the stream."],
             1250 + TAIL_SAMPLES, 3, lead_in=2, loop_delay=140.4, wanted_dbfs=(-30.0,) * 4,
@@ -518,7 +518,7 @@ def scenarios():
             missing=missing, out_of_phase=out_of_phase),
         Scenario(
             "clamp_direct",
-            ["Direct commands of 0, 1, 1013 and 1023, which the partitions clamp to 2 and 1012, then 255,",
+            ["Direct commands of 0, 1, 1017 and 1023, which the partitions clamp to 2 and 1016, then 255,",
              "then 256 written as direct_delay_low = 0x00 and direct_delay_high = 0x01, one step of +1.",
              "The clamp bit of partition 2 is cleared by a write after the last clamped command."],
             800 + TAIL_SAMPLES, 6, lead_in=0, setup=base_setup(workload_delay),

@@ -4,7 +4,7 @@ import numpy as np
 
 from model.tables import reciprocal, sine_cosine
 
-TAPS = 12
+TAPS = 8
 BUFFER_SAMPLES = 1024
 DELAY_RESET = 2
 DELAY_MIN = 2

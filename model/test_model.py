@@ -138,20 +138,20 @@ def test_lane_shift_round_trip():
         kept = np.arange(TAPS) >= step
         assert np.array_equal(back[:, kept], values[:, kept])
         assert np.all(back[:, ~kept] == 0)
-    assert shift_lanes(values, 3)[0].tolist() == [4, 5, 6, 7, 8, 9, 10, 11, 12, 0, 0, 0]
-    assert shift_lanes(values, -2)[0].tolist() == [0, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10]
+    assert shift_lanes(values, 3)[0].tolist() == list(range(4, TAPS + 1)) + [0, 0, 0]
+    assert shift_lanes(values, -2)[0].tolist() == [0, 0] + list(range(1, TAPS - 1))
 
 
 def test_delay_clamp():
-    assert [clamp_delay(value) for value in (0, 1, 2, 1012, 1013, 1023)] == [2, 2, 2, 1012, 1012, 1012]
-    assert DELAY_MAX == 1012
+    assert [clamp_delay(value) for value in (0, 1, 2, 1016, 1017, 1023)] == [2, 2, 2, 1016, 1016, 1016]
+    assert DELAY_MAX == 1016
     partition = Partition()
     partition.received = [(0, 0)] * 3
-    partition.cancel(0, 1012)
+    partition.cancel(0, 1016)
     assert partition.read(0x08) == 0
-    partition.cancel(0, 1013)
+    partition.cancel(0, 1017)
     assert partition.read(0x08) == 1
-    assert (partition.read(0x09), partition.read(0x0A)) == (0xF4, 0x03)
+    assert (partition.read(0x09), partition.read(0x0A)) == (0xF8, 0x03)
     partition.write(0x08, 0x01)
     assert partition.read(0x08) == 0
 
@@ -219,7 +219,7 @@ def test_reference_buffer_wraps():
     for sample in range(1100):
         buffer.write((sample, -sample))
     window = buffer.window(1100, 1012)
-    assert window[0].tolist() == list(range(88, 76, -1))
+    assert window[0].tolist() == list(range(88, 88 - TAPS, -1))
     early = ReferenceBuffer()
     for sample in range(5):
         early.write((sample + 1, 0))
@@ -417,7 +417,7 @@ def test_counters_and_framer_order():
 
 def test_register_defaults():
     top = EchoCanceller()
-    defaults = {0x00: 0xEC, 0x01: 0x01, 0x05: 31, 0x06: 127, 0x07: 32, 0x08: 6, 0x09: 3, 0x0A: 2, 0x0B: 96,
+    defaults = {0x00: 0xEC, 0x01: 0x01, 0x05: 31, 0x06: 127, 0x07: 32, 0x08: TAPS // 2, 0x09: 3, 0x0A: 2, 0x0B: 16 * TAPS // 2,
                 0x14: 2, 0x0E: 0}
     assert {address: top.read(0, address) for address in defaults} == defaults
     partition = {0x04: 0x07, 0x05: 4, 0x06: 1, 0x07: 8, 0x09: 2, 0x0B: TAPS, 0x0C: 0}

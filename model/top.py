@@ -203,10 +203,10 @@ class EchoCanceller:
             "group_count": 31,
             "dwell_length": 127,
             "threshold": 32,
-            "lead": 6,
+            "lead": 4,
             "hysteresis": 3,
             "track_shift": 2,
-            "move_limit": 96,
+            "move_limit": 64,
         }
         self.direct_low = 0
         self.direct_high = 0

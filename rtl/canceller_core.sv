@@ -1,7 +1,7 @@
 // Canceller core
 
 module canceller_core #(
-    parameter int TAPS = 12
+    parameter int TAPS = 8
 ) (
     input  logic        clock,
     input  logic        reset_n,

@@ -1,7 +1,7 @@
 // Carrier canceller partition
 
 module carrier_canceller #(
-    parameter int TAPS = 12
+    parameter int TAPS = 8
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,

@@ -1,7 +1,7 @@
 // Partition registers
 
 module carrier_registers #(
-    parameter int TAPS = 12
+    parameter int TAPS = 8
 ) (
     input  logic        clock,
     input  logic        reset_n,

@@ -1,7 +1,7 @@
 // Reference buffer
 
 module reference_buffer #(
-    parameter int TAPS = 12
+    parameter int TAPS = 8
 ) (
     input  logic        clock,
     input  logic        reset_n,

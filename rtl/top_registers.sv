@@ -94,10 +94,10 @@ module top_registers (
             group_count <= 5'd31;
             dwell_length <= 8'd127;
             threshold <= 8'd32;
-            lead <= 8'd6;
+            lead <= 8'd4;
             hysteresis <= 8'd3;
             track_shift <= 4'd2;
-            move_limit <= 8'd96;
+            move_limit <= 8'd64;
             direct_delay_low <= 8'd0;
             direct_delay_high <= 2'd0;
         end else if (write_strobe) begin
