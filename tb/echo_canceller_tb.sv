@@ -5,6 +5,12 @@ module echo_canceller_tb;
     localparam realtime RESET_LENGTH = 160.0;
     localparam real     RING_PERIOD = 40.0;
 
+    // Reset values that follow the partition's TAPS
+    localparam logic [7:0] TAPS_VALUE = 8'd8;
+    localparam logic [7:0] LEAD_RESET = TAPS_VALUE / 2;
+    localparam logic [7:0] MOVE_LIMIT_RESET = 8'd16 * LEAD_RESET;
+    localparam logic [9:0] DELAY_MAX = 10'd1024 - 10'(TAPS_VALUE);
+
     // Converter stream modes
     localparam int CONV_IDLE = 0;
     localparam int CONV_STREAM = 1;
@@ -522,24 +528,30 @@ module echo_canceller_tb;
             ring_rst_n = 1'b1;
     endtask
 
-    // Reset at power-up, released once and asserted again
+    // Reset at power-up through the synchronizers' bypass, then again through the synchronizers
     task automatic initial_reset();
         realtime moment;
+
+        // Assert both resets with test_mode high, so that every reset root follows its pin and falls with it.
+        // A two-state start can hold a root at 0 from time 0, and registers behind a closed clock gate would
+        // then see no reset edge.
+        test_mode = 1'b1;
         #(0.5);
         core_rst_n = 1'b0;
         ring_rst_n = 1'b0;
+        #(0.5);
+        test_mode = 1'b0;
         moment = reset_moment(200.0);
         #(moment - $realtime);
 
-        // Release once so that every reset root rises and falls again. A two-state start holds the roots at 0,
-        // which gives registers behind a closed clock gate no reset otherwise.
+        // Release once, then reset again through the synchronizers at the minimum length
         core_rst_n = 1'b1;
         ring_rst_n = 1'b1;
         moment = reset_moment($realtime + 130.0);
         #(moment - $realtime);
         core_rst_n = 1'b0;
         ring_rst_n = 1'b0;
-        moment = reset_moment($realtime + 200.0);
+        moment = reset_moment($realtime + RESET_LENGTH);
         #(moment - $realtime);
         ring_rst_n = 1'b1;
         moment = reset_moment($realtime + 10.0 + random_below(60));
@@ -806,10 +818,10 @@ module echo_canceller_tb;
                 6'h05: return {8'h1F, 8'h1F, KIND_RW};
                 6'h06: return {8'h7F, 8'hFF, KIND_RW};
                 6'h07: return {8'h20, 8'hFF, KIND_RW};
-                6'h08: return {8'h06, 8'hFF, KIND_RW};
+                6'h08: return {LEAD_RESET, 8'hFF, KIND_RW};
                 6'h09: return {8'h03, 8'hFF, KIND_RW};
                 6'h0A: return {8'h02, 8'h0F, KIND_RW};
-                6'h0B: return {8'h60, 8'hFF, KIND_RW};
+                6'h0B: return {MOVE_LIMIT_RESET, 8'hFF, KIND_RW};
                 6'h0C: return {8'h00, 8'hFF, KIND_RW};
                 6'h0D: return {8'h00, 8'h03, KIND_RW};
                 6'h10: return {8'h00, 8'h1F, KIND_CLEAR};
@@ -830,7 +842,7 @@ module echo_canceller_tb;
             6'h08: return {8'h00, 8'h01, KIND_CLEAR};
             6'h09: return {8'h02, 8'hFF, KIND_READ};
             6'h0A: return {8'h00, 8'h03, KIND_READ};
-            6'h0B: return {8'h0C, 8'hFF, KIND_READ};
+            6'h0B: return {TAPS_VALUE, 8'hFF, KIND_READ};
             default: return {8'h00, 8'h00, KIND_NONE};
         endcase
     endfunction
@@ -1413,8 +1425,8 @@ module echo_canceller_tb;
         expect_status(status, 4'h0, "read of taps");
         packet({ring_node_id, 1'b0, 3'd7}, 8'h00, 8'h00, 8, data, status);
         expect_status(status, 4'h1, "fetch after two reads");
-        if (data !== 8'h0C)
-            fail($sformatf("fetch after two reads returned %02h, expected the later read's 0c", data));
+        if (data !== TAPS_VALUE)
+            fail($sformatf("fetch after two reads returned %02h, expected the later read's %02h", data, TAPS_VALUE));
 
         // A fetch four cycles after its read, busy while the read is in flight
         busy_seen = 0;
@@ -1442,7 +1454,7 @@ module echo_canceller_tb;
         expect_status(status, 4'h4, "fetch marked as a write");
         packet({ring_node_id, 1'b0, 3'd7}, 8'h00, 8'h00, 8, data, status);
         expect_status(status, 4'h1, "fetch after the refused one");
-        if (data !== 8'h60)
+        if (data !== MOVE_LIMIT_RESET)
             fail($sformatf("fetch of move_limit returned %02h", data));
 
         // Blocks 5 and 6
@@ -1555,8 +1567,8 @@ module echo_canceller_tb;
             expect_status(burst_status[2], 4'h1, "fetch after two reads four cycles apart");
             if (status[3:0] == 4'h2 && data !== 8'hEC)
                 fail($sformatf("second read refused, fetch returned %02h instead of the first read's ec", data));
-            if (status[3:0] == 4'h0 && data !== 8'h0C)
-                fail($sformatf("second read accepted, fetch returned %02h instead of its 0c", data));
+            if (status[3:0] == 4'h0 && data !== TAPS_VALUE)
+                fail($sformatf("second read accepted, fetch returned %02h instead of its %02h", data, TAPS_VALUE));
             if (status[3:0] != 4'h0 && status[3:0] != 4'h2)
                 fail($sformatf("second read: status %02h", status));
         end
@@ -1672,7 +1684,7 @@ module echo_canceller_tb;
         write_checked(3'd0, 8'h0D, 8'h03);
         ring.wait_cycles(4);
         for (int block = 1; block <= 4; block++) begin
-            read_checked(3'(block), 8'h09, 8'hF4, 8'hFF, "partition delay after a command of 1023");
+            read_checked(3'(block), 8'h09, DELAY_MAX[7:0], 8'hFF, "partition delay after a command of 1023");
             read_checked(3'(block), 8'h0A, 8'h03, 8'hFF, "partition delay after a command of 1023");
             read_checked(3'(block), 8'h08, 8'h01, 8'hFF, "partition clamp bit");
             write_checked(3'(block), 8'h08, 8'h01);
@@ -1742,7 +1754,7 @@ module echo_canceller_tb;
         reset_pulse(1'b1, 1'b0, 5.0);
         ring.wait_cycles(8);
         read_checked(3'd0, 8'h07, 8'h20, 8'hFF, $sformatf("threshold after %0d writes and a core reset", writes));
-        read_checked(3'd0, 8'h08, 8'h06, 8'hFF, $sformatf("lead after %0d writes and a core reset", writes));
+        read_checked(3'd0, 8'h08, LEAD_RESET, 8'hFF, $sformatf("lead after %0d writes and a core reset", writes));
     endtask
 
     // A write in flight when a reset starts in a given ring cycle of it
