@@ -11,8 +11,11 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 puts "report_placed.tcl: [file tail $::env(REPORT_ODB)] at the slow corner, wires estimated from the placement"
 
-# Write the layout as DEF for other tools
+# Write the layout as DEF and the placed netlist for other tools
 write_def $::env(REPORT_DEF)
+if {[info exists ::env(REPORT_VERILOG)] && $::env(REPORT_VERILOG) ne ""} {
+    write_verilog $::env(REPORT_VERILOG)
+}
 
 # Report the design and its cells
 report_design_area
@@ -49,3 +52,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Estimate the congestion of global routing
 set clean [check_routability -report_file [file rootname $::env(REPORT_DEF)]_congestion.rpt]
 puts "report_placed.tcl: check_routability says [expr {$clean ? "it routes clean" : "it is congested"}]"
+
+# Stop on the placed design's faults
+set ::env(CHECK_SDC) $::env(REPORT_SDC)
+source flow/check_placed.tcl

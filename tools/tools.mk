@@ -26,9 +26,9 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 	$(foreach file,$(3),-o $(file)) $(4)
 
 # Placed timing, congestion and DEF of a layout
-# $(call report_placed,ODB,SDC,LIBRARIES,DEF,REPORT)
+# $(call report_placed,ODB,SDC,LIBRARIES,DEF,REPORT,NETLIST)
 report_placed = REPORT_ODB=$(strip $(1)) REPORT_SDC=$(strip $(2)) REPORT_LIBRARIES="$(strip $(3))" \
-	REPORT_DEF=$(strip $(4)) $(LAYPNR) -threads $(THREADS) -no_init -exit -log $(strip $(5)) tools/report_placed.tcl
+	REPORT_DEF=$(strip $(4)) REPORT_VERILOG=$(strip $(6)) $(LAYPNR) -threads $(THREADS) -no_init -exit -log $(strip $(5)) tools/report_placed.tcl
 
 # Equivalence of a netlist and its reference
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder of
@@ -56,6 +56,31 @@ space := $(empty) $(empty)
 comma := ,
 equivalence = $(file >$(1)/equivalence.yaml,$(call equivalence_job,$(1),$(2),$(3),$(4),$(5))) \
 	cd $(realpath $(1)/..) && $(EQCHECK) --config $(notdir $(1))/equivalence.yaml
+
+# Equivalence of a placed netlist with scan cells and its reference without the chain outputs
+# The chains' outputs are taken off the reference and off a copy of the netlist, and the shift enable is held
+# at 0, so that the scan cells are compared in functional mode.
+# $(call equivalence_placed,SYNTH_DIR,TOP,NETLIST,LIBRARIES,CLOCKS,FILES,REMOVED_PORTS)
+define equivalence_placed_job
+input_paths:
+  - ['$(notdir $(1))/reference_placed.v', '$(notdir $(1))/reference_placed.v.boxes']
+  - ['$(notdir $(1))/$(3)', '$(notdir $(1))/reference_placed.v.boxes']
+verilog_design1_top: '$(2)'
+verilog_design2_top: '$(2)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(foreach file,$(4),'$(file)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(5),'$(clock)'))]
+constants: {scan_en: 0}
+hints: ['$(notdir $(1))/stages']
+control_rule: off
+budget_wall_s: 3600
+endef
+equivalence_placed = $(GATESYN) ref --top $(2) $(foreach file,$(4),--lib $(file)) \
+	$(foreach port,$(7),--remove-port $(port)) -o $(1)/reference_placed.v $(6) && \
+	$(file >$(1)/equivalence_placed.yaml,$(call equivalence_placed_job,$(1),$(2),$(3),$(4),$(5))) \
+	cd $(realpath $(1)/..) && $(EQCHECK) --config $(notdir $(1))/equivalence_placed.yaml
 
 # Simulation of a bench with one set of plusargs
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)

@@ -1,0 +1,197 @@
+# Echo canceller build
+
+include tools/tools.mk
+include tools/echo_canceller.mk
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+# Kit and views
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PARTITION_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist
+TOP_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist $(PARTITION_SRAMS)
+CELL_LIBRARY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+slow_libraries = $(CELL_LIBRARY) $(foreach macro,$(1),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+lefs = $(CELL_LEFS) $(foreach macro,$(1),$(SRAM_VIEWS)/lef/$(macro).lef)
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# Partition sources, constraints and flow
+BUILD ?= build
+PARTITION_FILES ?= $(call design_files,designs/carrier_canceller.json)
+PARTITION_PARAMETERS =
+PARTITION_SDC = constraints/carrier_canceller.sdc
+PARTITION_CONFIG = flow/carrier_canceller/config.mk
+PARTITION_HOOKS = $(wildcard flow/carrier_canceller/*.tcl)
+PARTITION_BUILD = $(BUILD)/carrier_canceller
+PARTITION_SYNTH = $(PARTITION_BUILD)/synth
+PARTITION_FLOW = $(PARTITION_BUILD)/flow
+PARTITION_RESULTS = $(abspath $(PARTITION_FLOW))/results/ihp-sg13g2/carrier_canceller/base
+export PARTITION_BUILD_DIR := $(abspath $(PARTITION_BUILD))
+
+# Top sources and constraints
+TOP_FILES ?= $(call design_files,designs/echo_canceller.json)
+TOP_SDC = constraints/echo_canceller.sdc
+TOP_BUILD = $(BUILD)/echo_canceller
+TOP_SYNTH = $(TOP_BUILD)/blackbox
+
+# Content keys
+# A key file holds a stage's settings and the hash of each of its inputs. It is rewritten only when these
+# change, so a stage runs again when its inputs' contents change, not when their dates do.
+# $(call key,KEY,SETTINGS,FILES)
+define key
+	@mkdir -p $(dir $(1))
+	@{ echo '$(2)' && sha256sum $(3); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE help clean signoff-early
+.PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
+.PHONY: carrier_canceller-equivalence carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
+
+help:
+	@echo "Targets, each built from committed files under $(BUILD)/:"
+	@echo "  carrier_canceller-synth        synthesis of the partition at the slow corner"
+	@echo "  carrier_canceller-equivalence  proof of the partition's netlist against its RTL"
+	@echo "  carrier_canceller-floorplan    floorplan, pins, scan swap and power grid"
+	@echo "  carrier_canceller-place        placement with chains, DEF and placed timing at the slow corner"
+	@echo "  carrier_canceller-picture      picture of the placed partition, placed.png"
+	@echo "  carrier_canceller-abstract     LEF and slow and fast timing views of the placed partition"
+	@echo "  echo_canceller-blackbox        synthesis of the top with the partitions as black boxes"
+	@echo "  echo_canceller-bench           the top's bench on the RTL, once for each set of plusargs"
+	@echo "  signoff-early LEVEL=NAME       early sign-off of a level's constraints (carrier_canceller, echo_canceller)"
+	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
+	@echo "A stage runs again only when the contents of its inputs change. Tools use $(THREADS) threads."
+
+# Partition synthesis
+carrier_canceller-synth: $(PARTITION_SYNTH)/carrier_canceller.v
+
+$(PARTITION_BUILD)/synth.key: FORCE
+	$(call key,$@,$(SYNTHESIS_VERSION) $(PARTITION_PARAMETERS) $(THREADS),$(PARTITION_FILES) $(PARTITION_SDC) \
+		$(call slow_libraries,$(PARTITION_SRAMS)) $(call lefs,$(PARTITION_SRAMS)) tools/synthesize.tcl tools/tools.mk)
+
+$(PARTITION_SYNTH)/carrier_canceller.v: $(PARTITION_BUILD)/synth.key
+	rm -rf $(PARTITION_SYNTH)
+	$(call synthesize,carrier_canceller,$(PARTITION_SDC),$(PARTITION_SYNTH),$(PARTITION_PARAMETERS),, \
+		$(call slow_libraries,$(PARTITION_SRAMS)),$(call lefs,$(PARTITION_SRAMS)),$(PARTITION_FILES)) \
+		> $(PARTITION_BUILD)/synth.log 2>&1 || { tail -20 $(PARTITION_BUILD)/synth.log; exit 1; }
+	@grep -E "$(SYNTHESIS_SUMMARY)" $(PARTITION_BUILD)/synth.log
+
+# Partition equivalence of netlist and RTL
+carrier_canceller-equivalence: $(PARTITION_SYNTH)/carrier_canceller.v
+	$(call equivalence,$(PARTITION_SYNTH),carrier_canceller,carrier_canceller.v, \
+		$(call slow_libraries,$(PARTITION_SRAMS)),core_clk) > $(abspath $(PARTITION_BUILD))/equivalence.log 2>&1 \
+		|| { tail -20 $(abspath $(PARTITION_BUILD))/equivalence.log; exit 1; }
+	@tail -1 $(PARTITION_BUILD)/equivalence.log
+
+# Partition floorplan, pins, scan swap and power grid
+carrier_canceller-floorplan: $(PARTITION_RESULTS)/2_floorplan.odb
+
+$(PARTITION_BUILD)/floorplan.key: $(PARTITION_SYNTH)/carrier_canceller.v FORCE
+	$(call key,$@,$(LAYOUT_VERSION) $(THREADS),$< $(PARTITION_SDC) $(PARTITION_CONFIG) $(PARTITION_HOOKS) \
+		$(call lefs,$(PARTITION_SRAMS)) tools/tools.mk)
+
+$(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION_BUILD)/floorplan.key
+	rm -rf $(PARTITION_FLOW)
+	mkdir -p $(PARTITION_RESULTS)
+	cp $(PARTITION_SYNTH)/carrier_canceller.v $(PARTITION_RESULTS)/1_2_yosys.v
+	cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
+	$(call layout_flow,$(PARTITION_CONFIG),$(PARTITION_FLOW),$(PARTITION_RESULTS)/1_2_yosys.v \
+		$(PARTITION_RESULTS)/1_2_yosys.sdc,floorplan) > $(PARTITION_BUILD)/floorplan.log 2>&1 \
+		|| { tail -20 $(PARTITION_BUILD)/floorplan.log; exit 1; }
+	@grep -E "^(floorplan|pins|scan)\.tcl: [^s]" $(PARTITION_BUILD)/floorplan.log
+
+# Partition placement, DEF and placed timing
+carrier_canceller-place: $(PARTITION_BUILD)/placed.def
+
+$(PARTITION_BUILD)/place.key: $(PARTITION_RESULTS)/2_floorplan.odb FORCE
+	$(call key,$@,$(LAYOUT_VERSION) $(THREADS),$< $(PARTITION_SDC) $(PARTITION_CONFIG) $(PARTITION_HOOKS) \
+		$(call slow_libraries,$(PARTITION_SRAMS)) tools/tools.mk tools/report_placed.tcl)
+
+$(PARTITION_BUILD)/placed.def: $(PARTITION_BUILD)/place.key
+	rm -f $(PARTITION_RESULTS)/3_*
+	$(call layout_flow,$(PARTITION_CONFIG),$(PARTITION_FLOW),$(PARTITION_RESULTS)/2_floorplan.odb \
+		$(PARTITION_RESULTS)/2_floorplan.sdc,place) > $(PARTITION_BUILD)/place.log 2>&1 \
+		|| { tail -20 $(PARTITION_BUILD)/place.log; exit 1; }
+	@grep -E "^scan\.tcl: chain|$(PLACEMENT_SUMMARY)" $(PARTITION_BUILD)/place.log
+	$(call report_placed,$(PARTITION_RESULTS)/3_place.odb,$(PARTITION_SDC),$(call slow_libraries,$(PARTITION_SRAMS)), \
+		$@,$(PARTITION_BUILD)/placed_timing.log) > /dev/null
+	@grep -E "^(wns|tns|report_placed)|$(ROUTABILITY_SUMMARY)" $(PARTITION_BUILD)/placed_timing.log
+
+# Picture of the placed partition
+carrier_canceller-picture: $(PARTITION_BUILD)/placed.png
+
+define picture_script
+foreach lef {$(call lefs,$(PARTITION_SRAMS))} { read_lef $$lef }
+read_def $(abspath $(PARTITION_BUILD))/placed.def
+save_image -width 2400 $(abspath $(PARTITION_BUILD))/placed.png
+endef
+
+$(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.def
+	$(file >$(PARTITION_BUILD)/picture.tcl,$(picture_script))
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit $(PARTITION_BUILD)/picture.tcl \
+		> $(PARTITION_BUILD)/picture.log 2>&1 || { tail -20 $(PARTITION_BUILD)/picture.log; exit 1; }
+
+# Partition abstract from the placed database, one session for each corner
+# The views are written from the SDC without its driving cells, which would otherwise enter every arc.
+PARTITION_ABSTRACT = $(PARTITION_BUILD)/abstract
+FAST_LIBRARY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+fast_libraries = $(FAST_LIBRARY) $(foreach macro,$(1),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+carrier_canceller-abstract: $(PARTITION_ABSTRACT)/carrier_canceller_fast.lib
+
+$(PARTITION_ABSTRACT)/carrier_canceller_fast.lib: $(PARTITION_BUILD)/placed.def flow/carrier_canceller/abstract.tcl
+	rm -rf $(PARTITION_ABSTRACT)
+	mkdir -p $(PARTITION_ABSTRACT)
+	grep -v "set_driving_cell" $(PARTITION_SDC) > $(PARTITION_ABSTRACT)/abstract.sdc
+	$(call write_abstract,slow,$(PARTITION_RESULTS)/3_place.odb,$(PARTITION_ABSTRACT)/abstract.sdc, \
+		$(call slow_libraries,$(PARTITION_SRAMS)),$(PARTITION_ABSTRACT),$(PARTITION_ABSTRACT)/slow.log) > /dev/null
+	$(call write_abstract,fast,$(PARTITION_RESULTS)/3_place.odb,$(PARTITION_ABSTRACT)/abstract.sdc, \
+		$(call fast_libraries,$(PARTITION_SRAMS)),$(PARTITION_ABSTRACT),$(PARTITION_ABSTRACT)/fast.log) > /dev/null
+	@grep -h "^abstract.tcl" $(PARTITION_ABSTRACT)/slow.log $(PARTITION_ABSTRACT)/fast.log
+
+# Top synthesis, with the partitions as black boxes for an early check of the top's constraints
+echo_canceller-blackbox: $(TOP_SYNTH)/echo_canceller.v
+
+$(TOP_BUILD)/blackbox.key: FORCE
+	$(call key,$@,$(SYNTHESIS_VERSION) $(THREADS),$(TOP_FILES) $(TOP_SDC) $(call slow_libraries,$(TOP_SRAMS)) \
+		$(call lefs,$(TOP_SRAMS)) tools/synthesize.tcl tools/tools.mk)
+
+$(TOP_SYNTH)/echo_canceller.v: $(TOP_BUILD)/blackbox.key
+	rm -rf $(TOP_SYNTH)
+	$(call synthesize,echo_canceller,$(TOP_SDC),$(TOP_SYNTH),,carrier_canceller, \
+		$(call slow_libraries,$(TOP_SRAMS)),$(call lefs,$(TOP_SRAMS)),$(TOP_FILES)) \
+		> $(TOP_BUILD)/blackbox.log 2>&1 || { tail -20 $(TOP_BUILD)/blackbox.log; exit 1; }
+	@grep -E "$(SYNTHESIS_SUMMARY)" $(TOP_BUILD)/blackbox.log
+
+# Bench of the top on the RTL, one run for each set of plusargs of its design description
+BENCH_BUILD = $(BUILD)/bench
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS = tb/sg13g2_slgcp_1.sv $(foreach macro,$(TOP_SRAMS),$(SRAM_MODELS)/$(macro).v) \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+bench_words = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["bench"]; print(" ".join(d[sys.argv[2]]))' designs/echo_canceller.json $(1))
+
+echo_canceller-bench:
+	@mkdir -p $(BENCH_BUILD)
+	@printf '%s\n' $(TOP_FILES) $(call bench_words,files) $(BENCH_MODELS) > $(BENCH_BUILD)/echo_canceller.f
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/echo_canceller.json"))["bench"]["plusargs"] or [""]))' \
+		> $(BENCH_BUILD)/plusargs.txt
+	@while read -r plusargs; do \
+		echo "bench: run $${plusargs:-with no plusargs}"; \
+		$(call simulate,$(BENCH_BUILD)/echo_canceller.f,echo_canceller_tb,1,$$plusargs +period_ns=8.47) \
+			> $(BENCH_BUILD)/run.log 2>&1 || { tail -20 $(BENCH_BUILD)/run.log; exit 1; }; \
+		grep -q "^BENCH PASS" $(BENCH_BUILD)/run.log || { tail -20 $(BENCH_BUILD)/run.log; exit 1; }; \
+		tail -1 $(BENCH_BUILD)/run.log; \
+	done < $(BENCH_BUILD)/plusargs.txt
+
+# Early sign-off of a level's constraints, on the placed partition or the top's netlist
+EARLY_INPUT_carrier_canceller = $(PARTITION_BUILD)/placed.def
+EARLY_INPUT_echo_canceller = $(TOP_SYNTH)/echo_canceller.v
+
+signoff-early: $(EARLY_INPUT_$(LEVEL))
+	@test -n "$(EARLY_INPUT_$(LEVEL))" || { echo "signoff-early: LEVEL is carrier_canceller or echo_canceller"; exit 1; }
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< --out $(BUILD)/$(LEVEL)/early
+
+clean:
+	rm -rf $(PARTITION_BUILD) $(TOP_SYNTH) $(TOP_BUILD)/blackbox.key $(TOP_BUILD)/blackbox.log

@@ -1,0 +1,96 @@
+{
+  "top": "carrier_canceller",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sine_table.sv",
+    "rtl/carrier_mixer.sv",
+    "rtl/halfband_stage.sv",
+    "rtl/carrier_decimator.sv",
+    "rtl/carrier_registers.sv",
+    "rtl/lane_multiplier.sv",
+    "rtl/canceller_lane.sv",
+    "rtl/reciprocal_table.sv",
+    "rtl/reference_buffer.sv",
+    "rtl/canceller_core.sv",
+    "rtl/carrier_canceller.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.47,
+      "target_ns": 8.47
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "echo_canceller_tb",
+    "files": [
+      "rtl/synchronizer.sv",
+      "rtl/sram_256x48.sv",
+      "rtl/converter_input.sv",
+      "rtl/slot_timer.sv",
+      "rtl/top_registers.sv",
+      "rtl/ring_node.sv",
+      "rtl/register_bridge.sv",
+      "rtl/sample_fifo.sv",
+      "rtl/framer_interleave.sv",
+      "rtl/search_sequencer.sv",
+      "rtl/sample_capture.sv",
+      "rtl/pilot_delay_line.sv",
+      "rtl/peak_tracker.sv",
+      "rtl/delay_tracker.sv",
+      "rtl/correlator.sv",
+      "rtl/delay_estimator.sv",
+      "rtl/echo_canceller.sv",
+      "tb/framer_model.sv",
+      "tb/ring_host.sv",
+      "tb/echo_canceller_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=delay_step +seed=2",
+      "+test=estimator +seed=3",
+      "+test=weak_peak +seed=4",
+      "+test=converter_errors +seed=5",
+      "+test=clamp_direct +seed=6",
+      "+test=resets +seed=7",
+      "+test=ring +seed=8",
+      "+test=reset_crossing +seed=9",
+      "+test=framer_pacing +seed=10"
+    ],
+    "instance": "dut.u_partition0",
+    "defines": {}
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/partition.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/carrier_canceller/config.mk",
+    "sdc": [
+      "constraints/carrier_canceller.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,65 @@
+# Carrier canceller partition
+
+# Design
+export DESIGN_NAME = carrier_canceller
+export DESIGN_NICKNAME = carrier_canceller
+export PLATFORM = ihp-sg13g2
+export PROJECT_ROOT ?= $(abspath $(DESIGN_DIR)/../..)
+export PARTITION_BUILD_DIR ?= $(PROJECT_ROOT)/build/carrier_canceller
+
+# Synthesized netlist and constraints
+export SYNTH_NETLIST_FILES = $(PARTITION_BUILD_DIR)/synth/carrier_canceller.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/carrier_canceller.sdc
+
+# SRAM views from the kit, which the platform folder lacks
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Corners, each with the SRAMs' view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
+# Floorplan: core at 52% of the netlist's cells and SRAMs, outline fixed at RTL freeze
+# floorplan.tcl runs in place of the platform's tracks, right after the core is sized, and places the SRAMs.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.0
+export CORE_MARGIN = 4.0
+export MAKE_TRACKS = $(DESIGN_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
+
+# Scan: flip-flops swapped after the floorplan, chains stitched after global placement
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan.tcl
+export SCAN_CHAINS = 4
+
+# Power grid
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# Clock tree, within the library's fan-out limit of 8
+export CTS_CLUSTER_SIZE = 8
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing: signals up to Metal5, the grid above them
+# An empty FASTROUTE_TCL makes the flow take ROUTING_LAYER_ADJUSTMENT in place of the platform's 0.05.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL =
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+
+# Reports
+export SKIP_REPORT_METRICS = 1

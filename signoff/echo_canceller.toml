@@ -1,0 +1,85 @@
+# Echo canceller top-level sign-off
+
+include = "signoff/echo_canceller.limits.toml"
+design = "designs/echo_canceller.json"
+
+# Layout files
+[files]
+synth = "build/echo_canceller/synth/echo_canceller.v"
+def = "build/echo_canceller/final.def"
+gds = "build/echo_canceller/final.gds"
+
+# Estimator SRAMs and the partitions' reference buffer SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Hardened partitions, whose views come from the partition's layout
+[[macro]]
+name = "carrier_canceller"
+
+# Drivers and loads
+# Clocks come from the chip's clock sources and framer_slot from a repeater at the end of the framer's long
+# route, at the strongest drive allowed; other inputs come from registers or repeaters close by. The framer's
+# outputs see the first repeater of their long route, the others a neighbour's register or repeater.
+[[timing.port]]
+name = ["core_clk", "ring_clk", "framer_slot"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["framer_*"]
+load_ff = 30
+
+# Scan ports, shifting at the functional clock with half of the period outside
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 4.11]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.11]
+
+# Shift mode, half of the tester's period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 19.875]
+output_ns = [0.0, 19.875]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/echo_canceller.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/echo_canceller_shift.sdc"]
+
+# Scan cells and chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flip-flop for a scan cell and stitches the top's four chains and the partitions' chains"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from outside pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets while it shifts"
