@@ -46,14 +46,15 @@ define key
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: FORCE help clean signoff-early
+.PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad ci
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
-.PHONY: carrier_canceller-equivalence carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
+.PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
 help:
 	@echo "Targets, each built from committed files under $(BUILD)/:"
 	@echo "  carrier_canceller-synth        synthesis of the partition at the slow corner"
 	@echo "  carrier_canceller-equivalence  proof of the partition's netlist against its RTL"
+	@echo "  carrier_canceller-equivalence-placed  proof of the placed netlist, scan held off, against the RTL"
 	@echo "  carrier_canceller-floorplan    floorplan, pins, scan swap and power grid"
 	@echo "  carrier_canceller-place        placement with chains, DEF and placed timing at the slow corner"
 	@echo "  carrier_canceller-picture      picture of the placed partition, placed.png"
@@ -61,6 +62,10 @@ help:
 	@echo "  echo_canceller-blackbox        synthesis of the top with the partitions as black boxes"
 	@echo "  echo_canceller-bench           the top's bench on the RTL, once for each set of plusargs"
 	@echo "  signoff-early LEVEL=NAME       early sign-off of a level's constraints (carrier_canceller, echo_canceller)"
+	@echo "  signoff-function LEVEL=NAME    lock, design, bench, coverage and mutants of a level"
+	@echo "  cases-check                    the committed cases against the model's"
+	@echo "  floorplan-check                floorplan and scan targets of the placed partition"
+	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
 	@echo "A stage runs again only when the contents of its inputs change. Tools use $(THREADS) threads."
 
@@ -84,6 +89,15 @@ carrier_canceller-equivalence: $(PARTITION_SYNTH)/carrier_canceller.v
 		$(call slow_libraries,$(PARTITION_SRAMS)),core_clk) > $(abspath $(PARTITION_BUILD))/equivalence.log 2>&1 \
 		|| { tail -20 $(abspath $(PARTITION_BUILD))/equivalence.log; exit 1; }
 	@tail -1 $(PARTITION_BUILD)/equivalence.log
+
+# Partition equivalence of the placed netlist, with its scan cells held in functional mode, and RTL
+carrier_canceller-equivalence-placed: $(PARTITION_BUILD)/placed.def
+	python3 scripts/detach_outputs.py $(PARTITION_SYNTH)/placed.v $(PARTITION_SYNTH)/placed_functional.v scan_out
+	$(call equivalence_placed,$(PARTITION_SYNTH),carrier_canceller,placed_functional.v, \
+		$(call slow_libraries,$(PARTITION_SRAMS)),core_clk,$(PARTITION_FILES),scan_out) \
+		> $(abspath $(PARTITION_BUILD))/equivalence_placed.log 2>&1 \
+		|| { tail -20 $(abspath $(PARTITION_BUILD))/equivalence_placed.log; exit 1; }
+	@tail -1 $(PARTITION_BUILD)/equivalence_placed.log
 
 # Partition floorplan, pins, scan swap and power grid
 carrier_canceller-floorplan: $(PARTITION_RESULTS)/2_floorplan.odb
@@ -116,7 +130,7 @@ $(PARTITION_BUILD)/placed.def: $(PARTITION_BUILD)/place.key
 		|| { tail -20 $(PARTITION_BUILD)/place.log; exit 1; }
 	@grep -E "^scan\.tcl: chain|$(PLACEMENT_SUMMARY)" $(PARTITION_BUILD)/place.log
 	$(call report_placed,$(PARTITION_RESULTS)/3_place.odb,$(PARTITION_SDC),$(call slow_libraries,$(PARTITION_SRAMS)), \
-		$@,$(PARTITION_BUILD)/placed_timing.log) > /dev/null
+		$@,$(PARTITION_BUILD)/placed_timing.log,$(PARTITION_SYNTH)/placed.v) > /dev/null
 	@grep -E "^(wns|tns|report_placed)|$(ROUTABILITY_SUMMARY)" $(PARTITION_BUILD)/placed_timing.log
 
 # Picture of the placed partition
@@ -192,6 +206,49 @@ EARLY_INPUT_echo_canceller = $(TOP_SYNTH)/echo_canceller.v
 signoff-early: $(EARLY_INPUT_$(LEVEL))
 	@test -n "$(EARLY_INPUT_$(LEVEL))" || { echo "signoff-early: LEVEL is carrier_canceller or echo_canceller"; exit 1; }
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< --out $(BUILD)/$(LEVEL)/early
+
+# Function checks of the sign-off on a level: lock, design, bench, coverage and mutants
+signoff-function:
+	@test -n "$(filter $(LEVEL),carrier_canceller echo_canceller)" || { echo "signoff-function: LEVEL is carrier_canceller or echo_canceller"; exit 1; }
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/$(LEVEL)/function
+
+# Cases that the model writes, against the committed ones
+cases-check:
+	rm -rf $(BUILD)/cases
+	CASES_DIR=$(abspath $(BUILD)/cases) python3 -m model.generate_cases > $(BUILD)/cases.log 2>&1 || { tail -20 $(BUILD)/cases.log; exit 1; }
+	@for folder in $(BUILD)/cases/*/; do \
+		name=$$(basename $$folder); \
+		diff -r -q $$folder tests/cases/$$name || { echo "cases-check: tests/cases/$$name differs from the model's"; exit 1; }; \
+	done
+	@for folder in tests/cases/*/; do \
+		name=$$(basename $$folder); \
+		if [ -f $$folder/conv.hex ] && [ ! -d $(BUILD)/cases/$$name ]; then echo "cases-check: the model no longer writes $$name"; exit 1; fi; \
+	done
+	@echo "cases-check: every case equals the model's"
+
+# Floorplan and scan targets of the placed partition, and the check seen to fail on a bad input
+floorplan-check: $(PARTITION_BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $< --config $(PARTITION_CONFIG) --require-chains
+
+floorplan-check-bad:
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+		--config tests/cases/floorplan_bad/config.mk > $(BUILD)/floorplan_bad.log 2>&1; then \
+		cat $(BUILD)/floorplan_bad.log; echo "floorplan-check-bad: the check passed a bad floorplan"; exit 1; fi
+	@grep -q "clock pin: FAIL" $(BUILD)/floorplan_bad.log || { cat $(BUILD)/floorplan_bad.log; echo "floorplan-check-bad: failed for another reason"; exit 1; }
+	@echo "floorplan-check-bad: the check rejects the misplaced clock pin"
+
+# Placed-design check seen to fail on constraints with an exception that matches nothing
+placed-check-bad: $(PARTITION_BUILD)/placed.def
+	@if $(call report_placed,$(PARTITION_RESULTS)/3_place.odb,tests/cases/placed_check_bad/unmatched.sdc, \
+		$(call slow_libraries,$(PARTITION_SRAMS)),$(BUILD)/placed_check_bad.def,$(BUILD)/placed_check_bad.log,) \
+		> /dev/null 2>&1; then echo "placed-check-bad: the check passed a constraint that matches nothing"; exit 1; fi
+	@grep -q "FAIL: constraint matches nothing" $(BUILD)/placed_check_bad.log \
+		|| { tail -5 $(BUILD)/placed_check_bad.log; echo "placed-check-bad: failed for another reason"; exit 1; }
+	@echo "placed-check-bad: the check rejects a constraint that matches nothing"
+
+# Landing checks
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(PARTITION_BUILD) $(TOP_SYNTH) $(TOP_BUILD)/blackbox.key $(TOP_BUILD)/blackbox.log

@@ -28,11 +28,12 @@ step cases-current        make cases-check
 step function-top         make signoff-function LEVEL=echo_canceller
 step function-partition   make signoff-function LEVEL=carrier_canceller
 step partition-place      make carrier_canceller-place
-step partition-equivalent make carrier_canceller-equivalence
+step partition-equivalent make carrier_canceller-equivalence-placed
 step early-partition      make signoff-early LEVEL=carrier_canceller
 step early-top            make signoff-early LEVEL=echo_canceller
 step floorplan-check      make floorplan-check
 step floorplan-check-bad  make floorplan-check-bad
+step placed-check-bad     make placed-check-bad
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
