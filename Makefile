@@ -215,6 +215,7 @@ signoff-function:
 # Cases that the model writes, against the committed ones
 cases-check:
 	rm -rf $(BUILD)/cases
+	mkdir -p $(BUILD)
 	CASES_DIR=$(abspath $(BUILD)/cases) python3 -m model.generate_cases > $(BUILD)/cases.log 2>&1 || { tail -20 $(BUILD)/cases.log; exit 1; }
 	@for folder in $(BUILD)/cases/*/; do \
 		name=$$(basename $$folder); \
@@ -231,6 +232,7 @@ floorplan-check: $(PARTITION_BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $< --config $(PARTITION_CONFIG) --require-chains
 
 floorplan-check-bad:
+	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 		--config tests/cases/floorplan_bad/config.mk > $(BUILD)/floorplan_bad.log 2>&1; then \
 		cat $(BUILD)/floorplan_bad.log; echo "floorplan-check-bad: the check passed a bad floorplan"; exit 1; fi

@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and who got only the requirements and the plan. Each finding below is a
 concrete case worked through the plan, with the fix that the plan now carries
 and the test or run that covers it. A second round of cases, found by reading
-the plan and the requirements, follows as S1 to S6. No requirement was eased.
+the plan and the requirements, follows as S1 to S6, and F1 is a weakness that
+the reference model showed while the cases were written. No requirement was
+eased.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +182,16 @@ the plan and the requirements, follows as S1 to S6. No requirement was eased.
        handshake state.
      - ``reset_crossing`` run, a ring reset alone after an odd number of
        writes
+   * - F1
+     - The pilot's I bit is state[1] and its Q bit state[0], so I[t] equals
+       Q[t - 1]. The symbol's correlation with itself one slot apart is half
+       its peak, in quadrature, so the lags on both sides of the echo peak
+       carry a pilot sidelobe as well as the echo's own spread, which pulls
+       the interpolation. The estimator case reads 140.2 samples for a delay
+       of 140.4.
+     - minor
+     - Open. The command is still right (136 with 8 taps), because the bias
+       is under half a sample. Taking the Q bit from a tap of the register
+       whose offset lies outside the search window would remove it.
+     - ``estimator`` run, which checks the measured and tracked delays
+       against the model

@@ -597,36 +597,44 @@ these subsystems on one ring.
 Sizes
 -----
 
+The sizes below are those of the first synthesis, which replaced the plan's
+estimates. ``TAPS`` was set to 8, the value within 8 to 16 that comes
+nearest the planned 18,000 cells per partition, and the planned sizes were
+corrected to the measured ones. The implementation notes give the figures
+for 12 and 16 taps.
+
 .. list-table::
    :header-rows: 1
 
    * - item
-     - planned
+     - planned at first
+     - now
      - basis
    * - partition cells
      - about 18,000
-     - 12 lanes with two-stage multipliers and their tap, current and
-       previous sample registers, the adder tree, the decimator, the mixer
-       and the registers
+     - about 30,000
+     - 8 lanes of about 1,870 cells each (a two-stage multiplier of 1,343),
+       the canceller core, the decimator (5,800) and the mixer (3,800)
    * - top cells of its own
      - about 15,000
-     - the estimator, FIFOs, port registers and the ring
+     - about 10,500
+     - the estimator (7,500), FIFOs, port registers and the ring
    * - total as placed
      - about 87,000 cells and 10 SRAMs
+     - about 130,500 cells and 10 SRAMs
      - four partitions and the top
    * - partition SRAM area
+     - 0.160 mm2
      - 0.160 mm2
      - two 512x32 macros of 416.64 x 191.34 um
    * - partition core
      - about 1.1 mm2
-     - about 0.42 mm2 of cells and the SRAMs at 52% utilization
+     - 1.20 mm2 (1099.20 x 1092.42 um)
+     - 0.47 mm2 of cells and the SRAMs at 52% utilization
    * - die
      - about 2.2 x 2.7 mm
-     - two rows of partitions and a band of about 0.45 mm
-
-The first synthesis replaces these estimates; the implementation notes
-record the measured figures.
-
+     - 2.28 x 2.64 mm
+     - two rows of partitions and a band of 0.40 mm
 
 Floorplan
 ---------

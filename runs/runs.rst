@@ -1,0 +1,72 @@
+Runs
+====
+
+One line for each run that decided something. Setup is at the slow corner
+(1.08 V, 125 C) with 0.25 ns uncertainty, scan cells and clock gates in and
+ideal clocks; hold is before the clock tree and is not a result yet. Overflow
+is the trial global route's count of edges over capacity. No run has reached
+detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS, ns
+     - TNS, ns
+     - hold WNS, ns
+     - overflow
+     - DRC
+     - area, um2
+     - record
+   * - trial-synthesis
+     - partition
+     - synthesis, ``TAPS`` 8, 12, 16
+     - +0.19 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 628,717 (8 taps)
+     - ``trial-synthesis.rst``
+   * - partition-place-12
+     - partition, 12 taps
+     - placement and legalization
+     - +0.627
+     - 0
+     - -0.523
+     - 0 edges
+     - not run
+     - 847,411
+     - ``partition-place.rst``
+   * - partition-place-8
+     - partition, 8 taps
+     - placement and legalization
+     - +0.661
+     - 0
+     - -0.521
+     - 0 edges
+     - not run
+     - 714,352
+     - ``partition-place.rst``
+   * - top-place-8
+     - top, 8-tap abstract
+     - placement
+     - +0.714
+     - 0
+     - -0.259 (fast)
+     - 7 edges, 0.0% of the die over 100%
+     - not run
+     - die 2275.68 x 2642.22 um
+     - ``top-place.rst``
+   * - function-1
+     - top
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``function.rst``
