@@ -68,7 +68,8 @@
       "+test=resets +seed=7",
       "+test=ring +seed=8",
       "+test=reset_crossing +seed=9",
-      "+test=framer_pacing +seed=10"
+      "+test=framer_pacing +seed=10",
+      "+test=estimator_move +seed=11"
     ],
     "instance": "dut.u_partition0",
     "defines": {}

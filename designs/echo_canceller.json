@@ -80,7 +80,8 @@
       "+test=resets +seed=7",
       "+test=ring +seed=8",
       "+test=reset_crossing +seed=9",
-      "+test=framer_pacing +seed=10"
+      "+test=framer_pacing +seed=10",
+      "+test=estimator_move +seed=11"
     ],
     "defines": {}
   },

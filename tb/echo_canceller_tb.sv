@@ -1902,6 +1902,7 @@ module echo_canceller_tb;
             "workload":         test_workload();
             "delay_step":       test_delay_step();
             "estimator":        test_estimator();
+            "estimator_move":   run_case("estimator_move", PATTERN_RANDOM);
             "weak_peak":        run_case("weak_peak", PATTERN_RANDOM);
             "converter_errors": run_case("converter_errors", PATTERN_RANDOM);
             "clamp_direct":     run_case("clamp_direct", PATTERN_RANDOM);
