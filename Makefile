@@ -59,6 +59,7 @@ help:
 	@echo "  carrier_canceller-place        placement with chains, DEF and placed timing at the slow corner"
 	@echo "  carrier_canceller-picture      picture of the placed partition, placed.png"
 	@echo "  carrier_canceller-abstract     LEF and slow and fast timing views of the placed partition"
+	@echo "  carrier_canceller-cts, -route, -final, -views   clock tree, routing, GDS and the abstract views of each corner"
 	@echo "  echo_canceller-blackbox        synthesis of the top with the partitions as black boxes"
 	@echo "  echo_canceller-bench           the top's bench on the RTL, once for each set of plusargs"
 	@echo "  signoff-early LEVEL=NAME       early sign-off of a level's constraints (carrier_canceller, echo_canceller)"
@@ -254,3 +255,6 @@ ci:
 
 clean:
 	rm -rf $(PARTITION_BUILD) $(TOP_SYNTH) $(TOP_BUILD)/blackbox.key $(TOP_BUILD)/blackbox.log
+
+# Partition layout after placement, whose rules use the variables above
+include tools/partition_layout.mk

@@ -48,10 +48,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # Clock tree, within the library's fan-out limit of 8
+# The flow's own repair after the tree would time the ports from the clock's source. cts.tcl reads the
+# constraints again once the tree stands, so that the port delays count from its mean arrival, and repairs.
 export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export FUNCTIONAL_SDC = $(SDC_FILE)
 
 # Repair
-export HOLD_SLACK_MARGIN = 0.1
+# Hold aims 0.15 ns past the limit, because extraction after routing took 40 to 70 ps from the global routes'
+# figure at the SRAMs' data inputs. A margin of 0.2 ns cost 3,000 delay cells at the tree instead of 460.
+export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing: signals up to Metal5, the grid above them
@@ -60,6 +67,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL =
 export ROUTING_LAYER_ADJUSTMENT = 0.3
+
+# Fill: plain fill cells before detailed routing, since the decap cells break the Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
