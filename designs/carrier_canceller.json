@@ -67,9 +67,10 @@
       "+test=clamp_direct +seed=6",
       "+test=resets +seed=7",
       "+test=ring +seed=8",
-      "+test=reset_crossing +seed=9",
+      "+test=reset_crossing +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=framer_pacing +seed=10",
-      "+test=estimator_move +seed=11"
+      "+test=estimator_move +seed=11",
+      "+test=controls +seed=12"
     ],
     "instance": "dut.u_partition0",
     "defines": {}

@@ -99,6 +99,10 @@ def partition_writes(address, data):
     return [(carrier + 1, address, data) for carrier in range(PARTITIONS)]
 
 
+def partition_setup(address, values):
+    return [(carrier + 1, address, value) for carrier, value in enumerate(values)]
+
+
 def register_reads(block, addresses):
     return [(block, address) for address in addresses]
 
@@ -282,6 +286,11 @@ def clean_outputs(scenario, wanted, samples):
         partition.receive(quantized[0], quantized[1])
         outputs = []
         for sample in range(samples):
+
+            # Apply the pilot writes of the stream from their slot
+            for slot, block, address, data in scenario.events:
+                if slot == sample and block == carrier + 1 and address in (0x04, 0x07):
+                    partition.write(address, data)
             pilot = (0, 0)
             if partition.control & 4:
                 pilot = pilot_value(pilot_symbol(sample + 2), partition.pilot_level)
@@ -489,6 +498,11 @@ def scenarios():
     workload_delay = round(100.4) - TAPS // 2
     steps = [(500, workload_delay + 1), (700, workload_delay), (900, workload_delay + 5), (1100, DELAY_MAX + 1)]
     clamps = [(200, 0), (280, 1), (360, DELAY_MAX + 1), (440, 1023), (520, 255), (600, 256)]
+    controls = [(120, 1, 0x05, 0x01), (160, 1, 0x04, 0x0F), (200, 2, 0x04, 0x0F), (240, 1, 0x06, 0x41),
+                (280, 1, 0x04, 0x05), (320, 1, 0x04, 0x0D), (360, 1, 0x04, 0x07), (400, 1, 0x05, 0x07),
+                (440, 1, 0x07, 0x33), (480, 1, 0x04, 0x06), (520, 1, 0x04, 0x0B), (560, 1, 0x04, 0x07),
+                (600, 3, 0x05, 0x03), (640, 4, 0x04, 0x0F), (680, 1, 0x05, 0x05), (720, 1, 0x04, 0x0F),
+                (760, 4, 0x06, 0x07), (800, 2, 0x07, 0x00), (840, 3, 0x04, 0x0F)]
     missing, out_of_phase = converter_faults()
     return [
         Scenario(
@@ -572,6 +586,17 @@ def scenarios():
              "register and of addresses without a register."],
             300 + TAIL_SAMPLES, 7, lead_in=3, setup=base_setup(workload_delay), measure=(100, 300),
             reads=configuration_reads()),
+        Scenario(
+            "controls",
+            ["The workload in direct mode with its own mu_shift, epsilon and pilot_level in each partition, odd",
+             "and even, and writes of these registers and of the control register during the stream. Partition 0",
+             "has its taps cleared while it adapts, with adaptation off, and together with the pilot switched",
+             "off, and runs with adaptation, cancelling and the pilot switched off and on again. Each clear lands",
+             "in the middle of a partition slot and is taken at the next slot start."],
+            900 + TAIL_SAMPLES, 12, lead_in=2, setup=base_setup(workload_delay)
+            + partition_setup(0x05, (3, 5, 2, 1)) + partition_setup(0x06, (3, 0, 17, 128))
+            + partition_setup(0x07, (21, 5, 30, 1)), events=controls,
+            reads=all_partitions(PARTITION_CONFIGURATION)),
     ]
 
 

@@ -104,12 +104,18 @@ module echo_canceller_tb;
         .framer_valid (framer_valid)
     );
 
-    // Core clock
+    // Core clock, which a held reset can stop low
+    bit core_clock_held = 1'b0;
+
     initial begin
         real period;
         if ($value$plusargs("period_ns=%f", period))
             core_period = period;
-        forever #(core_period / 2.0) core_clk = ~core_clk;
+        forever begin
+            #(core_period / 2.0);
+            if (core_clk || !core_clock_held)
+                core_clk = ~core_clk;
+        end
     end
 
     // Ring clock, with a phase offset that the seed selects
@@ -1254,6 +1260,50 @@ module echo_canceller_tb;
         shadow_reset();
     endtask
 
+    // Core reset through the synchronizers' bypass with the core clock stopped
+    // The clock stops low in top slot cycle 6, in which the partitions' output valid registers are high, so that
+    // only their asynchronous reset keeps a word from coming out at the first edge after the reset.
+    task automatic held_clock_reset();
+        int      slot;
+        realtime moment;
+
+        // Stop the clock in the output cycle of a coming slot
+        slot = (stream_index - first_valid_line) / 16 + 2;
+        while (core_cycle < slot_cycle(slot, 6))
+            @(negedge core_clk);
+
+        // Switch the assertions off until the first edge after the reset has passed
+        // The simulator tests a disable condition only at clock edges, so an attempt begun at the last edge
+        // before the reset would end at the first edge after it, where the standard has disabled it.
+        $assertoff;
+        core_clock_held = 1'b1;
+        note($sformatf("held clock reset: core clock stopped low in top slot %0d cycle 6", slot));
+
+        // Pulse the reset with the roots following the pin and no sample at the pins
+        #(core_period);
+        conv_mode = CONV_IDLE;
+        conv_valid = 1'b0;
+        conv_data = 32'h0;
+        test_mode = 1'b1;
+        moment = reset_moment($realtime + 5.0);
+        #(moment - $realtime);
+        core_rst_n = 1'b0;
+        #(RESET_LENGTH);
+        core_rst_n = 1'b1;
+        #(5.0);
+
+        // Start the clock, then leave the bypass
+        core_clock_held = 1'b0;
+        @(negedge core_clk);
+        $asserton;
+        repeat (3)
+            @(negedge core_clk);
+        test_mode = 1'b0;
+        note("held clock reset: core clock running, test_mode low again");
+        ring.wait_cycles(8);
+        shadow_reset();
+    endtask
+
     // Keep the setup values in the shadow registers
     function automatic void shadow_setup();
         shadow_reset();
@@ -1266,7 +1316,7 @@ module echo_canceller_tb;
         int lines;
         if (!load_case("short"))
             finish_run();
-        allow_streams(3.0, 3000000.0);
+        allow_streams(3.5, 3000000.0);
         lines = conv_lines.size();
         initial_reset();
         do_setup();
@@ -1294,7 +1344,14 @@ module echo_canceller_tb;
         core_reset_in_traffic(1'b1, "both resets");
         note($sformatf("resets: stream 2 stopped after %0d words, %0d mismatches", word_count, mismatch_count));
 
-        note("resets: stream 3 in full");
+        note("resets: stream 3 from the start, a core reset with the core clock held at 40% of it");
+        do_setup();
+        start_stream(COMPARE_EXACT);
+        wait_stream_line(lines * 4 / 10);
+        held_clock_reset();
+        note($sformatf("resets: stream 3 stopped after %0d words, %0d mismatches", word_count, mismatch_count));
+
+        note("resets: stream 4 in full");
         do_setup();
         start_stream(COMPARE_EXACT);
         finish_stream();
@@ -1903,6 +1960,7 @@ module echo_canceller_tb;
             "delay_step":       test_delay_step();
             "estimator":        test_estimator();
             "estimator_move":   run_case("estimator_move", PATTERN_RANDOM);
+            "controls":         run_case("controls", PATTERN_RANDOM);
             "weak_peak":        run_case("weak_peak", PATTERN_RANDOM);
             "converter_errors": run_case("converter_errors", PATTERN_RANDOM);
             "clamp_direct":     run_case("clamp_direct", PATTERN_RANDOM);
