@@ -4,8 +4,8 @@ Runs
 One line for each run that decided something. Setup is at the slow corner
 (1.08 V, 125 C) with 0.25 ns uncertainty, scan cells and clock gates in and
 ideal clocks; hold is before the clock tree and is not a result yet. Overflow
-is the trial global route's count of edges over capacity. No run has reached
-detailed routing, so there is no DRC count yet.
+is the global route's count of edges over capacity, and DRC is the count of
+the kit's deck after routing.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,26 @@ detailed routing, so there is no DRC count yet.
      - not run
      - die 2275.68 x 2642.22 um
      - ``top-place.rst``
+   * - partition-route-1
+     - partition, 8 taps
+     - routed, GDS, whole sign-off
+     - +1.313
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 576,411 of cells
+     - ``partition-signoff.rst``
+   * - partition-signoff-2
+     - partition, 8 taps
+     - whole sign-off, recorded: SIGNOFF PASS
+     - +1.313
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 576,411 of cells
+     - ``partition-signoff.rst``
    * - function-1
      - top
      - bench, coverage, mutants
