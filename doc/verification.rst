@@ -61,36 +61,29 @@ behind a closed clock gate then keep a random value through reset.
 Results
 -------
 
-In the sign-off command's function checks (run ``function-1``, commit
-96fb201) every bench run passed in Verilator, coverage passed, and the
-mutant check passed with 26 or more of 30 mutants and 14 or more of 20
-control mutants caught. Five mutants survived, all in the estimator.
+In the sign-off command's function checks every bench run passed in
+Verilator, with 12 runs taking about 15 s of simulation together. Coverage
+is 99.5% of lines and 99.4% of branches at the top, and 99.7% and 99.8% in
+the partition. The first mutant check (run ``function-1``) left five
+survivors in the estimator and five in the partition. The runs
+``estimator_move`` and ``controls`` and a core reset with the clock stopped
+in the ``resets`` run were added for them (run ``function-2``, commits
+248188e and 55debda), and each killed mutant was seen to fail its new test.
+The top's check then caught 30 of 30 and 20 of 20, and the partition's 28 of
+30 and 20 of 20.
 
-.. list-table::
-   :header-rows: 1
+Two partition mutants survive, and no test at the ports can show them:
 
-   * - place
-     - mutant
-     - status
-   * - ``delay_tracker.sv`` line 221
-     - bit 15 of the tracked offset stuck at 1
-     - survives
-   * - ``peak_tracker.sv`` line 182
-     - bit 22 of the magnitude sum inverted
-     - survives
-   * - ``pilot_delay_line.sv`` line 65
-     - bit 2 of the positioning count stuck at 0
-     - survives
-   * - ``search_sequencer.sv`` line 47
-     - the snapshot gate's enable stuck
-     - survives
-   * - ``search_sequencer.sv`` line 122
-     - the first dwell slot adding onto old sums
-     - survives
-
-Each needs a better test: a second search whose peak lies at another lag, a
-search decided near the acceptance threshold, a long pilot positioning, and
-a register write during a search.
+- ``reset_synchronizer.sv`` line 14, the last stage of the partition's reset
+  synchronizer without its reset. The partition's reset root then falls one
+  edge later, while the top's own reset root is already low and every
+  partition register has an asynchronous reset, so the state converges
+  before the partition can leave reset.
+- ``reference_buffer.sv`` line 59, bit 0 of the read count inverted. The
+  buffer then keeps reading after its window reads until the next slot
+  start. The lanes load only the reads of cycles 1 to 4, and reads change no
+  memory, so no output changes. The RTL's own ``write_after_reads``
+  assertion does catch it, but the mutant check removes assertions.
 
 Known gaps
 ----------
@@ -106,6 +99,5 @@ Known gaps
   write-one-to-clear tests.
 - Scan is not simulated: ``scan_en`` and ``test_mode`` are 0 after the
   power-up reset.
-- Clear-taps and partition control writes during traffic are in no case.
 - A realign command in mid-traffic is not modelled, and the partitions
   expect a slot start every 16 cycles once running.

@@ -65,3 +65,38 @@ The mutant check passed, but each survivor still needs a better test.
 
 The partition's survivors show that no case writes an odd ``mu_shift`` or a
 clear-taps command during traffic.
+
+Second check
+------------
+
+Run ``function-2`` added ``estimator_move`` (commit 248188e) and ``controls``
+with the stopped-clock core reset (commit 55debda), and ran ``--only
+bench,mutants,coverage`` on each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants caught, all
+     - mutants caught, control
+     - survivors
+   * - top
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - partition
+     - 28 of 30
+     - 20 of 20
+     - ``reset_synchronizer.sv`` line 14, ``reference_buffer.sv`` line 59
+
+Each killed survivor was applied by hand to a copy of the RTL and failed its
+new test, for example::
+
+    MISMATCH case controls word 416 (sample 104 carrier 0): expected 0ff000d2b got 0fef70d2e
+    ERROR core cycle 10496: framer word 000000000 while none may come
+
+The stopped-clock reset trips ``halfband_stage.sv`` line 314 on the
+unchanged RTL in Verilator, which evaluates ``disable iff`` only at clock
+edges, so the bench turns assertions off from the clock stop to the first
+edge after it. The verification notes explain why the two remaining
+survivors cannot change any port.

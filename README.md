@@ -14,17 +14,22 @@ ring configures everything on its own clock.
 
 ![Placed top level: four partitions around the band with the estimator SRAMs](runs/top_placed.png)
 
-The design is **not signed off**. Both levels are placed at the target clock
-with positive setup slack; the clock trees, routing, GDS and the whole
-sign-off run are not done yet.
+The design is **not signed off**. The partition `carrier_canceller` is
+routed and signs off (SIGNOFF PASS, run partition-signoff-2). The top level
+is placed at the target clock with positive setup slack; its clock tree,
+routing, merged GDS, flat timing and sign-off are not done yet.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | partition setup at the slow corner, placed | 8.47 ns, WNS no worse than -0.42 ns | WNS +0.661 ns | partition-place-8, 283f060 |
+| partition setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +1.313 ns | partition-signoff-2, 9188965 |
+| partition hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.070 ns | partition-signoff-2, 9188965 |
+| partition DRC, LVS, antennas | none | 0, clean, 0 | partition-signoff-2, 9188965 |
+| partition static IR drop | 2.0% | 0.057% (VDD), 0.054% (VSS) | partition-signoff-2, 9188965 |
 | top setup at the slow corner, placed | 8.47 ns, WNS no worse than -0.42 ns | WNS +0.714 ns | top-place-8, 283f060 |
-| hold, fast corner | 0.05 ns uncertainty | not run (no clock tree yet) | |
+| top hold, fast corner | 0.05 ns uncertainty | not run (no clock tree yet) | |
 | carrier throughput (`cycles_per_sample`) | at most 16 | 16.0 | function-1, 96fb201 |
 | delay command latency (`delay_apply_cycles`) | at most 24 | 10, measured at slot resolution | function-1, 96fb201 |
 | recovery after a one-sample delay step (`step_recovery_samples`) | at most 200 | 0 | function-1, 96fb201 |
@@ -34,10 +39,10 @@ sign-off run are not done yet.
 | partition starting utilization | 52% | 52.4% (core 1099.20 x 1092.42 um) | partition-place-8 |
 | plain channels | at most 40 um | 40.000 um | top-place-8 |
 | scan chains | 4 per partition, 4 at the top | 4 per partition stitched; top chains not yet | partition-place-8 |
-| static IR drop | 2.0% partition, 1.0% top | not run | |
+| top static IR drop | 1.0% | not run | |
 | flat timing across both levels | same targets | not run | |
-| bench coverage | 90% of lines and branches | passed | function-1 |
-| mutants | 26 of 30 and 14 of 20 | passed, 5 survivors listed | function-1 |
+| bench coverage | 90% of lines and branches | 99.7% and 99.8% (partition), 99.5% and 99.4% (top) | partition-signoff-2, function-2 |
+| mutants | 26 of 30 and 14 of 20 | top 30 and 20; partition 28 and 20, 2 survivors that no port shows | function-2, 55debda |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst).
 
