@@ -2,11 +2,15 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
-ECHO_CANCELLER_THREADS ?= 4
+ECHO_CANCELLER_THREADS ?= 6
 ECHO_CANCELLER_BUILD ?= build/echo_canceller
 ECHO_CANCELLER_SDC ?= constraints/echo_canceller.sdc
+ECHO_CANCELLER_SHIFT_SDC ?= constraints/echo_canceller_shift.sdc
 ECHO_CANCELLER_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/echo_canceller.json"))["files"]))')
-ECHO_CANCELLER_PARTITION ?= $(abspath build/carrier_canceller/abstract)
+ECHO_CANCELLER_PARTITION ?= $(abspath build/carrier_canceller/views)
+ECHO_CANCELLER_PARTITION_GDS ?= $(abspath build/carrier_canceller/final.gds)
+ECHO_CANCELLER_PARTITION_NETLIST ?= $(abspath build/carrier_canceller/final.v)
+ECHO_CANCELLER_PARTITION_SPEF ?= $(abspath build/carrier_canceller/flow/results/ihp-sg13g2/carrier_canceller/base/6_final.spef)
 ECHO_CANCELLER_RESULTS = $(ECHO_CANCELLER_BUILD)/results/ihp-sg13g2/echo_canceller/base
 ECHO_CANCELLER_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 ECHO_CANCELLER_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -20,12 +24,27 @@ else
 ECHO_CANCELLER_PARTITION_VIEWS = -blackbox carrier_canceller
 endif
 
+# Libraries of each corner
+# The top's own cells and its SRAMs; with_partition adds the partition's view of the corner.
+ECHO_CANCELLER_CORNERS = slow typical fast
+echo_canceller_cell_library_slow = $(ECHO_CANCELLER_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+echo_canceller_cell_library_typical = $(ECHO_CANCELLER_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+echo_canceller_cell_library_fast = $(ECHO_CANCELLER_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+echo_canceller_sram_suffix_slow = slow_1p08V_125C
+echo_canceller_sram_suffix_typical = typ_1p20V_25C
+echo_canceller_sram_suffix_fast = fast_1p32V_m55C
+echo_canceller_libraries = $(echo_canceller_cell_library_$(1)) \
+    $(foreach sram,$(ECHO_CANCELLER_SRAMS),$(ECHO_CANCELLER_SRAM_VIEWS)/lib/$(sram)_$(echo_canceller_sram_suffix_$(1)).lib)
+echo_canceller_libraries_with_partition = $(call echo_canceller_libraries,$(1)) \
+    $(ECHO_CANCELLER_PARTITION)/carrier_canceller_$(1).lib
+
 # Layout flow
 # Naming both synthesis results with -o keeps the flow from rebuilding them on every call.
 ECHO_CANCELLER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/echo_canceller/config.mk) \
     WORK_HOME=$(abspath $(ECHO_CANCELLER_BUILD)) \
     PARTITION_VIEWS=$(ECHO_CANCELLER_PARTITION) \
+    PARTITION_GDS=$(ECHO_CANCELLER_PARTITION_GDS) \
     SDC_FILE=$(abspath $(ECHO_CANCELLER_SDC)) \
     OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
     NUM_CORES=$(ECHO_CANCELLER_THREADS) \
@@ -33,6 +52,7 @@ ECHO_CANCELLER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(abspath $(ECHO_CANCELLER_RESULTS))/1_2_yosys.sdc
 
 .PHONY: echo_canceller-synth echo_canceller-floorplan echo_canceller-place
+.PHONY: echo_canceller-cts echo_canceller-route echo_canceller-final echo_canceller-flat-timing echo_canceller-flat-timing-bad
 
 # Top synthesis
 echo_canceller-synth:
@@ -81,3 +101,140 @@ echo_canceller-place: echo_canceller-floorplan
 	    PICTURE=$(abspath $(ECHO_CANCELLER_BUILD))/placed.png QT_QPA_PLATFORM=offscreen \
 	    > $(ECHO_CANCELLER_BUILD)/picture.log 2>&1 || { tail -n 20 $(ECHO_CANCELLER_BUILD)/picture.log; exit 1; }
 	grep -E '^picture\.tcl: ' $(ECHO_CANCELLER_BUILD)/picture.log
+
+# Inputs of every stage after placement, beside the database of the stage before
+ECHO_CANCELLER_LAYOUT_INPUTS = $(ECHO_CANCELLER_SDC) $(ECHO_CANCELLER_SHIFT_SDC) $(ECHO_CANCELLER_HOOKS) flow/report_corner.tcl \
+    $(foreach corner,$(ECHO_CANCELLER_CORNERS),$(call echo_canceller_libraries_with_partition,$(corner))) \
+    $(ECHO_CANCELLER_PARTITION)/carrier_canceller.lef tools/tools.mk tools/echo_canceller.mk
+
+# One stage of the stock flow after placement, timed, with its log
+# The database and constraints of the stage before are named with -o, so the flow takes them as they are.
+# $(call echo_canceller_stage,NAME,KEPT_STEM,TARGETS)
+echo_canceller_stage = start=$$(date +%s); \
+    $(ECHO_CANCELLER_FLOW) -o $(abspath $(ECHO_CANCELLER_RESULTS))/$(2).odb -o $(abspath $(ECHO_CANCELLER_RESULTS))/$(2).sdc \
+        $(3) > $(ECHO_CANCELLER_BUILD)/$(1).log 2>&1 || { tail -n 40 $(ECHO_CANCELLER_BUILD)/$(1).log; exit 1; }; \
+    echo "echo_canceller-$(1): $$(($$(date +%s) - start)) s"
+
+# Clock tree and timing of a layout, one session a corner
+# flow/report_corner.tcl gives the figures of all registers; clocks.tcl gives each clock's balance, the partitions'
+# and SRAMs' clock pins and the port registers' distance from the mean.
+# $(call echo_canceller_corners,ODB,SPEF,WIRES,LOG_STEM)
+echo_canceller_corners = $(foreach corner,$(ECHO_CANCELLER_CORNERS),$(foreach script,flow/report_corner.tcl \
+    flow/echo_canceller/clocks.tcl,CORNER_NAME=$(corner) \
+    CORNER_LIBRARIES="$(call echo_canceller_libraries_with_partition,$(corner))" CORNER_ODB=$(abspath $(1)) \
+    CORNER_SPEF=$(2) CORNER_WIRES=$(3) CORNER_SDC=$(ECHO_CANCELLER_SDC) PLATFORM_DIR=$(ECHO_CANCELLER_KIT) \
+    $(LAYPNR) -threads $(ECHO_CANCELLER_THREADS) -no_init -exit -log $(4)_$(corner)_$(basename $(notdir $(script))).log \
+    $(script) > /dev/null &&)) true
+
+echo_canceller_corner_summary = grep -h "^\(report_corner\|clocks\).tcl: [a-z]*: " \
+    $(foreach corner,$(ECHO_CANCELLER_CORNERS),$(1)_$(corner)_report_corner.log $(1)_$(corner)_clocks.log)
+
+# Summary lines of the layout tool's logs
+ECHO_CANCELLER_CTS_SUMMARY = CTS-0901|CTS-0911|RSZ-0032|RSZ-0040|RSZ-0059|RSZ-0060|RSZ-0064|^antennas\.tcl
+ECHO_CANCELLER_GRT_SUMMARY = GRT-9038|GRT-9011|^Total +[0-9]+ +[0-9]+|GRT-0012|GRT-0015|GRT-0302|^antennas\.tcl
+ECHO_CANCELLER_DRT_SUMMARY = DRT-0199|ANT-0002|ANT-0001|Total wire length|Total number of vias
+ECHO_CANCELLER_FINAL_SUMMARY = Percentage drop|^Design area|ERROR|No orphan
+
+# Clock tree, with timing repair on the built tree
+echo_canceller-cts: $(ECHO_CANCELLER_RESULTS)/4_cts.odb
+
+$(ECHO_CANCELLER_BUILD)/cts.key: FORCE
+	$(call key,$@,$(LAYOUT_VERSION) $(ECHO_CANCELLER_THREADS),$(ECHO_CANCELLER_RESULTS)/3_place.odb \
+	    $(ECHO_CANCELLER_LAYOUT_INPUTS))
+
+$(ECHO_CANCELLER_RESULTS)/4_cts.odb: $(ECHO_CANCELLER_BUILD)/cts.key
+	rm -f $(ECHO_CANCELLER_RESULTS)/4_*
+	@$(call echo_canceller_stage,cts,3_place,cts)
+	@grep -E "$(ECHO_CANCELLER_CTS_SUMMARY)" $(ECHO_CANCELLER_BUILD)/cts.log
+	@$(call echo_canceller_corners,$@,,placement,$(ECHO_CANCELLER_BUILD)/cts)
+	@$(call echo_canceller_corner_summary,$(ECHO_CANCELLER_BUILD)/cts)
+
+# Global routing, judged before detailed routing, then detailed routing with fill cells ahead of it
+# A global route with overflow stops the stage ahead of the detailed router.
+echo_canceller-route: $(ECHO_CANCELLER_RESULTS)/5_route.odb
+
+$(ECHO_CANCELLER_BUILD)/route.key: $(ECHO_CANCELLER_RESULTS)/4_cts.odb FORCE
+	$(call key,$@,$(LAYOUT_VERSION) $(ECHO_CANCELLER_THREADS),$< $(ECHO_CANCELLER_LAYOUT_INPUTS))
+
+$(ECHO_CANCELLER_RESULTS)/5_route.odb: $(ECHO_CANCELLER_BUILD)/route.key
+	rm -f $(ECHO_CANCELLER_RESULTS)/5_* $(ECHO_CANCELLER_RESULTS)/route.guide
+	@$(call echo_canceller_stage,grt,4_cts,grt)
+	@grep -E "$(ECHO_CANCELLER_GRT_SUMMARY)" $(ECHO_CANCELLER_BUILD)/grt.log
+	@$(call echo_canceller_corners,$(ECHO_CANCELLER_RESULTS)/5_1_grt.odb,,global_routing,$(ECHO_CANCELLER_BUILD)/grt)
+	@$(call echo_canceller_corner_summary,$(ECHO_CANCELLER_BUILD)/grt)
+	@if grep -qE "GRT-0116|Routing congestion too high" $(ECHO_CANCELLER_BUILD)/grt.log; then \
+	    echo "echo_canceller-route: the global route overflows, so detailed routing does not start"; exit 1; fi
+	@$(call echo_canceller_stage,route,4_cts,route)
+	@grep -E "$(ECHO_CANCELLER_DRT_SUMMARY)" $(ECHO_CANCELLER_BUILD)/route.log
+
+# Routed DEF, final netlist, merged GDS, timing on extracted wires and a picture
+# The GDS takes in the partition's GDS and the estimator SRAMs' from the kit (ADDITIONAL_GDS of the flow's
+# configuration). It is streamed from the DEF in the flow's results, where the flow's layer file finds the LEFs.
+define echo_canceller_picture_script
+read_lef $(ECHO_CANCELLER_KIT)/lef/sg13g2_tech.lef
+read_lef $(ECHO_CANCELLER_KIT)/lef/sg13g2_stdcell.lef
+read_lef $(ECHO_CANCELLER_SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+read_lef $(ECHO_CANCELLER_PARTITION)/carrier_canceller.lef
+read_def $(abspath $(ECHO_CANCELLER_BUILD))/final.def
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -width 560 $(abspath $(ECHO_CANCELLER_BUILD))/routed.png
+endef
+
+echo_canceller-final: $(ECHO_CANCELLER_BUILD)/final.gds
+
+$(ECHO_CANCELLER_BUILD)/final.key: $(ECHO_CANCELLER_RESULTS)/5_route.odb FORCE
+	$(call key,$@,$(LAYOUT_VERSION) $(ECHO_CANCELLER_THREADS),$< $(ECHO_CANCELLER_LAYOUT_INPUTS) \
+	    $(ECHO_CANCELLER_PARTITION_GDS) $(ECHO_CANCELLER_SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds)
+
+$(ECHO_CANCELLER_BUILD)/final.gds: $(ECHO_CANCELLER_BUILD)/final.key
+	rm -f $(ECHO_CANCELLER_RESULTS)/6_* $(ECHO_CANCELLER_BUILD)/final.def $(ECHO_CANCELLER_BUILD)/final.v \
+	    $(ECHO_CANCELLER_BUILD)/routed.png
+	@$(call echo_canceller_stage,final,5_route,finish)
+	@grep -E "$(ECHO_CANCELLER_FINAL_SUMMARY)" $(ECHO_CANCELLER_BUILD)/final.log \
+	    $(ECHO_CANCELLER_BUILD)/logs/ihp-sg13g2/echo_canceller/base/6_1_merge.log
+	cp $(ECHO_CANCELLER_RESULTS)/6_final.def $(ECHO_CANCELLER_BUILD)/final.def
+	cp $(ECHO_CANCELLER_RESULTS)/6_final.v $(ECHO_CANCELLER_BUILD)/final.v
+	cp $(ECHO_CANCELLER_RESULTS)/6_final.spef $(ECHO_CANCELLER_BUILD)/final.spef
+	@$(call echo_canceller_corners,$(ECHO_CANCELLER_RESULTS)/6_final.odb,$(abspath $(ECHO_CANCELLER_BUILD))/final.spef,, \
+	    $(ECHO_CANCELLER_BUILD)/routed)
+	@$(call echo_canceller_corner_summary,$(ECHO_CANCELLER_BUILD)/routed)
+	$(file >$(ECHO_CANCELLER_BUILD)/routed_picture.tcl,$(echo_canceller_picture_script))
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(ECHO_CANCELLER_THREADS) -exit \
+	    $(ECHO_CANCELLER_BUILD)/routed_picture.tcl > $(ECHO_CANCELLER_BUILD)/routed_picture.log 2>&1 || \
+	    { tail -n 20 $(ECHO_CANCELLER_BUILD)/routed_picture.log; exit 1; }
+	cp $(ECHO_CANCELLER_RESULTS)/6_final.gds $@
+
+# Flat timing across both levels
+# Each level's final netlist and extracted wires, the partitions' on their instance paths, at the slow and the fast
+# corner in func and shift mode, one session each.
+# $(call echo_canceller_flat,CORNER,MODE,SDC,TOP_SPEF,PARTITION_SPEF,LOG)
+echo_canceller_flat = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(abspath $(3)) \
+    FLAT_LIBRARIES="$(call echo_canceller_libraries,$(1))" \
+    FLAT_TOP_NETLIST=$(abspath $(ECHO_CANCELLER_BUILD))/final.v FLAT_TOP_SPEF=$(strip $(4)) \
+    FLAT_PARTITION_NETLIST=$(ECHO_CANCELLER_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(strip $(5)) \
+    FLAT_PARTITIONS="u_partition0 u_partition1 u_partition2 u_partition3" \
+    $(LAYPNR) -threads $(ECHO_CANCELLER_THREADS) -no_init -exit -log $(strip $(6)) scripts/flat_timing.tcl > /dev/null
+
+ECHO_CANCELLER_MODE_SDC_func = $(ECHO_CANCELLER_SDC)
+ECHO_CANCELLER_MODE_SDC_shift = $(ECHO_CANCELLER_SHIFT_SDC)
+
+echo_canceller-flat-timing: $(ECHO_CANCELLER_BUILD)/final.gds
+	@mkdir -p $(ECHO_CANCELLER_BUILD)/flat
+	@failed=""; \
+	$(foreach corner,slow fast,$(foreach mode,func shift, \
+	    $(call echo_canceller_flat,$(corner),$(mode),$(ECHO_CANCELLER_MODE_SDC_$(mode)), \
+	        $(abspath $(ECHO_CANCELLER_BUILD))/final.spef,$(ECHO_CANCELLER_PARTITION_SPEF), \
+	        $(ECHO_CANCELLER_BUILD)/flat/$(corner)_$(mode).log) || failed="$$failed $(corner)_$(mode)"; \
+	    grep -h "^flat_timing.tcl: .*\(slack\|FAIL\)" $(ECHO_CANCELLER_BUILD)/flat/$(corner)_$(mode).log;)) \
+	if [ -n "$$failed" ]; then echo "echo_canceller-flat-timing: failed in$$failed"; exit 1; fi
+
+# Flat timing seen to fail when a partition's wires are missing
+echo_canceller-flat-timing-bad: $(ECHO_CANCELLER_BUILD)/final.gds
+	@mkdir -p $(ECHO_CANCELLER_BUILD)/flat
+	@if $(call echo_canceller_flat,slow,func,$(ECHO_CANCELLER_SDC),$(abspath $(ECHO_CANCELLER_BUILD))/final.spef, \
+	    $(abspath $(ECHO_CANCELLER_BUILD))/missing.spef,$(ECHO_CANCELLER_BUILD)/flat/bad.log) 2>/dev/null; then \
+	    echo "echo_canceller-flat-timing-bad: the flat timing passed without the partition's wires"; exit 1; fi
+	@grep -q "^flat_timing.tcl: FAIL: .*missing.spef" $(ECHO_CANCELLER_BUILD)/flat/bad.log || \
+	    { tail -n 5 $(ECHO_CANCELLER_BUILD)/flat/bad.log; echo "echo_canceller-flat-timing-bad: failed for another reason"; exit 1; }
+	@echo "echo_canceller-flat-timing-bad: the flat timing rejects a missing SPEF"
