@@ -16,9 +16,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# Hardened partitions, whose views come from the partition's layout
+# Hardened partitions, whose views come from the partition's routed layout
 [[macro]]
 name = "carrier_canceller"
+lef = "build/carrier_canceller/views/carrier_canceller.lef"
+gds = "build/carrier_canceller/final.gds"
+lib = { slow = "build/carrier_canceller/views/carrier_canceller_slow.lib", typical = "build/carrier_canceller/views/carrier_canceller_typical.lib", fast = "build/carrier_canceller/views/carrier_canceller_fast.lib" }
 
 # Drivers and loads
 # Clocks come from the chip's clock sources and framer_slot from a repeater at the end of the framer's long

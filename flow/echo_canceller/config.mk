@@ -12,11 +12,12 @@ export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/echo_canceller.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/echo_canceller.sdc
 
 # Partition abstract and estimator SRAMs
-export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/carrier_canceller/flow/results/ihp-sg13g2/carrier_canceller/base
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/carrier_canceller/views
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(PARTITION_VIEWS)/carrier_canceller.lef
-export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+export PARTITION_GDS ?= $(PROJECT_ROOT)/build/carrier_canceller/final.gds
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds $(PARTITION_GDS)
 
 # Corners
 export CORNERS = slow fast
@@ -55,9 +56,43 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
+# Scan: flip-flops swapped and chains stitched after global placement, the ring domain at the end of chain 3
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan.tcl
+export SCAN_CHAINS = 4
+
+# Clock tree, within the library's fan-out limit of 8
+# The tree builder balances the partitions' clock pins against the registers by the clock tree latency in their
+# views. cts.tcl reads the constraints of both modes again on the built tree, so that the port delays count from
+# its mean arrival, and then repairs both.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export FUNCTIONAL_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/echo_canceller_shift.sdc
+
+# Repair
+# Hold aims 0.15 ns past the limit, as in the partition, for the SRAMs' data inputs after extraction.
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.0
+
+# Slew and capacitance repair 20% and 50% inside the limits
+# Sign-off extracts with the maximum RC, about 11% over the flow's, and detailed routes detour where the global
+# routes did not. Without the margins the estimator SRAMs' read outputs came out at 75 fF against their 64 fF
+# limit and a 650 um enable wire at 1.1 ns of slew. With a slew margin of 30%, a repair buffer's 200 um wire past
+# the SRAM gap still reached 1.1 ns.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 50
+
 # Routing
+# antennas.tcl puts a diode beside each partition input and each gate that a partition drives before global routing.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export ANTENNA_CELL = sg13g2_antennanp
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/antennas.tcl
+
+# Fill: plain fill cells before detailed routing, since the decap cells break the Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
