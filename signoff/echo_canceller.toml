@@ -86,3 +86,9 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets while it shifts"
+
+# Decks
+# The kit's extra rules run on one core and took over an hour on a die of this size elsewhere; a release run
+# of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
