@@ -80,6 +80,16 @@ the kit's deck after routing.
      - 0
      - 576,411 of cells
      - ``partition-signoff.rst``
+   * - top-route-1
+     - top, routed partition views
+     - routed, merged GDS, flat timing
+     - +0.549
+     - 0
+     - +0.125 (fast)
+     - 4 edges at global route
+     - 0 (router)
+     - die 2275.68 x 2642.22 um
+     - ``top-route.rst``
    * - function-1
      - top
      - bench, coverage, mutants

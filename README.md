@@ -12,12 +12,12 @@ to find the loop delay and commands the bulk delay to all four partitions at
 once. A framer interleave sends the cleaned carriers east, and a register
 ring configures everything on its own clock.
 
-![Placed top level: four partitions around the band with the estimator SRAMs](runs/top_placed.png)
+![Routed top level: four partitions around the band with the estimator SRAMs](runs/top_routed.png)
 
 The design is **not signed off**. The partition `carrier_canceller` is
 routed and signs off (SIGNOFF PASS, run partition-signoff-2). The top level
-is placed at the target clock with positive setup slack; its clock tree,
-routing, merged GDS, flat timing and sign-off are not done yet.
+is routed with positive setup and hold slack, and flat timing across both
+levels passes; its whole sign-off has not passed yet.
 
 ## Targets and results
 
@@ -29,7 +29,10 @@ routing, merged GDS, flat timing and sign-off are not done yet.
 | partition DRC, LVS, antennas | none | 0, clean, 0 | partition-signoff-2, 9188965 |
 | partition static IR drop | 2.0% | 0.057% (VDD), 0.054% (VSS) | partition-signoff-2, 9188965 |
 | top setup at the slow corner, placed | 8.47 ns, WNS no worse than -0.42 ns | WNS +0.714 ns | top-place-8, 283f060 |
-| top hold, fast corner | 0.05 ns uncertainty | not run (no clock tree yet) | |
+| top setup at the slow corner, routed and extracted | 8.47 ns | slack +0.549 ns | top-route-1, c5bc116 |
+| top hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.125 ns | top-route-1, c5bc116 |
+| flat timing across both levels | same targets | setup +0.552 ns, hold +0.084 ns, both modes | top-route-1, c5bc116 |
+| framer output registers against the mean clock arrival | within 300 ps | -0.059 to -0.011 ns | top-route-1, c5bc116 |
 | carrier throughput (`cycles_per_sample`) | at most 16 | 16.0 | function-1, 96fb201 |
 | delay command latency (`delay_apply_cycles`) | at most 24 | 10, measured at slot resolution | function-1, 96fb201 |
 | recovery after a one-sample delay step (`step_recovery_samples`) | at most 200 | 0 | function-1, 96fb201 |
@@ -38,9 +41,8 @@ routing, merged GDS, flat timing and sign-off are not done yet.
 | total as placed | planned 87,000 cells, 10 SRAMs | about 130,500 cells, 10 SRAMs | trial-synthesis |
 | partition starting utilization | 52% | 52.4% (core 1099.20 x 1092.42 um) | partition-place-8 |
 | plain channels | at most 40 um | 40.000 um | top-place-8 |
-| scan chains | 4 per partition, 4 at the top | 4 per partition stitched; top chains not yet | partition-place-8 |
+| scan chains | 4 per partition, 4 at the top | all stitched; no shift simulation yet | partition-place-8, top-route-1 |
 | top static IR drop | 1.0% | not run | |
-| flat timing across both levels | same targets | not run | |
 | bench coverage | 90% of lines and branches | 99.7% and 99.8% (partition), 99.5% and 99.4% (top) | partition-signoff-2, function-2 |
 | mutants | 26 of 30 and 14 of 20 | top 30 and 20; partition 28 and 20, 2 survivors that no port shows | function-2, 55debda |
 
