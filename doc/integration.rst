@@ -73,7 +73,9 @@ for connection only; the drop is not computed yet.
 Hand-off views
 --------------
 
-The GDS, LEF, Liberty, netlist, SPEF and SDC of the block and of the
-partition are not built yet. The partition's abstract (LEF and slow and fast
-timing views of the placed partition) is built by ``make
-carrier_canceller-abstract`` for the top's placement only.
+``make carrier_canceller-views`` writes the partition's routed GDS, LEF,
+netlist, SPEF and one Liberty view for each of the slow, typical and fast
+corners. ``make echo_canceller-final`` writes the top's DEF, netlist, SPEF
+and its GDS merged with the partition's and the SRAMs'. The top's own LEF
+and Liberty views and a pin map file are not written yet, and the top has
+not passed its sign-off, so treat these views as preliminary.
