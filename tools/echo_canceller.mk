@@ -54,8 +54,8 @@ ECHO_CANCELLER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: echo_canceller-synth echo_canceller-floorplan echo_canceller-place
 .PHONY: echo_canceller-cts echo_canceller-route echo_canceller-final echo_canceller-flat-timing echo_canceller-flat-timing-bad
 
-# Top synthesis
-echo_canceller-synth:
+# Top synthesis, on the routed partition's views
+echo_canceller-synth: carrier_canceller-views
 	mkdir -p $(ECHO_CANCELLER_BUILD)/synth
 	$(GATESYN) tools/synthesize.tcl -top echo_canceller -sdc $(ECHO_CANCELLER_SDC) \
 	    -out $(ECHO_CANCELLER_BUILD)/synth -threads $(ECHO_CANCELLER_THREADS) \
@@ -72,7 +72,7 @@ echo_canceller-synth:
 # Floorplan and power grid
 # The flow does not see changes in the netlist (named with -o) or in the hooks, so those clear its results here.
 ECHO_CANCELLER_HOOKS = $(wildcard flow/echo_canceller/*.tcl) flow/echo_canceller/config.mk
-echo_canceller-floorplan:
+echo_canceller-floorplan: echo_canceller-synth
 	mkdir -p $(ECHO_CANCELLER_RESULTS)
 	if ! cmp -s $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v $(ECHO_CANCELLER_RESULTS)/1_2_yosys.v || \
 	    ! cmp -s $(ECHO_CANCELLER_SDC) $(ECHO_CANCELLER_RESULTS)/1_2_yosys.sdc; then \
@@ -138,7 +138,7 @@ ECHO_CANCELLER_FINAL_SUMMARY = Percentage drop|^Design area|ERROR|No orphan
 # Clock tree, with timing repair on the built tree
 echo_canceller-cts: $(ECHO_CANCELLER_RESULTS)/4_cts.odb
 
-$(ECHO_CANCELLER_BUILD)/cts.key: FORCE
+$(ECHO_CANCELLER_BUILD)/cts.key: echo_canceller-place FORCE
 	$(call key,$@,$(LAYOUT_VERSION) $(ECHO_CANCELLER_THREADS),$(ECHO_CANCELLER_RESULTS)/3_place.odb \
 	    $(ECHO_CANCELLER_LAYOUT_INPUTS))
 
