@@ -46,7 +46,7 @@ define key
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad ci
+.PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -70,6 +70,7 @@ help:
 	@echo "  signoff-function LEVEL=NAME    lock, design, bench, coverage and mutants of a level"
 	@echo "  cases-check                    the committed cases against the model's"
 	@echo "  floorplan-check                floorplan and scan targets of the placed partition"
+	@echo "  signoff                        every level to GDS, the whole sign-off of each and flat timing"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
 	@echo "A stage runs again only when the contents of its inputs change. Tools use $(THREADS) threads."
@@ -252,6 +253,12 @@ placed-check-bad: $(PARTITION_BUILD)/placed.def
 	@grep -q "FAIL: constraint matches nothing" $(BUILD)/placed_check_bad.log \
 		|| { tail -5 $(BUILD)/placed_check_bad.log; echo "placed-check-bad: failed for another reason"; exit 1; }
 	@echo "placed-check-bad: the check rejects a constraint that matches nothing"
+
+# Every level from committed files to GDS, the whole sign-off of each and the project's own timing script
+# The scan shift simulation and the four-state check of the control outputs are not written yet.
+signoff: carrier_canceller-views echo_canceller-flat-timing
+	signoff run signoff/carrier_canceller.toml -j $(THREADS) --out $(BUILD)/carrier_canceller/signoff
+	signoff run signoff/echo_canceller.toml -j $(THREADS) --out $(BUILD)/echo_canceller/signoff
 
 # Landing checks
 ci:
