@@ -70,7 +70,9 @@ help:
 	@echo "  signoff-function LEVEL=NAME    lock, design, bench, coverage and mutants of a level"
 	@echo "  cases-check                    the committed cases against the model's"
 	@echo "  floorplan-check                floorplan and scan targets of the placed partition"
-	@echo "  signoff                        every level to GDS, the whole sign-off of each and flat timing"
+	@echo "  scan-shift-check               flush of all 20 chains of the assembled netlist in shift mode"
+	@echo "  control-x-check                four-state run of the netlist: no control output unknown after reset"
+	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
 	@echo "A stage runs again only when the contents of its inputs change. Tools use $(THREADS) threads."
@@ -254,9 +256,9 @@ placed-check-bad: $(PARTITION_BUILD)/placed.def
 		|| { tail -5 $(BUILD)/placed_check_bad.log; echo "placed-check-bad: failed for another reason"; exit 1; }
 	@echo "placed-check-bad: the check rejects a constraint that matches nothing"
 
-# Every level from committed files to GDS, the whole sign-off of each and the project's own timing script
-# The scan shift simulation and the four-state check of the control outputs are not written yet.
+# Every level from committed files to GDS, the whole sign-off of each and the project's own checks
 signoff: carrier_canceller-views echo_canceller-flat-timing
+	$(MAKE) --no-print-directory scan-shift-check control-x-check
 	signoff run signoff/carrier_canceller.toml -j $(THREADS) --out $(BUILD)/carrier_canceller/signoff
 	signoff run signoff/echo_canceller.toml -j $(THREADS) --out $(BUILD)/echo_canceller/signoff
 
@@ -269,3 +271,6 @@ clean:
 
 # Partition layout after placement, whose rules use the variables above
 include tools/partition_layout.mk
+
+# Scan shift and four-state simulations of the assembled netlist
+include tools/simulation_checks.mk
