@@ -47,10 +47,15 @@ Runs and the review findings
    * - ``framer_pacing``
      - sparsest legal pacing and an illegal one, R8
 
-R1 (scan shift with a long run of zeros) and R5 (two-stage multipliers at the
-slow corner) are covered by the scan shift simulation and by placed timing.
-The scan shift simulation is not written yet. R2 is covered by the sign-off's
-gate-level runs from random and all-ones memory contents.
+R1 (scan shift with a long run of zeros) is covered by the scan shift check
+(``make scan-shift-check``), which flushes 2,000 zeros, 2,000 ones and a
+random pattern through all 20 chains of the routed top with its four
+partitions and compares every bit at the ports. R5 (two-stage multipliers
+at the slow corner) is covered by placed and routed timing. R2 is covered by
+the sign-off's gate-level runs from random and all-ones memory contents.
+``make control-x-check`` runs the routed netlist in four states from X and
+finds no framer or ring control output unknown after reset. Both run
+without cell delays, so hold in shift mode is left to static timing.
 
 The bench starts every run by asserting both resets once with ``test_mode``
 high, which routes each reset root straight from its pin, and then resets
@@ -97,7 +102,8 @@ Known gaps
   fetch that follows its read closely.
 - A register access performed twice is visible only through the
   write-one-to-clear tests.
-- Scan is not simulated: ``scan_en`` and ``test_mode`` are 0 after the
-  power-up reset.
+- The bench itself runs no scan: ``scan_en`` and ``test_mode`` are 0 after
+  the power-up reset. Scan is flushed only on the netlist, without a capture
+  cycle.
 - A realign command in mid-traffic is not modelled, and the partitions
   expect a slot start every 16 cycles once running.

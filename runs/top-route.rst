@@ -81,3 +81,19 @@ exceptions`` passed every group, with setup +0.452 ns and hold +0.118 ns.
 Not run here: DRC, LVS, the sign-off's antenna and routing checks,
 equivalence, crossings, power and IR drop of the top, and a flush simulation
 of the stitched chains.
+
+Scan shift and four-state checks
+--------------------------------
+
+Run ``scan-shift-1`` (``make scan-shift-check control-x-check``, commit
+c47356f) simulated the routed netlists without cell delays::
+
+    scan_out[3] (top chain 3): length 667, returns scan_in[3]
+    scan_out[19] (u_partition3 chain 3): length 1106, returns scan_in[19]
+    25 passed, 0 failed
+    3 passed, 0 failed
+
+The lockup latch before the ring flops adds no cycle, because its gate opens
+while the core clock is low. The check failed on a copy of the netlist with
+one chain connection cut (23 passed, 2 failed), with one flip-flop skipped
+(the chain-length count caught it) and with a missing netlist.

@@ -41,7 +41,7 @@ levels passes; its whole sign-off has not passed yet.
 | total as placed | planned 87,000 cells, 10 SRAMs | about 130,500 cells, 10 SRAMs | trial-synthesis |
 | partition starting utilization | 52% | 52.4% (core 1099.20 x 1092.42 um) | partition-place-8 |
 | plain channels | at most 40 um | 40.000 um | top-place-8 |
-| scan chains | 4 per partition, 4 at the top | all stitched; no shift simulation yet | partition-place-8, top-route-1 |
+| scan chains | 4 per partition, 4 at the top | all 20 stitched and flushed bit for bit at the ports | top-route-1, scan-shift-1, c47356f |
 | top static IR drop | 1.0% | not run | |
 | bench coverage | 90% of lines and branches | 99.7% and 99.8% (partition), 99.5% and 99.4% (top) | partition-signoff-2, function-2 |
 | mutants | 26 of 30 and 14 of 20 | top 30 and 20; partition 28 and 20, 2 survivors that no port shows | function-2, 55debda |
