@@ -22,6 +22,7 @@ name = "carrier_canceller"
 lef = "build/carrier_canceller/views/carrier_canceller.lef"
 gds = "build/carrier_canceller/final.gds"
 lib = { slow = "build/carrier_canceller/views/carrier_canceller_slow.lib", typical = "build/carrier_canceller/views/carrier_canceller_typical.lib", fast = "build/carrier_canceller/views/carrier_canceller_fast.lib" }
+report = "build/carrier_canceller/signoff/report.json"
 
 # Drivers and loads
 # Clocks come from the chip's clock sources and framer_slot from a repeater at the end of the framer's long
@@ -92,3 +93,37 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds the r
 # of over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# Lockup latch before the ring-domain flops at the end of chain 3
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "the lockup latch holds chain data for half a cycle where chain 3 passes from core_clk to ring_clk flops"
+
+# Register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.acknowledge_toggle", "u_register_bridge.request_toggle"]
+reason = "two-phase handshake toggles, each through a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage_last", "u_ring_reset.stage_last"]
+reason = "each reset root reaches the other domain only through a reset synchronizer there, so either reset clears both sides of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.hold_address", "u_register_bridge.hold_block", "u_register_bridge.hold_data", "u_register_bridge.hold_write"]
+reason = "request holding registers load only while the bridge is idle and are read in the core domain only after the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.core_read_data"]
+to = ["u_register_bridge.read_data"]
+reason = "read data holds from before the acknowledge toggle until the next request, and the ring side captures it after the synchronized acknowledge changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_register_bridge.u_ring_side_reset.stage_last"]
+to = ["scan_out"]
+reason = "the last flop of chain 3 drives scan_out[3], which carries shift data only; nothing reads the port in functional mode"
