@@ -90,6 +90,16 @@ the kit's deck after routing.
      - 0 (router)
      - die 2275.68 x 2642.22 um
      - ``top-route.rst``
+   * - top-signoff-1
+     - top
+     - whole sign-off: structure, crossings and lvs failed
+     - +0.452 (sign-off)
+     - 0
+     - +0.118
+     - 0
+     - not finished
+     - 
+     - ``top-signoff.rst``
    * - function-1
      - top
      - bench, coverage, mutants

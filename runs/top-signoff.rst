@@ -1,0 +1,39 @@
+First whole sign-off of the top
+===============================
+
+Run ``top-signoff-1`` rebuilt both levels from a clean checkout of commit
+2529e90 (``make echo_canceller-final``) and ran ``signoff run
+signoff/echo_canceller.toml`` whole on 6 threads, with the kit's extra DRC
+rules left out as a release run of this size does.
+
+::
+
+    FAIL  structure    5 of 6 items passed
+            fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_latch
+    FAIL  crossings    3 of 4 items passed
+            fail unlisted/func: 1055 crossings with no [[crossing]] entry: u_core_reset.stage_last (core_clk) to ...
+    ERROR lvs          11 of 12 items passed
+            error inside/carrier_canceller: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Every other check that had finished passed: slack (45 items), clocks,
+electrical, sdc, constrained, exceptions, equiv, rtl, gatesim, bench,
+coverage, mutants, placement, macros, grid, routing, antenna, power and ir.
+
+Cause and fix:
+
+- The lockup latch before the ring-domain flops of chain 3 was not listed.
+  It is now listed under ``[[allow]]`` with its reason.
+- The register bridge's crossings had no entries. The request and
+  acknowledge toggles are synchronizers, the reset roots reach the other
+  domain through reset synchronizers, the holding registers and the read
+  data are qualified by the synchronized toggles, and the end of chain 3
+  drives ``scan_out[3]``, which nothing reads in functional mode. With these
+  entries, ``--only structure,crossings`` passed on the same layout (9 of 9
+  crossing items, commit da256b9).
+- LVS could not take the partition as clean, because this checkout had not
+  signed the partition off. The partition's macro entry now names the
+  report of its own sign-off, which ``make signoff`` writes before the top's.
+  The whole top has not been run again since, so lvs and the run record stay
+  in ``signoff/pending``.
+
+DRC of the merged top had not finished when these notes were written.
