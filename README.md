@@ -17,7 +17,10 @@ ring configures everything on its own clock.
 The design is **not signed off**. The partition `carrier_canceller` is
 routed and signs off (SIGNOFF PASS, run partition-signoff-2). The top level
 is routed with positive setup and hold slack, and flat timing across both
-levels passes; its whole sign-off has not passed yet.
+levels passes. Its first whole sign-off (run top-signoff-1) failed on an
+unlisted lockup latch and unlisted bridge crossings, both listed since, and
+on LVS of the partition macro, which needs the partition's own sign-off
+report in the same build; `signoff/pending` lists what is open.
 
 ## Targets and results
 
