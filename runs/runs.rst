@@ -92,12 +92,12 @@ the kit's deck after routing.
      - ``top-route.rst``
    * - top-signoff-1
      - top
-     - whole sign-off: structure, crossings and lvs failed
+     - whole sign-off: structure, crossings, drc, lvs, levels failed
      - +0.452 (sign-off)
      - 0
      - +0.118
      - 0
-     - not finished
+     - 4,096 (metal1_pin_Offgrid)
      - 
      - ``top-signoff.rst``
    * - function-1

@@ -36,4 +36,18 @@ Cause and fix:
   The whole top has not been run again since, so lvs and the run record stay
   in ``signoff/pending``.
 
-DRC of the merged top had not finished when these notes were written.
+The run ended after 61 minutes (9.8 GB at most) with two more failures::
+
+    FAIL  drc          3 of 4 items passed, 3663 s
+            fail rule/metal1_pin_Offgrid: 4096 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (2125.02, 2464.01) in echo_canceller, ...
+    FAIL  levels       0 of 1 items passed
+            fail carrier_canceller: no run of its own has judged this GDS
+    SIGNOFF FAIL echo_canceller (not signed off): 25 passed; failed: structure, crossings, drc, lvs, levels, record
+
+The DRC markers are Metal1 pin shapes in the top cell of the merged GDS, in
+the area of ``u_partition1``. Their cause is not found yet. The merge brings
+the partition's GDS, which carries its own standard cells, so pin shapes may
+be drawn a second time with the partition's placement transform; the
+partition's own DRC was clean. ``levels``, like LVS, needs the partition's
+own sign-off of the same GDS in the same build, which ``make signoff`` now
+runs first.

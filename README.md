@@ -19,8 +19,9 @@ routed and signs off (SIGNOFF PASS, run partition-signoff-2). The top level
 is routed with positive setup and hold slack, and flat timing across both
 levels passes. Its first whole sign-off (run top-signoff-1) failed on an
 unlisted lockup latch and unlisted bridge crossings, both listed since, and
-on LVS of the partition macro, which needs the partition's own sign-off
-report in the same build; `signoff/pending` lists what is open.
+on LVS and the levels check, which need the partition's own sign-off in the
+same build, and on 4,096 off-grid Metal1 pin markers in the merged GDS;
+`signoff/pending` lists what is open.
 
 ## Targets and results
 
