@@ -52,7 +52,8 @@ ECHO_CANCELLER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(abspath $(ECHO_CANCELLER_RESULTS))/1_2_yosys.sdc
 
 .PHONY: echo_canceller-synth echo_canceller-floorplan echo_canceller-place
-.PHONY: echo_canceller-cts echo_canceller-route echo_canceller-final echo_canceller-flat-timing echo_canceller-flat-timing-bad
+.PHONY: echo_canceller-cts echo_canceller-route echo_canceller-final echo_canceller-views
+.PHONY: echo_canceller-flat-timing echo_canceller-flat-timing-bad
 
 # Top synthesis, on the routed partition's views
 echo_canceller-synth: carrier_canceller-views
@@ -71,7 +72,9 @@ echo_canceller-synth: carrier_canceller-views
 
 # Floorplan and power grid
 # The flow does not see changes in the netlist (named with -o) or in the hooks, so those clear its results here.
-ECHO_CANCELLER_HOOKS = $(wildcard flow/echo_canceller/*.tcl) flow/echo_canceller/config.mk
+# views.tcl runs after the flow, so the views' key alone holds it.
+ECHO_CANCELLER_HOOKS = $(filter-out flow/echo_canceller/views.tcl,$(wildcard flow/echo_canceller/*.tcl)) \
+    flow/echo_canceller/config.mk
 echo_canceller-floorplan: echo_canceller-synth
 	mkdir -p $(ECHO_CANCELLER_RESULTS)
 	if ! cmp -s $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v $(ECHO_CANCELLER_RESULTS)/1_2_yosys.v || \
@@ -204,6 +207,32 @@ $(ECHO_CANCELLER_BUILD)/final.gds: $(ECHO_CANCELLER_BUILD)/final.key
 	    $(ECHO_CANCELLER_BUILD)/routed_picture.tcl > $(ECHO_CANCELLER_BUILD)/routed_picture.log 2>&1 || \
 	    { tail -n 20 $(ECHO_CANCELLER_BUILD)/routed_picture.log; exit 1; }
 	cp $(ECHO_CANCELLER_RESULTS)/6_final.gds $@
+
+# Abstract of the routed top: LEF and a timing view for each corner, each corner in a session of its own
+# The views are written from the functional SDC without its driving cells, which would otherwise enter every arc.
+# Some set_driving_cell commands run over two lines, so awk drops each one up to its closing bracket.
+ECHO_CANCELLER_VIEWS = $(ECHO_CANCELLER_BUILD)/views
+
+# $(call echo_canceller_view,CORNER)
+echo_canceller_view = VIEWS_CORNER=$(1) VIEWS_LIBRARIES="$(call echo_canceller_libraries_with_partition,$(1))" \
+    VIEWS_ODB=$(abspath $(ECHO_CANCELLER_RESULTS))/6_final.odb VIEWS_SPEF=$(abspath $(ECHO_CANCELLER_BUILD))/final.spef \
+    VIEWS_SDC=$(abspath $(ECHO_CANCELLER_VIEWS))/views.sdc VIEWS_DIR=$(abspath $(ECHO_CANCELLER_VIEWS)) \
+    $(LAYPNR) -threads $(ECHO_CANCELLER_THREADS) -no_init -exit -log $(ECHO_CANCELLER_VIEWS)/$(1).log \
+    flow/echo_canceller/views.tcl > /dev/null || { tail -n 20 $(ECHO_CANCELLER_VIEWS)/$(1).log; exit 1; }
+
+echo_canceller-views: $(ECHO_CANCELLER_VIEWS)/echo_canceller_fast.lib
+
+$(ECHO_CANCELLER_BUILD)/views.key: $(ECHO_CANCELLER_BUILD)/final.gds FORCE
+	$(call key,$@,$(LAYOUT_VERSION) $(ECHO_CANCELLER_THREADS),$(ECHO_CANCELLER_RESULTS)/6_final.odb \
+	    $(ECHO_CANCELLER_BUILD)/final.spef flow/echo_canceller/views.tcl $(ECHO_CANCELLER_LAYOUT_INPUTS))
+
+$(ECHO_CANCELLER_VIEWS)/echo_canceller_fast.lib: $(ECHO_CANCELLER_BUILD)/views.key
+	rm -rf $(ECHO_CANCELLER_VIEWS)
+	mkdir -p $(ECHO_CANCELLER_VIEWS)
+	awk '/^set_driving_cell/ { skip = 1 } !skip; skip && /\]$$/ { skip = 0 }' $(ECHO_CANCELLER_SDC) \
+	    > $(ECHO_CANCELLER_VIEWS)/views.sdc
+	@$(foreach corner,$(ECHO_CANCELLER_CORNERS),$(call echo_canceller_view,$(corner));)
+	@grep -h "^views.tcl" $(foreach corner,$(ECHO_CANCELLER_CORNERS),$(ECHO_CANCELLER_VIEWS)/$(corner).log)
 
 # Flat timing across both levels
 # Each level's final netlist and extracted wires, the partitions' on their instance paths, at the slow and the fast
