@@ -47,6 +47,7 @@ define key
 endef
 
 .PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
+.PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -64,6 +65,9 @@ help:
 	@echo "  echo_canceller-bench           the top's bench on the RTL, once for each set of plusargs"
 	@echo "  echo_canceller-place           floorplan, scan chains and placement of the top on the partition's views"
 	@echo "  echo_canceller-cts, -route, -final   clock tree, routing, and the top's DEF, netlist and merged GDS"
+	@echo "  echo_canceller-views           the top's LEF and its slow, typical and fast timing views"
+	@echo "  echo_canceller-pin-map         the top's pin map as CSV and table, with each pin checked against its edge"
+	@echo "  echo_canceller-pin-map-bad     the pin map seen to fail on a copy of the DEF with three broken pins"
 	@echo "  echo_canceller-flat-timing     flat timing of both levels at the slow and fast corner in func and shift mode"
 	@echo "  echo_canceller-flat-timing-bad the flat timing seen to fail without a partition's SPEF"
 	@echo "  signoff-early LEVEL=NAME       early sign-off of a level's constraints (carrier_canceller, echo_canceller)"
@@ -255,6 +259,32 @@ placed-check-bad: $(PARTITION_BUILD)/placed.def
 	@grep -q "FAIL: constraint matches nothing" $(BUILD)/placed_check_bad.log \
 		|| { tail -5 $(BUILD)/placed_check_bad.log; echo "placed-check-bad: failed for another reason"; exit 1; }
 	@echo "placed-check-bad: the check rejects a constraint that matches nothing"
+
+# Pin map of the top, checked against the edges of the interface description
+PIN_MAP = $(ECHO_CANCELLER_BUILD)/pin_map
+
+echo_canceller-pin-map: $(PIN_MAP).csv
+
+$(PIN_MAP).csv: $(ECHO_CANCELLER_BUILD)/final.gds scripts/pin_map.py doc/interface.rst
+	python3 scripts/pin_map.py --def $(ECHO_CANCELLER_BUILD)/final.def --ports doc/interface.rst \
+		--csv $@ --rst $(PIN_MAP).rst
+
+# Pin map seen to fail on a copy of the top's DEF with a pin on the wrong edge, one off the edge and one without a shape
+PIN_MAP_BAD = $(ECHO_CANCELLER_BUILD)/pin_map_bad
+
+echo_canceller-pin-map-bad: $(ECHO_CANCELLER_BUILD)/final.gds
+	@rm -rf $(PIN_MAP_BAD)
+	@mkdir -p $(PIN_MAP_BAD)
+	python3 scripts/break_pins.py --def $(ECHO_CANCELLER_BUILD)/final.def --out $(PIN_MAP_BAD)/final.def \
+		--wrong-edge conv_valid --off-edge framer_valid --no-shape ring_in_frame
+	@if python3 scripts/pin_map.py --def $(PIN_MAP_BAD)/final.def --ports doc/interface.rst \
+		--csv $(PIN_MAP_BAD)/pin_map.csv --rst $(PIN_MAP_BAD)/pin_map.rst > $(PIN_MAP_BAD)/pin_map.log 2>&1; then \
+		cat $(PIN_MAP_BAD)/pin_map.log; echo "echo_canceller-pin-map-bad: the pin map passed three broken pins"; exit 1; fi
+	@for fault in "conv_valid is on the east edge" "framer_valid at .* touches no die edge" "ring_in_frame has no pin shape"; do \
+		grep -q "FAIL: $$fault" $(PIN_MAP_BAD)/pin_map.log || { cat $(PIN_MAP_BAD)/pin_map.log; \
+		echo "echo_canceller-pin-map-bad: no fault '$$fault'"; exit 1; }; done
+	@test ! -e $(PIN_MAP_BAD)/pin_map.csv || { echo "echo_canceller-pin-map-bad: a map was written"; exit 1; }
+	@echo "echo_canceller-pin-map-bad: the pin map rejects a pin on the wrong edge, one off the edge and one without a shape"
 
 # Every level from committed files to GDS, the whole sign-off of each and the project's own checks
 signoff: carrier_canceller-views echo_canceller-flat-timing
