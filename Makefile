@@ -47,7 +47,7 @@ define key
 endef
 
 .PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
-.PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad
+.PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -68,6 +68,7 @@ help:
 	@echo "  echo_canceller-views           the top's LEF and its slow, typical and fast timing views"
 	@echo "  echo_canceller-pin-map         the top's pin map as CSV and table, with each pin checked against its edge"
 	@echo "  echo_canceller-pin-map-bad     the pin map seen to fail on a copy of the DEF with three broken pins"
+	@echo "  handoff                        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the pin map"
 	@echo "  echo_canceller-flat-timing     flat timing of both levels at the slow and fast corner in func and shift mode"
 	@echo "  echo_canceller-flat-timing-bad the flat timing seen to fail without a partition's SPEF"
 	@echo "  signoff-early LEVEL=NAME       early sign-off of a level's constraints (carrier_canceller, echo_canceller)"
@@ -285,6 +286,25 @@ echo_canceller-pin-map-bad: $(ECHO_CANCELLER_BUILD)/final.gds
 		echo "echo_canceller-pin-map-bad: no fault '$$fault'"; exit 1; }; done
 	@test ! -e $(PIN_MAP_BAD)/pin_map.csv || { echo "echo_canceller-pin-map-bad: a map was written"; exit 1; }
 	@echo "echo_canceller-pin-map-bad: the pin map rejects a pin on the wrong edge, one off the edge and one without a shape"
+
+# Hand-off views of both levels
+# Each level's GDS, LEF, Liberty of each corner, final netlist, SPEF and the SDC of both modes, and the top's pin map.
+# $(call hand_off,LEVEL,BUILD_DIR,VIEWS_DIR,SPEF)
+HANDOFF = $(BUILD)/handoff
+hand_off = mkdir -p $(HANDOFF)/$(1) && \
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
+	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v && \
+	cp $(4) $(HANDOFF)/$(1)/$(1).spef && \
+	cp $(3)/$(1).lef $(foreach corner,slow typical fast,$(3)/$(1)_$(corner).lib) \
+		constraints/$(1).sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+
+handoff: carrier_canceller-views echo_canceller-views echo_canceller-pin-map
+	rm -rf $(HANDOFF)
+	$(call hand_off,carrier_canceller,$(PARTITION_BUILD),$(PARTITION_VIEWS),$(PARTITION_RESULTS)/6_final.spef)
+	$(call hand_off,echo_canceller,$(ECHO_CANCELLER_BUILD),$(ECHO_CANCELLER_VIEWS),$(ECHO_CANCELLER_BUILD)/final.spef)
+	cp $(PIN_MAP).csv $(HANDOFF)/echo_canceller/echo_canceller_pins.csv
+	cp $(PIN_MAP).rst $(HANDOFF)/echo_canceller/echo_canceller_pins.rst
+	@for file in $(HANDOFF)/*/*; do echo "handoff: $$file $$(wc -c < $$file) bytes"; done
 
 # Every level from committed files to GDS, the whole sign-off of each and the project's own checks
 signoff: carrier_canceller-views echo_canceller-flat-timing
