@@ -14,7 +14,8 @@ on the west edge, the framer bus and the scan outputs on the east edge, and
 the ring on the south edge in the middle. Place it with the converter block
 against its west edge. The framer sits at the chip's far corner, so route
 ``framer_slot`` and the framer bus with repeaters and keep the delays within
-the budgets below.
+the budgets below. The pin map among the hand-off views gives each pin's edge,
+layer and position.
 
 The chip carries two of these blocks, one per antenna branch. Give them
 different ``ring_node_id`` values and chain them on one ring.
@@ -73,9 +74,56 @@ for connection only; the drop is not computed yet.
 Hand-off views
 --------------
 
-``make carrier_canceller-views`` writes the partition's routed GDS, LEF,
-netlist, SPEF and one Liberty view for each of the slow, typical and fast
-corners. ``make echo_canceller-final`` writes the top's DEF, netlist, SPEF
-and its GDS merged with the partition's and the SRAMs'. The top's own LEF
-and Liberty views and a pin map file are not written yet, and the top has
-not passed its sign-off, so treat these views as preliminary.
+``make handoff`` writes the views of both levels and collects them in
+``build/handoff/carrier_canceller`` and ``build/handoff/echo_canceller``. It
+builds what is missing of each level's layout first. The files are named after
+the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it holds
+     - target that writes it
+   * - ``LEVEL.gds``
+     - the routed layout; the top's holds the partition's and the
+       estimator SRAMs' layouts
+     - ``carrier_canceller-final``, ``echo_canceller-final``
+   * - ``LEVEL.lef``
+     - the abstract, with each layer that the level uses obstructed over the
+       whole block
+     - ``carrier_canceller-views``, ``echo_canceller-views``
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C, on the extracted wires
+     - ``carrier_canceller-views``, ``echo_canceller-views``
+   * - ``LEVEL.v``
+     - the final netlist
+     - ``carrier_canceller-final``, ``echo_canceller-final``
+   * - ``LEVEL.spef``
+     - the extracted wires of the level, without the partition's inside the top
+     - ``carrier_canceller-final``, ``echo_canceller-final``
+   * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of the functional and the scan shift mode, as
+       committed in ``constraints/``
+     - ``handoff``
+   * - ``echo_canceller_pins.csv``, ``echo_canceller_pins.rst``
+     - the top's pin map: port, direction, bit, edge, layer and the pin's
+       centre in um from the die's lower left corner
+     - ``echo_canceller-pin-map``
+
+Each timing view is written in a session of its own from the functional
+constraints without their driving cells, so its arcs assume no driver. Add
+your own drivers when you time the block. The top's views leave out the clock
+crossing exceptions, so their arcs across the two clocks may be tighter than
+the layout's. The SDC files source the sign-off's ``sdc.tcl`` from its
+installed path for the port budgets, so you need the sign-off installed to
+read them.
+
+``make echo_canceller-pin-map`` fails if a port has no pin shape, if a pin
+does not touch the die's edge, or if it sits on another edge than the top
+ports table of the interface description gives.
+``make echo_canceller-pin-map-bad`` shows it failing on a copy of the DEF with
+three broken pins.
+
+The top has not passed its sign-off, so treat these views as preliminary.
