@@ -47,6 +47,7 @@ define key
 endef
 
 .PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
+.PHONY: em-check em-check-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -72,6 +73,8 @@ help:
 	@echo "  floorplan-check                floorplan and scan targets of the placed partition"
 	@echo "  scan-shift-check               flush of all 20 chains of the assembled netlist in shift mode"
 	@echo "  control-x-check                four-state run of the netlist: no control output unknown after reset"
+	@echo "  em-check LEVEL=NAME            current of each supply grid segment of a level's sign-off against the LEF's limit"
+	@echo "  em-check-bad                   the current check seen to fail on a rail over its limit"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
@@ -255,6 +258,26 @@ placed-check-bad: $(PARTITION_BUILD)/placed.def
 	@grep -q "FAIL: constraint matches nothing" $(BUILD)/placed_check_bad.log \
 		|| { tail -5 $(BUILD)/placed_check_bad.log; echo "placed-check-bad: failed for another reason"; exit 1; }
 	@echo "placed-check-bad: the check rejects a constraint that matches nothing"
+
+# Supply grid currents of a level's sign-off against the LEF's limits, and the check seen to fail on a bad input
+PARTITION_LEF = $(PARTITION_BUILD)/views/carrier_canceller.lef
+EM_IR = $(BUILD)/$(LEVEL)/signoff/ir
+EM_DEF = $(BUILD)/$(LEVEL)/final.def
+EM_LEFS_carrier_canceller = $(call lefs,$(PARTITION_SRAMS))
+EM_LEFS_echo_canceller = $(call lefs,$(TOP_SRAMS)) $(PARTITION_LEF)
+
+em-check:
+	@test -n "$(filter $(LEVEL),carrier_canceller echo_canceller)" || { echo "em-check: LEVEL is carrier_canceller or echo_canceller"; exit 1; }
+	python3 scripts/check_em.py --ir $(EM_IR) --def $(EM_DEF) $(addprefix --lef ,$(EM_LEFS_$(LEVEL)))
+
+em-check-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_em.py --ir tests/cases/em_bad/ir --def tests/cases/em_bad/final.def \
+		$(addprefix --lef ,$(CELL_LEFS)) > $(BUILD)/em_bad.log 2>&1; then \
+		cat $(BUILD)/em_bad.log; echo "em-check-bad: the check passed a rail over its limit"; exit 1; fi
+	@grep -q "check_em: Metal1: FAIL: .*, 1 over" $(BUILD)/em_bad.log && ! grep -q "input: FAIL" $(BUILD)/em_bad.log \
+		|| { cat $(BUILD)/em_bad.log; echo "em-check-bad: failed for another reason"; exit 1; }
+	@echo "em-check-bad: the check rejects the Metal1 rail over its limit"
 
 # Every level from committed files to GDS, the whole sign-off of each and the project's own checks
 signoff: carrier_canceller-views echo_canceller-flat-timing
