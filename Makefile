@@ -47,7 +47,7 @@ define key
 endef
 
 .PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
-.PHONY: em-check em-check-bad
+.PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -75,6 +75,8 @@ help:
 	@echo "  control-x-check                four-state run of the netlist: no control output unknown after reset"
 	@echo "  em-check LEVEL=NAME            current of each supply grid segment of a level's sign-off against the LEF's limit"
 	@echo "  em-check-bad                   the current check seen to fail on a rail over its limit"
+	@echo "  floorplan-measure              the partition's starting utilization and outline and the top's channels"
+	@echo "  floorplan-measure-bad          the floorplan figures seen to fail on a channel too wide"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
@@ -278,6 +280,27 @@ em-check-bad:
 	@grep -q "check_em: Metal1: FAIL: .*, 1 over" $(BUILD)/em_bad.log && ! grep -q "input: FAIL" $(BUILD)/em_bad.log \
 		|| { cat $(BUILD)/em_bad.log; echo "em-check-bad: failed for another reason"; exit 1; }
 	@echo "em-check-bad: the check rejects the Metal1 rail over its limit"
+
+# Floorplan figures of the final DEFs, and the measure seen to fail on a bad input
+MEASURE_PARTITION_DEF = $(PARTITION_BUILD)/final.def
+MEASURE_NETLIST = $(PARTITION_SYNTH)/carrier_canceller.v
+MEASURE_TOP_DEF = $(TOP_BUILD)/final.def
+MEASURE_BAD = tests/cases/floorplan_measure_bad
+
+floorplan-measure:
+	python3 scripts/measure_floorplan.py --partition-def $(MEASURE_PARTITION_DEF) --netlist $(MEASURE_NETLIST) \
+		--top-def $(MEASURE_TOP_DEF) $(addprefix --lef ,$(call lefs,$(TOP_SRAMS)) $(PARTITION_LEF))
+
+floorplan-measure-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/measure_floorplan.py --partition-def $(MEASURE_BAD)/partition.def --netlist $(MEASURE_BAD)/synth.v \
+		--top-def $(MEASURE_BAD)/top.def $(addprefix --lef ,$(call lefs,$(TOP_SRAMS)) $(MEASURE_BAD)/carrier_canceller.lef) \
+		> $(BUILD)/floorplan_measure_bad.log 2>&1; then \
+		cat $(BUILD)/floorplan_measure_bad.log; echo "floorplan-measure-bad: the measure passed a channel too wide"; exit 1; fi
+	@grep -q "channel u_partition0 u_partition1: FAIL" $(BUILD)/floorplan_measure_bad.log \
+		&& [ $$(grep -c ": FAIL: " $(BUILD)/floorplan_measure_bad.log) -eq 1 ] \
+		|| { cat $(BUILD)/floorplan_measure_bad.log; echo "floorplan-measure-bad: failed for another reason"; exit 1; }
+	@echo "floorplan-measure-bad: the measure rejects the 60 um channel between u_partition0 and u_partition1"
 
 # Every level from committed files to GDS, the whole sign-off of each and the project's own checks
 signoff: carrier_canceller-views echo_canceller-flat-timing
