@@ -47,7 +47,7 @@ define key
 endef
 
 .PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
-.PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad
+.PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -77,6 +77,8 @@ help:
 	@echo "  em-check-bad                   the current check seen to fail on a rail over its limit"
 	@echo "  floorplan-measure              the partition's starting utilization and outline and the top's channels"
 	@echo "  floorplan-measure-bad          the floorplan figures seen to fail on a channel too wide"
+	@echo "  delay-path-check               register stages from the decision register to each partition's delay ports"
+	@echo "  delay-path-check-bad           the stage count seen to fail on a partition one stage late"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
@@ -301,6 +303,23 @@ floorplan-measure-bad:
 		&& [ $$(grep -c ": FAIL: " $(BUILD)/floorplan_measure_bad.log) -eq 1 ] \
 		|| { cat $(BUILD)/floorplan_measure_bad.log; echo "floorplan-measure-bad: failed for another reason"; exit 1; }
 	@echo "floorplan-measure-bad: the measure rejects the 60 um channel between u_partition0 and u_partition1"
+
+# Register stages of the delay command in the top's netlist, and the count seen to fail on a bad input
+DELAY_PATH_NETLIST = $(TOP_BUILD)/final.v
+
+delay-path-check:
+	python3 scripts/check_delay_path.py --netlist $(DELAY_PATH_NETLIST) \
+		$(addprefix --lef ,$(call lefs,$(TOP_SRAMS)) $(PARTITION_LEF))
+
+delay-path-check-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_delay_path.py --netlist tests/cases/delay_path_bad/final.v \
+		$(addprefix --lef ,$(CELL_LEFS) tests/cases/delay_path_bad/carrier_canceller.lef) > $(BUILD)/delay_path_bad.log 2>&1; then \
+		cat $(BUILD)/delay_path_bad.log; echo "delay-path-check-bad: the check passed a partition one stage late"; exit 1; fi
+	@grep -q "u_partition3: FAIL: .*; delay_load 2$$" $(BUILD)/delay_path_bad.log && grep -q "same depth: FAIL" $(BUILD)/delay_path_bad.log \
+		&& [ $$(grep -c ": FAIL: " $(BUILD)/delay_path_bad.log) -eq 2 ] \
+		|| { cat $(BUILD)/delay_path_bad.log; echo "delay-path-check-bad: failed for another reason"; exit 1; }
+	@echo "delay-path-check-bad: the check rejects u_partition3's delay_load two stages from the decision register"
 
 # Every level from committed files to GDS, the whole sign-off of each and the project's own checks
 signoff: carrier_canceller-views echo_canceller-flat-timing
