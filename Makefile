@@ -322,10 +322,14 @@ delay-path-check-bad:
 	@echo "delay-path-check-bad: the check rejects u_partition3's delay_load two stages from the decision register"
 
 # Every level from committed files to GDS, the whole sign-off of each and the project's own checks
+# The grid current, floorplan and delay stage checks read what the sign-off runs leave, so they run after them.
 signoff: carrier_canceller-views echo_canceller-flat-timing
 	$(MAKE) --no-print-directory scan-shift-check control-x-check
 	signoff run signoff/carrier_canceller.toml -j $(THREADS) --out $(BUILD)/carrier_canceller/signoff
 	signoff run signoff/echo_canceller.toml -j $(THREADS) --out $(BUILD)/echo_canceller/signoff
+	$(MAKE) --no-print-directory em-check LEVEL=carrier_canceller
+	$(MAKE) --no-print-directory em-check LEVEL=echo_canceller
+	$(MAKE) --no-print-directory floorplan-measure delay-path-check
 
 # Landing checks
 ci:
