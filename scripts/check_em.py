@@ -37,6 +37,10 @@ class Shapes:
         return found
 
 
+def area(rect):
+    return (rect[2] - rect[0]) * (rect[3] - rect[1])
+
+
 def inside(rect, x, y):
     return rect[0] - TOLERANCE <= x <= rect[2] + TOLERANCE and rect[1] - TOLERANCE <= y <= rect[3] + TOLERANCE
 
@@ -152,6 +156,7 @@ def add_via(shapes, placements, library, name, via, point):
         raise ParseError(f"via {name} has layers {via['layers']}, not two metals and a cut")
     cut = cut_layers[0]
     cuts = via["cuts"] if via["cuts"] is not None else len(via["rects"].get(cut, []))
+    cut_area = via.get("cut_area") or area(via["rects"][cut][0])
     bottom, top = sorted(metals, key=library.layers.index)
     placed = {}
     for layer in metals:
@@ -159,7 +164,7 @@ def add_via(shapes, placements, library, name, via, point):
         placed[layer] = boxes
         for box in boxes:
             shapes.add(layer, box, "via metal")
-    placement = {"name": name, "point": point, "cut": cut, "cuts": cuts, "bottom": placed[bottom],
+    placement = {"name": name, "point": point, "cut": cut, "cuts": cuts, "cut_area": cut_area, "bottom": placed[bottom],
                  "top": placed[top], "segments": 0}
     for box in placed[bottom] + placed[top]:
         for i in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
@@ -324,6 +329,7 @@ def run(arguments):
     over = defaultdict(int)
     count = defaultdict(int)
     single = {}
+    by_area = {}
     assumed = defaultdict(int)
     for net, layer, current, width, placement, start, end in segments:
         if layer not in library.current_density:
@@ -335,13 +341,17 @@ def run(arguments):
         else:
             if placement is None:
                 cuts = 1.0
+                cut_area = library.cut_width.get(layer, 0.0) ** 2
                 assumed[layer] += 1
             else:
                 cuts = placement["cuts"] / placement["segments"]
+                cut_area = placement["cut_area"]
             ratio = current / (limit * cuts)
             detail = f"{current:.4f} mA on {cuts:.3g} cuts, limit {limit:g} mA per cut"
-            if current / limit > single.get(layer, (0.0,))[0]:
-                single[layer] = (current / limit, net, start)
+            if current / limit > single.get(layer, 0.0):
+                single[layer] = current / limit
+            if cut_area and ratio / cut_area > by_area.get(layer, 0.0):
+                by_area[layer] = ratio / cut_area
         count[layer] += 1
         if ratio > 1.0:
             over[layer] += 1
@@ -355,7 +365,8 @@ def run(arguments):
         line = (f"check_em: {layer}: {'FAIL' if over[layer] else 'PASS'}: {count[layer]} segments, worst {ratio:.3f} "
                 f"of the limit ({net} at {start[0]:.3f} {start[1]:.3f}, {detail}), {over[layer]} over")
         if layer in single:
-            line += f"; {single[layer][0]:.3f} if every via segment had one cut"
+            line += (f"; {single[layer]:.3f} if every via segment had one cut, "
+                     f"{by_area.get(layer, 0.0):.3f} if the limit were per um2 of cut")
         if assumed[layer]:
             line += f"; {assumed[layer]} segments on no via of the DEF taken as one cut"
         print(line)

@@ -13,6 +13,7 @@ class Library:
         self.layers = []
         self.kinds = {}
         self.current_density = {}
+        self.cut_width = {}
         self.vias = {}
         self.macros = {}
         self.sites = {}
@@ -73,6 +74,8 @@ def read_layer(path, library, name, body):
     if name not in library.kinds:
         library.layers.append(name)
     library.kinds[name] = kind
+    if kind == "CUT" and "WIDTH" in upper:
+        library.cut_width[name] = float(body[upper.index("WIDTH") + 1])
     for index, word in enumerate(upper):
         if word == "DCCURRENTDENSITY" and index + 2 < len(upper) and upper[index + 1] == "AVERAGE":
             try:
@@ -234,7 +237,7 @@ def generated_via(name, groups, units):
         top: [(origin[0] + offset[2] - half_x - enclosure[2], origin[1] + offset[3] - half_y - enclosure[3],
                origin[0] + offset[2] + half_x + enclosure[2], origin[1] + offset[3] + half_y + enclosure[3])],
     }
-    return {"layers": [bottom, cut, top], "cuts": rows * columns, "rects": rects}
+    return {"layers": [bottom, cut, top], "cuts": rows * columns, "cut_area": cut_width * cut_height, "rects": rects}
 
 
 def components(layout):
