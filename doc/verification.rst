@@ -90,9 +90,127 @@ Two partition mutants survive, and no test at the ports can show them:
   memory, so no output changes. The RTL's own ``write_after_reads``
   assertion does catch it, but the mutant check removes assertions.
 
+Own checks after sign-off
+-------------------------
+
+The sign-off command does not measure three targets, so the project checks
+them with scripts of its own. ``make signoff`` runs them after both sign-off
+runs, because they read what those runs leave. Each has a twin that you can
+run at any time to see it fail on a small bad input from ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - seen to fail by
+   * - ``em-check LEVEL=NAME``
+     - ``scripts/check_em.py``
+     - ``build/NAME/signoff/ir/VDD.current.csv`` and ``VSS.current.csv``,
+       ``build/NAME/final.def`` and the LEFs
+     - ``em-check-bad``, a Metal1 rail at 1.364 of its limit
+   * - ``floorplan-measure``
+     - ``scripts/measure_floorplan.py``
+     - both final DEFs and the partition's synthesized netlist
+     - ``floorplan-measure-bad``, a 60 um channel
+   * - ``delay-path-check``
+     - ``scripts/check_delay_path.py``
+     - ``build/echo_canceller/final.v``
+     - ``delay-path-check-bad``, one partition a stage late
+
+The current check rates every segment of the static drop analysis. A wire
+segment takes the shorter side of the widest shape that holds it, which is a
+special wire, the metal of a via or a supply pin of a placed instance. A via
+segment takes the cut count of its via in the DEF. Where the analysis splits
+one large via array into several segments, the cuts are shared evenly among
+them. The limits are the technology LEF's ``DCCURRENTDENSITY AVERAGE``
+values, in mA per um of width for metals and in mA per cut for vias. For
+each via layer the check also prints the worst ratio with one cut for every
+segment, and with the limit read per square micron of cut. The LEF names no
+temperature for its limits.
+
+The figures below come from the current files and layouts of runs
+``partition-signoff-2`` and ``top-signoff-1``, checked at commit ebed0ad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition
+     - top
+   * - worst segment, share of its limit
+     - 0.116 on Metal1 (0.027 mA on a 0.235 um pin)
+     - 0.115 on Metal1 (0.051 mA on a 0.44 um rail)
+   * - worst via layer, share of its limit
+     - 0.018 on Via1 to Via4, 0.090 with one cut
+     - 0.019 on Via4, 0.172 with one cut
+   * - worst via layer with the limit per square micron of cut
+     - 0.496 on Via1 to Via4
+     - 0.532 on Via4
+   * - segments over the limit
+     - 0 of 366,952
+     - 0 of 246,252
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan figure
+     - value
+     - target
+   * - partition start, synthesized cells and SRAMs over the core
+     - 52.37% (469,391 and 159,440 of 1,200,788 um2)
+     - 52%, within a point
+   * - partition start, synthesized cells over the core less the SRAMs
+     - 45.08%
+     - no target
+   * - partition cells as routed, fill left out
+     - 55.35% (576,411 um2)
+     - no target
+   * - partition die
+     - 1107.675 x 1107.675 um
+     - 1107.675 um square
+   * - channels between u_partition0 and u_partition1, u_partition2 and
+       u_partition3
+     - 40.000 um each, no cells but fill
+     - at most 40 um
+   * - band between the partition rows
+     - 404.19 um, with the top's logic and SRAMs
+     - no channel
+   * - each estimator SRAM to the nearest partition
+     - 43.315 um of band, with 187 and 170 cells
+     - no channel
+   * - partitions to the die edge
+     - 10.08 um (west), 10.25 um (east), 11.34 um (north and south)
+     - no channel
+
+The 52% of the specification counts the synthesized cells and the SRAMs over
+the whole core, as the flow's ``CORE_UTILIZATION`` does, and that is the
+figure the measure judges. The cells alone fill 45.08% of the core that the
+SRAMs leave.
+
+The delay stage check traces each bit of every partition's ``delay_load``
+and ``delay_value`` back through buffers and gates to the decision register
+``u_estimator.u_tracker.delay_load`` and ``delay_value``. All 11 bits of each
+of the four partitions are one register stage from it, the stage that the
+slot timer places next to the partition's pins. The bench's
+``delay_apply_cycles`` is 10 in the top's sign-off report, against the goal
+of at most 24 in ``signoff/echo_canceller.limits.toml``. The gate-level runs
+of ``estimator`` print the same 10 from all four starting states of the
+synthesized and the routed netlist, but the sign-off report records the
+figure from the RTL bench only.
+
 Known gaps
 ----------
 
+- In the current files of both levels, the top supply layer carries no
+  current (at most 2e-14 A), TopMetal1 in the partition and TopMetal2 in
+  the top, presumably because the drop analysis feeds each grid there. The
+  current check therefore rates none of those straps, only the vias below
+  them.
+- The current check shares a large via array's cuts evenly among the
+  analysis's segments of it, which the analysis does not state. The one-cut
+  figures bound this.
 - ``delay_apply_cycles`` is derived at slot resolution. The bench cannot see
   the decision register, so it takes the decision cycle from the
   specification's schedule and the first sample with the new delay from the
