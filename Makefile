@@ -48,6 +48,7 @@ endef
 
 .PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff
+.PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -77,6 +78,12 @@ help:
 	@echo "  floorplan-check                floorplan and scan targets of the placed partition"
 	@echo "  scan-shift-check               flush of all 20 chains of the assembled netlist in shift mode"
 	@echo "  control-x-check                four-state run of the netlist: no control output unknown after reset"
+	@echo "  em-check LEVEL=NAME            current of each supply grid segment of a level's sign-off against the LEF's limit"
+	@echo "  em-check-bad                   the current check seen to fail on a rail over its limit"
+	@echo "  floorplan-measure              the partition's starting utilization and outline and the top's channels"
+	@echo "  floorplan-measure-bad          the floorplan figures seen to fail on a channel too wide"
+	@echo "  delay-path-check               register stages from the decision register to each partition's delay ports"
+	@echo "  delay-path-check-bad           the stage count seen to fail on a partition one stage late"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
@@ -306,11 +313,76 @@ handoff: carrier_canceller-views echo_canceller-views echo_canceller-pin-map
 	cp $(PIN_MAP).rst $(HANDOFF)/echo_canceller/echo_canceller_pins.rst
 	@for file in $(HANDOFF)/*/*; do echo "handoff: $$file $$(wc -c < $$file) bytes"; done
 
+# Supply grid currents of a level's sign-off against the LEF's limits, and the check seen to fail on a bad input
+PARTITION_LEF = $(PARTITION_BUILD)/views/carrier_canceller.lef
+EM_IR = $(BUILD)/$(LEVEL)/signoff/ir
+EM_DEF = $(BUILD)/$(LEVEL)/final.def
+EM_LEFS_carrier_canceller = $(call lefs,$(PARTITION_SRAMS))
+EM_LEFS_echo_canceller = $(call lefs,$(TOP_SRAMS)) $(PARTITION_LEF)
+
+em-check:
+	@test -n "$(filter $(LEVEL),carrier_canceller echo_canceller)" || { echo "em-check: LEVEL is carrier_canceller or echo_canceller"; exit 1; }
+	python3 scripts/check_em.py --ir $(EM_IR) --def $(EM_DEF) $(addprefix --lef ,$(EM_LEFS_$(LEVEL)))
+
+em-check-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_em.py --ir tests/cases/em_bad/ir --def tests/cases/em_bad/final.def \
+		$(addprefix --lef ,$(CELL_LEFS)) > $(BUILD)/em_bad.log 2>&1; then \
+		cat $(BUILD)/em_bad.log; echo "em-check-bad: the check passed a rail over its limit"; exit 1; fi
+	@grep -q "check_em: Metal1: FAIL: .*, 1 over" $(BUILD)/em_bad.log && ! grep -q "input: FAIL" $(BUILD)/em_bad.log \
+		|| { cat $(BUILD)/em_bad.log; echo "em-check-bad: failed for another reason"; exit 1; }
+	@echo "em-check-bad: the check rejects the Metal1 rail over its limit"
+
+# Floorplan figures of the final DEFs, and the measure seen to fail on a bad input
+MEASURE_PARTITION_DEF = $(PARTITION_BUILD)/final.def
+MEASURE_NETLIST = $(PARTITION_SYNTH)/carrier_canceller.v
+MEASURE_TOP_DEF = $(TOP_BUILD)/final.def
+MEASURE_BAD = tests/cases/floorplan_measure_bad
+
+floorplan-measure:
+	python3 scripts/measure_floorplan.py --partition-def $(MEASURE_PARTITION_DEF) --netlist $(MEASURE_NETLIST) \
+		--top-def $(MEASURE_TOP_DEF) $(addprefix --lef ,$(call lefs,$(TOP_SRAMS)) $(PARTITION_LEF))
+
+floorplan-measure-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/measure_floorplan.py --partition-def $(MEASURE_BAD)/partition.def --netlist $(MEASURE_BAD)/synth.v \
+		--top-def $(MEASURE_BAD)/top.def $(addprefix --lef ,$(call lefs,$(TOP_SRAMS)) $(MEASURE_BAD)/carrier_canceller.lef) \
+		> $(BUILD)/floorplan_measure_bad.log 2>&1; then \
+		cat $(BUILD)/floorplan_measure_bad.log; echo "floorplan-measure-bad: the measure passed a channel too wide"; exit 1; fi
+	@grep -q "channel u_partition0 u_partition1: FAIL" $(BUILD)/floorplan_measure_bad.log \
+		&& [ $$(grep -c ": FAIL: " $(BUILD)/floorplan_measure_bad.log) -eq 1 ] \
+		|| { cat $(BUILD)/floorplan_measure_bad.log; echo "floorplan-measure-bad: failed for another reason"; exit 1; }
+	@echo "floorplan-measure-bad: the measure rejects the 60 um channel between u_partition0 and u_partition1"
+
+# Register stages of the delay command in the top's netlist, and the count seen to fail on a bad input
+DELAY_PATH_NETLIST = $(TOP_BUILD)/final.v
+
+delay-path-check:
+	python3 scripts/check_delay_path.py --netlist $(DELAY_PATH_NETLIST) \
+		$(addprefix --lef ,$(call lefs,$(TOP_SRAMS)) $(PARTITION_LEF))
+
+delay-path-check-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_delay_path.py --netlist tests/cases/delay_path_bad/final.v \
+		$(addprefix --lef ,$(CELL_LEFS) tests/cases/delay_path_bad/carrier_canceller.lef) > $(BUILD)/delay_path_bad.log 2>&1; then \
+		cat $(BUILD)/delay_path_bad.log; echo "delay-path-check-bad: the check passed a partition one stage late"; exit 1; fi
+	@grep -q "u_partition3: FAIL: .*; delay_load 2$$" $(BUILD)/delay_path_bad.log && grep -q "same depth: FAIL" $(BUILD)/delay_path_bad.log \
+		&& [ $$(grep -c ": FAIL: " $(BUILD)/delay_path_bad.log) -eq 2 ] \
+		|| { cat $(BUILD)/delay_path_bad.log; echo "delay-path-check-bad: failed for another reason"; exit 1; }
+	@echo "delay-path-check-bad: the check rejects u_partition3's delay_load two stages from the decision register"
+
 # Every level from committed files to GDS, the whole sign-off of each and the project's own checks
+# The grid current, floorplan and delay stage checks read what the sign-off runs leave, so they run after them.
+# SIGNOFF_OPTIONS passes options to both runs, such as --record.
+SIGNOFF_OPTIONS ?=
+
 signoff: carrier_canceller-views echo_canceller-flat-timing
-	$(MAKE) --no-print-directory scan-shift-check control-x-check
-	signoff run signoff/carrier_canceller.toml -j $(THREADS) --out $(BUILD)/carrier_canceller/signoff
-	signoff run signoff/echo_canceller.toml -j $(THREADS) --out $(BUILD)/echo_canceller/signoff
+	$(MAKE) --no-print-directory scan-shift-check control-x-check handoff
+	signoff run signoff/carrier_canceller.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/carrier_canceller/signoff
+	signoff run signoff/echo_canceller.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/echo_canceller/signoff
+	$(MAKE) --no-print-directory em-check LEVEL=carrier_canceller
+	$(MAKE) --no-print-directory em-check LEVEL=echo_canceller
+	$(MAKE) --no-print-directory floorplan-measure delay-path-check
 
 # Landing checks
 ci:
