@@ -34,6 +34,9 @@ step early-top            make signoff-early LEVEL=echo_canceller
 step floorplan-check      make floorplan-check
 step floorplan-check-bad  make floorplan-check-bad
 step placed-check-bad     make placed-check-bad
+step em-check-bad         make em-check-bad
+step measure-bad          make floorplan-measure-bad
+step delay-path-bad       make delay-path-check-bad
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
