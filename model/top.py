@@ -11,14 +11,24 @@ FILL_SLOTS = 16
 LAGS_PER_GROUP = 16
 IDENTITY = 0xEC
 
+# Take the Q bit from two state bits so that it runs 1024 symbols ahead of the I bit. The complex pilot's
+# quadrature sidelobes then lie 1023 lags from its peak, outside any 512-lag search.
+Q_TAPS = (5, 6)
+
 
 # Slot timer pilot
+
+def pilot_bits(state):
+    in_phase = (state >> 1) & 1
+    quadrature = ((state >> Q_TAPS[0]) ^ (state >> Q_TAPS[1])) & 1
+    return (in_phase << 1) | quadrature
+
 
 def pilot_sequence():
     state = 0x7FF
     symbols = []
     for _ in range(PILOT_PERIOD):
-        symbols.append(state & 3)
+        symbols.append(pilot_bits(state))
         state = ((state << 1) & 0x7FF) | (((state >> 10) ^ (state >> 8)) & 1)
     return np.array(symbols, dtype=np.int64)
 
