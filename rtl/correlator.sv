@@ -14,7 +14,7 @@ module correlator (
     input  logic [4:0]  search_groups,
     input  logic [12:0] sample_sum,
     input  logic [12:0] sample_difference,
-    input  logic [16:0] window,
+    input  logic [21:0] window,
     output logic        stream_valid,
     output logic        stream_first,
     output logic        stream_last,
@@ -59,7 +59,9 @@ module correlator (
     logic [47:0] captured_odd;
     logic [47:0] base_even;
     logic [47:0] base_odd;
-    logic [2:0]  symbols;
+    logic [7:0]  pair_window;
+    logic [1:0]  symbol_even;
+    logic [1:0]  symbol_odd;
     logic [47:0] sum_even;
     logic [47:0] sum_odd;
     logic        context_clock;
@@ -226,10 +228,14 @@ module correlator (
     end
 
     // Add one pair of lags
+    // Lag i of the window takes its I bit from window[i + 1] and its Q bit from window[i + 5] ^ window[i + 6],
+    // as the slot timer does from the state.
     always_comb begin
         base_even = token2_first ? 48'd0 : captured_even;
         base_odd = token2_first ? 48'd0 : captured_odd;
-        symbols = window[{1'b0, token2_pair, 1'b0} +: 3];
+        pair_window = window[{1'b0, token2_pair, 1'b0} +: 8];
+        symbol_even = {pair_window[1], pair_window[5] ^ pair_window[6]};
+        symbol_odd = {pair_window[2], pair_window[6] ^ pair_window[7]};
     end
 
     clock_gate u_sum_gate (
@@ -244,8 +250,8 @@ module correlator (
             sum_even <= 48'd0;
             sum_odd <= 48'd0;
         end else begin
-            sum_even <= correlate(base_even, symbols[1:0], sample_sum, sample_difference);
-            sum_odd <= correlate(base_odd, symbols[2:1], sample_sum, sample_difference);
+            sum_even <= correlate(base_even, symbol_even, sample_sum, sample_difference);
+            sum_odd <= correlate(base_odd, symbol_odd, sample_sum, sample_difference);
         end
     end
 

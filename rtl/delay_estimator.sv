@@ -44,7 +44,7 @@ module delay_estimator (
     logic [4:0]  search_groups;
     logic [12:0] sample_sum;
     logic [12:0] sample_difference;
-    logic [16:0] window;
+    logic [21:0] window;
     logic        stream_valid;
     logic        stream_first;
     logic        stream_last;

@@ -9,7 +9,7 @@ module pilot_delay_line (
     input  logic [9:0]  search_base,
     input  logic [4:0]  group,
     input  logic [10:0] pilot_state,
-    output logic [16:0] window
+    output logic [21:0] window
 );
 
     logic [10:0] remaining;
@@ -20,18 +20,18 @@ module pilot_delay_line (
     logic        window_clock;
 
     // Step one symbol later
-    function automatic logic [16:0] step_forward(input logic [16:0] value);
-        step_forward = {value[15:0], value[10] ^ value[8]};
+    function automatic logic [21:0] step_forward(input logic [21:0] value);
+        step_forward = {value[20:0], value[10] ^ value[8]};
     endfunction
 
     // Step one symbol earlier
-    function automatic logic [16:0] step_back(input logic [16:0] value);
-        step_back = {value[6] ^ value[15], value[16:1]};
+    function automatic logic [21:0] step_back(input logic [21:0] value);
+        step_back = {value[11] ^ value[20], value[21:1]};
     endfunction
 
     // Step sixteen symbols earlier
-    function automatic logic [16:0] step_back_sixteen(input logic [16:0] value);
-        logic [16:0] result;
+    function automatic logic [21:0] step_back_sixteen(input logic [21:0] value);
+        logic [21:0] result;
         result = value;
         for (int i = 0; i < 16; i++) begin
             result = step_back(result);
@@ -40,10 +40,11 @@ module pilot_delay_line (
     endfunction
 
     // Extend the state backwards
-    function automatic logic [16:0] extend(input logic [10:0] state);
-        logic [16:0] result;
+    // Keep 22 symbols, so that each of the 16 lags has state bits 5 and 6 for its Q bit as well as its I bit.
+    function automatic logic [21:0] extend(input logic [10:0] state);
+        logic [21:0] result;
         result[10:0] = state;
-        for (int k = 11; k < 17; k++) begin
+        for (int k = 11; k < 22; k++) begin
             result[k] = result[k - 11] ^ result[k - 2];
         end
         extend = result;
@@ -69,7 +70,7 @@ module pilot_delay_line (
 
     always_ff @(posedge window_clock or negedge reset_n) begin
         if (!reset_n) begin
-            window <= 17'd0;
+            window <= 22'd0;
             remaining <= 11'd0;
         end else if (reload) begin
             window <= extend(pilot_state);

@@ -28,6 +28,7 @@ module slot_timer (
     logic [3:0] next_cycle;
     logic       next_start;
     logic       pilot_step;
+    logic [1:0] pilot_symbol;
 
     // Find the slot cycle of the sample at the pin register
     assign slot_end = running & (slot_cycle == 4'd15);
@@ -77,6 +78,11 @@ module slot_timer (
         end
     end
 
+    // Take the Q bit 1024 symbols ahead of the I bit
+    // State bits 5 and 6 add up to that offset, which keeps the pilot's quadrature sidelobe 1023 lags from its
+    // peak and so outside any search.
+    assign pilot_symbol = {pilot_state[1], pilot_state[6] ^ pilot_state[5]};
+
     // Broadcast from a register next to each partition's pins
     for (genvar p = 0; p < 4; p++) begin : g_partition
         logic       delay_clock;
@@ -89,7 +95,7 @@ module slot_timer (
                 partition_delay_load[p] <= 1'b0;
             end else begin
                 partition_slot_start[p] <= slot_start;
-                partition_pilot_symbol[2*p +: 2] <= pilot_state[1:0];
+                partition_pilot_symbol[2*p +: 2] <= pilot_symbol;
                 partition_delay_load[p] <= delay_load;
             end
         end
