@@ -569,7 +569,7 @@ def scenarios():
              "commands 97.",
              "Carrier 3, base lag 86, G = 32, N = 32 and threshold 9 are written during that search. Carrier 3",
              "is loud, so the search that uses them sums more than 2^22 in magnitudes and is accepted with a",
-             "peak of about 14 quarters of the mean. The weak-peak bit is cleared before its decision, and the",
+             "peak of about 13 quarters of the mean. The weak-peak bit is cleared before its decision, and the",
              "estimator is switched off in slot 2910. Each base lag plus one is 5 to 11 above a multiple of 16,",
              "so the pilot copy ends its positioning with single steps."],
             2930 + TAIL_SAMPLES, 11, lead_in=3, wanted_dbfs=(-30.0, -30.0, -30.0, -3.0),
