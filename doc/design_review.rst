@@ -190,8 +190,13 @@ eased.
        the interpolation. The estimator case reads 140.2 samples for a delay
        of 140.4.
      - minor
-     - Open. The command is still right (136 with 8 taps), because the bias
-       is under half a sample. Taking the Q bit from a tap of the register
-       whose offset lies outside the search window would remove it.
+     - Fixed. The Q bit is state[6] ^ state[5], which is the I bit's
+       sequence 1,024 symbols ahead, so the quadrature sidelobe lies at lags
+       +-1,023, outside any search. The estimator case now reads 140.25
+       samples in each accepted search, against 140.19, 140.19 and 140.12
+       before, and still commands 136. The rest of the bias comes from the
+       parabolic interpolation of the echo's own pulse. With the uplink and
+       the noise 90 dB down, the model reads 140.19 to 140.25 for 140.4.
      - ``estimator`` run, which checks the measured and tracked delays
-       against the model
+       against the model; the model's test of the pilot's autocorrelation,
+       at most 2 at every nonzero lag within 528

@@ -420,9 +420,18 @@ Pilot
 The pilot is a QPSK sequence from one 11-bit linear feedback shift register in
 the slot timer, with feedback x^11 + x^9 + 1 and a period of 2,047 slots. The
 register is all ones after reset. In top slot *t* the symbol is
-p[t] = (b1, b0) = (state[1], state[0]), then the register steps once::
+p[t] = (b1, b0) = (state[1], state[6] ^ state[5]), then the register steps
+once::
 
     state = {state[9:0], state[10] ^ state[8]}
+
+b1 is the I bit and b0 the Q bit. The sum of two delayed copies of the
+register's sequence is the same sequence at another offset, so the Q bit
+runs m = 1,024 symbols ahead of the I bit. The Q bit of slot *t* equals the I
+bit of slot *t* + 1,024. Over one period the complex pilot's autocorrelation is 4,094 at
+lag 0 and -2 at every other lag except +-1,023, where its imaginary part is
++-2,048. These two lags lie farther from the peak than a search of 512 lags
+reaches, so no search sees that sidelobe.
 
 p[t] is sent with ``slot_start`` as ``pilot_symbol``. The pilot value is
 I = -A if b1 else +A, Q = -A if b0 else +A, with A = 16 times the partition's
@@ -451,9 +460,10 @@ Search
 A search covers G groups of 16 lags (G = ``group_count`` + 1, at most 32, so
 512 lags) from the base lag B. Group *g* covers lags B + 16\ *g* + *i* for
 *i* = 0 to 15, held as accumulators A[16\ *g* + *i*]. Each group takes
-16 fill slots, in which a second copy of the pilot generator is moved to run
-behind the first by B + 16\ *g* and a 16-symbol shift register refills, and
-then N dwell slots (N = 16 times (``dwell_length`` + 1)). No longer pilot
+16 fill slots and then N dwell slots (N = 16 times (``dwell_length`` + 1)).
+In the fill slots a second copy of the pilot generator is moved to run
+behind the first by B + 16\ *g*, and a 22-symbol shift register refills,
+which holds state bits 1, 5 and 6 of each of the 16 lags. No longer pilot
 history is stored. In dwell slot *j* (top slot *t*), for each *i*::
 
     s      = p[t - B - 16g - i]             (+-1 +-j, as the pilot)

@@ -107,3 +107,10 @@ Known gaps
   cycle.
 - A realign command in mid-traffic is not modelled, and the partitions
   expect a slot start every 16 cycles once running.
+- The model's test of the ``delay_step`` case wants four 16-sample blocks in
+  a row within 1 dB after the step at sample 500. Since the pilot's Q bit
+  moved it finds none within 200 samples, and it stays in as a listed miss.
+  The case's residual, 5 dB under the echo, swings by about 1 dB from block
+  to block. Over 12 seeds of the case the test's bound of 16 samples fails
+  for 5 with the earlier pilot as with the new one. The bench's figure, the
+  first block within 1 dB, reads 0.
