@@ -100,6 +100,16 @@ the kit's deck after routing.
      - 4,096 (metal1_pin_Offgrid)
      - 
      - ``top-signoff.rst``
+   * - top-signoff-2
+     - top
+     - drc, lvs and levels only, partition signed off in the same build
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 
+     - ``top-signoff.rst``
    * - function-1
      - top
      - bench, coverage, mutants

@@ -51,3 +51,30 @@ be drawn a second time with the partition's placement transform; the
 partition's own DRC was clean. ``levels``, like LVS, needs the partition's
 own sign-off of the same GDS in the same build, which ``make signoff`` now
 runs first.
+
+Cause of the off-grid markers
+-----------------------------
+
+The markers lie inside ``RM_IHPSG13_1P_BLDRV``, a cell of the kit's 512x32
+SRAM, at (0.001, 3.900) in the cell, and reach the top through the
+partition. A kit SRAM is a black box when it sits in the checked block
+itself, which is why the partition's own DRC was clean. In run
+top-signoff-1 the partition had no sign-off of its own in the same build, so
+the top's DRC read the partition flat, the SRAMs inside it too.
+
+Run ``top-signoff-2`` checked this with ``--only drc,lvs,levels`` on the same
+routed top (commit 2529e90), assembled with a partition GDS that its own
+whole sign-off had passed (run partition-signoff-2, named by the macro's
+``report`` entry). The partition was then taken as a checked black box::
+
+    FAIL  drc          3 of 4 items passed, 1096 s
+            fail pending/*: nothing fails under the pending row echo_canceller:drc: remove the row
+            note: black boxes, not checked inside: carrier_canceller (passed in build/carrier_canceller/signoff/report.json)
+    FAIL  lvs          11 of 12 items passed, 1190 s
+            fail pending/*: nothing fails under the pending row echo_canceller:lvs: remove the row
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row echo_canceller:levels: remove the row
+
+Every rule of drc and every item of lvs and levels passed, and the only
+failures were the pending rows, which are removed. The top's DRC took 18
+minutes instead of 61.
