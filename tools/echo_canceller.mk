@@ -72,9 +72,7 @@ echo_canceller-synth: carrier_canceller-views
 
 # Floorplan and power grid
 # The flow does not see changes in the netlist (named with -o) or in the hooks, so those clear its results here.
-# views.tcl runs after the flow, so the views' key alone holds it.
-ECHO_CANCELLER_HOOKS = $(filter-out flow/echo_canceller/views.tcl,$(wildcard flow/echo_canceller/*.tcl)) \
-    flow/echo_canceller/config.mk
+ECHO_CANCELLER_HOOKS = $(wildcard flow/echo_canceller/*.tcl) flow/echo_canceller/config.mk
 echo_canceller-floorplan: echo_canceller-synth
 	mkdir -p $(ECHO_CANCELLER_RESULTS)
 	if ! cmp -s $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v $(ECHO_CANCELLER_RESULTS)/1_2_yosys.v || \
@@ -218,13 +216,13 @@ echo_canceller_view = VIEWS_CORNER=$(1) VIEWS_LIBRARIES="$(call echo_canceller_l
     VIEWS_ODB=$(abspath $(ECHO_CANCELLER_RESULTS))/6_final.odb VIEWS_SPEF=$(abspath $(ECHO_CANCELLER_BUILD))/final.spef \
     VIEWS_SDC=$(abspath $(ECHO_CANCELLER_VIEWS))/views.sdc VIEWS_DIR=$(abspath $(ECHO_CANCELLER_VIEWS)) \
     $(LAYPNR) -threads $(ECHO_CANCELLER_THREADS) -no_init -exit -log $(ECHO_CANCELLER_VIEWS)/$(1).log \
-    flow/echo_canceller/views.tcl > /dev/null || { tail -n 20 $(ECHO_CANCELLER_VIEWS)/$(1).log; exit 1; }
+    flow/views.tcl > /dev/null || { tail -n 20 $(ECHO_CANCELLER_VIEWS)/$(1).log; exit 1; }
 
 echo_canceller-views: $(ECHO_CANCELLER_VIEWS)/echo_canceller_fast.lib
 
 $(ECHO_CANCELLER_BUILD)/views.key: $(ECHO_CANCELLER_BUILD)/final.gds FORCE
 	$(call key,$@,$(LAYOUT_VERSION) $(ECHO_CANCELLER_THREADS),$(ECHO_CANCELLER_RESULTS)/6_final.odb \
-	    $(ECHO_CANCELLER_BUILD)/final.spef flow/echo_canceller/views.tcl $(ECHO_CANCELLER_LAYOUT_INPUTS))
+	    $(ECHO_CANCELLER_BUILD)/final.spef flow/views.tcl $(ECHO_CANCELLER_LAYOUT_INPUTS))
 
 $(ECHO_CANCELLER_VIEWS)/echo_canceller_fast.lib: $(ECHO_CANCELLER_BUILD)/views.key
 	rm -rf $(ECHO_CANCELLER_VIEWS)

@@ -91,14 +91,14 @@ PARTITION_VIEWS = $(PARTITION_BUILD)/views
 write_view = VIEWS_CORNER=$(1) VIEWS_LIBRARIES="$(call corner_libraries,$(1))" \
 	VIEWS_ODB=$(PARTITION_RESULTS)/6_final.odb VIEWS_SPEF=$(PARTITION_RESULTS)/6_final.spef \
 	VIEWS_SDC=$(abspath $(PARTITION_VIEWS))/views.sdc VIEWS_DIR=$(abspath $(PARTITION_VIEWS)) \
-	$(LAYPNR) -threads $(THREADS) -no_init -exit -log $(PARTITION_VIEWS)/$(1).log flow/carrier_canceller/views.tcl \
+	$(LAYPNR) -threads $(THREADS) -no_init -exit -log $(PARTITION_VIEWS)/$(1).log flow/views.tcl \
 	> /dev/null || { tail -20 $(PARTITION_VIEWS)/$(1).log; exit 1; }
 
 carrier_canceller-views: $(PARTITION_VIEWS)/carrier_canceller_fast.lib
 
 $(PARTITION_BUILD)/views.key: $(PARTITION_BUILD)/final.gds FORCE
 	$(call key,$@,$(LAYOUT_VERSION) $(THREADS),$(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef \
-		$(PARTITION_LAYOUT_INPUTS))
+		flow/views.tcl $(PARTITION_LAYOUT_INPUTS))
 
 $(PARTITION_VIEWS)/carrier_canceller_fast.lib: $(PARTITION_BUILD)/views.key
 	rm -rf $(PARTITION_VIEWS)
