@@ -87,7 +87,8 @@ echo_canceller-floorplan: echo_canceller-synth
 	fi
 	$(ECHO_CANCELLER_FLOW) floorplan > $(ECHO_CANCELLER_BUILD)/floorplan.log 2>&1 || \
 	    { tail -n 40 $(ECHO_CANCELLER_BUILD)/floorplan.log; exit 1; }
-	grep -E '^(floorplan|macros|pins|pdn)\.tcl: ' $(ECHO_CANCELLER_BUILD)/floorplan.log
+	grep -E '^(floorplan|macros|pins|pdn)\.tcl: ' $(ECHO_CANCELLER_BUILD)/floorplan.log || \
+	    grep "Nothing to be done for 'floorplan'" $(ECHO_CANCELLER_BUILD)/floorplan.log
 
 # Placement, timing and picture
 echo_canceller-place: echo_canceller-floorplan
