@@ -376,8 +376,8 @@ delay-path-check-bad:
 # SIGNOFF_OPTIONS passes options to both runs, such as --record.
 SIGNOFF_OPTIONS ?=
 
-signoff: carrier_canceller-views echo_canceller-flat-timing
-	$(MAKE) --no-print-directory scan-shift-check control-x-check handoff
+signoff: carrier_canceller-views echo_canceller-flat-timing handoff
+	$(MAKE) --no-print-directory scan-shift-check control-x-check
 	signoff run signoff/carrier_canceller.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/carrier_canceller/signoff
 	signoff run signoff/echo_canceller.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/echo_canceller/signoff
 	$(MAKE) --no-print-directory em-check LEVEL=carrier_canceller
