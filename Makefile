@@ -341,12 +341,12 @@ MEASURE_BAD = tests/cases/floorplan_measure_bad
 
 floorplan-measure:
 	python3 scripts/measure_floorplan.py --partition-def $(MEASURE_PARTITION_DEF) --netlist $(MEASURE_NETLIST) \
-		--top-def $(MEASURE_TOP_DEF) $(addprefix --lef ,$(call lefs,$(TOP_SRAMS)) $(PARTITION_LEF))
+		--top-def $(MEASURE_TOP_DEF) --config $(PARTITION_CONFIG) $(addprefix --lef ,$(call lefs,$(TOP_SRAMS)) $(PARTITION_LEF))
 
 floorplan-measure-bad:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/measure_floorplan.py --partition-def $(MEASURE_BAD)/partition.def --netlist $(MEASURE_BAD)/synth.v \
-		--top-def $(MEASURE_BAD)/top.def $(addprefix --lef ,$(call lefs,$(TOP_SRAMS)) $(MEASURE_BAD)/carrier_canceller.lef) \
+		--top-def $(MEASURE_BAD)/top.def --config $(MEASURE_BAD)/config.mk $(addprefix --lef ,$(call lefs,$(TOP_SRAMS)) $(MEASURE_BAD)/carrier_canceller.lef) \
 		> $(BUILD)/floorplan_measure_bad.log 2>&1; then \
 		cat $(BUILD)/floorplan_measure_bad.log; echo "floorplan-measure-bad: the measure passed a channel too wide"; exit 1; fi
 	@grep -q "channel u_partition0 u_partition1: FAIL" $(BUILD)/floorplan_measure_bad.log \

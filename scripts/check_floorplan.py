@@ -904,14 +904,25 @@ def run(arguments, report):
 
 
 def check_partition(design, settings, environment, macros, core, blocks, cells, report):
-    # Check the utilization
+    # Check the utilization setting, or the frozen outline that replaced it
     value = setting(settings, "CORE_UTILIZATION", environment)
-    try:
-        number = float(value)
-    except (TypeError, ValueError):
-        number = None
-    report.check("utilization setting", number is not None and abs(number - PARTITION_UTILIZATION) <= 1.0,
-                 f"CORE_UTILIZATION = {value}, wanted {PARTITION_UTILIZATION:g} within a point")
+    if value is not None:
+        try:
+            number = float(value)
+        except ValueError:
+            number = None
+        report.check("utilization setting", number is not None and abs(number - PARTITION_UTILIZATION) <= 1.0,
+                     f"CORE_UTILIZATION = {value}, wanted {PARTITION_UTILIZATION:g} within a point")
+    else:
+        outline = setting(settings, "DIE_AREA", environment)
+        try:
+            frozen = [float(word) for word in (outline or "").split()]
+        except ValueError:
+            frozen = []
+        die = design.die
+        report.check("frozen outline", len(frozen) == 4 and
+                     all(abs(want - have) <= EDGE_TOLERANCE for want, have in zip(frozen, die)),
+                     f"DIE_AREA = {outline}, DEF die {' '.join(f'{value:.3f}' for value in die)}")
     used = sum(area(placed_box(c, macros[c["master"]])) for c in list(cells.values()) + list(blocks.values()))
     placed = 100.0 * used / area(core)
     report.check("placed utilization", placed >= PARTITION_UTILIZATION - 1.0,

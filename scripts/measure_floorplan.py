@@ -5,9 +5,9 @@ import argparse
 import sys
 
 from check_floorplan import CHANNEL_WIDTH, PARTITION, PARTITION_INSTANCES, PARTITION_UTILIZATION, ParseError
+from check_floorplan import read_settings, setting
 from layout_files import components, core_of, placed_size, read_def, read_lefs, read_netlist
 
-DIE_SIDE = 1107.675
 DIE_TOLERANCE = 0.0005
 UTILIZATION_TOLERANCE = 1.0
 CHANNEL_TOLERANCE = 0.0015
@@ -78,11 +78,19 @@ def measure_partition(arguments, library, report):
                   f"{100.0 * placed / (core_area - macros):.2f}% = {placed:.0f} um2 of cells without fill / "
                   f"{core_area - macros:.0f} um2 of core less the SRAMs")
 
-    # Check the outline
+    # Check the outline against the frozen one in the flow settings
+    outline = setting(read_settings(arguments.config), "DIE_AREA", {})
+    try:
+        frozen = [float(word) for word in outline.split()]
+    except (AttributeError, ValueError):
+        frozen = []
+    if len(frozen) != 4:
+        raise ParseError(f"{arguments.config}: no frozen DIE_AREA of four numbers")
     die = layout.die
     width, height = die[2] - die[0], die[3] - die[1]
-    report.check("partition die", abs(width - DIE_SIDE) <= DIE_TOLERANCE and abs(height - DIE_SIDE) <= DIE_TOLERANCE,
-                 f"{width:.3f} x {height:.3f} um, wanted {DIE_SIDE:.3f} um square")
+    report.check("partition die", all(abs(want - have) <= DIE_TOLERANCE for want, have in zip(frozen, die)),
+                 f"{width:.3f} x {height:.3f} um, wanted the frozen {frozen[2] - frozen[0]:.3f} x "
+                 f"{frozen[3] - frozen[1]:.3f} um")
 
 
 def measure_top(arguments, library, report):
@@ -135,6 +143,7 @@ def main():
     parser.add_argument("--partition-def", required=True, help="final DEF of the partition")
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the partition, which the floorplan sizes")
     parser.add_argument("--top-def", required=True, help="final DEF of the top")
+    parser.add_argument("--config", required=True, help="the partition's flow settings, which hold the frozen outline")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, SRAM and partition LEFs")
     arguments = parser.parse_args()
     report = Report()
