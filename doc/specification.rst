@@ -16,8 +16,8 @@ framer. Between the partitions sits the delay estimator, which finds the loop
 delay from a low-level pilot that every partition adds to its output. The
 process is IHP SG13G2 and the core clock is 118 MHz.
 
-Each partition mixes its carrier to zero frequency, decimates by 8 and cancels
-the echo with a ``TAPS``-tap complex normalized-LMS filter (``TAPS`` = 8).
+Each partition mixes its carrier to zero frequency, decimates by 8, rejects
+the neighbouring carriers in a channel filter and cancels the echo with a ``TAPS``-tap complex normalized-LMS filter (``TAPS`` = 8).
 The filter's reference is the partition's own output, delayed in a
 1,024-sample buffer by the bulk delay that the estimator commands. When the
 bulk delay changes, every partition shifts its taps by the same step in the
@@ -236,12 +236,118 @@ where inputs before the partition's start are 0. I and Q are filtered alike.
        -2826, 0, 1151, 0, -434, 0, 122, 0, -14
      - 15
 
-Carrier sample *n*, called d[n], is therefore the stage 3 output whose last
-input comes from wideband sample 8\ *n* + 7, the last sample of slot *n*. The
-passband is +-2.5 MHz. Stage 3 attenuates by at least 47 dB above 4.875 MHz.
-Note that no half-band stage can reject a neighbouring carrier between
-2.5 MHz and 4.875 MHz, so carriers on one branch must be spaced so that no
-neighbour falls there.
+The stage 3 output whose last input comes from wideband sample 8\ *n* + 7,
+the last sample of slot *n*, is called x[n]. The half-band passband is
++-2.5 MHz, and stage 3 attenuates by at least 47 dB above 4.875 MHz. The
+channel filter below turns x[n] into carrier sample *n*, called d[n], which
+both the canceller and ``received_data`` use.
+
+Channel filter
+^^^^^^^^^^^^^^
+
+The partition serves one carrier up to 5 MHz wide. You should take that as a
+5 MHz channel whose occupied band is +-2.25 MHz, as for a 5 MHz LTE channel,
+with neighbouring carriers at 5 MHz spacing whose occupied band starts
+2.75 MHz from the carrier's centre. The whole chain from the mixer's output to
+d[n] (stages 1 to 3 with their aliasing, and the channel filter) must meet the
+following, measured with tones at the decimator's input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - requirement
+     - design
+   * - passband ripple over +-2.25 MHz
+     - at most 0.5 dB peak to peak
+     - 0.40 dB
+   * - adjacent-carrier rejection, any tone from 2.75 to 7.25 MHz on either
+       side, against the largest passband gain
+     - at least 40 dB
+     - 49.3 dB, least at 2.75 MHz
+   * - gain at zero frequency
+     - no requirement
+     - exactly 1
+   * - group delay of the channel filter
+     - no requirement
+     - 15 carrier samples (2.03 us)
+
+The half-band stages alone cannot meet this. Tones from 2.5 to 3.69 MHz pass
+them, and tones from 3.69 to 4.875 MHz fold back to between 2.5 and 3.69 MHz
+at 7.375 Msps. The channel filter removes both at the carrier rate, and
+stage 3 keeps what lies above 4.875 MHz from folding into the passband. The
+filter also lifts the half-band droop at the passband edge. This replaces the
+earlier rule that carriers on one branch be spaced so that no neighbour falls
+between 2.5 and 4.875 MHz from a carrier's centre. Carriers may now sit at
+5 MHz spacing.
+
+The filter is symmetric with 31 taps, an integer impulse response ``h`` with
+gain ``2^S`` and S = 14, and computes for each carrier sample *n*::
+
+    d[n] = sat16((sum over k = 0 .. 30 of h[k] * x[n - k] + 2^(S-1)) >> S)
+
+where x before the partition's start is 0. I and Q are filtered alike. The
+16 distinct coefficients are h[0] to h[15], and h[30 - k] = h[k].
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - h[k]
+     - k
+     - h[k]
+   * - 0
+     - -121
+     - 8
+     - 502
+   * - 1
+     - -157
+     - 9
+     - 7
+   * - 2
+     - 147
+     - 10
+     - -811
+   * - 3
+     - -5
+     - 11
+     - 1049
+   * - 4
+     - -212
+     - 12
+     - 13
+   * - 5
+     - 266
+     - 13
+     - -2248
+   * - 6
+     - 2
+     - 14
+     - 4588
+   * - 7
+     - -409
+     - 15
+     - 11162
+
+``scripts/generate_channel_filter.py`` designs the filter and writes the
+coefficient table ``rtl/channel_coefficients.sv``. It designs with a
+stopband weight by iteratively reweighted least squares, corrects the
+half-band droop, and picks the fewest taps that keep 0.1 dB of margin on the
+ripple and 6 dB on the rejection after rounding. It then picks the smallest S
+that loses no more than 1 dB of rejection to rounding. No design with 29 taps
+or fewer meets these margins.
+
+The filter has two multipliers, one for I and one for Q, each time-shared
+over the 16 cycles of a sample. Each cycle it adds one symmetric pair of the
+delay line, x[n - k] + x[n - 30 + k], or the centre sample, and multiplies
+the 17-bit sum by h[k] in two register stages: the products of the low 8 and
+the high 8 bits of the coefficient, then their sum with the accumulator. The
+15 products of the older samples of d[n] run before x[n] arrives, and only
+the pair of x[n] and x[n - 30] runs after it. The slot schedule below gives
+the cycles. d[n] is therefore ready four cycles after x[n], and the filter
+adds no slot of latency. It does add 15 samples to the loop delay that the
+estimator measures, and d[n] is centred on wideband sample 8\ *n* - 170
+instead of 8\ *n* - 50.
 
 Canceller
 ~~~~~~~~~
@@ -341,9 +447,9 @@ nearly 7 ns at the slow corner and a scan flip-flop's clock-to-output and
 setup leave 7.0 ns of the period. In one slot a lane computes its tap's four
 filter products, the two products of the window power and the four update
 products. In the table, slot *n* is the canceller slot in which the window
-of sample *n* is read, which is partition slot *n* + 1, because d[n] is
-complete only at the end of partition slot *n*. Cycles are partition slot
-cycles.
+of sample *n* is read, which is partition slot *n* + 1. The wideband samples
+of d[n] end in partition slot *n*, and d[n] leaves the channel filter in
+cycle 12 of partition slot *n* + 1. Cycles are partition slot cycles.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +457,10 @@ cycles.
    * - slot
      - cycles
      - work
+   * - n - 1 and n
+     - 9 to 15, then 0 to 7
+     - channel filter products of the older pairs and the centre sample of
+       d[n]
    * - n
      - 0
      - delay command and control registers taken, read addresses set with
@@ -364,8 +474,14 @@ cycles.
      - lanes whose source tap lies outside the window cleared, in a slot that
        takes a delay step
    * - n
+     - 8
+     - x[n] from stage 3, product of its pair with x[n - 30]
+   * - n
      - 11 to 14
      - tap reads and filter products
+   * - n
+     - 12
+     - d[n] from the channel filter, held for the error
    * - n + 1
      - 0 to 2
      - adder tree, error e[n] (I, then Q)
@@ -443,7 +559,8 @@ estimator calls the sample that arrives in top slot *t* r_t = d[t - 2].
 
 If the echo of y[n] appears in d[n + L], r_t contains the echo of p[t - L],
 so a correlation peak at lag λ means a loop delay of L = λ carrier samples.
-L includes the processing and filter delays of both directions.
+L includes the processing and filter delays of both directions, 15 samples
+of them in the channel filter.
 
 Search
 ^^^^^^
@@ -601,7 +718,9 @@ The sizes below are those of the first synthesis, which replaced the plan's
 estimates. ``TAPS`` was set to 8, the value within 8 to 16 that comes
 nearest the planned 18,000 cells per partition, and the planned sizes were
 corrected to the measured ones. The implementation notes give the figures
-for 12 and 16 taps.
+for 12 and 16 taps. The channel filter was added later and raised the
+partition from 30,016 to 35,127 cells in synthesis. The placed figures below
+are from before it.
 
 .. list-table::
    :header-rows: 1
@@ -612,9 +731,10 @@ for 12 and 16 taps.
      - basis
    * - partition cells
      - about 18,000
-     - about 30,000
+     - about 35,100
      - 8 lanes of about 1,870 cells each (a two-stage multiplier of 1,343),
-       the canceller core, the decimator (5,800) and the mixer (3,800)
+       the canceller core, the decimator (5,800), the mixer (3,800) and the
+       channel filter (5,100, of which 1,218 registers)
    * - top cells of its own
      - about 15,000
      - about 10,500
