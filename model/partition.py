@@ -18,6 +18,9 @@ HALF_BAND_STAGES = (
       -2826, 0, 1151, 0, -434, 0, 122, 0, -14), 15),
 )
 
+CHANNEL_HALF = (-121, -157, 147, -5, -212, 266, 2, -409, 502, 7, -811, 1049, 13, -2248, 4588, 11162)
+CHANNEL_FILTER = (CHANNEL_HALF + CHANNEL_HALF[-2::-1], 14)
+
 
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -72,6 +75,19 @@ class Decimator:
         for stage in self.stages:
             samples = stage.decimate(samples)
         return samples
+
+
+class ChannelFilter:
+    def __init__(self, response=CHANNEL_FILTER[0], shift=CHANNEL_FILTER[1]):
+        self.response = np.array(response, dtype=np.int64)
+        self.shift = shift
+        self.history = np.zeros((2, len(response) - 1), dtype=np.int64)
+
+    def filter(self, samples):
+        extended = np.concatenate([self.history, samples], axis=1)
+        self.history = extended[:, extended.shape[1] - len(self.response) + 1:]
+        sums = np.stack([np.convolve(part, self.response, "valid") for part in extended])
+        return saturate((sums + (1 << (self.shift - 1))) >> self.shift, 16)
 
 
 # Reference buffer
@@ -208,6 +224,7 @@ class Partition:
         self.clear_request = False
         self.phase = 0
         self.decimator = Decimator()
+        self.channel_filter = ChannelFilter()
         self.canceller = Canceller(shift_taps)
         self.received = []
         self.cleaned = []
@@ -246,7 +263,7 @@ class Partition:
 
     def receive(self, samples_i, samples_q):
         mixed_re, mixed_im, self.phase = mix(samples_i, samples_q, self.phase, self.increment)
-        carrier = self.decimator.decimate(np.stack([mixed_re, mixed_im]))
+        carrier = self.channel_filter.filter(self.decimator.decimate(np.stack([mixed_re, mixed_im])))
         self.received.extend(zip(carrier[0].tolist(), carrier[1].tolist()))
 
     def cancel(self, symbol, command=None):

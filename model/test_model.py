@@ -1,15 +1,17 @@
 # Reference model checks
 
 import math
+import re
 from dataclasses import replace
+from pathlib import Path
 
 import numpy as np
 import pytest
 
 from model.generate_cases import clean_outputs, residual_power, run_scenario, scenarios, step_recovery
 from model.partition import (
-    DELAY_MAX, HALF_BAND_STAGES, TAPS, Canceller, Decimator, HalfBandStage, Partition, ReferenceBuffer,
-    clamp_delay, filter_estimate, mix, normalized_step, pilot_value, shift_lanes, tap_update)
+    CHANNEL_FILTER, DELAY_MAX, HALF_BAND_STAGES, TAPS, Canceller, ChannelFilter, Decimator, HalfBandStage,
+    Partition, ReferenceBuffer, clamp_delay, filter_estimate, mix, normalized_step, pilot_value, shift_lanes, tap_update)
 from model.tables import QUARTER_SINE, RECIPROCAL, reciprocal, sine_cosine
 from model.top import (
     PILOT, PILOT_PERIOD, EchoCanceller, Estimator, converter_input, find_peak, pilot_symbol)
@@ -127,6 +129,104 @@ def test_decimator_output_ends_on_last_sample_of_slot():
     second = Decimator().decimate(later)
     assert np.array_equal(first[:, :12], second[:, :12])
     assert not np.array_equal(first[:, 12:], second[:, 12:])
+
+
+# Channel filter
+
+WIDEBAND_MHZ = 59.0
+CARRIER_MHZ = WIDEBAND_MHZ / 8
+TONE_AMPLITUDE = 8000
+TONE_SAMPLES = 400
+SETTLED_SAMPLES = 64
+CHAIN_DELAY = 170
+
+
+def test_channel_filter_table_matches_rtl():
+    text = (Path(__file__).resolve().parent.parent / "rtl" / "channel_coefficients.sv").read_text()
+    table = [int(sign + number) for sign, number in re.findall(r"value = (-?)16'sd(\d+);", text)]
+    response, shift = CHANNEL_FILTER
+    assert len(response) == 31
+    assert list(response) == list(reversed(response))
+    assert sum(response) == 2**shift
+    assert table == list(response[:16])
+
+
+def test_channel_filter_matches_formula_in_chunks():
+    generator = np.random.default_rng(7)
+    samples = generator.integers(-32768, 32768, size=(2, 120))
+    response, shift = CHANNEL_FILTER
+    channel = ChannelFilter()
+    streamed = np.concatenate([channel.filter(samples[:, start:start + 30]) for start in range(0, 120, 30)], axis=1)
+    for part in range(2):
+        for n in range(120):
+            total = sum(h * samples[part, n - k] for k, h in enumerate(response) if n - k >= 0)
+            assert streamed[part, n] == min(max((total + (1 << (shift - 1))) >> shift, -32768), 32767)
+
+
+def test_channel_filter_saturates():
+    response, shift = CHANNEL_FILTER
+    signs = np.where(np.array(response) >= 0, 32767, -32768)[::-1]
+    carrier = ChannelFilter().filter(np.stack([signs, -signs - 1]))
+    assert carrier[0, -1] == 32767
+    assert carrier[1, -1] == -32768
+
+
+def carrier_tone(frequency_mhz, delay=CHAIN_DELAY):
+    """Whole-chain response to a complex tone at the decimator input: gain and phase against the chain delay."""
+    wideband = np.arange(8 * TONE_SAMPLES)
+    tone = TONE_AMPLITUDE * np.exp(2j * np.pi * frequency_mhz / WIDEBAND_MHZ * wideband)
+    samples = np.round(np.stack([tone.real, tone.imag])).astype(np.int64)
+    carrier = ChannelFilter().filter(Decimator().decimate(samples))
+    output = carrier[0] + 1j * carrier[1]
+    centres = 8 * np.arange(TONE_SAMPLES) - delay
+    expected = np.exp(2j * np.pi * frequency_mhz / WIDEBAND_MHZ * centres)
+    ratio = np.mean((output * np.conj(expected))[SETTLED_SAMPLES:]) / TONE_AMPLITUDE
+    return abs(ratio), np.angle(ratio)
+
+
+PASSBAND_GRID = np.linspace(-2.25, 2.25, 37)
+NEIGHBOUR_GRID = np.concatenate([np.linspace(-7.25, -2.75, 46), np.linspace(2.75, 7.25, 46)])
+
+
+def test_chain_passband_ripple():
+    gains = np.array([carrier_tone(frequency)[0] for frequency in PASSBAND_GRID])
+    ripple = 20 * np.log10(gains.max() / gains.min())
+    print(f"passband ripple {ripple:.3f} dB peak to peak over +-2.25 MHz")
+    assert ripple <= 0.5
+    assert abs(20 * np.log10(carrier_tone(0.0)[0])) < 0.01
+
+
+def test_chain_rejects_the_adjacent_carrier():
+    reference = max(carrier_tone(frequency)[0] for frequency in PASSBAND_GRID)
+    rejections = np.array([20 * np.log10(reference / carrier_tone(frequency)[0]) for frequency in NEIGHBOUR_GRID])
+    worst = int(np.argmin(rejections))
+    print(f"worst rejection {rejections[worst]:.2f} dB at {NEIGHBOUR_GRID[worst]:+.3f} MHz")
+    assert np.all(rejections >= 40.0)
+
+
+def test_chain_group_delay():
+    # Check that passband tones keep the phase of wideband sample 8n - 170, which is 15 carrier samples of the
+    # channel filter behind the half-band stages' 8n - 50
+    for frequency in (-2.0, -1.0, 0.5, 1.5, 2.25):
+        assert abs(carrier_tone(frequency)[1]) < 0.01
+    response, _ = CHANNEL_FILTER
+    assert (len(response) - 1) // 2 == 15
+    assert CHAIN_DELAY == 50 + 8 * 15
+    assert abs(carrier_tone(2.0, CHAIN_DELAY - 1)[1]) > 0.1
+    assert abs(carrier_tone(2.0, CHAIN_DELAY + 1)[1]) > 0.1
+
+
+def test_partition_output_ends_on_last_sample_of_slot():
+    generator = np.random.default_rng(8)
+    samples = generator.integers(-20000, 20000, size=(2, 8 * 60))
+    later = samples.copy()
+    later[:, 8 * 40:] = 0
+    first = Partition()
+    second = Partition()
+    first.receive(samples[0], samples[1])
+    second.receive(later[0], later[1])
+    assert first.received[:40] == second.received[:40]
+    assert first.received[40:] != second.received[40:]
 
 
 # Canceller steps
@@ -530,6 +630,17 @@ def test_delay_step_case_recovers_only_with_the_tap_shift():
     plain, _, _ = run_scenario(replace(case, shift_taps=False))
     recovery = step_recovery(residual_power(plain, clean, 700), 500)
     assert recovery is None or recovery > 200
+
+
+def test_delay_step_case_first_blocks_with_and_without_the_tap_shift():
+    case = [scenario for scenario in scenarios() if scenario.name == "delay_step"][0]
+    top, _, wanted = run_scenario(case)
+    clean = clean_outputs(case, wanted, 700)
+    shifted = residual_power(top, clean, 700)
+    plain = residual_power(run_scenario(replace(case, shift_taps=False))[0], clean, 700)
+    settled = np.mean(shifted[436:500])
+    assert np.mean(shifted[500:532]) <= settled * 10 ** 0.1
+    assert np.mean(plain[500:532]) >= settled * 10 ** 0.3
 
 
 def test_scenario_is_repeatable():
