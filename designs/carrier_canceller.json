@@ -8,6 +8,8 @@
     "rtl/carrier_mixer.sv",
     "rtl/halfband_stage.sv",
     "rtl/carrier_decimator.sv",
+    "rtl/channel_coefficients.sv",
+    "rtl/channel_filter.sv",
     "rtl/carrier_registers.sv",
     "rtl/lane_multiplier.sv",
     "rtl/canceller_lane.sv",

@@ -215,6 +215,20 @@ module carrier_canceller #(
         .sample_data      (decimated_data)
     );
 
+    // Reject the neighbouring carriers
+    logic        filtered_valid;
+    logic [31:0] filtered_data;
+
+    channel_filter u_channel_filter (
+        .clock     (core_clk),
+        .reset_n   (reset_n),
+        .scan_en   (scan_en),
+        .in_valid  (decimated_valid),
+        .in_data   (decimated_data),
+        .out_valid (filtered_valid),
+        .out_data  (filtered_data)
+    );
+
     // Cancel the echo
     logic        core_valid;
     logic [31:0] core_cleaned_data;
@@ -230,8 +244,8 @@ module carrier_canceller #(
         .pilot_symbol  (pin_pilot_symbol),
         .delay_load    (pin_delay_load),
         .delay_value   (pin_delay_value),
-        .sample_valid  (decimated_valid),
-        .sample_data   (decimated_data),
+        .sample_valid  (filtered_valid),
+        .sample_data   (filtered_data),
         .cancel_enable (cancel_enable),
         .adapt_enable  (adapt_enable),
         .pilot_enable  (pilot_enable),
