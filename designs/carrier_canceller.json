@@ -66,7 +66,7 @@
       "+test=estimator +seed=3",
       "+test=weak_peak +seed=4",
       "+test=converter_errors +seed=5",
-      "+test=clamp_direct +seed=6",
+      "+test=clamp_direct +seed=6 +also=adjacent_carrier",
       "+test=resets +seed=7",
       "+test=ring +seed=8",
       "+test=reset_crossing +seed=9 +verilator+rand+reset+2 +verilator+seed+9",

@@ -35,6 +35,7 @@ module echo_canceller_tb;
     // Run selection
     string test_name = "workload";
     string case_root = "tests/cases";
+    string also_case = "";
     int    seed = 1;
     real   core_period = 8.47;
 
@@ -535,6 +536,8 @@ module echo_canceller_tb;
     endtask
 
     // Reset at power-up through the synchronizers' bypass, then again through the synchronizers
+    realtime reset_origin = 0.0;
+
     task automatic initial_reset();
         realtime moment;
 
@@ -547,7 +550,7 @@ module echo_canceller_tb;
         ring_rst_n = 1'b0;
         #(0.5);
         test_mode = 1'b0;
-        moment = reset_moment(200.0);
+        moment = reset_moment(reset_origin + 200.0);
         #(moment - $realtime);
 
         // Release once, then reset again through the synchronizers at the minimum length
@@ -1946,6 +1949,7 @@ module echo_canceller_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("cases=%s", case_root));
+        void'($value$plusargs("also=%s", also_case));
         random_state = 32'h9E37_79B9 ^ seed;
         if (random_state == 0)
             random_state = 32'h1;
@@ -1970,6 +1974,10 @@ module echo_canceller_tb;
             "framer_pacing":    test_framer_pacing();
             default:            fail({"unknown test ", test_name});
         endcase
+        if (also_case != "") begin
+            reset_origin = $realtime;
+            run_case(also_case, PATTERN_RANDOM);
+        end
         finish_run();
     end
 
