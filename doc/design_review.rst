@@ -151,11 +151,13 @@ eased.
        between 2.5 and 4.875 MHz, so that part reaches the canceller and the
        framer, and its echo cannot be cancelled.
      - serious
-     - Open. A channel filter at 7.375 Msps with a sharp transition costs
-       about eight more multipliers per partition and has not been built.
-       The specification states the carrier spacing that the decimator
-       serves.
-     - listed as an open item; no test yet
+     - Fixed. A 31-tap symmetric channel filter at 7.375 Msps follows
+       stage 3, with one time-shared multiplier for I and one for Q. The
+       whole chain keeps 0.40 dB of ripple over +-2.25 MHz and rejects any
+       tone from 2.75 to 7.25 MHz by at least 49.3 dB. It costs about 5,100
+       cells per partition and no slot of latency.
+     - the model's tests of the whole chain's ripple, rejection and group
+       delay; the ``adjacent_carrier`` case in the ``clamp_direct`` run
    * - S4
      - The framer output budget of 2.72 ns seemed to leave out the clock's
        insertion delay across the north channel and the band.

@@ -34,7 +34,9 @@ Runs and the review findings
    * - ``converter_errors``
      - missing and out-of-phase samples with a delay command on time, R9
    * - ``clamp_direct``
-     - clamped commands and a direct step from 255 to 256, R10, R11
+     - clamped commands and a direct step from 255 to 256, R10, R11, then
+       the ``adjacent_carrier`` case: received and cleaned samples with
+       neighbouring carriers 5 MHz away, S3
    * - ``resets``
      - each reset alone and both together in mid-traffic, an access right
        after each reset
