@@ -622,7 +622,7 @@ def scenarios():
             "estimator_move",
             ["Tracking mode with searches of G = 2 and N = 64 on carrier 1 from base lag 90, threshold 12. At a loop",
              "delay of 100.4 samples the second and third searches acquire and confirm, and D = 96 is commanded.",
-             "The delay then moves up to 103.2, and the next search tracks it with a positive offset and commands",
+             "The delay then moves up to 103.0, and the next search tracks it with a positive offset and commands",
              "97. Base lag 84 is written during a search and used from the next one, which finds the peak in",
              "group 1 and commands 98. The estimator is switched off in slot 1130 and on again in slot 1200, and",
              "while it is off the delay moves down to 99.0. The first search after it tracks the move and",
@@ -637,7 +637,7 @@ def scenarios():
             events=[(850, 0, 0x03, 84), (1130, 0, 0x01, 0x00), (1200, 0, 0x01, 0x01), (1272, 0, 0x03, 86),
                     (1280, 0, 0x02, 3), (1288, 0, 0x05, 31), (1296, 0, 0x06, 1), (1304, 0, 0x07, 9),
                     (1400, 0, 0x10, 0x08), (2910, 0, 0x01, 0x00)],
-            delay_ramps=((565, 625, 103.2), (1140, 1180, 99.0)),
+            delay_ramps=((565, 625, 103.0), (1140, 1180, 99.0)),
             reads=register_reads(0, [0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x10] + TOP_DELAY + TOP_TRACKER)
             + all_partitions(PARTITION_DELAY)),
         Scenario(
