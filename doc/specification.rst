@@ -330,17 +330,18 @@ where x before the partition's start is 0. I and Q are filtered alike. The
      - 11162
 
 ``scripts/generate_channel_filter.py`` designs the filter and writes the
-coefficient table ``rtl/channel_coefficients.sv``. It designs with a
-stopband weight by iteratively reweighted least squares, corrects the
-half-band droop, and picks the fewest taps that keep 0.1 dB of margin on the
-ripple and 6 dB on the rejection after rounding. It then picks the smallest S
-that loses no more than 1 dB of rejection to rounding. No design with 29 taps
-or fewer meets these margins.
+coefficient table ``rtl/channel_coefficients.sv``. It designs by iteratively
+reweighted least squares with a stopband weight, corrects the half-band
+droop, and picks the fewest taps whose unrounded design keeps 0.1 dB of
+margin on the ripple and 7 dB on the rejection. It then picks the smallest S
+that keeps the ripple margin and loses no more than 1 dB of rejection to
+rounding, which leaves 6 dB of margin. No design with 29 taps or fewer meets
+these margins.
 
 The filter has two multipliers, one for I and one for Q, each time-shared
-over the 16 cycles of a sample. Each cycle it adds one symmetric pair of the
-delay line, x[n - k] + x[n - 30 + k], or the centre sample, and multiplies
-the 17-bit sum by h[k] in two register stages: the products of the low 8 and
+over the 16 cycles of a sample. Each cycle it registers one symmetric pair
+of the delay line, x[n - k] + x[n - 30 + k], or the centre sample, and
+multiplies the 17-bit sum by h[k] in two register stages: the products of the low 8 and
 the high 8 bits of the coefficient, then their sum with the accumulator. The
 15 products of the older samples of d[n] run before x[n] arrives, and only
 the pair of x[n] and x[n - 30] runs after it. The slot schedule below gives
@@ -348,6 +349,15 @@ the cycles. d[n] is therefore ready four cycles after x[n], and the filter
 adds no slot of latency. It does add 15 samples to the loop delay that the
 estimator measures, and d[n] is centred on wideband sample 8\ *n* - 170
 instead of 8\ *n* - 50.
+
+The pilot is white across the 7.375 MHz of the carrier rate, and its echo
+now passes the channel filter. The filter keeps 68% of the pilot's power,
+and its centre tap of 11162 / 16384 lowers the correlation peak by up to
+3.3 dB, while the mean magnitude of a search comes mostly from the wanted
+signal inside the passband. A search's peak-to-mean ratio therefore falls,
+in the last search of the ``estimator_move`` case from about 13 to about 12
+quarters of the mean, which you should allow for when you set
+``threshold``.
 
 Canceller
 ~~~~~~~~~

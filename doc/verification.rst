@@ -92,6 +92,25 @@ Two partition mutants survive, and no test at the ports can show them:
   memory, so no output changes. The RTL's own ``write_after_reads``
   assertion does catch it, but the mutant check removes assertions.
 
+With the channel filter (runs ``filter-function-partition`` and
+``filter-function-top``), the partition's check drew seven mutants in the
+filter and caught six, and the top's drew three and caught two. Both
+survivors keep the filter right when its next sample comes more than 16
+cycles after the last, which no supported input gives:
+
+- ``channel_filter.sv`` line 33, the position count no longer stopping at 0
+  (partition). The filter then issues pairs again while it waits and
+  restarts the sum that the late sample completes.
+- ``channel_filter.sv`` line 148, ``product_valid`` stuck at 1 (top). The
+  sum then takes the products of the waiting cycles as well.
+
+Stage 3 delivers a sample every 16 cycles once the partition has started,
+because the slot timer never waits for the converter in traffic. Only a
+realign command while ``conv_valid`` pauses at a slot's end gives a longer
+gap. A case with such a pause was tried and trips the canceller core's
+``slot_period`` assertion, because every slot must be 16 cycles, so it was
+not kept.
+
 Own checks after sign-off
 -------------------------
 

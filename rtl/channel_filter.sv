@@ -20,8 +20,9 @@ module channel_filter (
     localparam logic signed [LIMITED_WIDTH-1:0] LIMIT_LOW = -LIMITED_WIDTH'(32768);
 
     // Count the pair positions after each sample
-    // Position 0 is the pair of the newest sample, issued with it; positions 1 to 15 are the older pairs and the
-    // centre tap of the next output, issued in the following cycles. The count stops at 0 until the next sample.
+    // Position 0 is the pair of the newest sample, issued with it. Positions 1 to 15 are the older pairs and the
+    // centre tap of the next output, issued in the cycles after it. The count stops at 0 until the next sample, so
+    // a sample that comes late still finds every older pair in its sum.
     logic [3:0] position;
 
     always_ff @(posedge clock or negedge reset_n) begin
