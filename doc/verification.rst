@@ -101,7 +101,7 @@ cycles after the last, which no supported input gives:
 - ``channel_filter.sv`` line 33, the position count no longer stopping at 0
   (partition). The filter then issues pairs again while it waits and
   restarts the sum that the late sample completes.
-- ``channel_filter.sv`` line 148, ``product_valid`` stuck at 1 (top). The
+- ``channel_filter.sv`` line 138, ``product_valid`` stuck at 1 (top). The
   sum then takes the products of the waiting cycles as well.
 
 Stage 3 delivers a sample every 16 cycles once the partition has started,
