@@ -69,3 +69,14 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, and the tester holds the reset while it shifts"
+
+# Outline frozen at RTL freeze, which the top's floorplan and every instance use
+[[goal]]
+figure = "die_width_um"
+min = 1189.665
+max = 1189.675
+
+[[goal]]
+figure = "die_height_um"
+min = 1189.665
+max = 1189.675

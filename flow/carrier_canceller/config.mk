@@ -26,11 +26,12 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
 
-# Floorplan: core at 52% of the netlist's cells and SRAMs, outline fixed at RTL freeze
-# floorplan.tcl runs in place of the platform's tracks, right after the core is sized, and places the SRAMs.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1.0
-export CORE_MARGIN = 4.0
+# Floorplan: outline fixed at RTL freeze
+# The core was sized from the frozen netlist at 52% of its cells and SRAMs, square, with 4 um margins, and then
+# fixed, so that the top's floorplan and the partition's views stay the same.
+# floorplan.tcl runs in place of the platform's tracks, right after the core is made, and places the SRAMs.
+export DIE_AREA = 0 0 1189.670 1189.670
+export CORE_AREA = 4.320 7.560 1185.600 1183.140
 export MAKE_TRACKS = $(DESIGN_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 
