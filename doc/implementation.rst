@@ -41,10 +41,14 @@ the default, and the planned size is corrected to about 30,000 cells per
 partition. The design was neither padded nor cut to reach a figure.
 
 The top's own logic synthesizes to 10,446 cells (run ``trial-synthesis``),
-against a planned 15,000, with the estimator at about 7,500 of them. The
-total as placed is then about 4 x 30,000 + 10,500 = 130,500 cells and
-10 SRAMs, against a planned 87,000. The difference comes from the
-partitions.
+against a planned 15,000, with the estimator at about 7,500 of them.
+
+The channel filter, added before RTL freeze to reject the neighbouring
+carriers, brings the partition to 35,127 cells and 5,638 registers
+(725,955 um2 with the SRAMs), under the partition's ceiling of 36,000. The
+frozen top synthesizes to 10,547 cells. The total is then about
+4 x 35,100 + 10,500 = 151,000 cells and 10 SRAMs, against a planned 87,000.
+The difference comes from the partitions.
 
 With 8 taps the window spans eight samples around the echo peak, and the
 estimator's ``lead`` is 4. The reference buffer still covers loop delays up

@@ -8,7 +8,7 @@ gives the behaviour behind them.
 Placement and pins
 ------------------
 
-The block is a rectangle of about 2.28 x 2.64 mm. Its clocks and core reset
+The block is a rectangle of 2439.84 x 2804.76 um. Its clocks and core reset
 enter on the north edge in the middle, the converter bus and the scan inputs
 on the west edge, the framer bus and the scan outputs on the east edge, and
 the ring on the south edge in the middle. Place it with the converter block

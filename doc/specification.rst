@@ -734,13 +734,12 @@ these subsystems on one ring.
 Sizes
 -----
 
-The sizes below are those of the first synthesis, which replaced the plan's
-estimates. ``TAPS`` was set to 8, the value within 8 to 16 that comes
-nearest the planned 18,000 cells per partition, and the planned sizes were
-corrected to the measured ones. The implementation notes give the figures
-for 12 and 16 taps. The channel filter was added later and raised the
-partition from 30,016 to 35,127 cells in synthesis. The placed figures below
-are from before it.
+The first synthesis replaced the plan's estimates. ``TAPS`` was set to 8,
+the value within 8 to 16 that comes nearest the planned 18,000 cells per
+partition, and the planned sizes were corrected to the measured ones. The
+implementation notes give the figures for 12 and 16 taps. The channel filter
+was added before RTL freeze and raised the partition from 30,016 to 35,127
+cells in synthesis. The figures below are those of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -759,22 +758,38 @@ are from before it.
      - about 15,000
      - about 10,500
      - the estimator (7,500), FIFOs, port registers and the ring
-   * - total as placed
+   * - total as synthesized
      - about 87,000 cells and 10 SRAMs
-     - about 130,500 cells and 10 SRAMs
-     - four partitions and the top
+     - about 151,000 cells and 10 SRAMs
+     - four partitions of 35,127 and the top's 10,547
    * - partition SRAM area
      - 0.160 mm2
      - 0.160 mm2
      - two 512x32 macros of 416.64 x 191.34 um
    * - partition core
      - about 1.1 mm2
-     - 1.20 mm2 (1099.20 x 1092.42 um)
-     - 0.47 mm2 of cells and the SRAMs at 52% utilization
+     - 1.39 mm2 (1181.28 x 1175.58 um)
+     - 0.57 mm2 of cells and the SRAMs at 52.3% utilization
+   * - partition die
+     - not planned
+     - 1189.670 x 1189.670 um
+     - the core with margins of 4.32 and 7.56 um, frozen
    * - die
      - about 2.2 x 2.7 mm
-     - 2.28 x 2.64 mm
+     - 2.44 x 2.80 mm
      - two rows of partitions and a band of 0.40 mm
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both levels is frozen, and with it the partition's outline of
+1189.670 x 1189.670 um (core from 4.320, 7.560 to 1185.600, 1183.140 um). The
+core was sized once from the frozen netlist at 52% starting utilization (the
+synthesized cells and the SRAMs over the core) and is now fixed in the
+partition's flow settings, so that the top's floorplan, the partition's
+views and all four instances keep one outline. After freeze, the RTL changes
+only for a reason from a report, a review or a failing test, and the change
+is made as an ECO on the frozen database where it can be.
 
 Floorplan
 ---------
