@@ -101,6 +101,13 @@ names = ["scan_lockup_latch"]
 reason = "the lockup latch holds chain data for half a cycle where chain 3 passes from core_clk to ring_clk flops"
 
 # Register bridge
+# Placement chooses the last flop of chain 3 among the ring-domain flops, so this entry names the one of the frozen
+# layout and comes ahead of the bridge's holding registers.
+[[crossing]]
+scheme = "other"
+from = ["u_register_bridge.hold_data"]
+to = ["scan_out"]
+reason = "the last flop of chain 3 drives scan_out[3], which carries shift data only; nothing reads the port in functional mode"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_bridge.acknowledge_toggle", "u_register_bridge.request_toggle"]
@@ -122,8 +129,3 @@ from = ["u_register_bridge.core_read_data"]
 to = ["u_register_bridge.read_data"]
 reason = "read data holds from before the acknowledge toggle until the next request, and the ring side captures it after the synchronized acknowledge changes"
 
-[[crossing]]
-scheme = "other"
-from = ["u_register_bridge.u_ring_side_reset.stage_last"]
-to = ["scan_out"]
-reason = "the last flop of chain 3 drives scan_out[3], which carries shift data only; nothing reads the port in functional mode"
