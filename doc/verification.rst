@@ -92,6 +92,20 @@ Two partition mutants survive, and no test at the ports can show them:
   memory, so no output changes. The RTL's own ``write_after_reads``
   assertion does catch it, but the mutant check removes assertions.
 
+The partition's latest whole run also left a survivor in the canceller
+core, which no test at the ports can show either:
+
+- ``canceller_core.sv`` line 721, ``cycle == 4'd10`` stuck at 1 in
+  ``reciprocal_load``. The reciprocal register then loads in every running
+  cycle instead of only in cycle 10. Its only reader is the step multiplier,
+  which takes it in cycles 11 and 12. A slot start sets the cycle count to 1
+  and the count otherwise steps by one, so cycle 11 always follows a cycle
+  10, and both versions load the table value of the same mantissa there.
+  The mantissa loads only in cycle 9, so the mutant's loads in cycles 11
+  and 12 keep that value. The register differs only in cycles 2 to 10 of
+  the first slot after a reset, where nothing reads it. This holds for any
+  slot length, and with ``scan_en`` high both gates are open anyway.
+
 With the channel filter (runs ``filter-function-partition`` and
 ``filter-function-top``), the partition's check drew seven mutants in the
 filter and caught six, and the top's drew three and caught two. Both
