@@ -109,21 +109,33 @@ core, which no test at the ports can show either:
 With the channel filter (runs ``filter-function-partition`` and
 ``filter-function-top``), the partition's check drew seven mutants in the
 filter and caught six, and the top's drew three and caught two. Both
-survivors keep the filter right when its next sample comes more than 16
-cycles after the last, which no supported input gives:
+survivors keep the filter right while its next sample comes at most 16
+cycles after the last:
 
 - ``channel_filter.sv`` line 33, the position count no longer stopping at 0
   (partition). The filter then issues pairs again while it waits and
-  restarts the sum that the late sample completes.
+  restarts the sum that the late sample completes. A gap of a multiple of
+  16 cycles still gives the right sum.
 - ``channel_filter.sv`` line 138, ``product_valid`` stuck at 1 (top). The
   sum then takes the products of the waiting cycles as well.
 
 Stage 3 delivers a sample every 16 cycles once the partition has started,
-because the slot timer never waits for the converter in traffic. Only a
-realign command while ``conv_valid`` pauses at a slot's end gives a longer
-gap. A case with such a pause was tried and trips the canceller core's
-``slot_period`` assertion, because every slot must be 16 cycles, so it was
-not kept.
+because the slot timer never waits for the converter in traffic. A core
+reset clears the filter's delay line, so the count's position at the first
+sample after it changes nothing. Only a realign command while ``conv_valid``
+pauses at a slot's end gives a longer gap. That is a legal register write
+and a legal converter gap, so the line 33 mutant can reach a port, and by
+the same reading the line 138 one. A copy of the partition with one slot
+stretched by 5 or 21 cycles shows the line 33 mutant in ``received_data``,
+and the same slot stretched by 16 cycles does not. The design does not
+support that stimulus, however. Any stretched slot trips the canceller
+core's ``slot_period`` assertion, and the specification defines a partition
+slot only as 16 cycles. A bench run that writes the realign bit with
+``conv_valid`` running and then pauses it for 45 cycles stops on that
+assertion in ``u_partition0``. No case with exact outputs can therefore pass
+on the real RTL, and none was kept. Both mutants stay until the
+specification either forbids a realign in traffic or defines the partitions'
+slot after one.
 
 Own checks after sign-off
 -------------------------
@@ -259,7 +271,10 @@ Known gaps
   the power-up reset. Scan is flushed only on the netlist, without a capture
   cycle.
 - A realign command in mid-traffic is not modelled, and the partitions
-  expect a slot start every 16 cycles once running.
+  expect a slot start every 16 cycles once running. The register map allows
+  the command at any time, so a realign with a pause of ``conv_valid`` at a
+  slot's end stops the real RTL on its ``slot_period`` assertion. The two
+  filter mutants above survive for this reason.
 - The model's test of the ``delay_step`` case wants four 16-sample blocks in
   a row within 1 dB after the step at sample 500. Since the pilot's Q bit
   moved it finds none within 200 samples, and it stays in as a listed miss.
