@@ -92,8 +92,9 @@ Two partition mutants survive, and no test at the ports can show them:
   memory, so no output changes. The RTL's own ``write_after_reads``
   assertion does catch it, but the mutant check removes assertions.
 
-The partition's latest whole run also left a survivor in the canceller
-core, which no test at the ports can show either:
+The partition's check in run ``mutants-partition`` caught 28 of 30 and 18 of
+20, with these two and the line 33 filter mutant below as survivors. It also
+left one in the canceller core, which no test at the ports can show either:
 
 - ``canceller_core.sv`` line 721, ``cycle == 4'd10`` stuck at 1 in
   ``reciprocal_load``. The reciprocal register then loads in every running
