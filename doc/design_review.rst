@@ -5,9 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and who got only the requirements and the plan. Each finding below is a
 concrete case worked through the plan, with the fix that the plan now carries
 and the test or run that covers it. A second round of cases, found by reading
-the plan and the requirements, follows as S1 to S6, and F1 is a weakness that
-the reference model showed while the cases were written. No requirement was
-eased.
+the plan and the requirements, follows as S1 to S6. F1 is a weakness that the reference model showed while
+the cases were written, and F2 one that the analysis of a surviving mutant
+showed after RTL freeze. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,15 @@ eased.
      - ``estimator`` run, which checks the measured and tracked delays
        against the model; the model's test of the pilot's autocorrelation,
        at most 2 at every nonzero lag within 528
+   * - F2
+     - A realign write (``control`` bit 2) while the converter stream runs,
+       with ``conv_valid`` pausing at the end of a slot, stops the slot timer
+       for the pause, so the partitions see one slot longer than 16 cycles.
+       The canceller core's schedule assumes exactly 16 cycles, and the
+       simulation stops on the core's slot-length assertion.
+     - moderate
+     - Open. The interface description now allows a realign only while
+       ``conv_valid`` is low, before the stream starts. No RTL change was
+       made after freeze.
+     - none; the mutant analysis in the verification notes found it, and no
+       run stretches a slot

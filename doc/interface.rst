@@ -568,6 +568,9 @@ Converter interface
 -------------------
 
 ``conv_valid`` is high in every second cycle. The first ``conv_valid`` after
-reset, or after a realign command, fixes the even cycles. A sample missing in
+reset, or after a realign command, fixes the even cycles. Write the realign
+only while ``conv_valid`` is low, before the stream starts. A realign during
+the stream can stretch one partition slot beyond 16 cycles, and the
+partitions' outputs are then not defined until the next core reset. A sample missing in
 an even cycle is replaced by zero, and a sample in an odd cycle is dropped,
 as the specification describes.

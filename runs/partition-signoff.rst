@@ -68,3 +68,60 @@ with ``--record`` on 8 threads, which wrote ``runs/signoff.csv``::
     SIGNOFF PASS carrier_canceller: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The partition is signed off at this commit. The top level is not.
+
+Frozen partition with the channel filter
+----------------------------------------
+
+Run ``partition-signoff-3`` is the partition's part of ``make signoff`` on a
+clean checkout of commit a7c0741, the frozen RTL with the channel filter and
+the fixed outline of 1189.670 um square. The whole sign-off ran with
+``--record`` on 8 threads::
+
+    PASS  drc          3 of 3 items passed, 3134 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS carrier_canceller: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition-signoff-2 (before the filter)
+     - partition-signoff-3 (frozen)
+   * - synthesized cells, registers
+     - 30,014, 4,424
+     - 35,125, 5,638
+   * - die
+     - 1107.675 um square
+     - 1189.670 um square
+   * - setup slack, func, slow corner
+     - +1.313 ns
+     - +1.193 ns
+   * - hold slack, fast corner
+     - +0.070 ns
+     - +0.075 ns
+   * - clock latency and skew, slow corner
+     - 1.375 ns, 0.132 ns
+     - 1.374 ns, 0.144 ns
+   * - port-register spread
+     - 0.071 ns
+     - 0.085 ns
+   * - router, DRC and antenna violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - static drop
+     - 0.057% at 23.4 mW
+     - 0.085% at 27.9 mW, against 2.0%
+   * - utilization after routing
+     - 61.3%
+     - 62.0%
+   * - coverage, lines and branches
+     - 99.7%, 99.8%
+     - 100%, 100%
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 18 of 20
+
+The equivalence check passed with a note that 259 of 17,300 compare points,
+registers of the channel filter's upper product, rest on 20,000 random
+cycles and not on a proof. The surviving mutants are discussed in the
+verification notes.

@@ -80,6 +80,16 @@ the kit's deck after routing.
      - 0
      - 576,411 of cells
      - ``partition-signoff.rst``
+   * - partition-signoff-3
+     - partition, frozen, channel filter
+     - whole sign-off in make signoff, recorded: SIGNOFF PASS
+     - +1.193
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0
+     - 701,953 of cells
+     - ``partition-signoff.rst``
    * - top-route-1
      - top, routed partition views
      - routed, merged GDS, flat timing
