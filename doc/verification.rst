@@ -69,9 +69,11 @@ Results
 -------
 
 In the sign-off command's function checks every bench run passed in
-Verilator, with 12 runs taking about 15 s of simulation together. Coverage
-is 99.5% of lines and 99.4% of branches at the top, and 99.7% and 99.8% in
-the partition. The first mutant check (run ``function-1``) left five
+Verilator, with 12 runs taking about 22 s of simulation together. In the
+frozen design's sign-off (runs ``partition-signoff-3`` and
+``top-signoff-4``), coverage is 99.7% of lines and 99.6% of branches at the
+top, and 100% and 100% in the partition. Before the channel filter it was
+99.5% and 99.4% at the top, and 99.7% and 99.8% in the partition. The first mutant check (run ``function-1``) left five
 survivors in the estimator and five in the partition. The runs
 ``estimator_move`` and ``controls`` and a core reset with the clock stopped
 in the ``resets`` run were added for them (run ``function-2``, commits
@@ -134,9 +136,9 @@ core's ``slot_period`` assertion, and the specification defines a partition
 slot only as 16 cycles. A bench run that writes the realign bit with
 ``conv_valid`` running and then pauses it for 45 cycles stops on that
 assertion in ``u_partition0``. No case with exact outputs can therefore pass
-on the real RTL, and none was kept. Both mutants stay until the
-specification either forbids a realign in traffic or defines the partitions'
-slot after one.
+on the real RTL, and none was kept. The interface description now allows a
+realign only before the converter stream starts (design review F2), so
+neither mutant changes an output in any use that the interface allows.
 
 Own checks after sign-off
 -------------------------
@@ -178,8 +180,9 @@ each via layer the check also prints the worst ratio with one cut for every
 segment, and with the limit read per square micron of cut. The LEF names no
 temperature for its limits.
 
-The figures below come from the current files and layouts of runs
-``partition-signoff-2`` and ``top-signoff-1``, checked at commit ebed0ad.
+The figures below come from ``make signoff`` on a clean checkout of commit
+a7c0741 (runs ``partition-signoff-3`` and ``signoff-3``), with the top's
+current files from run ``top-signoff-3`` of the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -188,17 +191,17 @@ The figures below come from the current files and layouts of runs
      - partition
      - top
    * - worst segment, share of its limit
-     - 0.116 on Metal1 (0.027 mA on a 0.235 um pin)
-     - 0.115 on Metal1 (0.051 mA on a 0.44 um rail)
+     - 0.144 on Metal1 (0.038 mA on a 0.26 um pin)
+     - 0.137 on Metal1 (0.060 mA on a 0.44 um rail)
    * - worst via layer, share of its limit
-     - 0.018 on Via1 to Via4, 0.090 with one cut
-     - 0.019 on Via4, 0.172 with one cut
+     - 0.023 on Via1 to Via4, 0.114 with one cut
+     - 0.024 on TopVia2, 0.157 on Via4 with one cut
    * - worst via layer with the limit per square micron of cut
-     - 0.496 on Via1 to Via4
-     - 0.532 on Via4
+     - 0.629 on Via1 to Via4
+     - 0.486 on Via1 to Via4
    * - segments over the limit
-     - 0 of 366,952
-     - 0 of 246,252
+     - 0 of 438,871
+     - 0 of 258,208
 
 .. list-table::
    :header-rows: 1
@@ -207,43 +210,43 @@ The figures below come from the current files and layouts of runs
      - value
      - target
    * - partition start, synthesized cells and SRAMs over the core
-     - 52.37% (469,391 and 159,440 of 1,200,788 um2)
+     - 52.29% (566,661 and 159,440 of 1,388,689 um2)
      - 52%, within a point
    * - partition start, synthesized cells over the core less the SRAMs
-     - 45.08%
+     - 46.10%
      - no target
    * - partition cells as routed, fill left out
-     - 55.35% (576,411 um2)
+     - 57.10% (701,953 um2)
      - no target
    * - partition die
-     - 1107.675 x 1107.675 um
-     - 1107.675 um square
+     - 1189.670 x 1189.670 um
+     - the frozen outline in the partition's flow settings
    * - channels between u_partition0 and u_partition1, u_partition2 and
        u_partition3
      - 40.000 um each, no cells but fill
      - at most 40 um
    * - band between the partition rows
-     - 404.19 um, with the top's logic and SRAMs
+     - 402.74 um, with the top's logic and SRAMs
      - no channel
    * - each estimator SRAM to the nearest partition
-     - 43.315 um of band, with 187 and 170 cells
+     - 42.590 um of band, with 162 and 185 cells
      - no channel
    * - partitions to the die edge
-     - 10.08 um (west), 10.25 um (east), 11.34 um (north and south)
+     - 10.08 um (west), 10.42 um (east), 11.34 um (north and south)
      - no channel
 
 The 52% of the specification counts the synthesized cells and the SRAMs over
-the whole core, as the flow's ``CORE_UTILIZATION`` does, and that is the
-figure the measure judges. The cells alone fill 45.08% of the core that the
-SRAMs leave.
+the whole core, as the flow's ``CORE_UTILIZATION`` did before the outline was
+frozen, and that is the figure the measure judges. The cells alone fill
+46.10% of the core that the SRAMs leave.
 
 The delay stage check traces each bit of every partition's ``delay_load``
 and ``delay_value`` back through buffers and gates to the decision register
 ``u_estimator.u_tracker.delay_load`` and ``delay_value``. All 11 bits of each
 of the four partitions are one register stage from it, the stage that the
 slot timer places next to the partition's pins. The bench's
-``delay_apply_cycles`` is 10 in the top's sign-off report, against the goal
-of at most 24 in ``signoff/echo_canceller.limits.toml``. The gate-level runs
+``delay_apply_cycles`` is 10 in the top's sign-off report, against the
+specification's limit of 24 cycles. The gate-level runs
 of ``estimator`` print the same 10 from all four starting states of the
 synthesized and the routed netlist, but the sign-off report records the
 figure from the RTL bench only.
@@ -272,14 +275,22 @@ Known gaps
   the power-up reset. Scan is flushed only on the netlist, without a capture
   cycle.
 - A realign command in mid-traffic is not modelled, and the partitions
-  expect a slot start every 16 cycles once running. The register map allows
-  the command at any time, so a realign with a pause of ``conv_valid`` at a
-  slot's end stops the real RTL on its ``slot_period`` assertion. The two
-  filter mutants above survive for this reason.
+  expect a slot start every 16 cycles once running. A realign with a pause
+  of ``conv_valid`` at a slot's end stops the real RTL on its
+  ``slot_period`` assertion. The interface description allows the realign
+  only before the stream starts (design review F2), and the two filter
+  mutants above survive for this reason.
 - The model's test of the ``delay_step`` case wants four 16-sample blocks in
-  a row within 1 dB after the step at sample 500. Since the pilot's Q bit
-  moved it finds none within 200 samples, and it stays in as a listed miss.
-  The case's residual, 5 dB under the echo, swings by about 1 dB from block
-  to block. Over 12 seeds of the case the test's bound of 16 samples fails
-  for 5 with the earlier pilot as with the new one. The bench's figure, the
+  a row within 1 dB after the step at sample 500. It passes on the committed
+  case, with little margin. The case's residual, 5 dB under the echo, swings
+  by about 1 dB from block to block. With the moved pilot and before the
+  channel filter the test failed on this case, and over 12 seeds its bound
+  of 16 samples failed for 5 with either pilot. The bench's figure, the
   first block within 1 dB, reads 0.
+- In the partition's sign-off the comparison of the routed netlist with the
+  RTL (the ``rtl`` check) rests, for 259 of 17,300 compare points (registers
+  of the channel filter's upper products), on 20,000 random cycles and not
+  on a proof. At the top, 13 of 8,810 points (registers of the delay
+  tracker's ``peak_times_groups`` product) rest on the same. The ``equiv``
+  check of the routed against the synthesized netlist passed at both
+  levels.
