@@ -2,10 +2,12 @@ Runs
 ====
 
 One line for each run that decided something. Setup is at the slow corner
-(1.08 V, 125 C) with 0.25 ns uncertainty, scan cells and clock gates in and
-ideal clocks; hold is before the clock tree and is not a result yet. Overflow
-is the global route's count of edges over capacity, and DRC is the count of
-the kit's deck after routing.
+(1.08 V, 125 C) with 0.25 ns uncertainty. Placement runs use ideal clocks,
+and their hold figure is from before the clock tree. Routed runs and
+sign-off runs use the built tree and extracted wires, with hold at the fast
+corner. Overflow is the global route's count of edges over capacity, and DRC
+is the count of the kit's deck after routing. The rows run in the order of
+the work, partition before top.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +121,36 @@ the kit's deck after routing.
      - 0
      - 0
      - 
+     - ``top-signoff.rst``
+   * - signoff-3
+     - both levels, frozen
+     - make signoff to GDS, flat timing, scan and four-state checks, hand-off
+     - +0.771 (flat)
+     - 0
+     - +0.119 (flat, fast)
+     - 0
+     - 0
+     - 
+     - ``top-signoff.rst``
+   * - top-signoff-3
+     - top, frozen
+     - whole sign-off in make signoff: crossings failed
+     - +0.567
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 288,090 of cells
+     - ``top-signoff.rst``
+   * - top-signoff-4
+     - top, frozen
+     - whole sign-off, recorded: SIGNOFF PASS
+     - +0.567
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 288,090 of cells
      - ``top-signoff.rst``
    * - function-1
      - top

@@ -3,16 +3,33 @@ carrier_canceller,bench_cycles,25833
 carrier_canceller,bench_cycles_per_sample,16
 carrier_canceller,bench_delay_apply_cycles,10
 carrier_canceller,bench_step_recovery_samples,0
-carrier_canceller,cell_area_um2,576411
-carrier_canceller,core_area_um2,1.20079e+06
-carrier_canceller,die_area_um2,1.22694e+06
-carrier_canceller,excepted_endpoints,8854
+carrier_canceller,cell_area_um2,701953
+carrier_canceller,core_area_um2,1.38869e+06
+carrier_canceller,die_area_um2,1.41531e+06
+carrier_canceller,excepted_endpoints,11282
 carrier_canceller,exceptions,7
-carrier_canceller,hold_slack_ns,0.070308
+carrier_canceller,hold_slack_ns,0.074964
 carrier_canceller,max_delays_ns,48.47
 carrier_canceller,period_ns,8.47
-carrier_canceller,power_mw,23.4438
-carrier_canceller,setup_slack_ns,1.31255
-carrier_canceller,synth_cells,30014
-carrier_canceller,timed_endpoints,31522
-carrier_canceller,wire_length_um,1.4093e+06
+carrier_canceller,power_mw,27.9004
+carrier_canceller,setup_slack_ns,1.19321
+carrier_canceller,synth_cells,35125
+carrier_canceller,timed_endpoints,40029
+carrier_canceller,wire_length_um,1.62768e+06
+echo_canceller,bench_cycles,25833
+echo_canceller,bench_cycles_per_sample,16
+echo_canceller,bench_delay_apply_cycles,10
+echo_canceller,bench_step_recovery_samples,0
+echo_canceller,cell_area_um2,288090
+echo_canceller,core_area_um2,6.73174e+06
+echo_canceller,die_area_um2,6.84317e+06
+echo_canceller,excepted_endpoints,5868
+echo_canceller,exceptions,11
+echo_canceller,hold_slack_ns,0.104835
+echo_canceller,max_delays_ns,48.47
+echo_canceller,period_ns,8.47
+echo_canceller,power_mw,127.664
+echo_canceller,setup_slack_ns,0.566837
+echo_canceller,synth_cells,10541
+echo_canceller,timed_endpoints,19829
+echo_canceller,wire_length_um,1.11238e+06

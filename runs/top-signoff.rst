@@ -78,3 +78,90 @@ whole sign-off had passed (run partition-signoff-2, named by the macro's
 Every rule of drc and every item of lvs and levels passed, and the only
 failures were the pending rows, which are removed. The top's DRC took 18
 minutes instead of 61.
+
+Frozen design
+-------------
+
+Run ``signoff-3`` is ``make signoff --record`` on a clean checkout of commit
+a7c0741, the frozen RTL with the channel filter and the partition's fixed
+outline. It built both levels to GDS in about 6 minutes, flushed all 20
+chains, passed the four-state check and wrote the hand-off views. Flat
+timing across both levels, with each partition's SPEF on its instance path::
+
+    flat_timing.tcl: slow func: setup worst slack 0.771 ns, TNS 0.000 ns; hold worst slack 0.307 ns, TNS 0.000 ns
+    flat_timing.tcl: slow shift: setup worst slack 17.264 ns, TNS 0.000 ns; hold worst slack 0.307 ns, TNS 0.000 ns
+    flat_timing.tcl: fast func: setup worst slack 2.119 ns, TNS 0.000 ns; hold worst slack 0.119 ns, TNS 0.000 ns
+    flat_timing.tcl: fast shift: setup worst slack 18.755 ns, TNS 0.000 ns; hold worst slack 0.119 ns, TNS 0.000 ns
+
+The partition signed off (run ``partition-signoff-3``). The top's whole
+sign-off, run ``top-signoff-3``, failed on one check only::
+
+    FAIL  crossings    7 of 9 items passed, 58 s
+            fail qualified/u_register_bridge.hold_address: scan_out[3] takes u_register_bridge.hold_data with no select, enable or clock gate that follows from a listed synchroniser out of ring_clk
+            fail other/u_register_bridge.u_ring_side_reset.stage_last: u_register_bridge.u_ring_side_reset.stage_last, scan_out: matches no crossing that an earlier entry has not taken
+    PASS  drc          3 of 3 items passed, 1158 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL echo_canceller (not signed off): 29 passed; failed: crossings
+
+The larger partition moved the top's cells, and chain 3, stitched by
+location, now ends on ``u_register_bridge.hold_data[4]`` instead of the ring
+side's reset synchronizer. The crossing entry for ``scan_out[3]`` named the
+old last flop, and the bridge's qualified entry took the new one. The entry
+now names ``u_register_bridge.hold_data`` and stands ahead of the qualified
+one (commit 4f0b45f). ``--only crossings`` then passed 9 of 9 on the same
+layout. DRC, LVS and levels passed with the partition taken as a checked
+black box, and the top's DRC took 19 minutes.
+
+Run ``top-signoff-4`` ran the top's whole sign-off again with ``--record``
+on the same build, at commit 9337b2a, which changes only the crossing entry
+and documents against a7c0741::
+
+    PASS  crossings    9 of 9 items passed, 55 s
+    PASS  lvs          11 of 11 items passed, 1026 s
+    PASS  drc          3 of 3 items passed, 1142 s
+    PASS  mutants      2 of 2 items passed, 1335 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS echo_canceller: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's own checks then passed on the same build: the grid current
+check of both levels (worst 0.144 of the limit in the partition and 0.137 at
+the top, both on Metal1), the floorplan measure and the delay stage count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-signoff-1 (before the filter)
+     - top-signoff-4 (frozen)
+   * - synthesized cells of its own
+     - 10,457
+     - 10,541
+   * - die
+     - 2275.68 x 2642.22 um
+     - 2439.84 x 2804.76 um
+   * - setup slack, func, slow corner
+     - +0.452 ns
+     - +0.567 ns
+   * - hold slack, fast corner
+     - +0.118 ns
+     - +0.105 ns (shift), +0.125 ns (func)
+   * - clock latency and skew, slow corner
+     - not recorded
+     - 1.906 ns, 0.160 ns
+   * - static drop
+     - passed
+     - 0.062% at 127.7 mW, against 1.0%
+   * - DRC markers
+     - 4,096 (partition read flat)
+     - 0
+   * - coverage, lines and branches
+     - 99.5%, 99.4%
+     - 99.7%, 99.6%
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 29 of 30, 19 of 20
+
+Both levels are signed off at this commit. Two top mutants survived this
+draw, the filter's ``product_valid`` (see the verification notes) and
+``peak_tracker.sv`` line 182, bit 22 of the magnitude sum.

@@ -4,51 +4,59 @@ This is the top level of the uplink echo canceller of a DAS remote unit, in
 IHP SG13G2 at 118 MHz. It removes the echo of the unit's own uplink from four
 carriers of one antenna branch. The top, `echo_canceller`, feeds the wideband
 converter stream to four identical hardened partitions, `carrier_canceller`,
-which each mix one carrier to zero frequency, decimate it by 8 and cancel its
-echo with an 8-tap complex normalized-LMS filter whose reference is the
-partition's own output delayed in a 1,024-sample SRAM buffer. Between the
-partitions, a delay estimator correlates the received carrier against a pilot
-to find the loop delay and commands the bulk delay to all four partitions at
-once. A framer interleave sends the cleaned carriers east, and a register
-ring configures everything on its own clock.
+which each mix one carrier to zero frequency, decimate it by 8, separate it
+from its neighbours with a 31-tap channel filter and cancel its echo with an
+8-tap complex normalized-LMS filter whose reference is the partition's own
+output delayed in a 1,024-sample SRAM buffer. Between the partitions, a delay
+estimator correlates the received carrier against a pilot to find the loop
+delay and commands the bulk delay to all four partitions at once. A framer
+interleave sends the cleaned carriers east, and a register ring configures
+everything on its own clock.
 
 ![Routed top level: four partitions around the band with the estimator SRAMs](runs/top_routed.png)
 
-The design is **not signed off**. The partition `carrier_canceller` is
-routed and signs off (SIGNOFF PASS, run partition-signoff-2). The top level
-is routed with positive setup and hold slack, and flat timing across both
-levels passes. Its first whole sign-off (run top-signoff-1) failed on an
-unlisted lockup latch and unlisted bridge crossings, both listed since, and
-on LVS and the levels check, which need the partition's own sign-off in the
-same build, and on 4,096 off-grid Metal1 pin markers in the merged GDS;
-`signoff/pending` lists what is open.
+Both levels are **signed off**. `make signoff` on a clean checkout of
+commit a7c0741 built both levels to GDS, and the partition's whole sign-off
+gave SIGNOFF PASS (run partition-signoff-3). The top's first whole run failed
+on one crossing entry that named the previous layout's last flop of scan
+chain 3. With that entry corrected, the top's whole sign-off on the same
+build gave SIGNOFF PASS (run top-signoff-4, commit 9337b2a), and the
+project's own checks passed. Both runs are recorded in
+`runs/signoff.csv`, and `signoff/pending` is empty.
+
+The RTL of both levels is frozen, with the partition's outline fixed at
+1189.670 x 1189.670 um (52% starting utilization, see the specification's
+section on sizes). After freeze, the RTL changes only for a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| partition setup at the slow corner, placed | 8.47 ns, WNS no worse than -0.42 ns | WNS +0.661 ns | partition-place-8, 283f060 |
-| partition setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +1.313 ns | partition-signoff-2, 9188965 |
-| partition hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.070 ns | partition-signoff-2, 9188965 |
-| partition DRC, LVS, antennas | none | 0, clean, 0 | partition-signoff-2, 9188965 |
-| partition static IR drop | 2.0% | 0.057% (VDD), 0.054% (VSS) | partition-signoff-2, 9188965 |
-| top setup at the slow corner, placed | 8.47 ns, WNS no worse than -0.42 ns | WNS +0.714 ns | top-place-8, 283f060 |
-| top setup at the slow corner, routed and extracted | 8.47 ns | slack +0.549 ns | top-route-1, c5bc116 |
-| top hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.125 ns | top-route-1, c5bc116 |
-| flat timing across both levels | same targets | setup +0.552 ns, hold +0.084 ns, both modes | top-route-1, c5bc116 |
-| framer output registers against the mean clock arrival | within 300 ps | -0.059 to -0.011 ns | top-route-1, c5bc116 |
-| carrier throughput (`cycles_per_sample`) | at most 16 | 16.0 | function-1, 96fb201 |
-| delay command latency (`delay_apply_cycles`) | at most 24 | 10, measured at slot resolution | function-1, 96fb201 |
-| recovery after a one-sample delay step (`step_recovery_samples`) | at most 200 | 0 | function-1, 96fb201 |
-| partition size | planned 18,000 cells | 30,016 cells with 8 taps (plan corrected) | trial-synthesis, 89f2b63 |
-| top's own size | planned 15,000 cells | 10,457 cells | top-place-8, 283f060 |
-| total as placed | planned 87,000 cells, 10 SRAMs | about 130,500 cells, 10 SRAMs | trial-synthesis |
-| partition starting utilization | 52% | 52.4% (core 1099.20 x 1092.42 um) | partition-place-8 |
-| plain channels | at most 40 um | 40.000 um | top-place-8 |
-| scan chains | 4 per partition, 4 at the top | all 20 stitched and flushed bit for bit at the ports | top-route-1, scan-shift-1, c47356f |
-| top static IR drop | 1.0% | not run | |
-| bench coverage | 90% of lines and branches | 99.7% and 99.8% (partition), 99.5% and 99.4% (top) | partition-signoff-2, function-2 |
-| mutants | 26 of 30 and 14 of 20 | top 30 and 20; partition 28 and 20, 2 survivors that no port shows | function-2, 55debda |
+| partition setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +1.193 ns | partition-signoff-3, a7c0741 |
+| partition hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.075 ns | partition-signoff-3, a7c0741 |
+| partition DRC, LVS, antennas | none | 0, clean, 0 | partition-signoff-3, a7c0741 |
+| partition static IR drop | 2.0% | 0.085% | partition-signoff-3, a7c0741 |
+| partition grid current | the technology's DC limits | worst 0.144 of the limit (Metal1), no segment over | partition-signoff-3, own check, a7c0741 |
+| top setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +0.567 ns | top-signoff-4, 9337b2a |
+| top hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.105 ns | top-signoff-4, 9337b2a |
+| top DRC, LVS, antennas | none | 0, clean, 0 | top-signoff-4, 9337b2a |
+| top static IR drop | 1.0% | 0.062% | top-signoff-4, 9337b2a |
+| top grid current | the technology's DC limits | worst 0.137 of the limit (Metal1), no segment over | top-signoff-4, own check, 9337b2a |
+| flat timing across both levels | same targets | setup +0.771 ns, hold +0.119 ns, both modes and corners | signoff-3, a7c0741 |
+| framer output registers against the mean clock arrival | within 300 ps | -0.011 to +0.040 ns | signoff-3, a7c0741 |
+| carrier throughput (`cycles_per_sample`) | at most 16 | 16.0 | partition-signoff-3, a7c0741 |
+| delay command latency (`delay_apply_cycles`) | at most 24 | 10; one register stage to every partition | partition-signoff-3, own check, a7c0741 |
+| recovery after a one-sample delay step (`step_recovery_samples`) | at most 200 | 0 | partition-signoff-3, a7c0741 |
+| adjacent-carrier rejection, whole chain | at least 40 dB, 0.5 dB ripple over +-2.25 MHz | 49.3 dB, 0.40 dB | model tests, 0d0e51b |
+| partition size | planned 18,000 cells | 35,125 cells with 8 taps and the channel filter (plan corrected) | partition-signoff-3, a7c0741 |
+| top's own size | planned 15,000 cells | 10,541 cells | top-signoff-4, 9337b2a |
+| total | planned 87,000 cells, 10 SRAMs | about 151,000 cells, 10 SRAMs | signoff-3 |
+| partition starting utilization | 52% | 52.29% (core 1181.28 x 1175.58 um, frozen) | signoff-3, own check, a7c0741 |
+| plain channels | at most 40 um | 40.000 um | signoff-3, own check, a7c0741 |
+| scan chains | 4 per partition, 4 at the top | all 20 flushed bit for bit at the ports (671, 671, 671, 669 and 4 x 1,410) | signoff-3, a7c0741 |
+| bench coverage | 90% of lines and branches | 100% and 100% (partition), 99.7% and 99.6% (top) | partition-signoff-3, top-signoff-4 |
+| mutants | 26 of 30 and 14 of 20 | partition 28 and 18, top 29 and 19; survivors explained in the verification notes | partition-signoff-3, top-signoff-4 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst).
 
