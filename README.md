@@ -71,8 +71,17 @@ the model's, runs the sign-off command's function checks (lock, design,
 bench, coverage, mutants) on both levels, takes the partition through
 placement, proves the placed netlist equal to the RTL, runs the early
 sign-off of both levels, and runs the project's floorplan, scan and
-placed-design checks, each also on a bad input. `.ci/run` installs what CI
-needs and calls it. `make help` lists the other targets.
+placed-design checks, each also on a bad input, and the grid current,
+floorplan measure and delay stage checks on their bad inputs. `.ci/run`
+installs what CI needs and calls it. `make help` lists the other targets.
+
+`make signoff` rebuilds both levels from committed files to GDS, runs flat
+timing, the scan flush and the four-state check, writes the hand-off views
+(`make handoff`: GDS, LEF, Liberty, netlist, SPEF and SDC of each level, and
+the top's pin map), runs the whole sign-off of the partition and then of the
+top, and then the grid current, floorplan and delay stage checks. It takes
+about 100 minutes on 8 threads. `make signoff SIGNOFF_OPTIONS=--record`
+also records both runs.
 
 The project needs:
 
@@ -97,8 +106,9 @@ runs again only when the content of its inputs changes.
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | test inputs written by the model and the checks' bad inputs |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, pins, power grid, scan, abstract and placed-design scripts |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, views and placed-design scripts |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `designs/` | design descriptions for the sign-off command |
+| `scripts/` | CI, case and table generators, simulations, flat timing and the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `runs/` | run table, run records and layout pictures |
