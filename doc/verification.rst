@@ -140,6 +140,19 @@ on the real RTL, and none was kept. The interface description now allows a
 realign only before the converter stream starts (design review F2), so
 neither mutant changes an output in any use that the interface allows.
 
+A later check of the top left ``peak_tracker.sv`` line 182, bit 22 of the
+magnitude sum inverted after the even magnitude of a pair is added. While
+the running sum stays below 2\ :sup:`22`, the mutant adds 2\ :sup:`22` in
+one pair and takes it away in the next, and a search always has an even
+number of pairs. Only a running sum that first reaches 2\ :sup:`22` in an
+odd pair, counted from 0, carries into bit 23 and leaves the sum
+2\ :sup:`23` too large. The last search of ``estimator_move`` reached it in
+pair 186 from base lag 86, and now starts at base lag 88 and reaches it in
+pair 187 (commit 4b1ea8f). The mutant then rejects that search, and the run
+fails on the status and tracker state reads. The next check of the top
+caught 30 of 30 and 19 of 20, and its one survivor is the line 138 filter
+mutant above.
+
 Own checks after sign-off
 -------------------------
 
