@@ -149,8 +149,8 @@ odd pair, counted from 0, carries into bit 23 and leaves the sum
 2\ :sup:`23` too large. The last search of ``estimator_move`` reached it in
 pair 186 from base lag 86, and now starts at base lag 88 and reaches it in
 pair 187 (commit 4b1ea8f). The mutant then rejects that search, and the run
-fails on the status and tracker state reads. The next check of the top
-caught 30 of 30 and 19 of 20, and its one survivor is the line 138 filter
+fails on the status and tracker state reads. The top's function check at
+that commit (run ``peak-mutants``) caught 30 of 30 and 19 of 20, and its one survivor is the line 138 filter
 mutant above.
 
 Own checks after sign-off

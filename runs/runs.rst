@@ -152,6 +152,16 @@ the work, partition before top.
      - 0
      - 288,090 of cells
      - ``top-signoff.rst``
+   * - peak-mutants
+     - top, frozen
+     - lock, design, bench, coverage, mutants after the estimator_move change
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``doc/verification.rst``, Results
    * - function-1
      - top
      - bench, coverage, mutants
