@@ -56,7 +56,7 @@ report, a review or a failing test.
 | plain channels | at most 40 um | 40.000 um | signoff-3, own check, a7c0741 |
 | scan chains | 4 per partition, 4 at the top | all 20 flushed bit for bit at the ports (671, 671, 671, 669 and 4 x 1,410) | signoff-3, a7c0741 |
 | bench coverage | 90% of lines and branches | 100% and 100% (partition), 99.7% and 99.6% (top) | partition-signoff-3, top-signoff-4 |
-| mutants | 26 of 30 and 14 of 20 | partition 28 and 18, top 29 and 19; survivors explained in the verification notes | partition-signoff-3, top-signoff-4 |
+| mutants | 26 of 30 and 14 of 20 | partition 28 and 18, top 30 and 19 after a better estimator test; survivors explained in the verification notes | partition-signoff-3, peak-mutants (4b1ea8f) |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst).
 
