@@ -152,6 +152,16 @@ the work, partition before top.
      - 0
      - 288,090 of cells
      - ``top-signoff.rst``
+   * - signoff-5
+     - both levels, frozen
+     - make signoff from a clean checkout, recorded: SIGNOFF PASS at both levels
+     - +0.567 (top), +1.193 (partition)
+     - 0
+     - +0.105 (top), +0.075 (partition)
+     - 0
+     - 0
+     - 
+     - ``top-signoff.rst``
    * - peak-mutants
      - top, frozen
      - lock, design, bench, coverage, mutants after the estimator_move change

@@ -165,3 +165,16 @@ the top, both on Metal1), the floorplan measure and the delay stage count.
 Both levels are signed off at this commit. Two top mutants survived this
 draw, the filter's ``product_valid`` (see the verification notes) and
 ``peak_tracker.sv`` line 182, bit 22 of the magnitude sum.
+
+Run ``signoff-5`` repeated the whole of ``make signoff SIGNOFF_OPTIONS=--record``
+on a clean checkout of commit a93fdee in 79 minutes. Both levels gave
+SIGNOFF PASS in the one run, the own checks passed, and every figure,
+``runs/signoff.csv`` included, came out equal to runs partition-signoff-3
+and top-signoff-4::
+
+    SIGNOFF PASS carrier_canceller: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS echo_canceller: 30 passed; not applicable: frozen, rebuilt, faults, record
+    check_em: PASS
+    check_em: PASS
+    measure_floorplan: PASS
+    check_delay_path: PASS

@@ -15,14 +15,13 @@ everything on its own clock.
 
 ![Routed top level: four partitions around the band with the estimator SRAMs](runs/top_routed.png)
 
-Both levels are **signed off**. `make signoff` on a clean checkout of
-commit a7c0741 built both levels to GDS, and the partition's whole sign-off
-gave SIGNOFF PASS (run partition-signoff-3). The top's first whole run failed
-on one crossing entry that named the previous layout's last flop of scan
-chain 3. With that entry corrected, the top's whole sign-off on the same
-build gave SIGNOFF PASS (run top-signoff-4, commit 9337b2a), and the
-project's own checks passed. Both runs are recorded in
-`runs/signoff.csv`, and `signoff/pending` is empty.
+Both levels are **signed off**. One `make signoff --record` run on a clean
+checkout of commit a93fdee (run signoff-5) built both levels to GDS, gave
+SIGNOFF PASS for the partition and then for the top, and passed the
+project's own checks, with the same figures as the runs recorded in
+`runs/signoff.csv`. `signoff/pending` is empty. The test changes after that
+commit touch only one case and documents, and CI's function checks passed
+on them.
 
 The RTL of both levels is frozen, with the partition's outline fixed at
 1189.670 x 1189.670 um (52% starting utilization, see the specification's
