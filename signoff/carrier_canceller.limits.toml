@@ -33,3 +33,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 16.0
+
+# Outline fixed at RTL freeze: 1189.670 um square, sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1415300
+max = 1415330
