@@ -10,7 +10,7 @@ ECHO_CANCELLER_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.loa
 ECHO_CANCELLER_PARTITION ?= $(abspath build/carrier_canceller/views)
 ECHO_CANCELLER_PARTITION_GDS ?= $(abspath build/carrier_canceller/final.gds)
 ECHO_CANCELLER_PARTITION_NETLIST ?= $(abspath build/carrier_canceller/final.v)
-ECHO_CANCELLER_PARTITION_SPEF ?= $(abspath build/carrier_canceller/flow/results/ihp-sg13g2/carrier_canceller/base/6_final.spef)
+ECHO_CANCELLER_PARTITION_SPEF ?= $(abspath build/carrier_canceller/spef)
 ECHO_CANCELLER_RESULTS = $(ECHO_CANCELLER_BUILD)/results/ihp-sg13g2/echo_canceller/base
 ECHO_CANCELLER_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 ECHO_CANCELLER_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -124,7 +124,7 @@ echo_canceller_stage = start=$$(date +%s); \
 echo_canceller_corners = $(foreach corner,$(ECHO_CANCELLER_CORNERS),$(foreach script,flow/report_corner.tcl \
     flow/echo_canceller/clocks.tcl,CORNER_NAME=$(corner) \
     CORNER_LIBRARIES="$(call echo_canceller_libraries_with_partition,$(corner))" CORNER_ODB=$(abspath $(1)) \
-    CORNER_SPEF=$(2) CORNER_WIRES=$(3) CORNER_SDC=$(ECHO_CANCELLER_SDC) PLATFORM_DIR=$(ECHO_CANCELLER_KIT) \
+    CORNER_SPEF=$(subst CORNER,$(corner),$(2)) CORNER_WIRES=$(3) CORNER_SDC=$(ECHO_CANCELLER_SDC) PLATFORM_DIR=$(ECHO_CANCELLER_KIT) \
     $(LAYPNR) -threads $(ECHO_CANCELLER_THREADS) -no_init -exit -log $(4)_$(corner)_$(basename $(notdir $(script))).log \
     $(script) > /dev/null &&)) true
 
@@ -170,6 +170,8 @@ $(ECHO_CANCELLER_RESULTS)/5_route.odb: $(ECHO_CANCELLER_BUILD)/route.key
 	@grep -E "$(ECHO_CANCELLER_DRT_SUMMARY)" $(ECHO_CANCELLER_BUILD)/route.log
 
 # Routed DEF, final netlist, merged GDS, timing on extracted wires and a picture
+# Each corner is timed on its own extraction: max RC at the slow corner and min RC at the fast one.
+ECHO_CANCELLER_SPEF = $(ECHO_CANCELLER_BUILD)/spef
 # The GDS takes in the partition's GDS and the estimator SRAMs' from the kit (ADDITIONAL_GDS of the flow's
 # configuration). It is streamed from the DEF in the flow's results, where the flow's layer file finds the LEFs.
 define echo_canceller_picture_script
@@ -186,19 +188,21 @@ endef
 echo_canceller-final: $(ECHO_CANCELLER_BUILD)/final.gds
 
 $(ECHO_CANCELLER_BUILD)/final.key: $(ECHO_CANCELLER_RESULTS)/5_route.odb FORCE
-	$(call key,$@,$(LAYOUT_VERSION) $(ECHO_CANCELLER_THREADS),$< $(ECHO_CANCELLER_LAYOUT_INPUTS) \
+	$(call key,$@,$(LAYOUT_VERSION) $(ECHO_CANCELLER_THREADS),$< scripts/corner_spef.py $(ECHO_CANCELLER_LAYOUT_INPUTS) \
 	    $(ECHO_CANCELLER_PARTITION_GDS) $(ECHO_CANCELLER_SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds)
 
 $(ECHO_CANCELLER_BUILD)/final.gds: $(ECHO_CANCELLER_BUILD)/final.key
-	rm -f $(ECHO_CANCELLER_RESULTS)/6_* $(ECHO_CANCELLER_BUILD)/final.def $(ECHO_CANCELLER_BUILD)/final.v \
-	    $(ECHO_CANCELLER_BUILD)/routed.png
+	rm -rf $(ECHO_CANCELLER_RESULTS)/6_* $(ECHO_CANCELLER_BUILD)/final.def $(ECHO_CANCELLER_BUILD)/final.v \
+	    $(ECHO_CANCELLER_BUILD)/routed.png $(ECHO_CANCELLER_SPEF)
 	@$(call echo_canceller_stage,final,5_route,finish)
 	@grep -E "$(ECHO_CANCELLER_FINAL_SUMMARY)" $(ECHO_CANCELLER_BUILD)/final.log \
 	    $(ECHO_CANCELLER_BUILD)/logs/ihp-sg13g2/echo_canceller/base/6_1_merge.log
 	cp $(ECHO_CANCELLER_RESULTS)/6_final.def $(ECHO_CANCELLER_BUILD)/final.def
 	cp $(ECHO_CANCELLER_RESULTS)/6_final.v $(ECHO_CANCELLER_BUILD)/final.v
 	cp $(ECHO_CANCELLER_RESULTS)/6_final.spef $(ECHO_CANCELLER_BUILD)/final.spef
-	@$(call echo_canceller_corners,$(ECHO_CANCELLER_RESULTS)/6_final.odb,$(abspath $(ECHO_CANCELLER_BUILD))/final.spef,, \
+	mkdir -p $(ECHO_CANCELLER_SPEF)
+	python3 scripts/corner_spef.py --nominal $(ECHO_CANCELLER_BUILD)/final.spef --out $(ECHO_CANCELLER_SPEF)
+	@$(call echo_canceller_corners,$(ECHO_CANCELLER_RESULTS)/6_final.odb,$(abspath $(ECHO_CANCELLER_SPEF))/CORNER.spef,, \
 	    $(ECHO_CANCELLER_BUILD)/routed)
 	@$(call echo_canceller_corner_summary,$(ECHO_CANCELLER_BUILD)/routed)
 	$(file >$(ECHO_CANCELLER_BUILD)/routed_picture.tcl,$(echo_canceller_picture_script))
@@ -214,7 +218,7 @@ ECHO_CANCELLER_VIEWS = $(ECHO_CANCELLER_BUILD)/views
 
 # $(call echo_canceller_view,CORNER)
 echo_canceller_view = VIEWS_CORNER=$(1) VIEWS_LIBRARIES="$(call echo_canceller_libraries_with_partition,$(1))" \
-    VIEWS_ODB=$(abspath $(ECHO_CANCELLER_RESULTS))/6_final.odb VIEWS_SPEF=$(abspath $(ECHO_CANCELLER_BUILD))/final.spef \
+    VIEWS_ODB=$(abspath $(ECHO_CANCELLER_RESULTS))/6_final.odb VIEWS_SPEF=$(abspath $(ECHO_CANCELLER_SPEF))/$(1).spef \
     VIEWS_SDC=$(abspath $(ECHO_CANCELLER_VIEWS))/views.sdc VIEWS_DIR=$(abspath $(ECHO_CANCELLER_VIEWS)) \
     $(LAYPNR) -threads $(ECHO_CANCELLER_THREADS) -no_init -exit -log $(ECHO_CANCELLER_VIEWS)/$(1).log \
     flow/views.tcl > /dev/null || { tail -n 20 $(ECHO_CANCELLER_VIEWS)/$(1).log; exit 1; }
@@ -223,7 +227,8 @@ echo_canceller-views: $(ECHO_CANCELLER_VIEWS)/echo_canceller_fast.lib
 
 $(ECHO_CANCELLER_BUILD)/views.key: $(ECHO_CANCELLER_BUILD)/final.gds FORCE
 	$(call key,$@,$(LAYOUT_VERSION) $(ECHO_CANCELLER_THREADS),$(ECHO_CANCELLER_RESULTS)/6_final.odb \
-	    $(ECHO_CANCELLER_BUILD)/final.spef flow/views.tcl $(ECHO_CANCELLER_LAYOUT_INPUTS))
+	    $(foreach corner,$(ECHO_CANCELLER_CORNERS),$(ECHO_CANCELLER_SPEF)/$(corner).spef) flow/views.tcl \
+	    $(ECHO_CANCELLER_LAYOUT_INPUTS))
 
 $(ECHO_CANCELLER_VIEWS)/echo_canceller_fast.lib: $(ECHO_CANCELLER_BUILD)/views.key
 	rm -rf $(ECHO_CANCELLER_VIEWS)
@@ -234,8 +239,8 @@ $(ECHO_CANCELLER_VIEWS)/echo_canceller_fast.lib: $(ECHO_CANCELLER_BUILD)/views.k
 	@grep -h "^views.tcl" $(foreach corner,$(ECHO_CANCELLER_CORNERS),$(ECHO_CANCELLER_VIEWS)/$(corner).log)
 
 # Flat timing across both levels
-# Each level's final netlist and extracted wires, the partitions' on their instance paths, at the slow and the fast
-# corner in func and shift mode, one session each.
+# Each level's final netlist and extracted wires of the corner, the partitions' on their instance paths, at the slow
+# and the fast corner in func and shift mode, one session each.
 # $(call echo_canceller_flat,CORNER,MODE,SDC,TOP_SPEF,PARTITION_SPEF,LOG)
 echo_canceller_flat = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(abspath $(3)) \
     FLAT_LIBRARIES="$(call echo_canceller_libraries,$(1))" \
@@ -252,7 +257,7 @@ echo_canceller-flat-timing: $(ECHO_CANCELLER_BUILD)/final.gds
 	@failed=""; \
 	$(foreach corner,slow fast,$(foreach mode,func shift, \
 	    $(call echo_canceller_flat,$(corner),$(mode),$(ECHO_CANCELLER_MODE_SDC_$(mode)), \
-	        $(abspath $(ECHO_CANCELLER_BUILD))/final.spef,$(ECHO_CANCELLER_PARTITION_SPEF), \
+	        $(abspath $(ECHO_CANCELLER_SPEF))/$(corner).spef,$(ECHO_CANCELLER_PARTITION_SPEF)/$(corner).spef, \
 	        $(ECHO_CANCELLER_BUILD)/flat/$(corner)_$(mode).log) || failed="$$failed $(corner)_$(mode)"; \
 	    grep -h "^flat_timing.tcl: .*\(slack\|FAIL\)" $(ECHO_CANCELLER_BUILD)/flat/$(corner)_$(mode).log;)) \
 	if [ -n "$$failed" ]; then echo "echo_canceller-flat-timing: failed in$$failed"; exit 1; fi
@@ -260,7 +265,7 @@ echo_canceller-flat-timing: $(ECHO_CANCELLER_BUILD)/final.gds
 # Flat timing seen to fail when a partition's wires are missing
 echo_canceller-flat-timing-bad: $(ECHO_CANCELLER_BUILD)/final.gds
 	@mkdir -p $(ECHO_CANCELLER_BUILD)/flat
-	@if $(call echo_canceller_flat,slow,func,$(ECHO_CANCELLER_SDC),$(abspath $(ECHO_CANCELLER_BUILD))/final.spef, \
+	@if $(call echo_canceller_flat,slow,func,$(ECHO_CANCELLER_SDC),$(abspath $(ECHO_CANCELLER_SPEF))/slow.spef, \
 	    $(abspath $(ECHO_CANCELLER_BUILD))/missing.spef,$(ECHO_CANCELLER_BUILD)/flat/bad.log) 2>/dev/null; then \
 	    echo "echo_canceller-flat-timing-bad: the flat timing passed without the partition's wires"; exit 1; fi
 	@grep -q "^flat_timing.tcl: FAIL: .*missing.spef" $(ECHO_CANCELLER_BUILD)/flat/bad.log || \

@@ -11,9 +11,10 @@ PARTITION_LAYOUT_INPUTS = $(PARTITION_SDC) $(PARTITION_CONFIG) $(PARTITION_HOOKS
 	$(foreach corner,$(PARTITION_CORNERS),$(call corner_libraries,$(corner))) tools/tools.mk tools/partition_layout.mk
 
 # Clock tree and timing of a layout, one session a corner
+# CORNER in the SPEF's path stands for the corner's name.
 # $(call report_corners,ODB,SPEF,WIRES,LOG_STEM)
 report_corners = $(foreach corner,$(PARTITION_CORNERS),CORNER_NAME=$(corner) \
-	CORNER_LIBRARIES="$(call corner_libraries,$(corner))" CORNER_ODB=$(abspath $(1)) CORNER_SPEF=$(2) CORNER_WIRES=$(3) \
+	CORNER_LIBRARIES="$(call corner_libraries,$(corner))" CORNER_ODB=$(abspath $(1)) CORNER_SPEF=$(subst CORNER,$(corner),$(2)) CORNER_WIRES=$(3) \
 	CORNER_SDC=$(PARTITION_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -threads $(THREADS) -no_init -exit -log $(4)_$(corner).log flow/report_corner.tcl > /dev/null &&) true
 
@@ -58,7 +59,9 @@ $(PARTITION_RESULTS)/5_route.odb: $(PARTITION_BUILD)/route.key
 	@grep -h "^report_corner.tcl: [a-z]*: " $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_BUILD)/grt_$(corner).log)
 
 # Routed DEF, final netlist, GDS with the kit's pin and label layers, timing on extracted wires and a picture
-# The GDS is streamed from the DEF in the flow's results, where the flow's layer file finds the LEFs.
+# The GDS is streamed from the DEF in the flow's results, where the flow's layer file finds the LEFs. Each corner is
+# timed on its own extraction: max RC at the slow corner and min RC at the fast one.
+PARTITION_SPEF = $(PARTITION_BUILD)/spef
 define routed_picture_script
 foreach lef {$(call lefs,$(PARTITION_SRAMS))} { read_lef $$lef }
 read_def $(abspath $(PARTITION_BUILD))/final.def
@@ -68,15 +71,18 @@ endef
 carrier_canceller-final: $(PARTITION_BUILD)/final.gds
 
 $(PARTITION_BUILD)/final.key: $(PARTITION_RESULTS)/5_route.odb FORCE
-	$(call key,$@,$(LAYOUT_VERSION) $(THREADS),$< $(PARTITION_LAYOUT_INPUTS))
+	$(call key,$@,$(LAYOUT_VERSION) $(THREADS),$< scripts/corner_spef.py $(PARTITION_LAYOUT_INPUTS))
 
 $(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.key
-	rm -f $(PARTITION_RESULTS)/6_* $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/routed.png
+	rm -rf $(PARTITION_RESULTS)/6_* $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/routed.png \
+		$(PARTITION_SPEF)
 	@$(call layout_stage,final,$(PARTITION_RESULTS)/5_route.odb $(PARTITION_RESULTS)/5_route.sdc,finish)
 	@grep -E "$(FINAL_SUMMARY)" $(PARTITION_BUILD)/final.log
 	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION_BUILD)/final.def
 	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_BUILD)/final.v
-	@$(call report_corners,$(PARTITION_RESULTS)/6_final.odb,$(PARTITION_RESULTS)/6_final.spef,,$(PARTITION_BUILD)/routed)
+	mkdir -p $(PARTITION_SPEF)
+	python3 scripts/corner_spef.py --nominal $(PARTITION_RESULTS)/6_final.spef --out $(PARTITION_SPEF)
+	@$(call report_corners,$(PARTITION_RESULTS)/6_final.odb,$(abspath $(PARTITION_SPEF))/CORNER.spef,,$(PARTITION_BUILD)/routed)
 	@grep -h "^report_corner.tcl: [a-z]*: " $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_BUILD)/routed_$(corner).log)
 	$(file >$(PARTITION_BUILD)/routed_picture.tcl,$(routed_picture_script))
 	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit $(PARTITION_BUILD)/routed_picture.tcl \
@@ -84,12 +90,13 @@ $(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.key
 	cp $(PARTITION_RESULTS)/6_final.gds $@
 
 # Abstract of the routed partition: LEF and a timing view for each corner, each corner in a session of its own
-# The views are written from the SDC without its driving cells, which would otherwise enter every arc.
+# The views are written from the SDC without its driving cells, which would otherwise enter every arc, and each on
+# its corner's extraction.
 PARTITION_VIEWS = $(PARTITION_BUILD)/views
 
 # $(call write_view,CORNER)
 write_view = VIEWS_CORNER=$(1) VIEWS_LIBRARIES="$(call corner_libraries,$(1))" \
-	VIEWS_ODB=$(PARTITION_RESULTS)/6_final.odb VIEWS_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	VIEWS_ODB=$(PARTITION_RESULTS)/6_final.odb VIEWS_SPEF=$(abspath $(PARTITION_SPEF))/$(1).spef \
 	VIEWS_SDC=$(abspath $(PARTITION_VIEWS))/views.sdc VIEWS_DIR=$(abspath $(PARTITION_VIEWS)) \
 	$(LAYPNR) -threads $(THREADS) -no_init -exit -log $(PARTITION_VIEWS)/$(1).log flow/views.tcl \
 	> /dev/null || { tail -20 $(PARTITION_VIEWS)/$(1).log; exit 1; }
@@ -97,8 +104,8 @@ write_view = VIEWS_CORNER=$(1) VIEWS_LIBRARIES="$(call corner_libraries,$(1))" \
 carrier_canceller-views: $(PARTITION_VIEWS)/carrier_canceller_fast.lib
 
 $(PARTITION_BUILD)/views.key: $(PARTITION_BUILD)/final.gds FORCE
-	$(call key,$@,$(LAYOUT_VERSION) $(THREADS),$(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef \
-		flow/views.tcl $(PARTITION_LAYOUT_INPUTS))
+	$(call key,$@,$(LAYOUT_VERSION) $(THREADS),$(PARTITION_RESULTS)/6_final.odb \
+		$(foreach corner,$(PARTITION_CORNERS),$(PARTITION_SPEF)/$(corner).spef) flow/views.tcl $(PARTITION_LAYOUT_INPUTS))
 
 $(PARTITION_VIEWS)/carrier_canceller_fast.lib: $(PARTITION_BUILD)/views.key
 	rm -rf $(PARTITION_VIEWS)
