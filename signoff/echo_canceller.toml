@@ -101,8 +101,8 @@ names = ["scan_lockup_latch"]
 reason = "the lockup latch holds chain data for half a cycle where chain 3 passes from core_clk to ring_clk flops"
 
 # Register bridge
-# Placement chooses the last flop of chain 3 among the ring-domain flops, so this entry names the one of the frozen
-# layout and comes ahead of the bridge's holding registers.
+# The scan stitching ends chain 3 at u_register_bridge.hold_data[7] in every layout (SCAN_CHAIN_END in the top's
+# flow settings). This entry comes ahead of the bridge's holding registers.
 [[crossing]]
 scheme = "other"
 from = ["u_register_bridge.hold_data"]

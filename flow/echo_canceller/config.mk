@@ -60,6 +60,10 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan.tcl
 export SCAN_CHAINS = 4
 
+# Last register of chain 3, which the sign-off's crossing entry for scan_out[3] names
+# A data register of the bridge's request side, so no chain ends on a synchronizer's first stage.
+export SCAN_CHAIN_END = u_register_bridge.hold_data[7]
+
 # Clock tree, within the library's fan-out limit of 8
 # The tree builder balances the partitions' clock pins against the registers by the clock tree latency in their
 # views. cts.tcl reads the constraints of both modes again on the built tree, so that the port delays count from

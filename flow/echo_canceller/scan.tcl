@@ -3,10 +3,12 @@
 # Swaps every flip-flop of the placed top for its scan twin in place, and stitches four chains by location. The
 # ring-domain flip-flops end chain 3 behind a lockup latch, which holds the last core flip-flop's output for the
 # low half of the core clock. Runs after global placement, so that the legalization that follows makes room for
-# the larger cells.
+# the larger cells. Chain 3 ends at the ring-domain register that SCAN_CHAIN_END names, whatever the placement, so
+# that the crossing entry for scan_out[3] holds for every layout.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
+set chain_end $::env(SCAN_CHAIN_END)
 
 # Give the scan cells a scan enable net of their own
 # A buffer behind the port's buffer drives it, so that the partitions' scan_en pins, whose budget leaves the
@@ -186,7 +188,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set latch_output [odb::dbNet_create $block scan_lockup_q]
         [$latch findITerm Q] connect $latch_output
         set previous $latch_output
-        set ring_order [safe_end [snake $ring_flops $units]]
+        set ring_order [snake $ring_flops $units]
+        set end_index [lsearch -exact [lmap inst $ring_order {regsub {\$.*} [string map {\\ {}} [$inst getName]] {}}] $chain_end]
+        if {$end_index < 0} {
+            error "scan.tcl: SCAN_CHAIN_END $chain_end is no ring_clk flip-flop"
+        }
+        set end_cell [lindex $ring_order $end_index]
+        set ring_order [concat [lreplace $ring_order $end_index $end_index] [list $end_cell]]
         foreach inst $ring_order {
             join_scan_data $inst $previous
             set previous [[$inst findITerm Q] getNet]
