@@ -47,6 +47,7 @@ define key
 endef
 
 .PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
+.PHONY: release echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
@@ -85,6 +86,8 @@ help:
 	@echo "  delay-path-check               register stages from the decision register to each partition's delay ports"
 	@echo "  delay-path-check-bad           the stage count seen to fail on a partition one stage late"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
+	@echo "  release                        make signoff with the sign-off's release bars at both levels"
+	@echo "  echo_canceller-drc-whole-deck  the top's DRC with the kit's extra rules on, in its own output folder"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
 	@echo "A stage runs again only when the contents of its inputs change. Tools use $(THREADS) threads."
@@ -383,6 +386,25 @@ signoff: carrier_canceller-views echo_canceller-flat-timing handoff
 	$(MAKE) --no-print-directory em-check LEVEL=carrier_canceller
 	$(MAKE) --no-print-directory em-check LEVEL=echo_canceller
 	$(MAKE) --no-print-directory floorplan-measure delay-path-check
+
+# Release run: the same build and checks with the sign-off's release bars at both levels
+# A release allows no open item and compares its figures with the committed run record, which a run with --record
+# writes beforehand.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
+
+# The top's DRC with the kit's whole deck, its extra rules included, on the built top and the partition's sign-off
+# The sign-off's own configuration leaves the extra rules out at the top, because they take over an hour there; this
+# run uses a copy of it with the extra rules on, and its own output folder.
+WHOLE_DECK = $(BUILD)/echo_canceller/whole_deck
+
+echo_canceller-drc-whole-deck:
+	@mkdir -p $(WHOLE_DECK)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/echo_canceller.toml > $(WHOLE_DECK)/echo_canceller.toml
+	@grep -q '^extra_rules = true$$' $(WHOLE_DECK)/echo_canceller.toml || \
+		{ echo "echo_canceller-drc-whole-deck: the copy does not turn the extra rules on"; exit 1; }
+	start=$$(date +%s); signoff run $(WHOLE_DECK)/echo_canceller.toml --only drc -j $(THREADS) --out $(WHOLE_DECK)/signoff; \
+		status=$$?; echo "echo_canceller-drc-whole-deck: $$(($$(date +%s) - start)) s"; exit $$status
 
 # Landing checks
 ci:
