@@ -1,0 +1,57 @@
+# Clock arrival at the registers
+
+# Measures each clock's arrival at its flip-flops on the routed layout, at one corner and in one mode, and writes
+# it as a table row for the hand-off constraints. One corner a session, so that each figure is that corner's alone.
+foreach name {ARRIVAL_CORNER ARRIVAL_MODE ARRIVAL_LIBRARIES ARRIVAL_ODB ARRIVAL_SPEF ARRIVAL_SDC ARRIVAL_TABLE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "clock_arrival.tcl: $name is not set" }
+}
+set corner $::env(ARRIVAL_CORNER)
+set mode $::env(ARRIVAL_MODE)
+
+# Read the routed layout with the corner's libraries
+foreach library $::env(ARRIVAL_LIBRARIES) {
+    read_liberty $library
+}
+read_db $::env(ARRIVAL_ODB)
+set block [ord::get_db_block]
+set design [$block getName]
+
+# Read the mode's constraints on the built tree, then the extracted wires
+set ::clock_tree_built 1
+read_sdc $::env(ARRIVAL_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(ARRIVAL_SPEF)
+
+# Average the early, late and midway arrival of each clock's rising-edge flip-flops
+# Macros and clock gates are left out: they are no sinks of the tree, and the port budgets count from its sinks.
+set rows {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set early {}
+    set late {}
+    foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[[[$block findInst $cell] getMaster] isBlock]} continue
+        set min [get_property $pin arrival_min_rise]
+        set max [get_property $pin arrival_max_rise]
+        if {![string is double -strict $min] || ![string is double -strict $max] || $min > $max || abs($max) > 1e3} {
+            error "clock_arrival.tcl: $name reaches $cell with no usable arrival ($min, $max)"
+        }
+        lappend early $min
+        lappend late $max
+    }
+    set count [llength $early]
+    if {$count == 0} { error "clock_arrival.tcl: $name reaches no flip-flop" }
+    set early_mean [expr {[tcl::mathop::+ {*}$early] / $count}]
+    set late_mean [expr {[tcl::mathop::+ {*}$late] / $count}]
+    set midway [expr {($early_mean + $late_mean) / 2}]
+    lappend rows [format "%s %s %s %s %d %.4f %.4f %.4f" $design $mode $corner $name $count $early_mean $midway $late_mean]
+    puts [format "clock_arrival.tcl: %s %s %s: %s at %d flip-flops, early %.4f ns, mean %.4f ns, late %.4f ns" \
+        $design $mode $corner $name $count $early_mean $midway $late_mean]
+}
+
+# Write the rows
+set table [open $::env(ARRIVAL_TABLE) w]
+puts $table "# design mode corner clock flip-flops early_ns mean_ns late_ns"
+puts $table [join $rows \n]
+close $table
