@@ -48,7 +48,7 @@ endef
 
 .PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
 .PHONY: release echo_canceller-drc-whole-deck
-.PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff
+.PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
@@ -70,7 +70,11 @@ help:
 	@echo "  echo_canceller-views           the top's LEF and its slow, typical and fast timing views"
 	@echo "  echo_canceller-pin-map         the top's pin map as CSV and table, with each pin checked against its edge"
 	@echo "  echo_canceller-pin-map-bad     the pin map seen to fail on a copy of the DEF with three broken pins"
-	@echo "  handoff                        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the pin map"
+	@echo "  handoff                        GDS, LEF, Liberty, netlist, SPEF and hand-off SDC of both levels and the pin map"
+	@echo "  handoff-sdc                    each level's hand-off SDCs, with the clock arrivals of its routed layout"
+	@echo "  handoff-sdc-timing             port slack of each hand-off SDC against the project's SDC"
+	@echo "  handoff-sdc-timing-bad         the port slack comparison seen to fail on input delays 10 ps late"
+	@echo "  handoff-sdc-bad                the hand-off SDC check seen to fail on copies with a source, a path or a helper"
 	@echo "  echo_canceller-flat-timing     flat timing of both levels at the slow and fast corner in func and shift mode"
 	@echo "  echo_canceller-flat-timing-bad the flat timing seen to fail without a partition's SPEF"
 	@echo "  signoff-early LEVEL=NAME       early sign-off of a level's constraints (carrier_canceller, echo_canceller)"
@@ -298,23 +302,124 @@ echo_canceller-pin-map-bad: $(ECHO_CANCELLER_BUILD)/final.gds
 	@echo "echo_canceller-pin-map-bad: the pin map rejects a pin on the wrong edge, one off the edge and one without a shape"
 
 # Hand-off views of both levels
-# Each level's GDS, LEF, Liberty of each corner, final netlist, SPEF and the SDC of both modes, and the top's pin map.
-# $(call hand_off,LEVEL,BUILD_DIR,VIEWS_DIR,SPEF)
+# Each level's GDS, LEF, Liberty of each corner, final netlist, nominal SPEF and those of the slow and fast corner,
+# the hand-off SDC of both modes with the clock arrivals that it assumes, and the top's pin map.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LEVELS = carrier_canceller echo_canceller
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+handoff_sdc_func = $(1).sdc
+handoff_sdc_shift = $(1)_shift.sdc
+
+# Routed layout, final netlist, extracted wires and libraries of each level
+# CORNER in a SPEF's path stands for the corner's name: each corner is timed on its own extraction.
+HANDOFF_ODB_carrier_canceller ?= $(PARTITION_RESULTS)/6_final.odb
+HANDOFF_SPEF_carrier_canceller ?= $(PARTITION_BUILD)/spef/CORNER.spef
+HANDOFF_NETLIST_carrier_canceller ?= $(PARTITION_BUILD)/final.v
+HANDOFF_ODB_echo_canceller ?= $(ECHO_CANCELLER_RESULTS)/6_final.odb
+HANDOFF_SPEF_echo_canceller ?= $(ECHO_CANCELLER_SPEF)/CORNER.spef
+HANDOFF_NETLIST_echo_canceller ?= $(ECHO_CANCELLER_BUILD)/final.v
+handoff_libraries_carrier_canceller = $(call $(1)_libraries,$(PARTITION_SRAMS))
+handoff_libraries_echo_canceller = $(call echo_canceller_libraries_with_partition,$(1))
+
+# Hand-off SDCs, which tools/handoff.mk writes with the arrivals measured on each routed level
+HANDOFF_CONSTRAINTS = $(BUILD)/handoff_sdc
+include tools/handoff.mk
+
+# Check that each hand-off SDC reads on its own
+# A hand-off SDC fails if it still sources a file, calls the sign-off's arrival procs, names a reference pin or holds
+# an absolute path; grep's status 2 (an unreadable file) fails it too.
+HANDOFF_FORBIDDEN = \<source\>|\<at_mean_arrival\>|\<mean_clock_arrival\>|-reference_pin|/opt/|(^|[[:space:]{"[])/[^[:space:]]
+# $(call check_standalone,FILES)
+check_standalone = for file in $(1); do \
+	matches=$$(grep -nE '$(HANDOFF_FORBIDDEN)' $$file); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "$$matches"; echo "handoff: FAIL: $$file does not read on its own"; exit 1; fi; \
+	echo "handoff: $$file reads on its own"; done
+
+# Port slack of each hand-off SDC against the project's SDC, each read alike with the level's netlist, libraries and SPEF
+# Setup is compared at the slow corner and hold at the fast corner, whose arrivals the hand-off figures take in.
+STA ?= sta
+HANDOFF_TOLERANCE_PS = 5
+# $(call port_slack,LEVEL,MODE,CORNER,SDC,STEM,REFERENCE_STEM)
+port_slack = PORT_SLACK_LABEL="$(1) $(2) $(3)" PORT_SLACK_LIBRARIES="$(call handoff_libraries_$(1),$(3))" \
+	PORT_SLACK_NETLIST=$(HANDOFF_NETLIST_$(1)) PORT_SLACK_TOP=$(1) PORT_SLACK_SPEF=$(subst CORNER,$(3),$(HANDOFF_SPEF_$(1))) \
+	PORT_SLACK_SDC=$(strip $(4)) PORT_SLACK_TABLE=$(strip $(5)).txt $(if $(strip $(6)),PORT_SLACK_REFERENCE=$(strip $(6)).txt \
+	PORT_SLACK_SIDE=$(if $(filter slow,$(3)),max,min) PORT_SLACK_TOLERANCE=$(HANDOFF_TOLERANCE_PS)) \
+	$(STA) -no_init -exit scripts/port_slack.tcl > $(strip $(5)).log 2>&1
+handoff_slack_stem = $(HANDOFF_CONSTRAINTS)/$(1)/slack_$(2)_$(3)
+
+handoff-sdc-timing: handoff-sdc
+	@failed=""; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	    $(call port_slack,$(level),$(mode),$(corner),constraints/$(call handoff_sdc_$(mode),$(level)), \
+	        $(call handoff_slack_stem,$(level),$(mode),$(corner))_project) \
+	    || { tail -5 $(call handoff_slack_stem,$(level),$(mode),$(corner))_project.log; exit 1; }; \
+	    $(call port_slack,$(level),$(mode),$(corner),$(HANDOFF_CONSTRAINTS)/$(level)/$(call handoff_sdc_$(mode),$(level)), \
+	        $(call handoff_slack_stem,$(level),$(mode),$(corner))_handoff,$(call handoff_slack_stem,$(level),$(mode),$(corner))_project) \
+	    || failed="$$failed $(level)_$(mode)_$(corner)"; \
+	    grep -h "^port_slack.tcl: .*\(difference\|FAIL\)" $(call handoff_slack_stem,$(level),$(mode),$(corner))_handoff.log;))) \
+	if [ -n "$$failed" ]; then echo "handoff-sdc-timing: failed in$$failed"; exit 1; fi
+	@echo "handoff-sdc-timing: every hand-off SDC times its ports within $(HANDOFF_TOLERANCE_PS) ps of the project's SDC"
+
+# $(call hand_off,LEVEL,BUILD_DIR,VIEWS_DIR,SPEF)
 hand_off = mkdir -p $(HANDOFF)/$(1) && \
 	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
 	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v && \
 	cp $(4) $(HANDOFF)/$(1)/$(1).spef && \
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(subst CORNER,$(corner),$(HANDOFF_SPEF_$(1))) $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
 	cp $(3)/$(1).lef $(foreach corner,slow typical fast,$(3)/$(1)_$(corner).lib) \
-		constraints/$(1).sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(1)/$(call handoff_sdc_$(mode),$(1))) \
+		$(HANDOFF_CONSTRAINTS)/$(1)/$(1)_clock_arrival.csv $(HANDOFF)/$(1)/
 
+# The hand-off SDCs are written and timed by a make of their own, once the views have built both layouts.
 handoff: carrier_canceller-views echo_canceller-views echo_canceller-pin-map
+	$(MAKE) --no-print-directory handoff-sdc-timing
 	rm -rf $(HANDOFF)
 	$(call hand_off,carrier_canceller,$(PARTITION_BUILD),$(PARTITION_VIEWS),$(PARTITION_RESULTS)/6_final.spef)
 	$(call hand_off,echo_canceller,$(ECHO_CANCELLER_BUILD),$(ECHO_CANCELLER_VIEWS),$(ECHO_CANCELLER_BUILD)/final.spef)
 	cp $(PIN_MAP).csv $(HANDOFF)/echo_canceller/echo_canceller_pins.csv
 	cp $(PIN_MAP).rst $(HANDOFF)/echo_canceller/echo_canceller_pins.rst
+	@$(call check_standalone,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+		$(HANDOFF)/$(level)/$(call handoff_sdc_$(mode),$(level)))))
 	@for file in $(HANDOFF)/*/*; do echo "handoff: $$file $$(wc -c < $$file) bytes"; done
+
+# Standalone check seen to fail on copies of the partition's hand-off SDC, each with one line of tests/cases/handoff_sdc_bad
+HANDOFF_BAD = $(BUILD)/handoff_sdc_bad
+
+handoff-sdc-bad: $(HANDOFF_CONSTRAINTS)/carrier_canceller/carrier_canceller_clock_arrival.csv
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)
+	@cp $(HANDOFF_CONSTRAINTS)/carrier_canceller/carrier_canceller.sdc $(HANDOFF_BAD)/good.sdc
+	@($(call check_standalone,$(HANDOFF_BAD)/good.sdc)) > $(HANDOFF_BAD)/good.log 2>&1 \
+		|| { cat $(HANDOFF_BAD)/good.log; echo "handoff-sdc-bad: the check fails the unchanged copy"; exit 1; }
+	@count=0; while IFS= read -r fault; do \
+		count=$$((count + 1)); copy=$(HANDOFF_BAD)/bad_$$count.sdc; \
+		{ cat $(HANDOFF_BAD)/good.sdc; printf '%s\n' "$$fault"; } > $$copy; \
+		if ($(call check_standalone,$$copy)) > $(HANDOFF_BAD)/bad_$$count.log 2>&1; then \
+			cat $(HANDOFF_BAD)/bad_$$count.log; echo "handoff-sdc-bad: the check passed a copy with '$$fault'"; exit 1; fi; \
+		grep -qF "$$fault" $(HANDOFF_BAD)/bad_$$count.log && grep -q "FAIL: $$copy does not read" $(HANDOFF_BAD)/bad_$$count.log \
+			|| { cat $(HANDOFF_BAD)/bad_$$count.log; echo "handoff-sdc-bad: failed for another reason"; exit 1; }; \
+		echo "handoff-sdc-bad: the check rejects '$$fault'"; \
+	done < tests/cases/handoff_sdc_bad/faults.txt; \
+	[ $$count -gt 0 ] || { echo "handoff-sdc-bad: no faults in tests/cases/handoff_sdc_bad/faults.txt"; exit 1; }
+
+# Port slack comparison seen to fail on a copy of the partition's hand-off SDC with its input delays 10 ps late
+HANDOFF_TIMING_BAD = $(BUILD)/handoff_sdc_timing_bad
+
+handoff-sdc-timing-bad: handoff-sdc
+	@rm -rf $(HANDOFF_TIMING_BAD)
+	@mkdir -p $(HANDOFF_TIMING_BAD)
+	@awk '/^set_input_delay .* -max / { $$2 = sprintf("%.4f", $$2 + 0.010); changed++ } { print } END { exit !changed }' \
+		$(HANDOFF_CONSTRAINTS)/carrier_canceller/carrier_canceller.sdc > $(HANDOFF_TIMING_BAD)/late_inputs.sdc \
+		|| { echo "handoff-sdc-timing-bad: no input delay to move"; exit 1; }
+	@$(call port_slack,carrier_canceller,func,slow,constraints/carrier_canceller.sdc,$(HANDOFF_TIMING_BAD)/project) \
+		|| { tail -5 $(HANDOFF_TIMING_BAD)/project.log; exit 1; }
+	@if $(call port_slack,carrier_canceller,func,slow,$(HANDOFF_TIMING_BAD)/late_inputs.sdc,$(HANDOFF_TIMING_BAD)/late_inputs, \
+		$(HANDOFF_TIMING_BAD)/project); then echo "handoff-sdc-timing-bad: the comparison passed input delays 10 ps late"; exit 1; fi
+	@grep -q "input setup core_clk largest difference -10.* FAIL" $(HANDOFF_TIMING_BAD)/late_inputs.log \
+		&& grep -q "output setup core_clk largest difference .* PASS" $(HANDOFF_TIMING_BAD)/late_inputs.log \
+		|| { tail -12 $(HANDOFF_TIMING_BAD)/late_inputs.log; echo "handoff-sdc-timing-bad: failed for another reason"; exit 1; }
+	@echo "handoff-sdc-timing-bad: the comparison rejects the partition's input delays 10 ps late"
 
 # Supply grid currents of a level's sign-off against the LEF's limits, and the check seen to fail on a bad input
 PARTITION_LEF = $(PARTITION_BUILD)/views/carrier_canceller.lef

@@ -76,7 +76,7 @@ installs what CI needs and calls it. `make help` lists the other targets.
 
 `make signoff` rebuilds both levels from committed files to GDS, runs flat
 timing, the scan flush and the four-state check, writes the hand-off views
-(`make handoff`: GDS, LEF, Liberty, netlist, SPEF and SDC of each level, and
+(`make handoff`: GDS, LEF, Liberty, netlist, SPEFs and hand-off SDCs of each level, and
 the top's pin map), runs the whole sign-off of the partition and then of the
 top, and then the grid current, floorplan and delay stage checks. It takes
 about 100 minutes on 8 threads. `make signoff SIGNOFF_OPTIONS=--record`
