@@ -103,10 +103,18 @@ the level.
    * - ``LEVEL.spef``
      - the extracted wires of the level, without the partition's inside the top
      - ``carrier_canceller-final``, ``echo_canceller-final``
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - the same wires with the capacitance of the max-RC and the min-RC
+       corner, which the views and the hand-off constraints are timed on
+     - ``carrier_canceller-final``, ``echo_canceller-final``
    * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of the functional and the scan shift mode, as
-       committed in ``constraints/``
-     - ``handoff``
+     - the hand-off constraints of the functional and the scan shift mode,
+       which a timer reads on their own (see below)
+     - ``handoff-sdc``
+   * - ``LEVEL_clock_arrival.csv``
+     - the clock arrivals that the hand-off constraints take in, for each
+       mode, corner and clock
+     - ``handoff-sdc``
    * - ``echo_canceller_pins.csv``, ``echo_canceller_pins.rst``
      - the top's pin map: port, direction, bit, edge, layer and the pin's
        centre in um from the die's lower left corner
@@ -116,9 +124,7 @@ Each timing view is written in a session of its own from the functional
 constraints without their driving cells, so its arcs assume no driver. Add
 your own drivers when you time the block. The top's views leave out the clock
 crossing exceptions, so their arcs across the two clocks may be tighter than
-the layout's. The SDC files source the sign-off's ``sdc.tcl`` from its
-installed path for the port budgets, so you need the sign-off installed to
-read them.
+the layout's.
 
 ``make echo_canceller-pin-map`` fails if a port has no pin shape, if a pin
 does not touch the die's edge, or if it sits on another edge than the top
@@ -127,3 +133,93 @@ ports table of the interface description gives.
 three broken pins.
 
 The top has not passed its sign-off, so treat these views as preliminary.
+
+Hand-off constraints
+--------------------
+
+The project's constraints in ``constraints/`` give every port budget from
+the mean clock arrival at the level's flip-flops. The sign-off's SDC helper
+finds that arrival on the routed layout while the SDC is read, and names a
+register near the mean as the reference pin of each port delay. These files
+keep the helper, because they are the constraints that the sign-off judges,
+and you can only read them where the sign-off is installed.
+
+The hand-off SDCs hold the same clocks, case analysis, drivers, loads,
+limits and exceptions, with each port delay as a plain figure against its
+clock. The arrival is already in the figure: an input delay is the budget
+plus the arrival, and an output delay is the budget less the arrival. The
+partition's functional input budget of 4.11 ns, for example, becomes
+``set_input_delay 5.5288 -max`` and its output budget becomes
+``set_output_delay 2.6912 -max``. The last command of each file propagates
+the clocks, which the figures need.
+
+Each arrival is the mean over the level's flip-flops, macros and clock
+gates left out, of the derated arrival that the sign-off's timer takes at a
+reference pin: the late one for ``-max`` delays at the slow corner and the
+early one for ``-min`` delays at the fast corner. Run ``handoff-sdc-1``
+measured them on the routed layouts with the max-RC and min-RC extraction,
+one session a corner. Both modes gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - flip-flops
+     - slow mean, ns
+     - slow late, for ``-max``, ns
+     - fast mean, ns
+     - fast early, for ``-min``, ns
+   * - ``carrier_canceller``
+     - ``core_clk``
+     - 5,638
+     - 1.3513
+     - 1.4188
+     - 0.5458
+     - 0.5185
+   * - ``echo_canceller``
+     - ``core_clk``
+     - 2,610
+     - 2.1069
+     - 2.2123
+     - 0.8415
+     - 0.7994
+   * - ``echo_canceller``
+     - ``ring_clk``
+     - 72
+     - 0.8465
+     - 0.8888
+     - 0.3432
+     - 0.3261
+
+The top's bounds between its two clocks ignore clock latency, and the
+sign-off's timer then also drops the reference pin's arrival from an output
+delay. The top's functional hand-off SDC therefore gives each output a bound
+of its own, which is the bound between the clocks less the arrival: 6.2577 ns
+from ``ring_clk`` to the outputs of ``core_clk`` and 7.5812 ns from
+``core_clk`` to the ring outputs. In this layout only ``scan_out[3]``, the end
+of a chain in the ring domain, has such a path, and it keeps its budget.
+
+``make handoff-sdc-timing`` reads every hand-off SDC alone in OpenSTA with the
+level's netlist, libraries and the corner's SPEF, and the project's SDC in the
+same setup. It fails if the setup slack of any port at the slow corner, or its
+hold slack at the fast corner, differs by more than 5 ps. In run
+``handoff-sdc-1`` the largest difference was 2.7 ps, at the top's
+``core_clk`` ports, because the helper's reference pin sits slightly off the
+mean. ``make handoff`` runs this comparison, and fails if a hand-off SDC still
+sources a file, calls the helper, names a reference pin or holds an absolute
+path.
+
+Note these limits when you time the block with the hand-off SDCs:
+
+- The figures belong to the layout that they were measured on.
+  ``make handoff`` measures them again whenever it builds a new layout, so
+  always take the SDCs with the netlist and SPEF of the same hand-off.
+- Time setup at the slow corner and hold at the fast corner, each with that
+  corner's SPEF. At another corner the registers' clock moves but the figures
+  do not, so a port's slack there differs from the project's timing by up to
+  the change in arrival (1.3 ns at the top's ``core_clk`` from the slow to the
+  fast corner). The nominal ``LEVEL.spef`` gives an arrival 41 ps (partition)
+  and 87 ps (top) earlier than the max-RC extraction at the slow corner.
+- The figures hold the SDC's derates of 5% on the clock. A timer that derates
+  the clock otherwise moves the registers but not the figures.

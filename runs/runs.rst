@@ -182,3 +182,13 @@ the work, partition before top.
      - 
      - 
      - ``function.rst``
+   * - handoff-sdc-1
+     - both levels
+     - hand-off SDCs of both modes, every port timed against the project's SDC
+     - +0.466 (top's ports, hand-off SDC)
+     - 0
+     - +0.078 (partition's ports, fast)
+     - not run
+     - not run
+     - 
+     - ``handoff-sdc.rst``
