@@ -581,6 +581,85 @@ so a correlation peak at lag λ means a loop delay of L = λ carrier samples.
 L includes the processing and filter delays of both directions, 15 samples
 of them in the channel filter.
 
+Loop delay range
+^^^^^^^^^^^^^^^^
+
+The requirements (Function) hold the 1,024-sample buffer to loop delays up
+to 135 us, about 25 km of fiber. That figure is the delay outside this block,
+from the cycle in which a word of y[n] is in the framer output registers to
+the cycle in which its echo is at the ``conv_data`` pins. It contains the
+fiber, the master's processing, the air path and the converter's and
+framer's own transport. The lag L also contains the block's own latency,
+which is listed below in core cycles for carrier 1 with a grant in every
+framer cycle. Wideband sample 8\ *n* is at the pins in cycle *k*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of L
+     - cycles
+     - carrier samples
+   * - centre of d[n], wideband sample 8\ *n* - 170, to sample 8\ *n* at
+       the pins (50 wideband samples in the half-band stages and 120 in the
+       channel filter)
+     - 340
+     - 21.25
+   * - sample 8\ *n* at the pins to d[n] leaving the channel filter in
+       cycle 12 of partition slot *n* + 1 (cycle *k* + 32)
+     - 32
+     - 2
+   * - d[n] to y[n] in the partition's output register (cycle *k* + 40)
+     - 8
+     - 0.5
+   * - partition output to the framer output registers for carrier 0 (top
+       capture, band stage, FIFO entry, output register)
+     - 4
+     - 0.25
+   * - carrier 1 one word after carrier 0
+     - 1
+     - 0.0625
+   * - total
+     - 385
+     - 24.0625
+
+The bench's ``loop_limit`` run measures 44, 45, 46 and 47 cycles from the
+converter pins to the framer output registers for carriers 0 to 3 with a
+grant in every cycle. Two runs of the same case with the framer model's
+random legal pacing instead (seeds 14 and 21) measured 45 to 57 cycles for
+carrier 1 and up to 59 for carrier 3. A sample that arrives just after a
+burst of four grants waits 12 cycles for the next burst under the rule of
+four grants in every 16 cycles. The cycles *k* + 32 and *k* + 40 were read
+inside the partition in a simulation of the same run.
+
+With the external delay τ in core cycles at 118 MHz, L = (τ + 385) / 16. For
+135 us, τ is 15,930 cycles (995.625 samples) and L is 1,019.6875 samples.
+The run measures T = 16,316 and commands D = ((T + 8) >> 4) - 4 = 1,016, the
+largest D with 8 taps, and the echo peak falls on tap 3.69. The table takes
+T = 16 L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - peak position
+     - largest T
+     - largest L
+     - longest external delay
+   * - tap 4 (``lead`` = 4)
+     - 16,327 (D = 1,016)
+     - 1,020.4375 samples
+     - 15,942 cycles, 135.10 us
+   * - last tap, tap 7 (``lead`` = 7)
+     - 16,375 (D = 1,016)
+     - 1,023.4375 samples
+     - 15,990 cycles, 135.51 us
+
+With ``lead`` = 4 the margin over the requirements is 12 cycles (0.10 us,
+about 20 m of fiber). The slowest legal framer pacing takes all of it for
+carrier 1, and one or two cycles more for carriers 2 and 3. Beyond it, the
+partitions clamp the command to 1,016 and set ``delay_clamped``, and the
+peak moves towards the end of the window. A peak on the last tap loses the
+echo's samples after it, as a peak on tap 0 loses those before it.
+
 Search
 ^^^^^^
 
