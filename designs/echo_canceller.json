@@ -75,7 +75,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=delay_step +seed=2",
-      "+test=estimator +seed=3",
+      "+test=estimator +seed=3 +also=loop_limit",
       "+test=weak_peak +seed=4",
       "+test=converter_errors +seed=5",
       "+test=clamp_direct +seed=6 +also=adjacent_carrier",

@@ -23,6 +23,22 @@ CASES = Path(os.environ.get("CASES_DIR", Path(__file__).resolve().parent.parent 
 # wideband sample 8n - 170: 50 in the half-band stages and 15 carrier samples in the channel filter
 DECIMATOR_DELAY = 50 + SLOT_SAMPLES * (len(CHANNEL_FILTER[0]) - 1) // 2
 
+# Longest loop delay of the requirements, outside the block, in core cycles at 118 MHz
+LOOP_LIMIT_US = 135.0
+LOOP_LIMIT_CYCLES = round(LOOP_LIMIT_US * 2 * SAMPLE_RATE / 1e6)
+
+# Cycles from wideband sample 8n at the converter pins to the word of y[n] of carrier 1 in the framer output
+# registers, with a grant in every cycle, as the bench's loop_limit run measures it
+BLOCK_LATENCY_CYCLES = 45
+
+# Loop delay L at d[n] of the longest external delay, in carrier samples
+LOOP_LIMIT_DELAY = (LOOP_LIMIT_CYCLES + BLOCK_LATENCY_CYCLES + 2 * DECIMATOR_DELAY) / SLOT_SAMPLES / 2
+LOOP_LIMIT_BASE_LAG = 1008
+
+# Compare the loop_limit case with the same stream at a loop delay shorter by a multiple of 16 lags
+REFERENCE_SHIFT = 896
+SETTLED_RESIDUAL_SAMPLES = 512
+
 # List the words of samples whose output leaves the framer before the stream ends
 TAIL_SAMPLES = 6
 
@@ -424,6 +440,26 @@ def neighbour_figures(scenario):
     return notes
 
 
+def settled_residual(top, clean, samples):
+    residual = residual_power(top, clean, samples)
+    return 10 * math.log10(np.mean(residual[samples - SETTLED_RESIDUAL_SAMPLES:samples]))
+
+
+def loop_figures(scenario, top, clean, samples):
+    shorter = scenario.loop_delay - REFERENCE_SHIFT
+    reference, _, _ = run_scenario(loop_scenario(shorter, LOOP_LIMIT_BASE_LAG - REFERENCE_SHIFT))
+    first = samples - SETTLED_RESIDUAL_SAMPLES
+    return [
+        f"Loop delay L = {scenario.loop_delay} carrier samples: {LOOP_LIMIT_CYCLES} external cycles and "
+        f"{BLOCK_LATENCY_CYCLES} cycles in the block, plus 340 cycles of filter delay.",
+        f"Settled residual {settled_residual(top, clean, samples):.2f} dB over samples {first} to {samples - 1} "
+        f"(mean |y - clean|^2 of the four carriers).",
+        f"Reference residual {settled_residual(reference, clean, samples):.2f} dB over the same samples, the same "
+        f"stream at a loop delay of {shorter} samples from base lag {LOOP_LIMIT_BASE_LAG - REFERENCE_SHIFT}, "
+        f"command {reference.command_log[-1][1]} at sample {reference.command_log[-1][0]}.",
+    ]
+
+
 def figures(scenario, top, clean, samples):
     notes = []
     if scenario.neighbours:
@@ -439,6 +475,8 @@ def figures(scenario, top, clean, samples):
                      f"{'accepted' if accepted else 'not accepted'}.")
     if top.estimator.tracked_valid:
         notes.append(f"Tracked delay T = {top.estimator.tracked} ({top.estimator.tracked / 16:.2f} samples).")
+    if scenario.name == "loop_limit":
+        notes += loop_figures(scenario, top, clean, samples)
     if scenario.name == "delay_step":
         step_notes, recovery = step_figures(scenario, top, clean, samples)
         notes += step_notes
@@ -552,6 +590,22 @@ def converter_faults():
     if missing & out_of_phase:
         raise RuntimeError("a sample is both missing and out of phase")
     return frozenset(missing), frozenset(out_of_phase)
+
+
+def loop_scenario(loop_delay, base_lag):
+    return Scenario(
+        "loop_limit",
+        ["Tracking mode at the longest loop delay of the requirements, 135 us outside the block. With the block's",
+         "own 385 cycles for carrier 1 and a grant in every framer cycle, L = 1019.6875 samples at d[n]. Searches of",
+         "G = 2 and N = 64 on carrier 1 from base lag 1008, threshold 12. The estimator acquires and confirms the",
+         "delay and commands D = 1016, the largest D with 8 taps, which the partitions take without clamping. The",
+         "estimator is switched off in slot 2300 so that its registers hold after the stream. The residual at the",
+         "end is compared with the same stream at a loop delay 896 samples shorter."],
+        2360 + TAIL_SAMPLES, 14, lead_in=2, loop_delay=loop_delay, wanted_dbfs=(-30.0,) * 4,
+        setup=estimator_setup(base_lag, 255, 3) + [(0, 0x07, 12)], measure=(1848, 2360),
+        events=[(2300, 0, 0x01, 0x00)],
+        reads=register_reads(0, [0x01, 0x03, 0x04, 0x07, 0x10] + TOP_DELAY + TOP_TRACKER)
+        + all_partitions(PARTITION_DELAY))
 
 
 def scenarios():
@@ -668,6 +722,7 @@ def scenarios():
             600 + TAIL_SAMPLES, 13, lead_in=2, wanted_dbfs=(-30.0,) * 4, neighbours=((-17.5, -15.0), (2.5, -15.0)),
             setup=base_setup(workload_delay) + [(1, 0x04, 0x00)],
             reads=all_partitions([0x04] + PARTITION_DELAY)),
+        loop_scenario(LOOP_LIMIT_DELAY, LOOP_LIMIT_BASE_LAG),
     ]
 
 

@@ -1183,6 +1183,134 @@ module echo_canceller_tb;
         do_case_reads();
     endtask
 
+    // Cycles from wideband sample 8n at the converter pins to the word of sample n in the framer output registers
+    int latency_low [4];
+    int latency_high [4];
+
+    function automatic void loop_latencies(input int samples);
+        int latency;
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            latency_low[carrier] = 1 << 30;
+            latency_high[carrier] = -(1 << 30);
+            for (int sample = 0; sample < samples; sample++) begin
+                latency = received_cycles[4 * sample + carrier] - (stream_base_cycle + first_valid_line + 16 * sample);
+                if (latency < latency_low[carrier])
+                    latency_low[carrier] = latency;
+                if (latency > latency_high[carrier])
+                    latency_high[carrier] = latency;
+            end
+        end
+    endfunction
+
+    // Mean residual in dB over the last samples of the stream
+    function automatic real settled_residual(input int first_sample, input int samples);
+        return 10.0 * $log10(residual_power(first_sample, samples) / (4.0 * samples));
+    endfunction
+
+    // Longest loop delay of the requirements, at the end of the reference buffer
+    task automatic test_loop_limit();
+        localparam int LOOP_LIMIT_CYCLES = 15930;
+        localparam int FILTER_DELAY_CYCLES = 340;
+        localparam int SELECTED_CARRIER = 1;
+        real        loop_delay;
+        int         external_cycles;
+        int         block_latency;
+        int         filter_cycles;
+        int         first;
+        int         last;
+        real        value;
+        real        settled;
+        real        reference;
+        int         reference_first;
+        int         command_value;
+        int         command_sample;
+        int         sent;
+        int         samples;
+        int         expected_delay;
+        int         found;
+        loop_delay = -1.0;
+        found = 0;
+        reference_first = -1;
+        command_value = -1;
+        run_case("loop_limit", PATTERN_EVERY);
+        samples = expected_words.size() / 4;
+        if (mismatch_count != 0 || received_words.size() < expected_words.size()) begin
+            fail("loop_limit: the outputs differ from the expected words, no figures taken");
+            return;
+        end
+
+        // Loop delay, command and reference figure from case.txt
+        foreach (case_text[i]) begin
+            if ($sscanf(case_text[i], "Loop delay L = %f carrier samples: %d external cycles and %d cycles in the block, plus %d",
+                        value, external_cycles, block_latency, filter_cycles) == 4) begin
+                loop_delay = value;
+                found++;
+            end
+            if ($sscanf(case_text[i], "Reference residual %f dB over the same samples", value) == 1) begin
+                reference = value;
+                found++;
+            end
+            if ($sscanf(case_text[i], "Settled residual %f dB over samples %d to %d", value, first, last) == 3) begin
+                reference_first = first;
+                found++;
+            end
+            if ($sscanf(case_text[i], "Delay command %d sent in top slot %d, used from carrier sample %d", first, sent,
+                        last) == 3 && last > 0) begin
+                command_value = first;
+                command_sample = last;
+            end
+        end
+        if (found != 3 || command_value < 0) begin
+            fail("case.txt of loop_limit lacks the loop delay, the residual figures or a delay command");
+            return;
+        end
+
+        // Loop delay from the external delay, the measured block latency and the filter delay
+        loop_latencies(samples);
+        for (int carrier = 0; carrier < 4; carrier++)
+            note($sformatf("loop_limit: carrier %0d latency %0d to %0d cycles from the converter pins to the framer output",
+                           carrier, latency_low[carrier], latency_high[carrier]));
+        $display("FIGURE loop_latency_cycles %0d", latency_low[SELECTED_CARRIER]);
+        if (latency_low[SELECTED_CARRIER] != block_latency || latency_high[SELECTED_CARRIER] != block_latency)
+            fail($sformatf("loop_limit: carrier %0d latency %0d to %0d cycles, the case assumes %0d",
+                           SELECTED_CARRIER, latency_low[SELECTED_CARRIER], latency_high[SELECTED_CARRIER],
+                           block_latency));
+        if (external_cycles != LOOP_LIMIT_CYCLES || filter_cycles != FILTER_DELAY_CYCLES
+            || loop_delay * 16.0 != real'(external_cycles + block_latency + filter_cycles))
+            fail($sformatf("loop_limit: L = %0.4f does not come from %0d external cycles, %0d in the block and %0d of filter",
+                           loop_delay, LOOP_LIMIT_CYCLES, block_latency, FILTER_DELAY_CYCLES));
+
+        // Command within the buffer and taken without clamping
+        expected_delay = int'($floor(loop_delay + 0.5)) - int'(LEAD_RESET);
+        note($sformatf("loop_limit: L = %0.4f samples needs D = %0d, the largest D is %0d; command %0d from sample %0d",
+                       loop_delay, expected_delay, DELAY_MAX, command_value, command_sample));
+        if (expected_delay > int'(DELAY_MAX))
+            fail($sformatf("loop_limit: D = %0d for the echo peak on tap %0d lies beyond the largest D of %0d",
+                           expected_delay, LEAD_RESET, DELAY_MAX));
+        if (command_value != expected_delay)
+            fail($sformatf("loop_limit: commanded D = %0d, expected %0d", command_value, expected_delay));
+        read_checked(3'd0, 8'h14, 8'(expected_delay), 8'hFF, "loop_limit top delay_low");
+        read_checked(3'd0, 8'h15, 8'(expected_delay >> 8), 8'hFF, "loop_limit top delay_high");
+        for (int partition = 1; partition <= 4; partition++) begin
+            read_checked(3'(partition), 8'h09, 8'(expected_delay), 8'hFF, "loop_limit partition delay_low");
+            read_checked(3'(partition), 8'h0A, 8'(expected_delay >> 8), 8'hFF, "loop_limit partition delay_high");
+            read_checked(3'(partition), 8'h08, 8'h00, 8'h01, "loop_limit partition delay_clamped");
+        end
+
+        // Settled residual against the same stream at a short loop delay
+        if (reference_first <= command_sample || reference_first >= samples) begin
+            fail("loop_limit: the residual window does not follow the command");
+            return;
+        end
+        settled = settled_residual(reference_first, samples - reference_first);
+        $display("FIGURE loop_settled_residual_db %0.2f", settled);
+        note($sformatf("loop_limit: settled residual %0.2f dB over samples %0d to %0d, reference %0.2f dB",
+                       settled, reference_first, samples - 1, reference));
+        if (settled > reference + 1.0)
+            fail($sformatf("loop_limit: settled residual %0.2f dB is more than 1 dB above the reference %0.2f dB",
+                           settled, reference));
+    endtask
+
     // A write right after a reset: performed in full, or not at all
     task automatic access_after_reset(input logic [7:0] address, input logic [7:0] value, input logic [7:0] prior,
                                       input string label);
@@ -1972,11 +2100,15 @@ module echo_canceller_tb;
             "ring":             test_ring();
             "reset_crossing":   test_reset_crossing();
             "framer_pacing":    test_framer_pacing();
+            "loop_limit":       test_loop_limit();
             default:            fail({"unknown test ", test_name});
         endcase
         if (also_case != "") begin
             reset_origin = $realtime;
-            run_case(also_case, PATTERN_RANDOM);
+            if (also_case == "loop_limit")
+                test_loop_limit();
+            else
+                run_case(also_case, PATTERN_RANDOM);
         end
         finish_run();
     end
