@@ -29,6 +29,10 @@ Runs and the review findings
    * - ``estimator``
      - acquisition, confirmation and tracking at a fractional delay,
        ``delay_apply_cycles``, R12, S1, S2, F1
+   * - ``loop_limit``
+     - the longest loop delay of the requirements, 135 us outside the block:
+       block latency, acquisition, D = 1,016 without clamping and the
+       settled residual, after ``estimator`` in the same run
    * - ``weak_peak``
      - searches that find only noise, S2
    * - ``converter_errors``
@@ -153,6 +157,43 @@ fails on the status and tracker state reads. The top's function check at
 that commit (run ``peak-mutants``) caught 30 of 30 and 19 of 20, and its one survivor is the line 138 filter
 mutant above.
 
+The ``loop_limit`` case places the echo 135 us outside the block, which the
+specification's section on the loop delay range turns into L = 1,019.6875
+samples. It runs after ``estimator`` in one run
+(``+test=estimator +seed=3 +also=loop_limit``), because the sign-off allows
+12 runs. In run ``loop-limit``
+(``signoff run signoff/echo_canceller.toml --only bench -j 3 --out
+build/signoff_bench``, Verilator) all 12 runs passed, with 27.0 s of
+simulation together. The combined run takes 66,472 cycles, and
+``loop_limit`` alone (``+test=loop_limit +seed=14`` in the simulator)
+42,715.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure of ``loop_limit``
+     - value
+   * - block latency, carrier 1, grant in every cycle
+       (``loop_latency_cycles``)
+     - 45 cycles, and 44, 46 and 47 for carriers 0, 2 and 3
+   * - searches accepted, command
+     - from top slot 1,281, D = 1,016 sent in slot 1,441, T = 16,316
+   * - partitions' D and ``delay_clamped``
+     - 1,016 in all four, not set
+   * - settled residual over samples 1,848 to 2,359
+       (``loop_settled_residual_db``)
+     - 50.82 dB, against 50.46 dB for the same stream at a loop delay of
+       123.6875 samples, limit 1 dB above it
+   * - echo suppression over the same samples, from the model
+     - 17.6 dB (echo power in d over the residual)
+
+The run's checks were seen to fail twice. With the case first generated for
+a block latency of 47 cycles, the latency check failed at 45. On a copy of
+the case with 16 cycles more outside the block (L = 1,020.6875) the
+command of 1,017 was clamped, the partitions' delay and ``delay_clamped``
+reads failed, and the settled residual came out 1.31 dB above its
+reference.
+
 Own checks after sign-off
 -------------------------
 
@@ -266,6 +307,18 @@ figure from the RTL bench only.
 
 Known gaps
 ----------
+
+- The specification gives no absolute figure for the echo suppression. The
+  ``loop_limit`` run therefore holds its settled residual to within 1 dB of
+  the same stream at a short loop delay, the tolerance that the
+  specification uses for a settled residual after a delay step.
+- ``loop_limit`` places the echo for the block latency with a grant in every
+  framer cycle. The replayed stream is the same for any pacing, so the
+  slower legal pacings, which add up to 12 cycles, are covered only by the
+  derivation in the specification. At 135 us they use up the 12-cycle
+  margin for carrier 1. A model run of the case with 14 cycles more, as for
+  carrier 3, commands 1,017, which the partitions clamp to 1,016 with
+  ``delay_clamped`` set. That run was not kept as a case.
 
 - In the current files of both levels, the top supply layer carries no
   current (at most 2e-14 A), TopMetal1 in the partition and TopMetal2 in

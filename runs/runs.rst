@@ -182,3 +182,13 @@ the work, partition before top.
      - 
      - 
      - ``function.rst``
+   * - loop-limit
+     - top, frozen
+     - bench on the RTL with the ``loop_limit`` case, all 12 runs passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``doc/verification.rst``, Results
