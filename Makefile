@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/echo_canceller.mk
+include tools/boundary.mk
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -73,6 +74,8 @@ help:
 	@echo "  handoff                        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the pin map"
 	@echo "  echo_canceller-flat-timing     flat timing of both levels at the slow and fast corner in func and shift mode"
 	@echo "  echo_canceller-flat-timing-bad the flat timing seen to fail without a partition's SPEF"
+	@echo "  echo_canceller-boundary-timing the partitions' boundary paths on their views and flat, and a table of both"
+	@echo "  echo_canceller-boundary-timing-bad  the boundary timing seen to fail on bad inputs, and its table on a bad log"
 	@echo "  signoff-early LEVEL=NAME       early sign-off of a level's constraints (carrier_canceller, echo_canceller)"
 	@echo "  signoff-function LEVEL=NAME    lock, design, bench, coverage and mutants of a level"
 	@echo "  cases-check                    the committed cases against the model's"
