@@ -192,3 +192,13 @@ the work, partition before top.
      - not run
      - 
      - ``doc/verification.rst``, Results
+   * - boundary-1
+     - both levels, routed
+     - boundary paths of the four instances on the views and flat, slow and fast, func and shift
+     - +3.712 (boundary, flat)
+     - 0
+     - +0.223 (boundary, fast, flat)
+     - not run
+     - not run
+     - 
+     - ``boundary-timing.rst``
