@@ -448,6 +448,60 @@ The figure ``step_recovery_samples`` is the number of carrier samples after
 a one-sample delay step until the echo residual is again within 1 dB of its
 settled level. The limit is 200.
 
+Echo suppression
+^^^^^^^^^^^^^^^^
+
+The echo suppression S of a stream is the power of the echo in d[n] over the
+power of what is left of it in e[n]::
+
+    S = 10 log10(sum |d[n] - d0[n]|^2 / sum |e[n] - d0[n]|^2)
+
+d0[n] is the d[n] that the partition forms from the wanted carriers alone,
+without the echo and the converter noise, so the noise counts as echo. The
+sums run over the four carriers and over 512 consecutive carrier samples
+that begin at least 400 samples after D last changed or the taps were last
+cleared. While nothing saturates, e[n] - d0[n] equals
+y[n] - sat16(d0[n] + pilot[n]), which you can take from the framer words.
+
+The taps model the echo as y delayed by D to D + 7. In the testbench's echo
+streams the echo is y at a fractional delay, band-limited to 0.42 of the
+carrier rate, and it passes the decimator and the channel filter on its way
+to d[n]. The echo of the white pilot keeps the whole impulse response of
+that path, which spreads over about 13 samples around its peak. With
+``lead`` = 4 the peak lies between taps 3.5 and 4.5, and 1.24% to 2.20% of
+the energy falls outside the window. The suppression of a white output is
+therefore at most 16.6 dB for a peak near tap 4.3 and 19.1 dB for one on
+tap 3.5. At 135 us the peak falls on tap 3.69 with 1.37% outside, which
+gives 18.6 dB. The traffic part of y is already band-limited, and a fit of
+8 taps leaves its echo about 33 dB down. When traffic dominates y, however,
+the wanted signal in d[n] enters every tap update as noise, and the step
+size sets the suppression rather than the window. An echo path that spreads
+the echo further loses more outside the window, so the figures below hold
+for echo streams like those of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output y
+     - settled echo suppression
+     - model, least and typical
+   * - pilot about 14 dB above the wanted signal (``pilot_level`` = 255,
+       wanted carriers at -30 dBFS), echo 6 dB under y, ``mu_shift`` and
+       ``epsilon`` at their reset values
+     - at least 14 dB
+     - 14.9 dB with the peak on tap 4.31, 17.6 dB at 135 us
+   * - wanted signal about 26 dB above the pilot (``pilot_level`` = 8,
+       wanted carriers at -20 dBFS), echo 6 dB under y, ``mu_shift`` and
+       ``epsilon`` at their reset values
+     - at least 4 dB
+     - 4.8 dB, 5.9 dB at a loop delay of 100.4 samples
+
+The least figures are those of the model over every such window of eight
+seeds of each stream, the ``loop_limit`` setup at loop delays of
+1,019.6875, 1,019.3125, 123.6875 and 123.3125 samples and the ``workload``
+at 100.4 samples. The typical ones are those of the two committed cases.
+The specified figures leave 0.9 dB and 0.8 dB under the least.
+
 Slot schedule of the canceller
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
