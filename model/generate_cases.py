@@ -39,6 +39,10 @@ LOOP_LIMIT_BASE_LAG = 1008
 REFERENCE_SHIFT = 896
 SETTLED_RESIDUAL_SAMPLES = 512
 
+# Window of the specification's echo suppression, after D last changed
+SUPPRESSION_SAMPLES = 512
+SUPPRESSION_SETTLING = 400
+
 # List the words of samples whose output leaves the framer before the stream ends
 TAIL_SAMPLES = 6
 
@@ -371,6 +375,17 @@ def suppression_db(top, clean, first, last):
     echo = echo_power(top, clean, last)[first:last]
     residual = residual_power(top, clean, last)[first:last]
     return 10 * math.log10(np.mean(echo) / np.mean(residual))
+
+
+def last_delay_change(top, samples):
+    return max([slot for slot, value in top.command_log if slot < samples], default=0)
+
+
+def settled_suppression(top, clean, samples):
+    first = samples - SUPPRESSION_SAMPLES
+    if first < last_delay_change(top, samples) + SUPPRESSION_SETTLING:
+        raise RuntimeError(f"samples {first} to {samples - 1} follow the last delay command too closely")
+    return suppression_db(top, clean, first, samples)
 
 
 def step_recovery(residual, step, block=16, blocks_after=4, two_sided=False):

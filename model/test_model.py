@@ -8,7 +8,9 @@ from pathlib import Path
 import numpy as np
 import pytest
 
-from model.generate_cases import clean_outputs, residual_power, run_scenario, scenarios, step_recovery
+from model.generate_cases import (
+    TAIL_SAMPLES, clean_outputs, partition_writes, residual_power, run_scenario, scenarios, settled_suppression,
+    step_recovery)
 from model.partition import (
     CHANNEL_FILTER, DELAY_MAX, HALF_BAND_STAGES, TAPS, Canceller, ChannelFilter, Decimator, HalfBandStage,
     Partition, ReferenceBuffer, clamp_delay, filter_estimate, mix, normalized_step, pilot_value, shift_lanes, tap_update)
@@ -675,6 +677,37 @@ def test_delay_step_case_first_blocks_with_and_without_the_tap_shift():
     settled = np.mean(shifted[436:500])
     assert np.mean(shifted[500:532]) <= settled * 10 ** 0.1
     assert np.mean(plain[500:532]) >= settled * 10 ** 0.3
+
+
+# Settled echo suppression of the specification, with the pilot and with traffic dominating the output
+PILOT_SUPPRESSION_DB = 14.0
+TRAFFIC_SUPPRESSION_DB = 4.0
+
+
+def case_suppression(name, **changes):
+    case = [scenario for scenario in scenarios() if scenario.name == name][0]
+    case = replace(case, setup=case.setup + changes.get("setup", []))
+    top, _, wanted = run_scenario(case)
+    samples = case.slots - TAIL_SAMPLES
+    suppression = settled_suppression(top, clean_outputs(case, wanted, samples), samples)
+    print(f"{name}: settled echo suppression {suppression:.2f} dB, last command {top.command_log[-1]}")
+    return top, suppression
+
+
+def test_loop_limit_meets_the_echo_suppression():
+    top, suppression = case_suppression("loop_limit")
+    assert suppression >= PILOT_SUPPRESSION_DB
+    assert top.command_log[-1][1] == DELAY_MAX
+
+
+def test_workload_meets_the_echo_suppression():
+    _, suppression = case_suppression("workload")
+    assert suppression >= TRAFFIC_SUPPRESSION_DB
+
+
+def test_loop_limit_without_cancelling_misses_the_echo_suppression():
+    _, suppression = case_suppression("loop_limit", setup=partition_writes(0x04, 0x06))
+    assert suppression < 1.0
 
 
 def test_scenario_is_repeatable():
