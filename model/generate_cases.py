@@ -104,6 +104,7 @@ class Scenario:
     shift_taps: bool = True
     delay_ramps: tuple = ()
     neighbours: tuple = ()
+    echo_powers: bool = False
 
 
 # Register helpers
@@ -388,6 +389,14 @@ def settled_suppression(top, clean, samples):
     return suppression_db(top, clean, first, samples)
 
 
+def sample_echo_powers(top, clean, samples):
+    total = np.zeros(samples, dtype=np.int64)
+    for partition, ideal in zip(top.partitions, clean):
+        difference = np.array(partition.received[:samples], dtype=np.int64) - np.array(ideal[1][:samples], dtype=np.int64)
+        total += np.sum(difference**2, axis=1)
+    return total
+
+
 def step_recovery(residual, step, block=16, blocks_after=4, two_sided=False):
     settled = np.mean(residual[step - 4 * block:step])
     levels = []
@@ -472,6 +481,8 @@ def loop_figures(scenario, top, clean, samples):
         f"Reference residual {settled_residual(reference, clean, samples):.2f} dB over the same samples, the same "
         f"stream at a loop delay of {shorter} samples from base lag {LOOP_LIMIT_BASE_LAG - REFERENCE_SHIFT}, "
         f"command {reference.command_log[-1][1]} at sample {reference.command_log[-1][0]}.",
+        f"Settled echo suppression {settled_suppression(top, clean, samples):.2f} dB over samples "
+        f"{samples - SUPPRESSION_SAMPLES} to {samples - 1} (echo.hex over |y - clean|^2 of the four carriers).",
     ]
 
 
@@ -524,6 +535,8 @@ def write_case(scenario, top, lines, clean, samples, reads, notes):
     write_hex(folder / "expected.hex", expected)
     write_hex(folder / "clean.hex", ideal)
     write_hex(folder / "reads.hex", read_lines)
+    if scenario.echo_powers:
+        write_hex(folder / "echo.hex", [f"{power:010x}" for power in sample_echo_powers(top, clean, samples)])
     counts = [len(setup), len(conv), len(events), len(expected), len(read_lines)]
     write_hex(folder / "counts.hex", [" ".join(f"{value:08x}" for value in counts)])
     (folder / "case.txt").write_text("\n".join(notes) + "\n")
@@ -615,10 +628,11 @@ def loop_scenario(loop_delay, base_lag):
          "G = 2 and N = 64 on carrier 1 from base lag 1008, threshold 12. The estimator acquires and confirms the",
          "delay and commands D = 1016, the largest D with 8 taps, which the partitions take without clamping. The",
          "estimator is switched off in slot 2300 so that its registers hold after the stream. The residual at the",
-         "end is compared with the same stream at a loop delay 896 samples shorter."],
+         "end is compared with the same stream at a loop delay 896 samples shorter. echo.hex holds the echo power",
+         "|d - d0|^2 of each sample, summed over the four carriers, for the suppression over the same samples."],
         2360 + TAIL_SAMPLES, 14, lead_in=2, loop_delay=loop_delay, wanted_dbfs=(-30.0,) * 4,
         setup=estimator_setup(base_lag, 255, 3) + [(0, 0x07, 12)], measure=(1848, 2360),
-        events=[(2300, 0, 0x01, 0x00)],
+        events=[(2300, 0, 0x01, 0x00)], echo_powers=True,
         reads=register_reads(0, [0x01, 0x03, 0x04, 0x07, 0x10] + TOP_DELAY + TOP_TRACKER)
         + all_partitions(PARTITION_DELAY))
 

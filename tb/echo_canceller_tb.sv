@@ -1212,6 +1212,9 @@ module echo_canceller_tb;
         localparam int LOOP_LIMIT_CYCLES = 15930;
         localparam int FILTER_DELAY_CYCLES = 340;
         localparam int SELECTED_CARRIER = 1;
+        localparam real ECHO_SUPPRESSION_DB = 14.0;
+        localparam int SUPPRESSION_SAMPLES = 512;
+        localparam int SUPPRESSION_SETTLING = 400;
         real        loop_delay;
         int         external_cycles;
         int         block_latency;
@@ -1228,7 +1231,14 @@ module echo_canceller_tb;
         int         samples;
         int         expected_delay;
         int         found;
+        real        model_suppression;
+        int         suppression_first;
+        int         suppression_found;
+        int         count;
+        real        echo_total;
+        real        suppression;
         loop_delay = -1.0;
+        suppression_found = 0;
         found = 0;
         reference_first = -1;
         command_value = -1;
@@ -1253,6 +1263,11 @@ module echo_canceller_tb;
             if ($sscanf(case_text[i], "Settled residual %f dB over samples %d to %d", value, first, last) == 3) begin
                 reference_first = first;
                 found++;
+            end
+            if ($sscanf(case_text[i], "Settled echo suppression %f dB over samples %d to %d", value, first, last) == 3) begin
+                model_suppression = value;
+                suppression_first = first;
+                suppression_found++;
             end
             if ($sscanf(case_text[i], "Delay command %d sent in top slot %d, used from carrier sample %d", first, sent,
                         last) == 3 && last > 0) begin
@@ -1309,6 +1324,37 @@ module echo_canceller_tb;
         if (settled > reference + 1.0)
             fail($sformatf("loop_limit: settled residual %0.2f dB is more than 1 dB above the reference %0.2f dB",
                            settled, reference));
+
+        // Settled echo suppression over the same samples, echo power from echo.hex
+        if (suppression_found != 1 || suppression_first != reference_first) begin
+            fail("loop_limit: case.txt lacks the settled echo suppression over the residual's samples");
+            return;
+        end
+        if (samples - reference_first != SUPPRESSION_SAMPLES || reference_first - command_sample < SUPPRESSION_SETTLING)
+            fail($sformatf("loop_limit: samples %0d to %0d are not %0d samples from %0d after the command",
+                           reference_first, samples - 1, SUPPRESSION_SAMPLES, SUPPRESSION_SETTLING));
+        count = read_hex_file({case_root, "/loop_limit/echo.hex"});
+        if (count != samples) begin
+            fail("loop_limit: echo.hex missing or of the wrong length");
+            return;
+        end
+        echo_total = 0.0;
+        for (int sample = reference_first; sample < samples; sample++)
+            echo_total += real'(file_values[sample]);
+        if (echo_total <= 0.0) begin
+            fail("loop_limit: echo.hex holds no echo over the residual's samples");
+            return;
+        end
+        suppression = 10.0 * $log10(echo_total / residual_power(reference_first, samples - reference_first));
+        $display("FIGURE loop_echo_suppression_db %0.2f", suppression);
+        note($sformatf("loop_limit: settled echo suppression %0.2f dB over samples %0d to %0d, model %0.2f dB, at least %0.1f dB",
+                       suppression, reference_first, samples - 1, model_suppression, ECHO_SUPPRESSION_DB));
+        if (suppression < ECHO_SUPPRESSION_DB)
+            fail($sformatf("loop_limit: settled echo suppression %0.2f dB is under %0.1f dB", suppression,
+                           ECHO_SUPPRESSION_DB));
+        if (suppression > model_suppression + 0.006 || suppression < model_suppression - 0.006)
+            fail($sformatf("loop_limit: settled echo suppression %0.2f dB differs from the model's %0.2f dB",
+                           suppression, model_suppression));
     endtask
 
     // A write right after a reset: performed in full, or not at all
