@@ -43,6 +43,23 @@ def white_bound(loop_delay):
     return loop_delay - delay, outside / energy, 10 * math.log10(energy / outside), spread.min(), spread.max()
 
 
+# Least-squares fit of 8 taps at the stream's last D to its echo over the last window
+def fit_suppression(top, clean, samples):
+    rows = np.arange(samples - SUPPRESSION_SAMPLES, samples)
+    echo_total = 0.0
+    left_total = 0.0
+    for partition, ideal in zip(top.partitions, clean):
+        received = np.array(partition.received[:samples], dtype=float) - np.array(ideal[1][:samples], dtype=float)
+        echo = received[:, 0] + 1j * received[:, 1]
+        output = np.array(partition.cleaned[:samples], dtype=float)
+        output = output[:, 0] + 1j * output[:, 1]
+        window = np.stack([output[rows - partition.canceller.delay - k] for k in range(TAPS)], axis=1)
+        taps = np.linalg.lstsq(window, echo[rows], rcond=None)[0]
+        echo_total += np.sum(np.abs(echo[rows]) ** 2)
+        left_total += np.sum(np.abs(echo[rows] - window @ taps) ** 2)
+    return 10 * math.log10(echo_total / left_total)
+
+
 # Settled suppression of one stream: the last window and the least window of the specification
 def measure(job):
     label, scenario, samples = job
@@ -56,7 +73,8 @@ def measure(job):
     echo_sums = np.convolve(echo[first:], np.ones(SUPPRESSION_SAMPLES), "valid")
     residual_sums = np.convolve(residual[first:], np.ones(SUPPRESSION_SAMPLES), "valid")
     least = 10 * math.log10(np.min(echo_sums / residual_sums))
-    return label, scenario.seed, top.command_log[-1], settled_suppression(top, clean, samples), least
+    return (label, scenario.seed, top.command_log[-1], settled_suppression(top, clean, samples), least,
+            fit_suppression(top, clean, samples))
 
 
 # Stretch of a stream that is shorter than the window, for information
@@ -67,7 +85,7 @@ def measure_stretch(job):
     echo = echo_power(top, clean, last)[first:last]
     residual = residual_power(top, clean, last)[first:last]
     command = [entry for entry in top.command_log if entry[0] < last][-1]
-    return label, scenario.seed, command, 10 * math.log10(np.sum(echo) / np.sum(residual)), None
+    return label, scenario.seed, command, 10 * math.log10(np.sum(echo) / np.sum(residual)), None, None
 
 
 def jobs():
@@ -108,10 +126,10 @@ def main():
     least = {}
     with Pool(threads) as pool:
         results = list(pool.imap(measure, window_jobs)) + list(pool.imap(measure_stretch, stretch_jobs))
-    for label, seed, command, last, lowest in results:
+    for label, seed, command, last, lowest, fit in results:
         text = f"{label}, seed {seed}, D = {command[1]} from sample {command[0]}: {last:.2f} dB"
         if lowest is not None:
-            text += f", least window {lowest:.2f} dB"
+            text += f", least window {lowest:.2f} dB, 8-tap fit {fit:.2f} dB"
         print(f"  {text}", flush=True)
         least[label] = min(least.get(label, math.inf), last if lowest is None else lowest)
     print("least per stream setup:")
