@@ -11,8 +11,9 @@ import numpy as np
 
 from model.generate_cases import (
     DECIMATOR_DELAY, LOOP_LIMIT_BASE_LAG, LOOP_LIMIT_DELAY, REFERENCE_SHIFT, SUPPRESSION_SAMPLES,
-    SUPPRESSION_SETTLING, TAIL_SAMPLES, clean_outputs, echo_power, interpolation_kernel, last_delay_change,
-    loop_scenario, residual_power, run_scenario, scenarios, settled_suppression)
+    SUPPRESSION_SETTLING, TAIL_SAMPLES, carrier_power, clean_outputs, complex_noise, echo_power,
+    interpolation_kernel, last_delay_change, loop_scenario, residual_power, run_scenario, scenarios,
+    settled_suppression)
 from model.partition import CHANNEL_FILTER, HALF_BAND_STAGES, SLOT_SAMPLES, TAPS
 
 LEAD = TAPS // 2
@@ -118,6 +119,13 @@ def main():
         print(f"  tap {tap:.4f}: {100 * outside:.2f}%, {bound:.2f} dB, lags {before} to {after} from the peak")
     tap, outside, bound, before, after = white_bound(LOOP_LIMIT_DELAY)
     print(f"  135 us, L = {LOOP_LIMIT_DELAY}: tap {tap:.4f}, {100 * outside:.2f}%, {bound:.2f} dB")
+
+    # Report the converter noise of the streams in d, which counts as echo
+    limit = [scenario for scenario in scenarios() if scenario.name == "loop_limit"][0]
+    noise = complex_noise(np.random.default_rng(limit.seed), limit.slots * SLOT_SAMPLES, limit.noise_dbfs)
+    powers = [10 * math.log10(carrier_power(noise, carrier)) for carrier in range(4)]
+    print(f"converter noise at {limit.noise_dbfs:.0f} dBFS in d: {', '.join(f'{power:.2f}' for power in powers)} dB "
+          f"of squared LSBs")
 
     # Measure the streams in parallel
     window_jobs, stretch_jobs = jobs()
