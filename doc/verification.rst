@@ -31,8 +31,9 @@ Runs and the review findings
        ``delay_apply_cycles``, R12, S1, S2, F1
    * - ``loop_limit``
      - the longest loop delay of the requirements, 135 us outside the block:
-       block latency, acquisition, D = 1,016 without clamping and the
-       settled residual, after ``estimator`` in the same run
+       block latency, acquisition, D = 1,016 without clamping, the settled
+       residual and the settled echo suppression, after ``estimator`` in the
+       same run
    * - ``weak_peak``
      - searches that find only noise, S2
    * - ``converter_errors``
@@ -184,8 +185,9 @@ simulation together. The combined run takes 66,472 cycles, and
        (``loop_settled_residual_db``)
      - 50.82 dB, against 50.46 dB for the same stream at a loop delay of
        123.6875 samples, limit 1 dB above it
-   * - echo suppression over the same samples, from the model
-     - 17.6 dB (echo power in d over the residual)
+   * - settled echo suppression over the same samples
+       (``loop_echo_suppression_db``)
+     - 17.62 dB, at least 14 dB
 
 The run's checks were seen to fail twice. With the case first generated for
 a block latency of 47 cycles, the latency check failed at 45. On a copy of
@@ -193,6 +195,78 @@ the case with 16 cycles more outside the block (L = 1,020.6875) the
 command of 1,017 was clamped, the partitions' delay and ``delay_clamped``
 reads failed, and the settled residual came out 1.31 dB above its
 reference.
+
+Echo suppression
+~~~~~~~~~~~~~~~~
+
+The specification's section on echo suppression defines the figure over 512
+samples from 400 samples after D last changed, and asks for at least 14 dB
+when the pilot dominates the output and 4 dB when traffic does. The bench
+compares every framer word of a case with the model bit for bit, so the
+RTL's suppression of a case that passes equals the model's. The
+``loop_limit`` run takes the figure from the framer words all the same. The
+generator writes the echo power \|d - d0\|\ :sup:`2` of each sample into the
+case's ``echo.hex``, and the bench divides its sum over samples 1,848 to
+2,359 by the residual of the words against ``clean.hex``. d0 is taken from
+the wanted carriers alone, so the converter noise counts as echo. At
+-60 dBFS it lies at 19.5 to 19.8 dB (in squared LSBs) in d, 31 dB under the
+settled residual of ``loop_limit``.
+
+In run ``suppression`` the model's tests (``python3 -m pytest model -q``,
+55 passed) hold ``loop_limit`` and ``workload`` to the two figures, and the
+bench figure came from the simulator (``+test=loop_limit +seed=14``, and
+``+test=estimator +seed=3 +also=loop_limit``) and from ``signoff run
+signoff/echo_canceller.toml --only bench -j 3 --out build/bench_check``
+(Verilator, 16 of 16 items passed). ``make cases-check`` passed with the
+regenerated ``loop_limit``, the only case that changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - settled echo suppression
+     - source
+   * - ``loop_limit``, 135 us, peak on tap 3.69
+     - 17.62 dB, also the bench's on the RTL
+     - model test, bench
+   * - the same stream at 123.6875 samples
+     - 17.36 dB
+     - ``python3 -m model.measure_suppression``
+   * - ``workload``, 100.4 samples, traffic dominating
+     - 5.86 dB
+     - model test
+   * - ``delay_step`` before its first step (samples 300 to 499)
+     - 5.80 dB
+     - ``python3 -m model.measure_suppression``
+   * - eight seeds of each, least window
+     - 17.45 dB at 135 us, 16.45 dB at 123.6875 samples, 4.84 dB for the
+       ``workload``
+     - ``python3 -m model.measure_suppression``
+   * - eight seeds at 1,019.3125 and 123.3125 samples, peak on tap 4.31,
+       least window
+     - 15.76 dB and 14.89 dB
+     - ``python3 -m model.measure_suppression``
+   * - white output, 8 taps, least and most over the peak positions
+     - 16.57 dB (tap 4.25) to 19.07 dB (tap 3.5), 18.63 dB at 135 us
+     - ``python3 -m model.measure_suppression``
+
+The survey (``THREADS=3 python3 -m model.measure_suppression``, 31 s) also
+runs ``delay_step`` with eight seeds. That case steps D 200 samples apart,
+so it has no window of 512 settled samples and is not held to the figure.
+Before its first step it gives 5.57 to 6.83 dB, in line with the
+``workload``. The survey also fits 8 taps at each stream's D to its echo
+over the last window by least squares. The fit leaves the echo 19.84 dB
+down at 135 us, 17.3 dB with the peak on tap 4.31 and 33.4 dB in the
+``workload``, so the adaptation loses about 2 dB to the fit where the pilot
+dominates. Where traffic dominates, the step noise of the wanted signal and
+not the window sets the 5 to 6 dB.
+
+The checks were seen to fail. With ``lead`` forced to 7 in the
+``loop_limit`` test the case commanded D = 1,013, the peak fell on tap 6.69
+and the suppression was 13.08 dB, under 14 dB. The same case with
+cancelling disabled gives 0.00 dB, and a test of its own keeps that. The
+bench run failed on a copy of the case with every echo power divided by 4
+(11.60 dB) and on a copy without ``echo.hex``.
 
 Own checks after sign-off
 -------------------------
@@ -308,10 +382,24 @@ figure from the RTL bench only.
 Known gaps
 ----------
 
-- The specification gives no absolute figure for the echo suppression. The
-  ``loop_limit`` run therefore holds its settled residual to within 1 dB of
-  the same stream at a short loop delay, the tolerance that the
-  specification uses for a settled residual after a delay step.
+- The echo suppression figures hold for echo streams like the testbench's,
+  a single band-limited fractional delay of y. No echo path that spreads
+  the echo further than the channel filter does is simulated.
+- Only two peak positions (taps 3.69 and 4.31) were run, with one echo
+  level, one set of echo phases and the reset values of ``mu_shift`` and
+  ``epsilon``. The other positions rest on the white output's bound. The
+  specified figures leave 0.9 dB and 0.8 dB under the least windows.
+- The bench holds only ``loop_limit`` to a suppression figure. The 4 dB of
+  the traffic row rests on the model's test of ``workload`` and on that
+  run's exact comparison. The ``loop_limit`` figure does not show a D one
+  sample short. In model runs of the case that were not kept as tests,
+  ``lead`` = 5 (D = 1,015) gave 17.07 dB, and only ``lead`` = 6 (D = 1,014,
+  13.89 dB) fell under 14 dB. The bench's exact check of D covers this.
+- With traffic dominating the output, the reset step size leaves only 5 to
+  6 dB of suppression. Model runs of the ``workload`` with ``mu_shift`` of
+  5 to 7 suppressed more towards the end of the stream but had not settled
+  there. They were not kept, and the specification gives no figure for a
+  smaller step.
 - ``loop_limit`` places the echo for the block latency with a grant in every
   framer cycle. The replayed stream is the same for any pacing, so the
   slower legal pacings, which add up to 12 cycles, are covered only by the

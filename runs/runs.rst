@@ -192,3 +192,14 @@ the work, partition before top.
      - not run
      - 
      - ``doc/verification.rst``, Results
+   * - suppression
+     - top, frozen
+     - model tests, ``loop_limit`` in the simulator and the sign-off's bench
+       with the settled echo suppression, 17.62 dB against 14 dB
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``doc/verification.rst``, Echo suppression
