@@ -448,6 +448,60 @@ The figure ``step_recovery_samples`` is the number of carrier samples after
 a one-sample delay step until the echo residual is again within 1 dB of its
 settled level. The limit is 200.
 
+Echo suppression
+^^^^^^^^^^^^^^^^
+
+The echo suppression S of a stream is the power of the echo in d[n] over the
+power of what is left of it in e[n]::
+
+    S = 10 log10(sum |d[n] - d0[n]|^2 / sum |e[n] - d0[n]|^2)
+
+d0[n] is the d[n] that the partition forms from the wanted carriers alone,
+without the echo and the converter noise, so the noise counts as echo. The
+sums run over the four carriers and over 512 consecutive carrier samples
+that begin at least 400 samples after D last changed or the taps were last
+cleared. While nothing saturates, e[n] - d0[n] equals
+y[n] - sat16(d0[n] + pilot[n]), which you can take from the framer words.
+
+The taps model the echo as y delayed by D to D + 7. In the testbench's echo
+streams the echo is y at a fractional delay, band-limited to 0.42 of the
+carrier rate, and it passes the decimator and the channel filter on its way
+to d[n]. The echo of the white pilot keeps the whole impulse response of
+that path, which spreads over about 13 samples around its peak. With
+``lead`` = 4 the peak lies between taps 3.5 and 4.5, and 1.24% to 2.20% of
+the energy falls outside the window. The suppression of a white output is
+therefore at most 16.6 dB for a peak near tap 4.3 and 19.1 dB for one on
+tap 3.5. At 135 us the peak falls on tap 3.69 with 1.37% outside, which
+gives 18.6 dB. The traffic part of y is already band-limited, and a fit of
+8 taps leaves its echo about 33 dB down. When traffic dominates y, however,
+the wanted signal in d[n] enters every tap update as noise, and the step
+size sets the suppression rather than the window. An echo path that spreads
+the echo further loses more outside the window, so the figures below hold
+for echo streams like those of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output y
+     - settled echo suppression
+     - model, least and typical
+   * - pilot about 14 dB above the wanted signal (``pilot_level`` = 255,
+       wanted carriers at -30 dBFS), echo 6 dB under y, ``mu_shift`` and
+       ``epsilon`` at their reset values
+     - at least 14 dB
+     - 14.9 dB with the peak on tap 4.31, 17.6 dB at 135 us
+   * - wanted signal about 26 dB above the pilot (``pilot_level`` = 8,
+       wanted carriers at -20 dBFS), echo 6 dB under y, ``mu_shift`` and
+       ``epsilon`` at their reset values
+     - at least 4 dB
+     - 4.8 dB, 5.9 dB at a loop delay of 100.4 samples
+
+The least figures are those of the model over every such window of eight
+seeds of each stream, the ``loop_limit`` setup at loop delays of
+1,019.6875, 1,019.3125, 123.6875 and 123.3125 samples and the ``workload``
+at 100.4 samples. The typical ones are those of the two committed cases.
+The specified figures leave 0.9 dB and 0.8 dB under the least.
+
 Slot schedule of the canceller
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -580,6 +634,85 @@ If the echo of y[n] appears in d[n + L], r_t contains the echo of p[t - L],
 so a correlation peak at lag λ means a loop delay of L = λ carrier samples.
 L includes the processing and filter delays of both directions, 15 samples
 of them in the channel filter.
+
+Loop delay range
+^^^^^^^^^^^^^^^^
+
+The requirements (Function) hold the 1,024-sample buffer to loop delays up
+to 135 us, about 25 km of fiber. That figure is the delay outside this block,
+from the cycle in which a word of y[n] is in the framer output registers to
+the cycle in which its echo is at the ``conv_data`` pins. It contains the
+fiber, the master's processing, the air path and the converter's and
+framer's own transport. The lag L also contains the block's own latency,
+which is listed below in core cycles for carrier 1 with a grant in every
+framer cycle. Wideband sample 8\ *n* is at the pins in cycle *k*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of L
+     - cycles
+     - carrier samples
+   * - centre of d[n], wideband sample 8\ *n* - 170, to sample 8\ *n* at
+       the pins (50 wideband samples in the half-band stages and 120 in the
+       channel filter)
+     - 340
+     - 21.25
+   * - sample 8\ *n* at the pins to d[n] leaving the channel filter in
+       cycle 12 of partition slot *n* + 1 (cycle *k* + 32)
+     - 32
+     - 2
+   * - d[n] to y[n] in the partition's output register (cycle *k* + 40)
+     - 8
+     - 0.5
+   * - partition output to the framer output registers for carrier 0 (top
+       capture, band stage, FIFO entry, output register)
+     - 4
+     - 0.25
+   * - carrier 1 one word after carrier 0
+     - 1
+     - 0.0625
+   * - total
+     - 385
+     - 24.0625
+
+The bench's ``loop_limit`` run measures 44, 45, 46 and 47 cycles from the
+converter pins to the framer output registers for carriers 0 to 3 with a
+grant in every cycle. Two runs of the same case with the framer model's
+random legal pacing instead (seeds 14 and 21) measured 45 to 57 cycles for
+carrier 1 and up to 59 for carrier 3. A sample that arrives just after a
+burst of four grants waits 12 cycles for the next burst under the rule of
+four grants in every 16 cycles. The cycles *k* + 32 and *k* + 40 were read
+inside the partition in a simulation of the same run.
+
+With the external delay τ in core cycles at 118 MHz, L = (τ + 385) / 16. For
+135 us, τ is 15,930 cycles (995.625 samples) and L is 1,019.6875 samples.
+The run measures T = 16,316 and commands D = ((T + 8) >> 4) - 4 = 1,016, the
+largest D with 8 taps, and the echo peak falls on tap 3.69. The table takes
+T = 16 L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - peak position
+     - largest T
+     - largest L
+     - longest external delay
+   * - tap 4 (``lead`` = 4)
+     - 16,327 (D = 1,016)
+     - 1,020.4375 samples
+     - 15,942 cycles, 135.10 us
+   * - last tap, tap 7 (``lead`` = 7)
+     - 16,375 (D = 1,016)
+     - 1,023.4375 samples
+     - 15,990 cycles, 135.51 us
+
+With ``lead`` = 4 the margin over the requirements is 12 cycles (0.10 us,
+about 20 m of fiber). The slowest legal framer pacing takes all of it for
+carrier 1, and one or two cycles more for carriers 2 and 3. Beyond it, the
+partitions clamp the command to 1,016 and set ``delay_clamped``, and the
+peak moves towards the end of the window. A peak on the last tap loses the
+echo's samples after it, as a peak on tap 0 loses those before it.
 
 Search
 ^^^^^^

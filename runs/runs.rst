@@ -182,6 +182,37 @@ the work, partition before top.
      - 
      - 
      - ``function.rst``
+   * - loop-limit
+     - top, frozen
+     - bench on the RTL with the ``loop_limit`` case, all 12 runs passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``doc/verification.rst``, Results
+   * - boundary-1
+     - both levels, routed
+     - boundary paths of the four instances on the views and flat, slow and fast, func and shift
+     - +3.712 (boundary, flat)
+     - 0
+     - +0.223 (boundary, fast, flat)
+     - not run
+     - not run
+     - 
+     - ``boundary-timing.rst``
+   * - suppression
+     - top, frozen
+     - model tests, ``loop_limit`` in the simulator and the sign-off's bench
+       with the settled echo suppression, 17.62 dB against 14 dB
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``doc/verification.rst``, Echo suppression
    * - handoff-sdc-1
      - both levels
      - hand-off SDCs of both modes, every port timed against the project's SDC
