@@ -478,7 +478,8 @@ cycle 12 of partition slot *n* + 1. Cycles are partition slot cycles.
    * - n
      - 1 to ``TAPS`` / 2
      - window reads, one from each SRAM per cycle, captured a cycle later
-       and loaded into the lanes' current samples
+       and loaded into the current samples of their two lanes a cycle after
+       that, in cycles 3 to 2 + ``TAPS`` / 2
    * - n
      - 7
      - lanes whose source tap lies outside the window cleared, in a slot that
@@ -495,6 +496,10 @@ cycle 12 of partition slot *n* + 1. Cycles are partition slot cycles.
    * - n + 1
      - 0 to 2
      - adder tree, error e[n] (I, then Q)
+   * - n + 1
+     - 2
+     - every lane's current sample, window n, copied to its previous sample
+       at the end of the cycle
    * - n + 1
      - 3
      - output y[n] and d[n]
@@ -517,11 +522,16 @@ cycle 12 of partition slot *n* + 1. Cycles are partition slot cycles.
 
 The power products run on the previous samples in slot *n* + 1 rather than
 in slot *n*, because with 16 taps the window is complete only in cycle 11 and
-the lanes' multipliers are busy from then on. A lane moves its current sample
-to its previous sample when the new window sample arrives, which is after the
-update products of cycle 2. With 16 taps the reads take eight cycles and the
-schedule still fits, because each SRAM then makes at most nine accesses in a
-slot.
+the lanes' multipliers are busy from then on. Every lane copies its
+current sample to its previous sample in the same cycle, at the end of
+cycle 2, once the last update product of e[*n* - 1] has taken the previous
+sample. A new window sample is loaded into the current sample alone. From
+cycle 3 on, every previous sample therefore holds window *n*, whichever cycle
+its lane loads in, and that window is the one that the power products of
+cycles 3 and 4, the clear of cycle 7 in a slot that takes a delay step, and
+the update products of e[*n*] use. With 16 taps the reads take eight cycles,
+the last lanes load in cycle 10, and the schedule still fits, because each
+SRAM then makes at most nine accesses in a slot.
 
 A delay step moves no tap data. Lane *L* holds tap (*L* - offset) mod
 ``TAPS``, and a step of s adds s to the offset in cycle 1. In cycle 7 the

@@ -677,6 +677,47 @@ def test_delay_step_case_first_blocks_with_and_without_the_tap_shift():
     assert np.mean(plain[500:532]) >= settled * 10 ** 0.3
 
 
+def replay_case(name):
+    """Framer words of the model fed a committed case's converter lines, as the testbench feeds the RTL."""
+    folder = Path(__file__).resolve().parent.parent / "tests" / "cases" / name
+    lines = {file: [line for line in (folder / file).read_text().splitlines() if line and not line.startswith("//")]
+             for file in ("setup.hex", "events.hex", "conv.hex", "expected.hex")}
+    top = EchoCanceller()
+    for line in lines["setup.hex"]:
+        top.write(int(line[0:2], 16), int(line[2:4], 16), int(line[4:6], 16))
+    for line in lines["events.hex"]:
+        top.schedule(int(line[0:4], 16), int(line[4:6], 16), int(line[6:8], 16), int(line[8:10], 16))
+    top.feed([int(line, 16) for line in lines["conv.hex"]])
+    expected = [int(line, 16) for line in lines["expected.hex"]]
+    return top.framer_words(len(expected) // 4), expected
+
+
+def test_committed_case_shows_a_power_from_the_previous_window(monkeypatch):
+    # Check that the committed outputs follow from the committed stream, as the testbench compares them
+    words, expected = replay_case("short")
+    assert words == expected
+
+    # Take re(r[7]) of P[n] from window n - 1, the lane that loads last, and see the outputs change
+    process = Canceller.process
+
+    def mixed_process(self, received, pilot, settings, command=None, clear=False):
+        previous = self.lanes[1][1]
+
+        def mixed_power(window):
+            mixed = window.copy()
+            mixed[0, TAPS - 1] = previous[0, TAPS - 1]
+            return int(np.sum(mixed * mixed))
+
+        monkeypatch.setattr("model.partition.window_power", mixed_power)
+        return process(self, received, pilot, settings, command, clear)
+
+    monkeypatch.setattr(Canceller, "process", mixed_process)
+    words, expected = replay_case("short")
+    differ = [index for index, (word, other) in enumerate(zip(words, expected)) if word != other]
+    print(f"mixed window power: {len(differ)} of {len(expected)} words differ, first in sample {differ[0] // 4}")
+    assert len(differ) > len(expected) // 2
+
+
 def test_scenario_is_repeatable():
     short = [scenario for scenario in scenarios() if scenario.name == "short"][0]
     first, first_lines, _ = run_scenario(short)
