@@ -76,7 +76,7 @@
       "+test=workload +seed=1",
       "+test=delay_step +seed=2",
       "+test=estimator +seed=3",
-      "+test=weak_peak +seed=4",
+      "+test=weak_peak +seed=4 +also=full_scale_tone",
       "+test=converter_errors +seed=5",
       "+test=clamp_direct +seed=6 +also=adjacent_carrier",
       "+test=resets +seed=7",

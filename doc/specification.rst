@@ -281,6 +281,19 @@ earlier rule that carriers on one branch be spaced so that no neighbour falls
 between 2.5 and 4.875 MHz from a carrier's centre. Carriers may now sit at
 5 MHz spacing.
 
+The chain's gain is exactly 1 at zero frequency, but its ripple lifts it to
++0.40 dB at 2.16 MHz, and almost as much at 1.73 MHz. Stages 1 to 3 alone
+reach +0.06 dB. A passband tone above about -0.40 dBFS at the converter
+therefore clips at d[n]. For a full-scale complex tone at 2.1588 MHz, the
+model's test of the headroom (``test_passband_tone_clips_at_d``) finds the
+filter's rounded sums at up to +-34,139 before sat16, and d[n] at a rail, in I
+or Q, in 203 of 536 samples, against 82 for x[n]. The largest such tone that
+d[n] carries without a clipped sample is 31,305 (-0.40 dBFS). The sums
+saturate and never wrap. The requirements set no headroom, so you should keep
+the converter's passband tones 0.4 dB under full scale where d[n] must not
+clip. The ``full_scale_tone`` case checks the RTL's d[n] against the model
+for that tone.
+
 The filter is symmetric with 31 taps, an integer impulse response ``h`` with
 gain ``2^S`` and S = 14, and computes for each carrier sample *n*::
 
@@ -349,6 +362,39 @@ the cycles. d[n] is therefore ready four cycles after x[n], and the filter
 adds no slot of latency. It does add 15 samples to the loop delay that the
 estimator measures, and d[n] is centred on wideband sample 8\ *n* - 170
 instead of 8\ *n* - 50.
+
+The words of each part (I or Q) are as follows. Σ|h| is 32,236, so the sum
+can reach 1.97 times full scale, and the widths hold it without a wrap. A
+30-bit accumulator would wrap on a full-scale passband tone, and a signed low
+byte would give 13 of the 31 coefficients wrong.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - width
+     - range
+   * - delay line
+     - 30 words of 16 bits, x[n - 1] to x[n - 30]
+     - full scale
+   * - pair
+     - 17 bits, signed
+     - -65,536 to 65,534
+   * - coefficient
+     - 16 bits, h[k] = 256 * high + low
+     - low byte unsigned, 0 to 255, high byte signed, -9 to 43
+   * - low product, pair times low byte
+     - 26 bits, signed
+     - magnitude at most 65,536 * 255
+   * - high product, pair times high byte
+     - 25 bits, signed
+     - magnitude at most 65,536 * 43
+   * - accumulator, starting at 2^13 and adding low + 256 * high
+     - 31 bits, signed
+     - magnitude at most 32,768 * 32,236 + 2^13 = 1,056,317,440, below 2^30
+   * - sum >> 14, before sat16
+     - 17 bits, signed
+     - -64,472 to 64,471
 
 The pilot is white across the 7.375 MHz of the carrier rate, and its echo
 now passes the channel filter. The filter keeps 68% of the pilot's power,

@@ -84,6 +84,7 @@ class Scenario:
     shift_taps: bool = True
     delay_ramps: tuple = ()
     neighbours: tuple = ()
+    tone: tuple = None
 
 
 # Register helpers
@@ -273,6 +274,9 @@ def run_scenario(scenario):
     noise = complex_noise(generator, count, scenario.noise_dbfs)
     if scenario.neighbours:
         noise = noise + neighbour_signal(generator, count, scenario.neighbours)
+    if scenario.tone is not None:
+        frequency, amplitude = scenario.tone
+        noise = noise + amplitude * np.exp(2j * np.pi * frequency * 1e6 / SAMPLE_RATE * np.arange(count))
     fault_generator = np.random.default_rng(scenario.seed + 1000)
     echo_path = None if scenario.echo_gain_db is None else EchoPath(scenario.echo_gain_db, scenario.loop_delay,
                                                                      scenario.delay_ramps)
@@ -424,10 +428,40 @@ def neighbour_figures(scenario):
     return notes
 
 
+def tone_figures(scenario, top, samples):
+    frequency, amplitude = scenario.tone
+    wideband = np.arange(scenario.slots * SLOT_SAMPLES)
+    tone = quantize(amplitude * np.exp(2j * np.pi * frequency * 1e6 / SAMPLE_RATE * wideband))
+    notes = []
+    for carrier, partition in enumerate(top.partitions):
+        offset = frequency - CARRIERS_MHZ[carrier]
+        if abs(offset) > 2.25:
+            continue
+
+        # Repeat the channel filter's sums without sat16, from the same stage 3 samples
+        mixed_re, mixed_im, _ = mix(tone[0], tone[1], 0, INCREMENTS[carrier])
+        stage3 = Decimator().decimate(np.stack([mixed_re, mixed_im]))
+        response, shift = CHANNEL_FILTER
+        sums = np.stack([np.convolve(part, response)[:stage3.shape[1]] for part in stage3])
+        unlimited = ((sums + (1 << (shift - 1))) >> shift)[:, SETTLED_SAMPLES:samples]
+        received = np.array(partition.received[SETTLED_SAMPLES:samples]).T
+        if not np.array_equal(received, np.clip(unlimited, -32768, 32767)):
+            raise RuntimeError("the channel filter does not saturate its sums")
+        rails = int(np.sum(np.any((received == 32767) | (received == -32768), axis=0)))
+        stage3_rails = int(np.sum(np.any(np.abs(stage3[:, SETTLED_SAMPLES:samples] + 0.5) >= 32767.5, axis=0)))
+        notes.append(f"Tone {offset:+.4f} MHz from carrier {carrier} at amplitude {amplitude}: d[n] before sat16 "
+                     f"from {int(unlimited.min())} to {int(unlimited.max())}, at a rail in {rails} of "
+                     f"{samples - SETTLED_SAMPLES} samples after the first {SETTLED_SAMPLES}; x[n] from stage 3 at "
+                     f"a rail in {stage3_rails}.")
+    return notes
+
+
 def figures(scenario, top, clean, samples):
     notes = []
     if scenario.neighbours:
         notes += neighbour_figures(scenario)
+    if scenario.tone is not None:
+        notes += tone_figures(scenario, top, samples)
     if scenario.measure is not None:
         first, last = scenario.measure
         notes.append(f"Echo suppression over samples {first} to {last - 1}: "
@@ -490,6 +524,8 @@ def describe(scenario, samples, reads):
     if scenario.neighbours:
         notes.append("Neighbouring carriers, each 4 MHz wide: " + ", ".join(
             f"{frequency:+.1f} MHz at {level:.0f} dBFS" for frequency, level in scenario.neighbours) + ".")
+    if scenario.tone is not None:
+        notes.append(f"Complex tone at {scenario.tone[0]:+.4f} MHz, amplitude {scenario.tone[1]}.")
     notes += [
         f"Stream of {scenario.slots} slots after {scenario.lead_in} idle cycles. Expected words for carrier "
         f"samples 0 to {samples - 1}, four words each.",
@@ -667,6 +703,15 @@ def scenarios():
              "are its received samples d[n] bit for bit. Checks the channel filter on both sides of the band."],
             600 + TAIL_SAMPLES, 13, lead_in=2, wanted_dbfs=(-30.0,) * 4, neighbours=((-17.5, -15.0), (2.5, -15.0)),
             setup=base_setup(workload_delay) + [(1, 0x04, 0x00)],
+            reads=all_partitions([0x04] + PARTITION_DELAY)),
+        Scenario(
+            "full_scale_tone",
+            ["A full-scale complex tone 2.1588 MHz above carrier 0, where the whole chain's gain is largest",
+             "(+0.40 dB), with no wanted signal, noise or echo. Partition 0 has cancelling, adaptation and the pilot",
+             "switched off, so its framer words are d[n] bit for bit. Its channel filter sums pass 32767 and",
+             "sat16 limits them, and they pass 2^29, so a 30-bit accumulator would wrap."],
+            600 + TAIL_SAMPLES, 14, lead_in=2, wanted_dbfs=(-200.0,) * 4, echo_gain_db=None, noise_dbfs=-200.0,
+            tone=(CARRIERS_MHZ[0] + 2.1588, 32767), setup=base_setup(workload_delay) + [(1, 0x04, 0x00)],
             reads=all_partitions([0x04] + PARTITION_DELAY)),
     ]
 

@@ -234,6 +234,61 @@ def test_chain_rejects_the_adjacent_carrier():
     assert np.all(rejections >= 40.0)
 
 
+# Full-scale tone where the chain's gain is largest
+HEADROOM_TONE_MHZ = 2.1588
+HEADROOM_SAMPLES = 600
+
+
+def chain_sums(amplitude, frequency_mhz=HEADROOM_TONE_MHZ):
+    """Stage 3 samples, d[n] and the channel filter's rounded sums before sat16, after the filters settle."""
+    wideband = np.arange(8 * HEADROOM_SAMPLES)
+    tone = amplitude * np.exp(2j * np.pi * frequency_mhz / WIDEBAND_MHZ * wideband)
+    samples = np.clip(np.round(np.stack([tone.real, tone.imag])), -32768, 32767).astype(np.int64)
+    mixed_re, mixed_im, _ = mix(samples[0], samples[1], 0, 0)
+    stage3 = Decimator().decimate(np.stack([mixed_re, mixed_im]))
+    carrier = ChannelFilter().filter(stage3)
+    response, shift = CHANNEL_FILTER
+    sums = np.stack([np.convolve(part, response)[:HEADROOM_SAMPLES] for part in stage3])
+    unlimited = (sums + (1 << (shift - 1))) >> shift
+    return stage3[:, SETTLED_SAMPLES:], carrier[:, SETTLED_SAMPLES:], unlimited[:, SETTLED_SAMPLES:]
+
+
+def at_rail(values):
+    return int(np.sum(np.any((values >= 32767) | (values <= -32768), axis=0)))
+
+
+def test_passband_tone_clips_at_d():
+    # Check that the passband gain peaks at the tone
+    grid = np.linspace(0.0, 2.25, 91)
+    gains = [carrier_tone(frequency)[0] for frequency in grid]
+    peak = 20 * np.log10(carrier_tone(HEADROOM_TONE_MHZ)[0])
+    print(f"chain gain {peak:+.3f} dB at {HEADROOM_TONE_MHZ} MHz, largest on the grid "
+          f"{20 * np.log10(max(gains)):+.3f} dB at {grid[int(np.argmax(gains))]:.3f} MHz")
+    assert 0.35 <= peak <= 0.45
+    assert 20 * np.log10(max(gains)) <= peak + 0.01
+
+    # Saturate a full-scale tone at d, without a wrap
+    stage3, carrier, unlimited = chain_sums(32767)
+    count = carrier.shape[1]
+    print(f"full-scale tone: x at a rail in {at_rail(stage3)} of {count} samples, sums before sat16 from "
+          f"{unlimited.min()} to {unlimited.max()}, d at a rail in {at_rail(carrier)}")
+    assert np.array_equal(carrier, np.clip(unlimited, -32768, 32767))
+    assert at_rail(carrier) > count // 10
+    assert np.abs(unlimited).max() > 32768
+
+    # Find the largest amplitude that d carries without clipping
+    low, high = 16384, 32767
+    while high - low > 1:
+        middle = (low + high) // 2
+        if at_rail(chain_sums(middle)[1]) == 0:
+            low = middle
+        else:
+            high = middle
+    headroom = 20 * np.log10(low / 32767)
+    print(f"largest tone without a clipped d: {low} ({headroom:+.2f} dBFS)")
+    assert -0.5 <= headroom <= -0.3
+
+
 def test_chain_group_delay():
     # Check that passband tones keep the phase of wideband sample 8n - 170, which is 15 carrier samples of the
     # channel filter behind the half-band stages' 8n - 50
