@@ -825,11 +825,12 @@ cells in synthesis. The figures below are those of the frozen RTL.
    * - partition core
      - about 1.1 mm2
      - 1.39 mm2 (1181.28 x 1175.58 um)
-     - 0.57 mm2 of cells and the SRAMs at 52.3% utilization
+     - 0.57 mm2 of cells and the SRAMs at 52.29% starting utilization
    * - partition die
      - not planned
      - 1189.670 x 1189.670 um
-     - the core with margins of 4.32 and 7.56 um, frozen
+     - the core with margins of 4.320 um (west), 4.070 um (east), 7.560 um
+       (south) and 6.530 um (north), frozen
    * - die
      - about 2.2 x 2.7 mm
      - 2.44 x 2.80 mm
@@ -840,10 +841,16 @@ RTL freeze
 
 The RTL of both levels is frozen, and with it the partition's outline of
 1189.670 x 1189.670 um (core from 4.320, 7.560 to 1185.600, 1183.140 um). The
-core was sized once from the frozen netlist at 52% starting utilization (the
-synthesized cells and the SRAMs over the core) and is now fixed in the
-partition's flow settings, so that the top's floorplan, the partition's
-views and all four instances keep one outline. After freeze, the RTL changes
+core was sized once from the frozen netlist for the requirements' 52%
+starting utilization (the synthesized cells and the SRAMs over the core) and
+is now fixed in the partition's flow settings, so that the top's floorplan,
+the partition's views and all four instances keep one outline. It is 2,461
+sites of 0.48 um wide and 311 rows of 3.78 um high. Its top edge lies 313
+row heights above the die's origin rather than above the core's bottom edge,
+so it has two rows fewer than 52.0% needs (313 rows give 51.97%). The cells
+and SRAMs fill 566,661 and 159,440 of its 1,388,689 um2, or 52.29% (the
+floorplan measure of run ``partition-signoff-3``), which the measure accepts
+against the 52% target within a point. After freeze, the RTL changes
 only for a reason from a report, a review or a failing test, and the change
 is made as an ECO on the frozen database where it can be.
 
