@@ -494,6 +494,67 @@ The figure ``step_recovery_samples`` is the number of carrier samples after
 a one-sample delay step until the echo residual is again within 1 dB of its
 settled level. The limit is 200.
 
+The limit holds for ``mu_shift`` from 0 to 5, which include the reset value
+4, and you should not set ``mu_shift`` above 5 while steps must recover
+within it. The channel filter spreads the echo over about +-5 samples, so
+the residual that lies outside the window changes with the window's place on
+the echo. With a reference dominated by the white pilot, a step of +1 that
+moves the echo peak from tap 4.4 to tap 3.4 lowers the settled level by
+2.2 dB. The new last tap must then converge, and it converges at the rate
+that ``mu_shift`` sets. The table gives the reference model's recovery for
+the echo of the ``delay_step`` case (loop delay 100.4 samples, D from 96
+to 97), against the level at which the residual settles with the new delay,
+from run ``step-recovery``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mu_shift``
+     - pilot alone (``pilot_level`` 255, no traffic)
+     - traffic of the ``delay_step`` case
+   * - 0, 1, 2
+     - 16 samples
+     - 0
+   * - 3
+     - 32
+     - 0
+   * - 4 (reset)
+     - 64
+     - 0
+   * - 5
+     - 128
+     - 0
+   * - 6
+     - 272
+     - 0
+   * - 7
+     - 544
+     - 0
+   * - 8
+     - 1,072
+     - 0
+   * - 9
+     - 2,096
+     - not run
+   * - 10 to 15
+     - not run
+     - not run
+
+Settings 6 and above miss the limit with the pilot alone. Each step of
+``mu_shift`` halves the update, and the measured recovery doubles from 5 to
+9, so 10 to 15 were not run. With the traffic of the ``delay_step`` case,
+the wanted signal in the error sets the residual, the levels before and
+after the step differ by less than 0.2 dB, and the residual recovers at once
+at every setting measured. At ``mu_shift`` 5 with the pilot alone, an echo
+peak at tap 4.2, 4.3, 4.4, 4.5, 4.5625 or 4.625 before the step gives 64 to
+128 samples, and one at tap 4.75, where a tracking step at the reset
+``hysteresis`` of 3 takes place, gives 0. A step of -1 that moves the peak
+off centre raises the settled level by up to 2.2 dB, and the residual
+reaches the new level at once (0 samples at ``mu_shift`` 4 to 6). Against
+the level before the step, such a residual never comes back within 1 dB,
+whatever ``mu_shift`` is, so the settled level is the one with the new
+delay.
+
 Slot schedule of the canceller
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

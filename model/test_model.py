@@ -12,6 +12,7 @@ from model.generate_cases import clean_outputs, residual_power, run_scenario, sc
 from model.partition import (
     CHANNEL_FILTER, DELAY_MAX, HALF_BAND_STAGES, TAPS, Canceller, ChannelFilter, Decimator, HalfBandStage,
     Partition, ReferenceBuffer, clamp_delay, filter_estimate, mix, normalized_step, pilot_value, shift_lanes, tap_update)
+from model.step_recovery import measure as measure_step_recovery
 from model.tables import QUARTER_SINE, RECIPROCAL, reciprocal, sine_cosine
 from model.top import (
     PILOT, PILOT_PERIOD, EchoCanceller, Estimator, converter_input, find_peak, magnitude, pilot_symbol)
@@ -771,6 +772,16 @@ def test_committed_case_shows_a_power_from_the_previous_window(monkeypatch):
     differ = [index for index, (word, other) in enumerate(zip(words, expected)) if word != other]
     print(f"mixed window power: {len(differ)} of {len(expected)} words differ, first in sample {differ[0] // 4}")
     assert len(differ) > len(expected) // 2
+
+
+def test_step_recovery_at_the_largest_mu_shift_that_meets_the_limit():
+    # Step the delay_step case by +1 with the pilot alone, where the step moves most of the echo's energy
+    figures = measure_step_recovery(5, "pilot", step=1, loop_delay=100.4)
+    print(f"mu_shift 5: recovery {figures['new']} samples against the new delay's level, old level "
+          f"{figures['levels']:+.2f} dB over the new one")
+    assert figures["levels"] >= 1.5
+    assert figures["new"] is not None and figures["new"] <= 200
+    assert figures["old"] == 0
 
 
 def test_scenario_is_repeatable():
