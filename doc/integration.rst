@@ -63,6 +63,53 @@ Interface budgets
 The framer must grant at least four slots in every 16 consecutive cycles.
 The converter must deliver a sample in every second cycle.
 
+Carrier spacing and the pilot
+-----------------------------
+
+Carriers on one branch may sit at 5 MHz spacing, because the channel filter
+rejects a neighbour's traffic by at least 49.3 dB. The pilot is different.
+Every partition adds the same pilot, white over the 7.375 MHz of its carrier
+rate, so a neighbour's pilot spreads from 1.31 to 8.69 MHz away from this
+carrier's centre, and the part inside this carrier's band passes the channel
+filter like the wanted signal. The block therefore needs one of the following
+at integration.
+
+- The master limits each carrier's echo to +-2.5 MHz around its centre. A
+  neighbour's pilot echo then reaches d[n] at -26.4 dB against the carrier's
+  own pilot echo.
+- Otherwise, you accept a neighbour's pilot echo in ``cleaned_data`` and in
+  the searches, at the levels below, and set ``threshold`` with it counted in
+  a search's mean.
+
+If a neighbour's pilot echo returns white across its own carrier rate, with
+the same pilot level and echo coupling as this carrier's, the shares of pilot
+power that reach d[n] are as follows (the model's test of the neighbour's
+pilot, ``test_neighbour_pilot_reaches_d``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pilot
+     - share at d[n]
+     - against the own pilot echo
+   * - the carrier's own
+     - 0.680
+     - 0 dB
+   * - one neighbour at 5 MHz
+     - 0.159, of which 0.138 inside +-2.25 MHz
+     - -6.3 dB
+   * - neighbours at both sides
+     - 0.318
+     - -3.3 dB
+
+A neighbour's pilot echo is this carrier's pilot turned by 5 MHz, so its
+correlation with the pilot adds no coherent term at any lag of a search and
+it is uncorrelated with the canceller's reference. It therefore moves neither
+the estimator's peak nor the taps. It cannot be cancelled either. It reaches
+``cleaned_data`` and the base station inside the carrier, and it raises the
+mean magnitude of a search, so the peak-to-mean ratio of a carrier without
+traffic falls.
+
 Power
 -----
 

@@ -405,6 +405,16 @@ in the last search of the ``estimator_move`` case from about 13 to about 12
 quarters of the mean, which you should allow for when you set
 ``threshold``.
 
+Every partition adds the same pilot, so at 5 MHz spacing a neighbour's pilot
+echo also falls partly inside this carrier's band, where the channel filter
+passes it. If it returns white across the neighbour's carrier rate, with the
+same pilot level and echo coupling, 0.159 of its power reaches d[n], which
+is -6.3 dB against the carrier's own pilot echo for one neighbour and
+-3.3 dB for two. It moves neither the estimator's peak nor the taps, but it
+cannot be cancelled. The integration notes (Carrier spacing and the pilot)
+make it an integration condition: the master limits each carrier's echo to
++-2.5 MHz, which lowers it to -26.4 dB, or the system accepts it.
+
 Canceller
 ~~~~~~~~~
 

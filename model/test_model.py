@@ -290,6 +290,43 @@ def test_passband_tone_clips_at_d():
     assert -0.5 <= headroom <= -0.3
 
 
+# Pilot echo of a neighbouring carrier
+NEIGHBOUR_MHZ = 5.0
+LEAK_SAMPLES = 1 << 17
+
+
+def band_power_at_d(low_mhz, high_mhz, seed):
+    """Share of a white band's power at the decimator input that reaches d, and the share inside +-2.25 MHz."""
+    generator = np.random.default_rng(seed)
+    spectrum = generator.standard_normal(LEAK_SAMPLES) + 1j * generator.standard_normal(LEAK_SAMPLES)
+    frequencies = np.fft.fftfreq(LEAK_SAMPLES, 1 / WIDEBAND_MHZ)
+    spectrum[(frequencies < low_mhz) | (frequencies >= high_mhz)] = 0
+    band = np.fft.ifft(spectrum)
+    band *= 4000 / np.sqrt(np.mean(np.abs(band) ** 2))
+    samples = np.round(np.stack([band.real, band.imag])).astype(np.int64)
+    carrier = ChannelFilter().filter(Decimator().decimate(samples))[:, SETTLED_SAMPLES:]
+    output = carrier[0] + 1j * carrier[1]
+    power = np.mean(np.abs(output) ** 2) / np.mean(np.abs(band) ** 2)
+    output_spectrum = np.abs(np.fft.fft(output)) ** 2
+    inside = np.abs(np.fft.fftfreq(len(output), 1 / CARRIER_MHZ)) <= 2.25
+    return power, power * np.sum(output_spectrum[inside]) / np.sum(output_spectrum)
+
+
+def test_neighbour_pilot_reaches_d():
+    # Compare a neighbour's pilot echo, white over its own carrier rate 5 MHz away, with this carrier's
+    half = CARRIER_MHZ / 2
+    own, own_inside = band_power_at_d(-half, half, 21)
+    neighbour, neighbour_inside = band_power_at_d(NEIGHBOUR_MHZ - half, NEIGHBOUR_MHZ + half, 22)
+    limited, _ = band_power_at_d(NEIGHBOUR_MHZ - 2.5, NEIGHBOUR_MHZ + 2.5, 23)
+    print(f"pilot power at d: own {own:.3f}, one neighbour {neighbour:.3f} ({neighbour_inside:.3f} inside "
+          f"+-2.25 MHz), {10 * np.log10(neighbour / own):+.1f} dB for one and {10 * np.log10(2 * neighbour / own):+.1f} "
+          f"dB for two against the own; a neighbour limited to +-2.5 MHz {10 * np.log10(limited / own):+.1f} dB")
+    assert 0.66 <= own <= 0.70
+    assert 0.13 <= neighbour <= 0.18
+    assert -7.5 <= 10 * np.log10(neighbour / own) <= -5.5
+    assert 10 * np.log10(limited / own) <= -25.0
+
+
 def test_chain_group_delay():
     # Check that passband tones keep the phase of wideband sample 8n - 170, which is 15 carrier samples of the
     # channel filter behind the half-band stages' 8n - 50
