@@ -7,7 +7,8 @@ concrete case worked through the plan, with the fix that the plan now carries
 and the test or run that covers it. A second round of cases, found by reading
 the plan and the requirements, follows as S1 to S6. F1 is a weakness that the reference model showed while
 the cases were written, and F2 one that the analysis of a surviving mutant
-showed after RTL freeze. No requirement was eased.
+showed after RTL freeze. No requirement was eased. The channel filter's
+review follows in a section of its own as C1 to C7.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,98 @@ showed after RTL freeze. No requirement was eased.
        made after freeze.
      - none; the mutant analysis in the verification notes found it, and no
        run stretches a slot
+
+Channel filter
+--------------
+
+The channel filter of S3 was added after the plan's review, and it was
+reviewed in the same way, against the requirements and the specification
+alone. C1 to C7 are its findings. C1 and C2 were faults of the
+specification's text, not of the RTL, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - C1
+     - The slot schedule said that a lane moves its current sample to its
+       previous sample when its new window sample arrives, in cycles 3 to 6
+       with 8 taps, while the power products of window n run on the previous
+       samples in cycles 3 and 4. Built that way, P[n] would take lanes of
+       window n - 1. With one sample of 1,000 at tap 7 of window n - 1 and a
+       zero window n, P is 1,000,000 instead of 0, and the step g is 78 times
+       too small.
+     - serious
+     - None in the RTL, which copies every lane's current sample to its
+       previous one in the same cycle, at the end of cycle 2, and loads a new
+       sample into the current one alone. The schedule's text now says so.
+     - every bench run, which compares every framer word with the model; in
+       run ``filter-review-bench`` all 12 passed. With re(r[7]) of P[n] taken
+       from window n - 1 alone, the model differs from every committed case,
+       717 of 1,200 words of ``short`` (the model's test of a power from the
+       previous window)
+   * - C2
+     - With 16 taps and the move of C1's text, lanes 8 to 15 would move their
+       samples after the clear of cycle 7 in a step, and the dropped update
+       for e[m - 1] would reach the new tap 15 (3,906 instead of 0).
+     - minor
+     - The common move of C1 comes before the clear for any ``TAPS``. The
+       text now gives it, and the cycles 3 to 10 in which 16 taps load.
+     - none at 16 taps. The RTL is built and tested with 8.
+   * - C3
+     - The chain's gain reaches +0.40 dB at 2.16 MHz, so a full-scale
+       passband tone saturates d[n] in 203 of 536 samples. The
+       specification said nothing of the headroom.
+     - minor
+     - The specification gives the headroom, -0.40 dBFS for a passband tone,
+       and asks for tones below it where d[n] must not clip. The gain at zero
+       frequency stays exactly 1.
+     - the model's test of the headroom; the ``full_scale_tone`` case in the
+       ``weak_peak`` run, d[n] bit for bit
+   * - C4
+     - The widths of the filter's pair, products and accumulator and the
+       split of the coefficient were not given, yet a 30-bit accumulator or a
+       signed low byte gives wrong outputs.
+     - minor
+     - The specification gives every width from the RTL: a 17-bit pair, an
+       unsigned low byte, products of 26 and 25 bits and a 31-bit
+       accumulator.
+     - ``full_scale_tone``, whose sums pass 2^29. In run
+       ``filter-review-mutants`` a copy of the RTL with a 30-bit accumulator
+       failed it and ``estimator_move``, and one with a signed low byte
+       failed it and ``weak_peak``
+   * - C5
+     - The specification gave the partition's starting utilization as 52%
+       and its die margins as 4.32 and 7.56 um. The frozen core starts at
+       52.29% and its margins are 4.320, 4.070, 7.560 and 6.530 um.
+     - minor
+     - The text now gives 52.29%, the 311 rows and the four margins. The
+       outline is frozen and stays.
+     - the floorplan measure of ``make signoff``, within a point of 52%
+   * - C6
+     - With the echo spread by the filter and the white pilot alone, a step
+       of +1 that moves the echo peak from tap 4.4 to 3.4 lowers the settled
+       level by 2.2 dB, and the new last tap must converge. At ``mu_shift``
+       6 this takes 272 samples against the limit of 200.
+     - serious
+     - The limit holds for ``mu_shift`` 0 to 5 (128 samples or less at 5),
+       which include the reset value 4. The specification limits the setting
+       to these and defines the settled level as the one with the new delay.
+       Settings 6 to 15 stay a known gap.
+     - the model's test of step recovery at ``mu_shift`` 5; run
+       ``step-recovery``; the ``delay_step`` run at the reset value
+   * - C7
+     - Every partition adds the same pilot, white over its carrier rate, so
+       at 5 MHz spacing a neighbour's pilot echo reaches d[n] at -6.3 dB
+       against the carrier's own pilot echo, -3.3 dB for two neighbours, and
+       cannot be cancelled.
+     - minor
+     - None in the RTL. The integration notes make it a condition: the
+       master limits each carrier's echo to +-2.5 MHz (-26.4 dB), or the
+       system accepts the leak and sets ``threshold`` with it.
+     - the model's test of the neighbour's pilot at d[n]

@@ -30,7 +30,9 @@ Runs and the review findings
      - acquisition, confirmation and tracking at a fractional delay,
        ``delay_apply_cycles``, R12, S1, S2, F1
    * - ``weak_peak``
-     - searches that find only noise, S2
+     - searches that find only noise, S2, then the ``full_scale_tone`` case:
+       d[n] of a passband tone that clips, with sums above 2\ :sup:`29`, C3,
+       C4
    * - ``converter_errors``
      - missing and out-of-phase samples with a delay command on time, R9
    * - ``clamp_direct``
@@ -48,6 +50,13 @@ Runs and the review findings
        random start, R7, S6
    * - ``framer_pacing``
      - sparsest legal pacing and an illegal one, R8
+
+Every run with a stream compares every framer word with the model, which
+covers C1. The model's own tests cover the rest of the channel filter's
+review: the headroom of a passband tone (C3), a window power taken from the
+previous window, which changes 717 of the 1,200 words of the committed
+``short`` case (C1), step recovery at ``mu_shift`` 5 (C6), and a neighbour's
+pilot at d[n] (C7).
 
 R1 (scan shift with a long run of zeros) is covered by the scan shift check
 (``make scan-shift-check``), which flushes 2,000 zeros, 2,000 ones and a
@@ -300,6 +309,20 @@ Known gaps
   channel filter the test failed on this case, and over 12 seeds its bound
   of 16 samples failed for 5 with either pilot. The bench's figure, the
   first block within 1 dB, reads 0.
+- ``step_recovery_samples`` misses its limit of 200 at ``mu_shift`` 6 to 15
+  when the white pilot dominates the reference. Run ``step-recovery``
+  measured 272 samples at 6, 544 at 7, 1,072 at 8 and 2,096 at 9. Settings
+  10 to 15 were not run, because each halves the update again. The
+  specification limits the setting to 0 to 5, and no RTL change was made
+  after freeze. The traffic of the ``delay_step`` case recovers at once at
+  every setting from 0 to 8.
+- The bench's ``step_recovery_samples`` compares the residual with its level
+  before the step, which the step of +1 in ``delay_step`` lowers. The
+  specification's settled level is the one with the new delay, and only the
+  model's test and run ``step-recovery`` measure against it. The model's
+  test takes about 100 s on three processes.
+- No run uses 16 taps, so the schedule's claim that 16 taps fit (design
+  review C2) rests on the schedule alone.
 - In the partition's sign-off the comparison of the routed netlist with the
   RTL (the ``rtl`` check) rests, for 259 of 17,300 compare points (registers
   of the channel filter's upper products), on 20,000 random cycles and not

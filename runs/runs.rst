@@ -172,6 +172,36 @@ the work, partition before top.
      - not run
      - 
      - ``doc/verification.rst``, Results
+   * - step-recovery
+     - partition model
+     - step recovery at each mu_shift, bit-exact model
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``filter-review.rst``
+   * - filter-review-mutants
+     - top, RTL copies
+     - bench runs of two channel filter faults
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``filter-review.rst``
+   * - filter-review-bench
+     - partition, frozen
+     - bench of the sign-off after the full_scale_tone case
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``filter-review.rst``
    * - function-1
      - top
      - bench, coverage, mutants
