@@ -281,6 +281,19 @@ earlier rule that carriers on one branch be spaced so that no neighbour falls
 between 2.5 and 4.875 MHz from a carrier's centre. Carriers may now sit at
 5 MHz spacing.
 
+The chain's gain is exactly 1 at zero frequency, but its ripple lifts it to
++0.40 dB at 2.16 MHz, and almost as much at 1.73 MHz. Stages 1 to 3 alone
+reach +0.06 dB. A passband tone above about -0.40 dBFS at the converter
+therefore clips at d[n]. For a full-scale complex tone at 2.1588 MHz, the
+model's test of the headroom (``test_passband_tone_clips_at_d``) finds the
+filter's rounded sums at up to +-34,139 before sat16, and d[n] at a rail, in I
+or Q, in 203 of 536 samples, against 82 for x[n]. The largest such tone that
+d[n] carries without a clipped sample is 31,305 (-0.40 dBFS). The sums
+saturate and never wrap. The requirements set no headroom, so you should keep
+the converter's passband tones 0.4 dB under full scale where d[n] must not
+clip. The ``full_scale_tone`` case checks the RTL's d[n] against the model
+for that tone.
+
 The filter is symmetric with 31 taps, an integer impulse response ``h`` with
 gain ``2^S`` and S = 14, and computes for each carrier sample *n*::
 
@@ -350,6 +363,39 @@ adds no slot of latency. It does add 15 samples to the loop delay that the
 estimator measures, and d[n] is centred on wideband sample 8\ *n* - 170
 instead of 8\ *n* - 50.
 
+The words of each part (I or Q) are as follows. Σ|h| is 32,236, so the sum
+can reach 1.97 times full scale, and the widths hold it without a wrap. A
+30-bit accumulator would wrap on a full-scale passband tone, and a signed low
+byte would give 13 of the 31 coefficients wrong.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - width
+     - range
+   * - delay line
+     - 30 words of 16 bits, x[n - 1] to x[n - 30]
+     - full scale
+   * - pair
+     - 17 bits, signed
+     - -65,536 to 65,534
+   * - coefficient
+     - 16 bits, h[k] = 256 * high + low
+     - low byte unsigned, 0 to 255, high byte signed, -9 to 43
+   * - low product, pair times low byte
+     - 26 bits, signed
+     - magnitude at most 65,536 * 255
+   * - high product, pair times high byte
+     - 25 bits, signed
+     - magnitude at most 65,536 * 43
+   * - accumulator, starting at 2^13 and adding low + 256 * high
+     - 31 bits, signed
+     - magnitude at most 32,768 * 32,236 + 2^13 = 1,056,317,440, below 2^30
+   * - sum >> 14, before sat16
+     - 17 bits, signed
+     - -64,472 to 64,471
+
 The pilot is white across the 7.375 MHz of the carrier rate, and its echo
 now passes the channel filter. The filter keeps 68% of the pilot's power,
 and its centre tap of 11162 / 16384 lowers the correlation peak by up to
@@ -358,6 +404,16 @@ signal inside the passband. A search's peak-to-mean ratio therefore falls,
 in the last search of the ``estimator_move`` case from about 13 to about 12
 quarters of the mean, which you should allow for when you set
 ``threshold``.
+
+Every partition adds the same pilot, so at 5 MHz spacing a neighbour's pilot
+echo also falls partly inside this carrier's band, where the channel filter
+passes it. If it returns white across the neighbour's carrier rate, with the
+same pilot level and echo coupling, 0.159 of its power reaches d[n], which
+is -6.3 dB against the carrier's own pilot echo for one neighbour and
+-3.3 dB for two. It moves neither the estimator's peak nor the taps, but it
+cannot be cancelled. The integration notes (Carrier spacing and the pilot)
+make it an integration condition: the master limits each carrier's echo to
++-2.5 MHz, which lowers it to -26.4 dB, or the system accepts it.
 
 Canceller
 ~~~~~~~~~
@@ -448,6 +504,67 @@ The figure ``step_recovery_samples`` is the number of carrier samples after
 a one-sample delay step until the echo residual is again within 1 dB of its
 settled level. The limit is 200.
 
+The limit holds for ``mu_shift`` from 0 to 5, which include the reset value
+4, and you should not set ``mu_shift`` above 5 while steps must recover
+within it. The channel filter spreads the echo over about +-5 samples, so
+the residual that lies outside the window changes with the window's place on
+the echo. With a reference dominated by the white pilot, a step of +1 that
+moves the echo peak from tap 4.4 to tap 3.4 lowers the settled level by
+2.2 dB. The new last tap must then converge, and it converges at the rate
+that ``mu_shift`` sets. The table gives the reference model's recovery for
+the echo of the ``delay_step`` case (loop delay 100.4 samples, D from 96
+to 97), against the level at which the residual settles with the new delay,
+from run ``step-recovery``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mu_shift``
+     - pilot alone (``pilot_level`` 255, no traffic)
+     - traffic of the ``delay_step`` case
+   * - 0, 1, 2
+     - 16 samples
+     - 0
+   * - 3
+     - 32
+     - 0
+   * - 4 (reset)
+     - 64
+     - 0
+   * - 5
+     - 128
+     - 0
+   * - 6
+     - 272
+     - 0
+   * - 7
+     - 544
+     - 0
+   * - 8
+     - 1,072
+     - 0
+   * - 9
+     - 2,096
+     - not run
+   * - 10 to 15
+     - not run
+     - not run
+
+Settings 6 and above miss the limit with the pilot alone. Each step of
+``mu_shift`` halves the update, and the measured recovery doubles from 5 to
+9, so 10 to 15 were not run. With the traffic of the ``delay_step`` case,
+the wanted signal in the error sets the residual, the levels before and
+after the step differ by less than 0.2 dB, and the residual recovers at once
+at every setting measured. At ``mu_shift`` 5 with the pilot alone, an echo
+peak at tap 4.2, 4.3, 4.4, 4.5, 4.5625 or 4.625 before the step gives 64 to
+128 samples, and one at tap 4.75, where a tracking step at the reset
+``hysteresis`` of 3 takes place, gives 0. A step of -1 that moves the peak
+off centre raises the settled level by up to 2.2 dB, and the residual
+reaches the new level at once (0 samples at ``mu_shift`` 4 to 6). Against
+the level before the step, such a residual never comes back within 1 dB,
+whatever ``mu_shift`` is, so the settled level is the one with the new
+delay.
+
 Echo suppression
 ^^^^^^^^^^^^^^^^
 
@@ -532,7 +649,8 @@ cycle 12 of partition slot *n* + 1. Cycles are partition slot cycles.
    * - n
      - 1 to ``TAPS`` / 2
      - window reads, one from each SRAM per cycle, captured a cycle later
-       and loaded into the lanes' current samples
+       and loaded into the current samples of their two lanes a cycle after
+       that, in cycles 3 to 2 + ``TAPS`` / 2
    * - n
      - 7
      - lanes whose source tap lies outside the window cleared, in a slot that
@@ -549,6 +667,10 @@ cycle 12 of partition slot *n* + 1. Cycles are partition slot cycles.
    * - n + 1
      - 0 to 2
      - adder tree, error e[n] (I, then Q)
+   * - n + 1
+     - 2
+     - every lane's current sample, window n, copied to its previous sample
+       at the end of the cycle
    * - n + 1
      - 3
      - output y[n] and d[n]
@@ -571,11 +693,16 @@ cycle 12 of partition slot *n* + 1. Cycles are partition slot cycles.
 
 The power products run on the previous samples in slot *n* + 1 rather than
 in slot *n*, because with 16 taps the window is complete only in cycle 11 and
-the lanes' multipliers are busy from then on. A lane moves its current sample
-to its previous sample when the new window sample arrives, which is after the
-update products of cycle 2. With 16 taps the reads take eight cycles and the
-schedule still fits, because each SRAM then makes at most nine accesses in a
-slot.
+the lanes' multipliers are busy from then on. Every lane copies its
+current sample to its previous sample in the same cycle, at the end of
+cycle 2, once the last update product of e[*n* - 1] has taken the previous
+sample. A new window sample is loaded into the current sample alone. From
+cycle 3 on, every previous sample therefore holds window *n*, whichever cycle
+its lane loads in, and that window is the one that the power products of
+cycles 3 and 4, the clear of cycle 7 in a slot that takes a delay step, and
+the update products of e[*n*] use. With 16 taps the reads take eight cycles,
+the last lanes load in cycle 10, and the schedule still fits, because each
+SRAM then makes at most nine accesses in a slot.
 
 A delay step moves no tap data. Lane *L* holds tap (*L* - offset) mod
 ``TAPS``, and a step of s adds s to the offset in cycle 1. In cycle 7 the
@@ -902,11 +1029,12 @@ cells in synthesis. The figures below are those of the frozen RTL.
    * - partition core
      - about 1.1 mm2
      - 1.39 mm2 (1181.28 x 1175.58 um)
-     - 0.57 mm2 of cells and the SRAMs at 52.3% utilization
+     - 0.57 mm2 of cells and the SRAMs at 52.29% starting utilization
    * - partition die
      - not planned
      - 1189.670 x 1189.670 um
-     - the core with margins of 4.32 and 7.56 um, frozen
+     - the core with margins of 4.320 um (west), 4.070 um (east), 7.560 um
+       (south) and 6.530 um (north), frozen
    * - die
      - about 2.2 x 2.7 mm
      - 2.44 x 2.80 mm
@@ -917,10 +1045,16 @@ RTL freeze
 
 The RTL of both levels is frozen, and with it the partition's outline of
 1189.670 x 1189.670 um (core from 4.320, 7.560 to 1185.600, 1183.140 um). The
-core was sized once from the frozen netlist at 52% starting utilization (the
-synthesized cells and the SRAMs over the core) and is now fixed in the
-partition's flow settings, so that the top's floorplan, the partition's
-views and all four instances keep one outline. After freeze, the RTL changes
+core was sized once from the frozen netlist for the requirements' 52%
+starting utilization (the synthesized cells and the SRAMs over the core) and
+is now fixed in the partition's flow settings, so that the top's floorplan,
+the partition's views and all four instances keep one outline. It is 2,461
+sites of 0.48 um wide and 311 rows of 3.78 um high. Its top edge lies 313
+row heights above the die's origin rather than above the core's bottom edge,
+so it has two rows fewer than 52.0% needs (313 rows give 51.97%). The cells
+and SRAMs fill 566,661 and 159,440 of its 1,388,689 um2, or 52.29% (the
+floorplan measure of run ``partition-signoff-3``), which the measure accepts
+against the 52% target within a point. After freeze, the RTL changes
 only for a reason from a report, a review or a failing test, and the change
 is made as an ECO on the frozen database where it can be.
 

@@ -14,6 +14,7 @@ from model.generate_cases import (
 from model.partition import (
     CHANNEL_FILTER, DELAY_MAX, HALF_BAND_STAGES, TAPS, Canceller, ChannelFilter, Decimator, HalfBandStage,
     Partition, ReferenceBuffer, clamp_delay, filter_estimate, mix, normalized_step, pilot_value, shift_lanes, tap_update)
+from model.step_recovery import measure as measure_step_recovery
 from model.tables import QUARTER_SINE, RECIPROCAL, reciprocal, sine_cosine
 from model.top import (
     PILOT, PILOT_PERIOD, EchoCanceller, Estimator, converter_input, find_peak, magnitude, pilot_symbol)
@@ -234,6 +235,98 @@ def test_chain_rejects_the_adjacent_carrier():
     worst = int(np.argmin(rejections))
     print(f"worst rejection {rejections[worst]:.2f} dB at {NEIGHBOUR_GRID[worst]:+.3f} MHz")
     assert np.all(rejections >= 40.0)
+
+
+# Full-scale tone where the chain's gain is largest
+HEADROOM_TONE_MHZ = 2.1588
+HEADROOM_SAMPLES = 600
+
+
+def chain_sums(amplitude, frequency_mhz=HEADROOM_TONE_MHZ):
+    """Stage 3 samples, d[n] and the channel filter's rounded sums before sat16, after the filters settle."""
+    wideband = np.arange(8 * HEADROOM_SAMPLES)
+    tone = amplitude * np.exp(2j * np.pi * frequency_mhz / WIDEBAND_MHZ * wideband)
+    samples = np.clip(np.round(np.stack([tone.real, tone.imag])), -32768, 32767).astype(np.int64)
+    mixed_re, mixed_im, _ = mix(samples[0], samples[1], 0, 0)
+    stage3 = Decimator().decimate(np.stack([mixed_re, mixed_im]))
+    carrier = ChannelFilter().filter(stage3)
+    response, shift = CHANNEL_FILTER
+    sums = np.stack([np.convolve(part, response)[:HEADROOM_SAMPLES] for part in stage3])
+    unlimited = (sums + (1 << (shift - 1))) >> shift
+    return stage3[:, SETTLED_SAMPLES:], carrier[:, SETTLED_SAMPLES:], unlimited[:, SETTLED_SAMPLES:]
+
+
+def at_rail(values):
+    return int(np.sum(np.any((values >= 32767) | (values <= -32768), axis=0)))
+
+
+def test_passband_tone_clips_at_d():
+    # Check that the passband gain peaks at the tone
+    grid = np.linspace(0.0, 2.25, 91)
+    gains = [carrier_tone(frequency)[0] for frequency in grid]
+    peak = 20 * np.log10(carrier_tone(HEADROOM_TONE_MHZ)[0])
+    print(f"chain gain {peak:+.3f} dB at {HEADROOM_TONE_MHZ} MHz, largest on the grid "
+          f"{20 * np.log10(max(gains)):+.3f} dB at {grid[int(np.argmax(gains))]:.3f} MHz")
+    assert 0.35 <= peak <= 0.45
+    assert 20 * np.log10(max(gains)) <= peak + 0.01
+
+    # Saturate a full-scale tone at d, without a wrap
+    stage3, carrier, unlimited = chain_sums(32767)
+    count = carrier.shape[1]
+    print(f"full-scale tone: x at a rail in {at_rail(stage3)} of {count} samples, sums before sat16 from "
+          f"{unlimited.min()} to {unlimited.max()}, d at a rail in {at_rail(carrier)}")
+    assert np.array_equal(carrier, np.clip(unlimited, -32768, 32767))
+    assert at_rail(carrier) > count // 10
+    assert np.abs(unlimited).max() > 32768
+
+    # Find the largest amplitude that d carries without clipping
+    low, high = 16384, 32767
+    while high - low > 1:
+        middle = (low + high) // 2
+        if at_rail(chain_sums(middle)[1]) == 0:
+            low = middle
+        else:
+            high = middle
+    headroom = 20 * np.log10(low / 32767)
+    print(f"largest tone without a clipped d: {low} ({headroom:+.2f} dBFS)")
+    assert -0.5 <= headroom <= -0.3
+
+
+# Pilot echo of a neighbouring carrier
+NEIGHBOUR_MHZ = 5.0
+LEAK_SAMPLES = 1 << 17
+
+
+def band_power_at_d(low_mhz, high_mhz, seed):
+    """Share of a white band's power at the decimator input that reaches d, and the share inside +-2.25 MHz."""
+    generator = np.random.default_rng(seed)
+    spectrum = generator.standard_normal(LEAK_SAMPLES) + 1j * generator.standard_normal(LEAK_SAMPLES)
+    frequencies = np.fft.fftfreq(LEAK_SAMPLES, 1 / WIDEBAND_MHZ)
+    spectrum[(frequencies < low_mhz) | (frequencies >= high_mhz)] = 0
+    band = np.fft.ifft(spectrum)
+    band *= 4000 / np.sqrt(np.mean(np.abs(band) ** 2))
+    samples = np.round(np.stack([band.real, band.imag])).astype(np.int64)
+    carrier = ChannelFilter().filter(Decimator().decimate(samples))[:, SETTLED_SAMPLES:]
+    output = carrier[0] + 1j * carrier[1]
+    power = np.mean(np.abs(output) ** 2) / np.mean(np.abs(band) ** 2)
+    output_spectrum = np.abs(np.fft.fft(output)) ** 2
+    inside = np.abs(np.fft.fftfreq(len(output), 1 / CARRIER_MHZ)) <= 2.25
+    return power, power * np.sum(output_spectrum[inside]) / np.sum(output_spectrum)
+
+
+def test_neighbour_pilot_reaches_d():
+    # Compare a neighbour's pilot echo, white over its own carrier rate 5 MHz away, with this carrier's
+    half = CARRIER_MHZ / 2
+    own, own_inside = band_power_at_d(-half, half, 21)
+    neighbour, neighbour_inside = band_power_at_d(NEIGHBOUR_MHZ - half, NEIGHBOUR_MHZ + half, 22)
+    limited, _ = band_power_at_d(NEIGHBOUR_MHZ - 2.5, NEIGHBOUR_MHZ + 2.5, 23)
+    print(f"pilot power at d: own {own:.3f}, one neighbour {neighbour:.3f} ({neighbour_inside:.3f} inside "
+          f"+-2.25 MHz), {10 * np.log10(neighbour / own):+.1f} dB for one and {10 * np.log10(2 * neighbour / own):+.1f} "
+          f"dB for two against the own; a neighbour limited to +-2.5 MHz {10 * np.log10(limited / own):+.1f} dB")
+    assert 0.66 <= own <= 0.70
+    assert 0.13 <= neighbour <= 0.18
+    assert -7.5 <= 10 * np.log10(neighbour / own) <= -5.5
+    assert 10 * np.log10(limited / own) <= -25.0
 
 
 def test_chain_group_delay():
@@ -708,6 +801,55 @@ def test_workload_meets_the_echo_suppression():
 def test_loop_limit_without_cancelling_misses_the_echo_suppression():
     _, suppression = case_suppression("loop_limit", setup=partition_writes(0x04, 0x06))
     assert suppression < 1.0
+def replay_case(name):
+    """Framer words of the model fed a committed case's converter lines, as the testbench feeds the RTL."""
+    folder = Path(__file__).resolve().parent.parent / "tests" / "cases" / name
+    lines = {file: [line for line in (folder / file).read_text().splitlines() if line and not line.startswith("//")]
+             for file in ("setup.hex", "events.hex", "conv.hex", "expected.hex")}
+    top = EchoCanceller()
+    for line in lines["setup.hex"]:
+        top.write(int(line[0:2], 16), int(line[2:4], 16), int(line[4:6], 16))
+    for line in lines["events.hex"]:
+        top.schedule(int(line[0:4], 16), int(line[4:6], 16), int(line[6:8], 16), int(line[8:10], 16))
+    top.feed([int(line, 16) for line in lines["conv.hex"]])
+    expected = [int(line, 16) for line in lines["expected.hex"]]
+    return top.framer_words(len(expected) // 4), expected
+
+
+def test_committed_case_shows_a_power_from_the_previous_window(monkeypatch):
+    # Check that the committed outputs follow from the committed stream, as the testbench compares them
+    words, expected = replay_case("short")
+    assert words == expected
+
+    # Take re(r[7]) of P[n] from window n - 1, the lane that loads last, and see the outputs change
+    process = Canceller.process
+
+    def mixed_process(self, received, pilot, settings, command=None, clear=False):
+        previous = self.lanes[1][1]
+
+        def mixed_power(window):
+            mixed = window.copy()
+            mixed[0, TAPS - 1] = previous[0, TAPS - 1]
+            return int(np.sum(mixed * mixed))
+
+        monkeypatch.setattr("model.partition.window_power", mixed_power)
+        return process(self, received, pilot, settings, command, clear)
+
+    monkeypatch.setattr(Canceller, "process", mixed_process)
+    words, expected = replay_case("short")
+    differ = [index for index, (word, other) in enumerate(zip(words, expected)) if word != other]
+    print(f"mixed window power: {len(differ)} of {len(expected)} words differ, first in sample {differ[0] // 4}")
+    assert len(differ) > len(expected) // 2
+
+
+def test_step_recovery_at_the_largest_mu_shift_that_meets_the_limit():
+    # Step the delay_step case by +1 with the pilot alone, where the step moves most of the echo's energy
+    figures = measure_step_recovery(5, "pilot", step=1, loop_delay=100.4)
+    print(f"mu_shift 5: recovery {figures['new']} samples against the new delay's level, old level "
+          f"{figures['levels']:+.2f} dB over the new one")
+    assert figures["levels"] >= 1.5
+    assert figures["new"] is not None and figures["new"] <= 200
+    assert figures["old"] == 0
 
 
 def test_scenario_is_repeatable():
