@@ -19,17 +19,20 @@ carrier_canceller,wire_length_um,1.62768e+06
 echo_canceller,bench_cycles,25833
 echo_canceller,bench_cycles_per_sample,16
 echo_canceller,bench_delay_apply_cycles,10
+echo_canceller,bench_loop_echo_suppression_db,17.62
+echo_canceller,bench_loop_latency_cycles,45
+echo_canceller,bench_loop_settled_residual_db,50.82
 echo_canceller,bench_step_recovery_samples,0
-echo_canceller,cell_area_um2,288090
+echo_canceller,cell_area_um2,286526
 echo_canceller,core_area_um2,6.73174e+06
 echo_canceller,die_area_um2,6.84317e+06
 echo_canceller,excepted_endpoints,5868
 echo_canceller,exceptions,11
-echo_canceller,hold_slack_ns,0.104835
+echo_canceller,hold_slack_ns,0.110598
 echo_canceller,max_delays_ns,48.47
 echo_canceller,period_ns,8.47
-echo_canceller,power_mw,127.664
-echo_canceller,setup_slack_ns,0.566837
-echo_canceller,synth_cells,10541
+echo_canceller,power_mw,127.456
+echo_canceller,setup_slack_ns,0.437469
+echo_canceller,synth_cells,10521
 echo_canceller,timed_endpoints,19829
-echo_canceller,wire_length_um,1.11238e+06
+echo_canceller,wire_length_um,1.09403e+06
