@@ -253,3 +253,23 @@ the work, partition before top.
      - not run
      - 
      - ``handoff-sdc.rst``
+   * - signoff-6
+     - both levels, corner-true views
+     - make signoff, recorded: SIGNOFF PASS at both levels, own checks pass
+     - +0.437 (top), +1.193 (partition)
+     - 0
+     - +0.111 (top), +0.075 (partition)
+     - 0
+     - 0
+     - 
+     - ``signoff-6.rst``
+   * - top-drc-whole-deck
+     - top, corner-true views
+     - the top's drc with the kit's extra rules, 862 rules in 65 minutes
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 
+     - ``signoff-6.rst``
