@@ -263,6 +263,16 @@ the work, partition before top.
      - 0
      - 
      - ``signoff-6.rst``
+   * - flat-timing-6
+     - both levels, corner-true views
+     - flat timing of run signoff-6, slow and fast, func and shift
+     - +0.429 (flat)
+     - 0
+     - +0.099 (flat, fast)
+     - not run
+     - not run
+     - 
+     - ``flat-timing.rst``
    * - top-drc-whole-deck
      - top, corner-true views
      - the top's drc with the kit's extra rules, 862 rules in 65 minutes
