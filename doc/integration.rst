@@ -34,10 +34,117 @@ Clocks and resets
        mean clock arrival at the registers
    * - ``ring_clk``
      - 25 MHz, asynchronous to ``core_clk``
-   * - ``core_rst_n``, ``ring_rst_n``
-     - asynchronous, active low, each held low for at least 160 ns
+   * - ``core_rst_n``
+     - asynchronous, active low, held low for at least 160 ns (4 ``ring_clk``
+       cycles, 19 ``core_clk`` cycles)
+   * - ``ring_rst_n``
+     - asynchronous, active low, held low for at least 160 ns (4 ``ring_clk``
+       cycles)
    * - ``scan_en``, ``test_mode``
      - 0 in functional mode; both 1 while scan shifts at 25 MHz
+
+The minimum reset lengths are the specification's (section Resets, under
+Clocks, resets and modes). Each side of the register bridge sees the other
+side's reset through a synchronizer of its own clock, so a reset must last
+three cycles of the slower clock, plus one for margin. The partitions'
+resets come from the top's core reset root, and you never drive them.
+
+Clock insertion delay
+---------------------
+
+The table gives the clock trees of the signed-off layout, from the routed
+reports of each level (``make carrier_canceller-final`` and
+``make echo_canceller-final``), each corner on its own extraction: max RC at
+the slow corner, nominal at typical and min RC at the fast corner. The
+partition's figures run from its own ``core_clk`` pin, the top's from its
+clock ports. Macros and clock gates are not counted among the flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - corner
+     - flip-flops
+     - insertion delay, ns
+     - mean, ns
+     - skew, ns
+   * - ``carrier_canceller``
+     - ``core_clk``
+     - slow
+     - 5,638
+     - 1.253 to 1.413
+     - 1.351
+     - 0.160
+   * - ``carrier_canceller``
+     - ``core_clk``
+     - typical
+     - 5,638
+     - 0.774 to 0.874
+     - 0.836
+     - 0.100
+   * - ``carrier_canceller``
+     - ``core_clk``
+     - fast
+     - 5,638
+     - 0.503 to 0.567
+     - 0.546
+     - 0.065
+   * - ``echo_canceller``
+     - ``core_clk``
+     - slow
+     - 2,610
+     - 2.029 to 2.238
+     - 2.107
+     - 0.209
+   * - ``echo_canceller``
+     - ``core_clk``
+     - typical
+     - 2,610
+     - 1.255 to 1.370
+     - 1.300
+     - 0.116
+   * - ``echo_canceller``
+     - ``core_clk``
+     - fast
+     - 2,610
+     - 0.815 to 0.875
+     - 0.841
+     - 0.060
+   * - ``echo_canceller``
+     - ``ring_clk``
+     - slow
+     - 72
+     - 0.837 to 0.869
+     - 0.846
+     - 0.032
+   * - ``echo_canceller``
+     - ``ring_clk``
+     - typical
+     - 72
+     - 0.517 to 0.537
+     - 0.523
+     - 0.020
+   * - ``echo_canceller``
+     - ``ring_clk``
+     - fast
+     - 72
+     - 0.339 to 0.352
+     - 0.343
+     - 0.013
+
+In the top, ``core_clk`` reaches the four partitions' clock pins at 0.697 to
+0.714 ns (slow), 0.431 to 0.439 ns (typical) and 0.281 to 0.289 ns (fast).
+Adding the partition's own mean, a partition's flip-flops see the clock 42 to
+59 ps (slow), 25 to 33 ps (typical) and 6 to 14 ps (fast) before the top's
+mean. The sum is approximate, because the partition's own figures were taken
+with the SDC's driving cell at its pin.
+
+The hand-off SDCs hold the derated arrivals of the table under Hand-off
+constraints, whose means equal the ones above. The sign-off's clock check
+gives slightly later means from its own timing of the same layout (1.374 and
+0.575 ns in the partition, 2.132 and 0.905 ns for the top's ``core_clk`` at
+the slow and the fast corner). No hand-off figure uses them.
 
 Interface budgets
 -----------------
@@ -62,6 +169,73 @@ Interface budgets
 
 The framer must grant at least four slots in every 16 consecutive cycles.
 The converter must deliver a sample in every second cycle.
+
+Partition port budgets
+----------------------
+
+You need these budgets only if you time ``carrier_canceller`` on its own,
+with its hand-off views. One set holds for all four placed instances, because every
+partition port except ``core_rst_n``, ``test_mode``, ``scan_en`` and the chain
+ends is registered next to its pin, and the top drives and captures it from a
+register next to the same pin. Each side of such a path has half of what the
+uncertainty leaves of the period: (8.47 - 0.25) / 2 = 4.11 ns in the
+functional mode and (40.0 - 0.25) / 2 = 19.875 ns in scan shift. The minimum
+is 0, as if the other side's register stood at the pin.
+
+Every delay is against ``core_clk`` and counts from the mean arrival of
+``core_clk`` at the partition's flip-flops, not from its clock pin. The
+hand-off SDC gives the same budgets as plain figures with that arrival taken
+in (1.4188 ns for ``-max`` at the slow corner, 0.5185 ns for ``-min`` at the
+fast corner). Inputs are driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` for
+``core_clk``, ``core_rst_n``, ``scan_en`` and ``test_mode``), and each output
+drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - delay outside, max / min, ns
+     - hand-off SDC, ``-max`` / ``-min``, ns
+   * - inputs ``wide_data``, ``wide_valid``, ``slot_start``,
+       ``pilot_symbol``, ``delay_value``, ``delay_load``, ``cfg_select``,
+       ``cfg_write``, ``cfg_address``, ``cfg_wdata``, ``scan_in``
+     - func
+     - 4.11 / 0
+     - 5.5288 / 0.5185
+   * - the same inputs
+     - shift
+     - 19.875 / 0
+     - 21.2938 / 0.5185
+   * - input ``scan_en``
+     - func
+     - 4.11 / 0
+     - 5.5288 / 0.5185
+   * - outputs ``cleaned_data``, ``cleaned_valid``, ``received_data``,
+       ``received_valid``, ``cfg_rdata``, ``scan_out``
+     - func
+     - 4.11 / 0
+     - 2.6912 / -0.5185
+   * - the same outputs
+     - shift
+     - 19.875 / 0
+     - 18.4562 / -0.5185
+   * - input ``core_rst_n``
+     - func
+     - at most 8.47 ns to the reset synchronizer, clock latency ignored,
+       no hold check
+     - the same
+   * - input ``core_rst_n``
+     - shift
+     - at most 40.0 ns to every flip-flop through the bypass, no hold check
+     - the same
+   * - inputs ``test_mode`` (0 in func, 1 in shift), ``scan_en`` (1 in shift)
+     - both
+     - held constant, not timed
+     - the same
+
+The boundary timing of run ``boundary-1`` found every instance's boundary
+paths on these views within 8 ps of flat timing.
 
 Carrier spacing and the pilot
 -----------------------------
@@ -115,71 +289,219 @@ Power
 
 The block's supply pins are its TopMetal2 straps. The static drop limit of
 3% per rail is shared out as 1.0% in the top's grid and 2.0% inside each
-partition, measured from the block's supply pins. The grid has been checked
-for connection only; the drop is not computed yet.
+partition, each measured from its level's own supply pins.
+
+Run ``signoff-6`` measured the power on the ``workload`` test (seed 1) in the
+functional mode at the typical corner (1.20 V, 25 C), with ``core_clk`` at
+8.47 ns and ``ring_clk`` at 40 ns. The activity comes from a simulation
+without cell delays, so glitch power is left out. The top counts each
+partition with the figure of the partition's own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - total, mW
+     - clock tree, mW
+     - flip-flops, mW
+     - other logic, mW
+     - macros, mW
+     - leakage, mW
+   * - ``carrier_canceller``
+     - 27.90
+     - 5.09
+     - 12.39
+     - 9.76
+     - 0.66 (two SRAMs)
+     - 0.009
+   * - ``echo_canceller``, whole block
+     - 127.46
+     - 2.48
+     - 4.13
+     - 1.16
+     - 119.69 (four partitions at 27.90, and the remaining 8.09 in the
+       two estimator SRAMs)
+     - 0.004, without the partitions'
+
+At 1.20 V the block draws 106 mA on average. The sign-off computes the static
+drop from ideal supplies at each level's pins: the partition's 16 VDD and 17
+VSS pin shapes on TopMetal1, and the top's 56 of each on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rail
+     - limit
+     - worst drop
+     - at
+   * - ``carrier_canceller``
+     - VDD
+     - 2.0%
+     - 0.085% (1.02 mV)
+     - ``_30373_`` (1169.56, 441.86)
+   * - ``carrier_canceller``
+     - VSS
+     - 2.0%
+     - 0.068% (0.821 mV)
+     - ``clkbuf_leaf_3__00174_`` (153.08, 1012.74)
+   * - ``echo_canceller``
+     - VDD
+     - 1.0%
+     - 0.062% (0.744 mV)
+     - ``clkbuf_7_0__f_core_clk`` (1274.64, 1382.97)
+   * - ``echo_canceller``
+     - VSS
+     - 1.0%
+     - 0.105% (1.26 mV)
+     - ``clkbuf_7_0__f_core_clk`` (1274.64, 1380.09)
+
+The two levels' worst drops add up to 0.147% on VDD and 0.173% on VSS, far
+inside the 3%. The dynamic drop was not computed.
+
+Flat timing
+-----------
+
+The sign-off times the top with the partitions as their timing views.
+``make echo_canceller-flat-timing`` times both levels flat instead: it links
+the top's final netlist with the partition's, reads the top's SPEF of the
+corner and the partition's on each instance path, and times the mode's
+constraints on the built trees. It fails on an unlinked cell, a driver
+without wires or a negative slack. Run ``flat-timing-6``, the flat timing of
+run ``signoff-6`` on the layout of these views, gave the figures below. Its
+run record shows the worst paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - setup WNS, ns
+     - hold WNS, ns
+     - inside each partition, setup / hold, ns
+   * - slow
+     - func
+     - +0.429
+     - +0.293
+     - +1.094 / +0.411
+   * - slow
+     - shift
+     - +16.949
+     - +0.293
+     - +32.624 / +0.411
+   * - fast
+     - func
+     - +2.213
+     - +0.099
+     - +5.315 / +0.127
+   * - fast
+     - shift
+     - +18.729
+     - +0.099
+     - +36.845 / +0.127
+
+TNS is 0 in all four. The worst setup path (slow, func) runs inside the top's
+delay estimator, and the worst hold path (fast) ends at an estimator SRAM's
+data input, so neither crosses a partition boundary.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels and collects them in
-``build/handoff/carrier_canceller`` and ``build/handoff/echo_canceller``. It
-builds what is missing of each level's layout first. The files are named after
-the level.
+The views come from the layout that run ``signoff-6`` signed off at both
+levels, and run ``handoff-sdc-1`` wrote the hand-off SDCs and arrival tables
+from it. ``make handoff`` builds what is missing of each level's layout,
+writes the SDCs, times them against the project's (see below) and collects
+the views in ``build/handoff``. The files are named after the level::
+
+   build/handoff/carrier_canceller/
+      carrier_canceller.gds  carrier_canceller.lef  carrier_canceller.v
+      carrier_canceller_slow.lib  carrier_canceller_typical.lib  carrier_canceller_fast.lib
+      carrier_canceller.spef  carrier_canceller_slow.spef  carrier_canceller_fast.spef
+      carrier_canceller.sdc  carrier_canceller_shift.sdc  carrier_canceller_clock_arrival.csv
+   build/handoff/echo_canceller/
+      echo_canceller.gds  echo_canceller.lef  echo_canceller.v
+      echo_canceller_slow.lib  echo_canceller_typical.lib  echo_canceller_fast.lib
+      echo_canceller.spef  echo_canceller_slow.spef  echo_canceller_fast.spef
+      echo_canceller.sdc  echo_canceller_shift.sdc  echo_canceller_clock_arrival.csv
+      echo_canceller_pins.csv  echo_canceller_pins.rst
+
+``make carrier_canceller-final`` and ``make echo_canceller-final`` write the
+GDS, netlist and SPEFs, the ``-views`` targets the LEF and Liberty,
+``make handoff-sdc`` the SDCs and arrival tables, and
+``make echo_canceller-pin-map`` the pin map.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - what it holds
-     - target that writes it
+     - what you use it for
+     - what it leaves out
    * - ``LEVEL.gds``
-     - the routed layout; the top's holds the partition's and the
-       estimator SRAMs' layouts
-     - ``carrier_canceller-final``, ``echo_canceller-final``
+     - the routed layout, with the kit's pin and label layers, to merge into
+       the chip; the partition's holds its two reference buffer SRAMs, the
+       top's the four partitions and the two estimator SRAMs
+     - metal fill; density was not checked at either level
    * - ``LEVEL.lef``
-     - the abstract, with each layer that the level uses obstructed over the
-       whole block
-     - ``carrier_canceller-views``, ``echo_canceller-views``
-   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing views at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
-       -40 C, on the extracted wires
-     - ``carrier_canceller-views``, ``echo_canceller-views``
+     - the abstract for the chip's floorplan and routing: size, signal pins
+       with their antenna data, and the supply pins (TopMetal1 in the
+       partition, TopMetal2 in the top)
+     - the inside: each layer that the level uses is obstructed over the
+       whole block, so nothing of the chip routes across it
+   * - ``LEVEL_slow.lib``
+     - timing at 1.08 V and 125 C, written on the max-RC extraction; time
+       setup with it
+     - as for every Liberty view: power, the scan shift mode, the driving
+       cells, and ``test_mode``, which has no arc
+   * - ``LEVEL_typical.lib``
+     - timing at 1.20 V and 25 C, written on the nominal extraction
+     - as above
+   * - ``LEVEL_fast.lib``
+     - timing at 1.32 V and -40 C (the SRAMs' at -55 C, the kit's fast SRAM
+       corner), written on the min-RC extraction; time hold with it
+     - as above
    * - ``LEVEL.v``
-     - the final netlist
-     - ``carrier_canceller-final``, ``echo_canceller-final``
+     - the final netlist, for LVS, simulation and flat timing; the top's
+       holds the partitions as instances of ``carrier_canceller``, so read
+       the partition's netlist with it
+     - fill cells and antenna diodes (3 in the partition, 569 in the top),
+       which are in the GDS only
    * - ``LEVEL.spef``
-     - the extracted wires of the level, without the partition's inside the top
-     - ``carrier_canceller-final``, ``echo_canceller-final``
+     - the nominal extraction of the level's own wires
+     - the partitions' wires, which the top's does not hold; read the
+       partition's SPEF on each instance path
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
-     - the same wires with the capacitance of the max-RC and the min-RC
-       corner, which the views and the hand-off constraints are timed on
-     - ``carrier_canceller-final``, ``echo_canceller-final``
+     - the same wires at the max-RC and the min-RC corner, for setup at the
+       slow and hold at the fast corner with the hand-off SDCs
+     - any other change than the capacitance, which is the nominal one times
+       1.12 or 0.88 through the ``*C_UNIT`` line alone; a reader that ignores
+       the unit gets the nominal figures
    * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
-     - the hand-off constraints of the functional and the scan shift mode,
-       which a timer reads on their own (see below)
-     - ``handoff-sdc``
+     - the functional and the scan shift constraints, which a timer reads on
+       their own, with figures for this layout (see below)
+     - the typical corner; the figures fit setup at the slow corner and hold
+       at the fast corner only
    * - ``LEVEL_clock_arrival.csv``
-     - the clock arrivals that the hand-off constraints take in, for each
-       mode, corner and clock
-     - ``handoff-sdc``
+     - the early, mean and late clock arrival at the level's flip-flops for
+       each mode, corner and clock, which the SDCs' figures hold
+     - the typical corner, and the macros and clock gates, which are not in
+       the mean
    * - ``echo_canceller_pins.csv``, ``echo_canceller_pins.rst``
      - the top's pin map: port, direction, bit, edge, layer and the pin's
        centre in um from the die's lower left corner
-     - ``echo_canceller-pin-map``
+     - the supply pins, which the LEF gives; the partition has no pin map
 
 Each timing view is written in a session of its own from the functional
 constraints without their driving cells, so its arcs assume no driver. Add
 your own drivers when you time the block. The top's views leave out the clock
 crossing exceptions, so their arcs across the two clocks may be tighter than
-the layout's.
+the layout's. When you read a SPEF with the netlist, the timer warns that the
+antenna diodes' pins are missing and leaves their capacitance out.
 
 ``make echo_canceller-pin-map`` fails if a port has no pin shape, if a pin
 does not touch the die's edge, or if it sits on another edge than the top
 ports table of the interface description gives.
 ``make echo_canceller-pin-map-bad`` shows it failing on a copy of the DEF with
 three broken pins.
-
-The top has not passed its sign-off, so treat these views as preliminary.
 
 Hand-off constraints
 --------------------
