@@ -51,6 +51,7 @@ endef
 .PHONY: release echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
+.PHONY: worst-paths worst-paths-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -92,6 +93,8 @@ help:
 	@echo "  floorplan-measure-bad          the floorplan figures seen to fail on a channel too wide"
 	@echo "  delay-path-check               register stages from the decision register to each partition's delay ports"
 	@echo "  delay-path-check-bad           the stage count seen to fail on a partition one stage late"
+	@echo "  worst-paths SIGNOFF_BUILD=DIR  worst setup and hold paths of both levels from the sign-off's timing reports"
+	@echo "  worst-paths-bad SIGNOFF_BUILD=DIR  the path reader seen to fail on a report row it cannot read and a cut path"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  release                        make signoff with the sign-off's release bars at both levels"
 	@echo "  echo_canceller-drc-whole-deck  the top's DRC with the kit's extra rules on, in its own output folder"
@@ -481,6 +484,31 @@ delay-path-check-bad:
 		&& [ $$(grep -c ": FAIL: " $(BUILD)/delay_path_bad.log) -eq 2 ] \
 		|| { cat $(BUILD)/delay_path_bad.log; echo "delay-path-check-bad: failed for another reason"; exit 1; }
 	@echo "delay-path-check-bad: the check rejects u_partition3's delay_load two stages from the decision register"
+
+# Worst setup and hold paths of each level, mode and corner, read from the sign-off's reports
+SIGNOFF_BUILD ?= $(BUILD)
+WORST_PATHS_BAD = $(BUILD)/worst-paths-bad
+WORST_PATHS_REPORT = carrier_canceller/signoff/timing/func/slow_1p08V_125C/setup.rpt
+
+worst-paths:
+	@mkdir -p $(BUILD)
+	python3 scripts/worst_paths.py $(SIGNOFF_BUILD) --out $(BUILD)/worst-paths.rst
+
+# Break a copy of one report twice: an unreadable row, and a path without its setup time
+worst-paths-bad:
+	@rm -rf $(WORST_PATHS_BAD) && mkdir -p $(WORST_PATHS_BAD)/row/$(dir $(WORST_PATHS_REPORT)) $(WORST_PATHS_BAD)/setup/$(dir $(WORST_PATHS_REPORT))
+	@for case in row setup; do cp $(SIGNOFF_BUILD)/carrier_canceller/signoff/report.json $(WORST_PATHS_BAD)/$$case/carrier_canceller/signoff/; done
+	@sed '0,/^Path Type: max$$/s//Path Type: max\n                              0.1000    0.2000   clock skew credit/' \
+		$(SIGNOFF_BUILD)/$(WORST_PATHS_REPORT) > $(WORST_PATHS_BAD)/row/$(WORST_PATHS_REPORT)
+	@sed '0,/library setup time/{//d}' $(SIGNOFF_BUILD)/$(WORST_PATHS_REPORT) > $(WORST_PATHS_BAD)/setup/$(WORST_PATHS_REPORT)
+	@for case in row setup; do \
+		if python3 scripts/worst_paths.py $(WORST_PATHS_BAD)/$$case > $(WORST_PATHS_BAD)/$$case.log 2>&1; then \
+			cat $(WORST_PATHS_BAD)/$$case.log; echo "worst-paths-bad: the $$case case was read"; exit 1; fi; done
+	@grep -q "FAIL .*cannot read '.*clock skew credit'" $(WORST_PATHS_BAD)/row.log \
+		|| { cat $(WORST_PATHS_BAD)/row.log; echo "worst-paths-bad: the row case failed for another reason"; exit 1; }
+	@grep -q "FAIL .*the rows reach .*, not the required time" $(WORST_PATHS_BAD)/setup.log \
+		|| { cat $(WORST_PATHS_BAD)/setup.log; echo "worst-paths-bad: the setup case failed for another reason"; exit 1; }
+	@echo "worst-paths-bad: the reader rejects an unknown row and a path whose rows miss its required time"
 
 # Every level from committed files to GDS, the whole sign-off of each and the project's own checks
 # The grid current, floorplan and delay stage checks read what the sign-off runs leave, so they run after them.
