@@ -273,3 +273,13 @@ the work, partition before top.
      - 0
      - 
      - ``signoff-6.rst``
+   * - worst-paths
+     - both levels, read from run signoff-6, the record run of commit c7f59c9
+     - worst setup and hold path of each level, mode and corner from the sign-off's reports, split into its terms
+     - +0.4375 (top), +1.1932 (partition)
+     - 0
+     - +0.1106 (top), +0.0750 (partition)
+     - not run
+     - not run
+     - 
+     - ``worst-paths.rst``
