@@ -402,7 +402,9 @@ run record shows the worst paths.
 
 TNS is 0 in all four. The worst setup path (slow, func) runs inside the top's
 delay estimator, and the worst hold path (fast) ends at an estimator SRAM's
-data input, so neither crosses a partition boundary.
+data input, so neither crosses a partition boundary. Both are tighter than
+the sign-off's own timing of the same paths (by 94 ps and at least 12 ps),
+and the run record compares the two.
 
 Hand-off views
 --------------

@@ -135,13 +135,39 @@ correlator's sum register into its SRAM.
 
 Both paths lie inside the top, and their slacks equal those of the top's
 routed report on the same extractions (+0.429 ns setup at the slow corner,
-+0.099 ns hold at the fast corner). The sign-off of run ``signoff-6`` gave
-+0.437 ns and +0.111 ns with its own extraction.
++0.099 ns hold at the fast corner).
+
+The sign-off of run ``signoff-6`` timed the same layout with its own
+extraction and found other worst paths (run ``worst-paths``). The table
+compares them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - sign-off, ns
+     - flat, ns
+   * - setup, slow func, ``scan_en`` into ``u_ring_node.ring_out_data[1]``
+     - +0.4375 (its worst)
+     - +0.554
+   * - setup, slow func, ``u_estimator.u_peak.even_real[1]`` into
+       ``even_magnitude[23]``
+     - +0.5226
+     - +0.429 (the worst)
+   * - hold, fast func, ``ring_in_data[6]`` into ``u_ring_node.stage_data[6]``
+     - +0.1106 (its worst)
+     - +0.116
+   * - hold, fast func, ``sum_even[44]`` into the even SRAM
+     - at least +0.1106
+     - +0.099 (the worst)
 
 Not checked
 -----------
 
 - The typical corner, which the flat timing does not run.
+- Why the sign-off times the peak tracker's path 94 ps looser and the
+  ``scan_en`` path 117 ps tighter than flat timing. Flat timing is the lower
+  of the two on the register paths, so its figures stand in these notes.
 - The antenna diodes (3 in the partition, 569 in the top) are in the SPEFs
   but not in the netlists. The timer warned about each of their pins, up to
   its limit of 1,000 messages of one kind, and left their capacitance out.
