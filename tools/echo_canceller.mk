@@ -16,13 +16,10 @@ ECHO_CANCELLER_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 ECHO_CANCELLER_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ECHO_CANCELLER_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# Partition views, else a black box
-ifneq ($(wildcard $(ECHO_CANCELLER_PARTITION)/carrier_canceller_slow.lib),)
+# The routed partition's slow view and abstract, always: echo_canceller-synth makes them first. (A test of their
+# presence when make reads this file gave a clean build the black box and a later build the views.)
 ECHO_CANCELLER_PARTITION_VIEWS = -lib $(ECHO_CANCELLER_PARTITION)/carrier_canceller_slow.lib \
     -lef $(ECHO_CANCELLER_PARTITION)/carrier_canceller.lef
-else
-ECHO_CANCELLER_PARTITION_VIEWS = -blackbox carrier_canceller
-endif
 
 # Libraries of each corner
 # The top's own cells and its SRAMs; with_partition adds the partition's view of the corner.
