@@ -411,7 +411,9 @@ Hand-off views
 
 The views come from the layout that run ``signoff-6`` signed off at both
 levels, and run ``handoff-sdc-1`` wrote the hand-off SDCs and arrival tables
-from it. ``make handoff`` builds what is missing of each level's layout,
+from it. The release run of release 1.0 (run ``release-2``) rebuilt that
+layout unchanged from a clean checkout and wrote the hand-off folder again;
+no file in it names a path of the machine that built it. ``make handoff`` builds what is missing of each level's layout,
 writes the SDCs, times them against the project's (see below) and collects
 the views in ``build/handoff``. The files are named after the level::
 

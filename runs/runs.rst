@@ -293,3 +293,33 @@ the work, partition before top.
      - not run
      - 
      - ``worst-paths.rst``
+   * - release-1
+     - both levels, commit 5c9329d, fresh clone
+     - make release: SIGNOFF PASS at both levels under the release bars, own checks pass; the top synthesized against a black box
+     - +0.442 (top), +1.193 (partition)
+     - 0
+     - +0.115 (top), +0.075 (partition)
+     - 0
+     - 0
+     - 
+     - ``release-1.rst``
+   * - release-2
+     - both levels, commit d94bdb8, fresh clone
+     - make release, release 1.0: SIGNOFF PASS at both levels under the release bars, own checks pass, figures equal to the record
+     - +0.437 (top), +1.193 (partition)
+     - 0
+     - +0.111 (top), +0.075 (partition)
+     - 0
+     - 0
+     - 
+     - ``release-2.rst``
+   * - worst-paths-release
+     - both levels, read from run release-2
+     - make worst-paths on the release run's reports: the same tables as run worst-paths
+     - +0.4375 (top), +1.1932 (partition)
+     - 0
+     - +0.1106 (top), +0.0750 (partition)
+     - not run
+     - not run
+     - 
+     - ``worst-paths.rst``

@@ -7,6 +7,13 @@ shift modes at the slow, fast and typical corners (``make worst-paths``,
 commit 95bf06d). Both levels' sign-off reports give the verdict PASS, and
 both say that the run was not a release run. No timing was run again.
 
+Run ``worst-paths-release`` read the reports of run release-2, the release
+run of commit d94bdb8, in the same way (``scripts/worst_paths.py`` on that
+run's build folder). Both reports give PASS and say that the run was a
+release run, every report was read, and its output equals run
+``worst-paths``'s line for line, so the tables below are those of the
+release layout as well.
+
 Each report lists the five worst paths of each path group. The script reads
 every row of every path and fails on a row that it cannot read, on a row whose
 time is not the last time plus its delay, and on a path whose terms do not add
