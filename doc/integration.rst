@@ -404,7 +404,10 @@ TNS is 0 in all four. The worst setup path (slow, func) runs inside the top's
 delay estimator, and the worst hold path (fast) ends at an estimator SRAM's
 data input, so neither crosses a partition boundary. Both are tighter than
 the sign-off's own timing of the same paths (by 94 ps and at least 12 ps),
-and the run record compares the two.
+and the run record compares the two. On the sign-off's own extraction flat
+timing gives the sign-off's slack on the peak tracker's path to 1 ps (run
+flat-extraction-1): the difference is the flow's extraction, which carries
+2.8% more capacitance than the sign-off's of the same layout.
 
 Hand-off views
 --------------

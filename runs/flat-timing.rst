@@ -165,9 +165,65 @@ Not checked
 -----------
 
 - The typical corner, which the flat timing does not run.
-- Why the sign-off times the peak tracker's path 94 ps looser and the
-  ``scan_en`` path 117 ps tighter than flat timing. Flat timing is the lower
-  of the two on the register paths, so its figures stand in these notes.
+- Why the flow's extraction carries more capacitance than the sign-off's
+  (see below). Flat timing is the lower of the two on the register paths, so
+  its figures stand in the integration notes.
 - The antenna diodes (3 in the partition, 569 in the top) are in the SPEFs
   but not in the netlists. The timer warned about each of their pins, up to
   its limit of 1,000 messages of one kind, and left their capacitance out.
+
+Flat timing on the sign-off's extraction
+----------------------------------------
+
+Run ``flat-extraction-1`` is ``scripts/flat_timing.tcl`` at the slow and
+the fast corner in func mode, on the build of run release-2 (the same
+layout), with the inputs that ``make echo_canceller-flat-timing`` gives it
+but one: each level's SPEF was the sign-off's own extraction of the corner
+(``signoff/parasitics`` of each level) in place of the flow's. No make
+target runs it. No driver lacked wires, and both sessions ended with PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+     - flat, flow's extraction
+     - flat, sign-off's extraction
+   * - setup, slow func, peak tracker ``even_real[1]`` into
+       ``even_magnitude[23]``
+     - +0.5226
+     - +0.429
+     - +0.522
+   * - setup inside each partition, slow func
+     - +1.193 (partition's sign-off)
+     - +1.094
+     - +1.192
+   * - setup, slow func, ``scan_en`` into ``u_ring_node.ring_out_data[1]``
+     - +0.4375
+     - +0.554
+     - +0.518
+   * - hold, fast func, worst
+     - +0.1106
+     - +0.099 (SRAM data input)
+     - +0.100 (``scan_in[1]`` into ``u_converter_input.pin_data[2]``)
+   * - hold inside each partition, fast func
+     - +0.075 (partition's sign-off)
+     - +0.127
+     - +0.136
+
+On the sign-off's extraction, flat timing gives the sign-off's register
+path slacks to 1 ps at both levels, so the 94 ps on the peak tracker's path
+and the 99 ps in the partition come from the extraction alone. Both
+extractions come from the same rules file (the kit's OpenRCX pattern
+rules) and the same extraction command, scaled alike (capacitance times
+1.12 at the slow corner). The flow's SPEF of the top holds 437,308 coupling
+and 81,388 grounded capacitors, the sign-off's 261,148 and 101,811. Over
+the top's 14,893 nets the flow's total capacitance is 2.8% higher, and the
+median net's 5.5%. What makes the two extractions differ (the database they
+read, or settings that the sign-off's script does not show) was not found.
+The ``scan_en`` path keeps 80 ps of its difference on the same extraction:
+that is the port budget, which the sign-off counts against the reference
+register's clock arrival (run worst-paths). Flat hold inside the partitions
+is looser than the partition's sign-off because the partition's worst hold
+path starts at its ``scan_in`` port, whose budget flat timing replaces with
+the top's own driver.

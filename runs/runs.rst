@@ -323,3 +323,13 @@ the work, partition before top.
      - not run
      - 
      - ``worst-paths.rst``
+   * - flat-extraction-1
+     - both levels, layout of release-2
+     - flat timing, slow and fast func, on the sign-off's own extractions in place of the flow's
+     - +0.518 (flat)
+     - 0
+     - +0.100 (flat, fast)
+     - not run
+     - not run
+     - 
+     - ``flat-timing.rst``

@@ -150,8 +150,10 @@ Open, with the reason:
   specification limits it to 0 to 5; the bench's `step_recovery_samples`
   compares with the level before the step, not the settled level that the
   specification now defines; no run uses 16 taps; flat timing is 94 ps
-  tighter than the sign-off on the peak tracker's path, cause not looked
-  into, and the integration notes quote flat timing.
+  tighter than the sign-off on the peak tracker's path because the flow's
+  extraction holds 2.8% more capacitance than the sign-off's of the same
+  layout (run flat-extraction-1), why the two differ was not found, and the
+  integration notes quote flat timing, the lower.
 - The plan's size: about 151,000 cells against the planned 87,000, with 8
   taps and the channel filter; the specification's planned sizes were
   corrected.
