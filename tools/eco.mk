@@ -1,0 +1,51 @@
+# Release 1.1: patched sources and the top's synthesis
+
+# Patched copy of the released sources
+# The patches in eco/ apply in this order to a copy of rtl/, tb/, model/ and tests/, so that the released files
+# stay as they are and make still rebuilds release 1.0 from them.
+ECO_BUILD = $(BUILD)/eco
+ECO_SOURCES = $(ECO_BUILD)/sources
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_COPIED = rtl tb model tests
+ECO_TOP_FILES = $(addprefix $(ECO_SOURCES)/,$(ECHO_CANCELLER_FILES))
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_BUILD)/sources.key: FORCE
+	$(call key,$@,$(ECO_PATCHES),$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
+
+$(ECO_SOURCES)/applied: $(ECO_BUILD)/sources.key
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r $(ECO_COPIED) $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco-sources: $$patch"; \
+		patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	find $(ECO_SOURCES) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	echo $(ECO_PATCHES) > $@
+
+# Top synthesis of the patched sources, on the routed partition's views, as for the release
+ECO_SYNTH = $(ECO_BUILD)/synth
+
+eco-synth: $(ECO_SYNTH)/echo_canceller.v
+
+$(ECO_BUILD)/synth.key: $(ECO_SOURCES)/applied carrier_canceller-views FORCE
+	$(call key,$@,$(SYNTHESIS_VERSION) $(ECHO_CANCELLER_THREADS),$(ECO_TOP_FILES) $(ECHO_CANCELLER_SDC) \
+		$(ECHO_CANCELLER_PARTITION)/carrier_canceller_slow.lib $(ECHO_CANCELLER_PARTITION)/carrier_canceller.lef \
+		tools/synthesize.tcl tools/eco.mk)
+
+$(ECO_SYNTH)/echo_canceller.v: $(ECO_BUILD)/synth.key
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)
+	$(GATESYN) tools/synthesize.tcl -top echo_canceller -sdc $(ECHO_CANCELLER_SDC) \
+	    -out $(ECO_SYNTH) -threads $(ECHO_CANCELLER_THREADS) \
+	    -lib $(ECHO_CANCELLER_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(foreach sram,$(ECHO_CANCELLER_SRAMS),-lib $(ECHO_CANCELLER_SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) \
+	    -lef $(ECHO_CANCELLER_KIT)/lef/sg13g2_tech.lef -lef $(ECHO_CANCELLER_KIT)/lef/sg13g2_stdcell.lef \
+	    $(foreach sram,$(ECHO_CANCELLER_SRAMS),-lef $(ECHO_CANCELLER_SRAM_VIEWS)/lef/$(sram).lef) \
+	    $(ECHO_CANCELLER_PARTITION_VIEWS) $(ECO_TOP_FILES) \
+	    > $(ECO_SYNTH)/synthesis.log 2>&1 || { tail -n 40 $(ECO_SYNTH)/synthesis.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001|^(cells|registers|area|worst slack|total negative slack) ' $(ECO_SYNTH)/synthesis.log
