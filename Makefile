@@ -554,3 +554,6 @@ include tools/partition_layout.mk
 
 # Scan shift and four-state simulations of the assembled netlist
 include tools/simulation_checks.mk
+
+# Release 1.1 sources and synthesis
+include tools/eco.mk

@@ -361,7 +361,8 @@ Top registers, block 0
      - RW
      - 0x01
      - bit 0 estimator enable, bit 1 direct mode; bit 2 realign, write 1 to
-       align the slot timer to the next ``conv_valid`` (reads 0)
+       align the slot timer to the next ``conv_valid`` (reads 0, and see the
+       converter interface)
    * - 0x02
      - ``carrier_select``
      - RW
@@ -428,7 +429,8 @@ Top registers, block 0
      - R, W1C
      - 0
      - sticky bits: 0 missing sample, 1 out-of-phase sample, 2 sample
-       dropped at the framer, 3 weak peak, 4 delay commanded
+       dropped at the framer, 3 weak peak, 4 delay commanded, 5 realign
+       refused (from release 1.1; reads 0 in release 1.0)
    * - 0x11
      - ``missing_count``
      - R
@@ -568,9 +570,20 @@ Converter interface
 -------------------
 
 ``conv_valid`` is high in every second cycle. The first ``conv_valid`` after
-reset, or after a realign command, fixes the even cycles. Write the realign
-only while ``conv_valid`` is low, before the stream starts. A realign during
-the stream can stretch one partition slot beyond 16 cycles, and the
-partitions' outputs are then not defined until the next core reset. A sample missing in
-an even cycle is replaced by zero, and a sample in an odd cycle is dropped,
-as the specification describes.
+reset fixes the even cycles. A sample missing in an even cycle is replaced by
+zero, and a sample in an odd cycle is dropped, as the specification
+describes.
+
+A realign command (bit 2 of ``control``) may be written at any time. It
+never changes the length of a slot. It is performed at the end of the slot
+in which it lands if ``conv_valid`` was high at the pins in slot cycle 14,
+and then changes nothing, because the stream is aligned. Otherwise it is
+refused, and bit 5 of ``status`` is set. Before the stream starts the
+command has nothing to do. To take up a new phase of the stream, apply a
+core reset.
+
+In release 1.0 a realign while ``conv_valid`` paused at the end of a slot
+stopped the slot timer, which stretched one partition slot beyond 16 cycles
+and left the partitions' outputs undefined until the next core reset. In
+that release, write the realign only while ``conv_valid`` is low, before the
+stream starts.

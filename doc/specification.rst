@@ -51,9 +51,9 @@ wrapper or a holding register that a synchronized toggle qualifies.
 
 A carrier sample slot is 16 ``core_clk`` cycles, which is eight wideband
 samples. The top's slot timer is a free-running 16-cycle counter. It is
-aligned once after reset, and again on a register command, to the first
-``conv_valid`` that it sees. Top slot *t* is numbered from 0 at that
-alignment. If wideband sample 8\ *t* is at the ``conv_data`` pins in cycle
+aligned once after reset to the first ``conv_valid`` that it sees, and from
+then on it runs until the next core reset. Top slot *t* is numbered from 0 at
+that alignment. If wideband sample 8\ *t* is at the ``conv_data`` pins in cycle
 *c*, cycle 0 of top slot *t* is cycle *c* + 2. Each partition sees the same
 slot two cycles later at its input registers. Its own slot *t* starts in the
 cycle in which its registered ``slot_start`` is high, and its slot cycles
@@ -158,6 +158,47 @@ to every partition. At a partition's input registers, ``wide_valid`` is high
 in slot cycles 0, 2, ..., 14, and the sample in cycle 0 is the first of the
 slot. Wideband samples are numbered *u* = 0, 1, 2, ... from the first sample
 of top slot 0.
+
+Realign command
+~~~~~~~~~~~~~~~
+
+Writing 1 to bit 2 of the top's ``control`` register asks the slot timer to
+align to the next ``conv_valid``. The timer may only keep or refuse its
+alignment, because every partition expects a slot start exactly every 16
+cycles once it has started, and only a core reset starts the partitions
+afresh. The command takes effect one cycle after the write, and the outcome
+depends on the state of the converter stream then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot timer
+     - at the end of the current slot
+     - outcome
+   * - not started (after reset, before the first ``conv_valid``)
+     - not applicable
+     - nothing to do, because the first ``conv_valid`` aligns the timer
+       anyway
+   * - running
+     - ``conv_valid`` was high at the pins in slot cycle 14
+     - the stream is aligned, and the timer runs on unchanged
+   * - running
+     - ``conv_valid`` was low at the pins in slot cycle 14 (a pause, or a
+       stream in the odd cycles)
+     - refused, the timer runs on unchanged and the sticky status bit
+       "realign refused" is set
+
+The command is held from its write to the end of the slot in which it lands,
+and a core reset clears it. Several writes within one slot count as one. A
+refusal sets the status bit in the cycle after the slot's last cycle, so a
+read of ``status`` that the ring performs after that cycle returns it. To
+align to a new phase of the converter stream, you must apply a core reset.
+
+Release 1.0 handled a realign in the last row by stopping the timer until the
+next ``conv_valid``. That gave the partitions a slot longer than 16 cycles,
+after which their outputs were not defined until the next core reset (design
+review F2). From release 1.1 no register write and no converter gap can
+change the length of a slot.
 
 Carrier mixer
 ~~~~~~~~~~~~~
