@@ -338,6 +338,12 @@ Where requests meet
      - the increment in use does not change
    * - an access to an address with no register
      - a write is ignored and a read returns 0
+   * - a ring reset during a packet that carries a register write
+     - the write is performed once or not at all; the host can repeat it
+   * - a realign command and a core reset
+     - the command and status bit 5 are cleared, and nothing is reported
+   * - a realign command and a ring reset after its register write
+     - the command is judged as usual; status bit 5 keeps its value
 
 
 Top registers, block 0
@@ -361,8 +367,9 @@ Top registers, block 0
      - RW
      - 0x01
      - bit 0 estimator enable, bit 1 direct mode; bit 2 realign, write 1 to
-       align the slot timer to the next ``conv_valid`` (reads 0, and see the
-       converter interface)
+       check that ``conv_valid`` is in phase with the slot timer (reads 0,
+       see the converter interface). Every write sets bits 0 and 1 too, so
+       write their current values with bit 2.
    * - 0x02
      - ``carrier_select``
      - RW
@@ -574,13 +581,14 @@ reset fixes the even cycles. A sample missing in an even cycle is replaced by
 zero, and a sample in an odd cycle is dropped, as the specification
 describes.
 
-A realign command (bit 2 of ``control``) may be written at any time. It
-never changes the length of a slot. It is performed at the end of the slot
-in which it lands if ``conv_valid`` was high at the pins in slot cycle 14,
-and then changes nothing, because the stream is aligned. Otherwise it is
-refused, and bit 5 of ``status`` is set. Before the stream starts the
-command has nothing to do. To take up a new phase of the stream, apply a
-core reset.
+A realign command (bit 2 of ``control``) may be written at any time, and it
+never changes the length of a slot. It is judged at the end of the slot in
+which it takes effect (the cycle after the register write). It is accepted
+and changes nothing if ``conv_valid`` was high at the pins in cycle 14 of
+that slot. Otherwise it is refused and bit 5 of ``status`` is set. A command
+that takes effect before the timer's first slot is dropped. To take up a new
+phase of the stream, apply a core reset. The specification's section on the
+realign command gives every case.
 
 In release 1.0 a realign while ``conv_valid`` paused at the end of a slot
 stopped the slot timer, which stretched one partition slot beyond 16 cycles

@@ -25,8 +25,7 @@ same carrier sample, so the filter does not have to converge again.
 
 This document defines the behaviour exactly enough for a bit-exact reference
 model. The ports, registers and packet formats are in the interface
-description (``interface.rst``). The review of this plan is in the design
-review table (``design_review.rst``).
+description. The review of this plan is in the design review table.
 
 
 Clocks, resets and modes
@@ -162,39 +161,55 @@ of top slot 0.
 Realign command
 ~~~~~~~~~~~~~~~
 
-Writing 1 to bit 2 of the top's ``control`` register asks the slot timer to
-align to the next ``conv_valid``. The timer may only keep or refuse its
-alignment, because every partition expects a slot start exactly every 16
-cycles once it has started, and only a core reset starts the partitions
-afresh. The command takes effect one cycle after the write, and the outcome
-depends on the state of the converter stream then.
+Writing 1 to bit 2 of the top's ``control`` register is a realign command.
+Every partition expects a slot start exactly every 16 cycles once it has
+started, and only a core reset starts the partitions afresh, so from release
+1.1 the slot timer never moves its slots on a realign. The command only checks
+that the stream is still in phase with the timer, and reports a stream that is
+not. The timer runs from cycle 0 of top slot 0 to the next core reset.
+
+The command takes effect in the cycle after the register write. It is judged
+at the end of the top slot that contains that cycle, on ``conv_valid`` at the
+pins in cycle 14 of that slot, even where that cycle came before the command.
+A command that takes effect in cycle 15 is therefore judged at once.
 
 .. list-table::
    :header-rows: 1
 
-   * - slot timer
-     - at the end of the current slot
+   * - when the command takes effect
+     - ``conv_valid`` at the pins in cycle 14
      - outcome
-   * - not started (after reset, before the first ``conv_valid``)
-     - not applicable
-     - nothing to do, because the first ``conv_valid`` aligns the timer
-       anyway
-   * - running
-     - ``conv_valid`` was high at the pins in slot cycle 14
-     - the stream is aligned, and the timer runs on unchanged
-   * - running
-     - ``conv_valid`` was low at the pins in slot cycle 14 (a pause, or a
-       stream in the odd cycles)
-     - refused, the timer runs on unchanged and the sticky status bit
-       "realign refused" is set
+   * - before cycle 0 of top slot 0 (after a core reset, before the stream
+       or in the two cycles between the first ``conv_valid`` and slot 0)
+     - any
+     - dropped, and nothing is set, because the first ``conv_valid``
+       aligns the timer anyway
+   * - in a slot of the running timer
+     - high
+     - accepted, and the timer runs on unchanged
+   * - in a slot of the running timer
+     - low
+     - refused, the timer runs on unchanged and status bit 5 is set in
+       cycle 0 of the next slot
 
-The command is held from its write to the end of the slot in which it lands,
-and a core reset clears it. Several writes within one slot count as one. A
-refusal sets the status bit in the cycle after the slot's last cycle, so a
-read of ``status`` that the ring performs after that cycle returns it. To
-align to a new phase of the converter stream, you must apply a core reset.
+Bit 5 therefore records that no sample was at the pins in cycle 14 of the
+judged slot. A pause that spans cycle 14 and a stream in the odd cycles both
+set it, and so does a single missing sample in that cycle. Bits 0 and 1 and
+their counts tell these apart. A stream that is valid in every cycle is
+accepted, and bit 1 shows its dropped samples. To take up a new phase of the
+stream, you must apply a core reset, which also clears the taps and the
+estimator's state.
 
-Release 1.0 handled a realign in the last row by stopping the timer until the
+A core reset clears a command that waits for its slot's end, and bit 5. A ring
+reset leaves both as they are. A ring reset during the packet that carries the
+command performs the register write once or not at all, as for any register
+write. The cycle of the register write cannot be seen at the ports, so seen
+from the ring the outcome is defined where ``conv_valid`` in cycle 14 is the
+same in every slot that the write can land in, and either outcome can occur
+otherwise. A realign written alone (``control`` = 0x04) also clears the
+estimator enable. Write the current value of ``control`` with bit 2 set.
+
+Release 1.0 handled a refused command instead by stopping the timer until the
 next ``conv_valid``. That gave the partitions a slot longer than 16 cycles,
 after which their outputs were not defined until the next core reset (design
 review F2). From release 1.1 no register write and no converter gap can
