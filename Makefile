@@ -51,7 +51,7 @@ endef
 .PHONY: release echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
-.PHONY: worst-paths worst-paths-bad
+.PHONY: worst-paths worst-paths-bad eco-signoff eco-handoff eco-handoff-files
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -387,7 +387,26 @@ handoff: carrier_canceller-views echo_canceller-views echo_canceller-pin-map
 	cp $(PIN_MAP).rst $(HANDOFF)/echo_canceller/echo_canceller_pins.rst
 	@$(call check_standalone,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 		$(HANDOFF)/$(level)/$(call handoff_sdc_$(mode),$(level)))))
+	$(MAKE) --no-print-directory eco-handoff
 	@for file in $(HANDOFF)/*/*; do echo "handoff: $$file $$(wc -c < $$file) bytes"; done
+
+# Release 1.1's top beside the release's, in $(HANDOFF)/release_1.1
+# Its hand-off SDCs take the clock arrivals measured on its own layout. Its pins are those of the release, which the
+# frozen check of its sign-off compares, so the release's pin map stands for it.
+ECO_HANDOFF_LEVEL = HANDOFF_CONSTRAINTS=$(ECO_BUILD)/handoff_sdc HANDOFF_LEVELS=echo_canceller \
+	HANDOFF_ODB_echo_canceller=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF_echo_canceller=$(ECO_TOP)/spef/CORNER.spef \
+	HANDOFF_NETLIST_echo_canceller=$(ECO_TOP)/final.v
+
+eco-handoff: eco-views
+	$(MAKE) --no-print-directory handoff-sdc-timing $(ECO_HANDOFF_LEVEL)
+	rm -rf $(HANDOFF)/release_1.1
+	$(MAKE) --no-print-directory eco-handoff-files $(ECO_HANDOFF_LEVEL) HANDOFF=$(HANDOFF)/release_1.1
+
+eco-handoff-files:
+	$(call hand_off,echo_canceller,$(ECO_TOP),$(ECO_TOP)/views,$(ECO_TOP)/final.spef)
+	cp $(PIN_MAP).csv $(HANDOFF)/echo_canceller/echo_canceller_pins.csv
+	cp $(PIN_MAP).rst $(HANDOFF)/echo_canceller/echo_canceller_pins.rst
+	@$(call check_standalone,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/echo_canceller/$(call handoff_sdc_$(mode),echo_canceller)))
 
 # Standalone check seen to fail on copies of the partition's hand-off SDC, each with one line of tests/cases/handoff_sdc_bad
 HANDOFF_BAD = $(BUILD)/handoff_sdc_bad
@@ -515,13 +534,26 @@ worst-paths-bad:
 # SIGNOFF_OPTIONS passes options to both runs, such as --record.
 SIGNOFF_OPTIONS ?=
 
-signoff: carrier_canceller-views echo_canceller-flat-timing handoff
+signoff: carrier_canceller-views echo_canceller-flat-timing eco-flat-timing handoff
 	$(MAKE) --no-print-directory scan-shift-check control-x-check
 	signoff run signoff/carrier_canceller.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/carrier_canceller/signoff
 	signoff run signoff/echo_canceller.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/echo_canceller/signoff
 	$(MAKE) --no-print-directory em-check LEVEL=carrier_canceller
 	$(MAKE) --no-print-directory em-check LEVEL=echo_canceller
 	$(MAKE) --no-print-directory floorplan-measure delay-path-check
+	$(MAKE) --no-print-directory eco-signoff
+
+# Release 1.1's top: its simulation checks, its whole sign-off and the project's own checks on its layout
+# The partition's sign-off report, which its levels check reads, comes from the run above.
+ECO_SIGNOFF = $(ECO_BUILD)/signoff
+
+eco-signoff: eco-flat-timing
+	$(MAKE) --no-print-directory scan-shift-check control-x-check SIMULATION_TOP_NETLIST=$(ECO_TOP)/final.v \
+		SIMULATION_BUILD=$(ECO_BUILD)/simulation_checks
+	signoff run signoff/echo_canceller_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory em-check LEVEL=echo_canceller EM_IR=$(ECO_SIGNOFF)/ir EM_DEF=$(ECO_TOP)/final.def
+	$(MAKE) --no-print-directory floorplan-measure MEASURE_TOP_DEF=$(ECO_TOP)/final.def
+	$(MAKE) --no-print-directory delay-path-check DELAY_PATH_NETLIST=$(ECO_TOP)/final.v
 
 # Release run: the same build and checks with the sign-off's release bars at both levels
 # A release allows no open item and compares its figures with the committed run record, which a run with --record
