@@ -43,6 +43,15 @@ SETTLED_RESIDUAL_SAMPLES = 512
 SUPPRESSION_SAMPLES = 512
 SUPPRESSION_SETTLING = 400
 
+# Settled level after a one-sample delay step: the mean residual over the 512 samples before the next command,
+# which must begin at least 400 samples after the step. The recovery is the first 16-sample block after the step
+# from which four blocks in a row, all before that window, lie at most 1 dB above the settled level.
+STEP_SETTLED_SAMPLES = 512
+STEP_SETTLING = 400
+STEP_BLOCK = 16
+STEP_BLOCKS_IN_A_ROW = 4
+STEP_LIMIT_DB = 1.0
+
 # List the words of samples whose output leaves the framer before the stream ends
 TAIL_SAMPLES = 6
 
@@ -401,40 +410,68 @@ def sample_echo_powers(top, clean, samples):
     return total
 
 
-def step_recovery(residual, step, block=16, blocks_after=4, two_sided=False):
-    settled = np.mean(residual[step - 4 * block:step])
-    levels = []
-    for start in range(step, len(residual) - block + 1, block):
-        levels.append(10 * math.log10(np.mean(residual[start:start + block]) / settled))
-    for first in range(len(levels) - blocks_after + 1):
-        window = levels[first:first + blocks_after]
-        if all((abs(level) if two_sided else level) <= 1.0 for level in window):
-            return first * block
+def recovery_start(levels, two_sided=False):
+    """First of the blocks from which STEP_BLOCKS_IN_A_ROW in a row lie at most STEP_LIMIT_DB above their level."""
+    for first in range(len(levels) - STEP_BLOCKS_IN_A_ROW + 1):
+        window = levels[first:first + STEP_BLOCKS_IN_A_ROW]
+        if all((abs(level) if two_sided else level) <= STEP_LIMIT_DB for level in window):
+            return first
     return None
 
 
+def step_recovery(residual, step, end, two_sided=False):
+    """Samples from a step at sample step to the recovery, against the level settled before sample end."""
+    first = end - STEP_SETTLED_SAMPLES
+    if first < step + STEP_SETTLING:
+        raise ValueError(f"the settled window {first} to {end - 1} begins less than {STEP_SETTLING} samples "
+                         f"after the step at sample {step}")
+    settled = np.mean(residual[first:end])
+    levels = [10 * math.log10(np.mean(residual[start:start + STEP_BLOCK]) / settled)
+              for start in range(step, first - STEP_BLOCK + 1, STEP_BLOCK)]
+    index = recovery_start(levels, two_sided)
+    return None if index is None else index * STEP_BLOCK
+
+
+def one_sample_steps(top, samples):
+    """(sample, end) of each one-sample step, where end is the next command's sample or the stream's end."""
+    log = [(slot, value) for slot, value in top.command_log if slot < samples]
+    steps = []
+    for index in range(1, len(log)):
+        if abs(log[index][1] - log[index - 1][1]) == 1:
+            end = log[index + 1][0] if index + 1 < len(log) else samples
+            steps.append((log[index][0], end))
+    return steps
+
+
 def step_figures(scenario, top, clean, samples):
-    steps = sorted(slot for slot, block, address, data in scenario.events if block == 0 and address == 0x0D)
     residual = residual_power(top, clean, samples)
     plain, _, _ = run_scenario(replace(scenario, shift_taps=False))
     plain_residual = residual_power(plain, clean, samples)
     notes = []
     recoveries = []
-    per_carrier = []
-    for partition, ideal in zip(top.partitions, clean):
-        difference = np.array(partition.cleaned[:steps[1]], dtype=float) - np.array(ideal[0][:steps[1]], dtype=float)
-        per_carrier.append(step_recovery(np.sum(difference**2, axis=1), steps[0]))
-    for index, step in enumerate(steps):
-        end = steps[index + 1] if index + 1 < len(steps) else samples
-        figures = [step_recovery(residual[:end], step), step_recovery(residual[:end], step, two_sided=True),
-                   step_recovery(plain_residual[:end], step)]
+    for step, end in one_sample_steps(top, samples):
+        figures = [step_recovery(residual, step, end), step_recovery(residual, step, end, two_sided=True),
+                   step_recovery(plain_residual, step, end)]
         recoveries.append(figures[0])
-        text = [f"more than {end - step}" if figure is None else str(figure) for figure in figures]
-        notes.append(f"Step at sample {step}: recovery {text[0]} samples, {text[1]} if blocks below the settled "
-                     f"level also count as off, {text[2]} without the tap shift.")
-    notes.append(f"The figure averages the residual of the four carriers. Carrier by carrier, the step at "
-                 f"sample {steps[0]} gives {', '.join(str(value) for value in per_carrier)}.")
-    return notes, recoveries[0]
+        text = [f"none before sample {end - STEP_SETTLED_SAMPLES}" if figure is None else f"{figure} samples"
+                for figure in figures]
+        settled = 10 * math.log10(np.mean(residual[end - STEP_SETTLED_SAMPLES:end]))
+        before = 10 * math.log10(np.mean(residual[step - 4 * STEP_BLOCK:step])) - settled
+        per_carrier = []
+        for partition, ideal in zip(top.partitions, clean):
+            difference = np.array(partition.cleaned[:end], dtype=float) - np.array(ideal[0][:end], dtype=float)
+            per_carrier.append(step_recovery(np.sum(difference**2, axis=1), step, end))
+        notes.append(f"Step at sample {step}: settled level {settled:.2f} dB over samples "
+                     f"{end - STEP_SETTLED_SAMPLES} to {end - 1}, the 64 samples before the step {before:+.2f} dB "
+                     f"against it. Recovery {text[0]}, {text[1]} if blocks below the settled level also count as "
+                     f"off, {text[2]} without the tap shift. Carrier by carrier "
+                     f"{', '.join('none' if value is None else str(value) for value in per_carrier)}.")
+    if not recoveries:
+        raise RuntimeError(f"case {scenario.name} has no one-sample step")
+    notes.append("The figure averages the residual of the four carriers and takes the largest recovery of the "
+                 "one-sample steps.")
+    figure = None if None in recoveries else max(recoveries)
+    return notes, figure
 
 
 def carrier_power(signal, carrier, channel_filter=True):
@@ -535,10 +572,10 @@ def figures(scenario, top, clean, samples):
         notes.append(f"Tracked delay T = {top.estimator.tracked} ({top.estimator.tracked / 16:.2f} samples).")
     if scenario.name == "loop_limit":
         notes += loop_figures(scenario, top, clean, samples)
-    if scenario.name == "delay_step":
+    if scenario.name in ("delay_step", "step_recovery_bad"):
         step_notes, recovery = step_figures(scenario, top, clean, samples)
         notes += step_notes
-        notes.append(f"step_recovery_samples = {recovery}")
+        notes.append(f"step_recovery_samples = {'none' if recovery is None else recovery}")
     return notes
 
 
@@ -673,7 +710,7 @@ def loop_scenario(loop_delay, base_lag):
 
 def scenarios():
     workload_delay = round(100.4) - TAPS // 2
-    steps = [(500, workload_delay + 1), (700, workload_delay), (900, workload_delay + 5), (1100, DELAY_MAX + 1)]
+    steps = [(500, workload_delay + 1), (1500, workload_delay), (2500, workload_delay + 5), (2700, DELAY_MAX + 1)]
     clamps = [(200, 0), (280, 1), (360, DELAY_MAX + 1), (440, 1023), (520, 255), (600, 256)]
     controls = [(120, 1, 0x05, 0x01), (160, 1, 0x04, 0x0F), (200, 2, 0x04, 0x0F), (240, 1, 0x06, 0x41),
                 (280, 1, 0x04, 0x05), (320, 1, 0x04, 0x0D), (360, 1, 0x04, 0x07), (400, 1, 0x05, 0x07),
@@ -691,11 +728,23 @@ def scenarios():
             reads=configuration_reads()),
         Scenario(
             "delay_step",
-            ["The workload in direct mode, with direct delay steps of +1, -1 and +5 and a command of 1017,",
-             "one past the range with 8 taps, about 200 samples apart. The echo delay does not change.",
-             "Each command is written low byte first, the high byte write sends it."],
-            1300 + TAIL_SAMPLES, 2, lead_in=1, setup=base_setup(workload_delay), measure=(100, 500),
+            ["The workload in direct mode, with direct delay steps of +1 and -1 1,000 samples apart, so that the",
+             "residual settles after each, then +5 and a command of 1017, one past the range with 8 taps, 200",
+             "samples apart. The echo delay does not change. Each command is written low byte first, the high",
+             "byte write sends it."],
+            2900 + TAIL_SAMPLES, 2, lead_in=1, setup=base_setup(workload_delay), measure=(100, 500),
             events=[event for slot, value in steps for event in direct_events(slot, value)],
+            reads=all_partitions(PARTITION_DELAY)),
+        Scenario(
+            "step_recovery_bad",
+            ["The delay_step case to 912 samples after its first step, with mu_shift 7 written to the partitions",
+             "in slots 460 to 472 and their taps cleared in slots 504 to 516, one write every 4 slots. The",
+             "residual rises to the echo's level and is still falling 900 samples later, so the step of +1 must",
+             "show no recovery."],
+            1412 + TAIL_SAMPLES, 2, lead_in=1, setup=base_setup(workload_delay),
+            events=sorted(direct_events(500, workload_delay + 1)
+                          + [(460 + 4 * carrier, carrier + 1, 0x05, 7) for carrier in range(PARTITIONS)]
+                          + [(504 + 4 * carrier, carrier + 1, 0x04, 0x0F) for carrier in range(PARTITIONS)]),
             reads=all_partitions(PARTITION_DELAY)),
         Scenario(
             "estimator",

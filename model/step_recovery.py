@@ -11,13 +11,12 @@ from dataclasses import replace
 import numpy as np
 
 from model.generate_cases import (
-    TAIL_SAMPLES, base_setup, clean_outputs, direct_events, partition_writes, residual_power, run_scenario, scenarios)
+    STEP_BLOCK, TAIL_SAMPLES, base_setup, clean_outputs, direct_events, partition_writes, recovery_start, residual_power,
+    run_scenario, scenarios)
 from model.partition import TAPS
 
-BLOCK = 16
+BLOCK = STEP_BLOCK
 BEFORE_STEP = 256
-BLOCKS_IN_A_ROW = 4
-LIMIT_DB = 1.0
 
 # Converge at the reset value, then hold the setting under test before the step
 # Every seed steps at another point of the pilot's period, because the pilot is the same in every run and
@@ -84,10 +83,8 @@ def recovery(residual, reference, start):
     for first in range(start, len(residual) - BLOCK + 1, BLOCK):
         ratio = np.mean(residual[first:first + BLOCK]) / np.mean(reference[first:first + BLOCK])
         levels.append(10 * math.log10(ratio))
-    for first in range(len(levels) - BLOCKS_IN_A_ROW + 1):
-        if all(level <= LIMIT_DB for level in levels[first:first + BLOCKS_IN_A_ROW]):
-            return first * BLOCK
-    return None
+    index = recovery_start(levels)
+    return None if index is None else index * BLOCK
 
 
 def measure(mu_shift, condition, step=1, loop_delay=100.4, delay=None, seeds=32, workers=3):

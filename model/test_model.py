@@ -722,30 +722,45 @@ def test_suppression_when_the_output_dominates():
 
 
 def test_step_recovery_definition():
-    residual = np.ones(400)
-    assert step_recovery(residual, 200) == 0
+    residual = np.ones(1200)
+    assert step_recovery(residual, 200, 1200) == 0
     residual[200:232] = 10.0
-    assert step_recovery(residual, 200) == 32
+    assert step_recovery(residual, 200, 1200) == 32
     residual[200:232] = 10 ** 0.09
-    assert step_recovery(residual, 200) == 0
+    assert step_recovery(residual, 200, 1200) == 0
     residual[248:264] = 10 ** 0.11
-    assert step_recovery(residual, 200) == 64
+    assert step_recovery(residual, 200, 1200) == 64
+
+    # Take the level from the window after the step, not from before it
+    residual = np.ones(1200)
     residual[200:] = 0.5
-    assert step_recovery(residual, 200) == 0
-    assert step_recovery(residual, 200, two_sided=True) is None
+    assert step_recovery(residual, 200, 1200) == 0
+    residual[:200] = 0.25
+    assert step_recovery(residual, 200, 1200) == 0
+    residual[200:392] = 0.25
+    assert step_recovery(residual, 200, 1200) == 0
+    assert step_recovery(residual, 200, 1200, two_sided=True) == 192
+
+    # A residual still falling in the window has no recovery before it
+    falling = 10 ** (-np.maximum(np.arange(1200) - 200, 0) / 600)
+    assert step_recovery(falling, 200, 1200) is None
+    with pytest.raises(ValueError):
+        step_recovery(np.ones(1000), 200, 1000)
 
 
 def test_delay_step_keeps_the_residual_with_the_tap_shift():
     step = 1500
-    shifted = np.zeros(step + 264)
-    plain = np.zeros(step + 264)
+    samples = step + 912
+    shifted = np.zeros(samples)
+    plain = np.zeros(samples)
     for seed in range(4):
-        shifted += carrier_loop(step + 264, -20, 8, 20 + seed, step_at=step)[1]
-        plain += carrier_loop(step + 264, -20, 8, 20 + seed, step_at=step, shift_taps=False)[1]
+        shifted += carrier_loop(samples, -20, 8, 20 + seed, step_at=step)[1]
+        plain += carrier_loop(samples, -20, 8, 20 + seed, step_at=step, shift_taps=False)[1]
     settled = np.mean(shifted[step - 64:step])
     assert np.mean(shifted[step:step + 64]) <= settled * 10 ** 0.1
     assert np.mean(plain[step:step + 64]) >= settled * 10 ** 0.6
-    recovery = step_recovery(plain, step)
+    assert step_recovery(shifted, step, samples) == 0
+    recovery = step_recovery(plain, step, samples)
     assert recovery is None or recovery > 200
 
 
@@ -754,11 +769,19 @@ def test_delay_step_keeps_the_residual_with_the_tap_shift():
 def test_delay_step_case_recovers_only_with_the_tap_shift():
     case = [scenario for scenario in scenarios() if scenario.name == "delay_step"][0]
     top, _, wanted = run_scenario(case)
-    clean = clean_outputs(case, wanted, 700)
-    assert step_recovery(residual_power(top, clean, 700), 500) <= 16
+    clean = clean_outputs(case, wanted, 1500)
+    assert step_recovery(residual_power(top, clean, 1500), 500, 1500) <= 16
     plain, _, _ = run_scenario(replace(case, shift_taps=False))
-    recovery = step_recovery(residual_power(plain, clean, 700), 500)
+    recovery = step_recovery(residual_power(plain, clean, 1500), 500, 1500)
     assert recovery is None or recovery > 200
+
+
+def test_step_recovery_bad_case_does_not_recover():
+    case = [scenario for scenario in scenarios() if scenario.name == "step_recovery_bad"][0]
+    top, _, wanted = run_scenario(case)
+    samples = case.slots - TAIL_SAMPLES
+    residual = residual_power(top, clean_outputs(case, wanted, samples), samples)
+    assert step_recovery(residual, 500, samples) is None
 
 
 def test_delay_step_case_first_blocks_with_and_without_the_tap_shift():
