@@ -51,7 +51,7 @@ endef
 .PHONY: release echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
-.PHONY: worst-paths worst-paths-bad
+.PHONY: worst-paths worst-paths-bad step-recovery-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -67,6 +67,7 @@ help:
 	@echo "  carrier_canceller-cts, -route, -final, -views   clock tree, routing, GDS and the abstract views of each corner"
 	@echo "  echo_canceller-blackbox        synthesis of the top with the partitions as black boxes"
 	@echo "  echo_canceller-bench           the top's bench on the RTL, once for each set of plusargs"
+	@echo "  step-recovery-bad              the bench's step recovery seen to fail on a step that does not recover"
 	@echo "  echo_canceller-place           floorplan, scan chains and placement of the top on the partition's views"
 	@echo "  echo_canceller-cts, -route, -final   clock tree, routing, and the top's DEF, netlist and merged GDS"
 	@echo "  echo_canceller-views           the top's LEF and its slow, typical and fast timing views"
@@ -231,6 +232,25 @@ echo_canceller-bench:
 		grep -q "^BENCH PASS" $(BENCH_BUILD)/run.log || { tail -20 $(BENCH_BUILD)/run.log; exit 1; }; \
 		tail -1 $(BENCH_BUILD)/run.log; \
 	done < $(BENCH_BUILD)/plusargs.txt
+
+# Step recovery figure seen to fail on a case whose residual still falls in the settled window after the step
+# The case's words must all match, so that the recovery measurement alone fails the run.
+STEP_RECOVERY_BAD = $(BUILD)/step_recovery_bad
+
+step-recovery-bad:
+	@mkdir -p $(STEP_RECOVERY_BAD)
+	@printf '%s\n' $(TOP_FILES) $(call bench_words,files) $(BENCH_MODELS) > $(STEP_RECOVERY_BAD)/echo_canceller.f
+	@echo "step-recovery-bad: run +test=step_recovery_bad +seed=2"
+	@$(call simulate,$(STEP_RECOVERY_BAD)/echo_canceller.f,echo_canceller_tb,1,+test=step_recovery_bad +seed=2 +period_ns=8.47) \
+		> $(STEP_RECOVERY_BAD)/run.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(STEP_RECOVERY_BAD)/run.log; then \
+		tail -20 $(STEP_RECOVERY_BAD)/run.log; echo "step-recovery-bad: the bench passed a step that does not recover"; exit 1; fi
+	@grep -q "^BENCH FAIL" $(STEP_RECOVERY_BAD)/run.log \
+		&& grep -q "no recovery after the one-sample step at sample 500$$" $(STEP_RECOVERY_BAD)/run.log \
+		&& grep -q "^\[.*\] 1 bench errors, 0 output mismatches, 0 ring errors, 0 framer errors" $(STEP_RECOVERY_BAD)/run.log \
+		&& ! grep -q "^FIGURE step_recovery_samples" $(STEP_RECOVERY_BAD)/run.log \
+		|| { tail -20 $(STEP_RECOVERY_BAD)/run.log; echo "step-recovery-bad: failed for another reason"; exit 1; }
+	@echo "step-recovery-bad: the bench reports no recovery after the step at sample 500, with every word matching"
 
 # Early sign-off of a level's constraints, on the placed partition or the top's netlist
 EARLY_INPUT_carrier_canceller = $(PARTITION_BUILD)/placed.def

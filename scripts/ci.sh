@@ -37,6 +37,7 @@ step placed-check-bad     make placed-check-bad
 step em-check-bad         make em-check-bad
 step measure-bad          make floorplan-measure-bad
 step delay-path-bad       make delay-path-check-bad
+step step-recovery-bad    make step-recovery-bad
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -968,30 +968,44 @@ module echo_canceller_tb;
         return total;
     endfunction
 
-    // Samples after a step until the residual of a 16-sample block is within 1 dB of the level before it
-    function automatic int step_recovery(input int step, input int limit);
+    // Settled level and recovery after a one-sample step
+    // The settled level is the mean residual over the 512 samples before the next command, which must begin
+    // at least 400 samples after the step. The recovery is the first 16-sample block after the step from which
+    // four blocks in a row, all before that window, lie at most 1 dB above the settled level.
+    localparam int STEP_SETTLED_SAMPLES = 512;
+    localparam int STEP_SETTLING = 400;
+    localparam int STEP_BLOCK = 16;
+    localparam int STEP_BLOCKS_IN_A_ROW = 4;
+    localparam real STEP_LIMIT_RATIO = 1.2589254;
+
+    function automatic int step_recovery(input int step, input int end_sample);
         real settled;
-        real level;
-        int  blocks_before;
-        blocks_before = step >= 128 ? 8 : step / 16;
-        if (blocks_before == 0)
-            return -1;
-        settled = residual_power(step - 16 * blocks_before, 16 * blocks_before) / blocks_before;
-        for (int offset = 0; offset + 16 <= limit; offset += 16) begin
-            level = residual_power(step + offset, 16);
-            if (level <= settled * 1.2589254)
-                return offset;
+        int  window;
+        int  in_a_row;
+        window = end_sample - STEP_SETTLED_SAMPLES;
+        settled = residual_power(window, STEP_SETTLED_SAMPLES) / STEP_SETTLED_SAMPLES;
+        note($sformatf("step at sample %0d: settled level %0.2f dB over samples %0d to %0d", step,
+                       10.0 * $log10(settled / 4.0), window, end_sample - 1));
+        in_a_row = 0;
+        for (int first = step; first + STEP_BLOCK <= window; first += STEP_BLOCK) begin
+            if (residual_power(first, STEP_BLOCK) <= settled * STEP_BLOCK * STEP_LIMIT_RATIO)
+                in_a_row++;
+            else
+                in_a_row = 0;
+            if (in_a_row == STEP_BLOCKS_IN_A_ROW)
+                return first - step - (STEP_BLOCKS_IN_A_ROW - 1) * STEP_BLOCK;
         end
         return -1;
     endfunction
 
     // Delay steps with the recovery measured from the outputs
-    task automatic test_delay_step();
+    task automatic test_delay_step(input string name);
         int step;
-        int limit;
+        int end_sample;
         int recovery;
         int change;
-        run_case("delay_step", PATTERN_RANDOM);
+        bit none;
+        run_case(name, PATTERN_RANDOM);
         collect_direct_commands();
         if (clean_words.size() != expected_words.size()) begin
             fail("clean.hex missing or of the wrong length");
@@ -1002,22 +1016,34 @@ module echo_canceller_tb;
             return;
         end
         figure_step_recovery = -1;
+        none = 1'b0;
         for (int i = 1; i < command_samples.size(); i++) begin
             step = command_samples[i];
             change = command_values[i] - command_values[i - 1];
-            limit = (i + 1 < command_samples.size() ? command_samples[i + 1] : expected_words.size() / 4) - step;
-            recovery = step_recovery(step, limit);
-            note($sformatf("delay step %0d to %0d at sample %0d: recovery %0d samples (-1: none within %0d)",
-                           command_values[i - 1], command_values[i], step, recovery, limit));
-            if (change == 1 || change == -1) begin
-                if (recovery < 0) begin
-                    fail($sformatf("no recovery after the one-sample step at sample %0d", step));
-                    recovery = limit;
-                end
-                if (recovery > figure_step_recovery)
-                    figure_step_recovery = recovery;
+            end_sample = i + 1 < command_samples.size() ? command_samples[i + 1] : expected_words.size() / 4;
+            if (change != 1 && change != -1) begin
+                note($sformatf("delay step %0d to %0d at sample %0d: not a one-sample step, not measured",
+                               command_values[i - 1], command_values[i], step));
+                continue;
             end
+            if (end_sample - STEP_SETTLED_SAMPLES < step + STEP_SETTLING) begin
+                fail($sformatf("the step at sample %0d leaves %0d samples before the next command, fewer than %0d",
+                               step, end_sample - step, STEP_SETTLING + STEP_SETTLED_SAMPLES));
+                none = 1'b1;
+                continue;
+            end
+            recovery = step_recovery(step, end_sample);
+            note($sformatf("delay step %0d to %0d at sample %0d: recovery %0d samples (-1: none before sample %0d)",
+                           command_values[i - 1], command_values[i], step, recovery,
+                           end_sample - STEP_SETTLED_SAMPLES));
+            if (recovery < 0) begin
+                fail($sformatf("no recovery after the one-sample step at sample %0d", step));
+                none = 1'b1;
+            end else if (recovery > figure_step_recovery)
+                figure_step_recovery = recovery;
         end
+        if (none)
+            return;
         if (figure_step_recovery < 0) begin
             fail("the case has no one-sample delay step");
             return;
@@ -2134,20 +2160,21 @@ module echo_canceller_tb;
         #1;
         note($sformatf("test %s, seed %0d, core period %0.3f ns, node %0d", test_name, seed, core_period, ring_node_id));
         case (test_name)
-            "workload":         test_workload();
-            "delay_step":       test_delay_step();
-            "estimator":        test_estimator();
-            "estimator_move":   run_case("estimator_move", PATTERN_RANDOM);
-            "controls":         run_case("controls", PATTERN_RANDOM);
-            "weak_peak":        run_case("weak_peak", PATTERN_RANDOM);
-            "converter_errors": run_case("converter_errors", PATTERN_RANDOM);
-            "clamp_direct":     run_case("clamp_direct", PATTERN_RANDOM);
-            "resets":           test_resets();
-            "ring":             test_ring();
-            "reset_crossing":   test_reset_crossing();
-            "framer_pacing":    test_framer_pacing();
-            "loop_limit":       test_loop_limit();
-            default:            fail({"unknown test ", test_name});
+            "workload":          test_workload();
+            "delay_step":        test_delay_step("delay_step");
+            "step_recovery_bad": test_delay_step("step_recovery_bad");
+            "estimator":         test_estimator();
+            "estimator_move":    run_case("estimator_move", PATTERN_RANDOM);
+            "controls":          run_case("controls", PATTERN_RANDOM);
+            "weak_peak":         run_case("weak_peak", PATTERN_RANDOM);
+            "converter_errors":  run_case("converter_errors", PATTERN_RANDOM);
+            "clamp_direct":      run_case("clamp_direct", PATTERN_RANDOM);
+            "resets":            test_resets();
+            "ring":              test_ring();
+            "reset_crossing":    test_reset_crossing();
+            "framer_pacing":     test_framer_pacing();
+            "loop_limit":        test_loop_limit();
+            default:             fail({"unknown test ", test_name});
         endcase
         if (also_case != "") begin
             reset_origin = $realtime;
