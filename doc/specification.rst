@@ -504,6 +504,18 @@ The figure ``step_recovery_samples`` is the number of carrier samples after
 a one-sample delay step until the echo residual is again within 1 dB of its
 settled level. The limit is 200.
 
+The echo residual of a sample is \|e[n] - d0[n]\|\ :sup:`2` summed over the
+four carriers, with d0[n] as under echo suppression below. Its settled level
+is the level at which it settles with the new delay: the mean residual over
+the 512 samples before the next delay command, or before the end of the
+stream, which must begin at least 400 samples after the step. From the step
+on, the residual is averaged in blocks of 16 samples. The recovery is the
+start of the first block from which four blocks in a row, all before the
+settled window, lie at most 1 dB above the settled level. A block below the
+settled level counts as recovered, because the residual there is lower than
+it will stay. A step without such a block has no recovery and misses the
+limit.
+
 The limit holds for ``mu_shift`` from 0 to 5, which include the reset value
 4, and you should not set ``mu_shift`` above 5 while steps must recover
 within it. The channel filter spreads the echo over about +-5 samples, so

@@ -25,7 +25,8 @@ Runs and the review findings
    * - ``workload``
      - four carriers with echo, exact outputs, ``cycles_per_sample``, R4, S1
    * - ``delay_step``
-     - steps of +1, -1, +5 and past the range, ``step_recovery_samples``, R3
+     - steps of +1, -1, +5 and past the range, ``step_recovery_samples``
+       against the level settled after each one-sample step, R3
    * - ``estimator``
      - acquisition, confirmation and tracking at a fractional delay,
        ``delay_apply_cycles``, R12, S1, S2, F1
@@ -245,7 +246,7 @@ regenerated ``loop_limit``, the only case that changed.
      - 5.86 dB
      - model test
    * - ``delay_step`` before its first step (samples 300 to 499)
-     - 5.80 dB
+     - 6.00 dB
      - ``python3 -m model.measure_suppression``
    * - eight seeds of each, least window
      - 17.45 dB at 135 us, 16.45 dB at 123.6875 samples, 4.84 dB for the
@@ -259,11 +260,11 @@ regenerated ``loop_limit``, the only case that changed.
      - 16.57 dB (tap 4.25) to 19.07 dB (tap 3.5), 18.63 dB at 135 us
      - ``python3 -m model.measure_suppression``
 
-The survey (``THREADS=3 python3 -m model.measure_suppression``, 31 s) also
-runs ``delay_step`` with eight seeds. That case steps D 200 samples apart,
-so it has no window of 512 settled samples and is not held to the figure.
-Before its first step it gives 5.57 to 6.83 dB, in line with the
-``workload``. The survey also fits 8 taps at each stream's D to its echo
+The survey (``THREADS=3 python3 -m model.measure_suppression``, 41 s) also
+runs ``delay_step`` with eight seeds. That case is not held to the figure,
+because it is made for the step recovery and its last two commands are only
+200 samples apart. Before its first step it gives 4.82 to 6.46 dB, in line
+with the ``workload``. The survey also fits 8 taps at each stream's D to its echo
 over the last window by least squares. The fit leaves the echo 19.84 dB
 down at 135 us, 17.3 dB with the peak on tap 4.31 and 33.4 dB in the
 ``workload``, so the adaptation loses about 2 dB to the fit where the pilot
@@ -443,13 +444,21 @@ Known gaps
   ``slot_period`` assertion. The interface description allows the realign
   only before the stream starts (design review F2), and the two filter
   mutants above survive for this reason.
-- The model's test of the ``delay_step`` case wants four 16-sample blocks in
-  a row within 1 dB after the step at sample 500. It passes on the committed
-  case, with little margin. The case's residual, 5 dB under the echo, swings
-  by about 1 dB from block to block. With the moved pilot and before the
-  channel filter the test failed on this case, and over 12 seeds its bound
-  of 16 samples failed for 5 with either pilot. The bench's figure, the
-  first block within 1 dB, reads 0.
+- The ``delay_step`` case steps D by +1 at sample 500 and by -1 at sample
+  1,500, so that the residual settles before the next command. The bench
+  and the case generator measure ``step_recovery_samples`` as the
+  specification defines it, against the mean residual of the 512 samples
+  before the next command. Both give 0 for either step, with settled levels
+  of 59.21 dB and 59.71 dB. The model's test wants at most 16 samples after
+  the step of +1, and more than 200 without the tap shift, where the case
+  gives 224, so that bound has little margin. The case's residual, 5 dB under
+  the echo, swings by about 1 dB from block to block, and the 64 samples
+  before the step of -1 lie 1.93 dB under the level after it.
+- ``make step-recovery-bad`` runs the bench on the case
+  ``step_recovery_bad``, the ``delay_step`` stream to 912 samples after its
+  first step with the taps cleared and ``mu_shift`` 7 at the step. Every
+  word matches, and the run must fail with no recovery after the step at
+  sample 500, because the residual is still falling in the settled window.
 - ``step_recovery_samples`` misses its limit of 200 at ``mu_shift`` 6 to 15
   when the white pilot dominates the reference. Run ``step-recovery``
   measured 272 samples at 6, 544 at 7, 1,072 at 8 and 2,096 at 9. Settings
@@ -457,11 +466,13 @@ Known gaps
   specification limits the setting to 0 to 5, and no RTL change was made
   after freeze. The traffic of the ``delay_step`` case recovers at once at
   every setting from 0 to 8.
-- The bench's ``step_recovery_samples`` compares the residual with its level
-  before the step, which the step of +1 in ``delay_step`` lowers. The
-  specification's settled level is the one with the new delay, and only the
-  model's test and run ``step-recovery`` measure against it. The model's
-  test takes about 100 s on three processes.
+- Traffic dominates the residual of ``delay_step``, so the bench's figure
+  does not see the slower recovery of a step with the pilot alone (64 samples
+  at the reset ``mu_shift`` of 4, 128 at 5). Only the model's test and run
+  ``step-recovery`` measure that condition. Run ``step-recovery`` takes the
+  settled level block by block from the same stream held at the new delay,
+  averaged over 32 seeds, and applies the same rule of four blocks in a row.
+  The model's test takes about 100 s on three processes.
 - No run uses 16 taps, so the schedule's claim that 16 taps fit (design
   review C2) rests on the schedule alone.
 - In the partition's sign-off the comparison of the routed netlist with the

@@ -333,3 +333,14 @@ the work, partition before top.
      - not run
      - 
      - ``flat-timing.rst``
+   * - step-settled
+     - top, RTL
+     - design and bench of the sign-off with step recovery against the level settled after each step:
+       bench_step_recovery_samples 0, delay_step run 3.8 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``doc/verification.rst``
