@@ -98,6 +98,8 @@ help:
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  release                        make signoff with the sign-off's release bars at both levels"
 	@echo "  echo_canceller-drc-whole-deck  the top's DRC with the kit's extra rules on, in its own output folder"
+	@echo "  eco-changes                    release 1.1 change list from the release's netlist to the patched one, checked"
+	@echo "  eco-changes-bad                the change list check seen to fail on a copy with two connections swapped"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
 	@echo "A stage runs again only when the contents of its inputs change. Tools use $(THREADS) threads."
@@ -557,3 +559,43 @@ include tools/simulation_checks.mk
 
 # Release 1.1 sources and synthesis
 include tools/eco.mk
+
+# Release 1.1 change list from the release's synthesized top to the patched one
+# The change list is found by function, because the two syntheses name their logic differently. The script applies
+# it to the release's netlist, writes the edited netlist and compares it with the patched one at every sink.
+ECO_CHANGES = $(BUILD)/eco/changes
+ECO_CHANGES_BAD = $(BUILD)/eco/changes_bad
+ECO_RELEASE_NETLIST = $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v
+ECO_PATCHED_NETLIST = $(ECO_SYNTH)/echo_canceller.v
+ECO_MACRO_LIBRARIES = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) \
+	$(PARTITION_BUILD)/views/carrier_canceller_slow.lib
+eco_changes = python3 scripts/eco_changes.py --release $(ECO_RELEASE_NETLIST) --patched $(ECO_PATCHED_NETLIST) \
+	--liberty $(CELL_LIBRARY) $(foreach file,$(ECO_MACRO_LIBRARIES),--macro-liberty $(file))
+
+.PHONY: eco-changes eco-changes-bad
+
+eco-changes: $(BUILD)/eco/changes.json
+
+$(BUILD)/eco/changes.key: echo_canceller-synth eco-synth FORCE
+	$(call key,$@,eco-changes,$(ECO_RELEASE_NETLIST) $(ECO_PATCHED_NETLIST) $(CELL_LIBRARY) $(ECO_MACRO_LIBRARIES) \
+		scripts/eco_changes.py)
+
+$(BUILD)/eco/changes.json: $(BUILD)/eco/changes.key
+	rm -rf $(ECO_CHANGES)
+	mkdir -p $(ECO_CHANGES)
+	$(eco_changes) --changes $(ECO_CHANGES)/changes.json --edited $(ECO_CHANGES)/echo_canceller_eco.v \
+		> $(ECO_CHANGES)/changes.log 2>&1 || { tail -n 40 $(ECO_CHANGES)/changes.log; exit 1; }
+	@grep -E '^(sinks|cells|matches|check):' $(ECO_CHANGES)/changes.log
+	cp $(ECO_CHANGES)/changes.json $@
+
+# Change list check on a copy with two connections swapped, which it must reject at the sinks
+eco-changes-bad: $(BUILD)/eco/changes.json
+	rm -rf $(ECO_CHANGES_BAD)
+	mkdir -p $(ECO_CHANGES_BAD)
+	@if $(eco_changes) --changes $(BUILD)/eco/changes.json --swap $(ECO_CHANGES_BAD)/changes.json \
+		--edited $(ECO_CHANGES_BAD)/echo_canceller_eco.v > $(ECO_CHANGES_BAD)/changes.log 2>&1; then \
+		cat $(ECO_CHANGES_BAD)/changes.log; echo "eco-changes-bad: the swapped change list passed"; exit 1; fi
+	@grep -E '^changes: swapped|^check: ' $(ECO_CHANGES_BAD)/changes.log | head -n 6
+	@grep -q '^check: FAIL' $(ECO_CHANGES_BAD)/changes.log \
+		|| { tail -n 20 $(ECO_CHANGES_BAD)/changes.log; echo "eco-changes-bad: the check failed for another reason"; exit 1; }
+	@echo "eco-changes-bad: the check rejects the swapped change list"
