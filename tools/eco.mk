@@ -49,3 +49,41 @@ $(ECO_SYNTH)/echo_canceller.v: $(ECO_BUILD)/synth.key
 	    $(ECHO_CANCELLER_PARTITION_VIEWS) $(ECO_TOP_FILES) \
 	    > $(ECO_SYNTH)/synthesis.log 2>&1 || { tail -n 40 $(ECO_SYNTH)/synthesis.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001|^(cells|registers|area|worst slack|total negative slack) ' $(ECO_SYNTH)/synthesis.log
+
+# Proof of the edited release netlist against the patched netlist
+# Both are netlists of the same cells, so the registers are paired by name and compared from the first frame.
+# The checker runs in the real folder of the release 1.1 build, with both netlists one folder below it.
+# $(call eco_equivalence_job,EDITED_DIR,LIBRARIES)
+ECO_CHECK_THREADS ?= 4
+define eco_equivalence_job
+input_paths: ['synth/echo_canceller.v', '$(1)/echo_canceller_eco.v']
+verilog_design1_top: 'echo_canceller'
+verilog_design2_top: 'echo_canceller'
+liberty_files: [$(subst $(space),$(comma)$(space),$(foreach file,$(2),'$(abspath $(file))'))]
+registers: paired
+clock: ['core_clk', 'ring_clk']
+control_rule: off
+threads: $(ECO_CHECK_THREADS)
+budget_wall_s: 1800
+endef
+eco_equivalence = $(file >$(ECO_BUILD)/$(1)/equivalence.yaml,$(call eco_equivalence_job,$(1),$(2))) \
+	cd $(realpath $(ECO_BUILD)) && $(EQCHECK) --config $(1)/equivalence.yaml
+ECO_CHECK_LIBRARIES = $(ECHO_CANCELLER_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(ECHO_CANCELLER_SRAMS),$(ECHO_CANCELLER_SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) \
+	$(ECHO_CANCELLER_PARTITION)/carrier_canceller_slow.lib
+
+.PHONY: eco-changes-equivalence eco-changes-equivalence-bad
+
+eco-changes-equivalence: eco-changes
+	$(call eco_equivalence,changes,$(ECO_CHECK_LIBRARIES)) > $(abspath $(ECO_BUILD))/changes/equivalence.log 2>&1 \
+		|| { tail -n 20 $(abspath $(ECO_BUILD))/changes/equivalence.log; exit 1; }
+	@grep 'Verdict' $(ECO_BUILD)/changes/equivalence.log
+
+# The same proof on the edited netlist of eco-changes-bad, which must end as not equivalent (exit 1)
+eco-changes-equivalence-bad: eco-changes-bad
+	@$(call eco_equivalence,changes_bad,$(ECO_CHECK_LIBRARIES)) > $(abspath $(ECO_BUILD))/changes_bad/equivalence.log 2>&1; \
+		status=$$?; grep 'Verdict' $(abspath $(ECO_BUILD))/changes_bad/equivalence.log; \
+		if [ $$status -ne 1 ]; then echo "eco-changes-equivalence-bad: exit $$status, not 1"; exit 1; fi
+	@grep -q 'NOT-EQUIVALENT' $(ECO_BUILD)/changes_bad/equivalence.log \
+		|| { echo "eco-changes-equivalence-bad: no verdict of a difference"; exit 1; }
+	@echo "eco-changes-equivalence-bad: the proof finds the swapped connections"
