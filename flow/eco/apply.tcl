@@ -80,7 +80,8 @@ proc stored_name {name} {
 
 # Create the new nets
 set touched {}
-foreach name [dict get $changes new_nets] {
+foreach entry [dict get $changes new_nets] {
+    set name [dict get $entry name]
     if {[$block findNet $name] ne "NULL"} { error "apply.tcl: net $name exists already" }
     odb::dbNet_create $block [stored_name $name]
 }
@@ -151,7 +152,11 @@ proc remove_cell {block inst touched_name} {
 set removed 0
 foreach name [dict get $changes removed] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "apply.tcl: no cell $name to remove" }
+    if {$inst eq "NULL"} {
+        # The layout takes out the synthesized buffers ahead of placement, so the sweep finds what stands for them.
+        puts "apply.tcl: $name is not in the layout; the sweep removes what the layout put in its place"
+        continue
+    }
     remove_cell $block $inst touched
     incr removed
 }
@@ -193,25 +198,23 @@ if {[llength $kept] != [llength $added]} {
 set added $kept
 
 # Start each new cell next to the cells that it joins
-proc neighbours_centre {block inst} {
+# Only nets of a few pins pull: a clock, a reset or a wide select would draw every new cell to its centre. Cells
+# that join only other new cells wait for them, and a few rounds then bring each cell to the centre of its
+# neighbours' places.
+set pulling_pins 16
+proc neighbours_centre {block inst pulling_pins} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} { continue }
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} || [$net getSigType] eq "CLOCK"} { continue }
+        if {[llength [$net getITerms]] > $pulling_pins} { continue }
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} { continue }
             lassign [$neighbour getLocation] x y
             lappend xs $x
             lappend ys $y
-        }
-        foreach bterm [$net getBTerms] {
-            foreach pin [$bterm getBPins] {
-                set box [$pin getBBox]
-                lappend xs [$box xMin]
-                lappend ys [$box yMin]
-            }
         }
     }
     if {![llength $xs]} { return {} }
@@ -221,32 +224,52 @@ set waiting $added
 while {[llength $waiting]} {
     set later {}
     foreach inst $waiting {
-        set centre [neighbours_centre $block $inst]
+        set centre [neighbours_centre $block $inst $pulling_pins]
         if {$centre eq {}} { lappend later $inst; continue }
         $inst setLocation {*}$centre
         $inst setPlacementStatus PLACED
     }
-    if {[llength $later] == [llength $waiting]} { error "apply.tcl: [llength $later] new cells join no placed cell" }
+    if {[llength $later] == [llength $waiting]} {
+        # Cells that join only wide nets start at the centre of all their neighbours
+        set pulling_pins 1000000
+    }
     set waiting $later
+}
+for {set round 0} {$round < 10} {incr round} {
+    foreach inst $added {
+        set centre [neighbours_centre $block $inst 16]
+        if {$centre ne {}} { $inst setLocation {*}$centre }
+    }
 }
 
 # Join each new input to the nearest branch of a buffered release net
-# The clock trees, the reset trees and the repairs split a net of the synthesized netlist into buffered branches.
-# A new input takes the branch whose loads lie nearest, as a release cell in its place would.
+# The clock trees, the reset trees and the repairs split a net of the synthesized netlist into branches of buffers
+# and inverter pairs. A new input takes the branch of the net's own polarity whose loads lie nearest, as a release
+# cell in its place would.
+proc repeater {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} { return 0 }
+    if {[string match sg13g2_inv_* $master]} { return 1 }
+    return -1
+}
 proc branches {net} {
     set found [list $net]
-    set queue [list $net]
+    set queue [list $net 0]
+    set seen [dict create [$net getName] 1]
     while {[llength $queue]} {
-        set queue [lassign $queue current]
+        set queue [lassign $queue current parity]
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} { continue }
             set inst [$iterm getInst]
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+            set inverts [repeater $inst]
+            if {$inverts < 0} { continue }
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found [$output getNet]
-                    lappend queue [$output getNet]
-                }
+                set branch [$output getNet]
+                if {![$output isOutputSignal] || $branch eq "NULL" || [dict exists $seen [$branch getName]]} { continue }
+                dict set seen [$branch getName] 1
+                set branch_parity [expr {$parity ^ $inverts}]
+                if {!$branch_parity} { lappend found $branch }
+                lappend queue $branch $branch_parity
             }
         }
     }
@@ -256,7 +279,7 @@ proc load_distance {net inst x y} {
     set best {}
     foreach iterm [$net getITerms] {
         set load [$iterm getInst]
-        if {$load eq $inst || ![$iterm isInputSignal] || [string match sg13g2_buf_* [[$load getMaster] getName]]} { continue }
+        if {$load eq $inst || ![$iterm isInputSignal] || [repeater $load] >= 0} { continue }
         lassign [$load getLocation] load_x load_y
         set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
         if {$best eq {} || $distance < $best} { set best $distance }
@@ -298,7 +321,9 @@ puts "apply.tcl: follow_edits: $result"
 global_route -end_incremental
 
 # Give the release's cells back their statuses and fill the sites left free
-foreach {inst status} $held { $inst setPlacementStatus $status }
+foreach {inst status} $held {
+    if {![catch {$inst getName}]} { $inst setPlacementStatus $status }
+}
 foreach inst $added {
     lassign [$inst getLocation] x y
     puts "apply.tcl: placed [$inst getName] ([[$inst getMaster] getName]) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
