@@ -86,6 +86,10 @@ equivalence_placed = $(GATESYN) ref --top $(2) $(foreach file,$(4),--lib $(file)
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4)
 
+# Log line of a failed assertion, as a grep pattern
+# $(call assertion_failure,FILE,LINE)
+assertion_failure = $(1):$(2): \[ProcAssertFail\]
+
 # Abstract of a placed partition, one corner a session
 # $(call write_abstract,CORNER,ODB,SDC,LIBRARIES,DIR,LOG)
 write_abstract = ABSTRACT_CORNER=$(1) ABSTRACT_ODB=$(abspath $(2)) ABSTRACT_SDC=$(abspath $(3)) \
