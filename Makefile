@@ -98,6 +98,8 @@ help:
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  release                        make signoff with the sign-off's release bars at both levels"
 	@echo "  echo_canceller-drc-whole-deck  the top's DRC with the kit's extra rules on, in its own output folder"
+	@echo "  eco-bench                      release 1.1's bench runs on the patched RTL, each within 40 s"
+	@echo "  eco-bench-release              the F2 runs of release 1.1's bench seen to fail on release 1.0's RTL"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
 	@echo "A stage runs again only when the contents of its inputs change. Tools use $(THREADS) threads."
@@ -557,3 +559,64 @@ include tools/simulation_checks.mk
 
 # Release 1.1 sources and synthesis
 include tools/eco.mk
+
+# Release 1.1 bench: the patched bench on the patched RTL, and its F2 runs on release 1.0's RTL
+# The runs read their cases from the patched copy, where the model writes the release's new case.
+ECO_DESIGN = designs/echo_canceller_eco.json
+ECO_BENCH = $(ECO_BUILD)/bench
+ECO_CASES = $(ECO_SOURCES)/tests/cases
+ECO_NEW_CASES = realign_pause
+ECO_BENCH_MODELS = $(ECO_SOURCES)/tb/sg13g2_slgcp_1.sv $(filter-out tb/%,$(BENCH_MODELS))
+ECO_F2_RUNS = +test=realign_pause +seed=5,+test=realign_cycles +seed=10
+ECO_RUN_SECONDS = 40
+eco_words = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(ECO_DESIGN) $(1))
+
+.PHONY: eco-cases eco-bench eco-bench-release
+
+eco-cases: $(ECO_CASES)/realign_pause/counts.hex
+
+$(ECO_CASES)/realign_pause/counts.hex: $(ECO_SOURCES)/applied
+	cd $(ECO_SOURCES) && CASES_DIR=$(abspath $(ECO_CASES)) python3 -m model.generate_cases $(ECO_NEW_CASES) \
+		> $(abspath $(ECO_BUILD))/cases.log 2>&1 || { tail -20 $(ECO_BUILD)/cases.log; exit 1; }
+	@grep "^case " $(ECO_BUILD)/cases.log
+
+# Each run must pass and stay within its time
+eco-bench: eco-cases
+	@mkdir -p $(ECO_BENCH)
+	@printf '%s\n' $(call design_files,$(ECO_DESIGN)) $(call eco_words,files) $(ECO_BENCH_MODELS) > $(ECO_BENCH)/patched.f
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN) \
+		> $(ECO_BENCH)/plusargs.txt
+	@run=0; while read -r plusargs; do \
+		run=$$((run + 1)); echo "eco-bench: run $$plusargs"; \
+		start=$$(date +%s.%N); \
+		$(call simulate,$(ECO_BENCH)/patched.f,echo_canceller_tb,1,$$plusargs +period_ns=8.47) \
+			> $(ECO_BENCH)/run$$run.log 2>&1 || { tail -20 $(ECO_BUILD)/bench/run$$run.log; exit 1; }; \
+		seconds=$$(printf "%.1f" $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+		grep -q "^BENCH PASS" $(ECO_BENCH)/run$$run.log || { tail -20 $(ECO_BENCH)/run$$run.log; exit 1; }; \
+		echo "eco-bench: $$(tail -1 $(ECO_BENCH)/run$$run.log) in $$seconds s, log run$$run.log"; \
+		if [ $$(echo "$$seconds > $(ECO_RUN_SECONDS)" | bc) = 1 ]; then echo "eco-bench: run over $(ECO_RUN_SECONDS) s"; exit 1; fi; \
+	done < $(ECO_BENCH)/plusargs.txt
+
+# Release 1.0 stretches a partition slot at these realigns: each run must fail, on the canceller core's slot
+# length assertion in every partition.
+eco-bench-release: eco-cases
+	@mkdir -p $(ECO_BENCH)
+	@printf '%s\n' $(TOP_FILES) $(call eco_words,files) $(ECO_BENCH_MODELS) > $(ECO_BENCH)/release.f
+	@line=$$(grep -n 'assert property (slot_period)' rtl/canceller_core.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "eco-bench-release: no slot_period assertion in rtl/canceller_core.sv"; exit 1; }; \
+	echo '$(ECO_F2_RUNS)' | tr ',' '\n' > $(ECO_BENCH)/release_plusargs.txt; \
+	run=0; while read -r plusargs; do \
+		run=$$((run + 1)); log=$(ECO_BENCH)/release$$run.log; \
+		echo "eco-bench-release: run $$plusargs on release 1.0"; \
+		if $(call simulate,$(ECO_BENCH)/release.f,echo_canceller_tb,1,$$plusargs +cases=$(ECO_CASES) +period_ns=8.47) \
+			> $$log 2>&1 && grep -q "^BENCH PASS" $$log; then \
+			echo "eco-bench-release: the run passed on release 1.0"; exit 1; fi; \
+		for partition in 0 1 2 3; do \
+			grep -A1 -E "$(call assertion_failure,rtl/canceller_core.sv,$$line)" $$log \
+				| grep -q "dut.u_partition$$partition.u_core" || \
+				{ tail -20 $$log; echo "eco-bench-release: no slot length failure in partition $$partition"; exit 1; }; \
+		done; \
+		echo "eco-bench-release: fails as expected, $$(grep -c -E "$(call assertion_failure,rtl/canceller_core.sv,$$line)" $$log) slot length assertion failures, first at:"; \
+		grep -m1 -A1 -E "$(call assertion_failure,rtl/canceller_core.sv,$$line)" $$log | tail -1; \
+		grep -E "^(BENCH|\[.*\] [0-9]+ bench errors)" $$log; \
+	done < $(ECO_BENCH)/release_plusargs.txt

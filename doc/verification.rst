@@ -388,6 +388,135 @@ of ``estimator`` print the same 10 from all four starting states of the
 synthesized and the routed netlist, but the sign-off report records the
 figure from the RTL bench only.
 
+Release 1.1 realign runs
+------------------------
+
+Release 1.1 is built from a patched copy of the released sources
+(``make eco-sources``). The model's patch judges a realign at the end of the
+slot in which it takes effect, on ``conv_valid`` at the pins in cycle 14, and
+sets status bit 5 when it is refused. The slot timer and every framer word are
+the same with or without the command. The bench's patch adds three tests, which
+run after existing runs with ``+also`` because the sign-off allows 12 runs. The
+model writes the ``realign_pause`` case in the patched copy (``make
+eco-cases``), so the case is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks
+   * - ``+test=converter_errors +seed=5 +also=realign_pause``
+     - design review F2: a realign in setup before the stream, one in top
+       slot 100 with ``conv_valid`` then paused for 45 cycles from slot 100's
+       cycle 14, so that the stream resumes in the odd cycles, bit 5 cleared
+       in slot 140 and a realign in slot 160
+     - every framer word and the reads of ``realign_pause`` exactly (status
+       0x33), then bit 5 cleared by writing 1 and ``control`` reading 0x03
+   * - ``+test=framer_pacing +seed=10 +also=realign_cycles``
+     - after a core reset each time, a realign aimed at every cycle of top
+       slot 3 and a few on either side, with the sample of slot 3's cycle 14
+       missing, with no sample missing, and with cycle 12's sample missing
+     - bit 5 set for exactly 16 aims in a row and for no other, then clear in
+       all 16 cycles without a pause and with cycle 12's sample missing; the
+       missing count is that of the pause and no sample is out of phase, so
+       the timer never moved
+   * - ``+test=ring +seed=8 +also=realign_resets``
+     - a realign 4, 16 and 64 cycles before the stream, one cut by a core
+       reset before its slot ends, one in the first ring cycle after a core
+       reset and after a ring reset, and a ring reset in each ring cycle from
+       2 before to 8 after the realign's packet start, with ``conv_valid``
+       paused over every slot end that the write can reach
+     - bit 5 clear before the stream, after the core reset and for a write
+       that was not performed; set exactly when ``control`` shows the write's
+       bits 1:0, and never for a write answered as busy
+
+The cycle in which a register write lands is not visible at the ports, and
+the bridge's own latency is known to about two cycles. ``realign_cycles``
+therefore sends every write with its byte 2 edge at one phase of the core
+clock, chosen 0.45 ns away from every core edge for the ring edges of the
+packet, so that every write lands the same number of cycles after that edge.
+It moves the stream by one cycle from one write to the next. The specification's rule
+then refuses exactly 16 consecutive aims, and the first of them gives the
+landing (one cycle later than the bridge calibration's estimate, within the
+allowed two). The other end of the window and the runs without a pause check
+the rule at every cycle of the slot.
+
+``make eco-bench`` ran all 12 runs of the design description of release 1.1
+on the patched RTL with the simulator, 4 threads, and every run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``workload``
+     - BENCH PASS
+     - 5.3 s
+   * - ``delay_step``
+     - BENCH PASS
+     - 3.7 s
+   * - ``estimator``, ``loop_limit``
+     - BENCH PASS
+     - 7.5 s
+   * - ``weak_peak``, ``full_scale_tone``
+     - BENCH PASS
+     - 7.3 s
+   * - ``converter_errors``, ``realign_pause``
+     - BENCH PASS, 30,643 cycles
+     - 7.5 s
+   * - ``clamp_direct``, ``adjacent_carrier``
+     - BENCH PASS
+     - 4.6 s
+   * - ``resets``
+     - BENCH PASS
+     - 3.8 s
+   * - ``ring``, ``realign_resets``
+     - BENCH PASS
+     - 4.1 s
+   * - ``reset_crossing``
+     - BENCH PASS
+     - 4.7 s
+   * - ``framer_pacing``, ``realign_cycles``
+     - BENCH PASS, 42,023 cycles
+     - 6.2 s
+   * - ``estimator_move``
+     - BENCH PASS
+     - 7.9 s
+   * - ``controls``
+     - BENCH PASS
+     - 3.7 s
+
+Key lines of the new parts::
+
+    realign_cycles: refused for aims -1 to 14 (16 of 22), so writes land 1 cycles from the estimate
+    ring reset 4 ring cycles after a realign's start: write reply lost, control 01, realign not refused
+    ring reset 5 ring cycles after a realign's start: write performed, control 02, realign refused
+    realign_resets: realign cut by a core reset, not refused after it
+
+``make eco-bench-release`` runs ``realign_pause`` (seed 5) and
+``realign_cycles`` (seed 10) of the patched bench on release 1.0's RTL, and
+passes only if each run fails with the canceller core's ``slot_period``
+assertion in all four partitions. Both failed that way::
+
+    realign_pause: 16 slot length assertion failures, first at 27,946,765 ps in u_partition0.u_core
+      4 bench errors, 804 output mismatches; BENCH FAIL
+    realign_cycles: 128 slot length assertion failures, first at 18,028,395 ps in u_partition0.u_core
+      46 bench errors (missing count 00 where 01 is due, bit 5 never set); BENCH FAIL
+
+The same target run against the patched RTL stops with "the run passed on
+release 1.0", so it can fail. On release 1.0 ``realign_resets`` fails as well,
+on bit 5 reading 0 for performed writes and on the missing count. The model's
+tests, with a new one of the realign (refused only with cycle 14's sample
+missing, framer words unchanged, cleared by writing 1, dropped before the
+stream), passed in the patched copy.
+
+Not checked here: the 40-second total of all runs under the sign-off's own
+simulator, because the sign-off of release 1.1 was not run. The first write
+after a ring reset is always lost on the ring in these runs, so the bench
+never sees a realign performed in that cycle.
+
 Known gaps
 ----------
 
