@@ -51,7 +51,7 @@ endef
 .PHONY: release echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
-.PHONY: worst-paths worst-paths-bad
+.PHONY: worst-paths worst-paths-bad step-recovery-bad eco-signoff eco-handoff eco-handoff-files
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -67,6 +67,7 @@ help:
 	@echo "  carrier_canceller-cts, -route, -final, -views   clock tree, routing, GDS and the abstract views of each corner"
 	@echo "  echo_canceller-blackbox        synthesis of the top with the partitions as black boxes"
 	@echo "  echo_canceller-bench           the top's bench on the RTL, once for each set of plusargs"
+	@echo "  step-recovery-bad              the bench's step recovery seen to fail on a step that does not recover"
 	@echo "  echo_canceller-place           floorplan, scan chains and placement of the top on the partition's views"
 	@echo "  echo_canceller-cts, -route, -final   clock tree, routing, and the top's DEF, netlist and merged GDS"
 	@echo "  echo_canceller-views           the top's LEF and its slow, typical and fast timing views"
@@ -234,6 +235,25 @@ echo_canceller-bench:
 		tail -1 $(BENCH_BUILD)/run.log; \
 	done < $(BENCH_BUILD)/plusargs.txt
 
+# Step recovery figure seen to fail on a case whose residual still falls in the settled window after the step
+# The case's words must all match, so that the recovery measurement alone fails the run.
+STEP_RECOVERY_BAD = $(BUILD)/step_recovery_bad
+
+step-recovery-bad:
+	@mkdir -p $(STEP_RECOVERY_BAD)
+	@printf '%s\n' $(TOP_FILES) $(call bench_words,files) $(BENCH_MODELS) > $(STEP_RECOVERY_BAD)/echo_canceller.f
+	@echo "step-recovery-bad: run +test=step_recovery_bad +seed=2"
+	@$(call simulate,$(STEP_RECOVERY_BAD)/echo_canceller.f,echo_canceller_tb,1,+test=step_recovery_bad +seed=2 +period_ns=8.47) \
+		> $(STEP_RECOVERY_BAD)/run.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(STEP_RECOVERY_BAD)/run.log; then \
+		tail -20 $(STEP_RECOVERY_BAD)/run.log; echo "step-recovery-bad: the bench passed a step that does not recover"; exit 1; fi
+	@grep -q "^BENCH FAIL" $(STEP_RECOVERY_BAD)/run.log \
+		&& grep -q "no recovery after the one-sample step at sample 500$$" $(STEP_RECOVERY_BAD)/run.log \
+		&& grep -q "^\[.*\] 1 bench errors, 0 output mismatches, 0 ring errors, 0 framer errors" $(STEP_RECOVERY_BAD)/run.log \
+		&& ! grep -q "^FIGURE step_recovery_samples" $(STEP_RECOVERY_BAD)/run.log \
+		|| { tail -20 $(STEP_RECOVERY_BAD)/run.log; echo "step-recovery-bad: failed for another reason"; exit 1; }
+	@echo "step-recovery-bad: the bench reports no recovery after the step at sample 500, with every word matching"
+
 # Early sign-off of a level's constraints, on the placed partition or the top's netlist
 EARLY_INPUT_carrier_canceller = $(PARTITION_BUILD)/placed.def
 EARLY_INPUT_echo_canceller = $(TOP_SYNTH)/echo_canceller.v
@@ -389,7 +409,26 @@ handoff: carrier_canceller-views echo_canceller-views echo_canceller-pin-map
 	cp $(PIN_MAP).rst $(HANDOFF)/echo_canceller/echo_canceller_pins.rst
 	@$(call check_standalone,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 		$(HANDOFF)/$(level)/$(call handoff_sdc_$(mode),$(level)))))
+	$(MAKE) --no-print-directory eco-handoff
 	@for file in $(HANDOFF)/*/*; do echo "handoff: $$file $$(wc -c < $$file) bytes"; done
+
+# Release 1.1's top beside the release's, in $(HANDOFF)/release_1.1
+# Its hand-off SDCs take the clock arrivals measured on its own layout. Its pins are those of the release, which the
+# frozen check of its sign-off compares, so the release's pin map stands for it.
+ECO_HANDOFF_LEVEL = HANDOFF_CONSTRAINTS=$(ECO_BUILD)/handoff_sdc HANDOFF_LEVELS=echo_canceller \
+	HANDOFF_ODB_echo_canceller=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF_echo_canceller=$(ECO_TOP)/spef/CORNER.spef \
+	HANDOFF_NETLIST_echo_canceller=$(ECO_TOP)/final.v
+
+eco-handoff: eco-views
+	$(MAKE) --no-print-directory handoff-sdc-timing $(ECO_HANDOFF_LEVEL)
+	rm -rf $(HANDOFF)/release_1.1
+	$(MAKE) --no-print-directory eco-handoff-files $(ECO_HANDOFF_LEVEL) HANDOFF=$(HANDOFF)/release_1.1
+
+eco-handoff-files:
+	$(call hand_off,echo_canceller,$(ECO_TOP),$(ECO_TOP)/views,$(ECO_TOP)/final.spef)
+	cp $(PIN_MAP).csv $(HANDOFF)/echo_canceller/echo_canceller_pins.csv
+	cp $(PIN_MAP).rst $(HANDOFF)/echo_canceller/echo_canceller_pins.rst
+	@$(call check_standalone,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/echo_canceller/$(call handoff_sdc_$(mode),echo_canceller)))
 
 # Standalone check seen to fail on copies of the partition's hand-off SDC, each with one line of tests/cases/handoff_sdc_bad
 HANDOFF_BAD = $(BUILD)/handoff_sdc_bad
@@ -517,13 +556,26 @@ worst-paths-bad:
 # SIGNOFF_OPTIONS passes options to both runs, such as --record.
 SIGNOFF_OPTIONS ?=
 
-signoff: carrier_canceller-views echo_canceller-flat-timing handoff
+signoff: carrier_canceller-views echo_canceller-flat-timing eco-flat-timing handoff
 	$(MAKE) --no-print-directory scan-shift-check control-x-check
 	signoff run signoff/carrier_canceller.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/carrier_canceller/signoff
 	signoff run signoff/echo_canceller.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/echo_canceller/signoff
 	$(MAKE) --no-print-directory em-check LEVEL=carrier_canceller
 	$(MAKE) --no-print-directory em-check LEVEL=echo_canceller
 	$(MAKE) --no-print-directory floorplan-measure delay-path-check
+	$(MAKE) --no-print-directory eco-signoff
+
+# Release 1.1's top: its simulation checks, its whole sign-off and the project's own checks on its layout
+# The partition's sign-off report, which its levels check reads, comes from the run above.
+ECO_SIGNOFF = $(ECO_BUILD)/signoff
+
+eco-signoff: eco-flat-timing
+	$(MAKE) --no-print-directory scan-shift-check control-x-check SIMULATION_TOP_NETLIST=$(ECO_TOP)/final.v \
+		SIMULATION_BUILD=$(ECO_BUILD)/simulation_checks
+	signoff run signoff/echo_canceller_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory em-check LEVEL=echo_canceller EM_IR=$(ECO_SIGNOFF)/ir EM_DEF=$(ECO_TOP)/final.def
+	$(MAKE) --no-print-directory floorplan-measure MEASURE_TOP_DEF=$(ECO_TOP)/final.def
+	$(MAKE) --no-print-directory delay-path-check DELAY_PATH_NETLIST=$(ECO_TOP)/final.v
 
 # Release run: the same build and checks with the sign-off's release bars at both levels
 # A release allows no open item and compares its figures with the committed run record, which a run with --record
