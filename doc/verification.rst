@@ -444,7 +444,8 @@ allowed two). The other end of the window and the runs without a pause check
 the rule at every cycle of the slot.
 
 ``make eco-bench`` ran all 12 runs of the design description of release 1.1
-on the patched RTL with the simulator, 4 threads, and every run passed.
+on the patched RTL with the simulator and 4 threads, after the step recovery
+change of the bench, and every run passed (80 s in all, on a shared machine).
 
 .. list-table::
    :header-rows: 1
@@ -454,40 +455,40 @@ on the patched RTL with the simulator, 4 threads, and every run passed.
      - time
    * - ``workload``
      - BENCH PASS
-     - 5.3 s
+     - 6.5 s
    * - ``delay_step``
      - BENCH PASS
-     - 3.7 s
+     - 8.4 s
    * - ``estimator``, ``loop_limit``
      - BENCH PASS
-     - 7.5 s
+     - 13.3 s
    * - ``weak_peak``, ``full_scale_tone``
      - BENCH PASS
-     - 7.3 s
+     - 5.3 s
    * - ``converter_errors``, ``realign_pause``
      - BENCH PASS, 30,643 cycles
-     - 7.5 s
+     - 5.6 s
    * - ``clamp_direct``, ``adjacent_carrier``
      - BENCH PASS
-     - 4.6 s
+     - 4.8 s
    * - ``resets``
      - BENCH PASS
-     - 3.8 s
+     - 5.8 s
    * - ``ring``, ``realign_resets``
      - BENCH PASS
-     - 4.1 s
+     - 4.7 s
    * - ``reset_crossing``
      - BENCH PASS
-     - 4.7 s
+     - 4.4 s
    * - ``framer_pacing``, ``realign_cycles``
      - BENCH PASS, 42,023 cycles
-     - 6.2 s
+     - 7.3 s
    * - ``estimator_move``
      - BENCH PASS
-     - 7.9 s
+     - 5.9 s
    * - ``controls``
      - BENCH PASS
-     - 3.7 s
+     - 4.2 s
 
 Key lines of the new parts::
 
@@ -511,7 +512,7 @@ release 1.0", so it can fail. On release 1.0 ``realign_resets`` fails as well,
 on bit 5 reading 0 for performed writes and on the missing count. The model's
 tests, with a new one of the realign (refused only with cycle 14's sample
 missing, framer words unchanged, cleared by writing 1, dropped before the
-stream), passed in the patched copy.
+stream), passed in the patched copy (61 passed).
 
 Not checked here: the 40-second total of all runs under the sign-off's own
 simulator, because the sign-off of release 1.1 was not run. The first write

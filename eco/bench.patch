@@ -2,7 +2,7 @@ Bench runs of the release 1.1 realign command: the F2 case with exact outputs, a
 
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
-@@ -106,6 +106,7 @@
+@@ -115,6 +115,7 @@
      neighbours: tuple = ()
      echo_powers: bool = False
      tone: tuple = None
@@ -10,7 +10,7 @@ Bench runs of the release 1.1 realign command: the F2 case with exact outputs, a
  
  
  # Register helpers
-@@ -258,10 +259,14 @@
+@@ -267,10 +268,14 @@
  def converter_lines(samples, first, scenario, generator):
      lines = []
      held = 0
@@ -25,7 +25,7 @@ Bench runs of the release 1.1 realign command: the F2 case with exact outputs, a
          # Drive the even cycle, or leave it invalid with other data on the bus
          if index in scenario.missing:
              lines.append(int(generator.integers(0, 2**32)))
-@@ -601,6 +606,9 @@
+@@ -638,6 +643,9 @@
          notes.append("Writes during the stream, by top slot:")
          notes += [f"  slot {slot}: {register_name(block, address)} = 0x{data:02x}"
                    for slot, block, address, data in scenario.events]
@@ -35,7 +35,7 @@ Bench runs of the release 1.1 realign command: the F2 case with exact outputs, a
      if scenario.missing or scenario.out_of_phase:
          notes.append(f"Converter faults: {len(scenario.missing)} missing samples (even cycle without valid), "
                       f"{len(scenario.out_of_phase)} extra valids in the odd cycle after a valid sample.")
-@@ -787,6 +795,19 @@
+@@ -836,6 +844,19 @@
              reads=all_partitions([0x04] + PARTITION_DELAY)),
          loop_scenario(LOOP_LIMIT_DELAY, LOOP_LIMIT_BASE_LAG),
          Scenario(
@@ -55,7 +55,7 @@ Bench runs of the release 1.1 realign command: the F2 case with exact outputs, a
              "full_scale_tone",
              ["A full-scale complex tone 2.1588 MHz above carrier 0, where the whole chain's gain is largest",
               "(+0.40 dB), with no wanted signal, noise or echo. Partition 0 has cancelling, adaptation and the pilot",
-@@ -800,7 +821,14 @@
+@@ -849,7 +870,14 @@
  
  def main():
      start = time.time()
@@ -100,7 +100,7 @@ Bench runs of the release 1.1 realign command: the F2 case with exact outputs, a
              default: ;
          endcase
          if (core_cycle == pulse_cycle)
-@@ -2118,6 +2125,380 @@
+@@ -2144,6 +2151,380 @@
          read_checked(3'd0, 8'h10, 8'h00, 8'h04, "dropped-sample bit cleared");
      endtask
  
@@ -481,14 +481,14 @@ Bench runs of the release 1.1 realign command: the F2 case with exact outputs, a
      // Run selection and dispatch
      initial begin
          void'($value$plusargs("test=%s", test_name));
-@@ -2147,12 +2528,21 @@
-             "reset_crossing":   test_reset_crossing();
-             "framer_pacing":    test_framer_pacing();
-             "loop_limit":       test_loop_limit();
-+            "realign_pause":    test_realign_pause();
-+            "realign_cycles":   test_realign_cycles();
-+            "realign_resets":   test_realign_resets();
-             default:            fail({"unknown test ", test_name});
+@@ -2174,12 +2555,21 @@
+             "reset_crossing":    test_reset_crossing();
+             "framer_pacing":     test_framer_pacing();
+             "loop_limit":        test_loop_limit();
++            "realign_pause":     test_realign_pause();
++            "realign_cycles":    test_realign_cycles();
++            "realign_resets":    test_realign_resets();
+             default:             fail({"unknown test ", test_name});
          endcase
          if (also_case != "") begin
              reset_origin = $realtime;
