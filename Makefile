@@ -571,7 +571,8 @@ signoff: carrier_canceller-views echo_canceller-flat-timing eco-flat-timing hand
 # The partition's sign-off report, which its levels check reads, comes from the run above.
 ECO_SIGNOFF = $(ECO_BUILD)/signoff
 
-eco-signoff: eco-flat-timing
+eco-signoff: eco-flat-timing eco-cases
+	$(MAKE) --no-print-directory eco-changes-bad
 	$(MAKE) --no-print-directory scan-shift-check control-x-check SIMULATION_TOP_NETLIST=$(ECO_TOP)/final.v \
 		SIMULATION_BUILD=$(ECO_BUILD)/simulation_checks
 	signoff run signoff/echo_canceller_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_SIGNOFF)
@@ -645,10 +646,10 @@ eco-bench: eco-cases
 		start=$$(date +%s.%N); \
 		$(call simulate,$(ECO_BENCH)/patched.f,echo_canceller_tb,1,$$plusargs +period_ns=8.47) \
 			> $(ECO_BENCH)/run$$run.log 2>&1 || { tail -20 $(ECO_BUILD)/bench/run$$run.log; exit 1; }; \
-		seconds=$$(printf "%.1f" $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
 		grep -q "^BENCH PASS" $(ECO_BENCH)/run$$run.log || { tail -20 $(ECO_BENCH)/run$$run.log; exit 1; }; \
 		echo "eco-bench: $$(tail -1 $(ECO_BENCH)/run$$run.log) in $$seconds s, log run$$run.log"; \
-		if [ $$(echo "$$seconds > $(ECO_RUN_SECONDS)" | bc) = 1 ]; then echo "eco-bench: run over $(ECO_RUN_SECONDS) s"; exit 1; fi; \
+		if awk -v seconds=$$seconds 'BEGIN { exit !(seconds > $(ECO_RUN_SECONDS)) }'; then echo "eco-bench: run over $(ECO_RUN_SECONDS) s"; exit 1; fi; \
 	done < $(ECO_BENCH)/plusargs.txt
 
 # Release 1.0 stretches a partition slot at these realigns: each run must fail, on the canceller core's slot
@@ -675,23 +676,26 @@ eco-bench-release: eco-cases
 		grep -E "^(BENCH|\[.*\] [0-9]+ bench errors)" $$log; \
 	done < $(ECO_BENCH)/release_plusargs.txt
 
-# Release 1.1 change list from the release's synthesized top to the patched one
-# The change list is found by function, because the two syntheses name their logic differently. The script applies
-# it to the release's netlist, writes the edited netlist and compares it with the patched one at every sink.
+# Release 1.1 change list from the release's routed top to the patched synthesis
+# The change list is found by function, because synthesis names its logic afresh and the layout buffers, sizes and
+# renames it. It is taken against the routed netlist, so that every net and cell that it names is one of the
+# layout's. The scan cells' scan pins and the lockup latch, which only the layout has, must keep the release's
+# function. The script applies the list to the routed netlist and compares the result with the patched one at
+# every sink.
 ECO_CHANGES = $(BUILD)/eco/changes
 ECO_CHANGES_BAD = $(BUILD)/eco/changes_bad
-ECO_RELEASE_NETLIST = $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v
+ECO_RELEASE_NETLIST = $(ECHO_CANCELLER_BUILD)/final.v
 ECO_PATCHED_NETLIST = $(ECO_SYNTH)/echo_canceller.v
 ECO_MACRO_LIBRARIES = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) \
 	$(PARTITION_BUILD)/views/carrier_canceller_slow.lib
 eco_changes = python3 scripts/eco_changes.py --release $(ECO_RELEASE_NETLIST) --patched $(ECO_PATCHED_NETLIST) \
-	--liberty $(CELL_LIBRARY) $(foreach file,$(ECO_MACRO_LIBRARIES),--macro-liberty $(file))
+	--liberty $(CELL_LIBRARY) $(foreach file,$(ECO_MACRO_LIBRARIES),--macro-liberty $(file)) --inserted 'scan_lockup_*' --inserted 'scan_out*'
 
 .PHONY: eco-changes eco-changes-bad
 
 eco-changes: $(BUILD)/eco/changes.json
 
-$(BUILD)/eco/changes.key: echo_canceller-synth eco-synth FORCE
+$(BUILD)/eco/changes.key: echo_canceller-final eco-synth FORCE
 	$(call key,$@,eco-changes,$(ECO_RELEASE_NETLIST) $(ECO_PATCHED_NETLIST) $(CELL_LIBRARY) $(ECO_MACRO_LIBRARIES) \
 		scripts/eco_changes.py)
 

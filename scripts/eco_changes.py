@@ -2,6 +2,7 @@
 # Functional ECO change list
 
 import argparse
+import fnmatch
 import json
 import random
 import re
@@ -702,7 +703,11 @@ def matches(netlist_a, net_a, netlist_b, net_b, stats):
     return exact
 
 
-def derive(release, patched):
+def inserted_port(sink, inserted):
+    return sink[0] == "PORT" and any(fnmatch.fnmatchcase(sink[1], pattern) for pattern in inserted)
+
+
+def derive(release, patched, inserted=()):
     stats = {"proved": 0, "simulated": 0, "refuted": 0}
     available = release_ranking(release)
     release_sinks = release.sinks()
@@ -713,6 +718,8 @@ def derive(release, patched):
     unchanged = 0
     for sink in sorted(patched_sinks):
         net = patched_sinks[sink]
+        if inserted_port(sink, inserted):
+            continue
         if sink in release_sinks and matches(release, release_sinks[sink], patched, net, stats):
             unchanged += 1
         else:
@@ -720,7 +727,8 @@ def derive(release, patched):
     new_registers = sorted(instance for instance in patched.instances
                            if patched.kind(instance) != "logic" and instance not in release.instances)
     lost_registers = sorted(instance for instance in release.instances
-                            if release.kind(instance) != "logic" and instance not in patched.instances)
+                            if release.kind(instance) != "logic" and instance not in patched.instances
+                            and not any(fnmatch.fnmatchcase(instance, pattern) for pattern in inserted))
     for instance in new_registers:
         if patched.kind(instance) != "register":
             raise EcoError(f"new {patched.kind(instance)} {instance}: only new registers can be added")
@@ -1015,16 +1023,26 @@ def write_netlist(path, release, instances, port_assigns, new_nets):
         handle.write("\n".join(lines) + "\n")
 
 
-def compare(edited, patched):
+def compare(edited, patched, release, inserted=()):
     edited_sinks = edited.sinks()
-    patched_sinks = patched.sinks()
+    patched_sinks = {sink: net for sink, net in patched.sinks().items() if not inserted_port(sink, inserted)}
+    release_sinks = release.sinks()
     faults = []
+    stats = {"proved": 0, "simulated": 0, "refuted": 0}
     for sink in sorted(set(patched_sinks) - set(edited_sinks)):
         faults.append(f"sink {sink[0]}/{sink[1]} is missing from the edited netlist")
+    # Sinks that only a laid-out release has (scan pins, the lockup latch) must keep the release's function
+    kept = 0
     for sink in sorted(set(edited_sinks) - set(patched_sinks)):
-        faults.append(f"sink {sink[0]}/{sink[1]} is not in the patched netlist")
+        if sink not in release_sinks:
+            faults.append(f"sink {sink[0]}/{sink[1]} is in neither the patched netlist nor the release")
+        elif not matches(edited, edited_sinks[sink], release, release_sinks[sink], stats):
+            faults.append(f"sink {sink[0]}/{sink[1]}, which only the release has, differs from the release")
+        else:
+            kept += 1
+    if kept:
+        say(f"check: {kept} sinks that only the release has (scan and its lockup latch) keep the release's function")
     same = 0
-    stats = {"proved": 0, "simulated": 0, "refuted": 0}
     for sink in sorted(set(patched_sinks) & set(edited_sinks)):
         if matches(edited, edited_sinks[sink], patched, patched_sinks[sink], stats):
             same += 1
@@ -1104,6 +1122,8 @@ def main():
     parser.add_argument("--apply", action="store_true", help="apply the given change list and check it")
     parser.add_argument("--swap", help="write a copy of the change list with two connections swapped, and use it")
     parser.add_argument("--seed", type=int, default=20261224)
+    parser.add_argument("--inserted", action="append", default=[],
+                        help="release registers and output ports that the layout put in or rewired, kept as they are (glob)")
     arguments = parser.parse_args()
 
     try:
@@ -1129,7 +1149,7 @@ def main():
             changes = json.load(open(arguments.changes))
             say(f"changes: read {arguments.changes}")
         else:
-            changes = derive(release, patched)
+            changes = derive(release, patched, arguments.inserted)
             with open(arguments.changes, "w") as handle:
                 json.dump(changes, handle, indent=1)
             say(f"changes: wrote {arguments.changes}")
@@ -1151,7 +1171,7 @@ def main():
             raise EcoError(f"edited netlist leaves {len(edited.floating)} nets undriven, such as {edited.floating[:3]}")
 
         # Compare every sink with the patched netlist
-        same, total, faults, stats = compare(edited, patched)
+        same, total, faults, stats = compare(edited, patched, release, arguments.inserted)
         for fault in faults[:20]:
             say(f"check: {fault}")
         if faults:
