@@ -59,6 +59,7 @@ ECO_TOP = $(ECO_BUILD)/echo_canceller
 ECO_RESULTS = $(ECO_TOP)/results/ihp-sg13g2/echo_canceller/base
 ECO_RELEASE_ODB = $(ECHO_CANCELLER_RESULTS)/6_final.odb
 ECO_FILL_CELLS = $(shell sed -n "s/^export FILL_CELLS = //p" flow/echo_canceller/config.mk)
+ECO_MAX_FANOUT = $(shell sed -n 's/^set_max_fanout \([0-9]*\) .*/\1/p' $(ECHO_CANCELLER_SDC))
 ECO_TOP_MAKE = $(MAKE) --no-print-directory ECHO_CANCELLER_BUILD=$(ECO_TOP) -o $(ECO_RESULTS)/5_route.odb
 
 .PHONY: eco-layout eco-views eco-flat-timing
@@ -75,7 +76,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_BUILD)/apply.key
 	start=$$(date +%s); ECO_LIBRARIES="$(call echo_canceller_libraries_with_partition,slow)" \
 	    ECO_ODB=$(abspath $(ECO_RELEASE_ODB)) ECO_SDC=$(abspath $(ECHO_CANCELLER_SDC)) \
 	    ECO_CHANGES=$(abspath $(ECO_TOP)/changes.tcl) ECO_OUT=$(abspath $(ECO_RESULTS)) \
-	    FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(ECHO_CANCELLER_KIT) \
+	    ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(ECHO_CANCELLER_KIT) \
 	    $(LAYPNR) -threads $(ECHO_CANCELLER_THREADS) -no_init -exit -log $(ECO_TOP)/apply.log flow/eco/apply.tcl \
 	    > /dev/null || { tail -n 40 $(ECO_TOP)/apply.log; exit 1; }; \
 	    echo "eco-layout: apply $$(($$(date +%s) - start)) s"
