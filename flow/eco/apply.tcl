@@ -1,6 +1,6 @@
 # Functional change on the routed top
 
-foreach name {ECO_LIBRARIES ECO_ODB ECO_SDC ECO_CHANGES ECO_OUT FILL_CELLS PLATFORM_DIR} {
+foreach name {ECO_LIBRARIES ECO_ODB ECO_SDC ECO_CHANGES ECO_OUT ECO_MAX_FANOUT FILL_CELLS PLATFORM_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "apply.tcl: $name is not set" }
 }
 
@@ -275,6 +275,13 @@ proc branches {net} {
     }
     return $found
 }
+proc input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
 proc load_distance {net inst x y} {
     set best {}
     foreach iterm [$net getITerms] {
@@ -296,9 +303,14 @@ foreach inst $added {
         if {[llength $candidates] < 2} { continue }
         set best $net
         set best_distance {}
+        set room [expr {[input_count $net] < $::env(ECO_MAX_FANOUT)}]
         foreach candidate $candidates {
             set distance [load_distance $candidate $inst $x $y]
-            if {$distance ne {} && ($best_distance eq {} || $distance < $best_distance)} {
+            if {$distance eq {}} { continue }
+            # A branch with room for one more load comes before a nearer full one
+            set candidate_room [expr {[input_count $candidate] < $::env(ECO_MAX_FANOUT)}]
+            if {$best_distance eq {} || ($candidate_room && !$room) || ($candidate_room == $room && $distance < $best_distance)} {
+                set room $candidate_room
                 set best $candidate
                 set best_distance $distance
             }
@@ -313,6 +325,59 @@ foreach inst $added {
     }
 }
 puts "apply.tcl: $rejoined new inputs joined to a branch of their net"
+
+# Keep every net within the fanout limit
+# Where the new inputs take a release net over the limit, they move behind a buffer of their own next to them, and
+# so do the release loads nearest to them where the net is full without them.
+set buffers 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    set loads {}
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lappend loads $iterm
+        if {[$iterm getInst] in $added} { lappend new_loads $iterm }
+    }
+    if {[llength $loads] <= $::env(ECO_MAX_FANOUT) || ![llength $new_loads]} { continue }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco_buffer_$buffers]
+    set output [odb::dbNet_create $block eco_buffer_net_$buffers]
+    set moved $new_loads
+    set extra [expr {[llength $loads] - [llength $new_loads] + 1 - $::env(ECO_MAX_FANOUT)}]
+    if {$extra > 0} {
+        set xs {}
+        set ys {}
+        foreach iterm $new_loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set ranked {}
+        foreach iterm $loads {
+            if {$iterm in $new_loads} { continue }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend ranked [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $iterm]
+        }
+        foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$extra - 1}]] {
+            lappend moved [lindex $entry 1]
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lappend added $buffer
+    dict set touched [$output getName] 1
+    $buffer setLocation {*}[neighbours_centre $block $buffer 1000000]
+    $buffer setPlacementStatus PLACED
+    puts "apply.tcl: eco_buffer_$buffers takes [llength $new_loads] new and [expr {[llength $moved] - [llength $new_loads]}] release loads off $name, which had [llength $loads]"
+    incr buffers
+}
 global_connect
 
 # Place the new cells legally and route the touched nets
