@@ -154,7 +154,7 @@ Bench runs of the release 1.1 realign command: the F2 case with exact outputs, a
 +
 +    function automatic int phased_start(input int earliest);
 +        for (int start = earliest; start < earliest + 200; start++)
-+            if ($abs(core_phase(ring.edge_time(start + 3)) - realign_phase) < 0.3)
++            if (core_phase(ring.edge_time(start + 3)) - realign_phase < 0.3 && realign_phase - core_phase(ring.edge_time(start + 3)) < 0.3)
 +                return start;
 +        fail("realign: no ring cycle at the chosen phase");
 +        return earliest;
