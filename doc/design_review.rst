@@ -210,11 +210,15 @@ review follows in a section of its own as C1 to C7.
        The canceller core's schedule assumes exactly 16 cycles, and the
        simulation stops on the core's slot-length assertion.
      - moderate
-     - Open. The interface description now allows a realign only while
-       ``conv_valid`` is low, before the stream starts. No RTL change was
-       made after freeze.
-     - none; the mutant analysis in the verification notes found it, and no
-       run stretches a slot
+     - Fixed in release 1.1, as a change on the released top's routed
+       layout. The slot timer never waits on a realign: a realign that would
+       have stopped it is refused and sets status bit 5 (the specification's
+       section on the realign command). Release 1.0's interface description
+       allows its realign only while ``conv_valid`` is low, before the stream
+       starts.
+     - ``+also=realign_pause``, exact outputs, passes on release 1.1 and
+       stops on the slot length assertion on release 1.0 (``make
+       eco-bench-release``); ``realign_cycles`` and ``realign_resets``
 
 Channel filter
 --------------
@@ -310,3 +314,86 @@ specification's text, not of the RTL, and no requirement was eased.
        master limits each carrier's echo to +-2.5 MHz (-26.4 dB), or the
        system accepts the leak and sets ``threshold`` with it.
      - the model's test of the neighbour's pilot at d[n]
+
+Realign change
+--------------
+
+The realign command of release 1.1 was reviewed against the requirements and
+the specification alone, working a realign in each cycle of a slot with and
+without a pause, before the stream, in the first cycle after each reset and
+with a ring reset in mid-write. In every case worked, every slot stayed 16
+cycles long and the outputs stayed defined. V1 to V9 are the faults that the
+review showed in the text. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - V1
+     - A realign written in cycle 15 could be read as lost, as judged in
+       that slot or as judged in the next.
+     - moderate
+     - The command is judged at the end of the slot that contains the cycle
+       in which it takes effect, on ``conv_valid`` in that slot's cycle 14.
+     - ``realign_cycles``, every aim across the slot
+   * - V2
+     - A realign that takes effect before cycle 0 of the first slot was
+       neither dropped nor held by the text.
+     - moderate
+     - It is dropped and sets nothing.
+     - ``realign_resets`` and ``realign_pause``, realigns before the stream
+   * - V3
+     - The cycle of the register write is not visible at the ports, so an
+       outcome seen from the ring could fall in one of several slots.
+     - moderate
+     - The specification states that the outcome is defined where
+       ``conv_valid`` in cycle 14 is the same in every slot that the write
+       can land in, and that either outcome can occur otherwise.
+     - ``realign_resets`` pauses over every slot end that a write can reach
+   * - V4
+     - Bit 5 records one cycle, so a single missing sample in cycle 14
+       refuses a realign of an aligned stream, and a remedy costs a core
+       reset.
+     - moderate
+     - Bit 5 is described as what it records, with bits 0 and 1 to tell a
+       gap from a stream out of phase. Taking up an odd stream without a
+       reset would need a one-cycle delay in the converter input, which
+       release 1.1 does not add.
+     - ``realign_cycles``, cycle 12 and cycle 14 missing
+   * - V5
+     - The ``control`` table still said that bit 2 aligns the timer.
+     - minor
+     - The table describes bit 2 as a phase check.
+     - text only
+   * - V6
+     - Writing 0x04 to realign also clears the estimator enable.
+     - minor
+     - The table says that every write sets bits 0 and 1, to be written
+       with their current values.
+     - text only
+   * - V7
+     - "Performed" named both the register write and the realign, and no
+       row covered a reset during an access.
+     - minor
+     - The outcome is "accepted" or "refused", and the table of where
+       requests meet has rows for a ring reset and a core reset around a
+       realign.
+     - ``realign_resets``, a ring reset in each ring cycle around the write
+   * - V8
+     - Whether a packet in the first ring cycles after a core reset is
+       accepted or marked busy is not given in ring cycles.
+     - moderate
+     - Open. The bench's runs take either answer, and the specification
+       does not yet give the window.
+     - ``realign_resets`` and ``resets`` accept either
+   * - V9
+     - The specification cited its companion documents by file name.
+     - minor
+     - They are cited by title.
+     - text only
+

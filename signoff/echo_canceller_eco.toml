@@ -13,27 +13,39 @@ def = "build/eco/echo_canceller/final.def"
 gds = "build/eco/echo_canceller/final.gds"
 
 # Layout kept from the release
-# Only the ECO's own cells may differ from the released top: the cells that it adds and the cells that its sweep
-# removes, and the fill cells that give way to the added ones.
+# Only the ECO's own cells may differ from the released top: the cells that it adds, the fill cells that give way
+# to them, and the 28 cells of the change list that the patched logic leaves without loads, which are removed.
 [frozen]
 start = "build/echo_canceller/final.def"
 keep = ["ports", "pins", "outline", "placement"]
-reason = "release 1.1 is a functional change on the released top's routed layout, which keeps its ports, pins, outline and every cell in place"
+reason = "release 1.1 is a functional change on the released top's routed layout, which keeps its ports, pins, outline and every cell in place but those that the change list removes"
+except = [
+    # the slot timer's stop on a realign, whose gates feed no register once the timer never waits
+    "_08337_", "_08338_", "_08339_", "_15933_", "_15938_",
+    # status bit 5's clear and read path, which the change list builds again with the new register
+    "_09248_", "_09256_", "_09257_", "_09258_", "_09259_",
+    # the pilot generator's step select, which the change list builds again on the new slot start
+    "_11146_", "_11147_", "_11148_", "_11155_", "_11156_", "_11158_", "_11160_", "_11162_", "_11163_", "_11164_",
+    "_11166_", "_11167_", "_11169_", "_11170_",
+    # the inverter pairs and the buffer that the layout put on the pilot step select's removed nets
+    "rebuffer1474", "rebuffer1475", "rebuffer1476", "rebuffer1495",
+]
 
 # Targets of the change
-# The change list of the realign change adds about 10 cells and removes about as many; its nets and those of
-# the cells that it joins are rerouted.
+# The change list adds 35 cells (the new status register among them) and removes 28. One buffer more keeps the
+# decode net that the read path of bit 5 joins within the fanout limit. The new cells' nets, the release nets that
+# they join and the nets of the removed cells are rerouted.
 [[goal]]
 figure = "cells_added"
-max = 30
+max = 36
 
 [[goal]]
 figure = "cells_removed"
-max = 30
+max = 28
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 130
 
 # Estimator SRAMs and the partitions' reference buffer SRAMs
 [[macro]]
