@@ -9,6 +9,8 @@ SIMULATION_BUILD = $(BUILD)/simulation_checks
 # Netlists and models
 SIMULATION_TOP_NETLIST ?= $(BUILD)/echo_canceller/final.v
 SIMULATION_PARTITION_NETLIST ?= $(BUILD)/carrier_canceller/final.v
+# Plain flip-flops of the top that stay outside the chains by design
+SIMULATION_UNSCANNED ?=
 SIMULATION_LIBRARY = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIMULATION_MODELS = $(SIMULATION_LIBRARY)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(SIMULATION_LIBRARY)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -33,7 +35,7 @@ scan-shift-check:
 	@mkdir -p $(SIMULATION_BUILD)
 	python3 scripts/scan_shift_sim.py $(simulation_inputs) --bench tests/scan/scan_shift_tb.sv \
 		--file-list $(SIMULATION_BUILD)/scan_shift.f --trace $(SIMULATION_BUILD)/scan_shift.trace \
-		--log $(SIMULATION_BUILD)/scan_shift.log \
+		--log $(SIMULATION_BUILD)/scan_shift.log $(foreach name,$(SIMULATION_UNSCANNED),--unscanned '$(name)') \
 		--simulate '$(call simulate_netlist,$(SIMULATION_BUILD)/scan_shift.f,scan_shift_tb)'
 
 control-x-check:
