@@ -570,11 +570,13 @@ signoff: carrier_canceller-views echo_canceller-flat-timing eco-flat-timing hand
 # Release 1.1's top: its simulation checks, its whole sign-off and the project's own checks on its layout
 # The partition's sign-off report, which its levels check reads, comes from the run above.
 ECO_SIGNOFF = $(ECO_BUILD)/signoff
+# Status bit 5's register, which the change adds outside the scan chains (see the implementation notes)
+ECO_UNSCANNED = u_top_registers.status[5]$$_DFF_PP0_
 
 eco-signoff: eco-flat-timing eco-cases
 	$(MAKE) --no-print-directory eco-changes-bad
 	$(MAKE) --no-print-directory scan-shift-check control-x-check SIMULATION_TOP_NETLIST=$(ECO_TOP)/final.v \
-		SIMULATION_BUILD=$(ECO_BUILD)/simulation_checks
+		SIMULATION_BUILD=$(ECO_BUILD)/simulation_checks SIMULATION_UNSCANNED='$(ECO_UNSCANNED)'
 	signoff run signoff/echo_canceller_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_SIGNOFF)
 	$(MAKE) --no-print-directory em-check LEVEL=echo_canceller EM_IR=$(ECO_SIGNOFF)/ir EM_DEF=$(ECO_TOP)/final.def
 	$(MAKE) --no-print-directory floorplan-measure MEASURE_TOP_DEF=$(ECO_TOP)/final.def

@@ -15,7 +15,7 @@ CHAINS_PER_PARTITION = 4
 CHAINS = TOP_CHAINS + PARTITIONS * CHAINS_PER_PARTITION
 CHECKS = CHAINS + 1 + PARTITIONS
 SCAN_FLOP = re.compile(r"^\s*sg13g2_sdf\w+\s+\S", re.MULTILINE)
-PLAIN_FLOP = re.compile(r"^\s*sg13g2_df\w+\s+\S", re.MULTILINE)
+PLAIN_FLOP = re.compile(r"^\s*sg13g2_df\w+\s+(\S+)", re.MULTILINE)
 LATCH = re.compile(r"^\s*sg13g2_dl[lh]\w*\s+\S", re.MULTILINE)
 
 
@@ -77,9 +77,17 @@ def check_chain(rows, chain, zeros):
     return length, faults
 
 
-def count_cells(path):
+def count_cells(path, unscanned=()):
+    """Scan flip-flops, plain ones other than the named ones, and latches of a netlist."""
     text = open(path).read()
-    return len(SCAN_FLOP.findall(text)), len(PLAIN_FLOP.findall(text)), len(LATCH.findall(text))
+    plain = [match for match in PLAIN_FLOP.finditer(text) if plain_name(match) not in unscanned]
+    return len(SCAN_FLOP.findall(text)), len(plain), len(LATCH.findall(text))
+
+
+def plain_name(match):
+    """Instance name of a plain flip-flop, without the escape of Verilog."""
+    name = match.group(1)
+    return name[1:] if name.startswith("\\") else name
 
 
 def main():
@@ -96,6 +104,8 @@ def main():
     parser.add_argument("--ones", type=int, default=2000)
     parser.add_argument("--random", type=int, default=3000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="plain flip-flop of the top that stays outside the chains by design")
     arguments = parser.parse_args()
 
     # Check the inputs
@@ -153,7 +163,14 @@ def main():
             print(f"scan_out[{chain}] ({chain_name(chain)}): length {shown}, returns scan_in[{chain}]")
 
     # Check that the chains of each level hold all its scan flip-flops
-    top_flops, top_plain, top_latches = count_cells(arguments.top_netlist)
+    top_flops, top_plain, top_latches = count_cells(arguments.top_netlist, arguments.unscanned)
+    top_all_plain = count_cells(arguments.top_netlist)[1]
+    if top_all_plain - top_plain != len(arguments.unscanned):
+        failed += 1
+        print(f"unscanned flip-flops: {top_all_plain - top_plain} of {len(arguments.unscanned)} named ones found, FAIL")
+    elif arguments.unscanned:
+        passed += 1
+        print(f"unscanned flip-flops: {', '.join(arguments.unscanned)}, outside the chains by design")
     partition_flops, partition_plain, partition_latches = count_cells(arguments.partition_netlist)
     print(f"scan_shift_sim: netlists hold {top_flops} scan flip-flops, {top_plain} plain ones and {top_latches} latches "
           f"in the top, {partition_flops}, {partition_plain} and {partition_latches} in the partition")
