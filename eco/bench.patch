@@ -503,3 +503,47 @@ Bench runs of the release 1.1 realign command: the F2 case with exact outputs, a
              else
                  run_case(also_case, PATTERN_RANDOM);
          end
+diff -u a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -145,6 +145,40 @@
+      - Four clustered grants in every 16 cycles without loss, then long gaps
+        that drop whole samples, with the drop count and its sticky bit.
+ 
++Release 1.1 runs
++----------------
++
++The bench of release 1.1 is the patched copy that ``make eco-sources`` builds.
++It adds three tests, which the design description of release 1.1 runs with
++``+also`` after the runs below and with ``+cases=build/eco/sources/tests/cases``.
++Each can also run alone with ``+test=NAME``.
++
++.. list-table::
++   :header-rows: 1
++
++   * - plusargs
++     - case
++     - what it checks
++   * - ``+test=converter_errors +seed=5 +also=realign_pause``
++     - realign_pause
++     - Design review F2: exact outputs and reads with a realign before the
++       stream, one during the stream followed by a 45-cycle pause of
++       ``conv_valid`` at the slot's end, and one while the stream runs in the
++       odd cycles. Then the realign refused bit (status bit 5) is cleared by
++       writing 1.
++   * - ``+test=framer_pacing +seed=10 +also=realign_cycles``
++     - none
++     - A realign aimed at each cycle of a slot, with the sample of slot cycle
++       14 missing, with none missing and with the sample of cycle 12 missing.
++       Bit 5 must be set for exactly 16 consecutive cycles and for none
++       without a pause in cycle 14, and the counts show an unchanged timer.
++   * - ``+test=ring +seed=8 +also=realign_resets``
++     - none
++     - Realigns before the stream, cut by a core reset, in the first ring
++       cycle after a core reset and after a ring reset, and a ring reset in
++       each ring cycle of the realign's packet. Bit 5 must follow the
++       ``control`` bits that the same write sets.
++
+ Checks in every run
+ -------------------
+ 
