@@ -266,7 +266,7 @@ signoff-early: $(EARLY_INPUT_$(LEVEL))
 
 # Function checks of the sign-off on a level: lock, design, bench, coverage and mutants
 signoff-function:
-	@test -n "$(filter $(LEVEL),carrier_canceller echo_canceller)" || { echo "signoff-function: LEVEL is carrier_canceller or echo_canceller"; exit 1; }
+	@test -n "$(filter $(LEVEL),carrier_canceller echo_canceller echo_canceller_eco)" || { echo "signoff-function: LEVEL is carrier_canceller, echo_canceller or echo_canceller_eco"; exit 1; }
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/$(LEVEL)/function
 
 # Cases that the model writes, against the committed ones
@@ -412,7 +412,7 @@ handoff: carrier_canceller-views echo_canceller-views echo_canceller-pin-map
 	@$(call check_standalone,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 		$(HANDOFF)/$(level)/$(call handoff_sdc_$(mode),$(level)))))
 	$(MAKE) --no-print-directory eco-handoff
-	@for file in $(HANDOFF)/*/*; do echo "handoff: $$file $$(wc -c < $$file) bytes"; done
+	@find $(HANDOFF) -type f | sort | while read -r file; do echo "handoff: $$file $$(wc -c < $$file) bytes"; done
 
 # Release 1.1's top beside the release's, in $(HANDOFF)/release_1.1
 # Its hand-off SDCs take the clock arrivals measured on its own layout. Its pins are those of the release, which the
