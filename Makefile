@@ -51,7 +51,7 @@ endef
 .PHONY: release echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
-.PHONY: worst-paths worst-paths-bad step-recovery-bad eco-signoff eco-handoff eco-handoff-files
+.PHONY: worst-paths worst-paths-bad step-recovery-bad eco-signoff eco-handoff eco-handoff-files eco-picture
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -97,11 +97,18 @@ help:
 	@echo "  worst-paths SIGNOFF_BUILD=DIR  worst setup and hold paths of both levels from the sign-off's timing reports"
 	@echo "  worst-paths-bad SIGNOFF_BUILD=DIR  the path reader seen to fail on a report row it cannot read and a cut path"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
-	@echo "  release                        make signoff with the sign-off's release bars at both levels"
+	@echo "  release                        make signoff with the sign-off's release bars at every level"
+	@echo "  eco-sources                    release 1.1's sources: a copy of rtl, tb, model and tests with eco/*.patch"
+	@echo "  eco-synth                      synthesis of release 1.1's top from the patched sources"
+	@echo "  eco-layout                     release 1.1's top: the change list put into the release's routed top"
+	@echo "  eco-views, eco-flat-timing     views and flat timing of release 1.1's top"
+	@echo "  eco-picture                    picture of the change's cells on the routed top"
+	@echo "  eco-handoff                    release 1.1's hand-off views, which make handoff also writes"
+	@echo "  eco-signoff                    simulation checks, whole sign-off and own checks of release 1.1's top"
 	@echo "  echo_canceller-drc-whole-deck  the top's DRC with the kit's extra rules on, in its own output folder"
 	@echo "  eco-bench                      release 1.1's bench runs on the patched RTL, each within 40 s"
 	@echo "  eco-bench-release              the F2 runs of release 1.1's bench seen to fail on release 1.0's RTL"
-	@echo "  eco-changes                    release 1.1 change list from the release's netlist to the patched one, checked"
+	@echo "  eco-changes                    release 1.1 change list from the release's routed netlist to the patched one, checked"
 	@echo "  eco-changes-bad                the change list check seen to fail on a copy with two connections swapped"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
@@ -414,6 +421,13 @@ handoff: carrier_canceller-views echo_canceller-views echo_canceller-pin-map
 	$(MAKE) --no-print-directory eco-handoff
 	@find $(HANDOFF) -type f | sort | while read -r file; do echo "handoff: $$file $$(wc -c < $$file) bytes"; done
 
+# Picture of the change's cells, marked on the routed top around them
+eco-picture: eco-layout
+	PICTURE_LEFS="$(call lefs,$(TOP_SRAMS)) $(PARTITION_LEF)" PICTURE_DEF=$(ECO_TOP)/final.def \
+		PICTURE=$(ECO_TOP)/change.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui flow/eco/picture.tcl \
+		> $(ECO_TOP)/change_picture.log 2>&1 || { tail -n 20 $(ECO_TOP)/change_picture.log; exit 1; }
+	@grep "^picture.tcl: " $(ECO_TOP)/change_picture.log
+
 # Release 1.1's top beside the release's, in $(HANDOFF)/release_1.1
 # Its hand-off SDCs take the clock arrivals measured on its own layout. Its pins are those of the release, which the
 # frozen check of its sign-off compares, so the release's pin map stands for it.
@@ -573,7 +587,7 @@ ECO_SIGNOFF = $(ECO_BUILD)/signoff
 # Status bit 5's register, which the change adds outside the scan chains (see the implementation notes)
 ECO_UNSCANNED = u_top_registers.status[5]$$_DFF_PP0_
 
-eco-signoff: eco-flat-timing eco-cases
+eco-signoff: eco-flat-timing eco-cases eco-picture
 	$(MAKE) --no-print-directory eco-changes-bad
 	$(MAKE) --no-print-directory scan-shift-check control-x-check SIMULATION_TOP_NETLIST=$(ECO_TOP)/final.v \
 		SIMULATION_BUILD=$(ECO_BUILD)/simulation_checks SIMULATION_UNSCANNED='$(ECO_UNSCANNED)'
