@@ -53,3 +53,46 @@ The difference comes from the partitions.
 With 8 taps the window spans eight samples around the echo peak, and the
 estimator's ``lead`` is 4. The reference buffer still covers loop delays up
 to 1,016 samples (138 us).
+
+Release 1.1 as a change on the routed top
+-----------------------------------------
+
+Release 1.1 changes the realign command (design review F2) and nothing
+else. The partition and its database stay exactly as released, and all four
+instances keep using it. The top's change is made as a functional ECO on the
+released top's routed database, as make rebuilds it for release 1.0, so that
+every release cell keeps its place and every untouched net its wires.
+
+The released files stay as they are. The patches in ``eco/`` (RTL, model and
+bench) are applied to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/``
+in ``build/eco/sources``, and the change is built from that copy in these
+steps.
+
+#. The patched top is synthesized with the release's script and libraries,
+   on the partition's routed views.
+#. The cells that differ are found by function, because synthesis names its
+   combinational cells afresh on every run. Registers, ports and macro pins
+   keep their names in both netlists and are the cut points. Every net of
+   both netlists is simulated on the same random values at the cut points,
+   and a patched net is taken from the release where a release net has the
+   same values. Each register, clock gate, macro or port input whose net
+   differs is rebuilt from the patched netlist back to nets that the release
+   has, and release cells that then drive nothing are removed. The release's
+   netlist with these changes is proved equal to the patched synthesis.
+#. The changes go into the routed database with every release cell held in
+   place. A new cell starts at the centre of the cells that it joins and is
+   legalized onto free sites, where fill cells give way. A new input on a net
+   that the layout buffered (a clock, a reset or a repaired net) joins the
+   branch whose loads lie nearest. Only the touched nets are routed, and the
+   free sites are filled again.
+#. The release's final stage, views, flat timing, simulation checks and
+   sign-off run on the result, with the release's frozen layout as the
+   reference of the frozen check.
+
+The new status register does not join a scan chain. Joining it would
+re-stitch one of the top's chains on the routed layout and change that
+chain's length and order, and with them the released test patterns, for one
+register that the ring reads and clears. Its faults are left to the
+functional test, whose realign runs read and clear bit 5. The scan flush of
+all 20 chains on the changed netlist shows that the chains are those of the
+release.

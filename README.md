@@ -34,6 +34,17 @@ the partition's views when make read its files and a clean build writes them
 later ([runs/release-1.rst](runs/release-1.rst)). Commit d94bdb8 gives the
 top's synthesis the views in every build.
 
+**Release 1.1** changes the realign command (design review F2) and
+nothing else: a realign that would stretch a partition slot is refused and
+sets status bit 5, so that no register write and no converter gap can leave
+the partitions undefined. The partition and its database stay exactly as
+released. The top's change is a functional ECO on release 1.0's routed
+database: the patches in `eco/` (RTL, model, bench) apply to a copy of the
+released sources, the patched top is synthesized, the cells that differ are
+found against the routed netlist and put into the routed top with every
+release cell in place, and only the touched nets are routed
+([runs/eco-layout.rst](runs/eco-layout.rst)). RELEASE_1_1_RUN
+
 The RTL of both levels is frozen, with the partition's outline fixed at
 1189.670 x 1189.670 um (52% starting utilization, see the specification's
 section on sizes). After freeze, the RTL changes only for a reason from a
@@ -157,6 +168,64 @@ Open, with the reason:
 - The plan's size: about 151,000 cells against the planned 87,000, with 8
   taps and the channel filter; the specification's planned sizes were
   corrected.
+
+## Release 1.1: closed and open
+
+Closed in release 1.1:
+
+- Design review F2. The slot timer never waits on a realign. The command
+  is judged at the end of the slot in which it takes effect, on
+  `conv_valid` in cycle 14, and refused with status bit 5 where release 1.0
+  stopped the timer (the specification's section on the realign command).
+  The change was reviewed against the requirements and the specification
+  alone (V1 to V9 in the design review; V8 open).
+- The F2 run (`+also=realign_pause`: a realign with `conv_valid` running,
+  then a 45-cycle pause at the slot's end) has exact outputs, passes on
+  release 1.1 and stops on the canceller core's slot length assertion in all
+  four partitions on release 1.0 (`make eco-bench-release`, in CI). A
+  realign in each cycle of a slot (`realign_cycles`) and around resets
+  (`realign_resets`) pass as well.
+- Step recovery against the settled level, in the bench of both releases
+  (`tb/` holds the fix): 0 samples in the `delay_step` case, and the bad
+  case `step_recovery_bad` fails as it must (`make step-recovery-bad`).
+- The new status register stays outside the scan chains, so the released
+  chains and patterns stand (implementation notes). The scan flush of all
+  20 chains names it as the one plain flip-flop of the top.
+
+Open in release 1.1, with the reason:
+
+- Everything open in release 1.0 below, apart from F2 and the bench's step
+  recovery measure.
+- V8: whether a packet in the first ring cycles after a core reset is
+  accepted or marked busy is not given in ring cycles.
+- Bit 5 records one cycle: a single missing sample in cycle 14 refuses a
+  realign of an aligned stream, and taking up an odd stream still needs a
+  core reset.
+- Branch coverage of the patched top is 99.569% (1,156 of 1,161) against
+  release 1.0's 99.570% (1,158 of 1,163): the same five branches stay
+  uncovered, and the change removed two covered ones.
+- The bench's `delay_step` case is dominated by traffic, where recovery is
+  0; the pilot-dominated condition, where the model gives 64 samples at
+  `mu_shift` 4 and 128 at 5, is measured by the model only.
+- The change list matches 825 of its sinks by simulation and equal support
+  alone; the sign-off's `equiv` check proves the changed layout against the
+  patched synthesis.
+
+## Building each release
+
+Release 1.0 is commit d94bdb8 (tag `v1.0`), and `make release` there
+rebuilds it. In later commits the release's files (`rtl/`, `flow/`,
+`constraints/`, the partition's and the top's configurations) are unchanged,
+so the same targets rebuild release 1.0's layout byte for byte; only `tb/`
+has the step recovery fix. `make echo_canceller-final` and
+`carrier_canceller-views` build its two levels, and `make signoff` signs them
+off first.
+
+Release 1.1 is built from release 1.0's routed top: `make eco-layout`
+(through `eco-sources`, `eco-synth` and `eco-changes`), and its sign-off
+with `make eco-signoff` after the partition's. Its files lie in `build/eco`,
+and `make handoff` writes its views to `build/handoff/release_1.1`, beside
+those of release 1.0.
 
 ## Building and testing
 
