@@ -70,21 +70,28 @@ steps.
 
 #. The patched top is synthesized with the release's script and libraries,
    on the partition's routed views.
-#. The cells that differ are found by function, because synthesis names its
-   combinational cells afresh on every run. Registers, ports and macro pins
-   keep their names in both netlists and are the cut points. Every net of
-   both netlists is simulated on the same random values at the cut points,
-   and a patched net is taken from the release where a release net has the
-   same values. Each register, clock gate, macro or port input whose net
-   differs is rebuilt from the patched netlist back to nets that the release
-   has, and release cells that then drive nothing are removed. The release's
-   netlist with these changes is proved equal to the patched synthesis.
+#. The cells that differ are found by function, against the routed
+   netlist of the release, because synthesis names its combinational cells
+   afresh on every run and the layout buffers, sizes and renames them.
+   Registers, ports and macro pins keep their names in both netlists and are
+   the cut points. Every net of both netlists is simulated on the same random
+   values at the cut points (and on every value where a net depends on 14
+   cut points or fewer), and a patched net is taken from the release where a
+   release net has the same values. Each register, clock gate, macro or port
+   input whose net differs is rebuilt from the patched netlist back to nets
+   that the release has, and release cells that then drive nothing are
+   removed. The scan pins, the lockup latch and the scan outputs, which only
+   the layout has, must keep the release's function. The sign-off's
+   equivalence check then proves the changed layout against the patched
+   synthesis.
 #. The changes go into the routed database with every release cell held in
-   place. A new cell starts at the centre of the cells that it joins and is
-   legalized onto free sites, where fill cells give way. A new input on a net
-   that the layout buffered (a clock, a reset or a repaired net) joins the
-   branch whose loads lie nearest. Only the touched nets are routed, and the
-   free sites are filled again.
+   place. A new cell starts at the centre of the cells that it joins over
+   nets of a few pins and is legalized onto free sites, where fill cells give
+   way. A new input on a net that the layout buffered (a clock, a reset or a
+   repaired net) joins the nearest branch of the same polarity that has room
+   for one more load, and a net that the new loads would take over the
+   fanout limit gets a buffer for them. Only the touched nets are routed, and
+   the free sites are filled again.
 #. The release's final stage, views, flat timing, simulation checks and
    sign-off run on the result, with the release's frozen layout as the
    reference of the frozen check.
