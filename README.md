@@ -159,8 +159,9 @@ Open, with the reason:
   cycles, which the slowest legal framer pacing can use up (D then clamps
   to 1016); `mu_shift` 6 to 15 miss the 200-sample step recovery, and the
   specification limits it to 0 to 5; the bench's `step_recovery_samples`
-  compares with the level before the step, not the settled level that the
-  specification now defines; no run uses 16 taps; flat timing is 94 ps
+  compared with the level before the step, not the settled level that the
+  specification now defines (fixed in `tb/` after the release, for both
+  releases: 0 samples, run step-settled); no run uses 16 taps; flat timing is 94 ps
   tighter than the sign-off on the peak tracker's path because the flow's
   extraction holds 2.8% more capacitance than the sign-off's of the same
   layout (run flat-extraction-1), why the two differ was not found, and the
@@ -239,20 +240,25 @@ bench, coverage, mutants) on both levels, takes the partition through
 placement, proves the placed netlist equal to the RTL, runs the early
 sign-off of both levels, and runs the project's floorplan, scan and
 placed-design checks, each also on a bad input, and the grid current,
-floorplan measure and delay stage checks on their bad inputs. `.ci/run`
+floorplan measure, delay stage and step recovery checks on their bad inputs.
+For release 1.1 it builds the patched sources, runs the function checks on
+them and sees the F2 runs fail on release 1.0's RTL. `.ci/run`
 installs what CI needs and calls it. `make help` lists the other targets.
 
 `make signoff` rebuilds both levels from committed files to GDS, runs flat
 timing, the scan flush and the four-state check, writes the hand-off views
 (`make handoff`: GDS, LEF, Liberty, netlist, SPEFs and hand-off SDCs of each level, and
 the top's pin map), runs the whole sign-off of the partition and then of the
-top, and then the grid current, floorplan and delay stage checks. It took
+top, and then the grid current, floorplan and delay stage checks. It then
+builds release 1.1's top on the routed top of release 1.0 and runs its
+change list's bad case, the scan flush and the four-state check on it, its
+whole sign-off and the same own checks. Before release 1.1 it took
 86 minutes on 8 threads in run signoff-6, most of it in the partition's drc
 with the extra rules. `make signoff SIGNOFF_OPTIONS=--record` also records
 both runs.
 
 `make release` is the release run: `make signoff` with the sign-off's
-`--release` at both levels. It changes three things from the ordinary run.
+`--release` at the partition, the top and release 1.1's top. It changes three things from the ordinary run.
 No item may be open, so a row in `signoff/pending` fails the run instead of
 leaving it SIGNOFF OPEN. It cannot record, so its figures are held to
 `runs/signoff.csv` within 2%, which a run with `--record` must write first.
