@@ -584,8 +584,9 @@ signoff: carrier_canceller-views echo_canceller-flat-timing eco-flat-timing hand
 # Release 1.1's top: its simulation checks, its whole sign-off and the project's own checks on its layout
 # The partition's sign-off report, which its levels check reads, comes from the run above.
 ECO_SIGNOFF = $(ECO_BUILD)/signoff
-# Status bit 5's register, which the change adds outside the scan chains (see the implementation notes)
-ECO_UNSCANNED = u_top_registers.status[5]$$_DFF_PP0_
+# Status bit 5's register, which the change adds outside the scan chains (see the implementation notes). Its
+# dollar sign is written four times, because the name passes through a second make.
+ECO_UNSCANNED = u_top_registers.status[5]$$$$_DFF_PP0_
 
 eco-signoff: eco-flat-timing eco-cases eco-picture
 	$(MAKE) --no-print-directory eco-changes-bad
