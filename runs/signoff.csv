@@ -36,3 +36,23 @@ echo_canceller,setup_slack_ns,0.437469
 echo_canceller,synth_cells,10521
 echo_canceller,timed_endpoints,19829
 echo_canceller,wire_length_um,1.09403e+06
+echo_canceller_eco,bench_cycles,25833
+echo_canceller_eco,bench_cycles_per_sample,16
+echo_canceller_eco,bench_delay_apply_cycles,10
+echo_canceller_eco,bench_loop_echo_suppression_db,17.62
+echo_canceller_eco,bench_loop_latency_cycles,45
+echo_canceller_eco,bench_loop_settled_residual_db,50.82
+echo_canceller_eco,bench_step_recovery_samples,0
+echo_canceller_eco,cell_area_um2,286648
+echo_canceller_eco,core_area_um2,6.73174e+06
+echo_canceller_eco,die_area_um2,6.84317e+06
+echo_canceller_eco,excepted_endpoints,5872
+echo_canceller_eco,exceptions,11
+echo_canceller_eco,hold_slack_ns,0.110583
+echo_canceller_eco,max_delays_ns,48.47
+echo_canceller_eco,period_ns,8.47
+echo_canceller_eco,power_mw,127.473
+echo_canceller_eco,setup_slack_ns,0.428725
+echo_canceller_eco,synth_cells,10494
+echo_canceller_eco,timed_endpoints,19833
+echo_canceller_eco,wire_length_um,1.10115e+06
