@@ -344,3 +344,33 @@ the work, partition before top.
      - not run
      - 
      - ``doc/verification.rst``
+   * - eco-1
+     - release 1.1's top, change on release 1.0's routed top
+     - change list against the synthesis, placed and routed; sign-off --only
+     - +0.434
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 
+     - ``eco-layout.rst``
+   * - eco-2
+     - release 1.1's top
+     - change list against the routed netlist, one fanout buffer; sign-off --only: equiv, frozen, electrical pass
+     - +0.429
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 
+     - ``eco-layout.rst``
+   * - signoff-7
+     - both levels and release 1.1's top, commits 9ba99ec and afb6fd9
+     - make signoff --record in two parts: SIGNOFF PASS at all three, own checks pass, release 1.1's figures recorded
+     - +0.429 (1.1), +0.437 (top), +1.193 (partition)
+     - 0
+     - +0.111 (1.1), +0.111 (top), +0.075 (partition)
+     - 0
+     - 0
+     - 
+     - ``signoff-7.rst``
