@@ -374,3 +374,13 @@ the work, partition before top.
      - 0
      - 
      - ``signoff-7.rst``
+   * - release-3
+     - both levels and release 1.1's top, commit 709c0c2, fresh clone
+     - make release, release 1.1: SIGNOFF PASS at all three under the release bars, frozen check and own checks pass
+     - +0.429 (1.1), +0.437 (top), +1.193 (partition)
+     - 0
+     - +0.111 (1.1), +0.111 (top), +0.075 (partition)
+     - 0
+     - 0
+     - 
+     - ``release-3.rst``

@@ -43,7 +43,24 @@ database: the patches in `eco/` (RTL, model, bench) apply to a copy of the
 released sources, the patched top is synthesized, the cells that differ are
 found against the routed netlist and put into the routed top with every
 release cell in place, and only the touched nets are routed
-([runs/eco-layout.rst](runs/eco-layout.rst)). RELEASE_1_1_RUN
+([runs/eco-layout.rst](runs/eco-layout.rst)). Release 1.1 is commit
+709c0c2. Run release-3, `make release` with 12 threads in a fresh clone of
+that commit and an empty build folder, gave SIGNOFF PASS at the partition,
+release 1.0's top and release 1.1's top under the release bars in 75
+minutes, with release 1.1's frozen check and the project's own checks
+passing ([runs/release-3.rst](runs/release-3.rst)). Run signoff-7 wrote its
+record ([runs/signoff-7.rst](runs/signoff-7.rst)).
+
+| release 1.1's top | limit | measured (release-3) |
+| --- | --- | --- |
+| setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +0.429 ns (release 1.0: +0.437) |
+| hold at the fast corner | 0.05 ns uncertainty | slack +0.111 ns |
+| flat timing across both levels | same targets | setup +0.427 ns (slow), hold +0.099 ns (fast) |
+| frozen against release 1.0's routed top | ports, pins, outline, placement | no change but the 28 removed cells |
+| cells added, removed, nets rerouted | goals 36, 28, 130 | 36, 28, 125 |
+| DRC (main deck), LVS, antennas, IR drop | none, 1.0% | 0, clean, 0, 0.105% |
+| bench coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.686% and 99.569%, 30 and 19 |
+| step recovery (settled level) | at most 200 samples | 0 |
 
 The RTL of both levels is frozen, with the partition's outline fixed at
 1189.670 x 1189.670 um (52% starting utilization, see the specification's
