@@ -225,6 +225,10 @@ Open in release 1.1, with the reason:
 - The bench's `delay_step` case is dominated by traffic, where recovery is
   0; the pilot-dominated condition, where the model gives 64 samples at
   `mu_shift` 4 and 128 at 5, is measured by the model only.
+- The kit's extra drc rules were not run on release 1.1's top (the release
+  run's rule for over 10,000 cells; they took 65 minutes on release 1.0's
+  top), and the rtl check leaves 11 of 8,813 of its compare points on random
+  simulation.
 - The change list matches 825 of its sinks by simulation and equal support
   alone; the sign-off's `equiv` check proves the changed layout against the
   patched synthesis.
