@@ -51,7 +51,7 @@ endef
 .PHONY: release echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
-.PHONY: worst-paths worst-paths-bad step-recovery-bad eco-signoff eco-handoff eco-handoff-files eco-picture
+.PHONY: worst-paths worst-paths-bad step-recovery-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -98,18 +98,7 @@ help:
 	@echo "  worst-paths-bad SIGNOFF_BUILD=DIR  the path reader seen to fail on a report row it cannot read and a cut path"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  release                        make signoff with the sign-off's release bars at every level"
-	@echo "  eco-sources                    release 1.1's sources: a copy of rtl, tb, model and tests with eco/*.patch"
-	@echo "  eco-synth                      synthesis of release 1.1's top from the patched sources"
-	@echo "  eco-layout                     release 1.1's top: the change list put into the release's routed top"
-	@echo "  eco-views, eco-flat-timing     views and flat timing of release 1.1's top"
-	@echo "  eco-picture                    picture of the change's cells on the routed top"
-	@echo "  eco-handoff                    release 1.1's hand-off views, which make handoff also writes"
-	@echo "  eco-signoff                    simulation checks, whole sign-off and own checks of release 1.1's top"
 	@echo "  echo_canceller-drc-whole-deck  the top's DRC with the kit's extra rules on, in its own output folder"
-	@echo "  eco-bench                      release 1.1's bench runs on the patched RTL, each within 40 s"
-	@echo "  eco-bench-release              the F2 runs of release 1.1's bench seen to fail on release 1.0's RTL"
-	@echo "  eco-changes                    release 1.1 change list from the release's routed netlist to the patched one, checked"
-	@echo "  eco-changes-bad                the change list check seen to fail on a copy with two connections swapped"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
 	@echo "A stage runs again only when the contents of its inputs change. Tools use $(THREADS) threads."
@@ -273,7 +262,7 @@ signoff-early: $(EARLY_INPUT_$(LEVEL))
 
 # Function checks of the sign-off on a level: lock, design, bench, coverage and mutants
 signoff-function:
-	@test -n "$(filter $(LEVEL),carrier_canceller echo_canceller echo_canceller_eco)" || { echo "signoff-function: LEVEL is carrier_canceller, echo_canceller or echo_canceller_eco"; exit 1; }
+	@test -n "$(filter $(LEVEL),carrier_canceller echo_canceller)" || { echo "signoff-function: LEVEL is carrier_canceller or echo_canceller"; exit 1; }
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/$(LEVEL)/function
 
 # Cases that the model writes, against the committed ones
@@ -418,33 +407,7 @@ handoff: carrier_canceller-views echo_canceller-views echo_canceller-pin-map
 	cp $(PIN_MAP).rst $(HANDOFF)/echo_canceller/echo_canceller_pins.rst
 	@$(call check_standalone,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 		$(HANDOFF)/$(level)/$(call handoff_sdc_$(mode),$(level)))))
-	$(MAKE) --no-print-directory eco-handoff
 	@find $(HANDOFF) -type f | sort | while read -r file; do echo "handoff: $$file $$(wc -c < $$file) bytes"; done
-
-# Picture of the change's cells, marked on the routed top around them
-eco-picture: eco-layout
-	PICTURE_LEFS="$(call lefs,$(TOP_SRAMS)) $(PARTITION_LEF)" PICTURE_DEF=$(ECO_TOP)/final.def \
-		PICTURE=$(ECO_TOP)/change.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui flow/eco/picture.tcl \
-		> $(ECO_TOP)/change_picture.log 2>&1 || { tail -n 20 $(ECO_TOP)/change_picture.log; exit 1; }
-	@grep "^picture.tcl: " $(ECO_TOP)/change_picture.log
-
-# Release 1.1's top beside the release's, in $(HANDOFF)/release_1.1
-# Its hand-off SDCs take the clock arrivals measured on its own layout. Its pins are those of the release, which the
-# frozen check of its sign-off compares, so the release's pin map stands for it.
-ECO_HANDOFF_LEVEL = HANDOFF_CONSTRAINTS=$(ECO_BUILD)/handoff_sdc HANDOFF_LEVELS=echo_canceller \
-	HANDOFF_ODB_echo_canceller=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF_echo_canceller=$(ECO_TOP)/spef/CORNER.spef \
-	HANDOFF_NETLIST_echo_canceller=$(ECO_TOP)/final.v
-
-eco-handoff: eco-views
-	$(MAKE) --no-print-directory handoff-sdc-timing $(ECO_HANDOFF_LEVEL)
-	rm -rf $(HANDOFF)/release_1.1
-	$(MAKE) --no-print-directory eco-handoff-files $(ECO_HANDOFF_LEVEL) HANDOFF=$(HANDOFF)/release_1.1
-
-eco-handoff-files:
-	$(call hand_off,echo_canceller,$(ECO_TOP),$(ECO_TOP)/views,$(ECO_TOP)/final.spef)
-	cp $(PIN_MAP).csv $(HANDOFF)/echo_canceller/echo_canceller_pins.csv
-	cp $(PIN_MAP).rst $(HANDOFF)/echo_canceller/echo_canceller_pins.rst
-	@$(call check_standalone,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/echo_canceller/$(call handoff_sdc_$(mode),echo_canceller)))
 
 # Standalone check seen to fail on copies of the partition's hand-off SDC, each with one line of tests/cases/handoff_sdc_bad
 HANDOFF_BAD = $(BUILD)/handoff_sdc_bad
@@ -572,30 +535,13 @@ worst-paths-bad:
 # SIGNOFF_OPTIONS passes options to both runs, such as --record.
 SIGNOFF_OPTIONS ?=
 
-signoff: carrier_canceller-views echo_canceller-flat-timing eco-flat-timing handoff
+signoff: carrier_canceller-views echo_canceller-flat-timing handoff
 	$(MAKE) --no-print-directory scan-shift-check control-x-check
 	signoff run signoff/carrier_canceller.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/carrier_canceller/signoff
 	signoff run signoff/echo_canceller.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/echo_canceller/signoff
 	$(MAKE) --no-print-directory em-check LEVEL=carrier_canceller
 	$(MAKE) --no-print-directory em-check LEVEL=echo_canceller
 	$(MAKE) --no-print-directory floorplan-measure delay-path-check
-	$(MAKE) --no-print-directory eco-signoff
-
-# Release 1.1's top: its simulation checks, its whole sign-off and the project's own checks on its layout
-# The partition's sign-off report, which its levels check reads, comes from the run above.
-ECO_SIGNOFF = $(ECO_BUILD)/signoff
-# Status bit 5's register, which the change adds outside the scan chains (see the implementation notes). Its
-# dollar sign is written four times, because the name passes through a second make.
-ECO_UNSCANNED = u_top_registers.status[5]$$$$_DFF_PP0_
-
-eco-signoff: eco-flat-timing eco-cases eco-picture
-	$(MAKE) --no-print-directory eco-changes-bad
-	$(MAKE) --no-print-directory scan-shift-check control-x-check SIMULATION_TOP_NETLIST=$(ECO_TOP)/final.v \
-		SIMULATION_BUILD=$(ECO_BUILD)/simulation_checks SIMULATION_UNSCANNED='$(ECO_UNSCANNED)'
-	signoff run signoff/echo_canceller_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_SIGNOFF)
-	$(MAKE) --no-print-directory em-check LEVEL=echo_canceller EM_IR=$(ECO_SIGNOFF)/ir EM_DEF=$(ECO_TOP)/final.def
-	$(MAKE) --no-print-directory floorplan-measure MEASURE_TOP_DEF=$(ECO_TOP)/final.def
-	$(MAKE) --no-print-directory delay-path-check DELAY_PATH_NETLIST=$(ECO_TOP)/final.v
 
 # Release run: the same build and checks with the sign-off's release bars at both levels
 # A release allows no open item and compares its figures with the committed run record, which a run with --record
@@ -628,110 +574,3 @@ include tools/partition_layout.mk
 
 # Scan shift and four-state simulations of the assembled netlist
 include tools/simulation_checks.mk
-
-# Release 1.1 sources and synthesis
-include tools/eco.mk
-
-# Release 1.1 bench: the patched bench on the patched RTL, and its F2 runs on release 1.0's RTL
-# The runs read their cases from the patched copy, where the model writes the release's new case.
-ECO_DESIGN = designs/echo_canceller_eco.json
-ECO_BENCH = $(ECO_BUILD)/bench
-ECO_CASES = $(ECO_SOURCES)/tests/cases
-ECO_NEW_CASES = realign_pause
-ECO_BENCH_MODELS = $(ECO_SOURCES)/tb/sg13g2_slgcp_1.sv $(filter-out tb/%,$(BENCH_MODELS))
-ECO_F2_RUNS = +test=realign_pause +seed=5,+test=realign_cycles +seed=10
-ECO_RUN_SECONDS = 40
-eco_words = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(ECO_DESIGN) $(1))
-
-.PHONY: eco-cases eco-bench eco-bench-release
-
-eco-cases: $(ECO_CASES)/realign_pause/counts.hex
-
-$(ECO_CASES)/realign_pause/counts.hex: $(ECO_SOURCES)/applied
-	cd $(ECO_SOURCES) && CASES_DIR=$(abspath $(ECO_CASES)) python3 -m model.generate_cases $(ECO_NEW_CASES) \
-		> $(abspath $(ECO_BUILD))/cases.log 2>&1 || { tail -20 $(ECO_BUILD)/cases.log; exit 1; }
-	@grep "^case " $(ECO_BUILD)/cases.log
-
-# Each run must pass and stay within its time
-eco-bench: eco-cases
-	@mkdir -p $(ECO_BENCH)
-	@printf '%s\n' $(call design_files,$(ECO_DESIGN)) $(call eco_words,files) $(ECO_BENCH_MODELS) > $(ECO_BENCH)/patched.f
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN) \
-		> $(ECO_BENCH)/plusargs.txt
-	@run=0; while read -r plusargs; do \
-		run=$$((run + 1)); echo "eco-bench: run $$plusargs"; \
-		start=$$(date +%s.%N); \
-		$(call simulate,$(ECO_BENCH)/patched.f,echo_canceller_tb,1,$$plusargs +period_ns=8.47) \
-			> $(ECO_BENCH)/run$$run.log 2>&1 || { tail -20 $(ECO_BUILD)/bench/run$$run.log; exit 1; }; \
-		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
-		grep -q "^BENCH PASS" $(ECO_BENCH)/run$$run.log || { tail -20 $(ECO_BENCH)/run$$run.log; exit 1; }; \
-		echo "eco-bench: $$(tail -1 $(ECO_BENCH)/run$$run.log) in $$seconds s, log run$$run.log"; \
-		if awk -v seconds=$$seconds 'BEGIN { exit !(seconds > $(ECO_RUN_SECONDS)) }'; then echo "eco-bench: run over $(ECO_RUN_SECONDS) s"; exit 1; fi; \
-	done < $(ECO_BENCH)/plusargs.txt
-
-# Release 1.0 stretches a partition slot at these realigns: each run must fail, on the canceller core's slot
-# length assertion in every partition.
-eco-bench-release: eco-cases
-	@mkdir -p $(ECO_BENCH)
-	@printf '%s\n' $(TOP_FILES) $(call eco_words,files) $(ECO_BENCH_MODELS) > $(ECO_BENCH)/release.f
-	@line=$$(grep -n 'assert property (slot_period)' rtl/canceller_core.sv | cut -d: -f1); \
-	test -n "$$line" || { echo "eco-bench-release: no slot_period assertion in rtl/canceller_core.sv"; exit 1; }; \
-	echo '$(ECO_F2_RUNS)' | tr ',' '\n' > $(ECO_BENCH)/release_plusargs.txt; \
-	run=0; while read -r plusargs; do \
-		run=$$((run + 1)); log=$(ECO_BENCH)/release$$run.log; \
-		echo "eco-bench-release: run $$plusargs on release 1.0"; \
-		if $(call simulate,$(ECO_BENCH)/release.f,echo_canceller_tb,1,$$plusargs +cases=$(ECO_CASES) +period_ns=8.47) \
-			> $$log 2>&1 && grep -q "^BENCH PASS" $$log; then \
-			echo "eco-bench-release: the run passed on release 1.0"; exit 1; fi; \
-		for partition in 0 1 2 3; do \
-			grep -A1 -E "$(call assertion_failure,rtl/canceller_core.sv,$$line)" $$log \
-				| grep -q "dut.u_partition$$partition.u_core" || \
-				{ tail -20 $$log; echo "eco-bench-release: no slot length failure in partition $$partition"; exit 1; }; \
-		done; \
-		echo "eco-bench-release: fails as expected, $$(grep -c -E "$(call assertion_failure,rtl/canceller_core.sv,$$line)" $$log) slot length assertion failures, first at:"; \
-		grep -m1 -A1 -E "$(call assertion_failure,rtl/canceller_core.sv,$$line)" $$log | tail -1; \
-		grep -E "^(BENCH|\[.*\] [0-9]+ bench errors)" $$log; \
-	done < $(ECO_BENCH)/release_plusargs.txt
-
-# Release 1.1 change list from the release's routed top to the patched synthesis
-# The change list is found by function, because synthesis names its logic afresh and the layout buffers, sizes and
-# renames it. It is taken against the routed netlist, so that every net and cell that it names is one of the
-# layout's. The scan cells' scan pins and the lockup latch, which only the layout has, must keep the release's
-# function. The script applies the list to the routed netlist and compares the result with the patched one at
-# every sink.
-ECO_CHANGES = $(BUILD)/eco/changes
-ECO_CHANGES_BAD = $(BUILD)/eco/changes_bad
-ECO_RELEASE_NETLIST = $(ECHO_CANCELLER_BUILD)/final.v
-ECO_PATCHED_NETLIST = $(ECO_SYNTH)/echo_canceller.v
-ECO_MACRO_LIBRARIES = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) \
-	$(PARTITION_BUILD)/views/carrier_canceller_slow.lib
-eco_changes = python3 scripts/eco_changes.py --release $(ECO_RELEASE_NETLIST) --patched $(ECO_PATCHED_NETLIST) \
-	--liberty $(CELL_LIBRARY) $(foreach file,$(ECO_MACRO_LIBRARIES),--macro-liberty $(file)) --inserted 'scan_lockup_*' --inserted 'scan_out*'
-
-.PHONY: eco-changes eco-changes-bad
-
-eco-changes: $(BUILD)/eco/changes.json
-
-$(BUILD)/eco/changes.key: echo_canceller-final eco-synth FORCE
-	$(call key,$@,eco-changes,$(ECO_RELEASE_NETLIST) $(ECO_PATCHED_NETLIST) $(CELL_LIBRARY) $(ECO_MACRO_LIBRARIES) \
-		scripts/eco_changes.py)
-
-$(BUILD)/eco/changes.json: $(BUILD)/eco/changes.key
-	rm -rf $(ECO_CHANGES)
-	mkdir -p $(ECO_CHANGES)
-	$(eco_changes) --changes $(ECO_CHANGES)/changes.json --edited $(ECO_CHANGES)/echo_canceller_eco.v \
-		> $(ECO_CHANGES)/changes.log 2>&1 || { tail -n 40 $(ECO_CHANGES)/changes.log; exit 1; }
-	@grep -E '^(sinks|cells|matches|check):' $(ECO_CHANGES)/changes.log
-	cp $(ECO_CHANGES)/changes.json $@
-
-# Change list check on a copy with two connections swapped, which it must reject at the sinks
-eco-changes-bad: $(BUILD)/eco/changes.json
-	rm -rf $(ECO_CHANGES_BAD)
-	mkdir -p $(ECO_CHANGES_BAD)
-	@if $(eco_changes) --changes $(BUILD)/eco/changes.json --swap $(ECO_CHANGES_BAD)/changes.json \
-		--edited $(ECO_CHANGES_BAD)/echo_canceller_eco.v > $(ECO_CHANGES_BAD)/changes.log 2>&1; then \
-		cat $(ECO_CHANGES_BAD)/changes.log; echo "eco-changes-bad: the swapped change list passed"; exit 1; fi
-	@grep -E '^changes: swapped|^check: ' $(ECO_CHANGES_BAD)/changes.log | head -n 6
-	@grep -q '^check: FAIL' $(ECO_CHANGES_BAD)/changes.log \
-		|| { tail -n 20 $(ECO_CHANGES_BAD)/changes.log; echo "eco-changes-bad: the check failed for another reason"; exit 1; }
-	@echo "eco-changes-bad: the check rejects the swapped change list"

@@ -77,12 +77,12 @@
       "+test=delay_step +seed=2",
       "+test=estimator +seed=3 +also=loop_limit",
       "+test=weak_peak +seed=4 +also=full_scale_tone",
-      "+test=converter_errors +seed=5",
+      "+test=converter_errors +seed=5 +also=realign_pause",
       "+test=clamp_direct +seed=6 +also=adjacent_carrier",
       "+test=resets +seed=7",
-      "+test=ring +seed=8",
+      "+test=ring +seed=8 +also=realign_resets",
       "+test=reset_crossing +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=framer_pacing +seed=10",
+      "+test=framer_pacing +seed=10 +also=realign_cycles",
       "+test=estimator_move +seed=11",
       "+test=controls +seed=12"
     ],

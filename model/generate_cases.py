@@ -115,6 +115,7 @@ class Scenario:
     neighbours: tuple = ()
     echo_powers: bool = False
     tone: tuple = None
+    pauses: tuple = ()
 
 
 # Register helpers
@@ -267,9 +268,13 @@ def sample_word(sample):
 def converter_lines(samples, first, scenario, generator):
     lines = []
     held = 0
+    pauses = dict(scenario.pauses)
     for offset in range(samples.shape[1]):
         index = first + offset
         word = sample_word(samples[:, offset])
+
+        # Pause the stream before this sample, holding the bus with conv_valid low
+        lines.extend([held] * pauses.get(index, 0))
 
         # Drive the even cycle, or leave it invalid with other data on the bus
         if index in scenario.missing:
@@ -638,6 +643,9 @@ def describe(scenario, samples, reads):
         notes.append("Writes during the stream, by top slot:")
         notes += [f"  slot {slot}: {register_name(block, address)} = 0x{data:02x}"
                   for slot, block, address, data in scenario.events]
+    for sample, cycles in scenario.pauses:
+        notes.append(f"Converter pause: conv_valid low for {cycles} cycles before wideband sample {sample}, the "
+                     f"first sample of top slot {sample // SLOT_SAMPLES}.")
     if scenario.missing or scenario.out_of_phase:
         notes.append(f"Converter faults: {len(scenario.missing)} missing samples (even cycle without valid), "
                      f"{len(scenario.out_of_phase)} extra valids in the odd cycle after a valid sample.")
@@ -836,6 +844,19 @@ def scenarios():
             reads=all_partitions([0x04] + PARTITION_DELAY)),
         loop_scenario(LOOP_LIMIT_DELAY, LOOP_LIMIT_BASE_LAG),
         Scenario(
+            "realign_pause",
+            ["The workload in direct mode without echo, with realign commands (control bit 2). One is written in",
+             "setup, before the stream starts, and does nothing. One lands in top slot 100 while the stream runs,",
+             "and conv_valid then pauses for 45 cycles from the pin cycle of slot 100's cycle 14, so the stream",
+             "resumes in the odd cycles. The command is refused, the slot timer runs on and every later sample is",
+             "missing and out of phase. The realign refused bit is cleared in slot 140 and set again by a realign",
+             "in slot 160, which the stream in the odd cycles refuses as well."],
+            300 + TAIL_SAMPLES, 15, lead_in=3, echo_gain_db=None,
+            setup=base_setup(round(100.4) - TAPS // 2) + [(0, 0x01, 0x07)],
+            events=[(100, 0, 0x01, 0x07), (140, 0, 0x10, 0x20), (160, 0, 0x01, 0x07)],
+            pauses=((8 * 101, 45),),
+            reads=register_reads(0, [0x01, 0x10, 0x11, 0x12, 0x13] + TOP_DELAY) + all_partitions(PARTITION_DELAY)),
+        Scenario(
             "full_scale_tone",
             ["A full-scale complex tone 2.1588 MHz above carrier 0, where the whole chain's gain is largest",
              "(+0.40 dB), with no wanted signal, noise or echo. Partition 0 has cancelling, adaptation and the pilot",
@@ -849,7 +870,14 @@ def scenarios():
 
 def main():
     start = time.time()
+    names = sys.argv[1:]
+    unknown = set(names) - {scenario.name for scenario in scenarios()}
+    if unknown:
+        print(f"unknown cases: {' '.join(sorted(unknown))}")
+        return 1
     for scenario in scenarios():
+        if names and scenario.name not in names:
+            continue
         began = time.time()
         print(f"case {scenario.name}: running {scenario.slots} slots", flush=True)
         top, lines, wanted = run_scenario(scenario)

@@ -629,6 +629,39 @@ def test_direct_high_byte_is_held_in_tracking_mode():
     assert (top.read(0, 0x0D), top.read(0, 0x14), top.read(0, 0x10)) == (0x01, 0x02, 0x00)
 
 
+def realign_run(slot, lines, before_stream=False):
+    top = EchoCanceller()
+    if before_stream:
+        top.write(0, 0x01, 0x05)
+    if slot is not None:
+        top.schedule(slot, 0, 0x01, 0x05)
+    top.feed(lines)
+    return top
+
+
+def test_realign_is_refused_only_at_a_pause_in_slot_cycle_14():
+    paused = stream_lines(12)
+    paused[16 * 6] = paused[16 * 6 + 1] = 0x01000200
+    early = stream_lines(12)
+    early[16 * 6 - 2] = 0x01000200
+
+    # Slot 5 ends with no sample in its cycle 14, which is the even cycle of slot 6's first sample
+    plain = realign_run(None, paused)
+    refused = realign_run(5, paused)
+    assert refused.read(0, 0x10) == 0x21
+    assert refused.framer_words(10) == plain.framer_words(10)
+    assert realign_run(4, paused).read(0, 0x10) == 0x01
+    assert realign_run(6, paused).read(0, 0x10) == 0x01
+    assert realign_run(5, early).read(0, 0x10) == 0x01
+    assert realign_run(5, stream_lines(12)).read(0, 0x10) == 0x00
+
+    # A clear by writing 1, and a realign before the stream, which has nothing to do
+    refused.write(0, 0x10, 0x20)
+    assert refused.read(0, 0x10) == 0x01
+    assert realign_run(None, [0] * 5 + paused, before_stream=True).read(0, 0x10) == 0x01
+    assert refused.read(0, 0x01) == 0x01
+
+
 def test_counters_and_framer_order():
     top = EchoCanceller()
     lines = stream_lines(4)

@@ -10,6 +10,12 @@ PILOT_PERIOD = 2047
 FILL_SLOTS = 16
 LAGS_PER_GROUP = 16
 IDENTITY = 0xEC
+STATUS_BITS = 0x3F
+REALIGN_REFUSED = 0x20
+
+# Slot cycle in which conv_valid at the pins decides a realign, which is the even cycle of the next slot's first
+# sample
+REALIGN_CHECK_CYCLE = 14
 
 # Take the Q bit from two state bits so that it runs 1024 symbols ahead of the I bit. The complex pilot's
 # quadrature sidelobes then lie 1023 lags from its peak, outside any 512-lag search.
@@ -231,6 +237,8 @@ class EchoCanceller:
         self.slot = 0
         self.lines = np.zeros(0, dtype=np.int64)
         self.aligned = False
+        self.valid_history = np.zeros(0, dtype=np.int64)
+        self.realign_slots = []
         self.wideband = np.zeros((2, 0), dtype=np.int64)
         self.wideband_slot = 0
 
@@ -255,8 +263,8 @@ class EchoCanceller:
     def write_top(self, address, data):
         registers = self.registers
         if address == 0x01:
-            if data & 0x04:
-                raise ValueError("the model does not realign the slot timer")
+            if data & 0x04 and self.aligned and self.slot not in self.realign_slots:
+                self.realign_slots.append(self.slot)
             registers["direct_mode"] = bool(data & 0x02)
             registers["enable"] = bool(data & 0x01)
             self.estimator.set_enable(registers["enable"], self.slot)
@@ -287,9 +295,11 @@ class EchoCanceller:
             if registers["direct_mode"]:
                 self.send_command((self.direct_high << 8) | self.direct_low)
         elif address == 0x10:
-            self.status &= ~data & 0x1F
+            self.status &= ~data & STATUS_BITS
 
     def read_top(self, address):
+        if address == 0x10:
+            self.decide_realign(self.slot)
         registers = self.registers
         estimator = self.estimator
         state = (int(estimator.tracked_valid) | (int(estimator.candidate_held) << 1)
@@ -330,16 +340,34 @@ class EchoCanceller:
         self.current_delay = value
         self.status |= 0x10
 
+    # Realign command
+
+    def decide_realign(self, slot):
+        """Decide every realign held in a slot before this one at that slot's end."""
+        for held in [held for held in self.realign_slots if held < slot]:
+            line = SLOT_CYCLES * held + REALIGN_CHECK_CYCLE + 2
+            if line >= len(self.valid_history):
+                continue
+
+            # Keep the slot timer as it is, and refuse when the stream is not at its slot phase
+            self.realign_slots.remove(held)
+            if not self.valid_history[line]:
+                self.status |= REALIGN_REFUSED
+
     # Converter stream
 
     def feed(self, lines):
-        self.lines = np.concatenate([self.lines, np.asarray(lines, dtype=np.int64)])
+        lines = np.asarray(lines, dtype=np.int64)
+        if self.aligned:
+            self.valid_history = np.concatenate([self.valid_history, (lines >> 32) & 1])
+        self.lines = np.concatenate([self.lines, lines])
         if not self.aligned:
             valid = np.nonzero((self.lines >> 32) & 1)[0]
             if len(valid) == 0:
                 self.lines = self.lines[:0]
                 return
             self.lines = self.lines[valid[0]:]
+            self.valid_history = (self.lines >> 32) & 1
             self.aligned = True
 
         # Convert whole slots of sample pairs
@@ -372,6 +400,7 @@ class EchoCanceller:
 
     def run_slot(self):
         slot = self.slot
+        self.decide_realign(slot)
         for block, address, data in self.events.pop(slot, []):
             self.write(block, address, data)
 

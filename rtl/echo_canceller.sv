@@ -75,6 +75,7 @@ module echo_canceller (
     logic         estimator_enable;
     logic         direct_mode;
     logic         realign;
+    logic         realign_refused;
     logic [1:0]   carrier_select;
     logic [9:0]   base_lag;
     logic [4:0]   group_count;
@@ -134,6 +135,7 @@ module echo_canceller (
         .scan_en                (scan_en),
         .sample_present         (sample_present),
         .realign                (realign),
+        .realign_refused        (realign_refused),
         .delay_load             (delay_load),
         .delay_value            (delay_value),
         .sample_cycle           (sample_cycle),
@@ -398,6 +400,7 @@ module echo_canceller (
         .estimator_enable (estimator_enable),
         .direct_mode      (direct_mode),
         .realign          (realign),
+        .realign_refused  (realign_refused),
         .carrier_select   (carrier_select),
         .base_lag         (base_lag),
         .group_count      (group_count),

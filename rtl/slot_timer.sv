@@ -6,6 +6,7 @@ module slot_timer (
     input  logic        scan_en,
     input  logic        sample_present,
     input  logic        realign,
+    output logic        realign_refused,
     input  logic        delay_load,
     input  logic [9:0]  delay_value,
     output logic        sample_cycle,
@@ -23,7 +24,6 @@ module slot_timer (
     logic       realign_pending;
     logic       slot_sent;
     logic       slot_end;
-    logic       stopping;
     logic       next_running;
     logic [3:0] next_cycle;
     logic       next_start;
@@ -32,8 +32,7 @@ module slot_timer (
 
     // Find the slot cycle of the sample at the pin register
     assign slot_end = running & (slot_cycle == 4'd15);
-    assign stopping = slot_end & (realign | realign_pending) & ~sample_present;
-    assign next_running = running ? ~stopping : sample_present;
+    assign next_running = running | sample_present;
     assign next_cycle = (running & ~slot_end) ? slot_cycle + 4'd1 : 4'd0;
     assign next_start = next_running & (next_cycle == 4'd0);
 
@@ -56,6 +55,11 @@ module slot_timer (
             end
         end
     end
+
+    // Refuse a realign that would stretch the slot
+    // Waiting for a late or out-of-phase sample would give the partitions a slot longer than 16 cycles, so the timer
+    // runs on and the refusal goes to the status register.
+    assign realign_refused = slot_end & (realign | realign_pending) & ~sample_present;
 
     // Hold a realign command until the slot ends so that no slot is cut short
     always_ff @(posedge clock or negedge reset_n) begin

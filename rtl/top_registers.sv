@@ -14,6 +14,7 @@ module top_registers (
     input  logic        sample_dropped,
     input  logic        weak_peak,
     input  logic        delay_commanded,
+    input  logic        realign_refused,
     input  logic [9:0]  delay_current,
     input  logic [15:0] tracked_delay,
     input  logic [15:0] measured_delay,
@@ -70,9 +71,9 @@ module top_registers (
     logic [1:0] base_lag_high;
     logic [7:0] direct_delay_low;
     logic [1:0] direct_delay_high;
-    logic [4:0] status;
-    logic [4:0] status_set;
-    logic [4:0] status_clear;
+    logic [5:0] status;
+    logic [5:0] status_set;
+    logic [5:0] status_clear;
     logic [7:0] missing_count;
     logic [7:0] phase_error_count;
     logic [7:0] drop_count;
@@ -138,12 +139,12 @@ module top_registers (
     end
 
     // Keep the sticky bits, letting a hardware event win over a clear
-    assign status_set = {delay_commanded, weak_peak, sample_dropped, phase_error, missing_sample};
-    assign status_clear = (write_strobe & (address == ADDRESS_STATUS)) ? write_data[4:0] : 5'd0;
+    assign status_set = {realign_refused, delay_commanded, weak_peak, sample_dropped, phase_error, missing_sample};
+    assign status_clear = (write_strobe & (address == ADDRESS_STATUS)) ? write_data[5:0] : 6'd0;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            status <= 5'd0;
+            status <= 6'd0;
         end else begin
             status <= (status & ~status_clear) | status_set;
         end
@@ -185,7 +186,7 @@ module top_registers (
             ADDRESS_MOVE_LIMIT: read_value = move_limit;
             ADDRESS_DIRECT_DELAY_LOW: read_value = direct_delay_low;
             ADDRESS_DIRECT_DELAY_HIGH: read_value = {6'd0, direct_delay_high};
-            ADDRESS_STATUS: read_value = {3'd0, status};
+            ADDRESS_STATUS: read_value = {2'd0, status};
             ADDRESS_MISSING_COUNT: read_value = missing_count;
             ADDRESS_PHASE_ERROR_COUNT: read_value = phase_error_count;
             ADDRESS_DROP_COUNT: read_value = drop_count;

@@ -37,9 +37,6 @@ step placed-check-bad     make placed-check-bad
 step em-check-bad         make em-check-bad
 step measure-bad          make floorplan-measure-bad
 step delay-path-bad       make delay-path-check-bad
-step release-1.1-sources  make eco-cases
-step function-release-1.1 make signoff-function LEVEL=echo_canceller_eco
-step f2-on-release-1.0    make eco-bench-release
 step step-recovery-bad    make step-recovery-bad
 
 echo "ci: failed steps:${failures:- none}"

@@ -26,7 +26,7 @@ the record in `runs/signoff.csv`, which run signoff-6 wrote. A release run
 cannot write the record itself: the sign-off refuses `--record` together
 with `--release`, so the record comes from signoff-6 (`make signoff
 SIGNOFF_OPTIONS=--record` on the build of commit c7f59c9, whose layout
-release-2 rebuilt unchanged). `signoff/pending` is empty.
+release-2 rebuilt unchanged).
 
 The first release run, release-1 on commit 5c9329d, also passed, but its top
 was synthesized against a black box, because the synthesis step tested for
@@ -200,7 +200,7 @@ Closed in release 1.1:
 - The F2 run (`+also=realign_pause`: a realign with `conv_valid` running,
   then a 45-cycle pause at the slot's end) has exact outputs, passes on
   release 1.1 and stops on the canceller core's slot length assertion in all
-  four partitions on release 1.0 (`make eco-bench-release`, in CI). A
+  four partitions on release 1.0 (`make eco-bench-release` at 709c0c2, in its CI). A
   realign in each cycle of a slot (`realign_cycles`) and around resets
   (`realign_resets`) pass as well.
 - Step recovery against the settled level, in the bench of both releases
@@ -235,19 +235,17 @@ Open in release 1.1, with the reason:
 
 ## Building each release
 
-Release 1.0 is commit d94bdb8 (tag `v1.0`), and `make release` there
-rebuilds it. In later commits the release's files (`rtl/`, `flow/`,
-`constraints/`, the partition's and the top's configurations) are unchanged,
-so the same targets rebuild release 1.0's layout byte for byte; only `tb/`
-has the step recovery fix. `make echo_canceller-final` and
-`carrier_canceller-views` build its two levels, and `make signoff` signs them
-off first.
+Each release is rebuilt from its own commit with `make release` in a fresh
+clone:
 
-Release 1.1 is built from release 1.0's routed top: `make eco-layout`
-(through `eco-sources`, `eco-synth` and `eco-changes`), and its sign-off
-with `make eco-signoff` after the partition's. Its files lie in `build/eco`,
-and `make handoff` writes its views to `build/handoff/release_1.1`, beside
-those of release 1.0.
+| release | commit | command |
+| --- | --- | --- |
+| 1.0 | d94bdb8 | `git checkout d94bdb8 && make release` |
+| 1.1 | 709c0c2 | `git checkout 709c0c2 && make release` (builds release 1.0 and then 1.1's top as an ECO on it) |
+
+From release 1.2 on, release 1.1's realign change stands in `rtl/`, `model/`
+and `tb/` themselves, and both levels are laid out again from them; the
+ECO stage and its patches are kept at 709c0c2.
 
 ## Building and testing
 
@@ -262,25 +260,21 @@ placement, proves the placed netlist equal to the RTL, runs the early
 sign-off of both levels, and runs the project's floorplan, scan and
 placed-design checks, each also on a bad input, and the grid current,
 floorplan measure, delay stage and step recovery checks on their bad inputs.
-For release 1.1 it builds the patched sources, runs the function checks on
-them and sees the F2 runs fail on release 1.0's RTL. `.ci/run`
+`.ci/run`
 installs what CI needs and calls it. `make help` lists the other targets.
 
 `make signoff` rebuilds both levels from committed files to GDS, runs flat
 timing, the scan flush and the four-state check, writes the hand-off views
 (`make handoff`: GDS, LEF, Liberty, netlist, SPEFs and hand-off SDCs of each level, and
 the top's pin map), runs the whole sign-off of the partition and then of the
-top, and then the grid current, floorplan and delay stage checks. It then
-builds release 1.1's top on the routed top of release 1.0 and runs its
-change list's bad case, the scan flush and the four-state check on it, its
-whole sign-off and the same own checks. Before release 1.1 it took
+top, and then the grid current, floorplan and delay stage checks. Before release 1.1 it took
 86 minutes on 8 threads in run signoff-6, most of it in the partition's drc
 with the extra rules. `make signoff SIGNOFF_OPTIONS=--record` also records
 both runs.
 
 `make release` is the release run: `make signoff` with the sign-off's
-`--release` at the partition, the top and release 1.1's top. It changes three things from the ordinary run.
-No item may be open, so a row in `signoff/pending` fails the run instead of
+`--release` at the partition and the top. It changes three things from the ordinary run.
+No item may be open, so a row in `tb/pending` fails the run instead of
 leaving it SIGNOFF OPEN. It cannot record, so its figures are held to
 `runs/signoff.csv` within 2%, which a run with `--record` must write first.
 And at both levels, each of over 10,000 cells, drc runs the kit's main deck
