@@ -1,0 +1,281 @@
+Releases
+========
+
+Each release of the echo canceller is a commit that ``make release`` signs
+off in a fresh clone with an empty build folder, under the sign-off's release
+bars at every level. No tag marks a release, so you find it by its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - release run
+     - what changed
+   * - 1.0
+     - d94bdb8
+     - release-2
+     - the first release of both levels
+   * - 1.1
+     - 709c0c2
+     - release-3
+     - the realign command (design review F2), as a change on release 1.0's
+       routed top; the partition is release 1.0's
+
+To rebuild a release, check out its commit and run ``make release`` there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - command
+   * - 1.0
+     - ``git checkout d94bdb8 && make release``
+   * - 1.1
+     - ``git checkout 709c0c2 && make release``, which builds release 1.0 and
+       then release 1.1's top as a change on it
+
+From release 1.2 on, release 1.1's realign change stands in ``rtl/``,
+``model/`` and ``tb/`` themselves, and both levels are laid out again from
+them. The change stage of release 1.1 (its patches in ``eco/``, its flow, its
+sign-off configuration and its make targets) exists only at commit 709c0c2.
+
+
+Release 1.0
+-----------
+
+Run release-2, ``make release`` with 8 threads in a fresh clone of commit
+d94bdb8 and an empty build folder, gave SIGNOFF PASS at both levels under
+the sign-off's release bars (no item open, every figure within 2% of the
+record) in 58 minutes, and the project's own checks passed after it (run
+record ``runs/release-2.rst``). Its netlists and DEFs equal those of run
+signoff-6 byte for byte, its GDS files record for record apart from their
+dates of writing, and its figures equal the record in ``runs/signoff.csv``,
+which run signoff-6 wrote. A release run cannot write the record itself. The
+sign-off refuses ``--record`` together with ``--release``, so the record
+comes from signoff-6 (``make signoff SIGNOFF_OPTIONS=--record`` on the build
+of commit c7f59c9, whose layout release-2 rebuilt unchanged).
+
+The first release run, release-1 on commit 5c9329d, also passed, but its top
+was synthesized against a black box, because the synthesis step tested for
+the partition's views when make read its files and a clean build writes them
+later (``runs/release-1.rst``). Commit d94bdb8 gives the top's synthesis the
+views in every build.
+
+The runs of release 1.0 used the kit's drc decks as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition's drc
+     - top's drc
+   * - ``make signoff`` (signoff-5, signoff-6)
+     - main deck and extra rules
+     - main deck
+   * - ``make echo_canceller-drc-whole-deck`` (top-drc-whole-deck)
+     - not run
+     - main deck and extra rules
+   * - ``make release`` (release-1, release-2)
+     - main deck
+     - main deck
+
+Closed in release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Each item is shown by run release-2 unless another run is named.
+
+- Both levels signed off under the release bars, with the partition's
+  outline as a locked goal (1189.670 um square).
+- Each corner timed on its own extraction, in the views too. The boundary
+  paths on the views lie within 8 ps of flat timing (run boundary-1).
+- Chain 3 ends at a register that the scan script names
+  (``u_register_bridge.hold_data[7]``), in any placement (run
+  scan-chain-end).
+- The top's drc with the kit's whole deck gave 0 markers (run
+  top-drc-whole-deck, on the same layout).
+- Loop delays up to 135 us outside the block. The ``loop_limit`` case
+  acquires the delay, commands D = 1016 and settles to 17.62 dB of echo
+  suppression against the specification's 14 dB.
+- The channel filter's review. Findings C1 to C7 are in the design review,
+  each with its test or run.
+- Hand-off views that a timing tool reads alone: self-contained SDCs of each
+  level and mode with plain port delays and the assumed clock arrival, and
+  no machine path in any hand-off file (run handoff-sdc-1; the folder of
+  release-1 and release-2 holds none).
+- The worst setup and hold path of each level, mode and corner, with what
+  dominates it (run worst-paths-release).
+
+Open in release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+- Realign rule (design review F2). A realign write while ``conv_valid``
+  pauses stretches a partition slot, which the canceller core does not
+  support. The interface description of release 1.0 allows a realign only
+  before the converter stream starts, and the hardware does not refuse a
+  later one. No RTL change was made after freeze. Release 1.1 closes it.
+- Surviving mutants. In the partition these are ``reset_synchronizer.sv``
+  line 14 and ``reference_buffer.sv`` line 59 (no port shows them),
+  ``canceller_core.sv`` line 721 (no port shows it) and
+  ``channel_filter.sv`` line 33 (shows only under the realign that F2 rules
+  out). At the top it is ``channel_filter.sv`` line 138, for the same
+  reason. The verification notes argue each one, and no better test kills
+  them.
+- Compare points on random simulation. The sign-off's ``rtl`` check proves
+  the routed netlist equal to the RTL except 259 of 17,300 points in the
+  partition (the channel filter's upper products) and 13 of 8,810 at the
+  top (the delay tracker's ``peak_times_groups`` product), which rest on
+  20,000 random cycles. The ``equiv`` check of the routed against the
+  synthesized netlist is a proof at both levels.
+- Checks left out or waived:
+
+  - The kit's extra drc rules. The release run leaves them out at both
+    levels (the sign-off's rule for over 10,000 cells), and ``make
+    signoff`` leaves them out at the top (65 minutes). They ran once on this
+    layout at each level (signoff-6 for the partition, top-drc-whole-deck
+    for the top), with 0 markers.
+  - Density is not checked at either level, and the layout has no metal
+    fill (chip integration adds it).
+  - The kit's SRAMs are black boxes in drc and LVS, and so is the signed-off
+    partition at the top.
+  - ``equiv`` and ``rtl`` compare with ``scan_en`` at 0 and leave the scan
+    outputs out. The project's scan flush shifts all 20 chains instead,
+    without a capture cycle, and the bench runs no scan.
+  - Crossings. The entries for ``core_rst_n`` (both levels) and
+    ``u_register_bridge.hold_data`` (top) are listed with a reason and not
+    verified, and the shift mode is not searched.
+  - Power leaves glitch power out (activity from a run without cell
+    delays), and the IR drop is static with ideal supplies at the pins.
+  - The partition's views carry no removal check on ``core_rst_n``. Only
+    flat timing times it (1.036 ns at the fast corner).
+  - The mutant check set aside 10 partition mutants and 29 and 105 top
+    mutants by its own rule, without proof.
+  - The project lists no fault of its own for the sign-off to plant.
+
+- Weaknesses listed in the verification notes:
+
+  - With traffic dominating the output, the reset step size leaves only 5
+    to 6 dB of echo suppression (the specification asks 4 dB).
+  - The margin over 135 us is 12 cycles, which the slowest legal framer
+    pacing can use up (D then clamps to 1016).
+  - ``mu_shift`` 6 to 15 miss the 200-sample step recovery, and the
+    specification limits it to 0 to 5.
+  - The bench's ``step_recovery_samples`` compared with the level before
+    the step, not the settled level that the specification now defines.
+    This was fixed in ``tb/`` after the release, for both releases (0
+    samples, run step-settled).
+  - No run uses 16 taps.
+  - Flat timing is 94 ps tighter than the sign-off on the peak tracker's
+    path, because the flow's extraction holds 2.8% more capacitance than the
+    sign-off's of the same layout (run flat-extraction-1). Why the two
+    extractions differ was not found, and the integration notes quote flat
+    timing, the lower.
+
+- The plan's size. The block has about 151,000 cells against the planned
+  87,000, with 8 taps and the channel filter, and the specification's
+  planned sizes were corrected.
+
+
+Release 1.1
+-----------
+
+Release 1.1 changes the realign command (design review F2) and nothing else.
+A realign that would stretch a partition slot is refused and sets status
+bit 5, so that no register write and no converter gap can leave the
+partitions undefined. The partition and its database stay exactly as
+released.
+
+The top's change was built as a functional ECO on release 1.0's routed
+database. At commit 709c0c2 the patches in ``eco/`` (RTL, model and bench)
+are applied to a copy of the released sources, the patched top is
+synthesized, the cells that differ are found against the routed netlist and
+put into the routed top with every release cell in place, and only the
+touched nets are routed (``runs/eco-layout.rst``). The implementation notes
+describe the steps.
+
+Run release-3, ``make release`` with 12 threads in a fresh clone of commit
+709c0c2 and an empty build folder, gave SIGNOFF PASS at the partition,
+release 1.0's top and release 1.1's top under the release bars in 75
+minutes, with release 1.1's frozen check and the project's own checks
+passing (``runs/release-3.rst``). Its netlists and DEFs equal those of run
+signoff-7, which wrote the record of release 1.1's top
+(``runs/signoff-7.rst``). In both runs drc of release 1.1's top used the
+kit's main deck alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.1's top
+     - limit
+     - measured (release-3)
+   * - setup at the slow corner, routed and extracted
+     - 8.47 ns, 0.25 ns uncertainty, 5% OCV
+     - slack +0.429 ns (release 1.0: +0.437)
+   * - hold at the fast corner
+     - 0.05 ns uncertainty
+     - slack +0.111 ns
+   * - flat timing across both levels
+     - same targets
+     - setup +0.427 ns (slow), hold +0.099 ns (fast)
+   * - frozen against release 1.0's routed top
+     - ports, pins, outline, placement
+     - no change but the 28 removed cells
+   * - cells added, removed, nets rerouted
+     - goals 36, 28, 130
+     - 36, 28, 125
+   * - DRC (main deck), LVS, antennas, IR drop
+     - none, 1.0%
+     - 0, clean, 0, 0.105%
+   * - bench coverage, mutants
+     - 90%, 26 of 30 and 14 of 20
+     - 99.686% and 99.569%, 30 and 19
+   * - step recovery (settled level)
+     - at most 200 samples
+     - 0
+
+Closed in release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- Design review F2. The slot timer never waits on a realign. The command is
+  judged at the end of the slot in which it takes effect, on ``conv_valid``
+  in cycle 14, and refused with status bit 5 where release 1.0 stopped the
+  timer (the specification's section on the realign command). The change
+  was reviewed against the requirements and the specification alone (V1 to
+  V9 in the design review, with V8 open).
+- The F2 run (``+also=realign_pause``: a realign with ``conv_valid``
+  running, then a 45-cycle pause at the slot's end) has exact outputs,
+  passes on release 1.1 and stops on the canceller core's slot length
+  assertion in all four partitions on release 1.0. The last part ran as
+  ``make eco-bench-release`` at commit 709c0c2, in its CI. A realign in each
+  cycle of a slot (``realign_cycles``) and around resets
+  (``realign_resets``) pass as well.
+- Step recovery against the settled level, in the bench of both releases
+  (``tb/`` holds the fix): 0 samples in the ``delay_step`` case, and the bad
+  case ``step_recovery_bad`` fails as it must (``make step-recovery-bad``).
+- The new status register stays outside the scan chains, so the released
+  chains and patterns stand (implementation notes). The scan flush of all
+  20 chains names it as the one plain flip-flop of the top.
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- Everything open in release 1.0 above, apart from F2 and the bench's step
+  recovery measure.
+- V8. Whether a packet in the first ring cycles after a core reset is
+  accepted or marked busy is not given in ring cycles.
+- Bit 5 records one cycle. A single missing sample in cycle 14 refuses a
+  realign of an aligned stream, and taking up an odd stream still needs a
+  core reset.
+- Branch coverage of the patched top is 99.569% (1,156 of 1,161) against
+  release 1.0's 99.570% (1,158 of 1,163). The same five branches stay
+  uncovered, and the change removed two covered ones.
+- The bench's ``delay_step`` case is dominated by traffic, where recovery is
+  0. The pilot-dominated condition, where the model gives 64 samples at
+  ``mu_shift`` 4 and 128 at 5, is measured by the model only.
+- The kit's extra drc rules were not run on release 1.1's top (the release
+  run's rule for over 10,000 cells; they took 65 minutes on release 1.0's
+  top), and the rtl check leaves 11 of 8,813 of its compare points on random
+  simulation.
+- The change list matches 825 of its sinks by simulation and equal support
+  alone. The sign-off's ``equiv`` check proves the changed layout against
+  the patched synthesis.
