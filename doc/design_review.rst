@@ -211,14 +211,15 @@ review follows in a section of its own as C1 to C7.
        simulation stops on the core's slot-length assertion.
      - moderate
      - Fixed in release 1.1, as a change on the released top's routed
-       layout. The slot timer never waits on a realign: a realign that would
-       have stopped it is refused and sets status bit 5 (the specification's
-       section on the realign command). Release 1.0's interface description
-       allows its realign only while ``conv_valid`` is low, before the stream
-       starts.
+       layout, and in ``rtl/`` itself from release 1.2 on. The slot timer
+       never waits on a realign: a realign that would have stopped it is
+       refused and sets status bit 5 (the specification's section on the
+       realign command). Release 1.0's interface description allows its
+       realign only while ``conv_valid`` is low, before the stream starts.
      - ``+also=realign_pause``, exact outputs, passes on release 1.1 and
-       stops on the slot length assertion on release 1.0 (``make
-       eco-bench-release``); ``realign_cycles`` and ``realign_resets``
+       stopped on the slot length assertion on release 1.0 (``make
+       eco-bench-release`` at commit 709c0c2); ``realign_cycles`` and
+       ``realign_resets``
 
 Channel filter
 --------------

@@ -58,15 +58,17 @@ Release 1.1 as a change on the routed top
 -----------------------------------------
 
 Release 1.1 changes the realign command (design review F2) and nothing
-else. The partition and its database stay exactly as released, and all four
-instances keep using it. The top's change is made as a functional ECO on the
-released top's routed database, as make rebuilds it for release 1.0, so that
-every release cell keeps its place and every untouched net its wires.
+else. The partition and its database stayed exactly as released, and all
+four instances kept using it. The top's change was made as a functional ECO
+on the released top's routed database, as make rebuilt it for release 1.0,
+so that every release cell kept its place and every untouched net its wires.
+The stage that did this exists at commit 709c0c2 only, and ``make release``
+there rebuilds release 1.1 with it.
 
-The released files stay as they are. The patches in ``eco/`` (RTL, model and
-bench) are applied to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/``
-in ``build/eco/sources``, and the change is built from that copy in these
-steps.
+At that commit the released files stay as they are. The patches in ``eco/``
+(RTL, model and bench) are applied to a copy of ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` in the build folder, and the change is built from
+that copy in these steps.
 
 #. The patched top is synthesized with the release's script and libraries,
    on the partition's routed views.
@@ -96,10 +98,15 @@ steps.
    sign-off run on the result, with the release's frozen layout as the
    reference of the frozen check.
 
-The new status register does not join a scan chain. Joining it would
-re-stitch one of the top's chains on the routed layout and change that
-chain's length and order, and with them the released test patterns, for one
-register that the ring reads and clears. Its faults are left to the
+In release 1.1 the new status register does not join a scan chain. Joining
+it would re-stitch one of the top's chains on the routed layout and change
+that chain's length and order, and with them the released test patterns, for
+one register that the ring reads and clears. Its faults are left to the
 functional test, whose realign runs read and clear bit 5. The scan flush of
 all 20 chains on the changed netlist shows that the chains are those of the
 release.
+
+From release 1.2 on, the realign change stands in ``rtl/``, ``model/`` and
+``tb/``, and both levels are laid out again from them. The status register
+is then placed and stitched like every other register of the top, and the
+scan flush names no flip-flop outside the chains.

@@ -416,7 +416,14 @@ The views come from the layout that run ``signoff-6`` signed off at both
 levels, and run ``handoff-sdc-1`` wrote the hand-off SDCs and arrival tables
 from it. The release run of release 1.0 (run ``release-2``) rebuilt that
 layout unchanged from a clean checkout and wrote the hand-off folder again;
-no file in it names a path of the machine that built it. ``make handoff`` builds what is missing of each level's layout,
+no file in it names a path of the machine that built it. Release 1.1 keeps
+the partition's views and changes the top's for the realign command. Its
+views are those that ``make release`` writes at commit 709c0c2, where the
+top's change stage put them in ``build/handoff/release_1.1`` beside release
+1.0's. Take each release's views from a build of its own commit, because the
+sources of later commits describe the next release.
+
+``make handoff`` builds what is missing of each level's layout,
 writes the SDCs, times them against the project's (see below) and collects
 the views in ``build/handoff``. The files are named after the level::
 

@@ -56,6 +56,16 @@ Runs and the review findings
        random start, R7, S6
    * - ``framer_pacing``
      - sparsest legal pacing and an illegal one, R8
+   * - ``realign_pause``
+     - a realign with ``conv_valid`` paused at a slot's end, refused with
+       bit 5, exact outputs, F2, V2, after ``converter_errors`` in the same
+       run
+   * - ``realign_cycles``
+     - a realign aimed at every cycle of a slot, V1, V4, after
+       ``framer_pacing`` in the same run
+   * - ``realign_resets``
+     - realigns before the stream and around both resets, V2, V3, V7, after
+       ``ring`` in the same run
 
 Every run with a stream compares every framer word with the model, which
 covers C1. The model's own tests cover the rest of the channel filter's
@@ -148,12 +158,14 @@ stretched by 5 or 21 cycles shows the line 33 mutant in ``received_data``,
 and the same slot stretched by 16 cycles does not. The design does not
 support that stimulus, however. Any stretched slot trips the canceller
 core's ``slot_period`` assertion, and the specification defines a partition
-slot only as 16 cycles. A bench run that writes the realign bit with
-``conv_valid`` running and then pauses it for 45 cycles stops on that
-assertion in ``u_partition0``. No case with exact outputs can therefore pass
-on the real RTL, and none was kept. The interface description now allows a
-realign only before the converter stream starts (design review F2), so
-neither mutant changes an output in any use that the interface allows.
+slot only as 16 cycles. On release 1.0's RTL a bench run that writes the
+realign bit with ``conv_valid`` running and then pauses it for 45 cycles
+stops on that assertion in ``u_partition0``, so no case with exact outputs
+could pass there, and none was kept. Release 1.0's interface description
+allowed a realign only before the converter stream starts (design review
+F2). From release 1.1 on, the slot timer refuses a realign that would
+stretch a slot, so no register write and no converter gap gives the longer
+gap, and neither mutant changes an output.
 
 A later check of the top left ``peak_tracker.sv`` line 182, bit 22 of the
 magnitude sum inverted after the even magnitude of a pair is added. While
@@ -389,17 +401,19 @@ of ``estimator`` print the same 10 from all four starting states of the
 synthesized and the routed netlist, but the sign-off report records the
 figure from the RTL bench only.
 
-Release 1.1 realign runs
-------------------------
+Realign runs
+------------
 
-Release 1.1 is built from a patched copy of the released sources
-(``make eco-sources``). The model's patch judges a realign at the end of the
-slot in which it takes effect, on ``conv_valid`` at the pins in cycle 14, and
-sets status bit 5 when it is refused. The slot timer and every framer word are
-the same with or without the command. The bench's patch adds three tests, which
-run after existing runs with ``+also`` because the sign-off allows 12 runs. The
-model writes the ``realign_pause`` case in the patched copy (``make
-eco-cases``), so the case is not committed.
+The realign change of release 1.1 stands in the model, the RTL and the
+bench. The model judges a realign at the end of the slot in which it takes
+effect, on ``conv_valid`` at the pins in cycle 14, and sets status bit 5 when
+it is refused. The slot timer and every framer word are the same with or
+without the command. The bench has three realign tests, which run after
+existing runs with ``+also`` because the sign-off allows 12 runs. The model
+writes the ``realign_pause`` case, which is committed under ``tests/cases``
+like the others. Release 1.1 itself was built at commit 709c0c2 from a
+patched copy of release 1.0's sources, where the model wrote the case into
+the copy and the runs below were made.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +457,11 @@ landing (one cycle later than the bridge calibration's estimate, within the
 allowed two). The other end of the window and the runs without a pause check
 the rule at every cycle of the slot.
 
-``make eco-bench`` ran all 12 runs of the design description of release 1.1
-on the patched RTL with the simulator and 4 threads, after the step recovery
-change of the bench, and every run passed (80 s in all, on a shared machine).
+At commit 709c0c2, ``make eco-bench`` ran all 12 runs of the design
+description of release 1.1 on the patched RTL with the simulator and 4
+threads, after the step recovery change of the bench, and every run passed
+(80 s in all, on a shared machine). The same 12 runs now stand in the top's
+design description, and ``make echo_canceller-bench`` runs them on ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -497,22 +513,24 @@ Key lines of the new parts::
     ring reset 5 ring cycles after a realign's start: write performed, control 02, realign refused
     realign_resets: realign cut by a core reset, not refused after it
 
-``make eco-bench-release`` runs ``realign_pause`` (seed 5) and
-``realign_cycles`` (seed 10) of the patched bench on release 1.0's RTL, and
-passes only if each run fails with the canceller core's ``slot_period``
-assertion in all four partitions. Both failed that way::
+At commit 709c0c2, ``make eco-bench-release`` ran ``realign_pause`` (seed 5)
+and ``realign_cycles`` (seed 10) of the patched bench on release 1.0's RTL,
+and passed only if each run failed with the canceller core's
+``slot_period`` assertion in all four partitions. Both failed that way::
 
     realign_pause: 16 slot length assertion failures, first at 27,946,765 ps in u_partition0.u_core
       4 bench errors, 804 output mismatches; BENCH FAIL
     realign_cycles: 128 slot length assertion failures, first at 18,028,395 ps in u_partition0.u_core
       46 bench errors (missing count 00 where 01 is due, bit 5 never set); BENCH FAIL
 
-The same target run against the patched RTL stops with "the run passed on
-release 1.0", so it can fail. On release 1.0 ``realign_resets`` fails as well,
-on bit 5 reading 0 for performed writes and on the missing count. The model's
-tests, with a new one of the realign (refused only with cycle 14's sample
-missing, framer words unchanged, cleared by writing 1, dropped before the
-stream), passed in the patched copy (61 passed).
+The same target run against the patched RTL stopped with "the run passed
+on release 1.0", so it could fail. On release 1.0 ``realign_resets`` failed
+as well, on bit 5 reading 0 for performed writes and on the missing count.
+The model's tests, with a new one of the realign (refused only with cycle
+14's sample missing, framer words unchanged, cleared by writing 1, dropped
+before the stream), passed in the patched copy (61 passed). That test is now
+in ``model/test_model.py``. The target and the patched copy exist at commit
+709c0c2 only, because ``rtl/`` now holds the change.
 
 Under the sign-off's own simulator the 12 runs of release 1.1 took 29.9 s
 together, within the 40 s that the sign-off allows (run signoff-7). The first write
@@ -568,12 +586,14 @@ Known gaps
 - The bench itself runs no scan: ``scan_en`` and ``test_mode`` are 0 after
   the power-up reset. Scan is flushed only on the netlist, without a capture
   cycle.
-- A realign command in mid-traffic is not modelled, and the partitions
-  expect a slot start every 16 cycles once running. A realign with a pause
-  of ``conv_valid`` at a slot's end stops the real RTL on its
-  ``slot_period`` assertion. The interface description allows the realign
-  only before the stream starts (design review F2), and the two filter
-  mutants above survive for this reason.
+- The partitions expect a slot start every 16 cycles once running. In
+  release 1.0 a realign with a pause of ``conv_valid`` at a slot's end
+  stopped the RTL on its ``slot_period`` assertion, the model did not model
+  the command in mid-traffic, and the interface description allowed the
+  realign only before the stream starts (design review F2). From release
+  1.1 on, the model and the RTL refuse such a realign with bit 5, and the
+  realign runs above cover it. The two filter mutants above survive because
+  no slot is ever longer than 16 cycles.
 - The ``delay_step`` case steps D by +1 at sample 500 and by -1 at sample
   1,500, so that the residual settles before the next command. The bench
   and the case generator measure ``step_recovery_samples`` as the
