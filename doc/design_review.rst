@@ -389,9 +389,14 @@ review showed in the text. No requirement was eased.
      - Whether a packet in the first ring cycles after a core reset is
        accepted or marked busy is not given in ring cycles.
      - moderate
-     - Open. The bench's runs take either answer, and the specification
-       does not yet give the window.
-     - ``realign_resets`` and ``resets`` accept either
+     - The interface description now gives the window (ring packet, after
+       a reset), derived from the RTL's reset synchronizers and
+       ``bridge_active``. Counted in ring edges from the rise of
+       ``core_rst_n``, a packet whose byte 2 comes at edge 2 or earlier is
+       busy, at edge 3 either, and at edge 4 or later accepted. Open until a
+       bench run holds a packet to that window, which waits until the bench
+       is unlocked after release 1.2.
+     - none yet; ``realign_resets`` and ``resets`` accept either answer
    * - V9
      - The specification cited its companion documents by file name.
      - minor

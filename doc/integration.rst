@@ -47,7 +47,10 @@ The minimum reset lengths are the specification's (section Resets, under
 Clocks, resets and modes). Each side of the register bridge sees the other
 side's reset through a synchronizer of its own clock, so a reset must last
 three cycles of the slower clock, plus one for margin. The partitions'
-resets come from the top's core reset root, and you never drive them.
+resets come from the top's core reset root, and you never drive them. After
+``core_rst_n`` rises, the block marks register packets ``busy`` until the
+third or fourth ring edge, so let the ring host wait or repeat them. The
+interface description gives the window.
 
 Clock insertion delay
 ---------------------

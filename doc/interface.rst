@@ -308,6 +308,71 @@ Packets for one node whose data bytes are at least 8 ring cycles apart are
 never refused. A fetch sent at least 8 ring cycles after the data byte of a
 read always finds the read complete.
 
+After a reset
+~~~~~~~~~~~~~
+
+While ``core_rst_n`` is low, a packet for this node with a register block is
+marked ``busy``. After ``core_rst_n`` rises, the bridge stays closed for two
+or three more ring cycles, because the release passes through two reset
+synchronizers in turn:
+
+#. The core reset root (``u_core_reset``) releases at the second
+   ``core_clk`` edge after ``core_rst_n`` rises, or at the third if the
+   first edge comes too close to the rise.
+#. The ring side of the bridge (``u_register_bridge.u_ring_side_reset``,
+   which sees both reset roots) releases at the second ``ring_clk`` edge
+   after the core reset root, and ``bridge_active`` is set at the next ring
+   edge.
+
+The node decides the status of a packet in the ring cycle after the edge
+that takes its byte 2, and marks the packet ``busy`` while ``bridge_active``
+is low. Count the ``ring_clk`` rising edges after ``core_rst_n`` rises as
+edge 1, 2, 3 and so on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte 0 taken at
+     - byte 2 taken at
+     - outcome
+   * - an edge before the rise
+     - edge 2 or earlier
+     - ``busy``, nothing done
+   * - edge 1
+     - edge 3
+     - accepted if edge 1 comes more than 2 core cycles (16.94 ns) after
+       the rise, ``busy`` if it comes within 1 core cycle (8.47 ns); between
+       the two, either, as the core clock's phase decides
+   * - edge 2 or later
+     - edge 4 or later
+     - accepted, unless the bridge is busy with an earlier packet
+
+The busy window therefore ends at ring edge 3 or 4, between 88 and 137 ns
+after the rise. Which of the two edges ends it depends on the phase of the
+two clocks at the rise. Both crossings are asynchronous, and either can
+take one cycle more where a clock edge meets its input's change, so you
+cannot know the end to better than one ring cycle.
+
+An accepted packet is always performed. The core side of the bridge and
+every partition's reset root release two core cycles after the core reset
+root, at least 100 ns before an accepted request reaches the core domain.
+A fetch in the window is marked ``busy`` too, and a fetch after it finds no
+read waiting, because the core reset also clears the ring side's read data.
+A packet for block 5 or 6 is marked ``unknown_block`` in the window as at any
+other time.
+
+After ``ring_rst_n`` rises, count the ring edges from that rise instead. The
+node leaves reset at edge 2, the ring side of the bridge at edge 4, and
+``bridge_active`` is set at edge 5. A packet whose byte 0 comes at edge 2 or
+earlier is lost, because the node does not see its frame, and the bytes
+that the node takes from edge 3 on leave unchanged. A packet whose byte 0
+comes at edge 3 or later has its byte 2 at edge 5 or later and is accepted,
+so no packet is marked ``busy`` after a ring reset. Only the phase of
+``ring_rst_n`` against ``ring_clk`` moves these edges, by at most one.
+
+With ``test_mode`` high the synchronizers are bypassed, and ``bridge_active``
+is set at the first ring edge after both resets are high.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 

@@ -262,7 +262,10 @@ Open in release 1.1
 - Everything open in release 1.0 above, apart from F2 and the bench's step
   recovery measure.
 - V8. Whether a packet in the first ring cycles after a core reset is
-  accepted or marked busy is not given in ring cycles.
+  accepted or marked busy is not given in ring cycles. The interface
+  description now gives the window. The bench run that checks it waits
+  until the bench is unlocked after release 1.2, and V8 stays open until
+  then.
 - Bit 5 records one cycle. A single missing sample in cycle 14 refuses a
   realign of an aligned stream, and taking up an odd stream still needs a
   core reset.

@@ -583,6 +583,11 @@ Known gaps
   fetch that follows its read closely.
 - A register access performed twice is visible only through the
   write-one-to-clear tests.
+- No run holds a packet after a core reset to the busy window that the
+  interface description gives. ``resets`` and ``realign_resets`` send a
+  write in the first ring cycle after the release and accept either answer
+  (design review V8). The run waits until the bench is unlocked after
+  release 1.2.
 - The bench itself runs no scan: ``scan_en`` and ``test_mode`` are 0 after
   the power-up reset. Scan is flushed only on the netlist, without a capture
   cycle.

@@ -68,7 +68,7 @@ signed off, and what each closed and left open.
 
 | item | argued in |
 | --- | --- |
-| V8: whether a packet in the first ring cycles after a core reset is accepted or marked busy is not given in ring cycles | design review (realign change) |
+| V8: the interface description gives the window after a core reset in which a ring packet is marked busy, but no bench run checks it until the bench is unlocked after release 1.2 | design review (realign change); interface description (ring packet, after a reset) |
 | bit 5 records one cycle, so a single missing sample in cycle 14 refuses a realign, and taking up an odd stream needs a core reset | design review (V4); specification (realign command) |
 | five surviving mutants, which no port shows or only a stretched slot would show | verification notes (results) |
 | compare points of the `rtl` check on random simulation: 259 of 17,300 in the partition, 11 of 8,813 at release 1.1's top | verification notes (known gaps) |
