@@ -19,8 +19,9 @@ bars at every level. No tag marks a release, so you find it by its commit.
    * - 1.1
      - 709c0c2
      - release-3
-     - the realign command (design review F2), as a change on release 1.0's
-       routed top; the partition is release 1.0's
+     - the realign command refused where it would stretch a slot (design
+       review F2), built as a change on release 1.0's routed top; the
+       partition unchanged
 
 To rebuild a release, check out its commit and run ``make release`` there:
 

@@ -27,13 +27,13 @@ release 1.0's runs of the same layout.
 | partition DRC with the kit's extra rules | none | 0 (signoff-6, c7f59c9, the same layout) |
 | partition outline | 1189.670 um square, frozen (locked goal on die area) | 1,415,315 um2, goal passed |
 | partition static IR drop | 2.0% | 0.085% (release-2, d94bdb8, the same layout) |
-| partition grid current | the technology's DC limits | worst 0.144 of the limit (Metal1), no segment over (release-2, own check, d94bdb8) |
+| partition grid current | the technology's DC limits | worst 0.144 of the limit on Metal1, no segment over (release-2, own check, d94bdb8) |
 | top setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +0.429 ns |
 | top hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.111 ns |
 | top DRC (main deck), LVS, antennas | none | 0, clean, 0 |
 | top DRC with the kit's extra rules | none | not run; 0 markers on release 1.0's top (top-drc-whole-deck, c7f59c9) |
 | top static IR drop | 1.0% | 0.105% |
-| top grid current | the technology's DC limits | worst 0.126 of the limit (Metal1) (signoff-7, own check, afb6fd9) |
+| top grid current | the technology's DC limits | worst 0.126 of the limit on Metal1 (signoff-7, own check, afb6fd9) |
 | flat timing across both levels, each corner on its own extraction | same targets | setup +0.427 ns (slow), hold +0.099 ns (fast) |
 | whole-block power, `workload` case | from release 1.2, at most 108.3 mW (15% below release 1.0's 127.46 mW) | 127.47 mW (signoff-7, afb6fd9) |
 | loop delay covered, outside the block | 135 us | `loop_limit` case passes at 135 us with D = 1016; 135.10 us with the peak on tap 4, 135.51 us on the last tap (loop-limit, 8a3702e) |
@@ -46,7 +46,7 @@ release 1.0's runs of the same layout.
 | partition size | planned 18,000 cells | 35,125 cells with 8 taps and the channel filter (plan corrected) |
 | top's own size | planned 15,000 cells | 10,494 cells |
 | total | planned 87,000 cells, 10 SRAMs | 150,994 cells (4 x 35,125 + 10,494), 10 SRAMs |
-| partition starting utilization | 52% | 52.29% (core 1181.28 x 1175.58 um, frozen) (own check) |
+| partition starting utilization | 52% | 52.29%, core 1181.28 x 1175.58 um, frozen (own check) |
 | plain channels | at most 40 um | 40.000 um (own check) |
 | scan chains | 4 per partition, 4 at the top | all 20 flushed bit for bit at the ports, as in release 1.0 (top 671, 671, 671 and 669; each partition 1,410, 1,410, 1,410 and 1,408), with the new status register outside them |
 | bench coverage, lines and branches | 90% | top 99.686% and 99.569%; partition 100% and 100% (release-2, d94bdb8) |
@@ -71,11 +71,14 @@ signed off, and what each closed and left open.
 | V8: the interface description gives the window after a core reset in which a ring packet is marked busy, but no bench run checks it until the bench is unlocked after release 1.2 | design review (realign change); interface description (ring packet, after a reset) |
 | bit 5 records one cycle, so a single missing sample in cycle 14 refuses a realign, and taking up an odd stream needs a core reset | design review (V4); specification (realign command) |
 | five surviving mutants, which no port shows or only a stretched slot would show | verification notes (results) |
-| compare points of the `rtl` check on random simulation: 259 of 17,300 in the partition, 11 of 8,813 at release 1.1's top | verification notes (known gaps) |
-| checks left out or waived: the kit's extra drc rules in release runs, density, SRAM black boxes, scan capture, two crossing entries, glitch power, the partition's removal check, mutants set aside, no planted faults | releases (open in release 1.0) |
+| compare points of the `rtl` check on random simulation: 259 of 17,300 in the partition, 11 of 8,813 at release 1.1's top | verification notes (known gaps); releases (open in release 1.1) |
+| checks left out or waived: the kit's extra drc rules in release runs and on release 1.1's top, density, SRAM black boxes, scan mode in the equivalence checks, two crossing entries, glitch power, the partition's removal check, mutants set aside, no planted faults | releases (open in releases 1.0 and 1.1) |
 | traffic-dominated suppression of 5 to 6 dB, the 12-cycle margin at 135 us, `mu_shift` 6 to 15, pilot-dominated step recovery measured by the model only, no run with 16 taps | verification notes (known gaps) |
 | flat timing 94 ps tighter than the sign-off on the peak tracker's path | integration notes (flat timing) |
 | about 151,000 cells against the planned 87,000 | specification (sizes); implementation notes |
+
+[doc/releases.rst](doc/releases.rst) lists every item that each release left
+open, with its reason.
 
 ## Building and testing
 
