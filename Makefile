@@ -51,7 +51,7 @@ endef
 .PHONY: release echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
-.PHONY: worst-paths worst-paths-bad step-recovery-bad
+.PHONY: worst-paths worst-paths-bad step-recovery-bad power-breakdown
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -96,6 +96,7 @@ help:
 	@echo "  delay-path-check-bad           the stage count seen to fail on a partition one stage late"
 	@echo "  worst-paths SIGNOFF_BUILD=DIR  worst setup and hold paths of both levels from the sign-off's timing reports"
 	@echo "  worst-paths-bad SIGNOFF_BUILD=DIR  the path reader seen to fail on a report row it cannot read and a cut path"
+	@echo "  power-breakdown SIGNOFF_BUILD=DIR  power by unit and class, clock gates, ungated flip-flops and SRAM accesses"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  release                        make signoff with the sign-off's release bars at every level"
 	@echo "  echo_canceller-drc-whole-deck  the top's DRC with the kit's extra rules on, in its own output folder"
@@ -513,6 +514,11 @@ WORST_PATHS_REPORT = carrier_canceller/signoff/timing/func/slow_1p08V_125C/setup
 worst-paths:
 	@mkdir -p $(BUILD)
 	python3 scripts/worst_paths.py $(SIGNOFF_BUILD) --out $(BUILD)/worst-paths.rst
+
+# Power of the sign-off by unit and class, with clock gate duties and SRAM accesses
+power-breakdown:
+	@mkdir -p $(BUILD)
+	python3 scripts/power_breakdown.py $(SIGNOFF_BUILD) --out $(BUILD)/power-breakdown.rst
 
 # Break a copy of one report twice: an unreadable row, and a path without its setup time
 worst-paths-bad:
