@@ -51,7 +51,7 @@ endef
 .PHONY: release echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
-.PHONY: worst-paths worst-paths-bad step-recovery-bad power-breakdown
+.PHONY: worst-paths worst-paths-bad step-recovery-bad power-breakdown power-breakdown-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -97,6 +97,7 @@ help:
 	@echo "  worst-paths SIGNOFF_BUILD=DIR  worst setup and hold paths of both levels from the sign-off's timing reports"
 	@echo "  worst-paths-bad SIGNOFF_BUILD=DIR  the path reader seen to fail on a report row it cannot read and a cut path"
 	@echo "  power-breakdown SIGNOFF_BUILD=DIR  power by unit and class, clock gates, ungated flip-flops and SRAM accesses"
+	@echo "  power-breakdown-bad SIGNOFF_BUILD=DIR  the breakdown seen to fail on a missing instance and an unread activity line"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  release                        make signoff with the sign-off's release bars at every level"
 	@echo "  echo_canceller-drc-whole-deck  the top's DRC with the kit's extra rules on, in its own output folder"
@@ -519,6 +520,32 @@ worst-paths:
 power-breakdown:
 	@mkdir -p $(BUILD)
 	python3 scripts/power_breakdown.py $(SIGNOFF_BUILD) --out $(BUILD)/power-breakdown.rst
+
+# Break copies of the partition's inputs: one flip-flop left out of the power table, one activity line garbled
+POWER_BAD = $(BUILD)/power-breakdown-bad
+POWER_FILES = power/instances.tsv power/clocks.log power/power.tcl activity/activity.tcl layout/final.v report.json
+
+power-breakdown-bad:
+	@rm -rf $(POWER_BAD)
+	@for case in total line; do \
+		mkdir -p $(POWER_BAD)/$$case/carrier_canceller/signoff/power $(POWER_BAD)/$$case/carrier_canceller/signoff/activity \
+			$(POWER_BAD)/$$case/carrier_canceller/signoff/layout; \
+		for file in $(POWER_FILES); do \
+			ln -s $(abspath $(SIGNOFF_BUILD))/carrier_canceller/signoff/$$file $(POWER_BAD)/$$case/carrier_canceller/signoff/$$file; done; done
+	@rm $(POWER_BAD)/total/carrier_canceller/signoff/power/instances.tsv
+	@awk '!dropped && $$2 == "sg13g2_sdfrbpq_1" { dropped = 1; next } { print }' \
+		$(SIGNOFF_BUILD)/carrier_canceller/signoff/power/instances.tsv > $(POWER_BAD)/total/carrier_canceller/signoff/power/instances.tsv
+	@rm $(POWER_BAD)/line/carrier_canceller/signoff/activity/activity.tcl
+	@sed '100s/ {/ {{/' $(SIGNOFF_BUILD)/carrier_canceller/signoff/activity/activity.tcl \
+		> $(POWER_BAD)/line/carrier_canceller/signoff/activity/activity.tcl
+	@for case in total line; do \
+		if python3 scripts/power_breakdown.py $(POWER_BAD)/$$case --out $(POWER_BAD)/$$case.rst > $(POWER_BAD)/$$case.log 2>&1; then \
+			cat $(POWER_BAD)/$$case.log; echo "power-breakdown-bad: the $$case case was read"; exit 1; fi; done
+	@grep -q "power_breakdown: partition: instances add up to" $(POWER_BAD)/total.log \
+		|| { cat $(POWER_BAD)/total.log; echo "power-breakdown-bad: the total case failed for another reason"; exit 1; }
+	@grep -q "power_breakdown: .*activity.tcl:100: unread line" $(POWER_BAD)/line.log \
+		|| { cat $(POWER_BAD)/line.log; echo "power-breakdown-bad: the line case failed for another reason"; exit 1; }
+	@echo "power-breakdown-bad: the breakdown rejects a power table short of one flip-flop and an unread activity line"
 
 # Break a copy of one report twice: an unreadable row, and a path without its setup time
 worst-paths-bad:

@@ -4,7 +4,6 @@
 import argparse
 import collections
 import json
-import math
 import os
 import re
 import sys
@@ -57,7 +56,8 @@ CLASSES = ("clock tree", "clock gates", "flip-flops", "combinational", "SRAM", "
 SRAM_CELL = re.compile(r"^RM_IHPSG13_")
 GATE_CELL = re.compile(r"^sg13g2_l?s?lgcp_\d+$|^sg13g2_slgcp_\d+$")
 PHYSICAL_CELL = re.compile(r"^sg13g2_(fill|decap|antenna|tie|tielo|tiehi)")
-ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+ACTIVITY_LINE = re.compile(rf'^set "::so::activity\((.+)\)" \{{({NUMBER}) ({NUMBER})\}}$')
 LOOKUP_LINE = re.compile(r"^(foreach|    foreach|        set name|        if \{\[info exists|    \}|\})")
 HIERARCHY = re.compile(r"\.(?![^\[]*\])")
 
@@ -502,11 +502,6 @@ class Level:
         self.flop_source = {}
         self.gate_flops = collections.defaultdict(list)
         self.gate_buffers = collections.defaultdict(set)
-        self.gate_root = {}
-        for name, kind in self.kind.items():
-            if kind == "clock gates":
-                source, buffers = self.clock_source(name)
-                self.gate_root[name] = source
         for name, kind in self.kind.items():
             if kind != "flip-flops":
                 continue
@@ -569,11 +564,6 @@ class Level:
                 return ("logic", source[0]), None
             net = pins[inputs[0]]
 
-    def root_of(self, source):
-        while source[0] == "gate":
-            source = self.gate_root[source[1]]
-        return source
-
 
 def list_table(rows, header, widths=None):
     lines = [".. list-table::", "   :header-rows: 1"]
@@ -618,28 +608,26 @@ def gate_table(level):
     return rows
 
 
-def ungated(level):
+def ungated(level, clock_energy, tree_share):
     per_unit = collections.defaultdict(lambda: collections.Counter())
-    flops = []
     for flop, source in level.flop_source.items():
         if source[0] == "gate":
             continue
-        frequency = level.frequency(source[1]) if source[0] == "root" else None
-        if frequency is None:
+        if source[0] != "root":
             fail(f"{level.label}: {flop} is clocked from logic {source[1]}")
+        frequency = level.frequency(source[1])
         rate = level.pin_activity(flop, "Q")[0] / frequency
-        unit = level.unit[flop]
-        entry = per_unit[unit]
+        entry = per_unit[level.unit[flop]]
         entry["flops"] += 1
         entry["power"] += level.power[flop][4]
         entry["rate"] += rate
         if rate < RARE_FRACTION:
             entry["rare"] += 1
             entry["rare power"] += level.power[flop][4]
+            entry["saving"] += clock_energy * frequency * (1 - rate) + tree_share[source[1]]
         if rate == 0:
             entry["still"] += 1
-        flops.append((flop, source[1], rate))
-    return per_unit, flops
+    return per_unit
 
 
 def ungated_table(level, per_unit):
@@ -649,10 +637,10 @@ def ungated_table(level, per_unit):
         entry = per_unit[unit]
         totals.update(entry)
         rows.append([unit, entry["flops"], megawatt(entry["power"]), f"{entry['rate'] / entry['flops']:.4f}",
-                     entry["rare"], megawatt(entry["rare power"]), entry["still"]])
+                     entry["rare"], megawatt(entry["rare power"]), megawatt(entry["saving"]), entry["still"]])
     rows.append(["total", totals["flops"], megawatt(totals["power"]),
                  f"{totals['rate'] / max(totals['flops'], 1):.4f}", totals["rare"], megawatt(totals["rare power"]),
-                 totals["still"]])
+                 megawatt(totals["saving"]), totals["still"]])
     return rows
 
 
@@ -731,16 +719,19 @@ def write_report(levels, out, build):
         lines += list_table(gate_table(level), ["gate", "unit", "GATE duty", "GCLK / CLK", "flip-flops",
                                                 "flip-flops, mW", "gate and tree below, mW"])
 
-        per_unit, _ = ungated(level)
-        lines += [f"Flip-flops without a gate, by unit: data rate is Q toggles per clock cycle, rare is under "
-                  f"{RARE_FRACTION:.4f} (one cycle in 16), still never toggles.", ""]
-        lines += list_table(ungated_table(level, per_unit), ["unit", "flip-flops", "power, mW", "mean data rate",
-                                                             "rare", "rare, mW", "still"])
-
         solution, spread, count = flop_model(level)
+        ungated_flops = collections.Counter(source[1] for source in level.flop_source.values() if source[0] == "root")
+        tree_share = {root: tree[f"from {root}"]["flip-flops"] / ungated_flops[root] for root in ungated_flops}
+        per_unit = ungated(level, solution[0], tree_share)
         lines += [f"Fit of the power of {count} sg13g2_sdfrbpq_1: {solution[0] * 1e12:.4f} pJ per clock cycle at "
                   f"the clock pin, {solution[1] * 1e12:.4f} pJ per output toggle, {solution[2] * 1e9:.3f} nW "
                   f"constant, root mean square error {spread * 1e9:.2f} nW.", ""]
+        lines += [f"Flip-flops without a gate, by unit: data rate is Q toggles per clock cycle, rare is under "
+                  f"{RARE_FRACTION:.4f} (one cycle in 16), still never toggles. The gating estimate is, for each "
+                  f"rare flip-flop, the fitted clock pin energy in the cycles without new data and its share of the "
+                  f"tree buffers that drive ungated flip-flops from its root, without the cost of the gates.", ""]
+        lines += list_table(ungated_table(level, per_unit), ["unit", "flip-flops", "power, mW", "mean data rate",
+                                                             "rare", "rare, mW", "gating estimate, mW", "still"])
 
         lines += ["SRAMs: enable duties, reads and writes per 16 cycles over the whole run and per slot while the "
                   "slots run, Liberty energy of one read and one write at A_CLK, the sign-off's internal power, "
