@@ -384,3 +384,13 @@ the work, partition before top.
      - 0
      - 
      - ``release-3.rst``
+   * - power-analysis
+     - both levels, read from run release-3 (release 1.0's top)
+     - make power-breakdown: power by unit and class, gate duties, ungated flip-flops, SRAM accesses, and candidate measures
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``power-analysis.rst``
