@@ -56,7 +56,8 @@ def step_scenario(mu_shift, condition, seed, seeds, loop_delay, delay, command=N
     setup += partition_writes(0x05, min(mu_shift, RESET_MU_SHIFT))
     return replace(case, name=f"step_{condition}_{mu_shift}", seed=seed, loop_delay=loop_delay,
                    wanted_dbfs=settings["wanted_dbfs"], setup=setup, events=sorted(events),
-                   slots=step_at + observed_samples(mu_shift) + TAIL_SAMPLES, measure=None, reads=[])
+                   slots=step_at + observed_samples(mu_shift) + TAIL_SAMPLES, measure=None, reads=[],
+                   traffic_slots=None)
 
 
 def residual_of(scenario):

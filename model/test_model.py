@@ -9,8 +9,8 @@ import numpy as np
 import pytest
 
 from model.generate_cases import (
-    TAIL_SAMPLES, clean_outputs, partition_writes, residual_power, run_scenario, scenarios, settled_suppression,
-    step_recovery)
+    TAIL_SAMPLES, clean_outputs, one_sample_steps, partition_writes, residual_power, run_scenario, scenarios,
+    settled_suppression, step_recovery)
 from model.partition import (
     CHANNEL_FILTER, DELAY_MAX, HALF_BAND_STAGES, TAPS, Canceller, ChannelFilter, Decimator, HalfBandStage,
     Partition, ReferenceBuffer, clamp_delay, filter_estimate, mix, normalized_step, pilot_value, shift_lanes, tap_update)
@@ -815,6 +815,28 @@ def test_step_recovery_bad_case_does_not_recover():
     samples = case.slots - TAIL_SAMPLES
     residual = residual_power(top, clean_outputs(case, wanted, samples), samples)
     assert step_recovery(residual, 500, samples) is None
+
+
+def test_delay_step_case_recovers_with_the_pilot_alone():
+    # Take the steps after the traffic, where the pilot's echo moves the settled level
+    case = [scenario for scenario in scenarios() if scenario.name == "delay_step"][0]
+    top, _, wanted = run_scenario(case)
+    samples = case.slots - TAIL_SAMPLES
+    residual = residual_power(top, clean_outputs(case, wanted, samples), samples)
+    steps = [(step, end) for step, end in one_sample_steps(top, samples) if step >= case.traffic_slots]
+    log = top.command_log
+    changes = {slot: value - previous for (_, previous), (slot, value) in zip(log, log[1:])}
+    assert [changes[step] for step, end in steps] == [1, -1]
+    (up, up_end), (down, down_end) = steps
+    before = np.mean(residual[up - 512:up])
+    after = np.mean(residual[up_end - 512:up_end])
+    print(f"pilot alone: levels {10 * math.log10(before):.2f} dB before the step of +1 and "
+          f"{10 * math.log10(after):.2f} dB after it")
+    assert before >= after * 10 ** 0.15
+    recovery = step_recovery(residual, up, up_end)
+    assert recovery is not None and 0 < recovery <= 200
+    recovery = step_recovery(residual, down, down_end)
+    assert recovery is not None and recovery <= 200
 
 
 def test_delay_step_case_first_blocks_with_and_without_the_tap_shift():
