@@ -304,7 +304,8 @@ specification's text, not of the RTL, and no requirement was eased.
        to these and defines the settled level as the one with the new delay.
        Settings 6 to 15 stay a known gap.
      - the model's test of step recovery at ``mu_shift`` 5; run
-       ``step-recovery``; the ``delay_step`` run at the reset value
+       ``step-recovery``; the ``delay_step`` run, with traffic at the reset
+       value and with the pilot alone at 5
    * - C7
      - Every partition adds the same pilot, white over its carrier rate, so
        at 5 MHz spacing a neighbour's pilot echo reaches d[n] at -6.3 dB

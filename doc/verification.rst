@@ -25,8 +25,9 @@ Runs and the review findings
    * - ``workload``
      - four carriers with echo, exact outputs, ``cycles_per_sample``, R4, S1
    * - ``delay_step``
-     - steps of +1, -1, +5 and past the range, ``step_recovery_samples``
-       against the level settled after each one-sample step, R3
+     - steps of +1, -1, +5 and past the range with traffic, then +1 and -1
+       with the pilot alone at ``mu_shift`` 5, ``step_recovery_samples``
+       against the level settled after each one-sample step, R3, C6
    * - ``estimator``
      - acquisition, confirmation and tracking at a fractional delay,
        ``delay_apply_cycles``, R12, S1, S2, F1
@@ -71,8 +72,9 @@ Every run with a stream compares every framer word with the model, which
 covers C1. The model's own tests cover the rest of the channel filter's
 review: the headroom of a passband tone (C3), a window power taken from the
 previous window, which changes 717 of the 1,200 words of the committed
-``short`` case (C1), step recovery at ``mu_shift`` 5 (C6), and a neighbour's
-pilot at d[n] (C7).
+``short`` case (C1), step recovery at ``mu_shift`` 5 over 32 points of the
+pilot's period (C6, which the ``delay_step`` run measures at one point), and
+a neighbour's pilot at d[n] (C7).
 
 R1 (scan shift with a long run of zeros) is covered by the scan shift check
 (``make scan-shift-check``), which flushes 2,000 zeros, 2,000 ones and a
@@ -537,6 +539,76 @@ together, within the 40 s that the sign-off allows (run signoff-7). The first wr
 after a ring reset is always lost on the ring in these runs, so the bench
 never sees a realign performed in that cycle.
 
+Step recovery
+-------------
+
+The ``delay_step`` case measures ``step_recovery_samples`` under both
+conditions of the specification's table, with the echo of run
+``step-recovery`` (loop delay 100.4 samples). Its first 2,906 samples carry
+traffic as in the ``workload``, at the reset ``mu_shift`` of 4. The traffic
+then stops, ``pilot_level`` 255 is written to the partitions, and D = 96 is
+commanded again, which clears the taps. The taps converge for 1,200 samples
+at ``mu_shift`` 4 and for 400 at 5, as in run ``step-recovery``, before D
+steps by +1 and, 1,000 samples later, by -1. The bench and the case
+generator measure each one-sample step against the mean residual of the 512
+samples before the next command, and they agree on every figure below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - condition
+     - settled level
+     - recovery
+   * - +1 at sample 500
+     - traffic, ``mu_shift`` 4
+     - 59.21 dB
+     - 0
+   * - -1 at sample 1,500
+     - traffic, ``mu_shift`` 4
+     - 59.71 dB
+     - 0
+   * - +1 at sample 4,540
+     - pilot alone, ``mu_shift`` 5
+     - 48.44 dB
+     - 112 samples
+   * - -1 at sample 5,540
+     - pilot alone, ``mu_shift`` 5
+     - 50.67 dB
+     - 0
+
+``step_recovery_samples`` is therefore 112, within the limit of 200. This is
+the figure of the bench run on the RTL at commit ad7d739
+(``+test=delay_step +seed=2``), and the sign-off's bench check of the same
+commit recorded ``bench_step_recovery_samples=112``. The run's lines for the
+steps with the pilot alone::
+
+    step at sample 4540: settled level 48.44 dB over samples 5028 to 5539
+    delay step 96 to 97 at sample 4540: recovery 112 samples (-1: none before sample 5028)
+    step at sample 5540: settled level 50.67 dB over samples 6028 to 6539
+    delay step 97 to 96 at sample 5540: recovery 0 samples (-1: none before sample 6028)
+    FIGURE step_recovery_samples 112
+
+With the pilot alone the step of +1 lowers the settled level by 2.24 dB, as
+the specification describes. After the step of -1 the residual reaches its
+new level at once. In the case generator each carrier alone recovers after
+96, 96, 112 and 112 samples from the step of +1, and without the tap shift
+neither step recovers before its settled window. A model test holds both
+steps to the limit, the step of +1 to a recovery above 0 and to a settled
+level at least 1.5 dB under the one before it. It failed, on a recovery of 0
+after the step of +1, for the same stream with the traffic kept on to the
+end.
+
+The longer case took 5.5 to 8.2 s under the sign-off's simulator, against
+2.9 to 4.5 s without the part with the pilot alone, and 11 to 20 s with the
+simulator and 4 threads, against 8 s. The machine was shared, and its other
+load moved the times of unchanged runs by up to 70%. The 12 runs took
+27.9 s and 32.1 s together when run one after another. In three of the
+sign-off's bench checks with four jobs their times summed to 37.0 s, 38.0 s
+and 40.2 s, against 28.9 s for the case without the pilot part in the same
+way. The margin under the 40 s that the sign-off allows for all runs
+together is therefore small on a busy machine.
+
 Known gaps
 ----------
 
@@ -599,16 +671,12 @@ Known gaps
   1.1 on, the model and the RTL refuse such a realign with bit 5, and the
   realign runs above cover it. The two filter mutants above survive because
   no slot is ever longer than 16 cycles.
-- The ``delay_step`` case steps D by +1 at sample 500 and by -1 at sample
-  1,500, so that the residual settles before the next command. The bench
-  and the case generator measure ``step_recovery_samples`` as the
-  specification defines it, against the mean residual of the 512 samples
-  before the next command. Both give 0 for either step, with settled levels
-  of 59.21 dB and 59.71 dB. The model's test wants at most 16 samples after
-  the step of +1, and more than 200 without the tap shift, where the case
-  gives 224, so that bound has little margin. The case's residual, 5 dB under
-  the echo, swings by about 1 dB from block to block, and the 64 samples
-  before the step of -1 lie 1.93 dB under the level after it.
+- With traffic, the model's test of the ``delay_step`` case wants at most
+  16 samples after the step of +1, and more than 200 without the tap shift,
+  where the case gives 224, so that bound has little margin. The residual
+  with traffic, 5 dB under the echo, swings by about 1 dB from block to
+  block, and the 64 samples before the step of -1 at sample 1,500 lie
+  1.93 dB under the level after it.
 - ``make step-recovery-bad`` runs the bench on the case
   ``step_recovery_bad``, the ``delay_step`` stream to 912 samples after its
   first step with the taps cleared and ``mu_shift`` 7 at the step. Every
@@ -621,13 +689,15 @@ Known gaps
   specification limits the setting to 0 to 5, and no RTL change was made
   after freeze. The traffic of the ``delay_step`` case recovers at once at
   every setting from 0 to 8.
-- Traffic dominates the residual of ``delay_step``, so the bench's figure
-  does not see the slower recovery of a step with the pilot alone (64 samples
-  at the reset ``mu_shift`` of 4, 128 at 5). Only the model's test and run
-  ``step-recovery`` measure that condition. Run ``step-recovery`` takes the
-  settled level block by block from the same stream held at the new delay,
-  averaged over 32 seeds, and applies the same rule of four blocks in a row.
-  The model's test takes about 100 s on three processes.
+- The bench measures a step with the pilot alone at ``mu_shift`` 5 and at
+  one point of the pilot's period only, where it gives 112 samples. In model
+  runs of the case that were not kept, with the taps converged for 400 and
+  600 samples at ``mu_shift`` 4 instead of 1,200, the step of +1 gave 144
+  and 80 samples. Run ``step-recovery`` averages 32 seeds, each stepping at
+  another point, and gives 128 samples at 5 and 64 at the reset ``mu_shift``
+  of 4, which no bench run measures. It takes the settled level block by block from the same stream
+  held at the new delay, and applies the same rule of four blocks in a row.
+  The model's test of it takes about 100 s on three processes.
 - No run uses 16 taps, so the schedule's claim that 16 taps fit (design
   review C2) rests on the schedule alone.
 - In the partition's sign-off the comparison of the routed netlist with the
