@@ -1232,3 +1232,111 @@ The read data arrives 6.45 ns (512x32) and 5.32 ns (256x48) after the clock at
 the slow corner, so every read is captured in a register next to the macro's
 pins with no logic in between. The wrappers tie the BIST inputs to 0, the bit
 mask to all ones and ``A_DLY`` to 1.
+
+Power
+-----
+
+Power is the sign-off's figure: the routed netlist with its extracted wires
+at the typical corner, on the activity of the ``workload`` case at the
+8.47 ns period, with the partition counted once per instance. Release 1.0
+drew 127.46 mW. Release 1.2 must draw at most 108.3 mW, 15% less, on the
+same case, corner, mode and activity conditions, with every other target
+held.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown by unit and class is in the run record ``power-analysis``.
+The figures that set the plan are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.0, mW
+     - what the function needs
+   * - partition, each of four
+     - 27.90 (clock tree 4.71, clock gates 0.38, flip-flops 12.39, other
+       logic 9.76, SRAMs 0.66)
+     - 5,357 of its 5,640 flip-flops already sit behind 122 gates, each at
+       the rate of its own stage. The lane multipliers take 10.02 mW for 80
+       products a slot. The mixer and the channel filter are serial
+       multiply-accumulates that work in every cycle.
+   * - top's own logic
+     - 15.86, of which 8.09 in the estimator's two SRAMs
+     - Each estimator SRAM makes exactly the accesses that the search
+       needs, one read and one write per lag pair and dwell slot, so the
+       SRAM power is bound by the function.
+
+The partitions thus hold 111.6 mW of the total, and a 15% saving must come
+mostly from them. The SRAMs of the top cannot give it, because the
+requirements keep the accumulators in the two ``sram_256x48``.
+
+Measures
+~~~~~~~~
+
+Each saving is estimated from the sign-off's power of release 1.0 and the
+activity of its workload. A trial layout gives the clock tree's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - saving per partition / block, mW
+     - derivation
+     - cost
+   * - clock tree built from ``sg13g2_buf_2`` alone
+     - 1.75 / 7.0
+     - The stock tree used 417 buffers of sizes 8 and 16, which took 3.28 of
+       the tree's 4.71 mW. A trial tree of ``sg13g2_buf_2`` alone on the
+       release's placement drew 3.01 mW (run ``power-recovery``).
+     - 109 more buffers, 0.4 ns more insertion delay, setup slack
+       +1.05 ns in the trial against +1.19 ns
+   * - window power as a running sum
+     - 1.4 / 5.6
+     - 12 of the lanes' 80 products a slot go, at the lanes' mean energy a
+       product. A delay step, a clear and a reset take the whole sum again.
+     - a running sum register and its adder, fewer products
+   * - operand selects held in cycles without a product
+     - 0.34 / 1.4
+     - 9 % of the Booth arrays' operand changes fall in cycles whose result
+       no register takes, of their 3.64 mW.
+     - none
+   * - gates on flip-flops that rarely take new data
+     - 0.43 / 3.6
+     - 59 of the partition's and 283 of the top's ungated flip-flops take
+       new data in fewer than one cycle in 16; each gate costs about 12 uW.
+     - one gate for each group, fewer enable muxes
+   * - one gate for the lanes' gates with a common enable
+     - 0.25 / 1.0
+     - 24 gates become 3, each gate and its tree branch about 12 uW.
+     - a hold mux for each lane's own clear on a delay step, if cheaper
+   * - clock tree of ``sg13g2_buf_2`` at the top
+     - 0 / 0.5
+     - The top's tree drew 1.89 mW in release 1.1's layout; the partition's
+       trial gives about a third less.
+     - deeper tree, balanced to the partitions' longer insertion delay
+
+Together they come to 4.2 mW per partition and about 19.6 mW for the
+block, 107.9 mW, against the goal of 108.3 mW. The sum has little margin,
+and the estimates of the RTL measures rest on the energy of an average
+product and an average gate.
+
+These candidates are not made. Downsizing cells on the partition's setup
+slack saved nothing in a trial (27.91 mW against 27.90, with 1,696 cells
+made smaller), because the cells are mostly of the smallest size already.
+Accumulators in registers would save most of the estimator SRAMs' 8.09 mW,
+but the requirements keep them in the SRAMs. Shifting the reference window
+through the lanes would save about 0.6 mW a partition, with a sample mux in
+each lane and the read schedule kept for delay steps, and is left for a
+later release. Larger clusters under a gate break the library's fan-out
+limit of 8. Gates at the decimator stages and the carrier sample enables
+are already in place, and every gate already stops its own subtree.
+
+Goals
+~~~~~
+
+The partition's configuration holds ``power_mw`` to 23.6 mW (15.4% below
+27.90) and the top's to 108.3 mW. The partition's goal leaves the top's own
+logic 13.9 mW, about 2.3 mW below release 1.1's 16.25 mW in run
+``top-power-1.1``.

@@ -80,3 +80,8 @@ max = 1189.675
 figure = "die_height_um"
 min = 1189.665
 max = 1189.675
+
+# Release 1.2's power goal, 15.4% below release 1.0's 27.90 mW on the workload
+[[goal]]
+figure = "power_mw"
+max = 23.6

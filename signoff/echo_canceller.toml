@@ -130,3 +130,8 @@ from = ["u_register_bridge.core_read_data"]
 to = ["u_register_bridge.read_data"]
 reason = "read data holds from before the acknowledge toggle until the next request, and the ring side captures it after the synchronized acknowledge changes"
 
+
+# Release 1.2's power goal, 15% below release 1.0's 127.46 mW on the workload
+[[goal]]
+figure = "power_mw"
+max = 108.3
