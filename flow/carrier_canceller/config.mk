@@ -52,6 +52,11 @@ export GPL_TIMING_DRIVEN = 1
 # The flow's own repair after the tree would time the ports from the clock's source. cts.tcl reads the
 # constraints again once the tree stands, so that the port delays count from its mean arrival, and repairs.
 export CTS_CLUSTER_SIZE = 8
+
+# Clock buffers of the smallest size that meets the clock slew
+# Buffers of sizes 8 and 16 took 70% of the tree's power. A tree of sg13g2_buf_2 alone drew 3.0 mW
+# against 4.7 mW, with a clock-pin slew of 88 ps at the typical corner.
+export CTS_BUF_LIST = sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 export FUNCTIONAL_SDC = $(SDC_FILE)
