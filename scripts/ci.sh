@@ -3,42 +3,103 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
+# Step logs and results
+LOGS=build/ci
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+STEPS="partition-place early-partition placed-check-bad partition-equivalent floorplan-check function-top
+    function-partition early-top step-recovery-bad model-tests cases-current floorplan-check-bad em-check-bad
+    measure-bad delay-path-bad"
 
-# Run one named step and count it
+# Run one named step into its own log and note its result
 step() {
     local name="$1"
     shift
-    echo "ci: step $name: $*"
+    echo "ci: step $name started: $*"
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
+    if "$@" > "$LOGS/$name.log" 2>&1 < /dev/null; then
+        echo "PASS $((SECONDS - start))" > "$LOGS/$name.result"
         echo "ci: step $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
+        echo "FAIL $((SECONDS - start))" > "$LOGS/$name.result"
         echo "ci: step $name FAILED in $((SECONDS - start)) s"
     fi
 }
 
-step model-tests          python3 -m pytest -q model/test_model.py
-step cases-current        make cases-check
-step function-top         make signoff-function LEVEL=echo_canceller
-step function-partition   make signoff-function LEVEL=carrier_canceller
-step partition-place      make carrier_canceller-place
-step partition-equivalent make carrier_canceller-equivalence-placed
-step early-partition      make signoff-early LEVEL=carrier_canceller
-step early-top            make signoff-early LEVEL=echo_canceller
-step floorplan-check      make floorplan-check
-step floorplan-check-bad  make floorplan-check-bad
-step placed-check-bad     make placed-check-bad
-step em-check-bad         make em-check-bad
-step measure-bad          make floorplan-measure-bad
-step delay-path-bad       make delay-path-check-bad
-step step-recovery-bad    make step-recovery-bad
+# Lanes
+# Every step that takes THREADS (8) threads runs in the first lane, one at a time, so that two of them never
+# share the 15 cores. The others hold at most 7 between them, because the model's tests run 3 processes, the
+# equivalence checker keeps about 2 cores busy and the remaining steps are single-threaded scripts.
+# Make runs that read the partition's stage keys are never concurrent, because each rewrites the keys; the
+# placed partition's own checks therefore start only once the last of the first lane's runs on it has ended.
+# Job control gives each lane a process group of its own, which the trap below stops whole.
+set -m
+lanes=()
+{
+    step partition-place      make carrier_canceller-place
+    step early-partition      make signoff-early LEVEL=carrier_canceller
+    step placed-check-bad     make placed-check-bad
+    {
+        step partition-equivalent make carrier_canceller-equivalence-placed
+        step floorplan-check      make floorplan-check
+    } &
+    step function-top         make signoff-function LEVEL=echo_canceller
+    step function-partition   make signoff-function LEVEL=carrier_canceller
+    step early-top            make signoff-early LEVEL=echo_canceller
+    step step-recovery-bad    make step-recovery-bad
+    wait
+} &
+lanes+=($!)
+{
+    step model-tests          python3 -m pytest -q model/test_model.py
+} &
+lanes+=($!)
+{
+    step cases-current        make cases-check
+    step floorplan-check-bad  make floorplan-check-bad
+    step em-check-bad         make em-check-bad
+    step measure-bad          make floorplan-measure-bad
+    step delay-path-bad       make delay-path-check-bad
+} &
+lanes+=($!)
 
+# Stop every lane when CI is stopped
+trap 'kill -- $(printf -- "-%s " "${lanes[@]}") 2>/dev/null; exit 130' INT TERM
+wait
+
+# Steps that ran but are missing from the list above still count
+for result in "$LOGS"/*.result; do
+    name="$(basename "$result" .result)"
+    case " $(echo $STEPS) " in *" $name "*) ;; *) STEPS="$STEPS $name" ;; esac
+done
+
+# Logs of every step
+for name in $STEPS; do
+    echo "ci: ---- log of $name ----"
+    cat "$LOGS/$name.log" 2>/dev/null
+done
+
+# Summary, with the end of each failed step's log
+passed=0
+failed=0
+failures=""
+echo "ci: summary"
+for name in $STEPS; do
+    result="FAIL -"
+    [ -f "$LOGS/$name.result" ] && result="$(cat "$LOGS/$name.result")"
+    printf 'ci:   %-4s %-22s %5s s\n' ${result% *} "$name" "${result#* }"
+    if [ "${result% *}" = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+done
+for name in $failures; do
+    echo "ci: ---- end of the log of $name ($LOGS/$name.log) ----"
+    tail -30 "$LOGS/$name.log" 2>/dev/null || echo "ci: $name wrote no log"
+done
+echo "ci: total $SECONDS s"
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

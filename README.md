@@ -93,8 +93,12 @@ placement, proves the placed netlist equal to the RTL, runs the early
 sign-off of both levels, and runs the project's floorplan, scan and
 placed-design checks, each also on a bad input, and the grid current,
 floorplan measure, delay stage and step recovery checks on their bad inputs.
-`.ci/run` installs what CI needs and calls it. `make help` lists the other
-targets.
+The steps that take 8 threads run one after another, and the others run
+beside them, so that no more than 15 threads are in use. Each step writes its
+output to `build/ci/NAME.log`. At the end you get every step's log, then a
+summary of each step's result and time, and the last 30 lines of the log of
+each step that failed. A failed step fails the run. `.ci/run` installs what
+CI needs and calls it. `make help` lists the other targets.
 
 `make signoff` rebuilds both levels from committed files to GDS, runs flat
 timing, the scan flush and the four-state check, writes the hand-off views
