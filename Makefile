@@ -48,7 +48,7 @@ define key
 endef
 
 .PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
-.PHONY: release echo_canceller-drc-whole-deck
+.PHONY: release carrier_canceller-drc-whole-deck echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
 .PHONY: worst-paths worst-paths-bad step-recovery-bad power-breakdown power-breakdown-bad
@@ -100,7 +100,7 @@ help:
 	@echo "  power-breakdown-bad SIGNOFF_BUILD=DIR  the breakdown seen to fail on a missing instance and an unread activity line"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  release                        make signoff with the sign-off's release bars at every level"
-	@echo "  echo_canceller-drc-whole-deck  the top's DRC with the kit's extra rules on, in its own output folder"
+	@echo "  carrier_canceller-drc-whole-deck, echo_canceller-drc-whole-deck   a level's DRC with the kit's extra rules on, in its own folder"
 	@echo "  ci                             every landing check, as CI runs them"
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
 	@echo "A stage runs again only when the contents of its inputs change. Tools use $(THREADS) threads."
@@ -582,18 +582,19 @@ signoff: carrier_canceller-views echo_canceller-flat-timing handoff
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
 
-# The top's DRC with the kit's whole deck, its extra rules included, on the built top and the partition's sign-off
-# The sign-off's own configuration leaves the extra rules out at the top, because they take over an hour there; this
-# run uses a copy of it with the extra rules on, and its own output folder.
-WHOLE_DECK = $(BUILD)/echo_canceller/whole_deck
+# A level's DRC with the kit's whole deck, its extra rules included, on the built layout
+# The sign-off's own configurations leave the extra rules out of every run, because they take close to an hour at
+# each level. This runs the drc check of a copy of the configuration with them on, in its own output folder, and
+# can run beside the sign-off. The top's copy reads the partition's sign-off report, like the top's own run.
+WHOLE_DECK = $(BUILD)/$*/whole_deck
 
-echo_canceller-drc-whole-deck:
+carrier_canceller-drc-whole-deck echo_canceller-drc-whole-deck: %-drc-whole-deck:
 	@mkdir -p $(WHOLE_DECK)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/echo_canceller.toml > $(WHOLE_DECK)/echo_canceller.toml
-	@grep -q '^extra_rules = true$$' $(WHOLE_DECK)/echo_canceller.toml || \
-		{ echo "echo_canceller-drc-whole-deck: the copy does not turn the extra rules on"; exit 1; }
-	start=$$(date +%s); signoff run $(WHOLE_DECK)/echo_canceller.toml --only drc -j $(THREADS) --out $(WHOLE_DECK)/signoff; \
-		status=$$?; echo "echo_canceller-drc-whole-deck: $$(($$(date +%s) - start)) s"; exit $$status
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(WHOLE_DECK)/$*.toml
+	@grep -q '^extra_rules = true$$' $(WHOLE_DECK)/$*.toml || \
+		{ echo "$*-drc-whole-deck: the copy does not turn the extra rules on"; exit 1; }
+	start=$$(date +%s); signoff run $(WHOLE_DECK)/$*.toml --only drc -j $(THREADS) --out $(WHOLE_DECK)/signoff; \
+		status=$$?; echo "$*-drc-whole-deck: $$(($$(date +%s) - start)) s"; exit $$status
 
 # Landing checks
 ci:

@@ -9,6 +9,10 @@ synth = "build/carrier_canceller/synth/carrier_canceller.v"
 def = "build/carrier_canceller/final.def"
 gds = "build/carrier_canceller/final.gds"
 
+# The kit's extra DRC rules take close to an hour here and run apart (make carrier_canceller-drc-whole-deck)
+[decks]
+extra_rules = false
+
 # Reference buffer SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
