@@ -32,6 +32,7 @@ module register_bridge (
 
     localparam logic [2:0] STEP_IDLE = 3'd0;
     localparam logic [2:0] STEP_START = 3'd1;
+    localparam logic [2:0] STEP_CAPTURE = 3'd5;
     localparam logic [2:0] STEP_DONE = 3'd6;
 
     logic             both_reset_n;
@@ -53,6 +54,7 @@ module register_bridge (
     logic             access_start;
     logic             access_done;
     logic             acknowledge_toggle;
+    logic             capture_clock;
     logic [3:0][7:0]  rdata_capture;
     logic [7:0]       selected_read_data;
     logic             core_read_clock;
@@ -214,6 +216,14 @@ module register_bridge (
     assign register_address = hold_address;
     assign register_write_data = hold_data;
 
+    // Capture the partitions' read data in the cycle before the access ends, the one cycle that uses it
+    clock_gate u_capture_gate (
+        .clock       (core_clk),
+        .enable      (access_step == STEP_CAPTURE),
+        .test_enable (scan_en),
+        .gated_clock (capture_clock)
+    );
+
     // Drive each partition's cfg_ pins from registers next to them
     for (genvar p = 0; p < 4; p++) begin : g_partition
         logic       partition_access;
@@ -227,9 +237,15 @@ module register_bridge (
         always_ff @(posedge core_clk or negedge core_reset_n) begin
             if (!core_reset_n) begin
                 cfg_select[p] <= 1'b0;
-                rdata_capture[p] <= '0;
             end else begin
                 cfg_select[p] <= partition_access;
+            end
+        end
+
+        always_ff @(posedge capture_clock or negedge core_reset_n) begin
+            if (!core_reset_n) begin
+                rdata_capture[p] <= '0;
+            end else begin
                 rdata_capture[p] <= cfg_rdata[8*p +: 8];
             end
         end

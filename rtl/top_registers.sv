@@ -79,13 +79,22 @@ module top_registers (
     logic [7:0] drop_count;
     logic [7:0] read_value;
     logic       read_clock;
+    logic       settings_clock;
+    logic       event_enable;
+    logic       event_clock;
 
     assign write_strobe = select & write;
     assign read_strobe = select & ~write;
 
     // Store the settings
-    // They stay on the free-running clock so that their reset values are taken even when the reset root starts low in simulation.
-    always_ff @(posedge clock or negedge reset_n) begin
+    clock_gate u_settings_gate (
+        .clock       (clock),
+        .enable      (write_strobe),
+        .test_enable (scan_en),
+        .gated_clock (settings_clock)
+    );
+
+    always_ff @(posedge settings_clock or negedge reset_n) begin
         if (!reset_n) begin
             estimator_enable <= 1'b1;
             direct_mode <= 1'b0;
@@ -101,7 +110,7 @@ module top_registers (
             move_limit <= 8'd64;
             direct_delay_low <= 8'd0;
             direct_delay_high <= 2'd0;
-        end else if (write_strobe) begin
+        end else begin
             case (address)
                 ADDRESS_CONTROL: begin
                     estimator_enable <= write_data[0];
@@ -142,7 +151,17 @@ module top_registers (
     assign status_set = {realign_refused, delay_commanded, weak_peak, sample_dropped, phase_error, missing_sample};
     assign status_clear = (write_strobe & (address == ADDRESS_STATUS)) ? write_data[5:0] : 6'd0;
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    // Clock the status and the counters only with an event or a status write
+    assign event_enable = (|status_set) | (|status_clear);
+
+    clock_gate u_event_gate (
+        .clock       (clock),
+        .enable      (event_enable),
+        .test_enable (scan_en),
+        .gated_clock (event_clock)
+    );
+
+    always_ff @(posedge event_clock or negedge reset_n) begin
         if (!reset_n) begin
             status <= 6'd0;
         end else begin
@@ -151,7 +170,7 @@ module top_registers (
     end
 
     // Count the events, saturating
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge event_clock or negedge reset_n) begin
         if (!reset_n) begin
             missing_count <= 8'd0;
             phase_error_count <= 8'd0;
