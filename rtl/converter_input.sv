@@ -20,6 +20,7 @@ module converter_input (
     logic        stage_clock;
     logic [31:0] stage_data;
     logic        stage_valid;
+    logic        wide_clock;
 
     // Register the pins
     always_ff @(posedge clock or negedge reset_n) begin
@@ -73,13 +74,27 @@ module converter_input (
     end
 
     // Drive each partition from a register next to its pins
+    // The data copies load only in the cycle after a stage load, which gives the same values as loading every cycle.
+    clock_gate u_wide_gate (
+        .clock       (clock),
+        .enable      (stage_valid),
+        .test_enable (scan_en),
+        .gated_clock (wide_clock)
+    );
+
     for (genvar p = 0; p < 4; p++) begin : g_partition
         always_ff @(posedge clock or negedge reset_n) begin
             if (!reset_n) begin
                 wide_valid[p] <= 1'b0;
-                wide_data[32*p +: 32] <= '0;
             end else begin
                 wide_valid[p] <= stage_valid;
+            end
+        end
+
+        always_ff @(posedge wide_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                wide_data[32*p +: 32] <= '0;
+            end else begin
                 wide_data[32*p +: 32] <= stage_data;
             end
         end
