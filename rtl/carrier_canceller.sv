@@ -284,9 +284,34 @@ module carrier_canceller #(
     always_ff @(posedge core_clk or negedge reset_n) begin
         if (!reset_n) begin
             output_valid <= 1'b0;
-            cfg_rdata <= '0;
         end else begin
             output_valid <= core_valid;
+        end
+    end
+
+    // Load the read data pins in the cycle after a read, when the registers' read data changes
+    logic read_loaded;
+    logic rdata_clock;
+
+    always_ff @(posedge core_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_loaded <= 1'b0;
+        end else begin
+            read_loaded <= pin_cfg_select & ~pin_cfg_write;
+        end
+    end
+
+    clock_gate u_rdata_gate (
+        .clock       (core_clk),
+        .enable      (read_loaded),
+        .test_enable (scan_en),
+        .gated_clock (rdata_clock)
+    );
+
+    always_ff @(posedge rdata_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            cfg_rdata <= '0;
+        end else begin
             cfg_rdata <= read_data;
         end
     end

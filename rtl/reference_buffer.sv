@@ -28,7 +28,18 @@ module reference_buffer #(
     assign window_second = next_window + ~delay;
     assign write_index = next_window - 10'd2;
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    // Clock the window registers from a read start to the last read
+    logic reading;
+    logic window_clock;
+
+    clock_gate u_window_gate (
+        .clock       (clock),
+        .enable      (read_start | reading),
+        .test_enable (scan_en),
+        .gated_clock (window_clock)
+    );
+
+    always_ff @(posedge window_clock or negedge reset_n) begin
         if (!reset_n) begin
             next_window <= 10'd1023;
         end else if (read_start) begin
@@ -37,15 +48,15 @@ module reference_buffer #(
     end
 
     // Step through the reads of the window, one sample pair per cycle
-    logic                   reading;
     logic                   last_read;
     logic [COUNT_WIDTH-1:0] read_count;
     logic [9:0]             window_age;
     logic [9:0]             fill_count;
+    logic                   fill_clock;
 
     assign last_read = read_count == COUNT_WIDTH'(READS - 1);
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge window_clock or negedge reset_n) begin
         if (!reset_n) begin
             reading <= 1'b0;
             read_count <= '0;
@@ -56,7 +67,7 @@ module reference_buffer #(
             read_count <= '0;
             window_age <= delay - 10'd2;
             window_parity <= window_first[0];
-        end else if (reading) begin
+        end else begin
             reading <= ~last_read;
             read_count <= read_count + 1'b1;
             window_age <= window_age + 10'd2;
@@ -64,10 +75,17 @@ module reference_buffer #(
     end
 
     // Count the samples written since reset, up to the buffer size
-    always_ff @(posedge clock or negedge reset_n) begin
+    clock_gate u_fill_gate (
+        .clock       (clock),
+        .enable      (write_request && fill_count != 10'd1023),
+        .test_enable (scan_en),
+        .gated_clock (fill_clock)
+    );
+
+    always_ff @(posedge fill_clock or negedge reset_n) begin
         if (!reset_n) begin
             fill_count <= '0;
-        end else if (write_request && fill_count != 10'd1023) begin
+        end else begin
             fill_count <= fill_count + 10'd1;
         end
     end
@@ -159,7 +177,7 @@ module reference_buffer #(
         );
 
         // Match the zero mark to the read, which is even or odd by the window's parity
-        always_ff @(posedge clock or negedge reset_n) begin
+        always_ff @(posedge window_clock or negedge reset_n) begin
             if (!reset_n) begin
                 zero_pending <= 1'b0;
             end else if (reading) begin
