@@ -28,6 +28,7 @@ module slot_timer (
     logic [3:0] next_cycle;
     logic       next_start;
     logic       pilot_step;
+    logic       pilot_clock;
     logic [1:0] pilot_symbol;
 
     // Find the slot cycle of the sample at the pin register
@@ -71,13 +72,19 @@ module slot_timer (
     end
 
     // Step the pilot generator into each slot after the first
-    // It stays on the free-running clock so that its reset value is taken even when the reset root starts low in simulation.
     assign pilot_step = next_start & slot_sent;
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    clock_gate u_pilot_gate (
+        .clock       (clock),
+        .enable      (pilot_step),
+        .test_enable (scan_en),
+        .gated_clock (pilot_clock)
+    );
+
+    always_ff @(posedge pilot_clock or negedge reset_n) begin
         if (!reset_n) begin
             pilot_state <= '1;
-        end else if (pilot_step) begin
+        end else begin
             pilot_state <= {pilot_state[9:0], pilot_state[10] ^ pilot_state[8]};
         end
     end
