@@ -337,7 +337,8 @@ module canceller_core #(
 
     // Set the operands of the first stage
     // The bits from the top down are enable, tap, step, imaginary multiplicand, current sample,
-    // imaginary multiplier and negate.
+    // imaginary multiplier and negate. The cycles without a product keep the selects of cycle 4, so
+    // the Booth arrays see no operand change that no register takes.
     always_comb begin
         case (next_cycle)
             4'd15: operands = 7'b1010000;
@@ -350,7 +351,7 @@ module canceller_core #(
             4'd12: operands = 7'b1101111;
             4'd13: operands = 7'b1100110;
             4'd14: operands = 7'b1101100;
-            default: operands = 7'b0000000;
+            default: operands = 7'b0001010;
         endcase
     end
 
