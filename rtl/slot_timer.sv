@@ -72,6 +72,9 @@ module slot_timer (
     end
 
     // Step the pilot generator into each slot after the first
+    // Behind its gate the generator takes its reset value only from a falling reset edge. A simulation whose reset
+    // root is low from time 0 must therefore start the root high, as the bench does with test_mode, or the
+    // generator stays in its all-zero lock-up state.
     assign pilot_step = next_start & slot_sent;
 
     clock_gate u_pilot_gate (
@@ -128,5 +131,8 @@ module slot_timer (
 
         assign partition_delay_value[10*p +: 10] = delay_hold;
     end
+
+    // The pilot generator never sits in its all-zero lock-up state
+    assert property (@(posedge clock) disable iff (!reset_n) pilot_state != '0);
 
 endmodule
