@@ -1317,10 +1317,10 @@ activity of its workload. A trial layout gives the clock tree's figure.
        trial gives about a third less.
      - deeper tree, balanced to the partitions' longer insertion delay
 
-Together they come to 4.2 mW per partition and about 19.6 mW for the
-block, 107.9 mW, against the goal of 108.3 mW. The sum has little margin,
-and the estimates of the RTL measures rest on the energy of an average
-product and an average gate.
+Together they come to 4.17 mW per partition and about 19.1 mW for the
+block, 108.4 mW, against the goal of 108.3 mW. The plan has no margin, and
+the estimates of the RTL measures rest on the energy of an average product
+and an average gate.
 
 These candidates are not made. Downsizing cells on the partition's setup
 slack saved nothing in a trial (27.91 mW against 27.90, with 1,696 cells
