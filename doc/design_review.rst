@@ -404,3 +404,228 @@ review showed in the text. No requirement was eased.
      - They are cited by title.
      - text only
 
+
+Release 1.2 power changes
+-------------------------
+
+The power plan of release 1.2 (specification, Power) and its RTL changes were
+reviewed against the requirements and the specification alone: the clock gates
+on flip-flops that rarely take new data in the top and the partition, the lane
+operand selects held in cycles without a product, and the window power kept as
+a running sum. Besides the cases worked by hand, each changed unit was compared
+with its release 1.1 RTL, output for output in every cycle, in simulations kept
+outside the repository, under random inputs, delay commands, register accesses
+and resets of either domain at random moments. A copy of the converter input
+with a wrong gate enable gave 71,702 differences in the same comparison, so it
+can fail. The bench passed, 16 of 16 runs, on the gates alone, on the running sum
+alone and on the two merged, and the partition with both was synthesized. The
+sign-off's coverage, mutants and crossing checks, the scan shift simulation,
+the layout and the power figure were not run in this review. One gate for the
+lanes' gates with a common enable had not been made when it ended. P1 to P13
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - P1
+     - The savings of the table of measures add up to 4.17 mW a partition and
+       19.1 mW for the block, not 19.6. A partition then draws 23.73 mW against
+       its goal of 23.6 mW. Four such partitions and the top's 16.25 mW of
+       release 1.1, less its 2.38 mW of gates and tree, give 108.8 mW, and
+       release 1.0's 127.46 mW less 19.1 mW gives 108.4 mW, both above the
+       108.3 mW goal. The plan has no margin, and P5 takes a further 0.25 mW
+       a partition from it.
+     - serious
+     - Correct the sum and show the goal met with a margin, with a further
+       measure (the window shifted through the lanes, about 0.6 mW a
+       partition) or with figures measured on the release's layout, or list
+       the shortfall as a miss. The converter input's new gate is outside the
+       table and has no estimate of its own.
+     - the sign-off's ``power_mw`` of both configurations on the release's
+       layout and the ``workload`` activity
+   * - P2
+     - Synthesis of the partition with both changes gives 735,916 um2 of
+       cells and SRAMs against 725,955 um2 for release 1.1 (35,840 cells
+       against 35,127). On the frozen core of 1,388,689 um2 that is 52.99%
+       by the floorplan measure's formula (52.28% for release 1.1, which the
+       measure recorded as 52.29% at freeze), 0.01 of a point inside its
+       tolerance of one point around 52%. About 140 um2 more, such as the
+       hold muxes of one shared gate for the lanes, takes the partition out
+       of it.
+     - moderate
+     - Count the utilization in the plan of each further change. Make the
+       shared lane gate only with a cell count that keeps the measure, or
+       take cells out first. The running sum alone added 696 cells, 257 of
+       them to zero the lane rows of the adder tree.
+     - ``make floorplan-measure`` on the release's synthesized netlist
+   * - P3
+     - With ``TAPS`` = 12 the last row of the adder tree ORs the running sum
+       (35 bits) into the sign offset, which then has bits 34 and 36 set. A
+       window whose first 11 squares reach 2^34 loses 2^34 of P': a 12-tap
+       comparison with release 1.1 formed P' = 0x00495C82B3 where the squares
+       give 0x04495C82B3, 437,583 cycles in, and the core's power assertion
+       failed there. With 8 and 16 taps the offset has a single bit above the
+       sum, and 1.3 million cycles of each agreed.
+     - minor
+     - The design has 8 taps since freeze, but the requirements accept 8 to
+       16 and the core is written for any. Add the running sum as a row of
+       its own or add it to the offset, and assert at elaboration that the
+       offset's bits lie above the sum's width.
+     - the core's assertion that P' is the sum of the lanes' squares; the
+       proposed elaboration check
+   * - P4
+     - A reset root that is low from time 0 gives a two-state simulation no
+       falling edge, so a register behind a gate that stays closed during the
+       reset keeps its start value. The pilot generator then stays all zeros,
+       the lock-up state of its feedback register, and no pilot is ever sent.
+       The top's settings start at 0 (estimator off, ``group_count`` and
+       ``dwell_length`` 0), and the partition's delay register, behind its
+       slot gate since release 1.0, starts at D = 0, outside 2 to 1,016. The
+       comments that gave this reason for keeping the pilot generator and the
+       settings on the free-running clock were removed with it. The silicon
+       is not affected, because the reset is a level.
+     - minor
+     - The bench's initial reset raises ``test_mode`` so that every reset root
+       falls with its pin, which avoids the case. Say so at the new gates, and
+       add an assertion in the slot timer that the pilot state is never zero
+       out of reset.
+     - every bench run (initial reset); the proposed assertion
+   * - P5
+     - The running sum's change gives the lanes outside positions 0 and
+       ``TAPS`` - 1 the selects of cycle 2 in cycles 3 to 10, which read the
+       previous sample. That sample changes at the end of cycle 2, so in
+       cycle 3 six of the eight Booth arrays take new operands that no
+       register takes, against the comment's claim. Over the same random
+       traffic, 7.3% of the operand changes were discarded in release 1.1,
+       0.2% with the held selects and 5.4% with the running sum, which gives
+       back about 0.25 of the held selects' 0.34 mW a partition, as
+       estimated from that ratio.
+     - minor
+     - No choice of held selects avoids one change a slot, because the
+       previous and the current samples both change before cycle 11. Correct
+       the comment and the plan's estimate, or isolate the operands of a
+       lane that computes nothing.
+     - the power breakdown's discarded operand count on the release's
+       ``workload`` activity
+   * - P6
+     - The specification (Window power) says that after a full sum the tree
+       forms S[n] from every lane but the one of position ``TAPS`` - 1, so
+       the next slot can follow from it. In slot *m*, which takes a delay
+       step, the positions have turned in cycle 1, so the S[*m* - 1] formed
+       there leaves out the wrong lane. No slot uses it, because window *m*
+       is summed in full, but the text claims more. The rule for a clear-taps
+       command is not needed, because a clear changes no window sample.
+     - minor
+     - Say that S formed in a slot that takes a step is not used, and give
+       the clear rule as a choice rather than a need.
+     - text only
+   * - P7
+     - The enables of the new settings gate and event gate in the top
+       registers contain the bridge's ring-domain holding registers
+       (``hold_block`` and ``hold_write``, and ``hold_data`` through the
+       status clear). They are qualified by ``access_start``, and the holding
+       registers load only while the bridge is idle, so they never change
+       while an access runs. After a ring reset the ring side cannot request
+       again for at least 160 ns, while an access ends 6 core cycles after it
+       starts. The existing ``cfg_`` gates and read gate
+       have the same form.
+     - minor
+     - None needed for the function. Open the event gate on any status write
+       instead of on its data bits, which takes ``hold_data`` out of the
+       cone, and run the crossing check on the release's netlist.
+     - the sign-off's crossings check, not run in this review
+   * - P8
+     - The converter input's single new gate clocks the four copies of the
+       wideband data, which sit next to each partition's pins across the
+       band, so its gated branch spans the band. These registers launch the
+       partitions' ``wide_data``, whose budgets count from the mean clock
+       arrival. They also take new data in every second cycle, so the gate
+       halves their clock and is not one of the plan's gates on rare
+       flip-flops.
+     - minor
+     - Put one gate in each partition's copy, as the slot timer does for its
+       delay registers, unless the release's tree shows these registers
+       within the port skew limit.
+     - flat timing and port skew at the top's partition-side registers on
+       the release's layout
+   * - P9
+     - The running sum across a one-sample step, both signs. The window of
+       slot *m* - 1 slides by one only if the slot before took no step, so
+       the sum follows only when neither slot *m* nor *m* - 1 took a step.
+       Worked slot by slot: with a step taken at slot *m*, slots *m* and
+       *m* + 1 sum in full, with steps in two adjacent slots *m* to *m* + 2
+       do, and the lane whose previous sample is cleared in cycle 7 is cleared
+       after the products of cycles 3 and 4. A clear and an epsilon change
+       force a full sum, and the first slot after a core reset sums in full.
+     - none
+     - None needed. The bench holds steps no closer than 80 slots, so add a
+       case to the case generator with direct commands as close as the ring
+       allows (high byte writes alone, D between 96 and 352, then low and
+       high byte pairs for steps of +1 and -1), with an epsilon write and a
+       clear landing in the slot of a step.
+     - four comparisons of the partition with release 1.1 or with the held
+       selects alone, which matched release 1.1: 4.9 million cycles, 16,182
+       delay commands (about half of them steps of +1 or -1, some in
+       adjacent slots), 4,548 clears and random epsilon, with the core's
+       power assertion on, no output different, and the same at 16 taps; ``delay_step``,
+       ``controls``; the proposed case
+   * - P10
+     - A ring write to every top register and its read back, with accesses
+       back to back, an access in the first cycles after each reset, a core
+       reset, a ring reset and both in the middle of an access, and a status
+       write in the cycle of a hardware event. The bridge's capture now loads
+       only in access step 5, in which the partitions' read data arrive, and
+       step 6 uses it. The partition's read data pins load in the cycle after
+       a read and hold the value from three cycles after ``cfg_select``, as
+       the interface description gives.
+     - none
+     - None needed.
+     - comparisons with release 1.1 of the top registers (3.0 million cycles,
+       376,711 writes, 2,000 resets), the bridge (3.6 million core cycles,
+       124,118 requests, 3,000 resets of either side or both) and the
+       partition (1.0 million cycles, 55,061 reads), no output different;
+       ``ring``, ``resets``, ``reset_crossing``
+   * - P11
+     - A realign refused at the end of a slot with ``conv_valid`` low in
+       cycle 14, with a pause and with a stream in the odd cycles. Bit 5 is
+       set through the new event gate, whose enable is the refusal itself, in
+       cycle 0 of the next slot. The converter input's data copies and the
+       pilot generator change only when their gates open, and the refusal
+       reads the ungated pin register.
+     - none
+     - None needed.
+     - comparisons with release 1.1 of the converter input (316,179 cycles,
+       2,000 resets) and the slot timer (3.05 million cycles, 190,982 slot
+       starts, 1,000 resets), no output different; ``converter_errors``,
+       ``realign_pause``, ``realign_cycles``
+   * - P12
+     - A delay step of +1 and -1 and a core reset in mid-traffic at the
+       reference buffer. The window registers' gate opens with the read start
+       and stays open to the last read, so the read address, the age and the
+       zero mark are set from D_new as before. The fill count counts behind
+       its own gate from the first write after the reset. With different
+       SRAM contents in the two compared copies, no stale word reached the
+       window.
+     - none
+     - None needed.
+     - comparison with release 1.1 of the reference buffer (2.96 million
+       cycles, 300 resets, steps of every size), no output different;
+       ``delay_step``, ``clamp_direct``, ``resets``
+   * - P13
+     - Scan. Every new gate has its test enable on ``scan_en``, so in shift
+       each gated clock follows its root and every flip-flop behind it
+       shifts. In capture the gates follow their functional enables, which
+       come from flip-flops in the chains, and the new flip-flops (the read
+       flag, the running sum, the square selects) have resets and lie on the
+       chains like the others.
+     - none
+     - None needed.
+     - read only; the scan shift simulation through every chain
+       (``scan-shift-check``) on the release's netlists, not run in this
+       review
