@@ -421,8 +421,12 @@ can fail. The bench passed, 16 of 16 runs, on the gates alone, on the running su
 alone and on the two merged, and the partition with both was synthesized. The
 sign-off's coverage, mutants and crossing checks, the scan shift simulation,
 the layout and the power figure were not run in this review. One gate for the
-lanes' gates with a common enable had not been made when it ended. P1 to P13
-are its findings.
+lanes' gates with a common enable was built and not kept, for its setup slack
+as its change records. Instead the delay step's drop moved to cycle 1, so that
+the lanes' previous-sample and tap gates take the shared enables alone, and a
+case (``delay_walk``) was added with it. Both were reviewed as well, and the
+bench passed on them alone and merged with the gates. P1 to P14 are the
+findings.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +443,9 @@ are its findings.
        its goal of 23.6 mW. Four such partitions and the top's 16.25 mW of
        release 1.1, less its 2.38 mW of gates and tree, give 108.8 mW, and
        release 1.0's 127.46 mW less 19.1 mW gives 108.4 mW, both above the
-       108.3 mW goal. The plan has no margin, and P5 takes a further 0.25 mW
-       a partition from it.
+       108.3 mW goal. The plan has no margin. The shared lane gate was not
+       kept, which takes its 0.25 mW a partition (1.0 mW for the block) out of
+       the sum, and P5 takes about 0.25 mW a partition more.
      - serious
      - Correct the sum and show the goal met with a margin, with a further
        measure (the window shifted through the lanes, about 0.6 mW a
@@ -450,19 +455,18 @@ are its findings.
      - the sign-off's ``power_mw`` of both configurations on the release's
        layout and the ``workload`` activity
    * - P2
-     - Synthesis of the partition with both changes gives 735,916 um2 of
-       cells and SRAMs against 725,955 um2 for release 1.1 (35,840 cells
-       against 35,127). On the frozen core of 1,388,689 um2 that is 52.99%
-       by the floorplan measure's formula (52.28% for release 1.1, which the
-       measure recorded as 52.29% at freeze), 0.01 of a point inside its
-       tolerance of one point around 52%. About 140 um2 more, such as the
-       hold muxes of one shared gate for the lanes, takes the partition out
-       of it.
-     - moderate
-     - Count the utilization in the plan of each further change. Make the
-       shared lane gate only with a cell count that keeps the measure, or
-       take cells out first. The running sum alone added 696 cells, 257 of
-       them to zero the lane rows of the adder tree.
+     - Synthesis of the partition with the gates and the running sum gives
+       735,916 um2 of cells and SRAMs against 725,955 um2 for release 1.1
+       (35,840 cells against 35,127). On the frozen core of 1,388,689 um2
+       that is 52.99% by the floorplan measure's formula (52.28% for release
+       1.1, which the measure recorded as 52.29% at freeze), 0.01 of a point
+       inside its tolerance of one point around 52%. The moved drop brings it
+       back to 732,308 um2 (35,506 cells), 52.73%, which leaves about
+       3,700 um2 for the rest of the release.
+     - minor
+     - Count the utilization in the plan of each further change to the
+       partition, because the outline is fixed. The running sum alone added
+       696 cells, 257 of them to zero the lane rows of the adder tree.
      - ``make floorplan-measure`` on the release's synthesized netlist
    * - P3
      - With ``TAPS`` = 12 the last row of the adder tree ORs the running sum
@@ -560,21 +564,22 @@ are its findings.
        the sum follows only when neither slot *m* nor *m* - 1 took a step.
        Worked slot by slot: with a step taken at slot *m*, slots *m* and
        *m* + 1 sum in full, with steps in two adjacent slots *m* to *m* + 2
-       do, and the lane whose previous sample is cleared in cycle 7 is cleared
-       after the products of cycles 3 and 4. A clear and an epsilon change
-       force a full sum, and the first slot after a core reset sums in full.
+       do. No previous sample is cleared since the moved drop (P14), so the
+       products of cycles 3 and 4 and the core's power assertion see the
+       window as read. A clear and an epsilon change force a full sum, and
+       the first slot after a core reset sums in full.
      - none
      - None needed. The bench holds steps no closer than 80 slots, so add a
        case to the case generator with direct commands as close as the ring
        allows (high byte writes alone, D between 96 and 352, then low and
        high byte pairs for steps of +1 and -1), with an epsilon write and a
        clear landing in the slot of a step.
-     - four comparisons of the partition with release 1.1 or with the held
-       selects alone, which matched release 1.1: 4.9 million cycles, 16,182
-       delay commands (about half of them steps of +1 or -1, some in
-       adjacent slots), 4,548 clears and random epsilon, with the core's
-       power assertion on, no output different, and the same at 16 taps; ``delay_step``,
-       ``controls``; the proposed case
+     - four comparisons of the partition, before the moved drop, with
+       release 1.1 or with the held selects alone, which matched release
+       1.1: 4.9 million cycles, 16,182 delay commands (about half of them
+       steps of +1 or -1, some in adjacent slots), 4,548 clears and random
+       epsilon, with the core's power assertion on, no output different, and
+       the same at 16 taps; ``delay_step``, ``controls``; the proposed case
    * - P10
      - A ring write to every top register and its read back, with accesses
        back to back, an access in the first cycles after each reset, a core
@@ -622,10 +627,28 @@ are its findings.
        each gated clock follows its root and every flip-flop behind it
        shifts. In capture the gates follow their functional enables, which
        come from flip-flops in the chains, and the new flip-flops (the read
-       flag, the running sum, the square selects) have resets and lie on the
-       chains like the others.
+       flag, the running sum, the square selects, the drop marks) have resets
+       and lie on the chains like the others.
      - none
      - None needed.
      - read only; the scan shift simulation through every chain
        (``scan-shift-check``) on the release's netlists, not run in this
        review
+   * - P14
+     - The moved drop, for a step of +1, of -1, of ``TAPS`` or more, two steps
+       in adjacent slots, and a step with a clear. In cycle 1 of slot *m* the
+       offset still holds its old value, and a lane is marked when its tap's
+       new index, the old index less s, lies outside the window, which is the
+       old rule of a new source k + s outside it. The marked lane writes zero
+       at the tap writes of slot *m*, which replaces the update for e[*m* - 2]
+       that release 1.1 added and then cleared in cycle 7, and of slot
+       *m* + 1, which replaces the update on the previous sample that
+       release 1.1 cleared. With a second step in slot *m* + 1 both marks
+       apply there. The first slot after a reset has no marks.
+     - none
+     - None needed.
+     - comparison of the partition with release 1.1 at 8 and 16 taps, 2.5
+       million cycles at 8 taps, 8,311 delay commands, no output different,
+       and the same with the gates merged; the same comparison found 475,052
+       differences with the mark of the slot before left out;
+       ``delay_step``, ``delay_walk``
