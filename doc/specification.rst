@@ -694,11 +694,13 @@ Each lane has one 16 x 16 multiplier with two register stages (partial
 products and compression, then the final adder), because a multiply takes
 nearly 7 ns at the slow corner and a scan flip-flop's clock-to-output and
 setup leave 7.0 ns of the period. In one slot a lane computes its tap's four
-filter products, the two products of the window power and the four update
-products. In the table, slot *n* is the canceller slot in which the window
-of sample *n* is read, which is partition slot *n* + 1. The wideband samples
-of d[n] end in partition slot *n*, and d[n] leaves the channel filter in
-cycle 12 of partition slot *n* + 1. Cycles are partition slot cycles.
+filter products and the four update products. The two products of the window
+power are computed by the lanes of positions 0 and ``TAPS`` - 1 alone, or by
+every lane in the slots listed under Window power below. In the table, slot
+*n* is the canceller slot in which the window of sample *n* is read, which is
+partition slot *n* + 1. The wideband samples of d[n] end in partition slot
+*n*, and d[n] leaves the channel filter in cycle 12 of partition slot
+*n* + 1. Cycles are partition slot cycles.
 
 .. list-table::
    :header-rows: 1
@@ -746,6 +748,10 @@ cycle 12 of partition slot *n* + 1. Cycles are partition slot cycles.
      - 3 to 4
      - power products of window n, on the lanes' previous samples
    * - n + 1
+     - 6 and 7
+     - adder tree, P'[n] in cycle 6 and the running sum S[n] in cycle 7,
+       each added a cycle later
+   * - n + 1
      - 8 to 15
      - leading one, mantissa, reciprocal, step multiply and rounding shift;
        step g for e[n] to the lanes in cycles 15 and 0
@@ -777,6 +783,36 @@ A delay step moves no tap data. Lane *L* holds tap (*L* - offset) mod
 lanes whose new source tap lies outside the window are cleared, and their
 previous samples likewise, which gives exactly the shift rules above at a
 cost of a few gates per lane instead of a shifter across all lanes.
+
+Window power
+^^^^^^^^^^^^
+
+While D holds, window *n* is window *n* - 1 moved by one position,
+r_n[k + 1] = r_(n-1)[k], so its power follows from the power of the window
+before. The core keeps the running sum S[*n*], the squares of positions 0 to
+``TAPS`` - 2 of window *n* plus the regularization 2^8 + (epsilon << 16)::
+
+    P'[n] = S[n - 1] + |r_n[0]|^2
+    S[n]  = P'[n] - |r_n[TAPS - 1]|^2
+
+In slot *n* + 1 the lane of position 0 squares its previous sample, and the
+lane of position ``TAPS`` - 1 squares its own and negates the result. The
+other lanes compute no power product and keep their operands, and their rows
+of the adder tree are zero in cycles 6 and 7. The negated square is left out
+of P'[*n*] in cycle 6 and taken into S[*n*] in cycle 7. The squares are
+exact integers, so both forms of P'[*n*] are equal bit for bit.
+
+Every lane squares its sample, and the tree sums all of them with the
+regularization, when P'[*n*] cannot follow from S[*n* - 1]:
+
+- in the first slot after a reset,
+- for the windows *m* - 1 and *m*, where *m* is the first window read with a
+  new D, because the lanes' positions turn in cycle 1 of slot *m*,
+- in the slot that takes a clear-taps command,
+- when epsilon differs from the value that S[*n* - 1] holds.
+
+The tree then forms S[*n*] in cycle 7 from every lane but the one of
+position ``TAPS`` - 1, so the next slot can follow from it again.
 
 Reference buffer
 ^^^^^^^^^^^^^^^^

@@ -247,6 +247,19 @@ module canceller_core #(
     assign shift_all = ($signed(delay_step) >= STEP_LIMIT) || ($signed(delay_step) <= -STEP_LIMIT);
     assign shift_step = delay_step[STEP_WIDTH-1:0];
 
+    // Mark a slot whose window power can follow from the last one
+    // The window of the slot before slides by one sample when the delay held in the slot before that
+    // and the regularization and the taps stay. The first slot after reset has no sum to follow.
+    logic power_slide;
+
+    always_ff @(posedge slot_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            power_slide <= 1'b0;
+        end else begin
+            power_slide <= running & ~shift_active & (window_epsilon == sample_epsilon) & ~(clear_pending | clear_taps);
+        end
+    end
+
     // Rotate the tap positions instead of moving the taps
     // Lane L holds tap (L - offset) mod TAPS. Adding a delay step s to the offset in cycle 1 makes
     // tap k + s the new tap k without moving any data. The lanes whose new tap has no source in
@@ -290,6 +303,8 @@ module canceller_core #(
     logic [TAPS-1:0]        sample_load;
     logic [TAPS-1:0]        sample_select_odd;
     logic [TAPS-1:0]        drop;
+    logic [TAPS-1:0]        first_position;
+    logic [TAPS-1:0]        last_position;
 
     for (genvar lane = 0; lane < TAPS; lane++) begin : position
         logic [INDEX_WIDTH:0]   distance;
@@ -306,6 +321,8 @@ module canceller_core #(
         assign outside = shift_all | source[INDEX_WIDTH+1] | ($signed(source) >= INDEX_LIMIT);
         assign load_cycle = 4'd3 + 4'(index >> 1);
         assign sample_select_odd[lane] = index[0] ^ window_parity;
+        assign first_position[lane] = index == '0;
+        assign last_position[lane] = index == INDEX_WIDTH'(TAPS - 1);
 
         always_ff @(posedge clock or negedge reset_n) begin
             if (!reset_n) begin
@@ -332,26 +349,27 @@ module canceller_core #(
     logic tap_write_re;
     logic tap_write_im;
     logic window_advance;
+    logic square_enable;
+    logic square_imaginary;
     logic [6:0] operands;
     logic [5:0] results;
 
     // Set the operands of the first stage
     // The bits from the top down are enable, tap, step, imaginary multiplicand, current sample,
-    // imaginary multiplier and negate. The cycles without a product keep the selects of cycle 4, so
-    // the Booth arrays see no operand change that no register takes.
+    // imaginary multiplier and negate. The cycles without a shared product keep the selects of cycle 2,
+    // so the Booth arrays see no operand change that no register takes. The window power products of
+    // cycles 3 and 4 are set for each lane below.
     always_comb begin
         case (next_cycle)
             4'd15: operands = 7'b1010000;
             4'd0: operands = 7'b1011010;
             4'd1: operands = 7'b1011000;
             4'd2: operands = 7'b1010011;
-            4'd3: operands = 7'b1000000;
-            4'd4: operands = 7'b1001010;
             4'd11: operands = 7'b1100100;
             4'd12: operands = 7'b1101111;
             4'd13: operands = 7'b1100110;
             4'd14: operands = 7'b1101100;
-            default: operands = 7'b0001010;
+            default: operands = 7'b0010011;
         endcase
     end
 
@@ -387,6 +405,8 @@ module canceller_core #(
             tap_write_re <= 1'b0;
             tap_write_im <= 1'b0;
             window_advance <= 1'b0;
+            square_enable <= 1'b0;
+            square_imaginary <= 1'b0;
         end else begin
             product_enable <= operands[6] & running_next;
             multiplicand_tap <= operands[5];
@@ -401,6 +421,41 @@ module canceller_core #(
             tap_write_re <= results[2] & running_next;
             tap_write_im <= results[1] & running_next;
             window_advance <= results[0] & running_next;
+            square_enable <= running_next & ((next_cycle == 4'd3) | (next_cycle == 4'd4));
+            square_imaginary <= (next_cycle >= 4'd4) & (next_cycle <= 4'd10);
+        end
+    end
+
+    // Choose the lanes that square their previous sample in cycles 3 and 4
+    // A window that slid by one needs only the squares of positions 0 and TAPS - 1, the last one
+    // negated. Every lane squares its sample otherwise, and in a slot that takes a delay step,
+    // whose positions turn in cycle 1. The choice holds until cycle 10.
+    logic            square_clock;
+    logic            square_load;
+    logic            power_mode;
+    logic            power_running;
+    logic [TAPS-1:0] square;
+    logic [TAPS-1:0] square_negate;
+
+    assign square_load = running_next & ((next_cycle == 4'd3) | (next_cycle == 4'd11));
+    assign power_mode = power_slide & ~shift_active;
+
+    clock_gate u_square_gate (
+        .clock       (clock),
+        .enable      (square_load),
+        .test_enable (scan_en),
+        .gated_clock (square_clock)
+    );
+
+    always_ff @(posedge square_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            power_running <= 1'b0;
+            square <= '0;
+            square_negate <= '0;
+        end else begin
+            power_running <= power_mode;
+            square <= (next_cycle == 4'd3) ? ~{TAPS{power_mode}} | first_position | last_position : '0;
+            square_negate <= {TAPS{power_mode}} & last_position;
         end
     end
 
@@ -430,6 +485,7 @@ module canceller_core #(
     logic [15:0] step_re;
     logic [15:0] step_im;
     logic [32:0] lane_result [TAPS];
+    logic [TAPS-1:0][31:0] lane_previous;
 
     for (genvar lane = 0; lane < TAPS; lane++) begin : lanes
         canceller_lane u_lane (
@@ -449,6 +505,10 @@ module canceller_core #(
             .multiplier_current     (multiplier_current),
             .multiplier_imaginary   (multiplier_imaginary),
             .product_negate         (product_negate),
+            .square                 (square[lane]),
+            .square_enable          (square_enable),
+            .square_imaginary       (square_imaginary),
+            .square_negate          (square_negate[lane]),
             .addend_accumulate      (addend_accumulate),
             .addend_tap             (addend_tap),
             .addend_imaginary       (addend_imaginary),
@@ -457,24 +517,56 @@ module canceller_core #(
             .tap_write_re           (tap_write_re),
             .tap_write_im           (tap_write_im),
             .tap_clear              (clear_active),
+            .previous_sample        (lane_previous[lane]),
             .result                 (lane_result[lane])
         );
     end
 
     // Sum the lane results with the power offset in a carry-save tree
     // Each lane row keeps an inverted sign bit instead of a sign extension. The last row adds
-    // minus TAPS times 2^32 to restore the sum, and the regularization when the power is summed.
+    // minus TAPS times 2^32 to restore the sum, and when the power is summed either the
+    // regularization or the running sum, which already holds it.
+    // Cycle 6 sums the power P' of the window and cycle 7 the running sum of its first TAPS - 1
+    // positions. A lane left out of a sum gives a zero row.
     localparam logic [SUM_WIDTH-1:0] SIGN_OFFSET = SUM_WIDTH'(-(longint'(TAPS) <<< 32));
 
-    logic                 tree_power;
+    logic                 power_sum;
+    logic                 power_full;
+    logic                 power_follow;
+    logic [SUM_WIDTH-3:0] running_sum;
     logic [SUM_WIDTH-1:0] power_offset;
+    logic [TAPS-1:0]      lane_kept;
     logic [SUM_WIDTH-1:0] tree_rows [TAPS+1];
 
-    assign tree_power = cycle == 4'd6;
-    assign power_offset = tree_power ? SUM_WIDTH'({sample_epsilon, 16'h0100}) : '0;
+    assign power_sum = (cycle == 4'd6) | (cycle == 4'd7);
+    assign power_full = power_sum & ~power_running;
+    assign power_follow = power_sum & power_running;
+
+    always_comb begin
+        power_offset = '0;
+        if (power_full) begin
+            power_offset = SUM_WIDTH'({sample_epsilon, 16'h0100});
+        end else if (power_follow) begin
+            power_offset = SUM_WIDTH'(running_sum);
+        end
+    end
 
     for (genvar lane = 0; lane < TAPS; lane++) begin : extend
-        assign tree_rows[lane] = SUM_WIDTH'({~lane_result[lane][32], lane_result[lane][31:0]});
+        logic left_out;
+
+        always_comb begin
+            if (cycle == 4'd6) begin
+                left_out = power_running & ~first_position[lane];
+            end else if (cycle == 4'd7) begin
+                left_out = power_running ? ~(first_position[lane] | last_position[lane]) : last_position[lane];
+            end else begin
+                left_out = 1'b0;
+            end
+        end
+
+        assign lane_kept[lane] = ~left_out;
+        assign tree_rows[lane] = SUM_WIDTH'({~(lane_result[lane][32] & lane_kept[lane]),
+                                             lane_result[lane][31:0] & {32{lane_kept[lane]}}});
     end
 
     assign tree_rows[TAPS] = SIGN_OFFSET | power_offset;
@@ -519,9 +611,10 @@ module canceller_core #(
     logic                 total_clock;
     logic [SUM_WIDTH-1:0] tree_sum;
     logic [SUM_WIDTH-1:0] tree_carry;
+    logic [SUM_WIDTH-1:0] tree_total;
     logic [SUM_WIDTH-1:0] total;
 
-    assign tree_load = running & ((cycle == 4'd6) | (cycle == 4'd14) | (cycle == 4'd0));
+    assign tree_load = running & ((cycle == 4'd6) | (cycle == 4'd7) | (cycle == 4'd14) | (cycle == 4'd0));
     assign total_load = running & ((cycle == 4'd7) | (cycle == 4'd15) | (cycle == 4'd1));
 
     clock_gate u_tree_gate (
@@ -541,6 +634,8 @@ module canceller_core #(
         end
     end
 
+    assign tree_total = tree_sum + tree_carry;
+
     clock_gate u_total_gate (
         .clock       (clock),
         .enable      (total_load),
@@ -552,7 +647,28 @@ module canceller_core #(
         if (!reset_n) begin
             total <= '0;
         end else begin
-            total <= tree_sum + tree_carry;
+            total <= tree_total;
+        end
+    end
+
+    // Keep the running sum of the first TAPS - 1 positions, with the regularization, in cycle 8
+    logic running_clock;
+    logic running_load;
+
+    assign running_load = running & (cycle == 4'd8);
+
+    clock_gate u_running_gate (
+        .clock       (clock),
+        .enable      (running_load),
+        .test_enable (scan_en),
+        .gated_clock (running_clock)
+    );
+
+    always_ff @(posedge running_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            running_sum <= '0;
+        end else begin
+            running_sum <= tree_total[SUM_WIDTH-3:0];
         end
     end
 
@@ -859,5 +975,33 @@ module canceller_core #(
     endproperty
 
     assert property (slot_period);
+
+    // Check the power of every slot against the sum of the squares of the lanes' previous samples
+    // The tree's rows of cycle 6 are summed in cycle 7, before a delay step clears any lane.
+    function automatic logic [SUM_WIDTH-1:0] window_power(input logic [TAPS-1:0][31:0] samples,
+                                                          input logic [7:0] regularization);
+        logic signed [15:0] part_re;
+        logic signed [15:0] part_im;
+        logic signed [31:0] square_re;
+        logic signed [31:0] square_im;
+        logic [SUM_WIDTH-1:0] sum;
+
+        sum = SUM_WIDTH'({regularization, 16'h0100});
+        for (int k = 0; k < TAPS; k++) begin
+            part_re = samples[k][31:16];
+            part_im = samples[k][15:0];
+            square_re = part_re * part_re;
+            square_im = part_im * part_im;
+            sum = sum + SUM_WIDTH'(unsigned'(square_re)) + SUM_WIDTH'(unsigned'(square_im));
+        end
+        return sum;
+    endfunction
+
+    property power_sum_direct;
+        @(posedge clock) disable iff (!reset_n)
+            running & (cycle == 4'd7) |-> (tree_total == window_power(lane_previous, sample_epsilon));
+    endproperty
+
+    assert property (power_sum_direct);
 
 endmodule

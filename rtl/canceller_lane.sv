@@ -17,6 +17,10 @@ module canceller_lane (
     input  logic        multiplier_current,
     input  logic        multiplier_imaginary,
     input  logic        product_negate,
+    input  logic        square,
+    input  logic        square_enable,
+    input  logic        square_imaginary,
+    input  logic        square_negate,
     input  logic        addend_accumulate,
     input  logic        addend_tap,
     input  logic        addend_imaginary,
@@ -25,6 +29,7 @@ module canceller_lane (
     input  logic        tap_write_re,
     input  logic        tap_write_im,
     input  logic        tap_clear,
+    output logic [31:0] previous_sample,
     output logic [32:0] result
 );
 
@@ -73,7 +78,17 @@ module canceller_lane (
         end
     end
 
+    // Give the previous sample to the core's power check
+    assign previous_sample = previous;
+
     // Select the operands of the product
+    // A lane that takes part in the window power squares its previous sample from cycle 3 and then
+    // keeps that selection, while the others keep the selects of the last update product.
+    logic        lane_enable;
+    logic        lane_negate;
+    logic        select_step;
+    logic        select_multiplicand_imaginary;
+    logic        select_multiplier_imaginary;
     logic [15:0] tap_re_high;
     logic [15:0] tap_im_high;
     logic [15:0] multiplicand;
@@ -84,24 +99,29 @@ module canceller_lane (
     logic [23:0] tap_im;
     logic [23:0] tap_addend;
 
+    assign lane_enable = product_enable | (square & square_enable);
+    assign lane_negate = square ? square_negate : product_negate;
+    assign select_step = multiplicand_step & ~square;
+    assign select_multiplicand_imaginary = square ? square_imaginary : multiplicand_imaginary;
+    assign select_multiplier_imaginary = square ? square_imaginary : multiplier_imaginary;
     assign tap_re_high = tap_re[23:8];
     assign tap_im_high = tap_im[23:8];
 
     always_comb begin
-        if (multiplicand_step) begin
-            multiplicand = multiplicand_imaginary ? step_im : step_re;
+        if (select_step) begin
+            multiplicand = select_multiplicand_imaginary ? step_im : step_re;
         end else if (multiplicand_tap) begin
-            multiplicand = multiplicand_imaginary ? tap_im_high : tap_re_high;
+            multiplicand = select_multiplicand_imaginary ? tap_im_high : tap_re_high;
         end else begin
-            multiplicand = multiplicand_imaginary ? previous[15:0] : previous[31:16];
+            multiplicand = select_multiplicand_imaginary ? previous[15:0] : previous[31:16];
         end
     end
 
     always_comb begin
         if (multiplier_current) begin
-            multiplier = multiplier_imaginary ? current[15:0] : current[31:16];
+            multiplier = select_multiplier_imaginary ? current[15:0] : current[31:16];
         end else begin
-            multiplier = multiplier_imaginary ? previous[15:0] : previous[31:16];
+            multiplier = select_multiplier_imaginary ? previous[15:0] : previous[31:16];
         end
     end
 
@@ -122,10 +142,10 @@ module canceller_lane (
         .clock        (clock),
         .reset_n      (reset_n),
         .scan_en      (scan_en),
-        .enable       (product_enable),
+        .enable       (lane_enable),
         .multiplicand (multiplicand),
         .multiplier   (multiplier),
-        .negate       (product_negate),
+        .negate       (lane_negate),
         .addend       (addend),
         .result       (product)
     );
