@@ -722,8 +722,8 @@ partition slot *n* + 1. The wideband samples of d[n] end in partition slot
        and loaded into the current samples of their two lanes a cycle after
        that, in cycles 3 to 2 + ``TAPS`` / 2
    * - n
-     - 7
-     - lanes whose source tap lies outside the window cleared, in a slot that
+     - 1
+     - lanes whose source tap lies outside the window marked, in a slot that
        takes a delay step
    * - n
      - 8
@@ -763,7 +763,8 @@ partition slot *n* + 1. The wideband samples of d[n] end in partition slot
      - update products for e[n], on the lanes' previous samples
    * - n + 2
      - 2 and 4
-     - taps written (I, then Q), before the tap reads at 11
+     - taps written (I, then Q), before the tap reads at 11, zero in the lanes
+       marked in slot n + 1 or n + 2
 
 The power products run on the previous samples in slot *n* + 1 rather than
 in slot *n*, because with 16 taps the window is complete only in cycle 11 and
@@ -773,16 +774,21 @@ cycle 2, once the last update product of e[*n* - 1] has taken the previous
 sample. A new window sample is loaded into the current sample alone. From
 cycle 3 on, every previous sample therefore holds window *n*, whichever cycle
 its lane loads in, and that window is the one that the power products of
-cycles 3 and 4, the clear of cycle 7 in a slot that takes a delay step, and
-the update products of e[*n*] use. With 16 taps the reads take eight cycles,
-the last lanes load in cycle 10, and the schedule still fits, because each
-SRAM then makes at most nine accesses in a slot.
+cycles 3 and 4 and the update products of e[*n*] use. With 16 taps the reads
+take eight cycles, the last lanes load in cycle 10, and the schedule still
+fits, because each SRAM then makes at most nine accesses in a slot.
 
 A delay step moves no tap data. Lane *L* holds tap (*L* - offset) mod
-``TAPS``, and a step of s adds s to the offset in cycle 1. In cycle 7 the
-lanes whose new source tap lies outside the window are cleared, and their
-previous samples likewise, which gives exactly the shift rules above at a
-cost of a few gates per lane instead of a shifter across all lanes.
+``TAPS``, and a step of s adds s to the offset in cycle 1 of slot *m*. In
+the same cycle the lanes whose new source tap lies outside the window are
+marked. A marked lane writes zero to its taps in cycles 2 and 4 of slots *m*
+and *m* + 1, so it takes neither the update for e[*m* - 2] nor the one for
+e[*m* - 1], and its filter of sample *m* already uses the cleared tap. This
+gives exactly the shift rules above at a cost of a few gates per lane
+instead of a shifter across all lanes. The marked lane keeps its previous
+sample, and the update products on it are computed but never written. Every
+lane therefore writes its previous sample and its taps in the same cycles,
+on the shared enables alone.
 
 Window power
 ^^^^^^^^^^^^

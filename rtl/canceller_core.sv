@@ -299,10 +299,12 @@ module canceller_core #(
     end
 
     // Decode each lane's window load and position drop from its tap index
+    // In cycle 1 the index is still that of the old offset, and the lane's tap leaves the window
+    // when its old index minus the step lies outside it.
     logic                   window_parity;
     logic [TAPS-1:0]        sample_load;
     logic [TAPS-1:0]        sample_select_odd;
-    logic [TAPS-1:0]        drop;
+    logic [TAPS-1:0]        outside;
     logic [TAPS-1:0]        first_position;
     logic [TAPS-1:0]        last_position;
 
@@ -310,15 +312,14 @@ module canceller_core #(
         logic [INDEX_WIDTH:0]   distance;
         logic [INDEX_WIDTH:0]   wrapped;
         logic [INDEX_WIDTH-1:0] index;
-        logic [INDEX_WIDTH+1:0] source;
+        logic [INDEX_WIDTH+1:0] destination;
         logic [3:0]             load_cycle;
-        logic                   outside;
 
         assign distance = (INDEX_WIDTH+1)'(lane) - (INDEX_WIDTH+1)'(offset);
         assign wrapped = distance + (INDEX_WIDTH+1)'(TAPS);
         assign index = distance[INDEX_WIDTH] ? wrapped[INDEX_WIDTH-1:0] : distance[INDEX_WIDTH-1:0];
-        assign source = (INDEX_WIDTH+2)'(index) + (INDEX_WIDTH+2)'($signed(shift_step));
-        assign outside = shift_all | source[INDEX_WIDTH+1] | ($signed(source) >= INDEX_LIMIT);
+        assign destination = (INDEX_WIDTH+2)'(index) - (INDEX_WIDTH+2)'($signed(shift_step));
+        assign outside[lane] = shift_all | destination[INDEX_WIDTH+1] | ($signed(destination) >= INDEX_LIMIT);
         assign load_cycle = 4'd3 + 4'(index >> 1);
         assign sample_select_odd[lane] = index[0] ^ window_parity;
         assign first_position[lane] = index == '0;
@@ -327,11 +328,37 @@ module canceller_core #(
         always_ff @(posedge clock or negedge reset_n) begin
             if (!reset_n) begin
                 sample_load[lane] <= 1'b0;
-                drop[lane] <= 1'b0;
             end else begin
                 sample_load[lane] <= running_next & (next_cycle == load_cycle);
-                drop[lane] <= running & (next_cycle == 4'd7) & shift_active & outside;
             end
+        end
+    end
+
+    // Mark the dropped lanes of this slot's delay step and of the last one in cycle 1
+    // A dropped lane writes zero to its taps in this slot and the next, so neither the update taken
+    // before the step nor the one on its previous sample reaches it. Its previous sample is kept.
+    logic            drop_clock;
+    logic            drop_load;
+    logic [TAPS-1:0] drop_now;
+    logic [TAPS-1:0] drop_before;
+    logic [TAPS-1:0] tap_zero;
+
+    assign drop_load = running & (cycle == 4'd1);
+
+    clock_gate u_drop_gate (
+        .clock       (clock),
+        .enable      (drop_load),
+        .test_enable (scan_en),
+        .gated_clock (drop_clock)
+    );
+
+    always_ff @(posedge drop_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            drop_now <= '0;
+            drop_before <= '0;
+        end else begin
+            drop_now <= {TAPS{shift_active}} & outside;
+            drop_before <= drop_now;
         end
     end
 
@@ -481,6 +508,8 @@ module canceller_core #(
         .window_odd    (window_odd)
     );
 
+    assign tap_zero = drop_now | drop_before | {TAPS{clear_active}};
+
     // Run the lanes
     logic [15:0] step_re;
     logic [15:0] step_im;
@@ -497,7 +526,6 @@ module canceller_core #(
             .sample_load            (sample_load[lane]),
             .sample_select_odd      (sample_select_odd[lane]),
             .window_advance         (window_advance),
-            .drop                   (drop[lane]),
             .product_enable         (product_enable),
             .multiplicand_tap       (multiplicand_tap),
             .multiplicand_step      (multiplicand_step),
@@ -516,7 +544,7 @@ module canceller_core #(
             .step_im                (step_im),
             .tap_write_re           (tap_write_re),
             .tap_write_im           (tap_write_im),
-            .tap_clear              (clear_active),
+            .tap_zero               (tap_zero[lane]),
             .previous_sample        (lane_previous[lane]),
             .result                 (lane_result[lane])
         );

@@ -9,7 +9,6 @@ module canceller_lane (
     input  logic        sample_load,
     input  logic        sample_select_odd,
     input  logic        window_advance,
-    input  logic        drop,
     input  logic        product_enable,
     input  logic        multiplicand_tap,
     input  logic        multiplicand_step,
@@ -28,7 +27,7 @@ module canceller_lane (
     input  logic [15:0] step_im,
     input  logic        tap_write_re,
     input  logic        tap_write_im,
-    input  logic        tap_clear,
+    input  logic        tap_zero,
     output logic [31:0] previous_sample,
     output logic [32:0] result
 );
@@ -54,24 +53,19 @@ module canceller_lane (
         end
     end
 
-    // Keep the previous window sample for the update, cleared when a delay step drops it
+    // Keep the previous window sample for the update
     logic        previous_clock;
-    logic        previous_enable;
     logic [31:0] previous;
-
-    assign previous_enable = window_advance | drop;
 
     clock_gate u_previous_gate (
         .clock       (clock),
-        .enable      (previous_enable),
+        .enable      (window_advance),
         .test_enable (scan_en),
         .gated_clock (previous_clock)
     );
 
     always_ff @(posedge previous_clock or negedge reset_n) begin
         if (!reset_n) begin
-            previous <= '0;
-        end else if (drop) begin
             previous <= '0;
         end else begin
             previous <= current;
@@ -168,24 +162,17 @@ module canceller_lane (
     // Write the taps, or clear them on a clear command or a dropped position
     logic tap_clock_re;
     logic tap_clock_im;
-    logic tap_enable_re;
-    logic tap_enable_im;
-    logic tap_zero;
-
-    assign tap_enable_re = tap_write_re | drop;
-    assign tap_enable_im = tap_write_im | drop;
-    assign tap_zero = tap_clear | drop;
 
     clock_gate u_tap_gate_re (
         .clock       (clock),
-        .enable      (tap_enable_re),
+        .enable      (tap_write_re),
         .test_enable (scan_en),
         .gated_clock (tap_clock_re)
     );
 
     clock_gate u_tap_gate_im (
         .clock       (clock),
-        .enable      (tap_enable_im),
+        .enable      (tap_write_im),
         .test_enable (scan_en),
         .gated_clock (tap_clock_im)
     );
