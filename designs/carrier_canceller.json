@@ -71,7 +71,7 @@
       "+test=ring +seed=8",
       "+test=reset_crossing +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=framer_pacing +seed=10",
-      "+test=estimator_move +seed=11",
+      "+test=estimator_move +seed=11 +also=delay_walk",
       "+test=controls +seed=12"
     ],
     "instance": "dut.u_partition0",

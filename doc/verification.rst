@@ -67,6 +67,11 @@ Runs and the review findings
    * - ``realign_resets``
      - realigns before the stream and around both resets, V2, V3, V7, after
        ``ring`` in the same run
+   * - ``delay_walk``
+     - eight direct steps of -1 that take the tap offset through every
+       value, so that each lane holds window positions 0 and ``TAPS`` - 1
+       while the window power follows from its running sum, after
+       ``estimator_move`` in the same run
 
 Every run with a stream compares every framer word with the model, which
 covers C1. The model's own tests cover the rest of the channel filter's

@@ -760,6 +760,14 @@ def scenarios():
             events=sorted([event for slot, value in steps for event in direct_events(slot, value)] + pilot_alone),
             reads=all_partitions(PARTITION_DELAY), traffic_slots=2906),
         Scenario(
+            "delay_walk",
+            ["The workload in direct mode with eight direct delay steps of -1, 80 samples apart, from 96 down to",
+             "88. The tap offset passes every value, so each lane holds the newest and the oldest window position",
+             "in turn, each time for slots in which the window power follows from the running sum."],
+            760 + TAIL_SAMPLES, 16, lead_in=1, setup=base_setup(workload_delay),
+            events=[event for step in range(8) for event in direct_events(100 + 80 * step, workload_delay - 1 - step)],
+            reads=all_partitions(PARTITION_DELAY)),
+        Scenario(
             "step_recovery_bad",
             ["The delay_step case to 912 samples after its first step, with mu_shift 7 written to the partitions",
              "in slots 460 to 472 and their taps cleared in slots 504 to 516, one write every 4 slots. The",
