@@ -796,17 +796,19 @@ Window power
 While D holds, window *n* is window *n* - 1 moved by one position,
 r_n[k + 1] = r_(n-1)[k], so its power follows from the power of the window
 before. The core keeps the running sum S[*n*], the squares of positions 0 to
-``TAPS`` - 2 of window *n* plus the regularization 2^8 + (epsilon << 16)::
+``TAPS`` - 2 of window *n*, without the regularization::
 
-    P'[n] = S[n - 1] + |r_n[0]|^2
-    S[n]  = P'[n] - |r_n[TAPS - 1]|^2
+    P'[n] = S[n - 1] + |r_n[0]|^2 + 2^8 + (epsilon << 16)
+    S[n]  = S[n - 1] + |r_n[0]|^2 - |r_n[TAPS - 1]|^2
 
 In slot *n* + 1 the lane of position 0 squares its previous sample, and the
 lane of position ``TAPS`` - 1 squares its own and negates the result. The
 other lanes compute no power product and keep their operands, and their rows
-of the adder tree are zero in cycles 6 and 7. The negated square is left out
-of P'[*n*] in cycle 6 and taken into S[*n*] in cycle 7. The squares are
-exact integers, so both forms of P'[*n*] are equal bit for bit.
+of the adder tree are zero in cycles 6 and 7. S[*n* - 1] takes the row of
+lane 0 in both cycles, or the row of lane 2 when lane 0 holds position 0 or
+``TAPS`` - 1. The negated square is left out of P'[*n*] in cycle 6 and taken
+into S[*n*] in cycle 7, and the regularization is added in cycle 6 only. The
+squares are exact integers, so both forms of P'[*n*] are equal bit for bit.
 
 Every lane squares its sample, and the tree sums all of them with the
 regularization, when P'[*n*] cannot follow from S[*n* - 1]:
@@ -814,11 +816,13 @@ regularization, when P'[*n*] cannot follow from S[*n* - 1]:
 - in the first slot after a reset,
 - for the windows *m* - 1 and *m*, where *m* is the first window read with a
   new D, because the lanes' positions turn in cycle 1 of slot *m*,
-- in the slot that takes a clear-taps command,
-- when epsilon differs from the value that S[*n* - 1] holds.
+- in the slot that takes a clear-taps command.
 
-The tree then forms S[*n*] in cycle 7 from every lane but the one of
-position ``TAPS`` - 1, so the next slot can follow from it again.
+A clear changes no window sample, so the last rule is a choice that keeps
+the taps and the power restarting together. The tree then forms S[*n*] in
+cycle 7 from every lane but the one of position ``TAPS`` - 1. In a slot that
+takes a delay step that lane is the one of the new positions, so the S formed
+there is wrong, but the next slot also sums in full and does not use it.
 
 Reference buffer
 ^^^^^^^^^^^^^^^^
@@ -1338,7 +1342,8 @@ activity of its workload. A trial layout gives the clock tree's figure.
      - 1.4 / 5.6
      - 12 of the lanes' 80 products a slot go, at the lanes' mean energy a
        product. A delay step, a clear and a reset take the whole sum again.
-     - a running sum register and its adder, fewer products
+     - a running sum register and the masks of the tree's lane rows, fewer
+       products
    * - operand selects held in cycles without a product
      - 0.34 / 1.4
      - 9 % of the Booth arrays' operand changes fall in cycles whose result

@@ -249,14 +249,15 @@ module canceller_core #(
 
     // Mark a slot whose window power can follow from the last one
     // The window of the slot before slides by one sample when the delay held in the slot before that
-    // and the regularization and the taps stay. The first slot after reset has no sum to follow.
+    // and the taps stay. The running sum leaves out the regularization, so a new epsilon needs no
+    // full sum. The first slot after reset has no sum to follow.
     logic power_slide;
 
     always_ff @(posedge slot_clock or negedge reset_n) begin
         if (!reset_n) begin
             power_slide <= 1'b0;
         end else begin
-            power_slide <= running & ~shift_active & (window_epsilon == sample_epsilon) & ~(clear_pending | clear_taps);
+            power_slide <= running & ~shift_active & ~(clear_pending | clear_taps);
         end
     end
 
@@ -323,7 +324,6 @@ module canceller_core #(
         assign load_cycle = 4'd3 + 4'(index >> 1);
         assign sample_select_odd[lane] = index[0] ^ window_parity;
         assign first_position[lane] = index == '0;
-        assign last_position[lane] = index == INDEX_WIDTH'(TAPS - 1);
 
         always_ff @(posedge clock or negedge reset_n) begin
             if (!reset_n) begin
@@ -360,6 +360,11 @@ module canceller_core #(
             drop_now <= {TAPS{shift_active}} & outside;
             drop_before <= drop_now;
         end
+    end
+
+    // Place position TAPS - 1 in the lane before the one of position 0
+    for (genvar lane = 0; lane < TAPS; lane++) begin : wrap
+        assign last_position[lane] = first_position[(lane + 1) % TAPS];
     end
 
     // Decode the lane operations one cycle ahead
@@ -456,11 +461,13 @@ module canceller_core #(
     // Choose the lanes that square their previous sample in cycles 3 and 4
     // A window that slid by one needs only the squares of positions 0 and TAPS - 1, the last one
     // negated. Every lane squares its sample otherwise, and in a slot that takes a delay step,
-    // whose positions turn in cycle 1. The choice holds until cycle 10.
+    // whose positions turn in cycle 1. The choice holds until cycle 10, and the positions do not
+    // change after cycle 1.
     logic            square_clock;
     logic            square_load;
     logic            power_mode;
     logic            power_running;
+    logic            square_window;
     logic [TAPS-1:0] square;
     logic [TAPS-1:0] square_negate;
 
@@ -477,14 +484,15 @@ module canceller_core #(
     always_ff @(posedge square_clock or negedge reset_n) begin
         if (!reset_n) begin
             power_running <= 1'b0;
-            square <= '0;
-            square_negate <= '0;
+            square_window <= 1'b0;
         end else begin
             power_running <= power_mode;
-            square <= (next_cycle == 4'd3) ? ~{TAPS{power_mode}} | first_position | last_position : '0;
-            square_negate <= {TAPS{power_mode}} & last_position;
+            square_window <= next_cycle == 4'd3;
         end
     end
+
+    assign square = {TAPS{square_window}} & (~{TAPS{power_running}} | first_position | last_position);
+    assign square_negate = {TAPS{power_running}} & last_position;
 
     // Read the window of the next sample and write the output sample
     logic        write_request;
@@ -552,52 +560,63 @@ module canceller_core #(
 
     // Sum the lane results with the power offset in a carry-save tree
     // Each lane row keeps an inverted sign bit instead of a sign extension. The last row adds
-    // minus TAPS times 2^32 to restore the sum, and when the power is summed either the
-    // regularization or the running sum, which already holds it.
+    // minus TAPS times 2^32 to restore the sum, and the regularization when the power is summed.
     // Cycle 6 sums the power P' of the window and cycle 7 the running sum of its first TAPS - 1
-    // positions. A lane left out of a sum gives a zero row.
+    // positions. A lane left out of a sum gives a zero row. When the power follows from the
+    // running sum, lane 0 gives the running sum as its row instead, or lane 2 when lane 0 holds
+    // position 0 or TAPS - 1. Those two positions sit in adjacent lanes, so lanes 0 and 2 never
+    // hold both. The running sum's row lacks the 2^32 of an inverted sign bit, so the last row
+    // adds it back.
     localparam logic [SUM_WIDTH-1:0] SIGN_OFFSET = SUM_WIDTH'(-(longint'(TAPS) <<< 32));
+    localparam logic [SUM_WIDTH-1:0] FOLLOW_OFFSET = SUM_WIDTH'(-(longint'(TAPS - 1) <<< 32));
 
+    if (TAPS < 4) begin : spare_check
+        $error("canceller_core: the running sum needs a lane outside positions 0 and TAPS - 1");
+    end
+
+    logic                 tree_power;
     logic                 power_sum;
-    logic                 power_full;
     logic                 power_follow;
-    logic [SUM_WIDTH-3:0] running_sum;
     logic [SUM_WIDTH-1:0] power_offset;
+    logic [SUM_WIDTH-3:0] running_sum;
+    logic [TAPS-1:0]      spare;
+    logic                 last_kept;
     logic [TAPS-1:0]      lane_kept;
+    logic [TAPS-1:0]      lane_sum;
     logic [SUM_WIDTH-1:0] tree_rows [TAPS+1];
 
     assign power_sum = (cycle == 4'd6) | (cycle == 4'd7);
-    assign power_full = power_sum & ~power_running;
     assign power_follow = power_sum & power_running;
 
+    // Pick the lane that carries the running sum
     always_comb begin
-        power_offset = '0;
-        if (power_full) begin
-            power_offset = SUM_WIDTH'({sample_epsilon, 16'h0100});
-        end else if (power_follow) begin
-            power_offset = SUM_WIDTH'(running_sum);
-        end
+        spare = '0;
+        spare[0] = ~(first_position[0] | last_position[0]);
+        spare[2] = ~spare[0];
     end
+
+    // Keep position 0 in every sum and position TAPS - 1 in every sum but P' of a window that
+    // follows and S of a window summed in full
+    assign last_kept = ~(((cycle == 4'd6) & power_running) | ((cycle == 4'd7) & ~power_running));
 
     for (genvar lane = 0; lane < TAPS; lane++) begin : extend
-        logic left_out;
+        assign lane_kept[lane] = first_position[lane] | (last_position[lane] ? last_kept : ~power_follow);
 
-        always_comb begin
-            if (cycle == 4'd6) begin
-                left_out = power_running & ~first_position[lane];
-            end else if (cycle == 4'd7) begin
-                left_out = power_running ? ~(first_position[lane] | last_position[lane]) : last_position[lane];
-            end else begin
-                left_out = 1'b0;
-            end
+        if (lane == 0 || lane == 2) begin : carrier
+            assign lane_sum[lane] = power_follow & spare[lane];
+            assign tree_rows[lane] = lane_sum[lane] ? SUM_WIDTH'(running_sum)
+                                                    : SUM_WIDTH'({~(lane_result[lane][32] & lane_kept[lane]),
+                                                                  lane_result[lane][31:0] & {32{lane_kept[lane]}}});
+        end else begin : plain
+            assign lane_sum[lane] = 1'b0;
+            assign tree_rows[lane] = SUM_WIDTH'({~(lane_result[lane][32] & lane_kept[lane]),
+                                                 lane_result[lane][31:0] & {32{lane_kept[lane]}}});
         end
-
-        assign lane_kept[lane] = ~left_out;
-        assign tree_rows[lane] = SUM_WIDTH'({~(lane_result[lane][32] & lane_kept[lane]),
-                                             lane_result[lane][31:0] & {32{lane_kept[lane]}}});
     end
 
-    assign tree_rows[TAPS] = SIGN_OFFSET | power_offset;
+    assign tree_power = cycle == 4'd6;
+    assign power_offset = tree_power ? SUM_WIDTH'({sample_epsilon, 16'h0100}) : '0;
+    assign tree_rows[TAPS] = (power_follow ? FOLLOW_OFFSET : SIGN_OFFSET) | power_offset;
 
     for (genvar level = 0; level < TREE_LEVELS; level++) begin : tree_level
         localparam int ROWS = rows_at_level(level);
@@ -679,7 +698,7 @@ module canceller_core #(
         end
     end
 
-    // Keep the running sum of the first TAPS - 1 positions, with the regularization, in cycle 8
+    // Keep the running sum of the first TAPS - 1 positions in cycle 8
     logic running_clock;
     logic running_load;
 
