@@ -64,11 +64,14 @@ export SCAN_CHAINS = 4
 # A data register of the bridge's request side, so no chain ends on a synchronizer's first stage.
 export SCAN_CHAIN_END = u_register_bridge.hold_data[7]
 
-# Clock tree, within the library's fan-out limit of 8
+# Clock tree of sg13g2_buf_2, within the library's fan-out limit of 8
 # The tree builder balances the partitions' clock pins against the registers by the clock tree latency in their
-# views. cts.tcl reads the constraints of both modes again on the built tree, so that the port delays count from
-# its mean arrival, and then repairs both.
+# views. clock_drivers.tcl gives each partition's clock pin a feed and a driver of sg13g2_buf_16 first, which no
+# sg13g2_buf_2 can stand in for. cts.tcl delays them by one buffer on the built tree, reads the constraints of both
+# modes again, so that the port delays count from its mean arrival, and then repairs both.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_2
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_drivers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 export FUNCTIONAL_SDC = $(SDC_FILE)
