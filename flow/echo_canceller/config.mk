@@ -91,11 +91,12 @@ export CAP_MARGIN = 20
 export SLEW_MARGIN = 50
 
 # Routing
-# antennas.tcl puts a diode beside each partition input and each gate that a partition drives before global routing.
+# pre_route.tcl sets the layers' routing reserve, and antennas.tcl puts a diode beside each partition input and each
+# gate that a partition drives before global routing.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export ANTENNA_CELL = sg13g2_antennanp
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/pre_route.tcl
 
 # Fill: plain fill cells before detailed routing, since the decap cells break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
