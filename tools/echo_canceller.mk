@@ -36,7 +36,9 @@ echo_canceller_libraries_with_partition = $(call echo_canceller_libraries,$(1)) 
     $(ECHO_CANCELLER_PARTITION)/carrier_canceller_$(1).lib
 
 # Layout flow
-# Naming both synthesis results with -o keeps the flow from rebuilding them on every call.
+# Naming both synthesis results with -o keeps the flow from rebuilding them on every call. The routed repair's hold
+# step pads only the ends that miss its margin and moves no cells, by the layout tool's own options.
+ECHO_CANCELLER_ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves
 ECHO_CANCELLER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/echo_canceller/config.mk) \
     WORK_HOME=$(abspath $(ECHO_CANCELLER_BUILD)) \
@@ -45,6 +47,7 @@ ECHO_CANCELLER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SDC_FILE=$(abspath $(ECHO_CANCELLER_SDC)) \
     OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
     NUM_CORES=$(ECHO_CANCELLER_THREADS) \
+    'ECO_HOLD_ARGS=$(ECHO_CANCELLER_ECO_HOLD_ARGS)' \
     -o $(abspath $(ECHO_CANCELLER_RESULTS))/1_2_yosys.v \
     -o $(abspath $(ECHO_CANCELLER_RESULTS))/1_2_yosys.sdc
 
@@ -131,7 +134,7 @@ echo_canceller_corner_summary = grep -h "^\(report_corner\|clocks\).tcl: [a-z]*:
 # Summary lines of the layout tool's logs
 ECHO_CANCELLER_CTS_SUMMARY = CTS-0901|CTS-0911|RSZ-0032|RSZ-0040|RSZ-0059|RSZ-0060|RSZ-0064|^antennas\.tcl
 ECHO_CANCELLER_GRT_SUMMARY = GRT-9038|GRT-9011|^Total +[0-9]+ +[0-9]+|GRT-0012|GRT-0015|GRT-0302|^antennas\.tcl
-ECHO_CANCELLER_DRT_SUMMARY = DRT-0199|ANT-0002|ANT-0001|Total wire length|Total number of vias
+ECHO_CANCELLER_DRT_SUMMARY = DRT-0199|ANT-0002|ANT-0001|Total wire length|Total number of vias|^eco\.tcl:
 ECHO_CANCELLER_FINAL_SUMMARY = Percentage drop|^Design area|ERROR|No orphan
 
 # Clock tree, with timing repair on the built tree
