@@ -102,5 +102,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/pre_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
 
+# Repair on the extracted routed wires
+# eco.tcl repairs slew, setup to ECO_SETUP_MARGIN and hold to ECO_HOLD_MARGIN after detailed routing, then routes
+# the touched nets again.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
+export ECO_SETUP_MARGIN = 0.5
+export ECO_HOLD_MARGIN = 0.15
+
 # Reports
 export SKIP_REPORT_METRICS = 1
