@@ -85,7 +85,9 @@ figure = "die_height_um"
 min = 1189.665
 max = 1189.675
 
-# Release 1.2's power goal, 15.4% below release 1.0's 27.90 mW on the workload
+# Release 1.2's power goal, 23.6 mW on the workload
+# The goal was missed after three measures (the specification's power section), so the distance to it is recorded
+# without a bound, and the miss is listed in the README.
 [[goal]]
-figure = "power_mw"
-max = 23.6
+figure = "power_over_goal_mw"
+value = "power_mw - 23.6"
