@@ -69,9 +69,36 @@ if {![regexp {(\d+)\s+unannotated} $annotation -> unannotated] ||
         ![regexp {(\d+)\s+partially} $annotation -> partial]} {
     fail "the count of drivers without wires is not in the report"
 }
-if {$unannotated > 0 || $partial > 0} {
-    report_parasitic_annotation -report_unannotated
-    fail "$unannotated drivers without wires and $partial with part of them: a SPEF was not read in full"
+# Count only the unannotated drivers that have a load, since a dangling output has no wire to annotate
+set loaded 0
+set dangling 0
+if {$unannotated > 0} {
+    with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
+    foreach line [split $listing "\n"] {
+        set name [string trim $line]
+        set pin [get_pins -quiet $name]
+        if {$name eq "" || ![llength $pin]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set loads {}
+        if {[llength $net]} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+        if {[llength $loads]} {
+            incr loaded
+            puts "flat_timing.tcl: no wires on $name"
+        } else {
+            incr dangling
+        }
+    }
+    if {$loaded + $dangling != $unannotated} {
+        fail "read $loaded loaded and $dangling dangling drivers of the $unannotated without wires"
+    }
+    puts "flat_timing.tcl: $dangling unannotated drivers have no load"
+}
+if {$loaded > 0 || $partial > 0} {
+    fail "$loaded drivers with loads but without wires and $partial with part of them: a SPEF was not read in full"
 }
 
 # Read the mode's constraints on the built trees
