@@ -652,3 +652,19 @@ findings.
        and the same with the gates merged; the same comparison found 475,052
        differences with the mark of the slot before left out;
        ``delay_step``, ``delay_walk``
+
+The findings were taken up as follows before the release's layout. P1: the
+plan's sum is corrected, and the release's measured figures show the goal
+missed (specification, Power, and run ``power-recovery``), so the
+configurations record the distance to the goal without a bound. P2: the
+running sum is carried in a lane's row of the adder tree, and the drop is
+marked in cycle 1, which took the partition to 35,311 cells and 52.61% of its
+core; the floorplan measure of the sign-off run checks it. P3: the running
+sum now has a row of its own for any ``TAPS``, and elaboration stops below 4
+taps; no run with 12 taps was made. P4: the slot timer asserts that its pilot
+generator never sits at zero, and its gate says why a simulation starts the
+reset root high. P5 is not fixed; the measured saving of the running sum
+includes it. P6 is taken into the specification's Window power text. P7 and
+P8 are left to the sign-off's crossings check and to the flat timing and
+port skew of the release run. The close-step case that P9 proposes was not
+added and is listed open.

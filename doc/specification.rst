@@ -1387,3 +1387,21 @@ The partition's configuration holds ``power_mw`` to 23.6 mW (15.4% below
 27.90) and the top's to 108.3 mW. The partition's goal leaves the top's own
 logic 13.9 mW, about 2.3 mW below release 1.1's 16.25 mW in run
 ``top-power-1.1``.
+
+Result
+~~~~~~
+
+The measures were made as planned, except the one gate for the lanes'
+gates, which placed 0.29 ns slower on the lanes' final adders and was not
+kept. On the release's layout the partition draws 24.87 mW and the top's own
+logic 14.77 mW, so the block draws about 114.3 mW, 10.3% below release 1.0
+and 6 mW above the goal (run ``power-recovery``). The goal is missed, and the
+miss has three causes. The held operand selects and the gates on rarely
+loading flip-flops saved half of their estimate, the running window power
+saved 0.57 mW a partition of its 1.4 mW, because six Booth arrays still take
+one new operand a slot, and the rest of the partition's power is work that
+the function needs: 5,357 of its flip-flops already ran behind gates at their
+stage's rate, and the mixer, the channel filter and the lanes compute in the
+cycles that the schedule gives them. Shifting the reference window through
+the lanes, about 0.6 mW a partition by estimate, is the largest measure left,
+and the partition has about 5,400 um2 of its utilization tolerance left for it.

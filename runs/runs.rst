@@ -394,3 +394,43 @@ the work, partition before top.
      - not run
      - 
      - ``power-analysis.rst``
+   * - pr-buf2
+     - partition, release RTL
+     - routed; power 26.15 mW with the tree of sg13g2_buf_2 (trials pr-buf24, pr-buf124 and pr-recover beside it)
+     - +1.046
+     - 0
+     - +0.104
+     - 0
+     - not run
+     - 725,955
+     - ``power-recovery.rst``
+   * - pr-final
+     - partition, release 1.2 RTL
+     - routed; power 24.87 mW with every kept measure
+     - +0.992 (sign-off +1.078)
+     - 0
+     - +0.088 (sign-off +0.084)
+     - 0
+     - not run
+     - 730,564
+     - ``power-recovery.rst``
+   * - top-power-1.1
+     - top, release 1.1 RTL, release 1.0 flow
+     - routed; own power 16.25 mW; setup missed
+     - -0.516
+     - -0.516
+     - +0.116
+     - 30 tracks
+     - not run
+     - 
+     - ``power-recovery.rst``
+   * - top-final
+     - top, release 1.2 RTL and flow
+     - routed with the repair on routed wires; own power 14.77 mW
+     - +0.107 (sign-off +0.118)
+     - 0
+     - +0.151 (sign-off +0.142)
+     - 2 tracks
+     - not run
+     - 
+     - ``power-recovery.rst``
