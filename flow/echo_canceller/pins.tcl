@@ -1,16 +1,6 @@
 # Top-level pins
 
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-
-# Find the channels and band
-set boxes [lmap index {0 1 2 3} {[$block findInst u_partition$index] getBBox}]
-lassign $boxes north_west north_east south_west south_east
-set north_channel [list [expr {double([$north_west xMax]) / $units}] [expr {double([$north_east xMin]) / $units}]]
-set south_channel [list [expr {double([$south_west xMax]) / $units}] [expr {double([$south_east xMin]) / $units}]]
-set band [list [expr {double([$south_west yMax]) / $units + $halo}] [expr {double([$north_west yMin]) / $units - $halo}]]
 
 # Sort the ports by edge
 proc ports_matching {block patterns} {
@@ -36,18 +26,38 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Centre the clock pin
-# It then reaches the band centre down the channel, the same way from all four partitions' clock pins.
-set clock_x [expr {([lindex $north_channel 0] + [lindex $north_channel 1]) / 2}]
-place_pin -pin_name core_clk -layer Metal2 -location [list $clock_x [expr {double([$die yMax]) / $units}]] \
-    -force_to_die_boundary
-
-# Constrain the other pins
-# The north and south pins enter the channels, which carry only the clock, reset and ring wires to the band. The
-# west and east pins face the band, where the converter input and the framer's registers sit.
-set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" {*}$north_channel]
-set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" {*}$south_channel]
-set_io_pin_constraint -pin_names $west -region [format "left:%.2f-%.2f" {*}$band]
-set_io_pin_constraint -pin_names $east -region [format "right:%.2f-%.2f" {*}$band]
-puts [format "pins.tcl: %d north, %d west, %d east, %d south; core_clk at x %.2f" \
-    [expr {[llength $north] + 1}] [llength $west] [llength $east] [llength $south] $clock_x]
+# Place every pin where release 1.0 put it
+# The chip's integration takes the top's pin map from the hand-off, so each pin stays at the centre and on the
+# layer that pins.csv gives. The IO placer would place them afresh from each netlist's placement, within the
+# regions that release 1.0 gave each edge.
+set map [open [file join [file dirname [info script]] pins.csv]]
+set header {}
+set placed {}
+while {[gets $map line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line ,]
+    if {$header eq ""} {
+        set header $fields
+        continue
+    }
+    set row [dict create]
+    foreach key $header value $fields { dict set row $key $value }
+    set name [dict get $row port]
+    if {[dict get $row index] ne ""} {
+        set name "$name\[[dict get $row index]\]"
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pins.tcl: the pin map names $name, which the netlist lacks"
+    }
+    place_pin -pin_name $name -layer [dict get $row layer] \
+        -location [list [dict get $row x_um] [dict get $row y_um]] -force_to_die_boundary
+    lappend placed $name
+}
+close $map
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+        error "pins.tcl: the port [$bterm getName] is not in the pin map"
+    }
+}
+puts [format "pins.tcl: %d north, %d west, %d east, %d south, %d placed from the pin map" \
+    [expr {[llength $north] + 1}] [llength $west] [llength $east] [llength $south] [llength $placed]]
