@@ -434,3 +434,13 @@ the work, partition before top.
      - not run
      - 
      - ``power-recovery.rst``
+   * - top-closure-1.2
+     - top, RTL of cbd7b73, tree of ``sg13g2_buf_2``
+     - routed and extracted, with the repair on the routed wires; flat timing
+     - +0.490
+     - 0
+     - +0.150 (fast)
+     - 0
+     - not run
+     - 
+     - ``top-closure-1.2.rst``
