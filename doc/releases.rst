@@ -283,3 +283,102 @@ Open in release 1.1
 - The change list matches 825 of its sinks by simulation and equal support
   alone. The sign-off's ``equiv`` check proves the changed layout against
   the patched synthesis.
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power. Both levels are laid out again from the
+sources, which now hold release 1.1's realign change, with the measures of
+the specification's power plan: clock trees built from ``sg13g2_buf_2``,
+clock gates on the flip-flops that rarely take new data (the top's
+settings, status and counters, the register bridge's read capture, the
+converter input's four data copies, the pilot generator, the reference
+buffer's window and fill registers and the partition's read data pins), the
+lanes' operand selects held in cycles without a product, and the window
+power kept as a running sum. The partition keeps its outline, its pins and
+its SRAM placement. The top keeps its floorplan and macro placement, and
+every pin now stays where release 1.0 put it, from release 1.0's pin map.
+
+Run signoff-8, ``make signoff SIGNOFF_OPTIONS=--record`` on the build of
+commit 57c6bfe with 8 threads, gave SIGNOFF PASS at the partition and the
+top in 50 minutes, and flat timing, the scan flush of all 20 chains, the
+four-state check, the grid current, floorplan and delay stage checks passed
+(``runs/signoff-8.rst``). ``make carrier_canceller-drc-whole-deck`` ran the
+partition's drc with the kit's extra rules on the same layout beside it and
+found nothing (2,979 s). Release 1.2 is commit 3ec2a18, which holds that
+record, and run release-4 is ``make release`` on a fresh clone of it
+(``runs/release-4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 (signoff-8)
+   * - whole-block power, ``workload``, typical corner
+     - 127.47 mW
+     - 114.02 mW (goal 108.3 mW)
+   * - partition power
+     - 27.90 mW
+     - 24.87 mW (goal 23.6 mW)
+   * - partition setup, hold
+     - +1.193, +0.075 ns
+     - +1.078, +0.084 ns
+   * - top setup, hold
+     - +0.429, +0.111 ns
+     - +0.309, +0.115 ns
+   * - flat timing, setup (slow) and hold (fast)
+     - +0.427, +0.099 ns
+     - +0.358, +0.091 ns
+   * - IR drop, partition and top
+     - 0.085%, 0.105%
+     - 0.092%, 0.051%
+   * - partition cells, utilization
+     - 35,125, 52.29%
+     - 35,309, 52.62%
+   * - top's own cells
+     - 10,494
+     - 10,415
+   * - coverage, top and partition
+     - 99.686% and 99.569%, 100% and 100%
+     - 99.694% and 99.576%, 100% and 100%
+   * - mutants, top and partition (all and control)
+     - 30 and 19, 28 and 18
+     - 29 and 19, 29 and 18
+   * - step recovery in the bench
+     - 0 (traffic dominating)
+     - 112 (pilot alone at ``mu_shift`` 5)
+
+Closed in release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The realign change stands in ``rtl/``, ``model/`` and ``tb/``, and the bench
+  equals the locked one. The realign runs join the top's bench runs.
+- Step recovery with the pilot dominating at ``mu_shift`` 5 is measured by
+  the bench, on the RTL and the netlists: 112 samples.
+- Design review V8: the interface description gives the ring's busy window
+  after a core reset in ring cycles.
+- Design review P1 to P14 (release 1.2 power changes), as the review table
+  says.
+- The partition's drc with the kit's extra rules runs apart and found
+  nothing on release 1.2's partition.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- The power goal of 108.3 mW is missed by 5.72 mW after three measures
+  (specification, Power, result; run ``power-recovery``). Shifting the
+  reference window through the lanes is the largest measure left.
+- The top's setup slack, +0.309 ns, and the flat setup slack, +0.358 ns, lie
+  below release 1.1's. Its worst paths are the core reset's recovery paths
+  to the framer's registers, through a chain of the repair's buffers, which
+  the repairs do not shorten. The flat hold slack is 8 ps below release
+  1.1's. Every path meets its target.
+- The top's mutant draw has a new survivor, the estimator's sample
+  difference with bit 5 inverted, which changes the accumulators too little
+  to move a read register in any case. No case for it was written.
+- The close-step case that design review P9 proposes was not added.
+- V8's bench run waits until the bench is unlocked.
+- The kit's extra drc rules were not run on release 1.2's top.
+- The partition's synthesis leaves eight inverters whose outputs drive
+  nothing, which flat timing now reports and accepts.

@@ -444,3 +444,13 @@ the work, partition before top.
      - not run
      - 
      - ``top-closure-1.2.rst``
+   * - signoff-8
+     - both levels, commit 57c6bfe
+     - make signoff --record: SIGNOFF PASS at both levels, own checks pass, release 1.2 recorded
+     - +0.309 (top), +1.078 (partition)
+     - 0
+     - +0.115 (top), +0.084 (partition)
+     - 0
+     - 0
+     - 
+     - ``signoff-8.rst``
