@@ -75,79 +75,80 @@ clock ports. Macros and clock gates are not counted among the flip-flops.
    * - ``carrier_canceller``
      - ``core_clk``
      - slow
-     - 5,638
-     - 1.253 to 1.413
-     - 1.351
-     - 0.160
+     - 5,686
+     - 1.584 to 1.887
+     - 1.746
+     - 0.303
    * - ``carrier_canceller``
      - ``core_clk``
      - typical
-     - 5,638
-     - 0.774 to 0.874
-     - 0.836
-     - 0.100
+     - 5,686
+     - 0.949 to 1.129
+     - 1.052
+     - 0.180
    * - ``carrier_canceller``
      - ``core_clk``
      - fast
-     - 5,638
-     - 0.503 to 0.567
-     - 0.546
-     - 0.065
+     - 5,686
+     - 0.580 to 0.694
+     - 0.651
+     - 0.114
    * - ``echo_canceller``
      - ``core_clk``
      - slow
-     - 2,610
-     - 2.029 to 2.238
-     - 2.107
-     - 0.209
+     - 2,611
+     - 2.574 to 2.998
+     - 2.791
+     - 0.424
    * - ``echo_canceller``
      - ``core_clk``
      - typical
-     - 2,610
-     - 1.255 to 1.370
-     - 1.300
-     - 0.116
+     - 2,611
+     - 1.541 to 1.791
+     - 1.673
+     - 0.250
    * - ``echo_canceller``
      - ``core_clk``
      - fast
-     - 2,610
-     - 0.815 to 0.875
-     - 0.841
-     - 0.060
+     - 2,611
+     - 0.932 to 1.097
+     - 1.025
+     - 0.164
    * - ``echo_canceller``
      - ``ring_clk``
      - slow
      - 72
-     - 0.837 to 0.869
-     - 0.846
-     - 0.032
+     - 1.422 to 1.547
+     - 1.518
+     - 0.125
    * - ``echo_canceller``
      - ``ring_clk``
      - typical
      - 72
-     - 0.517 to 0.537
-     - 0.523
-     - 0.020
+     - 0.882 to 0.949
+     - 0.932
+     - 0.068
    * - ``echo_canceller``
      - ``ring_clk``
      - fast
      - 72
-     - 0.339 to 0.352
-     - 0.343
-     - 0.013
+     - 0.577 to 0.602
+     - 0.593
+     - 0.025
 
-In the top, ``core_clk`` reaches the four partitions' clock pins at 0.697 to
-0.714 ns (slow), 0.431 to 0.439 ns (typical) and 0.281 to 0.289 ns (fast).
-Adding the partition's own mean, a partition's flip-flops see the clock 42 to
-59 ps (slow), 25 to 33 ps (typical) and 6 to 14 ps (fast) before the top's
-mean. The sum is approximate, because the partition's own figures were taken
-with the SDC's driving cell at its pin.
+In the top, ``core_clk`` reaches the four partitions' clock pins at 1.046 to
+1.088 ns (slow), 0.650 to 0.675 ns (typical) and 0.416 to 0.430 ns (fast),
+through a kept driver and one delay buffer for each partition. Adding the
+partition's own mean, a partition's flip-flops see the clock 1 to 43 ps
+(slow), 29 to 54 ps (typical) and 42 to 56 ps (fast) after the top's mean. The sum is approximate, because the partition's own
+figures were taken with the SDC's driving cell at its pin.
 
 The hand-off SDCs hold the derated arrivals of the table under Hand-off
 constraints, whose means equal the ones above. The sign-off's clock check
-gives slightly later means from its own timing of the same layout (1.374 and
-0.575 ns in the partition, 2.132 and 0.905 ns for the top's ``core_clk`` at
-the slow and the fast corner). No hand-off figure uses them.
+gives its own means from its timing of the same layout (1.747 and 0.669 ns
+in the partition, 2.681 and 1.002 ns for the top's ``core_clk`` at the slow
+and the fast corner). No hand-off figure uses them. These are release 1.2's
+figures (run signoff-8).
 
 Interface budgets
 -----------------
@@ -188,7 +189,7 @@ is 0, as if the other side's register stood at the pin.
 Every delay is against ``core_clk`` and counts from the mean arrival of
 ``core_clk`` at the partition's flip-flops, not from its clock pin. The
 hand-off SDC gives the same budgets as plain figures with that arrival taken
-in (1.4188 ns for ``-max`` at the slow corner, 0.5185 ns for ``-min`` at the
+in (1.8332 ns for ``-max`` at the slow corner, 0.6187 ns for ``-min`` at the
 fast corner). Inputs are driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` for
 ``core_clk``, ``core_rst_n``, ``scan_en`` and ``test_mode``), and each output
 drives 10 fF.
@@ -205,24 +206,24 @@ drives 10 fF.
        ``cfg_write``, ``cfg_address``, ``cfg_wdata``, ``scan_in``
      - func
      - 4.11 / 0
-     - 5.5288 / 0.5185
+     - 5.9432 / 0.6187
    * - the same inputs
      - shift
      - 19.875 / 0
-     - 21.2938 / 0.5185
+     - 21.7082 / 0.6187
    * - input ``scan_en``
      - func
      - 4.11 / 0
-     - 5.5288 / 0.5185
+     - 5.9432 / 0.6187
    * - outputs ``cleaned_data``, ``cleaned_valid``, ``received_data``,
        ``received_valid``, ``cfg_rdata``, ``scan_out``
      - func
      - 4.11 / 0
-     - 2.6912 / -0.5185
+     - 2.2768 / -0.6187
    * - the same outputs
      - shift
      - 19.875 / 0
-     - 18.4562 / -0.5185
+     - 18.0418 / -0.6187
    * - input ``core_rst_n``
      - func
      - at most 8.47 ns to the reset synchronizer, clock latency ignored,
@@ -535,8 +536,8 @@ limits and exceptions, with each port delay as a plain figure against its
 clock. The arrival is already in the figure: an input delay is the budget
 plus the arrival, and an output delay is the budget less the arrival. The
 partition's functional input budget of 4.11 ns, for example, becomes
-``set_input_delay 5.5288 -max`` and its output budget becomes
-``set_output_delay 2.6912 -max``. The last command of each file propagates
+``set_input_delay 5.9432 -max`` and its output budget becomes
+``set_output_delay 2.2768 -max``. The last command of each file propagates
 the clocks, which the figures need.
 
 Each arrival is the mean over the level's flip-flops, macros and clock
@@ -558,31 +559,31 @@ one session a corner. Both modes gave the same figures.
      - fast early, for ``-min``, ns
    * - ``carrier_canceller``
      - ``core_clk``
-     - 5,638
-     - 1.3513
-     - 1.4188
-     - 0.5458
-     - 0.5185
+     - 5,686
+     - 1.7459
+     - 1.8332
+     - 0.6513
+     - 0.6187
    * - ``echo_canceller``
      - ``core_clk``
-     - 2,610
-     - 2.1069
-     - 2.2123
-     - 0.8415
-     - 0.7994
+     - 2,611
+     - 2.7910
+     - 2.9306
+     - 1.0255
+     - 0.9742
    * - ``echo_canceller``
      - ``ring_clk``
      - 72
-     - 0.8465
-     - 0.8888
-     - 0.3432
-     - 0.3261
+     - 1.5184
+     - 1.5943
+     - 0.5932
+     - 0.5635
 
 The top's bounds between its two clocks ignore clock latency, and the
 sign-off's timer then also drops the reference pin's arrival from an output
 delay. The top's functional hand-off SDC therefore gives each output a bound
-of its own, which is the bound between the clocks less the arrival: 6.2577 ns
-from ``ring_clk`` to the outputs of ``core_clk`` and 7.5812 ns from
+of its own, which is the bound between the clocks less the arrival: 5.5394 ns
+from ``ring_clk`` to the outputs of ``core_clk`` and 6.8757 ns from
 ``core_clk`` to the ring outputs. In this layout only ``scan_out[3]``, the end
 of a chain in the ring domain, has such a path, and it keeps its budget.
 
