@@ -307,7 +307,9 @@ four-state check, the grid current, floorplan and delay stage checks passed
 partition's drc with the kit's extra rules on the same layout beside it and
 found nothing (2,979 s). Release 1.2 is commit 3ec2a18, which holds that
 record, and run release-4 is ``make release`` on a fresh clone of it
-(``runs/release-4.rst``).
+(``runs/release-4.rst``). It gave SIGNOFF PASS at both levels under the
+release bars in 3,415 s, with the project's own checks passing, and both
+levels' netlists and DEFs equal signoff-8's.
 
 .. list-table::
    :header-rows: 1

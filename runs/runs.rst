@@ -454,3 +454,13 @@ the work, partition before top.
      - 0
      - 
      - ``signoff-8.rst``
+   * - release-4
+     - both levels, commit 3ec2a18, fresh clone
+     - make release, release 1.2: SIGNOFF PASS at both levels under the release bars, own checks pass
+     - +0.309 (top), +1.078 (partition)
+     - 0
+     - +0.115 (top), +0.084 (partition)
+     - 0
+     - 0
+     - 
+     - ``release-4.rst``
