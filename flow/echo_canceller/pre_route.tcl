@@ -3,8 +3,8 @@
 # Keep the platform's routing reserve on Metal2 alone
 # The platform keeps 5% of every layer back, rounded to whole tracks on each gcell edge. In the SRAM gap, over the
 # SRAMs and at their corners an edge holds one to thirty tracks of the upper layers, so the reserve takes a whole
-# track there, and the overflow left after global routing was one track on such edges, each with its tracks free
-# (GRT-9010). Elsewhere these layers are less than a fifth used, and the detailed router ends with no violation.
+# track there, and the overflow left after global routing was one track on such edges, each with its tracks free.
+# Elsewhere these layers are less than a fifth used, and the detailed router ends with no violation.
 set_global_routing_layer_adjustment Metal2 0.05
 set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.0
