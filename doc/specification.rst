@@ -965,19 +965,59 @@ A search covers G groups of 16 lags (G = ``group_count`` + 1, at most 32, so
 In the fill slots a second copy of the pilot generator is moved to run
 behind the first by B + 16\ *g*, and a 22-symbol shift register refills,
 which holds state bits 1, 5 and 6 of each of the 16 lags. No longer pilot
-history is stored. In dwell slot *j* (top slot *t*), for each *i*::
+history is stored.
+
+The dwell slots of a group are taken in blocks of K = 16 slots, so a group
+has N / 16 blocks. Each of the 16 lags has a partial sum P[*i*] in
+registers, which collects the products of one block, and the block's sum is
+added into the lag's accumulator in the block's last slot. In dwell slot *j*
+(top slot *t*), for each *i*::
 
     s      = p[t - B - 16g - i]             (+-1 +-j, as the pilot)
     ar, ai = re(r_t) >> 4, im(r_t) >> 4
     c_re   = sr*ar + si*ai                  (sr, si = +-1)
     c_im   = sr*ai - si*ar
-    A[16g + i] = c                          if j = 0
-    A[16g + i] = sat24(A[16g + i] + c)      otherwise, I and Q apart
+    P[i]   = c                              if j mod 16 = 0
+    P[i]   = P[i] + c                       otherwise
+    A[16g + i] = P[i]                       if j = 15
+    A[16g + i] = sat24(A[16g + i] + P[i])   if j mod 16 = 15, j > 15
 
-The first dwell slot writes without reading, so accumulator contents from
-before a reset or an earlier dwell never enter a sum. Even window indices sit
-in one ``sram_256x48`` and odd ones in the other, at address index >> 1, one
-read, add and write per lag and cycle.
+The last two lines take P[*i*] after the slot's own product, and I and Q
+are added apart. The first block writes A without reading it, so
+accumulator contents from before a reset or an earlier dwell never enter a
+sum, and a partial sum is always started in the first slot of its block
+before it is read. The parts of c lie in -4,096 to 4,096, because
+``ar + ai`` can be -4,096 and a negated product then gives 4,096. A block's
+sum therefore lies in -65,536 to 65,536 and needs 18 bits, so P is 18 + 18
+bits for each lag and never saturates.
+
+Even window indices sit in one ``sram_256x48`` and odd ones in the other, at
+address index >> 1. An SRAM is read and written only in a block's last
+slot: one read (none in the first block) and one write (none in the last
+slot of the group, whose sums go to the peak tracker) for each lag pair.
+With N / 16 = ``dwell_length`` + 1 blocks, a group makes
+8 (``dwell_length``) reads and as many writes in each SRAM, against
+8 (N - 1) with a read and a write in every slot. A group with
+``dwell_length`` = 0 uses the SRAMs not at all.
+
+The sums equal those of a read, add and write in every slot with ``sat24``
+each time, as long as no such running sum would reach the limit. They
+differ only when the sum of one lag reaches -2\ :sup:`23` or
+2\ :sup:`23` - 1 before a block's last slot. A running sum reaches the limit
+only after 2,048 products of 4,096, that is full-scale input that correlates
+with the pilot at that lag in every slot, so the sums can differ only with
+``dwell_length`` of 128 or more. The block's sum is then saturated once
+instead of slot by slot, and the result lies nearer the true sum. The
+decision can differ in such a search: the model's
+test ``test_block_saturation_can_move_the_peak`` gives two lags whose
+products put the peak on the first lag with saturation in every slot, and on
+the second with saturation once a block.
+
+Values written to ``base_lag``, ``group_count`` and ``dwell_length`` while a
+search runs take effect at the next search, and a search restart, a
+disabled estimator or a core reset starts the next group at the first slot
+of a block. A block is therefore never split, and no partial sum is carried
+from one group or search into the next.
 
 Peak, interpolation and acceptance
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
