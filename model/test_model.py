@@ -13,11 +13,13 @@ from model.generate_cases import (
     settled_suppression, step_recovery)
 from model.partition import (
     CHANNEL_FILTER, DELAY_MAX, HALF_BAND_STAGES, TAPS, Canceller, ChannelFilter, Decimator, HalfBandStage,
-    Partition, ReferenceBuffer, clamp_delay, filter_estimate, mix, normalized_step, pilot_value, shift_lanes, tap_update)
+    Partition, ReferenceBuffer, clamp_delay, filter_estimate, mix, normalized_step, pilot_value, saturate, shift_lanes,
+    tap_update)
 from model.step_recovery import measure as measure_step_recovery
 from model.tables import QUARTER_SINE, RECIPROCAL, reciprocal, sine_cosine
 from model.top import (
-    PILOT, PILOT_PERIOD, EchoCanceller, Estimator, converter_input, find_peak, magnitude, pilot_symbol)
+    BLOCK_SLOTS, PARTIAL_BITS, PILOT, PILOT_PERIOD, EchoCanceller, Estimator, accumulate_block, converter_input,
+    find_peak, magnitude, pilot_symbol)
 
 SETTINGS = {"cancel": True, "adapt": True, "mu_shift": 4, "epsilon": 1}
 
@@ -591,6 +593,54 @@ def test_search_on_a_clean_pilot_echo():
     assert [(slot, round(measured / 16), accepted) for slot, measured, accepted in estimator.results] == [
         (289, loop, True), (577, loop, True)]
     assert results == [(577, loop - 6)]
+
+
+def accumulate_every_slot(products):
+    # Read, add and saturate in every dwell slot
+    accumulators = products[0].copy()
+    for slot_products in products[1:]:
+        accumulators = saturate(accumulators + slot_products, 24)
+    return accumulators
+
+
+def accumulate_in_blocks(products):
+    partial = np.zeros_like(products[0])
+    accumulators = np.zeros_like(products[0])
+    for dwell_slot, slot_products in enumerate(products):
+        partial, accumulators = accumulate_block(partial, accumulators, slot_products, dwell_slot)
+    return accumulators
+
+
+def test_block_sums_equal_slot_sums_below_the_limit():
+    generator = np.random.default_rng(5)
+    products = generator.integers(-4096, 4097, size=(16 * 8, 2, 16))
+    assert np.array_equal(accumulate_in_blocks(products), accumulate_every_slot(products))
+
+
+def test_partial_sum_at_its_largest_fits_its_width():
+    largest = BLOCK_SLOTS * 4096
+    assert largest <= (1 << (PARTIAL_BITS - 1)) - 1 and -largest >= -(1 << (PARTIAL_BITS - 1))
+    assert largest > (1 << (PARTIAL_BITS - 2)) - 1
+    products = np.full((BLOCK_SLOTS, 2, 16), 4096)
+    products[:, :, 1] = -4096
+    assert accumulate_in_blocks(products)[:, :2].tolist() == [[largest, -largest], [largest, -largest]]
+
+
+def test_block_saturation_can_move_the_peak():
+    # Lag 0 reaches the limit in block 127 and falls back inside block 128; lag 1 stays below the limit
+    slots = 16 * 129
+    products = np.zeros((slots, 2, 2), dtype=np.int64)
+    products[:2049, 0, 0] = 4096
+    products[2049:, 0, 0] = -4096
+    products[:2033, 0, 1] = 4096
+    products[2033, 0, 1] = 2047
+    every_slot = accumulate_every_slot(products)
+    in_blocks = accumulate_in_blocks(products)
+    assert every_slot[0].tolist() == [8388607 - 15 * 4096, 8329215]
+    assert in_blocks[0].tolist() == [8388607 + 4096 - 15 * 4096, 8329215]
+    assert int(np.argmax(magnitude(every_slot))) == 1 and int(np.argmax(magnitude(in_blocks))) == 0
+    assert find_peak(every_slot, 0, 1, 0) == (9, True)
+    assert find_peak(in_blocks, 0, 1, 0) == (7, True)
 
 
 # Top

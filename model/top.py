@@ -9,6 +9,8 @@ SLOT_CYCLES = 16
 PILOT_PERIOD = 2047
 FILL_SLOTS = 16
 LAGS_PER_GROUP = 16
+BLOCK_SLOTS = 16
+PARTIAL_BITS = 18
 IDENTITY = 0xEC
 STATUS_BITS = 0x3F
 REALIGN_REFUSED = 0x20
@@ -69,6 +71,20 @@ def correlate(received, symbols):
     return np.stack([sign_re * real + sign_im * imag, sign_re * imag - sign_im * real])
 
 
+def accumulate_block(partial, accumulators, products, dwell_slot):
+    # Collect a block of 16 products, and add the block into the accumulators in its last slot
+    if dwell_slot % BLOCK_SLOTS == 0:
+        partial = products.copy()
+    else:
+        partial = partial + products
+    if dwell_slot % BLOCK_SLOTS == BLOCK_SLOTS - 1:
+        if dwell_slot < BLOCK_SLOTS:
+            accumulators = partial.copy()
+        else:
+            accumulators = saturate(accumulators + partial, 24)
+    return partial, accumulators
+
+
 def magnitude(accumulators):
     absolute = np.abs(accumulators)
     return np.maximum(absolute[0], absolute[1]) + (np.minimum(absolute[0], absolute[1]) >> 1)
@@ -100,6 +116,7 @@ def find_peak(accumulators, base_lag, groups, threshold):
 class Estimator:
     def __init__(self):
         self.accumulators = np.zeros((2, 512), dtype=np.int64)
+        self.partial = np.zeros((2, LAGS_PER_GROUP), dtype=np.int64)
         self.tracked = 0
         self.tracked_valid = False
         self.candidate = 0
@@ -142,11 +159,8 @@ class Estimator:
         first = LAGS_PER_GROUP * group
         lags = search["base_lag"] + first + np.arange(LAGS_PER_GROUP)
         products = correlate(received, PILOT[(slot - lags) % PILOT_PERIOD])
-        if dwell_slot == 0:
-            self.accumulators[:, first:first + LAGS_PER_GROUP] = products
-        else:
-            total = self.accumulators[:, first:first + LAGS_PER_GROUP] + products
-            self.accumulators[:, first:first + LAGS_PER_GROUP] = saturate(total, 24)
+        self.partial, self.accumulators[:, first:first + LAGS_PER_GROUP] = accumulate_block(
+            self.partial, self.accumulators[:, first:first + LAGS_PER_GROUP], products, dwell_slot)
 
         # End the search after the last dwell slot of the last group
         if group == search["groups"] - 1 and dwell_slot == search["dwell"] - 1:
