@@ -7,7 +7,9 @@ module correlator (
     input  logic [3:0]  slot_cycle,
     input  logic        abort,
     input  logic        dwell,
-    input  logic        dwell_first,
+    input  logic        dwell_first_block,
+    input  logic        dwell_block_first,
+    input  logic        dwell_block_last,
     input  logic        dwell_last,
     input  logic [4:0]  group,
     input  logic [9:0]  search_base,
@@ -25,7 +27,9 @@ module correlator (
 );
 
     logic        context_active;
-    logic        context_first;
+    logic        context_first_block;
+    logic        context_block_first;
+    logic        context_block_last;
     logic        context_last;
     logic [4:0]  context_group;
     logic [9:0]  context_base;
@@ -34,17 +38,23 @@ module correlator (
     logic        issue_valid;
     logic [2:0]  issue_pair;
     logic        token0_valid;
-    logic        token0_first;
+    logic        token0_first_block;
+    logic        token0_block_first;
+    logic        token0_block_last;
     logic        token0_last;
     logic [2:0]  token0_pair;
     logic [4:0]  token0_group;
     logic        token1_valid;
-    logic        token1_first;
+    logic        token1_first_block;
+    logic        token1_block_first;
+    logic        token1_block_last;
     logic        token1_last;
     logic [2:0]  token1_pair;
     logic [4:0]  token1_group;
     logic        token2_valid;
-    logic        token2_first;
+    logic        token2_first_block;
+    logic        token2_block_first;
+    logic        token2_block_last;
     logic        token2_last;
     logic [2:0]  token2_pair;
     logic [4:0]  token2_group;
@@ -64,30 +74,52 @@ module correlator (
     logic [1:0]  symbol_odd;
     logic [47:0] sum_even;
     logic [47:0] sum_odd;
+    logic [35:0] partial_even [8];
+    logic [35:0] partial_odd [8];
+    logic [35:0] started_even;
+    logic [35:0] started_odd;
+    logic [35:0] block_even;
+    logic [35:0] block_odd;
+    logic [47:0] folded_even;
+    logic [47:0] folded_odd;
     logic        context_clock;
     logic        capture_clock;
     logic        sum_clock;
     logic        stream_clock;
+    logic [7:0]  partial_clock;
 
-    // Add with 24-bit saturation
-    function automatic logic [23:0] accumulate(input logic [23:0] base, input logic [12:0] term, input logic negate);
+    // Add one product to a partial sum
+    // A block of 16 products lies in -65536 to 65536, so 18 bits never overflow.
+    function automatic logic [17:0] add_product(input logic [17:0] partial, input logic [12:0] term,
+                                                input logic negate);
+        logic [17:0] addend;
+        addend = {{5{term[12]}}, term};
+        if (negate) begin
+            addend = ~addend;
+        end
+        add_product = partial + addend + {17'd0, negate};
+    endfunction
+
+    // Add a block's sum to an accumulator with 24-bit saturation
+    function automatic logic [23:0] fold(input logic [23:0] base, input logic [17:0] partial, input logic [12:0] term,
+                                         input logic negate);
         logic [24:0] addend;
         logic [24:0] total;
         addend = {{12{term[12]}}, term};
         if (negate) begin
             addend = ~addend;
         end
-        total = {base[23], base} + addend + {24'd0, negate};
+        total = {base[23], base} + {{7{partial[17]}}, partial} + addend + {24'd0, negate};
         if (total[24] != total[23]) begin
-            accumulate = total[24] ? 24'h800000 : 24'h7fffff;
+            fold = total[24] ? 24'h800000 : 24'h7fffff;
         end else begin
-            accumulate = total[23:0];
+            fold = total[23:0];
         end
     endfunction
 
     // Correlate one lag
     // Each part of the product with the conjugate symbol is ar + ai or ar - ai, negated or not.
-    function automatic logic [47:0] correlate(input logic [47:0] base, input logic [1:0] symbol,
+    function automatic logic [35:0] correlate(input logic [35:0] partial, input logic [1:0] symbol,
                                               input logic [12:0] sum, input logic [12:0] difference);
         logic        swap;
         logic [12:0] real_term;
@@ -95,7 +127,20 @@ module correlator (
         swap = symbol[1] ^ symbol[0];
         real_term = swap ? difference : sum;
         imaginary_term = swap ? sum : difference;
-        correlate = {accumulate(base[47:24], real_term, symbol[1]), accumulate(base[23:0], imaginary_term, ~symbol[0])};
+        correlate = {add_product(partial[35:18], real_term, symbol[1]), add_product(partial[17:0], imaginary_term, ~symbol[0])};
+    endfunction
+
+    function automatic logic [47:0] correlate_fold(input logic [47:0] base, input logic [35:0] partial,
+                                                   input logic [1:0] symbol, input logic [12:0] sum,
+                                                   input logic [12:0] difference);
+        logic        swap;
+        logic [12:0] real_term;
+        logic [12:0] imaginary_term;
+        swap = symbol[1] ^ symbol[0];
+        real_term = swap ? difference : sum;
+        imaginary_term = swap ? sum : difference;
+        correlate_fold = {fold(base[47:24], partial[35:18], real_term, symbol[1]),
+                          fold(base[23:0], partial[17:0], imaginary_term, ~symbol[0])};
     endfunction
 
     // Latch the dwell slot
@@ -109,14 +154,18 @@ module correlator (
     always_ff @(posedge context_clock or negedge reset_n) begin
         if (!reset_n) begin
             context_active <= 1'b0;
-            context_first <= 1'b0;
+            context_first_block <= 1'b0;
+            context_block_first <= 1'b0;
+            context_block_last <= 1'b0;
             context_last <= 1'b0;
             context_group <= 5'd0;
             context_base <= 10'd0;
             context_groups <= 5'd0;
         end else begin
             context_active <= dwell & ~abort;
-            context_first <= dwell_first;
+            context_first_block <= dwell_first_block;
+            context_block_first <= dwell_block_first;
+            context_block_last <= dwell_block_last;
             context_last <= dwell_last;
             context_group <= group;
             context_base <= search_base;
@@ -127,6 +176,7 @@ module correlator (
     // Issue schedule
     // Phase 0 is cycle 14 of the dwell slot. Pair k is read at phase 2k and written at 2k + 3, except in a last
     // slot, which writes nothing and reads back to back so that the decision is ready by cycle 8 two slots on.
+    // Every dwell slot issues its pairs to the partial sums, and only a block's last slot reaches the SRAMs.
     always_comb begin
         next_phase = slot_cycle + 4'd3;
         if (context_last) begin
@@ -137,41 +187,53 @@ module correlator (
             issue_pair = next_phase[3:1];
         end
         issue_valid = issue_valid & context_active & ~abort;
-        read_next = issue_valid & ~context_first;
-        write_next = token2_valid & ~token2_last;
+        read_next = issue_valid & context_block_last & ~context_first_block;
+        write_next = token2_valid & token2_block_last & ~token2_last;
     end
 
     // Token pipeline
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             token0_valid <= 1'b0;
-            token0_first <= 1'b0;
+            token0_first_block <= 1'b0;
+            token0_block_first <= 1'b0;
+            token0_block_last <= 1'b0;
             token0_last <= 1'b0;
             token0_pair <= 3'd0;
             token0_group <= 5'd0;
             token1_valid <= 1'b0;
-            token1_first <= 1'b0;
+            token1_first_block <= 1'b0;
+            token1_block_first <= 1'b0;
+            token1_block_last <= 1'b0;
             token1_last <= 1'b0;
             token1_pair <= 3'd0;
             token1_group <= 5'd0;
             token2_valid <= 1'b0;
-            token2_first <= 1'b0;
+            token2_first_block <= 1'b0;
+            token2_block_first <= 1'b0;
+            token2_block_last <= 1'b0;
             token2_last <= 1'b0;
             token2_pair <= 3'd0;
             token2_group <= 5'd0;
         end else begin
             token0_valid <= issue_valid;
-            token0_first <= context_first;
+            token0_first_block <= context_first_block;
+            token0_block_first <= context_block_first;
+            token0_block_last <= context_block_last;
             token0_last <= context_last;
             token0_pair <= issue_pair;
             token0_group <= context_group;
             token1_valid <= token0_valid & ~abort;
-            token1_first <= token0_first;
+            token1_first_block <= token0_first_block;
+            token1_block_first <= token0_block_first;
+            token1_block_last <= token0_block_last;
             token1_last <= token0_last;
             token1_pair <= token0_pair;
             token1_group <= token0_group;
             token2_valid <= token1_valid & ~abort;
-            token2_first <= token1_first;
+            token2_first_block <= token1_first_block;
+            token2_block_first <= token1_block_first;
+            token2_block_last <= token1_block_last;
             token2_last <= token1_last;
             token2_pair <= token1_pair;
             token2_group <= token1_group;
@@ -212,7 +274,7 @@ module correlator (
     // Capture reads at the pins
     clock_gate u_capture_gate (
         .clock       (clock),
-        .enable      (token1_valid & ~token1_first),
+        .enable      (token1_valid & token1_block_last & ~token1_first_block),
         .test_enable (scan_en),
         .gated_clock (capture_clock)
     );
@@ -231,16 +293,49 @@ module correlator (
     // Lag i of the window takes its I bit from window[i + 1] and its Q bit from window[i + 5] ^ window[i + 6],
     // as the slot timer does from the state.
     always_comb begin
-        base_even = token2_first ? 48'd0 : captured_even;
-        base_odd = token2_first ? 48'd0 : captured_odd;
+        base_even = token2_first_block ? 48'd0 : captured_even;
+        base_odd = token2_first_block ? 48'd0 : captured_odd;
+        started_even = token2_block_first ? 36'd0 : partial_even[token2_pair];
+        started_odd = token2_block_first ? 36'd0 : partial_odd[token2_pair];
         pair_window = window[{1'b0, token2_pair, 1'b0} +: 8];
         symbol_even = {pair_window[1], pair_window[5] ^ pair_window[6]};
         symbol_odd = {pair_window[2], pair_window[6] ^ pair_window[7]};
+        block_even = correlate(started_even, symbol_even, sample_sum, sample_difference);
+        block_odd = correlate(started_odd, symbol_odd, sample_sum, sample_difference);
+        folded_even = correlate_fold(base_even, started_even, symbol_even, sample_sum, sample_difference);
+        folded_odd = correlate_fold(base_odd, started_odd, symbol_odd, sample_sum, sample_difference);
     end
 
+    // Partial sums, one register pair for each lag pair
+    for (genvar pair = 0; pair < 8; pair++) begin : g_partial
+        logic [35:0] even;
+        logic [35:0] odd;
+
+        clock_gate u_partial_gate (
+            .clock       (clock),
+            .enable      (token2_valid & (token2_pair == pair)),
+            .test_enable (scan_en),
+            .gated_clock (partial_clock[pair])
+        );
+
+        always_ff @(posedge partial_clock[pair] or negedge reset_n) begin
+            if (!reset_n) begin
+                even <= 36'd0;
+                odd <= 36'd0;
+            end else begin
+                even <= block_even;
+                odd <= block_odd;
+            end
+        end
+
+        assign partial_even[pair] = even;
+        assign partial_odd[pair] = odd;
+    end
+
+    // Fold a block into the sums
     clock_gate u_sum_gate (
         .clock       (clock),
-        .enable      (token2_valid),
+        .enable      (token2_valid & token2_block_last),
         .test_enable (scan_en),
         .gated_clock (sum_clock)
     );
@@ -250,8 +345,8 @@ module correlator (
             sum_even <= 48'd0;
             sum_odd <= 48'd0;
         end else begin
-            sum_even <= correlate(base_even, symbol_even, sample_sum, sample_difference);
-            sum_odd <= correlate(base_odd, symbol_odd, sample_sum, sample_difference);
+            sum_even <= folded_even;
+            sum_odd <= folded_odd;
         end
     end
 
@@ -290,6 +385,9 @@ module correlator (
 
     // Memory accesses never meet
     assert property (@(posedge clock) disable iff (!reset_n) !(read_next & write_next));
+
+    // Blocks end in the group's last slot
+    assert property (@(posedge clock) disable iff (!reset_n) token2_valid & token2_last |-> token2_block_last);
 
     // Final sums leave before the context reloads
     assert property (@(posedge clock) disable iff (!reset_n) token2_valid & token2_last & ~abort |-> (slot_cycle <= 4'd8));

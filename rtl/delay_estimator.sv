@@ -36,7 +36,9 @@ module delay_estimator (
     logic        abort;
     logic        fill_first;
     logic        dwell;
-    logic        dwell_first;
+    logic        dwell_first_block;
+    logic        dwell_block_first;
+    logic        dwell_block_last;
     logic        dwell_last;
     logic [4:0]  group;
     logic [1:0]  search_carrier;
@@ -61,25 +63,27 @@ module delay_estimator (
     logic [4:0]  peak_groups;
 
     search_sequencer u_sequencer (
-        .clock          (clock),
-        .reset_n        (reset_n),
-        .scan_en        (scan_en),
-        .slot_start     (slot_start),
-        .enable         (enable),
-        .carrier_select (carrier_select),
-        .base_lag       (base_lag),
-        .group_count    (group_count),
-        .dwell_length   (dwell_length),
-        .slot_cycle     (slot_cycle),
-        .abort          (abort),
-        .fill_first     (fill_first),
-        .dwell          (dwell),
-        .dwell_first    (dwell_first),
-        .dwell_last     (dwell_last),
-        .group          (group),
-        .search_carrier (search_carrier),
-        .search_base    (search_base),
-        .search_groups  (search_groups)
+        .clock             (clock),
+        .reset_n           (reset_n),
+        .scan_en           (scan_en),
+        .slot_start        (slot_start),
+        .enable            (enable),
+        .carrier_select    (carrier_select),
+        .base_lag          (base_lag),
+        .group_count       (group_count),
+        .dwell_length      (dwell_length),
+        .slot_cycle        (slot_cycle),
+        .abort             (abort),
+        .fill_first        (fill_first),
+        .dwell             (dwell),
+        .dwell_first_block (dwell_first_block),
+        .dwell_block_first (dwell_block_first),
+        .dwell_block_last  (dwell_block_last),
+        .dwell_last        (dwell_last),
+        .group             (group),
+        .search_carrier    (search_carrier),
+        .search_base       (search_base),
+        .search_groups     (search_groups)
     );
 
     sample_capture u_sample (
@@ -113,7 +117,9 @@ module delay_estimator (
         .slot_cycle        (slot_cycle),
         .abort             (abort),
         .dwell             (dwell),
-        .dwell_first       (dwell_first),
+        .dwell_first_block (dwell_first_block),
+        .dwell_block_first (dwell_block_first),
+        .dwell_block_last  (dwell_block_last),
         .dwell_last        (dwell_last),
         .group             (group),
         .search_base       (search_base),

@@ -14,7 +14,9 @@ module search_sequencer (
     output logic       abort,
     output logic       fill_first,
     output logic       dwell,
-    output logic       dwell_first,
+    output logic       dwell_first_block,
+    output logic       dwell_block_first,
+    output logic       dwell_block_last,
     output logic       dwell_last,
     output logic [4:0] group,
     output logic [1:0] search_carrier,
@@ -119,7 +121,9 @@ module search_sequencer (
     end
 
     assign fill_first = searching & ~dwell & (slot_index == 12'd0);
-    assign dwell_first = dwell & (slot_index == 12'd0);
+    assign dwell_first_block = dwell & (slot_index[11:4] == 8'd0);
+    assign dwell_block_first = dwell & (slot_index[3:0] == 4'd0);
+    assign dwell_block_last = dwell & (slot_index[3:0] == 4'd15);
     assign dwell_last = group_done;
 
 endmodule
