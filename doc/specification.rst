@@ -969,27 +969,27 @@ history is stored.
 
 The dwell slots of a group are taken in blocks of K = 16 slots, so a group
 has N / 16 blocks. Each of the 16 lags has a partial sum P[*i*] in
-registers, which collects the products of one block, and the block's sum is
-added into the lag's accumulator in the block's last slot. In dwell slot *j*
-(top slot *t*), for each *i*::
+registers, which collects the first 15 products of a block. The block's
+last slot adds P[*i*] and its own product into the lag's accumulator. In
+dwell slot *j* (top slot *t*), for each *i*::
 
     s      = p[t - B - 16g - i]             (+-1 +-j, as the pilot)
     ar, ai = re(r_t) >> 4, im(r_t) >> 4
     c_re   = sr*ar + si*ai                  (sr, si = +-1)
     c_im   = sr*ai - si*ar
     P[i]   = c                              if j mod 16 = 0
-    P[i]   = P[i] + c                       otherwise
-    A[16g + i] = P[i]                       if j = 15
-    A[16g + i] = sat24(A[16g + i] + P[i])   if j mod 16 = 15, j > 15
+    P[i]   = P[i] + c                       if 0 < j mod 16 < 15
+    A[16g + i] = P[i] + c                   if j = 15
+    A[16g + i] = sat24(A[16g + i] + P[i] + c)   if j mod 16 = 15, j > 15
 
-The last two lines take P[*i*] after the slot's own product, and I and Q
-are added apart. The first block writes A without reading it, so
+I and Q are added apart. The first block writes A without reading it, so
 accumulator contents from before a reset or an earlier dwell never enter a
 sum, and a partial sum is always started in the first slot of its block
 before it is read. The parts of c lie in -4,096 to 4,096, because
-``ar + ai`` can be -4,096 and a negated product then gives 4,096. A block's
-sum therefore lies in -65,536 to 65,536 and needs 18 bits, so P is 18 + 18
-bits for each lag and never saturates.
+``ar + ai`` can be -4,096 and a negated product then gives 4,096. P holds at
+most 15 products, -61,440 to 61,440, so it is 17 + 17 bits for each lag and
+never saturates. A whole block's sum, up to 65,536, exists only inside the
+fold's adder.
 
 Even window indices sit in one ``sram_256x48`` and odd ones in the other, at
 address index >> 1. An SRAM is read and written only in a block's last
@@ -1004,14 +1004,18 @@ The sums equal those of a read, add and write in every slot with ``sat24``
 each time, as long as no such running sum would reach the limit. They
 differ only when the sum of one lag reaches -2\ :sup:`23` or
 2\ :sup:`23` - 1 before a block's last slot. A running sum reaches the limit
-only after 2,048 products of 4,096, that is full-scale input that correlates
-with the pilot at that lag in every slot, so the sums can differ only with
-``dwell_length`` of 128 or more. The block's sum is then saturated once
-instead of slot by slot, and the result lies nearer the true sum. The
-decision can differ in such a search: the model's
-test ``test_block_saturation_can_move_the_peak`` gives two lags whose
-products put the peak on the first lag with saturation in every slot, and on
-the second with saturation once a block.
+only after about 2,048 products near 4,096, that is full-scale input that
+correlates with the pilot at that lag in nearly every slot, so the sums can
+differ only with ``dwell_length`` of 128 or more. The block's sum is then
+saturated once instead of slot by slot, and the result lies nearer the true
+sum. The decision can differ in such a search. The model's test
+``test_block_saturation_can_move_the_peak`` gives two lags whose sums put
+the peak on the second lag with saturation in every slot and on the first
+with saturation once a block, and the measured delay moves by 2/16 of a
+sample. Its products are chosen for the rule, not made from a received
+signal: the pilot's I bit never holds for more than 11 symbols, so products
+of exactly 4,096 in 2,049 slots in a row cannot occur, although products of
+4,094 and 4,095 can.
 
 Values written to ``base_lag``, ``group_count`` and ``dwell_length`` while a
 search runs take effect at the next search, and a search restart, a

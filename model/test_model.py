@@ -603,11 +603,11 @@ def accumulate_every_slot(products):
     return accumulators
 
 
-def accumulate_in_blocks(products):
+def accumulate_in_blocks(products, bits=PARTIAL_BITS):
     partial = np.zeros_like(products[0])
     accumulators = np.zeros_like(products[0])
     for dwell_slot, slot_products in enumerate(products):
-        partial, accumulators = accumulate_block(partial, accumulators, slot_products, dwell_slot)
+        partial, accumulators = accumulate_block(partial, accumulators, slot_products, dwell_slot, bits)
     return accumulators
 
 
@@ -618,12 +618,12 @@ def test_block_sums_equal_slot_sums_below_the_limit():
 
 
 def test_partial_sum_at_its_largest_fits_its_width():
-    largest = BLOCK_SLOTS * 4096
-    assert largest <= (1 << (PARTIAL_BITS - 1)) - 1 and -largest >= -(1 << (PARTIAL_BITS - 1))
-    assert largest > (1 << (PARTIAL_BITS - 2)) - 1
-    products = np.full((BLOCK_SLOTS, 2, 16), 4096)
+    # Blocks of products of 4,096 and -4,096 keep 15 of them in the partial sum and fold the 16th
+    products = np.full((2 * BLOCK_SLOTS, 2, 16), 4096)
     products[:, :, 1] = -4096
-    assert accumulate_in_blocks(products)[:, :2].tolist() == [[largest, -largest], [largest, -largest]]
+    expected = [[2 * BLOCK_SLOTS * 4096, -2 * BLOCK_SLOTS * 4096]] * 2
+    assert accumulate_in_blocks(products)[:, :2].tolist() == expected
+    assert accumulate_in_blocks(products, PARTIAL_BITS - 1)[:, :2].tolist() != expected
 
 
 def test_block_saturation_can_move_the_peak():

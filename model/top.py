@@ -10,7 +10,7 @@ PILOT_PERIOD = 2047
 FILL_SLOTS = 16
 LAGS_PER_GROUP = 16
 BLOCK_SLOTS = 16
-PARTIAL_BITS = 18
+PARTIAL_BITS = 17
 IDENTITY = 0xEC
 STATUS_BITS = 0x3F
 REALIGN_REFUSED = 0x20
@@ -71,17 +71,23 @@ def correlate(received, symbols):
     return np.stack([sign_re * real + sign_im * imag, sign_re * imag - sign_im * real])
 
 
-def accumulate_block(partial, accumulators, products, dwell_slot):
-    # Collect a block of 16 products, and add the block into the accumulators in its last slot
-    if dwell_slot % BLOCK_SLOTS == 0:
-        partial = products.copy()
-    else:
-        partial = partial + products
-    if dwell_slot % BLOCK_SLOTS == BLOCK_SLOTS - 1:
+def wrap(value, bits):
+    return ((value + (1 << (bits - 1))) & ((1 << bits) - 1)) - (1 << (bits - 1))
+
+
+def accumulate_block(partial, accumulators, products, dwell_slot, bits=PARTIAL_BITS):
+    # Collect the first 15 products of a block, and fold them with the 16th into the accumulators
+    position = dwell_slot % BLOCK_SLOTS
+    if position == BLOCK_SLOTS - 1:
+        total = partial + products
         if dwell_slot < BLOCK_SLOTS:
-            accumulators = partial.copy()
+            accumulators = total
         else:
-            accumulators = saturate(accumulators + partial, 24)
+            accumulators = saturate(accumulators + total, 24)
+    elif position == 0:
+        partial = wrap(products, bits)
+    else:
+        partial = wrap(partial + products, bits)
     return partial, accumulators
 
 

@@ -74,12 +74,12 @@ module correlator (
     logic [1:0]  symbol_odd;
     logic [47:0] sum_even;
     logic [47:0] sum_odd;
-    logic [35:0] partial_even [8];
-    logic [35:0] partial_odd [8];
-    logic [35:0] started_even;
-    logic [35:0] started_odd;
-    logic [35:0] block_even;
-    logic [35:0] block_odd;
+    logic [33:0] partial_even [8];
+    logic [33:0] partial_odd [8];
+    logic [33:0] started_even;
+    logic [33:0] started_odd;
+    logic [33:0] block_even;
+    logic [33:0] block_odd;
     logic [47:0] folded_even;
     logic [47:0] folded_odd;
     logic        context_clock;
@@ -89,19 +89,20 @@ module correlator (
     logic [7:0]  partial_clock;
 
     // Add one product to a partial sum
-    // A block of 16 products lies in -65536 to 65536, so 18 bits never overflow.
-    function automatic logic [17:0] add_product(input logic [17:0] partial, input logic [12:0] term,
+    // A partial sum holds at most 15 products of -4096 to 4096, and the block's last product goes straight into
+    // the fold, so 17 bits never overflow.
+    function automatic logic [16:0] add_product(input logic [16:0] partial, input logic [12:0] term,
                                                 input logic negate);
-        logic [17:0] addend;
-        addend = {{5{term[12]}}, term};
+        logic [16:0] addend;
+        addend = {{4{term[12]}}, term};
         if (negate) begin
             addend = ~addend;
         end
-        add_product = partial + addend + {17'd0, negate};
+        add_product = partial + addend + {16'd0, negate};
     endfunction
 
     // Add a block's sum to an accumulator with 24-bit saturation
-    function automatic logic [23:0] fold(input logic [23:0] base, input logic [17:0] partial, input logic [12:0] term,
+    function automatic logic [23:0] fold(input logic [23:0] base, input logic [16:0] partial, input logic [12:0] term,
                                          input logic negate);
         logic [24:0] addend;
         logic [24:0] total;
@@ -109,7 +110,7 @@ module correlator (
         if (negate) begin
             addend = ~addend;
         end
-        total = {base[23], base} + {{7{partial[17]}}, partial} + addend + {24'd0, negate};
+        total = {base[23], base} + {{8{partial[16]}}, partial} + addend + {24'd0, negate};
         if (total[24] != total[23]) begin
             fold = total[24] ? 24'h800000 : 24'h7fffff;
         end else begin
@@ -119,7 +120,7 @@ module correlator (
 
     // Correlate one lag
     // Each part of the product with the conjugate symbol is ar + ai or ar - ai, negated or not.
-    function automatic logic [35:0] correlate(input logic [35:0] partial, input logic [1:0] symbol,
+    function automatic logic [33:0] correlate(input logic [33:0] partial, input logic [1:0] symbol,
                                               input logic [12:0] sum, input logic [12:0] difference);
         logic        swap;
         logic [12:0] real_term;
@@ -127,10 +128,10 @@ module correlator (
         swap = symbol[1] ^ symbol[0];
         real_term = swap ? difference : sum;
         imaginary_term = swap ? sum : difference;
-        correlate = {add_product(partial[35:18], real_term, symbol[1]), add_product(partial[17:0], imaginary_term, ~symbol[0])};
+        correlate = {add_product(partial[33:17], real_term, symbol[1]), add_product(partial[16:0], imaginary_term, ~symbol[0])};
     endfunction
 
-    function automatic logic [47:0] correlate_fold(input logic [47:0] base, input logic [35:0] partial,
+    function automatic logic [47:0] correlate_fold(input logic [47:0] base, input logic [33:0] partial,
                                                    input logic [1:0] symbol, input logic [12:0] sum,
                                                    input logic [12:0] difference);
         logic        swap;
@@ -139,8 +140,8 @@ module correlator (
         swap = symbol[1] ^ symbol[0];
         real_term = swap ? difference : sum;
         imaginary_term = swap ? sum : difference;
-        correlate_fold = {fold(base[47:24], partial[35:18], real_term, symbol[1]),
-                          fold(base[23:0], partial[17:0], imaginary_term, ~symbol[0])};
+        correlate_fold = {fold(base[47:24], partial[33:17], real_term, symbol[1]),
+                          fold(base[23:0], partial[16:0], imaginary_term, ~symbol[0])};
     endfunction
 
     // Latch the dwell slot
@@ -295,8 +296,8 @@ module correlator (
     always_comb begin
         base_even = token2_first_block ? 48'd0 : captured_even;
         base_odd = token2_first_block ? 48'd0 : captured_odd;
-        started_even = token2_block_first ? 36'd0 : partial_even[token2_pair];
-        started_odd = token2_block_first ? 36'd0 : partial_odd[token2_pair];
+        started_even = token2_block_first ? 34'd0 : partial_even[token2_pair];
+        started_odd = token2_block_first ? 34'd0 : partial_odd[token2_pair];
         pair_window = window[{1'b0, token2_pair, 1'b0} +: 8];
         symbol_even = {pair_window[1], pair_window[5] ^ pair_window[6]};
         symbol_odd = {pair_window[2], pair_window[6] ^ pair_window[7]};
@@ -307,21 +308,22 @@ module correlator (
     end
 
     // Partial sums, one register pair for each lag pair
+    // A block's last slot folds its product into the sums and leaves the partial sums alone.
     for (genvar pair = 0; pair < 8; pair++) begin : g_partial
-        logic [35:0] even;
-        logic [35:0] odd;
+        logic [33:0] even;
+        logic [33:0] odd;
 
         clock_gate u_partial_gate (
             .clock       (clock),
-            .enable      (token2_valid & (token2_pair == pair)),
+            .enable      (token2_valid & ~token2_block_last & (token2_pair == pair)),
             .test_enable (scan_en),
             .gated_clock (partial_clock[pair])
         );
 
         always_ff @(posedge partial_clock[pair] or negedge reset_n) begin
             if (!reset_n) begin
-                even <= 36'd0;
-                odd <= 36'd0;
+                even <= 34'd0;
+                odd <= 34'd0;
             end else begin
                 even <= block_even;
                 odd <= block_odd;
