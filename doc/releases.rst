@@ -382,5 +382,9 @@ Open in release 1.2
 - The close-step case that design review P9 proposes was not added.
 - V8's bench run waits until the bench is unlocked.
 - The kit's extra drc rules were not run on release 1.2's top.
-- The partition's synthesis leaves eight inverters whose outputs drive
-  nothing, which flat timing now reports and accepts.
+- The partition's layout holds two inverters in the channel filter whose
+  outputs drive nothing. Synthesis leaves none: the timing-driven global
+  placement buffers the netlist and gives every load of these two to other
+  inverters. Flat timing finds them in each of the four partitions (eight
+  drivers without wires) and accepts them. The partition's flow removes such
+  cells after global placement from the next layout on.

@@ -18,10 +18,10 @@ grid current, floorplan and delay stage checks, in 2,973 s::
     check_delay_path: PASS
 
 A first attempt on commit 1b4713d stopped in flat timing, which counted
-eight drivers without wires: four inverters of the partition whose outputs
-drive nothing, twice each. No SPEF can annotate a net without a load, so
-commit dbc4a99 counts only drivers that have one, and the missing-SPEF case
-still fails. A second attempt on dbc4a99 was stopped before the sign-off,
+eight drivers without wires: two inverters of the partition whose outputs
+drive nothing, in each of the four partitions. No SPEF can annotate a net
+without a load, so commit dbc4a99 counts only drivers that have one, and the
+missing-SPEF case still fails. A second attempt on dbc4a99 was stopped before the sign-off,
 because the top's pins had moved from release 1.0's (commit 4bb4bd8 places
 them from its pin map).
 

@@ -36,8 +36,9 @@ export MAKE_TRACKS = $(DESIGN_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 
 # Scan: flip-flops swapped after the floorplan, chains stitched after global placement
+# global_place.tcl stitches the chains and then removes the cells that placement's repair left without a load.
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export SCAN_CHAINS = 4
 
 # Power grid
