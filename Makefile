@@ -96,7 +96,8 @@ help:
 	@echo "  delay-path-check-bad           the stage count seen to fail on a partition one stage late"
 	@echo "  worst-paths SIGNOFF_BUILD=DIR  worst setup and hold paths of both levels from the sign-off's timing reports"
 	@echo "  worst-paths-bad SIGNOFF_BUILD=DIR  the path reader seen to fail on a report row it cannot read and a cut path"
-	@echo "  power-breakdown SIGNOFF_BUILD=DIR  power by unit and class, clock gates, ungated flip-flops and SRAM accesses"
+	@echo "  power-breakdown SIGNOFF_BUILD=DIR RUN=NAME  power by unit and class, clock gates, ungated flip-flops and SRAM"
+	@echo "                                 accesses of run NAME's sign-off, written to runs/power-breakdown-NAME.rst"
 	@echo "  power-breakdown-bad SIGNOFF_BUILD=DIR  the breakdown seen to fail on a missing instance and an unread activity line"
 	@echo "  signoff                        every level to GDS, the whole sign-off of each, flat timing and the simulations"
 	@echo "  release                        make signoff with the sign-off's release bars at every level"
@@ -517,11 +518,12 @@ worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_BUILD) --out $(BUILD)/worst-paths.rst
 
 # Power of the sign-off by unit and class, with clock gate duties and SRAM accesses
+# The tables are committed beside the run records, so RUN names the run whose sign-off SIGNOFF_BUILD holds.
 power-breakdown:
-	@mkdir -p $(BUILD)
-	python3 scripts/power_breakdown.py $(SIGNOFF_BUILD) --out $(BUILD)/power-breakdown.rst
+	@test -n "$(RUN)" || { echo "power-breakdown: give RUN, the run whose sign-off $(SIGNOFF_BUILD) holds"; exit 1; }
+	python3 scripts/power_breakdown.py $(SIGNOFF_BUILD) --run $(RUN) --out runs/power-breakdown-$(RUN).rst
 
-# Break copies of the partition's inputs: one flip-flop left out of the power table, one activity line garbled
+# Break copies of the partition's inputs: the flip-flop of most power left out of the power table, one activity line garbled
 POWER_BAD = $(BUILD)/power-breakdown-bad
 POWER_FILES = power/instances.tsv power/clocks.log power/power.tcl activity/activity.tcl layout/final.v report.json
 
@@ -533,13 +535,14 @@ power-breakdown-bad:
 		for file in $(POWER_FILES); do \
 			ln -s $(abspath $(SIGNOFF_BUILD))/carrier_canceller/signoff/$$file $(POWER_BAD)/$$case/carrier_canceller/signoff/$$file; done; done
 	@rm $(POWER_BAD)/total/carrier_canceller/signoff/power/instances.tsv
-	@awk '!dropped && $$2 == "sg13g2_sdfrbpq_1" { dropped = 1; next } { print }' \
-		$(SIGNOFF_BUILD)/carrier_canceller/signoff/power/instances.tsv > $(POWER_BAD)/total/carrier_canceller/signoff/power/instances.tsv
+	@awk -F '\t' 'NR == FNR { if ($$2 == "sg13g2_sdfrbpq_1" && $$6 > most) { most = $$6; name = $$1 }; next } $$1 != name' \
+		$(SIGNOFF_BUILD)/carrier_canceller/signoff/power/instances.tsv $(SIGNOFF_BUILD)/carrier_canceller/signoff/power/instances.tsv \
+		> $(POWER_BAD)/total/carrier_canceller/signoff/power/instances.tsv
 	@rm $(POWER_BAD)/line/carrier_canceller/signoff/activity/activity.tcl
 	@sed '100s/ {/ {{/' $(SIGNOFF_BUILD)/carrier_canceller/signoff/activity/activity.tcl \
 		> $(POWER_BAD)/line/carrier_canceller/signoff/activity/activity.tcl
 	@for case in total line; do \
-		if python3 scripts/power_breakdown.py $(POWER_BAD)/$$case --out $(POWER_BAD)/$$case.rst > $(POWER_BAD)/$$case.log 2>&1; then \
+		if python3 scripts/power_breakdown.py $(POWER_BAD)/$$case --run $$case --out $(POWER_BAD)/$$case.rst > $(POWER_BAD)/$$case.log 2>&1; then \
 			cat $(POWER_BAD)/$$case.log; echo "power-breakdown-bad: the $$case case was read"; exit 1; fi; done
 	@grep -q "power_breakdown: partition: instances add up to" $(POWER_BAD)/total.log \
 		|| { cat $(POWER_BAD)/total.log; echo "power-breakdown-bad: the total case failed for another reason"; exit 1; }

@@ -393,7 +393,7 @@ the work, partition before top.
      - not run
      - not run
      - 
-     - ``power-analysis.rst``
+     - ``power-analysis.rst``, tables in ``power-breakdown-release-3.rst``
    * - pr-buf2
      - partition, release RTL
      - routed; power 26.15 mW with the tree of sg13g2_buf_2 (trials pr-buf24, pr-buf124 and pr-recover beside it)
