@@ -295,41 +295,89 @@ The block's supply pins are its TopMetal2 straps. The static drop limit of
 3% per rail is shared out as 1.0% in the top's grid and 2.0% inside each
 partition, each measured from its level's own supply pins.
 
-Run ``signoff-6`` measured the power on the ``workload`` test (seed 1) in the
+The sign-off measures the power on the ``workload`` test (seed 1) in the
 functional mode at the typical corner (1.20 V, 25 C), with ``core_clk`` at
-8.47 ns and ``ring_clk`` at 40 ns. The activity comes from a simulation
-without cell delays, so glitch power is left out. The top counts each
-partition with the figure of the partition's own run.
+8.47 ns and ``ring_clk`` at 40 ns, on the routed netlist and its extracted
+wires. The activity comes from a simulation without cell delays, so glitch
+power is left out. The top counts each partition with the figure of the
+partition's own run.
+
+The sign-off's figure under-counts the SRAMs. It weighs the energy of each
+SRAM's clock pin as if the enables ``A_MEN``, ``A_WEN`` and ``A_REN`` were
+independent, but the RTL drives ``A_REN`` as ``A_MEN`` and not ``A_WEN``, so
+a read is as likely as ``A_REN`` is high (run ``power-analysis``). Weighed as
+their pins are driven, each reference buffer SRAM draws 0.86 mW more and each
+estimator SRAM 1.02 mW more, which adds 1.71 mW to each partition and
+8.88 mW to the block. Budget the chip's power with the figure as driven.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - release
+     - run
+     - partition, sign-off, mW
+     - partition, SRAMs as driven, mW
+     - top's own logic and SRAMs, sign-off, mW
+     - whole block, sign-off, mW
+     - whole block, SRAMs as driven, mW
+   * - 1.0
+     - ``signoff-6``
+     - 27.90
+     - 29.61
+     - 15.86
+     - 127.46
+     - 136.34
+   * - 1.2
+     - ``signoff-8``
+     - 24.87
+     - 26.59
+     - 14.53
+     - 114.02
+     - 122.90
+
+The figures as driven come from ``make power-breakdown`` on the sign-off of
+each run (the breakdowns of runs ``release-3``, which rebuilt release 1.0's
+layout unchanged, and ``signoff-8``). Release 1.1 changed only the top's
+realign logic and drew 127.47 mW (run ``signoff-7``). At 1.20 V, release
+1.2 draws 95.0 mA on average by the sign-off's figure and 102.4 mA as
+driven.
+
+Release 1.2's power splits into the sign-off's classes as follows (run
+``signoff-8``). The clock column holds the clock gates as well as the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - level
      - total, mW
-     - clock tree, mW
+     - clock tree and gates, mW
      - flip-flops, mW
      - other logic, mW
      - macros, mW
      - leakage, mW
-   * - ``carrier_canceller``
-     - 27.90
-     - 5.09
-     - 12.39
-     - 9.76
+   * - 1.2
+     - ``carrier_canceller``
+     - 24.87
+     - 3.18
+     - 11.62
+     - 9.41
      - 0.66 (two SRAMs)
      - 0.009
-   * - ``echo_canceller``, whole block
-     - 127.46
-     - 2.48
-     - 4.13
-     - 1.16
-     - 119.69 (four partitions at 27.90, and the remaining 8.09 in the
-       two estimator SRAMs)
+   * - 1.2
+     - ``echo_canceller``, whole block
+     - 114.02
+     - 1.92
+     - 3.20
+     - 1.32
+     - 107.58 (four partitions at 24.87, and the remaining 8.09 in the two
+       estimator SRAMs)
      - 0.004, without the partitions'
 
-At 1.20 V the block draws 106 mA on average. The sign-off computes the static
-drop from ideal supplies at each level's pins: the partition's 16 VDD and 17
-VSS pin shapes on TopMetal1, and the top's 56 of each on TopMetal2.
+The sign-off computes the static drop from ideal supplies at each level's
+pins: the partition's 16 VDD and 17 VSS pin shapes on TopMetal1, and the
+top's 56 of each on TopMetal2. Release 1.2's worst drops are these (run
+``signoff-8``).
 
 .. list-table::
    :header-rows: 1
@@ -342,25 +390,25 @@ VSS pin shapes on TopMetal1, and the top's 56 of each on TopMetal2.
    * - ``carrier_canceller``
      - VDD
      - 2.0%
-     - 0.085% (1.02 mV)
-     - ``_30373_`` (1169.56, 441.86)
+     - 0.092% (1.11 mV)
+     - ``_31490_`` (1171.58, 1016.65)
    * - ``carrier_canceller``
      - VSS
      - 2.0%
-     - 0.068% (0.821 mV)
-     - ``clkbuf_leaf_3__00174_`` (153.08, 1012.74)
+     - 0.047% (0.562 mV)
+     - ``u_channel_filter.sum_in_phase[7]$_DFF_PP0_`` (1176.90, 990.66)
    * - ``echo_canceller``
      - VDD
      - 1.0%
-     - 0.062% (0.744 mV)
-     - ``clkbuf_7_0__f_core_clk`` (1274.64, 1382.97)
+     - 0.051% (0.608 mV)
+     - ``partition0_clock_feed3294`` (1225.68, 1588.11)
    * - ``echo_canceller``
      - VSS
      - 1.0%
-     - 0.105% (1.26 mV)
-     - ``clkbuf_7_0__f_core_clk`` (1274.64, 1380.09)
+     - 0.046% (0.555 mV)
+     - ``partition0_clock_feed3294`` (1225.68, 1590.99)
 
-The two levels' worst drops add up to 0.147% on VDD and 0.173% on VSS, far
+The two levels' worst drops add up to 0.143% on VDD and 0.093% on VSS, far
 inside the 3%. The dynamic drop was not computed.
 
 Flat timing

@@ -35,7 +35,7 @@ release 1.0's runs of the same layout.
 | top static IR drop | 1.0% | 0.105% | 0.051% |
 | top grid current | the technology's DC limits | worst 0.126 of the limit on Metal1 (signoff-7, own check, afb6fd9) | worst 0.115 of the limit on Metal1, no segment over (own check) |
 | flat timing across both levels, each corner on its own extraction | same targets | setup +0.427 ns (slow), hold +0.099 ns (fast) | setup +0.358 ns (slow), hold +0.091 ns (fast), below release 1.1 (open) |
-| whole-block power, `workload` case | from release 1.2, at most 108.3 mW (15% below release 1.0's 127.46 mW) | 127.47 mW (signoff-7, afb6fd9) | 114.02 mW, 10.5% below release 1.0; goal missed by 5.72 mW (open) |
+| whole-block power, `workload` case | from release 1.2, at most 108.3 mW (15% below release 1.0's 127.46 mW) | 127.47 mW (signoff-7, afb6fd9) | 114.02 mW, 10.5% below release 1.0; goal missed by 5.72 mW (open); 122.90 mW with the SRAMs weighed as their pins are driven, the figure for a power budget (integration notes, Power) |
 | loop delay covered, outside the block | 135 us | `loop_limit` case passes at 135 us with D = 1016; 135.10 us with the peak on tap 4, 135.51 us on the last tap (loop-limit, 8a3702e) | `loop_limit` passes, as in release 1.1 |
 | settled echo suppression (specification, pilot dominating) | at least 14 dB | 17.62 dB at 135 us, RTL equal to the model | 17.62 dB |
 | framer output registers against the mean clock arrival | within 300 ps | -0.052 to +0.004 ns (slow), -0.011 to +0.011 ns (fast) on release 1.0's top (release-2, d94bdb8) | clocks check passed (port skew 0.254 ns against 0.3 ns) |
