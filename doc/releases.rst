@@ -311,6 +311,17 @@ record, and run release-4 is ``make release`` on a fresh clone of it
 release bars in 3,415 s, with the project's own checks passing, and both
 levels' netlists and DEFs equal signoff-8's.
 
+Release 1.2 met every target of the requirements and missed its power goal,
+108.3 mW for the block and 23.6 mW for the partition, which the
+specification's power plan set for it. The goal's bound was removed from
+both levels' sign-off configurations (commit 1b4713d) before runs signoff-8
+and release-4. They record only the distance to the goal
+(``power_over_goal_mw``, +5.72 mW at the top and +1.27 mW at the
+partition), so their SIGNOFF PASS does not cover the power goal. The
+sign-off's figure also under-counts the SRAMs, and the block draws
+122.90 mW with the SRAMs weighed as their pins are driven (integration
+notes, Power).
+
 .. list-table::
    :header-rows: 1
 
@@ -319,10 +330,13 @@ levels' netlists and DEFs equal signoff-8's.
      - release 1.2 (signoff-8)
    * - whole-block power, ``workload``, typical corner
      - 127.47 mW
-     - 114.02 mW (goal 108.3 mW)
+     - 114.02 mW (goal 108.3 mW, missed)
+   * - whole-block power with the SRAMs weighed as driven
+     - not derived (136.34 mW for release 1.0)
+     - 122.90 mW
    * - partition power
      - 27.90 mW
-     - 24.87 mW (goal 23.6 mW)
+     - 24.87 mW (goal 23.6 mW, missed)
    * - partition setup, hold
      - +1.193, +0.075 ns
      - +1.078, +0.084 ns
@@ -369,8 +383,9 @@ Open in release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
 - The power goal of 108.3 mW is missed by 5.72 mW after three measures
-  (specification, Power, result; run ``power-recovery``). Shifting the
-  reference window through the lanes is the largest measure left.
+  (specification, Power, result; run ``power-recovery``), and its bound was
+  removed from the sign-off configurations for the release run. Shifting
+  the reference window through the lanes is the largest measure left.
 - The top's setup slack, +0.309 ns, and the flat setup slack, +0.358 ns, lie
   below release 1.1's. Its worst paths are the core reset's recovery paths
   to the framer's registers, through a chain of the repair's buffers, which

@@ -52,6 +52,13 @@ release 1.0's runs of the same layout.
 | bench coverage, lines and branches | 90% | top 99.686% and 99.569%; partition 100% and 100% (release-2, d94bdb8) | top 99.694% and 99.576%; partition 100% and 100% |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 and 19; partition 28 and 18 (release-2, d94bdb8); survivors explained in the verification notes | top 29 and 19, partition 29 and 18; the top's new survivor is open |
 
+Release 1.2 met every target of the requirements and missed its power goal,
+108.3 mW for the block and 23.6 mW for the partition, which the
+specification's power plan set for it. The goal's bound was removed from both
+levels' sign-off configurations before the release run, which records only
+the distance to it (`power_over_goal_mw`), so the release's SIGNOFF PASS does
+not cover the power goal.
+
 The runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Releases
