@@ -464,3 +464,13 @@ the work, partition before top.
      - 0
      - 
      - ``release-4.rst``
+   * - unloaded-cells
+     - partition, release 1.2's synthesis, unused logic removed after global placement
+     - routed; the sign-off's slack and electrical checks alone
+     - +1.272
+     - 0
+     - +0.114 (fast)
+     - 0
+     - not run
+     - 
+     - ``unloaded-cells.rst``
