@@ -130,10 +130,7 @@ from = ["u_register_bridge.core_read_data"]
 to = ["u_register_bridge.read_data"]
 reason = "read data holds from before the acknowledge toggle until the next request, and the ring side captures it after the synchronized acknowledge changes"
 
-
-# Release 1.2's power goal, 108.3 mW on the workload
-# The goal was missed after three measures (the specification's power section), so the distance to it is recorded
-# without a bound, and the miss is listed in the README.
+# Power goal: 15% below release 1.0's 127.46 mW on the workload
 [[goal]]
-figure = "power_over_goal_mw"
-value = "power_mw - 108.3"
+figure = "power_mw"
+max = 108.3
