@@ -271,3 +271,9 @@ echo_canceller-flat-timing-bad: $(ECHO_CANCELLER_BUILD)/final.gds
 	@grep -q "^flat_timing.tcl: FAIL: .*missing.spef" $(ECHO_CANCELLER_BUILD)/flat/bad.log || \
 	    { tail -n 5 $(ECHO_CANCELLER_BUILD)/flat/bad.log; echo "echo_canceller-flat-timing-bad: failed for another reason"; exit 1; }
 	@echo "echo_canceller-flat-timing-bad: the flat timing rejects a missing SPEF"
+
+# Cell density beside the estimator SRAMs on the placed top, within 100 and 400 um of them
+.PHONY: echo_canceller-band-density
+echo_canceller-band-density: echo_canceller-place
+	@$(foreach margin,100 400,DENSITY_ODB=$(ECHO_CANCELLER_RESULTS)/3_place.odb DENSITY_MARGIN=$(margin) \
+	    $(LAYPNR) -threads 1 -no_init -exit scripts/band_density.tcl | grep "^band_density.tcl" &&) true
