@@ -1329,9 +1329,17 @@ Power
 Power is the sign-off's figure: the routed netlist with its extracted wires
 at the typical corner, on the activity of the ``workload`` case at the
 8.47 ns period, with the partition counted once per instance. Release 1.0
-drew 127.46 mW. Release 1.2 must draw at most 108.3 mW, 15% less, on the
-same case, corner, mode and activity conditions, with every other target
-held.
+drew 127.46 mW. The goal is at most 108.3 mW, 15% less, on the same case,
+corner, mode and activity conditions, with every other target held.
+Release 1.2 made a first plan of measures and missed the goal. Release 1.3
+cuts the estimator SRAMs' traffic (Estimator SRAM traffic below).
+
+The sign-off weighs an SRAM's clock energy with its three enables taken as
+independent, while the RTL drives the read enable as the memory enable and
+not the write enable. Its SRAM figures are therefore lower than the power
+with the SRAMs weighed as their pins are driven, which the power breakdown
+(``make power-breakdown``) also gives. A chip's power budget should take the
+second figure.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1354,13 +1362,12 @@ The figures that set the plan are these.
        multiply-accumulates that work in every cycle.
    * - top's own logic
      - 15.86, of which 8.09 in the estimator's two SRAMs
-     - Each estimator SRAM makes exactly the accesses that the search
-       needs, one read and one write per lag pair and dwell slot, so the
-       SRAM power is bound by the function.
+     - Each estimator SRAM made one read and one write per lag pair and
+       dwell slot, the accesses that a sum kept in the SRAMs alone needs.
 
-The partitions thus hold 111.6 mW of the total, and a 15% saving must come
-mostly from them. The SRAMs of the top cannot give it, because the
-requirements keep the accumulators in the two ``sram_256x48``.
+The partitions thus hold 111.6 mW of the total. The requirements keep the
+accumulators in the two ``sram_256x48``, but not how often a word is read
+and written, which release 1.2's plan took as fixed.
 
 Measures
 ~~~~~~~~
@@ -1424,16 +1431,8 @@ later release. Larger clusters under a gate break the library's fan-out
 limit of 8. Gates at the decimator stages and the carrier sample enables
 are already in place, and every gate already stops its own subtree.
 
-Goals
-~~~~~
-
-The partition's configuration holds ``power_mw`` to 23.6 mW (15.4% below
-27.90) and the top's to 108.3 mW. The partition's goal leaves the top's own
-logic 13.9 mW, about 2.3 mW below release 1.1's 16.25 mW in run
-``top-power-1.1``.
-
-Result
-~~~~~~
+Result of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
 
 The measures were made as planned, except the one gate for the lanes'
 gates, which placed 0.29 ns slower on the lanes' final adders and was not
@@ -1449,3 +1448,51 @@ stage's rate, and the mixer, the channel filter and the lanes compute in the
 cycles that the schedule gives them. Shifting the reference window through
 the lanes, about 0.6 mW a partition by estimate, is the largest measure left,
 and the partition has about 5,400 um2 of its utilization tolerance left for it.
+
+Estimator SRAM traffic
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's estimator read and wrote each lag's accumulator in every dwell
+slot. The block partial sums of the Search section keep the accumulators in
+the SRAMs and reach them once in 16 slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - accesses of each estimator SRAM
+     - release 1.2
+     - release 1.3
+   * - reads per lag pair
+     - one a dwell slot, none in the first slot of a group
+     - one a block of 16 dwell slots, none in the first block
+   * - writes per lag pair
+     - one a dwell slot, none in the last slot of a group
+     - one a block, none in the last block
+   * - per group of N dwell slots
+     - 8 (N - 1) reads and 8 (N - 1) writes
+     - 8 (N / 16 - 1) reads and as many writes
+   * - on the ``workload`` case (``dwell_length`` 127, N = 2,048)
+     - about 12,340 reads and 12,340 writes
+     - about 790 reads and 790 writes
+
+The estimator SRAMs drew 8.09 mW of the top's 15.86 mW in release 1.0, in
+proportion to their accesses, so the estimate is about 7.6 mW saved as
+recorded, less the cost of the partial sums. The cost is 544 flip-flops
+(16 lags, 17 + 17 bits each), eight clock gates, one for each lag pair, that
+open once a dwell slot, and the adders of the partial sums. Synthesis of the
+top at 4 threads counted 12,129 cells and 3,267 registers against 10,421 and
+2,683 for release 1.2, and 40,000 um2 more cell area. The placer keeps the
+new registers near the SRAMs. Within 400 um of them the placement density
+rises from 43.7% to 51.5%, and within 100 um from 42.1% to 45.8%
+(``make echo_canceller-band-density`` on the placed tops of run
+``release-4`` and run ``estimator-blocks``), both below the density of the
+partitions' cores.
+
+Goals
+~~~~~
+
+The top's configuration holds ``power_mw`` to 108.3 mW. The partition's
+holds it to 25.3 mW, which leaves the top's own logic 7.1 mW of the block's
+goal. Release 1.2 had held the partition to 23.6 mW, and its release run
+recorded only the distance to the goals, without a bound, after they were
+missed.
