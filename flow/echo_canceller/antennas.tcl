@@ -15,7 +15,12 @@ proc add_diode {block master net x y group} {
     set diode [odb::dbInst_create $block $master $name]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+
+    # Lift a kept net's flag for the connection alone, as on the core reset tree's leaves
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     if {$group ne "NULL"} {
         $group addInst $diode
     }

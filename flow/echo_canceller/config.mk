@@ -56,8 +56,11 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
-# Scan: flip-flops swapped and chains stitched after global placement, the ring domain at the end of chain 3
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan.tcl
+# Scan and core reset tree
+# After global placement, scan.tcl swaps the flip-flops and stitches the chains, the ring domain at the end of
+# chain 3. reset_tree.tcl then builds the core reset root's buffer tree on the placed loads, ahead of the
+# placement's repair, and keeps it through every later repair.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export SCAN_CHAINS = 4
 
 # Last register of chain 3, which the sign-off's crossing entry for scan_out[3] names
