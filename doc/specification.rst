@@ -100,6 +100,15 @@ A partition does nothing until the first ``slot_start`` after its reset ends.
 Its reset root releases before the first ``slot_start`` of the top can reach
 it, so all four partitions start on top slot 0.
 
+The core reset root reaches its loads, every core register of the top and
+the four partitions' ``core_rst_n`` pins, through a buffer tree that the
+layout builds from the placement. Each buffer drives at most eight loads,
+every load sits the same number of buffers from the root, and no repair
+changes the tree. The release reaches every load in the cycle in which the
+root releases, which is checked as recovery at the slow corner and removal
+at the fast corner in ``func``. In ``shift`` the root follows the pin, and
+the pin reaches every load within one tester period.
+
 Modes
 ~~~~~
 
