@@ -474,3 +474,13 @@ the work, partition before top.
      - not run
      - 
      - ``unloaded-cells.rst``
+   * - top-reset-1.3
+     - top, commit c07876d, placed and kept core reset tree
+     - routed and extracted, with the repair on the routed wires; sign-off slack, clocks and electrical; flat timing
+     - +0.371 (sign-off +0.205, flat +0.372)
+     - 0
+     - +0.145 (sign-off +0.135)
+     - 0
+     - not run
+     - 
+     - ``top-reset-1.3.rst``
