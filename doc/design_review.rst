@@ -668,3 +668,94 @@ includes it. P6 is taken into the specification's Window power text. P7 and
 P8 are left to the sign-off's crossings check and to the flat timing and
 port skew of the release run. The close-step case that P9 proposes was not
 added and is listed open.
+
+Estimator block partial sums
+----------------------------
+
+The block partial sums of release 1.3 (specification, Search and Power) were
+reviewed against the requirements and the specification alone, working each
+case below through the RTL cycle by cycle. Besides the cases worked by hand,
+the new estimator was compared with release 1.2's, sum for sum at the peak
+tracker's input and output for output, in simulations kept outside the
+repository: 11 seeds of 4 to 6 million cycles with random searches, group
+changes, ring writes, disables, misaligned slots and core resets at random
+moments (9 to 29 aborts in a block's last slot and 23 to 57 resets with work
+in flight in each), and searches with ``dwell_length`` 0, 1, 2, 128, 200 and
+255. No output differed below the 24-bit limit, and in the saturating
+searches the sums followed the block rule exactly. A second comparison
+recomputed the block rule from the design's own products. Both comparisons
+were seen to fail on a planted faulty copy. The fold's functions were
+checked against sat24(A + P + c) on 3 million random and corner operands.
+Scan shift and the four-state run on a netlist, equivalence, coverage and
+mutants were not run in this review. B1 to B8 are its findings. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - B1
+     - Synthesis of the top puts a new path from ``token2_pair`` through the
+       partial-sum select, the symbol select and the adder to
+       ``g_partial[0].even`` at -0.897 ns with ideal clocks, the second
+       worst of the top, and the change gave no layout timing.
+     - moderate
+     - None made in the RTL. On the routed top of run ``estimator-blocks``
+       with ``scan_en`` held at 0, the partial sums' worst setup path has
+       +1.03 ns and the fold into ``sum_even`` +0.72 ns at the slow corner,
+       and neither is the top's worst path in the sign-off.
+     - the sign-off's slack check; run ``estimator-blocks``
+   * - B2
+     - No bench case used ``dwell_length`` 0, where the first block is also
+       the last and the SRAMs are never accessed, or 128 and above, the only
+       range where the block rule differs from saturation in every slot.
+     - moderate
+     - Cases added through the case generator.
+     - ``block_sums`` (``dwell_length`` 0, group changes, mid-dwell writes,
+       a disable and a realign in mid-block), ``block_saturation``
+       (N = 4,096, accepted only with sat24 once a block)
+   * - B3
+     - The model test of the partial sum's width compared constants and
+       summed in Python's unbounded integers, so it could not fail.
+     - moderate
+     - The model wraps its partial sums to the register width, and the test
+       is seen to fail with one bit fewer.
+     - ``test_partial_sum_at_its_largest_fits_its_width``
+   * - B4
+     - The specification named the lags of its saturation example the wrong
+       way round against the model test.
+     - minor
+     - Corrected.
+     - text only
+   * - B5
+     - The example's products cannot come from a received signal, because
+       the pilot's I bit never holds for more than 11 symbols.
+     - minor
+     - The specification says that the products are chosen for the rule, and
+       that products of 4,094 and 4,095 can occur. ``block_saturation``
+       reaches the limit from a received signal.
+     - ``block_saturation``
+   * - B6
+     - The Power and Sizes sections still said that the SRAM power was bound
+       by the function and gave release 1.2's top size.
+     - minor
+     - Both sections rewritten with the new accesses, cost and size.
+     - text only
+   * - B7
+     - The commit's cell counts did not reproduce at another thread count
+       (12,235 and 10,483 cells at 2 threads against 12,129 and 10,421).
+     - minor
+     - Figures now name the thread count of their synthesis.
+     - text only
+   * - B8
+     - The partial-sum registers also loaded in a block's last slot, whose
+       16-product sum nothing uses.
+     - minor
+     - Their gates stay closed in a block's last slot, so they load 15 times
+       a block and hold at most 15 products in 17 + 17 bits.
+     - every bench run; ``block_sums``
