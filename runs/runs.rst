@@ -484,3 +484,13 @@ the work, partition before top.
      - not run
      - 
      - ``top-reset-1.3.rst``
+   * - estimator-blocks
+     - top, commits 5c4383f and 0eed359, release 1.2's partition views
+     - routed and extracted; the sign-off's power check alone
+     - +0.001 (flow log, scan_en timed); +0.72 with scan_en held
+     - 0
+     - +0.150 (fast, flow log)
+     - 0
+     - not run
+     - 
+     - ``estimator-blocks.rst``
