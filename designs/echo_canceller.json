@@ -74,17 +74,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=delay_step +seed=2",
+      "+test=delay_step +seed=2 +also=close_steps",
       "+test=estimator +seed=3 +also=loop_limit",
       "+test=weak_peak +seed=4 +also=full_scale_tone",
       "+test=converter_errors +seed=5 +also=realign_pause",
       "+test=clamp_direct +seed=6 +also=adjacent_carrier",
       "+test=resets +seed=7",
       "+test=ring +seed=8 +also=realign_resets",
-      "+test=reset_crossing +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_crossing +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +also=block_saturation",
       "+test=framer_pacing +seed=10 +also=realign_cycles",
       "+test=estimator_move +seed=11 +also=delay_walk",
-      "+test=controls +seed=12"
+      "+test=controls +seed=12 +also=block_sums"
     ],
     "defines": {}
   },

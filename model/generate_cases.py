@@ -1,5 +1,6 @@
 # Test case generator
 
+import functools
 import math
 import os
 import sys
@@ -10,8 +11,11 @@ from pathlib import Path
 import numpy as np
 
 from model.partition import (
-    CHANNEL_FILTER, DELAY_MAX, TAPS, ChannelFilter, Decimator, Partition, SLOT_SAMPLES, mix, pilot_value, saturate)
-from model.top import PARTITIONS, SLOT_CYCLES, EchoCanceller, pilot_symbol
+    CHANNEL_FILTER, DELAY_MAX, HALF_BAND_STAGES, TAPS, ChannelFilter, Decimator, Partition, SLOT_SAMPLES, mix,
+    pilot_value, saturate)
+from model.top import (
+    BLOCK_SLOTS, FILL_SLOTS, LAGS_PER_GROUP, PARTITIONS, PILOT, PILOT_PERIOD, SLOT_CYCLES, EchoCanceller, correlate,
+    find_peak, magnitude, pilot_symbol)
 
 SAMPLE_RATE = 59e6
 CARRIERS_MHZ = (-22.5, -7.5, 7.5, 22.5)
@@ -117,6 +121,9 @@ class Scenario:
     tone: tuple = None
     pauses: tuple = ()
     traffic_slots: int = None
+    correlated: tuple = None
+    checks: tuple = ()
+    commands: tuple = ()
 
 
 # Register helpers
@@ -212,6 +219,67 @@ def interpolation_kernel(offsets):
 def quantize(values):
     parts = np.stack([values.real, values.imag])
     return np.clip(np.round(parts), -32768, 32767).astype(np.int64)
+
+
+# Streams that correlate with the pilot
+
+@functools.lru_cache(maxsize=None)
+def chain_response():
+    """Offsets 8n - u and weights of wideband sample u in d[n], for the decimator and channel filter without rounding."""
+    count = 8 * 128
+    first = 8 * 64
+    offsets = []
+    weights = []
+    for phase in range(SLOT_SAMPLES):
+        samples = np.zeros(count)
+        samples[first + phase] = 1.0
+        for response, shift in HALF_BAND_STAGES:
+            extended = np.concatenate([np.zeros(len(response) - 1), samples])
+            samples = np.convolve(extended, np.array(response) / 2**shift, "valid")[1::2]
+        response, shift = CHANNEL_FILTER
+        extended = np.concatenate([np.zeros(len(response) - 1), samples])
+        samples = np.convolve(extended, np.array(response) / 2**shift, "valid")
+        for sample in np.nonzero(samples)[0]:
+            offsets.append(SLOT_SAMPLES * int(sample) - first - phase)
+            weights.append(samples[sample])
+    return np.array(offsets), np.array(weights)
+
+
+def pilot_weights(slots, terms, flips):
+    """Weight of the pilot in each carrier sample n, which the estimator takes as r_t in top slot t = n + 2."""
+    top_slots = np.arange(slots) + 2
+    weights = np.zeros(slots, dtype=complex)
+    for lag, weight, first_slot, last_slot in terms:
+        symbols = PILOT[(top_slots - lag) % PILOT_PERIOD]
+        inside = (top_slots >= first_slot) & (top_slots < last_slot)
+        weights += np.where(inside, weight, 0.0) * ((1 - 2 * ((symbols >> 1) & 1)) + 1j * (1 - 2 * (symbols & 1)))
+
+    # Turn the sign over in the later slots of each block of 16 in a range
+    for first_slot, last_slot, position in flips:
+        flipped = (top_slots >= first_slot) & (top_slots < last_slot) & (top_slots % BLOCK_SLOTS >= position)
+        weights = np.where(flipped, -weights, weights)
+    return weights
+
+
+def correlated_signal(count, increment, weights):
+    """Full-scale wideband samples whose signs raise the weighted sum of d[n] most, through the mixer at increment."""
+    offsets, response = chain_response()
+    gradient = np.zeros(count, dtype=complex)
+    samples = np.arange(len(weights))
+    for offset, value in zip(offsets, response):
+        wideband = SLOT_SAMPLES * samples - offset
+        inside = (wideband >= 0) & (wideband < count)
+        np.add.at(gradient, wideband[inside], weights[inside] * value)
+    gradient *= carrier_phase(increment, np.arange(count, dtype=np.int64))
+    return FULL_SCALE * (np.sign(gradient.real) + 1j * np.sign(gradient.imag))
+
+
+def setup_increment(scenario, carrier):
+    partition = Partition()
+    for block, address, data in scenario.setup:
+        if block == carrier + 1 and address <= 3:
+            partition.write(address, data)
+    return partition.increment
 
 
 class EchoPath:
@@ -320,6 +388,10 @@ def run_scenario(scenario):
     if scenario.tone is not None:
         frequency, amplitude = scenario.tone
         noise = noise + amplitude * np.exp(2j * np.pi * frequency * 1e6 / SAMPLE_RATE * np.arange(count))
+    if scenario.correlated is not None:
+        carrier, terms, flips = scenario.correlated
+        weights = pilot_weights(scenario.slots, terms, flips)
+        noise = noise + correlated_signal(count, setup_increment(scenario, carrier), weights)
     fault_generator = np.random.default_rng(scenario.seed + 1000)
     echo_path = None if scenario.echo_gain_db is None else EchoPath(scenario.echo_gain_db, scenario.loop_delay,
                                                                      scenario.delay_ramps)
@@ -538,6 +610,67 @@ def loop_figures(scenario, top, clean, samples):
         f"Settled echo suppression {settled_suppression(top, clean, samples):.2f} dB over samples "
         f"{samples - SUPPRESSION_SAMPLES} to {samples - 1} (echo.hex over |y - clean|^2 of the four carriers).",
     ]
+
+
+def search_sums(received, start, base_lag, groups, dwell_length):
+    """Sums of a search from top slot start, in blocks of 16 slots and with sat24 in every slot."""
+    dwell = BLOCK_SLOTS * (dwell_length + 1)
+    lags = LAGS_PER_GROUP * groups
+    in_blocks = np.zeros((2, lags), dtype=np.int64)
+    every_slot = np.zeros((2, lags), dtype=np.int64)
+    largest, smallest, limit_slot = 0, 0, None
+    for group in range(groups):
+        first = LAGS_PER_GROUP * group
+        lag = base_lag + first + np.arange(LAGS_PER_GROUP)
+        partial = np.zeros((2, LAGS_PER_GROUP), dtype=np.int64)
+        for dwell_slot in range(dwell):
+            slot = start + group * (FILL_SLOTS + dwell) + FILL_SLOTS + dwell_slot
+            sample = received[slot - 2] if slot >= 2 else (0, 0)
+            products = correlate(np.array(sample, dtype=np.int64)[:, None], PILOT[(slot - lag) % PILOT_PERIOD])
+            partial = products if dwell_slot % BLOCK_SLOTS == 0 else partial + products
+            if dwell_slot % BLOCK_SLOTS == BLOCK_SLOTS - 1:
+                largest, smallest = max(largest, int(partial.max())), min(smallest, int(partial.min()))
+                block = in_blocks[:, first:first + LAGS_PER_GROUP]
+                in_blocks[:, first:first + LAGS_PER_GROUP] = partial if dwell_slot < BLOCK_SLOTS else saturate(
+                    block + partial, 24)
+            running = every_slot[:, first:first + LAGS_PER_GROUP]
+            running = products if dwell_slot == 0 else saturate(running + products, 24)
+            every_slot[:, first:first + LAGS_PER_GROUP] = running
+            if limit_slot is None and np.any(np.abs(running + 0.5) >= 2**23 - 0.5):
+                limit_slot = slot
+    return in_blocks, every_slot, largest, smallest, limit_slot
+
+
+def search_figures(scenario, top):
+    """Each listed search again from the received samples, against the model's result and saturation in every slot."""
+    notes = []
+    received = top.partitions[scenario.correlated[0]].received
+    for start, base_lag, groups, dwell_length, threshold, expect in scenario.checks:
+        in_blocks, every_slot, largest, smallest, limit_slot = search_sums(received, start, base_lag, groups,
+                                                                           dwell_length)
+        decision = start + groups * (FILL_SLOTS + BLOCK_SLOTS * (dwell_length + 1)) + 1
+        model = [(measured, accepted) for slot, measured, accepted in top.estimator.results if slot == decision]
+        blocks = find_peak(in_blocks, base_lag, groups, threshold)
+        slots = find_peak(every_slot, base_lag, groups, threshold)
+        if model != [blocks]:
+            raise RuntimeError(f"search from slot {start}: the model decided {model}, the sums give {blocks}")
+        if (blocks != slots) != (expect == "differs"):
+            raise RuntimeError(f"search from slot {start}: saturation in every slot gives {slots}, in blocks "
+                               f"{blocks}, where the case needs the two to {expect}")
+        magnitudes = magnitude(in_blocks)
+        notes.append(f"Search from top slot {start} (base lag {base_lag}, G = {groups}, N = "
+                     f"{BLOCK_SLOTS * (dwell_length + 1)}), decided in slot {decision}: M = {blocks[0]}, "
+                     f"{'accepted' if blocks[1] else 'not accepted'} at threshold {threshold} (peak "
+                     f"{64 * groups * int(magnitudes.max()) / int(magnitudes.sum()):.4f} quarters of the mean). "
+                     f"Block sums from {smallest} to {largest}.")
+        if limit_slot is not None or blocks != slots:
+            limit = "never reached" if limit_slot is None else f"first reached in top slot {limit_slot}"
+            notes.append(f"  With sat24 in every slot: M = {slots[0]}, {'accepted' if slots[1] else 'not accepted'}; "
+                         f"the 24-bit limit {limit}; peak lag sums {int(in_blocks[0, magnitudes.argmax()])} in "
+                         f"blocks, {int(every_slot[0, magnitudes.argmax()])} in every slot.")
+    return notes
+
+
 def tone_figures(scenario, top, samples):
     frequency, amplitude = scenario.tone
     wideband = np.arange(scenario.slots * SLOT_SAMPLES)
@@ -585,6 +718,12 @@ def figures(scenario, top, clean, samples):
         notes.append(f"Tracked delay T = {top.estimator.tracked} ({top.estimator.tracked / 16:.2f} samples).")
     if scenario.name == "loop_limit":
         notes += loop_figures(scenario, top, clean, samples)
+    if scenario.checks:
+        notes += search_figures(scenario, top)
+    sent = [slot for slot, value in top.command_log]
+    missing = [slot for slot in scenario.commands if slot not in sent]
+    if missing:
+        raise RuntimeError(f"case {scenario.name}: no delay command in top slots {missing}")
     if scenario.name in ("delay_step", "step_recovery_bad"):
         step_notes, recovery = step_figures(scenario, top, clean, samples)
         notes += step_notes
@@ -723,6 +862,106 @@ def loop_scenario(loop_delay, base_lag):
         events=[(2300, 0, 0x01, 0x00)], echo_powers=True,
         reads=register_reads(0, [0x01, 0x03, 0x04, 0x07, 0x10] + TOP_DELAY + TOP_TRACKER)
         + all_partitions(PARTITION_DELAY))
+
+
+def baseband_writes(carrier):
+    """Increment writes with the given partition's mixer at zero frequency."""
+    return [(block, address, 0 if block == carrier + 1 else data) for block, address, data in increment_writes()]
+
+
+def saturation_scenario(neighbour_weight=0.072):
+    dwell_length, base_lag, lag = 255, 92, 100
+    dwell = BLOCK_SLOTS * (dwell_length + 1)
+    decision = FILL_SLOTS + dwell + 1
+    flip_from = FILL_SLOTS + BLOCK_SLOTS * 220
+    return Scenario(
+        "block_saturation",
+        ["One search of G = 1 and N = 4,096 (dwell_length 255) on carrier 1 from base lag 92, threshold 22, in",
+         "tracking mode. Partition 1's mixer runs at zero frequency, and the converter stream is at full scale",
+         "in every sample, with each sign chosen so that d[n] correlates with the pilot at lag 100 as far as the",
+         "filters allow, and 0.072 as much at lag 101. The sum of lag 100 reaches the 24-bit limit in dwell block",
+         "218. From block 220 on, the stream's sign turns over in slots 9 to 15 of every block, so that a sum at",
+         "the limit falls by the last seven products and rises again in the next block. Saturated once a block,",
+         "the sum of lag 100 ends at 2^23 - 1 and the search is accepted; saturated in every slot, it would end",
+         "lower and the peak would fall short of the threshold. The estimator is switched off in slot "
+         f"{decision + 7}."],
+        decision + 16 + TAIL_SAMPLES, 17, lead_in=3, wanted_dbfs=(-200.0,) * 4, echo_gain_db=None,
+        noise_dbfs=-200.0,
+        setup=baseband_writes(1) + [(0, 0x02, 1), (0, 0x03, base_lag), (0, 0x04, 0), (0, 0x05, 0),
+                                    (0, 0x06, dwell_length), (0, 0x07, 22)],
+        events=[(decision + 7, 0, 0x01, 0x00)],
+        correlated=(1, ((lag, 1.0, FILL_SLOTS, FILL_SLOTS + dwell), (lag + 1, neighbour_weight, FILL_SLOTS,
+                                                                      FILL_SLOTS + dwell)),
+                    ((flip_from, FILL_SLOTS + dwell, 9),)),
+        checks=((0, base_lag, 1, dwell_length, 22, "differs"),),
+        reads=register_reads(0, [0x01, 0x10] + TOP_DELAY + TOP_TRACKER))
+
+
+def block_scenario():
+    return Scenario(
+        "block_sums",
+        ["Tracking mode on carrier 1, whose mixer runs at zero frequency, with a full-scale converter stream whose",
+         "signs make d[n] correlate with the pilot at chosen lags, threshold 8, hysteresis 0, track_shift 0 and",
+         "move_limit 255.",
+         "Searches from base lag 80 with G = 2 and N = 32 find the peak on lag 95, the last of group 0, with lag",
+         "96 of group 1 beside it. Base lag 88, G = 1 and N = 16 (dwell_length 0, which uses no SRAM) are",
+         "written in the dwell of the third search, in slots 5, 8 and 11 of its first block, and the fourth search",
+         "uses them, with the peak moved to lag 97. The estimator is switched off in slot 340, slot 4 of a block,",
+         "and on again in slot 343, and the search that starts in slot 344 is complete. dwell_length 1, G = 2 and",
+         "base lag 504 are written in that search and used from slot 376. A realign written alone in slot 400,",
+         "slot 8 of a block, switches the estimator off, and it is switched on in slot 403. The peak is then on",
+         "lag 519, the last of group 0, which the searches from slots 404 and 500 find and confirm. In the last",
+         "search, the first block of lag 519 carries eight times the weight, so its partial sum comes near the",
+         "largest that the filters allow, and lag 508 has a block of the opposite sign. The estimator is",
+         "switched off in slot 604. It runs after the controls case, which leaves the estimator in the dwell of a",
+         "search when this case's core reset comes."],
+        612 + TAIL_SAMPLES, 19, lead_in=2, wanted_dbfs=(-200.0,) * 4, echo_gain_db=None, noise_dbfs=-200.0,
+        setup=baseband_writes(1) + [(0, 0x02, 1), (0, 0x03, 80), (0, 0x04, 0), (0, 0x05, 1), (0, 0x06, 1),
+                                    (0, 0x07, 8), (0, 0x09, 0), (0, 0x0A, 0), (0, 0x0B, 255)],
+        events=[(213, 0, 0x03, 88), (216, 0, 0x05, 0), (219, 0, 0x06, 0), (340, 0, 0x01, 0x00),
+                (343, 0, 0x01, 0x01), (350, 0, 0x06, 1), (353, 0, 0x05, 1), (356, 0, 0x03, 504 & 0xFF),
+                (359, 0, 0x04, 504 >> 8), (400, 0, 0x01, 0x04), (403, 0, 0x01, 0x01), (604, 0, 0x01, 0x00)],
+        correlated=(1, ((95, 1.0, 0, 288), (96, 0.6, 0, 288), (97, 1.0, 288, 400), (98, 0.3, 288, 400),
+                        (519, 1.0, 400, 612), (520, 0.5, 400, 612), (519, 7.0, 516, 532), (508, -8.0, 532, 548)),
+                    ()),
+        checks=((0, 80, 2, 1, 8, "agree"), (96, 80, 2, 1, 8, "agree"), (192, 80, 2, 1, 8, "agree"),
+                (288, 88, 1, 0, 8, "agree"), (344, 88, 1, 0, 8, "agree"), (404, 504, 2, 1, 8, "agree"),
+                (500, 504, 2, 1, 8, "agree")),
+        reads=register_reads(0, [0x01, 0x03, 0x04, 0x05, 0x06, 0x10] + TOP_DELAY + TOP_TRACKER)
+        + all_partitions(PARTITION_DELAY))
+
+
+def close_step_scenario():
+    workload_delay = round(100.4) - TAPS // 2
+    direct = [(150, 0, 0x0D, 1), (153, 0, 0x0D, 0), (156, 0, 0x0D, 1), (159, 0, 0x0D, 0),
+              (170, 0, 0x0C, 97), (173, 0, 0x0D, 0), (176, 0, 0x0C, 96), (179, 0, 0x0D, 0),
+              (182, 0, 0x0C, 97), (185, 0, 0x0D, 0), (188, 0, 0x0C, 96), (191, 0, 0x0D, 0),
+              (194, 2, 0x04, 0x0F), (197, 0, 0x0D, 0), (200, 3, 0x06, 0x40), (203, 0, 0x0C, 97), (206, 0, 0x0D, 0)]
+    tracking = [(230, 0, 0x01, 0x01), (240, 0, 0x08, 5), (257, 2, 0x04, 0x0F), (270, 0, 0x08, 4),
+                (289, 3, 0x06, 0x20), (300, 0, 0x08, 6), (321, 4, 0x04, 0x0F), (330, 0, 0x08, 4),
+                (353, 1, 0x06, 0x08), (360, 0, 0x08, 40), (385, 3, 0x04, 0x0F), (400, 0, 0x08, 4),
+                (417, 2, 0x06, 0x01), (450, 0, 0x01, 0x00)]
+    return Scenario(
+        "close_steps",
+        ["Design review P9: delay steps as close as the ring allows, with clears and epsilon writes in the slot",
+         "of a step. The workload's echo and pilot_level 255 on every partition, wanted carriers at -30 dBFS. In",
+         "direct mode from D = 96, with direct_delay_low 0x60, direct_delay_high alone is written every third",
+         "slot from 150 to 159, which steps D between 96 and 352. Low and high byte pairs from slot 170 then",
+         "step D by +1 and -1 every six slots, partition 1's taps are cleared in slot 194, a command of the",
+         "current D (no step) comes in slot 197, partition 2's epsilon is written in slot 200 and D steps to 97",
+         "in slot 206. Tracking mode from slot 230, with searches of G = 1 and N = 16 on carrier 1 from base lag",
+         "90, threshold 6, hysteresis 0, track_shift 0 and move_limit 255, decided every 32 slots. lead is",
+         "written between decisions, so that the decisions of slots 257, 289, 321, 353, 385 and 417 command",
+         "steps of -2, +1, -2, +2, -36 and +36, and a clear or an epsilon write of one partition lands in each of",
+         "these slots. The estimator is switched off in slot 450."],
+        560 + TAIL_SAMPLES, 18, lead_in=2, wanted_dbfs=(-30.0,) * 4,
+        setup=base_setup(workload_delay) + partition_writes(0x07, 255)
+        + [(0, 0x02, 1), (0, 0x03, 90), (0, 0x04, 0), (0, 0x05, 0), (0, 0x06, 0), (0, 0x07, 6), (0, 0x09, 0),
+           (0, 0x0A, 0), (0, 0x0B, 255)],
+        events=direct + tracking,
+        commands=(150, 153, 156, 159, 173, 179, 185, 191, 197, 206, 257, 289, 321, 353, 385, 417),
+        reads=register_reads(0, [0x01, 0x08, 0x10] + TOP_DELAY + TOP_TRACKER)
+        + all_partitions([0x04, 0x06, 0x08] + PARTITION_DELAY))
 
 
 def scenarios():
@@ -889,6 +1128,9 @@ def scenarios():
             600 + TAIL_SAMPLES, 14, lead_in=2, wanted_dbfs=(-200.0,) * 4, echo_gain_db=None, noise_dbfs=-200.0,
             tone=(CARRIERS_MHZ[0] + 2.1588, 32767), setup=base_setup(workload_delay) + [(1, 0x04, 0x00)],
             reads=all_partitions([0x04] + PARTITION_DELAY)),
+        close_step_scenario(),
+        block_scenario(),
+        saturation_scenario(),
     ]
 
 
