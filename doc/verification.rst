@@ -72,6 +72,18 @@ Runs and the review findings
        value, so that each lane holds window positions 0 and ``TAPS`` - 1
        while the window power follows from its running sum, after
        ``estimator_move`` in the same run
+   * - ``close_steps``
+     - design review P9: direct steps of 256 three slots apart and of 1 six
+       slots apart, and tracking steps with a clear or an epsilon write in
+       the same slot, after ``delay_step`` in the same run
+   * - ``block_sums``
+     - the estimator's block partial sums across group changes, search
+       register writes, a disable and a realign in mid-block, a search of
+       ``dwell_length`` 0 and a core reset in a dwell, after ``controls`` in
+       the same run
+   * - ``block_saturation``
+     - sums at the 24-bit limit, saturated once a block, from random SRAM
+       contents, after ``reset_crossing`` in the same run
 
 Every run with a stream compares every framer word with the model, which
 covers C1. The model's own tests cover the rest of the channel filter's
@@ -186,6 +198,21 @@ pair 187 (commit 4b1ea8f). The mutant then rejects that search, and the run
 fails on the status and tracker state reads. The top's function check at
 that commit (run ``peak-mutants``) caught 30 of 30 and 19 of 20, and its one survivor is the line 138 filter
 mutant above.
+
+Release 1.2's draw (run ``release-4``) left ``sample_capture.sv`` line 74,
+bit 5 of ``arriving_difference`` inverted where ``sample_difference`` takes
+it directly. That path serves a sample that arrives in the last cycle of a
+slot, and no stimulus at the ports gives one. Every partition starts on top
+slot 0 and runs slots of exactly 16 cycles, so d[n] reaches the estimator in
+the same cycle of every slot, cycle 7, and always passes the hold register.
+A probe copy of the RTL that counted the arrivals by slot cycle saw all of
+them in cycle 7 in the 12 bench runs. A copy of release 1.2's RTL with the
+mutant made by hand passed 11 of the 12 runs, ``block_sums`` and
+``close_steps`` among them, and failed the run of ``block_saturation`` on
+the same two reads as release 1.2's RTL without it. The mutant check cuts
+the partitions out of its proof, which leaves their ``received_valid``
+free, so it cannot show the mutant harmless. The survivor stays listed,
+with no case that could catch it.
 
 The ``loop_limit`` case places the echo 135 us outside the block, which the
 specification's section on the loop delay range turns into L = 1,019.6875
@@ -614,9 +641,142 @@ and 40.2 s, against 28.9 s for the case without the pilot part in the same
 way. The margin under the 40 s that the sign-off allows for all runs
 together is therefore small on a busy machine.
 
+Estimator block sums and close steps
+------------------------------------
+
+From commit 5c4383f the correlator collects the products of a block of 16
+dwell slots in an 18-bit partial sum for each lag and reaches the estimator
+SRAMs only in a block's last slot, with sat24 once a block (specification,
+Search). Two cases check it, and a third takes up design review P9. The
+case generator recomputes every search that a case lists from the model's
+received samples, both in blocks and with sat24 in every slot as release
+1.2 did, checks the model's decision against the first, and checks that
+the two agree or differ as the case needs. It also checks that the slots
+that a case names send a delay command. That check failed once, when the
+first tracking decision of ``close_steps`` found the D that its ``lead``
+asked for already in place.
+
+The two estimator cases drive carrier 1 with its mixer at zero frequency.
+Every converter sample is at full scale, and each sign is chosen through the
+response of the decimator and the channel filter so that d[n] correlates with
+the pilot at the lags that the case names. The mean product at such a lag is
+about 2,400, against the 4,096 that a product can reach, because the filters
+pass only part of the white pilot's band. A search therefore reaches the
+24-bit limit only after about 3,500 dwell slots, and at ``dwell_length``
+128 it stays near 5 million.
+
+``block_saturation`` runs one search of G = 1 and N = 4,096 from base lag
+92, whose lag 100 reaches 2\ :sup:`23` - 1 in dwell block 218. From block
+220 the stream's sign turns over in slots 9 to 15 of every block, so that a
+sum at the limit loses the block's last seven products when it saturates in
+every slot and stays at the limit when it saturates once a block. The peak
+then gives 22.0164 quarters of the mean in blocks and 21.9837 in every slot,
+against ``threshold`` 22, and only the first is accepted. The case shows a
+fold that saturates a block's sum anywhere but once, and a sum that wraps,
+in ``status`` and ``tracker_state``. It runs after ``reset_crossing``, whose
+random start also fills the SRAMs at random.
+
+``block_sums`` runs seven searches, each checked against its own sums, and
+the run sees them through three delay commands (91, 93 and 516), the last
+M and T and the search count. Its peaks lie on the last lag of group 0 with
+a neighbour in group 1, so the interpolation takes sums from both sides of a
+group change. ``base_lag``, ``group_count`` and ``dwell_length`` are written
+in the first block of a search's dwell and used from the next search, one
+of them with ``dwell_length`` 0, which uses no SRAM. The estimator is
+switched off in slot 4 of a block, and a realign written alone switches it
+off in slot 8 of another, and the search after each is complete. In the last
+search one block of lag 519 sums to 56,895 and one of lag 508 to -40,806.
+The case runs after ``controls``, whose default search (G = 32, N = 2,048)
+is still in its dwell when this case's core reset comes, so the reset meets
+a search in a dwell and the searches after it must match the model.
+
+``close_steps`` steps D between 96 and 352 every third slot by writing
+``direct_delay_high`` alone, and by +1 and -1 every sixth slot with low and
+high byte pairs, with a clear, a command without a step and an epsilon write
+among them. Three slots is the closest the ring allows: a node takes a
+packet every 8 ring cycles (320 ns), and a slot lasts 135.5 ns at 118 MHz.
+In tracking mode, with searches of N = 16 every 32 slots, ``lead`` is
+written between decisions, so that six decisions command steps of -2, +1,
+-2, +2, -36 and +36, and a clear or an epsilon write of one partition lands
+in the slot of each. The partition then takes the clear and the command at
+the same slot start, and an epsilon change with a step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.2's RTL (713a9b9)
+     - RTL of 5c4383f
+   * - ``+test=delay_step +seed=2 +also=close_steps``
+     - BENCH PASS
+     - BENCH PASS
+   * - ``+test=controls +seed=12 +also=block_sums``
+     - BENCH PASS
+     - BENCH PASS
+   * - ``+test=reset_crossing +seed=9 ... +also=block_saturation``
+     - BENCH FAIL, ``status`` 0x09 against 0x01 and ``tracker_state``
+       0x00 against 0x06
+     - BENCH PASS
+   * - the other 9 runs
+     - BENCH PASS
+     - BENCH PASS
+
+These runs used a Verilator build of the bench on each RTL. In the
+sign-off's bench check on the RTL of 5c4383f (``signoff run
+signoff/echo_canceller.toml --only design,bench -j 3``) all 16 items passed,
+and the 12 runs took 44 s together, over the 40 s that the sign-off asks
+for, against 41 s for the same check before the new cases on the same busy
+machine. ``block_saturation`` adds about 4 s of it, ``block_sums`` about
+1 s and ``close_steps`` less.
+
+Two faults were made by hand in scratch copies of the correlator of
+5c4383f, and the 12 runs were run on each. Neither copy was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that failed
+   * - a block's sum folded into its accumulator from its low 16 bits
+     - ``block_sums`` (words from sample 195, after the command of slot 193
+       changed) and ``block_saturation`` (``status``, ``measured_low``,
+       ``tracker_state``); every other run passed
+   * - a first block that adds the last captured SRAM read instead of 0
+     - ``block_sums`` (from sample 321, the search of ``dwell_length`` 0),
+       ``estimator`` and ``estimator_move``; ``block_saturation`` passed,
+       because its only search is the first after reset
+
+No block sum reaches -65,536 or 65,536. A product of 4,096 needs ar = ai =
+-2,048 together with one particular pilot symbol, and in 16 consecutive
+slots the pilot's I bit, whose longest run is 11, never keeps one value. Over
+all 2,047 windows of 16 symbols the parts of a block's sum lie within
+-65,532 and 65,528 for any received samples, so a 17-bit partial sum would
+already hold them. Through the filters, the largest block sum that a
+sign-chosen full-scale stream reached in model runs that were not kept was
+58,546. The committed cases reach 57,379 (``block_saturation``) and
+56,895, so they show a partial sum of 16 bits but not one of 17.
+
 Known gaps
 ----------
 
+- No run steps D in adjacent slots, the closest case that design review P9
+  works through. A node takes a packet every 8 ring cycles, so two register
+  writes land at least 3 slots apart at 118 MHz, and a tracking decision and
+  a direct command cannot follow each other closer without a write of
+  ``control`` between them. ``close_steps`` steps every third slot.
+- The ``resets`` run makes an access in the first ring cycle after a core
+  reset that meets the default search in its dwell, but no search completes
+  after it in that run. ``block_sums`` checks every search after a core reset
+  in a dwell, and its first access comes 8 ring cycles after the release. A
+  run of ``resets`` followed by any case with ``+also`` fails in the bench
+  (``+seed=7``): the next case's first reset falls on a core clock edge at
+  which a framer word of the running stream is taken, and the bench reports
+  ``framer_valid`` high in reset. No case was hosted there.
+- No stimulus shows a partial sum of 17 bits, because no block's sum can
+  reach -65,536 or 65,536 (see above). The 18 bits of the specification
+  rest on its own derivation.
+- The ``sample_capture.sv`` survivor of release 1.2's draw has no case,
+  because no stimulus at the ports brings a sample in the last slot cycle.
 - The echo suppression figures hold for echo streams like the testbench's,
   a single band-limited fractional delay of y. No echo path that spreads
   the echo further than the channel filter does is simulated.
