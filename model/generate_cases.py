@@ -618,7 +618,8 @@ def search_sums(received, start, base_lag, groups, dwell_length):
     lags = LAGS_PER_GROUP * groups
     in_blocks = np.zeros((2, lags), dtype=np.int64)
     every_slot = np.zeros((2, lags), dtype=np.int64)
-    largest, smallest, limit_slot = 0, 0, None
+    extremes = {"partial": [0, 0], "block": [0, 0]}
+    limit_slot = None
     for group in range(groups):
         first = LAGS_PER_GROUP * group
         lag = base_lag + first + np.arange(LAGS_PER_GROUP)
@@ -628,8 +629,11 @@ def search_sums(received, start, base_lag, groups, dwell_length):
             sample = received[slot - 2] if slot >= 2 else (0, 0)
             products = correlate(np.array(sample, dtype=np.int64)[:, None], PILOT[(slot - lag) % PILOT_PERIOD])
             partial = products if dwell_slot % BLOCK_SLOTS == 0 else partial + products
-            if dwell_slot % BLOCK_SLOTS == BLOCK_SLOTS - 1:
-                largest, smallest = max(largest, int(partial.max())), min(smallest, int(partial.min()))
+            position = dwell_slot % BLOCK_SLOTS
+            if position >= BLOCK_SLOTS - 2:
+                kind = extremes["partial" if position == BLOCK_SLOTS - 2 else "block"]
+                kind[:] = [min(kind[0], int(partial.min())), max(kind[1], int(partial.max()))]
+            if position == BLOCK_SLOTS - 1:
                 block = in_blocks[:, first:first + LAGS_PER_GROUP]
                 in_blocks[:, first:first + LAGS_PER_GROUP] = partial if dwell_slot < BLOCK_SLOTS else saturate(
                     block + partial, 24)
@@ -638,7 +642,7 @@ def search_sums(received, start, base_lag, groups, dwell_length):
             every_slot[:, first:first + LAGS_PER_GROUP] = running
             if limit_slot is None and np.any(np.abs(running + 0.5) >= 2**23 - 0.5):
                 limit_slot = slot
-    return in_blocks, every_slot, largest, smallest, limit_slot
+    return in_blocks, every_slot, extremes, limit_slot
 
 
 def search_figures(scenario, top):
@@ -646,8 +650,7 @@ def search_figures(scenario, top):
     notes = []
     received = top.partitions[scenario.correlated[0]].received
     for start, base_lag, groups, dwell_length, threshold, expect in scenario.checks:
-        in_blocks, every_slot, largest, smallest, limit_slot = search_sums(received, start, base_lag, groups,
-                                                                           dwell_length)
+        in_blocks, every_slot, extremes, limit_slot = search_sums(received, start, base_lag, groups, dwell_length)
         decision = start + groups * (FILL_SLOTS + BLOCK_SLOTS * (dwell_length + 1)) + 1
         model = [(measured, accepted) for slot, measured, accepted in top.estimator.results if slot == decision]
         blocks = find_peak(in_blocks, base_lag, groups, threshold)
@@ -662,7 +665,8 @@ def search_figures(scenario, top):
                      f"{BLOCK_SLOTS * (dwell_length + 1)}), decided in slot {decision}: M = {blocks[0]}, "
                      f"{'accepted' if blocks[1] else 'not accepted'} at threshold {threshold} (peak "
                      f"{64 * groups * int(magnitudes.max()) / int(magnitudes.sum()):.4f} quarters of the mean). "
-                     f"Block sums from {smallest} to {largest}.")
+                     f"Partial sums of 15 products from {extremes['partial'][0]} to {extremes['partial'][1]}, "
+                     f"block sums from {extremes['block'][0]} to {extremes['block'][1]}.")
         if limit_slot is not None or blocks != slots:
             limit = "never reached" if limit_slot is None else f"first reached in top slot {limit_slot}"
             notes.append(f"  With sat24 in every slot: M = {slots[0]}, {'accepted' if slots[1] else 'not accepted'}; "
