@@ -206,10 +206,11 @@ slot, and no stimulus at the ports gives one. Every partition starts on top
 slot 0 and runs slots of exactly 16 cycles, so d[n] reaches the estimator in
 the same cycle of every slot, cycle 7, and always passes the hold register.
 A probe copy of the RTL that counted the arrivals by slot cycle saw all of
-them in cycle 7 in the 12 bench runs. A copy of release 1.2's RTL with the
-mutant made by hand passed 11 of the 12 runs, ``block_sums`` and
-``close_steps`` among them, and failed the run of ``block_saturation`` on
-the same two reads as release 1.2's RTL without it. The mutant check cuts
+them in cycle 7 in the 12 bench runs. A copy of the RTL of commit 5c4383f
+with the mutant made by hand passed all 12 runs, the three cases below
+among them. A copy of release 1.2's RTL with it failed only the run of
+``block_saturation``, on the same two reads as release 1.2's RTL without
+it. The mutant check cuts
 the partitions out of its proof, which leaves their ``received_valid``
 free, so it cannot show the mutant harmless. The survivor stays listed,
 with no case that could catch it.
@@ -644,10 +645,12 @@ together is therefore small on a busy machine.
 Estimator block sums and close steps
 ------------------------------------
 
-From commit 5c4383f the correlator collects the products of a block of 16
-dwell slots in an 18-bit partial sum for each lag and reaches the estimator
-SRAMs only in a block's last slot, with sat24 once a block (specification,
-Search). Two cases check it, and a third takes up design review P9. The
+From commit 5c4383f the correlator collects a block's products in a partial
+sum for each lag and reaches the estimator SRAMs only in a block's last
+slot, with sat24 once a block (specification, Search). From commit 0eed359
+a partial sum holds a block's first 15 products in 17 bits, and the last
+product goes straight into the fold. Two cases check it, and a third takes
+up design review P9. The
 case generator recomputes every search that a case lists from the model's
 received samples, both in blocks and with sat24 in every slot as release
 1.2 did, checks the model's decision against the first, and checks that
@@ -685,7 +688,8 @@ in the first block of a search's dwell and used from the next search, one
 of them with ``dwell_length`` 0, which uses no SRAM. The estimator is
 switched off in slot 4 of a block, and a realign written alone switches it
 off in slot 8 of another, and the search after each is complete. In the last
-search one block of lag 519 sums to 56,895 and one of lag 508 to -40,806.
+search one block of lag 519 sums to 56,895 (52,800 after 15 products) and
+one of lag 508 to -40,806.
 The case runs after ``controls``, whose default search (G = 32, N = 2,048)
 is still in its dwell when this case's core reset comes, so the reset meets
 a search in a dwell and the searches after it must match the model.
@@ -707,30 +711,38 @@ the same slot start, and an epsilon change with a step.
    * - run
      - release 1.2's RTL (713a9b9)
      - RTL of 5c4383f
+     - RTL of 0eed359 (commit 174d829)
    * - ``+test=delay_step +seed=2 +also=close_steps``
      - BENCH PASS
      - BENCH PASS
+     - BENCH PASS
    * - ``+test=controls +seed=12 +also=block_sums``
+     - BENCH PASS
      - BENCH PASS
      - BENCH PASS
    * - ``+test=reset_crossing +seed=9 ... +also=block_saturation``
      - BENCH FAIL, ``status`` 0x09 against 0x01 and ``tracker_state``
        0x00 against 0x06
      - BENCH PASS
+     - BENCH PASS
    * - the other 9 runs
      - BENCH PASS
      - BENCH PASS
+     - BENCH PASS
 
-These runs used a Verilator build of the bench on each RTL. In the
-sign-off's bench check on the RTL of 5c4383f (``signoff run
-signoff/echo_canceller.toml --only design,bench -j 3``) all 16 items passed,
-and the 12 runs took 44 s together, over the 40 s that the sign-off asks
-for, against 41 s for the same check before the new cases on the same busy
-machine. ``block_saturation`` adds about 4 s of it, ``block_sums`` about
-1 s and ``close_steps`` less.
+These runs used a Verilator build of the bench on each RTL. The sign-off's
+bench check (``signoff run signoff/echo_canceller.toml --only design,bench
+-j 3``) passed all 16 items on both new RTLs. On that of 5c4383f the 12 runs
+took 44 s together on a busy machine, over the 40 s that the sign-off asks
+for, against 41 s for the same check before the new cases. On that of
+0eed359 they took 34 s on a quieter one, 5.2 s of it in the run with
+``block_saturation``, 7.0 s in that with ``close_steps`` and 1.9 s in that
+with ``block_sums``. ``block_saturation`` adds about 4 s to its run. The
+margin under 40 s is small on a busy machine, as before.
 
-Two faults were made by hand in scratch copies of the correlator of
-5c4383f, and the 12 runs were run on each. Neither copy was kept.
+Two faults were made by hand in scratch copies of the correlator, each in
+that of 5c4383f and again in that of 0eed359, and the 12 runs were run on
+each copy. The same runs failed in both, and no copy was kept.
 
 .. list-table::
    :header-rows: 1
@@ -749,12 +761,13 @@ Two faults were made by hand in scratch copies of the correlator of
 No block sum reaches -65,536 or 65,536. A product of 4,096 needs ar = ai =
 -2,048 together with one particular pilot symbol, and in 16 consecutive
 slots the pilot's I bit, whose longest run is 11, never keeps one value. Over
-all 2,047 windows of 16 symbols the parts of a block's sum lie within
--65,532 and 65,528 for any received samples, so a 17-bit partial sum would
-already hold them. Through the filters, the largest block sum that a
+all 2,047 windows of the pilot, the parts of a block's sum lie within
+-65,532 and 65,528 for any received samples, and those of 15 products within
+-61,436 and 61,433. Through the filters, the largest block sum that a
 sign-chosen full-scale stream reached in model runs that were not kept was
-58,546. The committed cases reach 57,379 (``block_saturation``) and
-56,895, so they show a partial sum of 16 bits but not one of 17.
+58,546. The committed cases reach block sums of 57,379 and -40,806 and
+partial sums of 15 products of 53,612 (``block_saturation``) and -36,763,
+so a partial sum of 16 bits fails them and one of 17 bits holds them.
 
 Known gaps
 ----------
@@ -772,9 +785,9 @@ Known gaps
   (``+seed=7``): the next case's first reset falls on a core clock edge at
   which a framer word of the running stream is taken, and the bench reports
   ``framer_valid`` high in reset. No case was hosted there.
-- No stimulus shows a partial sum of 17 bits, because no block's sum can
-  reach -65,536 or 65,536 (see above). The 18 bits of the specification
-  rest on its own derivation.
+- No case brings a partial sum near its 17-bit limit. Fifteen products
+  reach at most 61,433 for any received samples, and through the filters
+  the cases reach 53,612.
 - The ``sample_capture.sv`` survivor of release 1.2's draw has no case,
   because no stimulus at the ports brings a sample in the last slot cycle.
 - The echo suppression figures hold for echo streams like the testbench's,
