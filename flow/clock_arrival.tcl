@@ -24,11 +24,14 @@ read_spef $::env(ARRIVAL_SPEF)
 
 # Average the early, late and midway arrival of each clock's rising-edge flip-flops
 # Macros and clock gates are left out: they are no sinks of the tree, and the port budgets count from its sinks.
+# The sign-off's timer takes one flip-flop as the reference of the port budgets, the one whose midway arrival lies
+# nearest the mean, first by name among equals. Its early and late arrival are written beside the means.
 set rows {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set early {}
     set late {}
+    set arrivals {}
     foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
         set cell [get_full_name [get_cells -of_objects $pin]]
         if {[[[$block findInst $cell] getMaster] isBlock]} continue
@@ -39,19 +42,31 @@ foreach clock [all_clocks] {
         }
         lappend early $min
         lappend late $max
+        lappend arrivals [list [get_full_name $pin] $min $max]
     }
     set count [llength $early]
     if {$count == 0} { error "clock_arrival.tcl: $name reaches no flip-flop" }
     set early_mean [expr {[tcl::mathop::+ {*}$early] / $count}]
     set late_mean [expr {[tcl::mathop::+ {*}$late] / $count}]
     set midway [expr {($early_mean + $late_mean) / 2}]
-    lappend rows [format "%s %s %s %s %d %.4f %.4f %.4f" $design $mode $corner $name $count $early_mean $midway $late_mean]
+
+    # Find the reference flip-flop
+    set ranked {}
+    foreach arrival $arrivals {
+        lassign $arrival pin min max
+        lappend ranked [list [expr {abs(($min + $max) / 2 - $midway)}] $pin $min $max]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset reference reference_early reference_late
+    lappend rows [format "%s %s %s %s %d %.4f %.4f %.4f %s %.4f %.4f" $design $mode $corner $name $count $early_mean \
+        $midway $late_mean $reference $reference_early $reference_late]
     puts [format "clock_arrival.tcl: %s %s %s: %s at %d flip-flops, early %.4f ns, mean %.4f ns, late %.4f ns" \
         $design $mode $corner $name $count $early_mean $midway $late_mean]
+    puts [format "clock_arrival.tcl: %s %s %s: %s reference %s, early %.4f ns, late %.4f ns, %.1f ps from the mean" \
+        $design $mode $corner $name $reference $reference_early $reference_late [expr {$offset * 1000}]]
 }
 
 # Write the rows
 set table [open $::env(ARRIVAL_TABLE) w]
-puts $table "# design mode corner clock flip-flops early_ns mean_ns late_ns"
+puts $table "# design mode corner clock flip-flops early_ns mean_ns late_ns reference reference_early_ns reference_late_ns"
 puts $table [join $rows \n]
 close $table

@@ -14,16 +14,18 @@ foreach name {HANDOFF_SOURCE HANDOFF_MODE HANDOFF_ARRIVALS HANDOFF_OUT} {
 set mode $::env(HANDOFF_MODE)
 
 # Read the arrivals of the mode
-# Each row: design, mode, corner, clock, flip-flops, early, mean and late arrival in ns.
+# Each row: design, mode, corner, clock, flip-flops, early, mean and late arrival in ns, and the reference flip-flop
+# with its early and late arrival.
 set arrival {}
 foreach file $::env(HANDOFF_ARRIVALS) {
     set channel [open $file]
     foreach line [split [read $channel] \n] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
-        if {[llength $line] != 8} { fail "$file: unparsed line '$line'" }
-        lassign $line design row_mode corner clock count early mean late
+        if {[llength $line] != 11} { fail "$file: unparsed line '$line'" }
+        lassign $line design row_mode corner clock count early mean late reference reference_early reference_late
         if {$row_mode ne $mode} continue
-        dict set arrival $corner $clock [dict create count $count early $early mean $mean late $late]
+        dict set arrival $corner $clock [dict create count $count early $early mean $mean late $late \
+            reference $reference reference_early $reference_early reference_late $reference_late]
         set level $design
     }
     close $channel
@@ -34,13 +36,13 @@ foreach corner {slow fast} {
 
 # Pick the arrival that the sign-off's timer gives each delay
 # The timer takes a reference pin's clock arrival on the side of the check, with its derate: the late arrival for
-# -max and the early one for -min, at inputs and outputs alike. The figure takes the mean of that arrival over the
-# flip-flops, so that port slack stays as the sign-off times it.
+# -max and the early one for -min, at inputs and outputs alike. The reference pin is the flip-flop whose arrival lies
+# nearest the mean, and the figure takes that flip-flop's arrival, so that port slack stays as the sign-off times it.
 set pick {
-    set_input_delay,-max {slow late +1}
-    set_input_delay,-min {fast early +1}
-    set_output_delay,-max {slow late -1}
-    set_output_delay,-min {fast early -1}
+    set_input_delay,-max {slow reference_late +1}
+    set_input_delay,-min {fast reference_early +1}
+    set_output_delay,-max {slow reference_late -1}
+    set_output_delay,-min {fast reference_early -1}
 }
 proc figure {command side clock delay} {
     global arrival pick
@@ -123,7 +125,7 @@ if {$rewritten == 0} { fail "no port delay in $::env(HANDOFF_SOURCE)" }
 # Under a bound that ignores clock latency, the sign-off's timer keeps a reference pin's arrival in an input delay
 # but drops it from an output delay, so an output path across the clocks counts from the bare budget there. The
 # figures here hold the arrival, so each output with a delay on the capturing clock gets a bound of its own, less the
-# late arrival at the slow corner, which leaves its setup slack as it was.
+# reference's late arrival at the slow corner, which leaves its setup slack as it was.
 set extra {}
 foreach crossing $crossings {
     lassign $crossing bound from to
@@ -131,7 +133,7 @@ foreach crossing $crossings {
     if {![dict exists $delayed set_output_delay,$to]} continue
     foreach target [dict get $delayed set_output_delay,$to] {
         lappend extra [format "set_max_delay %.4f -ignore_clock_latency -from \[get_clocks %s\] -to %s" \
-            [expr {$bound - [dict get $arrival slow $to late]}] $from $target]
+            [expr {$bound - [dict get $arrival slow $to reference_late]}] $from $target]
     }
 }
 
@@ -145,9 +147,9 @@ puts $out "#"
 set note "Written by flow/handoff_sdc.tcl from $source, to be read on its own. The port budgets there count\
     from the mean clock arrival at the flip-flops of $level. Here each port delay is a plain figure against its clock\
     with that arrival taken in: an input delay adds it and an output delay subtracts it. The arrivals were measured on\
-    the routed layout with its extracted wires, one corner a session. Each is the mean over the flip-flops of the\
-    derated arrival, late for -max at the slow corner and early for -min at the fast corner, as the sign-off's timer\
-    takes a reference pin's arrival:"
+    the routed layout with its extracted wires, one corner a session. Each is the derated arrival at the flip-flop\
+    nearest the mean, late for -max at the slow corner and early for -min at the fast corner, as the sign-off's timer\
+    takes that flip-flop as its reference pin:"
 set line "#"
 foreach word [regexp -all -inline {\S+} $note] {
     if {[string length "$line $word"] > 116} {
@@ -161,9 +163,11 @@ puts $out "#"
 puts $out [format "#   %-9s %-6s %10s %9s %9s %9s  %s" clock corner flip-flops "early ns" "mean ns" "late ns" "used"]
 foreach corner {slow fast} {
     dict for {clock figures} [dict get $arrival $corner] {
-        set used [expr {$corner eq "slow" ? "late, for -max" : "early, for -min"}]
+        set used [expr {$corner eq "slow" ? "the reference's late arrival, for -max" : "the reference's early arrival, for -min"}]
         puts $out [format "#   %-9s %-6s %10d %9.4f %9.4f %9.4f  %s" $clock $corner [dict get $figures count] \
             [dict get $figures early] [dict get $figures mean] [dict get $figures late] $used]
+        puts $out [format "#   %-9s %-6s %10s %9.4f %9s %9.4f  reference %s" "" "" "" [dict get $figures reference_early] "" \
+            [dict get $figures reference_late] [dict get $figures reference]]
     }
 }
 puts $out "#"
