@@ -33,7 +33,7 @@ mkdir -p $(HANDOFF_CONSTRAINTS)/$(1)
 	$(HANDOFF_CONSTRAINTS)/$(1)/arrival_$(mode)_$(corner).log))
 @$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode));)
 @grep -h "^handoff_sdc.tcl" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(1)/write_$(mode).log)
-@{ echo "level,mode,corner,clock,flip_flops,early_ns,mean_ns,late_ns"; \
+@{ echo "level,mode,corner,clock,flip_flops,early_ns,mean_ns,late_ns,reference,reference_early_ns,reference_late_ns"; \
 	awk '!/^#/ && NF { $$1 = $$1; print }' OFS=, $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_CONSTRAINTS)/$(1)/arrival_$(mode)_$(corner).txt)); } > $@
 endef
