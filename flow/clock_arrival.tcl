@@ -24,14 +24,13 @@ read_spef $::env(ARRIVAL_SPEF)
 
 # Average the early, late and midway arrival of each clock's rising-edge flip-flops
 # Macros and clock gates are left out: they are no sinks of the tree, and the port budgets count from its sinks.
-# The sign-off's timer takes one flip-flop as the reference of the port budgets, the one whose midway arrival lies
-# nearest the mean, first by name among equals. Its early and late arrival are written beside the means.
+# The port budgets count from one reference flip-flop near the mean, which the constraints' at_mean_arrival picks.
+# Its early and late arrival are written beside the means.
 set rows {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set early {}
     set late {}
-    set arrivals {}
     foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
         set cell [get_full_name [get_cells -of_objects $pin]]
         if {[[[$block findInst $cell] getMaster] isBlock]} continue
@@ -42,7 +41,6 @@ foreach clock [all_clocks] {
         }
         lappend early $min
         lappend late $max
-        lappend arrivals [list [get_full_name $pin] $min $max]
     }
     set count [llength $early]
     if {$count == 0} { error "clock_arrival.tcl: $name reaches no flip-flop" }
@@ -50,19 +48,25 @@ foreach clock [all_clocks] {
     set late_mean [expr {[tcl::mathop::+ {*}$late] / $count}]
     set midway [expr {($early_mean + $late_mean) / 2}]
 
-    # Find the reference flip-flop
-    set ranked {}
-    foreach arrival $arrivals {
-        lassign $arrival pin min max
-        lappend ranked [list [expr {abs(($min + $max) / 2 - $midway)}] $pin $min $max]
+    # Find the reference flip-flop that the constraints' at_mean_arrival takes on the extracted wires
+    if {[info commands at_mean_arrival] eq ""} { error "clock_arrival.tcl: the constraints define no at_mean_arrival" }
+    set words [at_mean_arrival $name]
+    set index [lsearch -exact $words -reference_pin]
+    if {$index < 0} { error "clock_arrival.tcl: at_mean_arrival gives $name no reference pin" }
+    set reference_pin [lindex $words [expr {$index + 1}]]
+    set reference [get_full_name $reference_pin]
+    set reference_early [get_property $reference_pin arrival_min_rise]
+    set reference_late [get_property $reference_pin arrival_max_rise]
+    if {![string is double -strict $reference_early] || ![string is double -strict $reference_late]} {
+        error "clock_arrival.tcl: the reference $reference has no usable arrival"
     }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset reference reference_early reference_late
+    set offset [expr {($reference_early + $reference_late) / 2 - $midway}]
     lappend rows [format "%s %s %s %s %d %.4f %.4f %.4f %s %.4f %.4f" $design $mode $corner $name $count $early_mean \
         $midway $late_mean $reference $reference_early $reference_late]
     puts [format "clock_arrival.tcl: %s %s %s: %s at %d flip-flops, early %.4f ns, mean %.4f ns, late %.4f ns" \
         $design $mode $corner $name $count $early_mean $midway $late_mean]
     puts [format "clock_arrival.tcl: %s %s %s: %s reference %s, early %.4f ns, late %.4f ns, %.1f ps from the mean" \
-        $design $mode $corner $name $reference $reference_early $reference_late [expr {$offset * 1000}]]
+        $design $mode $corner $name $reference $reference_early $reference_late [expr {abs($offset) * 1000}]]
 }
 
 # Write the rows
