@@ -387,10 +387,12 @@ Open in release 1.2
   removed from the sign-off configurations for the release run. Shifting
   the reference window through the lanes is the largest measure left.
 - The top's setup slack, +0.309 ns, and the flat setup slack, +0.358 ns, lie
-  below release 1.1's. Its worst paths are the core reset's recovery paths
-  to the framer's registers, through a chain of the repair's buffers, which
-  the repairs do not shorten. The flat hold slack is 8 ps below release
-  1.1's. Every path meets its target.
+  below release 1.1's. Its worst paths run from ``scan_en`` to a
+  ring-domain scan cell and to the eastern partitions' pins, whose budget
+  counts from the registers' mean clock arrival, 0.58 ns later than in
+  release 1.1 with the trees of ``sg13g2_buf_2`` (run ``top-reset-1.3``).
+  The flat figure is a path in the estimator's peak tracker. The flat hold
+  slack is 8 ps below release 1.1's. Every path meets its target.
 - The top's mutant draw has a new survivor, the estimator's sample
   difference with bit 5 inverted, which changes the accumulators too little
   to move a read register in any case. No case for it was written.
