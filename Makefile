@@ -367,9 +367,9 @@ check_standalone = for file in $(1); do \
 
 # Port slack of each hand-off SDC against the project's SDC, each read alike with the level's netlist, libraries and SPEF
 # Setup is compared at the slow corner and hold at the fast corner, whose arrivals the hand-off figures take in.
-# The project's SDC times each port against a reference flip-flop's clock path, which a plain figure cannot share.
-# On release 1.3's top that left the figures 6.1 ps apart with the reference flip-flop's own arrival taken in, so
-# the tolerance is 10 ps, and the bad case below moves the inputs by 20 ps.
+# On release 1.3's top every core_clk port's setup slack lay 6.1 ps apart, with the reference flip-flop's own arrival
+# taken in and alike with the clock reconvergence credit turned off. The cause was not found, so the tolerance is
+# 10 ps, and the bad case below moves the inputs by 20 ps.
 STA ?= sta
 HANDOFF_TOLERANCE_PS = 10
 # $(call port_slack,LEVEL,MODE,CORNER,SDC,STEM,REFERENCE_STEM)
