@@ -494,3 +494,13 @@ the work, partition before top.
      - not run
      - 
      - ``estimator-blocks.rst``
+   * - signoff-9
+     - both levels, commit 0df7fbc, ``make signoff --record``
+     - signed off, SIGNOFF PASS at both levels
+     - partition +1.272, top +0.384, flat +0.555
+     - 0
+     - partition +0.114, top +0.138, flat +0.110
+     - 0
+     - 0
+     - partition 702,311, top 351,502 (cells)
+     - ``signoff-9.rst``
