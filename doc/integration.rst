@@ -308,7 +308,10 @@ independent, but the RTL drives ``A_REN`` as ``A_MEN`` and not ``A_WEN``, so
 a read is as likely as ``A_REN`` is high (run ``power-analysis``). Weighed as
 their pins are driven, each reference buffer SRAM draws 0.86 mW more and each
 estimator SRAM 1.02 mW more, which adds 1.71 mW to each partition and
-8.88 mW to the block. Budget the chip's power with the figure as driven.
+8.88 mW to the block in release 1.2. Release 1.3's estimator SRAMs are
+accessed once in 16 dwell slots, and each draws 0.28 mW more than the
+sign-off's figure, so the block draws 7.42 mW more. Budget the chip's power
+with the figure as driven.
 
 .. list-table::
    :header-rows: 1
@@ -334,15 +337,23 @@ estimator SRAM 1.02 mW more, which adds 1.71 mW to each partition and
      - 14.53
      - 114.02
      - 122.90
+   * - 1.3
+     - ``signoff-9``
+     - 24.76
+     - 26.47
+     - 6.76
+     - 105.79
+     - 113.20
 
 The figures as driven come from ``make power-breakdown`` on the sign-off of
 each run (the breakdowns of runs ``release-3``, which rebuilt release 1.0's
-layout unchanged, and ``signoff-8``). Release 1.1 changed only the top's
+layout unchanged, ``signoff-8`` and ``signoff-9``). Release 1.1 changed only the top's
 realign logic and drew 127.47 mW (run ``signoff-7``). At 1.20 V, release
 1.2 draws 95.0 mA on average by the sign-off's figure and 102.4 mA as
+driven. Release 1.3 draws 88.2 mA by the sign-off's figure and 94.3 mA as
 driven.
 
-Release 1.2's power splits into the sign-off's classes as follows (run
+Release 1.2's and release 1.3's power split into the sign-off's classes as follows (run
 ``signoff-8``). The clock column holds the clock gates as well as the tree.
 
 .. list-table::
@@ -373,11 +384,28 @@ Release 1.2's power splits into the sign-off's classes as follows (run
      - 107.58 (four partitions at 24.87, and the remaining 8.09 in the two
        estimator SRAMs)
      - 0.004, without the partitions'
+   * - 1.3
+     - ``carrier_canceller``
+     - 24.76
+     - 3.12
+     - 11.62
+     - 9.35
+     - 0.66 (two SRAMs)
+     - 0.009
+   * - 1.3
+     - ``echo_canceller``, whole block
+     - 105.79
+     - 2.01
+     - 3.37
+     - 1.31
+     - 99.09 (four partitions at 24.76, and the remaining 0.06 in the two
+       estimator SRAMs)
+     - 0.005, without the partitions'
 
 The sign-off computes the static drop from ideal supplies at each level's
 pins: the partition's 16 VDD and 17 VSS pin shapes on TopMetal1, and the
-top's 56 of each on TopMetal2. Release 1.2's worst drops are these (run
-``signoff-8``).
+top's 56 of each on TopMetal2. Release 1.3's worst drops are these (run
+``signoff-9``).
 
 .. list-table::
    :header-rows: 1
@@ -390,25 +418,25 @@ top's 56 of each on TopMetal2. Release 1.2's worst drops are these (run
    * - ``carrier_canceller``
      - VDD
      - 2.0%
-     - 0.092% (1.11 mV)
-     - ``_31490_`` (1171.58, 1016.65)
+     - 0.085% (1.01 mV)
+     - ``clkbuf_4_2__f_core_clk`` (1184.23, 926.38)
    * - ``carrier_canceller``
      - VSS
      - 2.0%
-     - 0.047% (0.562 mV)
-     - ``u_channel_filter.sum_in_phase[7]$_DFF_PP0_`` (1176.90, 990.66)
+     - 0.050% (0.599 mV)
+     - ``_31516_`` (1168.78, 990.07)
    * - ``echo_canceller``
      - VDD
      - 1.0%
-     - 0.051% (0.608 mV)
-     - ``partition0_clock_feed3294`` (1225.68, 1588.11)
+     - 0.069% (0.826 mV)
+     - ``clkbuf_1_0_0_core_clk`` (1233.19, 1587.88)
    * - ``echo_canceller``
      - VSS
      - 1.0%
-     - 0.046% (0.555 mV)
-     - ``partition0_clock_feed3294`` (1225.68, 1590.99)
+     - 0.059% (0.707 mV)
+     - ``partition1_clock_feed3710`` (1223.28, 1590.99)
 
-The two levels' worst drops add up to 0.143% on VDD and 0.093% on VSS, far
+The two levels' worst drops add up to 0.153% on VDD and 0.109% on VSS, far
 inside the 3%. The dynamic drop was not computed.
 
 Flat timing

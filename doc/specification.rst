@@ -1183,12 +1183,15 @@ cells in synthesis. The figures below are those of the frozen RTL.
        channel filter (5,100, of which 1,218 registers)
    * - top cells of its own
      - about 15,000
-     - about 10,500
-     - the estimator (7,500), FIFOs, port registers and the ring
+     - about 12,100
+     - the estimator (about 7,500 before release 1.3, whose block partial
+       sums added 1,637 cells and 552 registers), FIFOs, port registers and
+       the ring
    * - total as synthesized
      - about 87,000 cells and 10 SRAMs
-     - about 151,000 cells and 10 SRAMs
-     - four partitions of 35,127 and the top's 10,547
+     - about 153,300 cells and 10 SRAMs
+     - four partitions of 35,309 and the top's 12,052 (release 1.3, run
+       ``signoff-9``, 6 threads)
    * - partition SRAM area
      - 0.160 mm2
      - 0.160 mm2
@@ -1505,3 +1508,18 @@ holds it to 25.3 mW, which leaves the top's own logic 7.1 mW of the block's
 goal. Release 1.2 had held the partition to 23.6 mW, and its release run
 recorded only the distance to the goals, without a bound, after they were
 missed.
+
+Result of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+The block partial sums were made as planned. Run ``signoff-9`` measured the
+block at 105.79 mW, 17.0% below release 1.0 and 2.5 mW under the goal, with
+the partition at 24.76 mW and the top's own logic at 6.76 mW against
+14.53 mW in release 1.2. The estimator SRAMs drew 0.04 mW in the sign-off's
+figure, and their memory enable was high in 5.9% of the cycles against
+95.5%. Weighed as their pins are driven, they draw 0.30 mW each against
+4.87 mW, and the block draws 113.20 mW against 122.90 mW for release 1.2
+(integration notes, Power). The partition's 0.11 mW less than release 1.2
+comes from its layout, which no longer keeps two unloaded cells and placed
+fewer hold buffers. No third measure was needed, so the reference window is
+still read whole in every slot.
