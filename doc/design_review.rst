@@ -667,7 +667,9 @@ reset root high. P5 is not fixed; the measured saving of the running sum
 includes it. P6 is taken into the specification's Window power text. P7 and
 P8 are left to the sign-off's crossings check and to the flat timing and
 port skew of the release run. The close-step case that P9 proposes was not
-added and is listed open.
+added in release 1.2. Release 1.3 adds it as ``close_steps``, with steps
+every third slot, because the ring takes a packet every 320 ns and a slot
+lasts 135.5 ns.
 
 Estimator block partial sums
 ----------------------------
