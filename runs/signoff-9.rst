@@ -65,3 +65,44 @@ to change a decision in any case. The sample capture survivor of release 1.2
 was set aside by the mutant check in this draw. The top's branch coverage
 misses the fold's negative saturation (``rtl/correlator.sv`` line 115),
 which no case reaches.
+
+Against release 1.2
+-------------------
+
+The top's own power by class, its cells and its buffers on clock and reset
+nets, from runs signoff-8 and signoff-9 and their DEFs. The partition's
+figures are in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (signoff-8)
+     - release 1.3 (signoff-9)
+   * - clock tree and gates, mW
+     - 1.92
+     - 2.01
+   * - flip-flops, mW
+     - 3.20
+     - 3.37
+   * - other logic, mW
+     - 1.32
+     - 1.31
+   * - estimator SRAMs, mW
+     - 8.10
+     - 0.07
+   * - top's own logic, mW
+     - 14.53
+     - 6.76
+   * - synthesized cells, registers
+     - 10,415, 2,683
+     - 12,052, 3,235
+   * - clock tree buffers, clock gates
+     - 779, 68
+     - 860, 76
+   * - buffers of the placed core reset tree
+     - none (the repairs buffered the reset)
+     - 457
+   * - setup, hold (sign-off)
+     - +0.309, +0.115 ns
+     - +0.384, +0.138 ns
