@@ -657,14 +657,18 @@ def search_figures(scenario, top):
         slots = find_peak(every_slot, base_lag, groups, threshold)
         if model != [blocks]:
             raise RuntimeError(f"search from slot {start}: the model decided {model}, the sums give {blocks}")
+        if expect == "zero" and (np.any(in_blocks) or blocks[1]):
+            raise RuntimeError(f"search from slot {start}: the case needs all-zero sums and no acceptance")
         if (blocks != slots) != (expect == "differs"):
             raise RuntimeError(f"search from slot {start}: saturation in every slot gives {slots}, in blocks "
                                f"{blocks}, where the case needs the two to {expect}")
         magnitudes = magnitude(in_blocks)
+        total = int(magnitudes.sum())
+        ratio = "every sum zero" if total == 0 else (
+            f"peak {64 * groups * int(magnitudes.max()) / total:.4f} quarters of the mean")
         notes.append(f"Search from top slot {start} (base lag {base_lag}, G = {groups}, N = "
                      f"{BLOCK_SLOTS * (dwell_length + 1)}), decided in slot {decision}: M = {blocks[0]}, "
-                     f"{'accepted' if blocks[1] else 'not accepted'} at threshold {threshold} (peak "
-                     f"{64 * groups * int(magnitudes.max()) / int(magnitudes.sum()):.4f} quarters of the mean). "
+                     f"{'accepted' if blocks[1] else 'not accepted'} at threshold {threshold} ({ratio}). "
                      f"Partial sums of 15 products from {extremes['partial'][0]} to {extremes['partial'][1]}, "
                      f"block sums from {extremes['block'][0]} to {extremes['block'][1]}.")
         if limit_slot is not None or blocks != slots:
@@ -917,20 +921,25 @@ def block_scenario():
          "lag 519, the last of group 0, which the searches from slots 404 and 500 find and confirm. In the last",
          "search, the first block of lag 519 carries eight times the weight, so its partial sum comes near the",
          "largest that the filters allow, and lag 508 has a block of the opposite sign. The estimator is",
-         "switched off in slot 604. It runs after the controls case, which leaves the estimator in the dwell of a",
-         "search when this case's core reset comes."],
-        612 + TAIL_SAMPLES, 19, lead_in=2, wanted_dbfs=(-200.0,) * 4, echo_gain_db=None, noise_dbfs=-200.0,
+         "switched off in slot 604. G = 1 and dwell_length 0 are written while it is off, the weak-peak bit is",
+         "cleared in slot 614, and the estimator is switched on in slot 655 for two searches of a silent stream,",
+         "whose sums are all zero, so neither is accepted. It is switched off in slot 728. The case runs after",
+         "the controls case, which leaves the estimator in the dwell of a search when this case's core reset",
+         "comes."],
+        736 + TAIL_SAMPLES, 19, lead_in=2, wanted_dbfs=(-200.0,) * 4, echo_gain_db=None, noise_dbfs=-200.0,
         setup=baseband_writes(1) + [(0, 0x02, 1), (0, 0x03, 80), (0, 0x04, 0), (0, 0x05, 1), (0, 0x06, 1),
                                     (0, 0x07, 8), (0, 0x09, 0), (0, 0x0A, 0), (0, 0x0B, 255)],
         events=[(213, 0, 0x03, 88), (216, 0, 0x05, 0), (219, 0, 0x06, 0), (340, 0, 0x01, 0x00),
                 (343, 0, 0x01, 0x01), (350, 0, 0x06, 1), (353, 0, 0x05, 1), (356, 0, 0x03, 504 & 0xFF),
-                (359, 0, 0x04, 504 >> 8), (400, 0, 0x01, 0x04), (403, 0, 0x01, 0x01), (604, 0, 0x01, 0x00)],
+                (359, 0, 0x04, 504 >> 8), (400, 0, 0x01, 0x04), (403, 0, 0x01, 0x01), (604, 0, 0x01, 0x00),
+                (608, 0, 0x05, 0), (611, 0, 0x06, 0), (614, 0, 0x10, 0x08), (655, 0, 0x01, 0x01),
+                (728, 0, 0x01, 0x00)],
         correlated=(1, ((95, 1.0, 0, 288), (96, 0.6, 0, 288), (97, 1.0, 288, 400), (98, 0.3, 288, 400),
                         (519, 1.0, 400, 612), (520, 0.5, 400, 612), (519, 7.0, 516, 532), (508, -8.0, 532, 548)),
                     ()),
         checks=((0, 80, 2, 1, 8, "agree"), (96, 80, 2, 1, 8, "agree"), (192, 80, 2, 1, 8, "agree"),
                 (288, 88, 1, 0, 8, "agree"), (344, 88, 1, 0, 8, "agree"), (404, 504, 2, 1, 8, "agree"),
-                (500, 504, 2, 1, 8, "agree")),
+                (500, 504, 2, 1, 8, "agree"), (656, 504, 1, 0, 8, "zero"), (688, 504, 1, 0, 8, "zero")),
         reads=register_reads(0, [0x01, 0x03, 0x04, 0x05, 0x06, 0x10] + TOP_DELAY + TOP_TRACKER)
         + all_partitions(PARTITION_DELAY))
 
