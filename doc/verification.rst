@@ -79,8 +79,8 @@ Runs and the review findings
    * - ``block_sums``
      - the estimator's block partial sums across group changes, search
        register writes, a disable and a realign in mid-block, a search of
-       ``dwell_length`` 0 and a core reset in a dwell, after ``controls`` in
-       the same run
+       ``dwell_length`` 0, a core reset in a dwell and two searches of a
+       silent stream, after ``controls`` in the same run
    * - ``block_saturation``
      - sums at the 24-bit limit, saturated once a block, from random SRAM
        contents, after ``reset_crossing`` in the same run
@@ -679,8 +679,9 @@ fold that saturates a block's sum anywhere but once, and a sum that wraps,
 in ``status`` and ``tracker_state``. It runs after ``reset_crossing``, whose
 random start also fills the SRAMs at random.
 
-``block_sums`` runs seven searches, each checked against its own sums, and
-the run sees them through three delay commands (91, 93 and 516), the last
+``block_sums`` runs seven searches of a correlated stream and two of a
+silent one, each checked against its own sums, and the run sees them
+through three delay commands (91, 93 and 516), the weak-peak bit, the last
 M and T and the search count. Its peaks lie on the last lag of group 0 with
 a neighbour in group 1, so the interpolation takes sums from both sides of a
 group change. ``base_lag``, ``group_count`` and ``dwell_length`` are written
@@ -688,11 +689,37 @@ in the first block of a search's dwell and used from the next search, one
 of them with ``dwell_length`` 0, which uses no SRAM. The estimator is
 switched off in slot 4 of a block, and a realign written alone switches it
 off in slot 8 of another, and the search after each is complete. In the last
-search one block of lag 519 sums to 56,895 (52,800 after 15 products) and
+correlated search one block of lag 519 sums to 56,895 (52,800 after 15 products) and
 one of lag 508 to -40,806.
 The case runs after ``controls``, whose default search (G = 32, N = 2,048)
 is still in its dwell when this case's core reset comes, so the reset meets
 a search in a dwell and the searches after it must match the model.
+
+The last two searches of ``block_sums`` run on a silent stream. The
+estimator is switched off in slot 604, G = 1 and N = 16 are written, the
+weak-peak bit is cleared, and the searches from slots 656 and 688 use base
+lag 504. The case generator checks that every sum of both is zero. Neither
+search is therefore accepted (specification, Peak, interpolation and
+acceptance), the weak-peak bit is set again, and T and D keep the values of
+the earlier searches. These searches catch the survivor of run
+``signoff-9``'s mutant draw, mutant 8, in which bit 1 of ``base + partial``
+is stuck at 1 in the fold of the even lags' imaginary parts
+(``correlator.sv`` line 113). That mutant adds 2 to a block's sum whenever
+the bit is 0. In a correlated search this moves a sum by at most 2 a block,
+and no decision of the earlier cases changed under it. In a silent
+search every even lag sums to 2j, so the peak magnitude is 2 against a mean
+of 1, which threshold 8 accepts. The first search then moves T to
+M = 8,064 and commands D = 500 in slot 689. A scratch copy of the RTL with
+the mutant made by hand failed the run
+``+test=controls +seed=12 +also=block_sums`` on 188 framer words from
+sample 689 and on 14 register reads (``status``, T, ``tracker_state`` and
+the delay registers of the top and of all four partitions). It passed the
+other 11 runs, and this run with the case as it was before the silent
+searches. The RTL passes all 12 runs, and the silent searches add about
+0.2 s to this run in Verilator. They extend ``block_sums`` instead of
+forming a case of their own, because the bench takes one further case a
+run, the ``workload`` run's activity gives the power figure, and the
+``resets`` run cannot take one (Known gaps).
 
 ``close_steps`` steps D between 96 and 352 every third slot by writing
 ``direct_delay_high`` alone, and by +1 and -1 every sixth slot with low and
