@@ -716,7 +716,13 @@ sample 689 and on 14 register reads (``status``, T, ``tracker_state`` and
 the delay registers of the top and of all four partitions). It passed the
 other 11 runs, and this run with the case as it was before the silent
 searches. The RTL passes all 12 runs, and the silent searches add about
-0.2 s to this run in Verilator. They extend ``block_sums`` instead of
+0.2 s to this run in Verilator. The sign-off's bench and mutant checks at
+commit cce9230 (``signoff run signoff/echo_canceller.toml --only
+bench,mutants -j 3``) drew the same mutants as run ``signoff-9`` and caught
+30 of 30 and 19 of 20, mutant 8 in this run. The one survivor is the
+line 138 filter mutant above. The 12 runs passed and took 51 s together
+on a machine with a load of about 11, over the 40 s that the sign-off asks
+for. They extend ``block_sums`` instead of
 forming a case of their own, because the bench takes one further case a
 run, the ``workload`` run's activity gives the power figure, and the
 ``resets`` run cannot take one (Known gaps).
