@@ -504,3 +504,13 @@ the work, partition before top.
      - 0
      - partition 702,311, top 351,502 (cells)
      - ``signoff-9.rst``
+   * - release-5
+     - both levels, commit cf5b384, ``make release`` in a fresh clone
+     - signed off under the release bars, SIGNOFF PASS at both levels
+     - partition +1.272, top +0.384, flat +0.555
+     - 0
+     - partition +0.114, top +0.138, flat +0.110
+     - 0
+     - 0
+     - equal to signoff-9
+     - ``release-5.rst``
