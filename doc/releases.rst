@@ -439,7 +439,10 @@ top in 3,223 s, with flat timing, the scan flush of all 20 chains, the
 four-state check and the grid current, floorplan and delay stage checks
 passing (``runs/signoff-9.rst``). Release 1.3 is commit cf5b384, which holds
 that record, and run release-5 is ``make release`` on a fresh clone of it
-(``runs/release-5.rst``).
+(``runs/release-5.rst``). It gave SIGNOFF PASS at both levels under the
+release bars in 3,365 s, with the power goals met at their bounds, the
+project's own checks passing, and both levels' netlists and DEFs equal to
+signoff-9's.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ carriers east, and a register ring configures everything on its own clock.
 A release's column names the run and the commit of its figures, and a cell
 that names another run gives that run's figure.
 
-| target | limit | release 1.2 (signoff-8, 57c6bfe; release-4, 3ec2a18) | release 1.3 (signoff-9, 0df7fbc) |
+| target | limit | release 1.2 (signoff-8, 57c6bfe; release-4, 3ec2a18) | release 1.3 (signoff-9, 0df7fbc; release-5, cf5b384) |
 | --- | --- | --- | --- |
 | partition setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +1.078 ns | slack +1.272 ns |
 | partition hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.084 ns | slack +0.114 ns |
@@ -70,7 +70,7 @@ The runs are recorded in [runs/runs.rst](runs/runs.rst).
 | 1.0 | d94bdb8 | release-2 | first release of both levels |
 | 1.1 | 709c0c2 | release-3 | realign command refused where it would stretch a slot (design review F2), built as a change on release 1.0's routed top; partition unchanged |
 | 1.2 | 3ec2a18 | release-4 | power recovery: clock trees of sg13g2_buf_2, gates on rarely loading flip-flops, held operand selects and a running window power; both levels laid out again with the realign change in the RTL and every pin kept (specification, Power; runs power-analysis and power-recovery) |
-| 1.3 | cf5b384 | signoff-9 | the estimator's block partial sums, the power goal bound and met, a placed core reset tree, the partition without unloaded cells, new bench cases (runs estimator-blocks, top-reset-1.3, unloaded-cells) |
+| 1.3 | cf5b384 | release-5 | the estimator's block partial sums, the power goal bound and met, a placed core reset tree, the partition without unloaded cells, new bench cases (runs estimator-blocks, top-reset-1.3, unloaded-cells) |
 
 [doc/releases.rst](doc/releases.rst) tells how each release was built and
 signed off, and what each closed and left open.
