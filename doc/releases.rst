@@ -513,7 +513,10 @@ Open in release 1.3
   ``scan_en`` were tried and not kept (run ``top-reset-1.3``).
 - The top's draw has a new survivor, ``rtl/correlator.sv`` line 113, bit 1 of
   the fold's first sum stuck at 1. It moves an even lag's sum by 2 in some
-  blocks, too little to change a decision in any case of the release.
+  blocks, too little to change a decision in any case of the release. From
+  commit 6768041, after the release, two searches of a silent stream in
+  ``block_sums`` catch it (verification notes), and the mutant check of CI
+  on commit e74216d caught 30 of 30 and 19 of 20 at the top.
 - The fold's negative saturation is not reached by any case (branch
   coverage).
 - The hand-off SDCs time the top's ``core_clk`` ports 6.1 ps away from the

@@ -49,7 +49,7 @@ that names another run gives that run's figure.
 | plain channels | at most 40 um | 40.000 um (own check) | 40.000 um (own check) |
 | scan chains | 4 per partition, 4 at the top | all 20 flushed bit for bit (top 671, 671, 671 and 670), every flip-flop in a chain | all 20 flushed bit for bit (top 809, 809, 809 and 808; each partition 1,422, 1,422, 1,422 and 1,420), every flip-flop in a chain |
 | bench coverage, lines and branches | 90% | top 99.694% and 99.576%; partition 100% and 100% | top 99.786% and 99.748%; partition 100% and 100% |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | top 29 and 19, partition 29 and 18 | top 29 and 19, partition 29 and 18; the top's survivor is new (open) |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | top 29 and 19, partition 29 and 18 | top 29 and 19, partition 29 and 18; the top's new survivor is caught from commit 6768041 (30 and 19 in the mutant check of CI on e74216d) |
 
 Release 1.2 met every target of the requirements and missed its power goal,
 108.3 mW for the block and 23.6 mW for the partition, which the
@@ -82,7 +82,7 @@ signed off, and what each closed and left open.
 | V8: the interface description gives the window after a core reset in which a ring packet is marked busy, but no bench run checks it while the bench is locked | design review (realign change); interface description (ring packet, after a reset) |
 | bit 5 records one cycle, so a single missing sample in cycle 14 refuses a realign, and taking up an odd stream needs a core reset | design review (V4); specification (realign command) |
 | the top's setup slack, +0.384 ns, is 45 ps below release 1.1's: `scan_en`'s budget to a ring-domain scan cell counts from the registers' mean clock arrival, which the trees of sg13g2_buf_2 moved later | run top-reset-1.3; releases (open in release 1.3) |
-| a new surviving mutant at the top (`rtl/correlator.sv` line 113, bit 1 of the fold's first sum stuck at 1), and five older survivors that no port shows or only a stretched slot would show; the sample capture survivor of release 1.2 cannot be reached from the ports | verification notes (results); releases (open in release 1.3) |
+| five older surviving mutants, which no port shows or only a stretched slot would show; the sample capture survivor of release 1.2 cannot be reached from the ports; release 1.3's new survivor (`rtl/correlator.sv` line 113) is caught only from commit 6768041, after the release | verification notes (results); releases (open in release 1.3) |
 | the hand-off SDC's port slack lies 6.1 ps from the project's SDC at the top's `core_clk` ports, for a reason not found; the comparison's tolerance is 10 ps | integration notes (hand-off SDCs) |
 | steps in adjacent slots cannot be driven through the ring, so the close-step case steps every third slot | verification notes (estimator block sums and close steps) |
 | compare points of the `rtl` check on random simulation: 259 of 17,300 in the partition, 13 of 10,469 at the top | verification notes (known gaps) |
