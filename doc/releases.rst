@@ -522,6 +522,8 @@ Open in release 1.3
 - The hand-off SDCs time the top's ``core_clk`` ports 6.1 ps away from the
   project's SDC, for a reason not found, and the comparison's tolerance was
   raised from 5 to 10 ps.
-- The kit's extra drc rules were not run on release 1.3's partition, whose
-  layout differs from release 1.2's.
+- The kit's extra drc rules found nothing on release 1.3's partition
+  (``make carrier_canceller-drc-whole-deck``, 3,104 s), but their run on the
+  top had not ended after three and a half hours, so the top's extra rules
+  are not checked for release 1.3.
 - V8's bench run waits until the bench is unlocked.

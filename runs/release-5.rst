@@ -20,6 +20,14 @@ run signoff-9 wrote, no item was open, and the power goals passed at their
 bounds (24.757 mW of 25.3 mW, 105.79 mW of 108.3 mW). Both levels' final
 netlists and DEFs equal those of signoff-9 byte for byte. All 20 scan chains
 returned their inputs. The kit's extra drc rules were not run in this run,
-because a release of over 10,000 cells leaves them out. On the top they ran
-apart on signoff-9's layout, which is the same (``make
-echo_canceller-drc-whole-deck``), and on the partition not at all.
+because a release of over 10,000 cells leaves them out. On the partition
+they ran apart on signoff-9's layout, which is the same, with ``make
+carrier_canceller-drc-whole-deck`` (8 threads, beside other runs)::
+
+    PASS  drc          3 of 3 items passed, 3100 s
+    carrier_canceller-drc-whole-deck: 3104 s
+
+The same run on the top (``make echo_canceller-drc-whole-deck``, 4 threads,
+from the end of signoff-9's layout) had not ended when this record was
+written, after more than three and a half hours beside the other runs, so
+the top's extra rules are not checked for release 1.3.

@@ -22,14 +22,14 @@ that names another run gives that run's figure.
 | partition setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +1.078 ns | slack +1.272 ns |
 | partition hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.084 ns | slack +0.114 ns |
 | partition DRC (main deck), LVS, antennas | none | 0, clean, 0 | 0, clean, 0 |
-| partition DRC with the kit's extra rules | none | 0 (`make carrier_canceller-drc-whole-deck`, run apart) | not run on this layout, which differs from release 1.2's by two removed cells and its hold buffers |
+| partition DRC with the kit's extra rules | none | 0 (`make carrier_canceller-drc-whole-deck`, run apart) | 0 (`make carrier_canceller-drc-whole-deck` on signoff-9's layout, run apart, 3,104 s) |
 | partition outline | 1189.670 um square, frozen (locked goal on die area) | unchanged, goal passed | unchanged, goal passed |
 | partition static IR drop | 2.0% | 0.092% | 0.085% |
 | partition grid current | the technology's DC limits | worst 0.130 of the limit on Metal1, no segment over (own check) | worst 0.124 of the limit on Metal1, no segment over (own check) |
 | top setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +0.309 ns | slack +0.384 ns, 45 ps below release 1.1's +0.429 ns (open) |
 | top hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.115 ns | slack +0.138 ns |
 | top DRC (main deck), LVS, antennas | none | 0, clean, 0 | 0, clean, 0 |
-| top DRC with the kit's extra rules | none | not run | see the releases guide (`make echo_canceller-drc-whole-deck`) |
+| top DRC with the kit's extra rules | none | not run | not checked: the run on signoff-9's layout had not ended after 3.5 hours (open) |
 | top static IR drop | 1.0% | 0.051% | 0.069% |
 | top grid current | the technology's DC limits | worst 0.115 of the limit on Metal1, no segment over (own check) | worst 0.139 of the limit on Metal1, no segment over (own check) |
 | flat timing across both levels, each corner on its own extraction | same targets | setup +0.358 ns (slow), hold +0.091 ns (fast) | setup +0.555 ns (slow), hold +0.110 ns (fast) |
@@ -86,7 +86,7 @@ signed off, and what each closed and left open.
 | the hand-off SDC's port slack lies 6.1 ps from the project's SDC at the top's `core_clk` ports, for a reason not found; the comparison's tolerance is 10 ps | integration notes (hand-off SDCs) |
 | steps in adjacent slots cannot be driven through the ring, so the close-step case steps every third slot | verification notes (estimator block sums and close steps) |
 | compare points of the `rtl` check on random simulation: 259 of 17,300 in the partition, 13 of 10,469 at the top | verification notes (known gaps) |
-| checks left out or waived: the kit's extra drc rules in release runs and on release 1.3's partition, density, SRAM black boxes, scan mode in the equivalence checks, two crossing entries, glitch power, the partition's removal check, mutants set aside, no planted faults | releases (open in releases 1.0 to 1.3) |
+| checks left out or waived: the kit's extra drc rules in release runs and on release 1.3's top, density, SRAM black boxes, scan mode in the equivalence checks, two crossing entries, glitch power, the partition's removal check, mutants set aside, no planted faults | releases (open in releases 1.0 to 1.3) |
 | traffic-dominated suppression of 5 to 6 dB, the 12-cycle margin at 135 us, `mu_shift` 6 to 15, pilot-dominated step recovery at `mu_shift` 4 measured by the model only, no run with 12 or 16 taps | verification notes (known gaps) |
 | about 153,000 cells against the planned 87,000 | specification (sizes); implementation notes |
 
