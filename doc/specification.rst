@@ -1335,6 +1335,138 @@ the slow corner, so every read is captured in a register next to the macro's
 pins with no logic in between. The wrappers tie the BIST inputs to 0, the bit
 mask to all ones and ``A_DLY`` to 1.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change in control logic can
+be made in the metal layers alone, on a layout whose base layers are kept.
+A spare serves no function until such a change connects it. Its inputs are
+tied and its output is left open, so it never switches in normal operation.
+
+Spares come in groups of 15 cells, placed close together so that a change
+can be built from one group with short wires. The mix covers the gates that
+small fixes in state machines, enables and register decodes are made of.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - tied
+     - serves as
+   * - ``sg13g2_nand2_1``
+     - 2
+     - both inputs low
+     - NAND, AND with an inverter
+   * - ``sg13g2_nor2_1``
+     - 2
+     - both inputs low
+     - NOR, OR with an inverter
+   * - ``sg13g2_inv_1``
+     - 2
+     - input low
+     - inversion, polarity fixes
+   * - ``sg13g2_mux2_1``
+     - 1
+     - all inputs low
+     - a select or a hold path
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - all inputs low
+     - AND-OR, a set or clear term
+   * - ``sg13g2_xor2_1``
+     - 1
+     - both inputs low
+     - a compare bit or a toggle
+   * - ``sg13g2_buf_2``
+     - 1
+     - input low
+     - a buffer for a longer new wire
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - ``D`` low, ``RESET_B`` high
+     - a new register with reset
+   * - ``sg13g2_tielo``
+     - 3
+     -
+     - the low ties, at most eight inputs each
+   * - ``sg13g2_tiehi``
+     - 1
+     -
+     - the flip-flop's ``RESET_B``
+
+The spare flip-flop's clock pin is on the clock of the logic that it sits
+beside, and it is in a scan chain like every other flip-flop. A change that
+uses it then needs new wires only to ``D``, ``Q`` and, where the register
+must be reset, ``RESET_B``, and the scan shift simulation flushes it with
+the rest of its chain. The stitching orders spares with the other
+flip-flops by location, so the four chains of each level stay balanced. Each
+group's flip-flop adds one clock pin to its clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - share of the level's cells
+     - area
+   * - partition
+     - 28 (20 spread, 8 dense)
+     - 420
+     - 1.2% of 35,309
+     - 5,131 um2
+   * - top
+     - 14 (8 spread, 6 dense)
+     - 210
+     - 1.7% of 12,052
+     - 2,566 um2
+
+The shares follow the usual 1 to 2% of a level's cells. The partition's
+count is bounded by its ceiling of 36,000 synthesized cells, which leaves
+691 cells above release 1.3's netlist, and 420 of them leave room for the
+netlist to move by a few hundred cells. A group's leakage at the typical
+corner is 2.1 nW, 0.06 uW in a partition and 0.03 uW in the top.
+
+The spread groups stand in a regular pattern over the placeable part of the
+core: a grid of 5 by 4 points in the partition, and two staggered rows of
+four points along the band in the top. The dense groups sit beside the logic
+that a change is most likely to touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - dense groups
+     - beside
+   * - partition
+     - 4
+     - the canceller's control (slot schedule, delay shift and update control)
+   * - partition
+     - 4
+     - the configuration registers
+   * - top
+     - 2
+     - the estimator's control (search sequencer and delay tracker)
+   * - top
+     - 2
+     - the delay command path to the partitions
+   * - top
+     - 1
+     - the register bridge
+   * - top
+     - 1
+     - the ring node, whose group is clocked by ``ring_clk``
+
+No spare sits inside an SRAM's halo, a placement keep-out, a port register
+strip or a channel between partitions. The spares are added to the
+synthesized netlist, under names that begin with ``spare_``, so that the
+layout's netlist equals the synthesized one. The layout places each group
+at its point after global placement, keeps the combinational spares and the
+ties through every repair, and removes every other cell that drives nothing.
+The placed-design check and the layout picture give the spares' count by
+type and their spread.
+
 Power
 -----
 
