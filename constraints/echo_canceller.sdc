@@ -52,7 +52,9 @@ set_output_delay {*}$core -max 5.50 [get_ports {framer_data[*] framer_index[*] f
 set_output_delay {*}$core -min 0.0 [get_ports {framer_data[*] framer_index[*] framer_valid}]
 
 # Scan ports
-# Chains shift at the functional clock here, with half of what the uncertainty leaves outside.
+# Chains shift at the functional clock here, with half of what the uncertainty leaves outside. This is stricter
+# than the shift mode, which runs at 40 ns, and it binds the top's setup slack at scan_en into the ring-domain
+# scan cells (+0.384 ns in release 1.3). It is kept because the target is met with it.
 set_input_delay {*}$core -max 4.11 [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$core -max 4.11 [get_ports {scan_out[*]}]

@@ -81,7 +81,6 @@ signed off, and what each closed and left open.
 | --- | --- |
 | V8: the interface description gives the window after a core reset in which a ring packet is marked busy, but no bench run checks it while the bench is locked | design review (realign change); interface description (ring packet, after a reset) |
 | bit 5 records one cycle, so a single missing sample in cycle 14 refuses a realign, and taking up an odd stream needs a core reset | design review (V4); specification (realign command) |
-| the top's setup slack, +0.384 ns, is 45 ps below release 1.1's: `scan_en`'s budget to a ring-domain scan cell counts from the registers' mean clock arrival, which the trees of sg13g2_buf_2 moved later | run top-reset-1.3; releases (open in release 1.3) |
 | five older surviving mutants, which no port shows or only a stretched slot would show; the sample capture survivor of release 1.2 cannot be reached from the ports; release 1.3's new survivor (`rtl/correlator.sv` line 113) is caught only from commit 6768041, after the release | verification notes (results); releases (open in release 1.3) |
 | the hand-off SDC's port slack lies 6.1 ps from the project's SDC at the top's `core_clk` ports, for a reason not found; the comparison's tolerance is 10 ps | integration notes (hand-off SDCs) |
 | steps in adjacent slots cannot be driven through the ring, so the close-step case steps every third slot | verification notes (estimator block sums and close steps) |
