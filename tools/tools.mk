@@ -86,6 +86,11 @@ equivalence_placed = $(GATESYN) ref --top $(2) $(foreach file,$(4),--lib $(file)
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4)
 
+# Simulation of a bench on one thread, for checks that run several seeds at once
+# The caller appends the plusargs. FUNCTIONAL selects the behavioral model of the SRAMs.
+# $(call simulate_one_thread,FILE_LIST,TOP)
+simulate_one_thread = $(POPPY) sim -f $(1) --top $(2) -DFUNCTIONAL --threads 1 --build-threads 1
+
 # Log line of a failed assertion, as a grep pattern
 # $(call assertion_failure,FILE,LINE)
 assertion_failure = $(1):$(2): \[ProcAssertFail\]
