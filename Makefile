@@ -68,6 +68,9 @@ help:
 	@echo "  echo_canceller-blackbox        synthesis of the top with the partitions as black boxes"
 	@echo "  echo_canceller-bench           the top's bench on the RTL, once for each set of plusargs"
 	@echo "  step-recovery-bad              the bench's step recovery seen to fail on a step that does not recover"
+	@echo "  estimator-lockstep             the estimator beside release 1.2's on random stimulus, sum for sum and output for output"
+	@echo "                                 (LOCKSTEP_SEEDS, LOCKSTEP_CYCLES; the design review's size is 11 and 5000000)"
+	@echo "  estimator-lockstep-bad         the lockstep seen to fail on a partial sum left standing and a limit one too low"
 	@echo "  echo_canceller-place           floorplan, scan chains and placement of the top on the partition's views"
 	@echo "  echo_canceller-cts, -route, -final   clock tree, routing, and the top's DEF, netlist and merged GDS"
 	@echo "  echo_canceller-views           the top's LEF and its slow, typical and fast timing views"
@@ -614,3 +617,6 @@ include tools/partition_layout.mk
 
 # Scan shift and four-state simulations of the assembled netlist
 include tools/simulation_checks.mk
+
+# Estimator beside release 1.2's
+include tests/estimator/estimator_lockstep.mk
