@@ -677,17 +677,26 @@ Estimator block partial sums
 The block partial sums of release 1.3 (specification, Search and Power) were
 reviewed against the requirements and the specification alone, working each
 case below through the RTL cycle by cycle. Besides the cases worked by hand,
-the new estimator was compared with release 1.2's, sum for sum at the peak
-tracker's input and output for output, in simulations kept outside the
-repository: 11 seeds of 4 to 6 million cycles with random searches, group
-changes, ring writes, disables, misaligned slots and core resets at random
-moments (9 to 29 aborts in a block's last slot and 23 to 57 resets with work
-in flight in each), and searches with ``dwell_length`` 0, 1, 2, 128, 200 and
-255. No output differed below the 24-bit limit, and in the saturating
-searches the sums followed the block rule exactly. A second comparison
-recomputed the block rule from the design's own products. Both comparisons
-were seen to fail on a planted faulty copy. The fold's functions were
-checked against sat24(A + P + c) on 3 million random and corner operands.
+the new estimator is compared with release 1.2's, sum for sum at the peak
+tracker's input and output for output, by ``make estimator-lockstep``. It
+takes release 1.2's estimator from its commit and checks every sum against
+release 1.2's and against the block rule, which it builds from release 1.2's
+own products. At the review's size (``LOCKSTEP_SEEDS=11
+LOCKSTEP_CYCLES=5000000``, 11 seeds of 5.2 to 5.3 million cycles, 38 s at
+2 threads) each seed ran searches with ``dwell_length`` 0, 1, 2, 128, 200
+and 255 and then random searches, group changes, register writes,
+disables, misaligned slots and core resets at random moments (28 to 58
+aborts in a block's last slot and 160 to 196 resets during a search in
+each). No sum differed below the 24-bit limit and no output differed. The
+33 sums that reached the limit in the saturating searches, 3 in each seed,
+all differed from release 1.2's and followed the block rule exactly. A run
+of 150 seeds (785 million cycles, 533 s) passed with 450 sums at the limit.
+``make estimator-lockstep-bad`` sees the comparison fail, each for its own
+reason, on a build copy of the RTL whose even partial sums are not
+restarted at a block's first slot and on one whose fold saturates one below
+the positive limit. The fold's functions were checked against
+sat24(A + P + c) on 3 million random and corner operands, in a simulation
+kept outside the repository.
 Scan shift and the four-state run on a netlist, equivalence, coverage and
 mutants were not run in this review. B1 to B8 are its findings. No
 requirement was eased.
@@ -720,7 +729,9 @@ requirement was eased.
      - Cases added through the case generator.
      - ``block_sums`` (``dwell_length`` 0, group changes, mid-dwell writes,
        a disable and a realign in mid-block), ``block_saturation``
-       (N = 4,096, accepted only with sat24 once a block)
+       (N = 4,096, accepted only with sat24 once a block),
+       ``make estimator-lockstep`` (``dwell_length`` 0, 1, 2, 128, 200 and
+       255 against release 1.2)
    * - B3
      - The model test of the partial sum's width compared constants and
        summed in Python's unbounded integers, so it could not fail.

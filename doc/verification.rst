@@ -802,6 +802,18 @@ sign-chosen full-scale stream reached in model runs that were not kept was
 partial sums of 15 products of 53,612 (``block_saturation``) and -36,763,
 so a partial sum of 16 bits fails them and one of 17 bits holds them.
 
+``make estimator-lockstep`` runs the estimator of ``rtl/`` beside release
+1.2's, taken by git from commit 3ec2a18, on the same random stimulus, and
+fails on any sum at the peak tracker's input that differs from release
+1.2's below the 24-bit limit or from the block rule, and on any output that
+differs. After a sum that differs at the limit the outputs are compared
+again from the next core reset, because the decision can then differ.
+``LOCKSTEP_SEEDS`` and ``LOCKSTEP_CYCLES`` set the size, 4 seeds of 2
+million random cycles by default (8 s at 2 threads). It passed 150 seeds
+of 5.2 to 5.3 million cycles in 533 s, with 450 sums at the limit and no
+output apart, and ``make estimator-lockstep-bad`` sees it fail on two
+planted faults. CI runs neither.
+
 Known gaps
 ----------
 
