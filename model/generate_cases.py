@@ -14,8 +14,8 @@ from model.partition import (
     CHANNEL_FILTER, DELAY_MAX, HALF_BAND_STAGES, TAPS, ChannelFilter, Decimator, Partition, SLOT_SAMPLES, mix,
     pilot_value, saturate)
 from model.top import (
-    BLOCK_SLOTS, FILL_SLOTS, LAGS_PER_GROUP, PARTITIONS, PILOT, PILOT_PERIOD, SLOT_CYCLES, EchoCanceller, correlate,
-    find_peak, magnitude, pilot_symbol)
+    BLOCK_SLOTS, FILL_SLOTS, LAGS_PER_GROUP, PARTITIONS, PILOT, PILOT_PERIOD, RING_STATUS_NONE, SLOT_CYCLES,
+    EchoCanceller, correlate, find_peak, magnitude, pilot_symbol, ring_status_after_core_reset)
 
 SAMPLE_RATE = 59e6
 CARRIERS_MHZ = (-22.5, -7.5, 7.5, 22.5)
@@ -124,6 +124,7 @@ class Scenario:
     correlated: tuple = None
     checks: tuple = ()
     commands: tuple = ()
+    reset_packets: tuple = ()
 
 
 # Register helpers
@@ -745,6 +746,20 @@ def write_hex(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
+# Packets across a core reset, each after a reset of its own, with the status and read-back of the model
+def window_lines(packets):
+    lines = []
+    for byte2_edge, block, address, data in packets:
+        status = ring_status_after_core_reset(byte2_edge)
+        if status is None:
+            raise RuntimeError(f"a packet with byte 2 at ring edge {byte2_edge} may go either way")
+        top = EchoCanceller()
+        if status == RING_STATUS_NONE:
+            top.write(block, address, data)
+        lines.append((byte2_edge, block, address, data, status, top.read(block, address)))
+    return lines
+
+
 def write_case(scenario, top, lines, clean, samples, reads, notes):
     folder = CASES / scenario.name
     folder.mkdir(parents=True, exist_ok=True)
@@ -766,6 +781,9 @@ def write_case(scenario, top, lines, clean, samples, reads, notes):
     write_hex(folder / "reads.hex", read_lines)
     if scenario.echo_powers:
         write_hex(folder / "echo.hex", [f"{power:010x}" for power in sample_echo_powers(top, clean, samples)])
+    if scenario.reset_packets:
+        write_hex(folder / "window.hex", ["".join(f"{value:02x}" for value in line)
+                                          for line in window_lines(scenario.reset_packets)])
     counts = [len(setup), len(conv), len(events), len(expected), len(read_lines)]
     write_hex(folder / "counts.hex", [" ".join(f"{value:08x}" for value in counts)])
     (folder / "case.txt").write_text("\n".join(notes) + "\n")
@@ -807,6 +825,12 @@ def describe(scenario, samples, reads):
                      f"{len(scenario.out_of_phase)} extra valids in the odd cycle after a valid sample.")
     notes.append("Reads after the stream, while the slots run on with conv_valid low:")
     notes += grouped([(block, address, value) for (block, address), value in zip(scenario.reads, reads)])
+    if scenario.reset_packets:
+        notes.append("Writes across a core reset (window.hex), by the ring edge after the rise of core_rst_n that "
+                     "takes byte 2:")
+        notes += [f"  edge {byte2_edge}: {register_name(block, address)} = 0x{data:02x}, "
+                  f"{'accepted' if status == RING_STATUS_NONE else 'busy'}, reads 0x{value:02x}"
+                  for byte2_edge, block, address, data, status, value in window_lines(scenario.reset_packets)]
     notes.append("")
     return notes
 
@@ -1095,9 +1119,13 @@ def scenarios():
         Scenario(
             "short",
             ["A 300-sample workload for reset and ring tests, with register reads of every configuration",
-             "register and of addresses without a register."],
+             "register and of addresses without a register, and writes whose byte 2 comes at ring edge 2 or 4",
+             "after a core reset: a top register, a partition register with bits that do not exist, and a",
+             "realign."],
             300 + TAIL_SAMPLES, 7, lead_in=3, setup=base_setup(workload_delay), measure=(100, 300),
-            reads=configuration_reads()),
+            reads=configuration_reads(),
+            reset_packets=tuple((byte2_edge, block, address, data) for block, address, data in
+                                ((0, 0x07, 0xA5), (3, 0x05, 0x3B), (0, 0x01, 0x06)) for byte2_edge in (2, 4))),
         Scenario(
             "controls",
             ["The workload in direct mode with its own mu_shift, epsilon and pilot_level in each partition, odd",

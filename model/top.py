@@ -23,6 +23,27 @@ REALIGN_CHECK_CYCLE = 14
 # quadrature sidelobes then lie 1023 lags from its peak, outside any 512-lag search.
 Q_TAPS = (5, 6)
 
+# Ring status bits of a register packet for this node
+RING_STATUS_NONE = 0x0
+RING_STATUS_BUSY = 0x2
+
+# Ring edges after the rise of core_rst_n: a packet whose byte 2 comes at the last busy edge or earlier is busy,
+# one at the first open edge or later is accepted, and one in between goes either way with the clocks' phase
+LAST_BUSY_EDGE = 2
+FIRST_OPEN_EDGE = 4
+
+
+# Ring packet after a core reset
+
+def ring_status_after_core_reset(byte2_edge):
+    """Status bits of a register packet whose byte 2 the given ring edge after the core reset takes, or None
+    where either answer is allowed."""
+    if byte2_edge <= LAST_BUSY_EDGE:
+        return RING_STATUS_BUSY
+    if byte2_edge >= FIRST_OPEN_EDGE:
+        return RING_STATUS_NONE
+    return None
+
 
 # Slot timer pilot
 
