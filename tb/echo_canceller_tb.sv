@@ -1394,12 +1394,14 @@ module echo_canceller_tb;
     task automatic access_after_reset(input logic [7:0] address, input logic [7:0] value, input logic [7:0] prior,
                                       input string label);
         int         start;
+        int         byte2_edge;
         logic [7:0] data;
         logic [7:0] status;
         logic       complete;
         logic [7:0] now_value;
         string      outcome;
         start = ($realtime < ring.cycle_time + RING_PERIOD / 2.0 - 1.0) ? ring.cycle : ring.cycle + 1;
+        byte2_edge = start + 3 - ring.cycle;
         ring.send_at(start, {ring_node_id, 1'b1, 3'd0}, address, value, 8'h00);
         ring.reply_of(start, data, status, complete);
         ring.wait_cycles(8);
@@ -1421,7 +1423,8 @@ module echo_canceller_tb;
             if (now_value !== prior)
                 fail($sformatf("%s: a write lost on the ring reads back %02h, expected %02h", label, now_value, prior));
         end
-        note($sformatf("%s: access in ring cycle %0d, the first after the release, %s", label, start, outcome));
+        note($sformatf("%s: access in ring cycle %0d, the first after the release, byte 2 at ring edge %0d, %s", label,
+                       start, byte2_edge, outcome));
 
         // Check that the next access works, then restore
         write_checked(3'd0, address, prior);
@@ -1440,6 +1443,94 @@ module echo_canceller_tb;
         ring.reply_of(start, data, status, complete);
         if (!ring_side && (!complete || status[3:0] != 4'h2))
             fail($sformatf("packet during the core reset: status %02h, expected busy", status));
+    endtask
+
+    // Writes across a core reset from window.hex of a case, each line the ring edge after the rise of core_rst_n
+    // that takes byte 2, block, address, data, and the model's status bits and read-back
+    logic [47:0] window_lines [$];
+
+    // Rise of the core reset after a ring edge, clear of the edges that reset_moment avoids
+    localparam real WINDOW_PHASES [3] = '{1.5, 17.0, 37.0};
+
+    function automatic bit load_window(input string name);
+        string path;
+        int    early;
+        int    late;
+        path = {case_root, "/", name, "/window.hex"};
+        window_lines.delete();
+        if (read_hex_file(path) <= 0) begin
+            fail({"case file missing or empty: ", path});
+            return 0;
+        end
+        early = 0;
+        late = 0;
+        foreach (file_values[i]) begin
+            window_lines.push_back(file_values[i][47:0]);
+            if (file_values[i][47:40] == 8'd2)
+                early++;
+            else if (file_values[i][47:40] == 8'd4)
+                late++;
+            else
+                fail($sformatf("%s line %0d: byte 2 at ring edge %0d, not 2 or 4", path, i, file_values[i][47:40]));
+        end
+        if (early == 0 || late == 0) begin
+            fail($sformatf("%s: %0d writes at ring edge 2 and %0d at edge 4, at least one of each needed", path,
+                           early, late));
+            return 0;
+        end
+        note($sformatf("window: %0d writes at ring edge 2 and %0d at ring edge 4 after a core reset", early, late));
+        return 1;
+    endfunction
+
+    // Send one write of window.hex across a core reset of its own, and check its status and the register
+    // The reset rises rise_phase ns after a ring edge. Just after an edge, ring edge 1 comes late and a busy
+    // answer at edge 2 is the hardest; just before one, edge 1 comes early and an accepted one at edge 4 is.
+    task automatic window_write(input logic [47:0] line, input real rise_phase, input string label,
+                                output bit performed);
+        int         byte2_edge;
+        int         rise_cycle;
+        int         start;
+        realtime    at;
+        realtime    fall;
+        logic [7:0] sent_status;
+        logic [7:0] reply;
+        logic [7:0] status;
+        logic       complete;
+        byte2_edge = int'(line[47:40]);
+
+        // Place the reset so that ring edge byte2_edge after its rise takes byte 2
+        // The reset lasts four ring cycles, so its fall and its rise lie at one ring phase.
+        at = ring.edge_time(ring.cycle + 2) + rise_phase;
+        do begin
+            fall = reset_moment(at);
+            rise_cycle = ring.cycle + int'($floor((fall + RESET_LENGTH - ring.cycle_time) / RING_PERIOD));
+            start = rise_cycle + byte2_edge - 3;
+            at += RING_PERIOD;
+        end while (start < ring.free_start(8));
+        sent_status = ring.status_out();
+        ring.send_at(start, {ring_node_id, 1'b1, line[34:32]}, line[31:24], line[23:16], sent_status);
+
+        // Pulse the core reset alone
+        #(fall - $realtime);
+        core_rst_n = 1'b0;
+        #(RESET_LENGTH);
+        core_rst_n = 1'b1;
+        if (ring.cycle != rise_cycle)
+            fail($sformatf("%s: core_rst_n rose in ring cycle %0d, placed in cycle %0d", label, ring.cycle, rise_cycle));
+        if ($realtime - ring.cycle_time > rise_phase + 2.0 || $realtime - ring.cycle_time < rise_phase)
+            fail($sformatf("%s: core_rst_n rose %0.2f ns after a ring edge, placed at %0.2f ns", label,
+                           $realtime - ring.cycle_time, rise_phase));
+
+        // Status byte and register, bit for bit
+        ring.reply_of(start, reply, status, complete);
+        performed = complete && status[3:0] == 4'h0;
+        note($sformatf("%s: ring edge 1 %0.2f ns after the rise, byte 2 at ring edge %0d, status %02h", label,
+                       ring.edge_time(rise_cycle + 1) - (fall + RESET_LENGTH), byte2_edge, status));
+        if (!complete || status !== {sent_status[7:4], line[11:8]})
+            fail($sformatf("%s: byte 2 at ring edge %0d after the core reset, status %02h, the model gives %02h",
+                           label, byte2_edge, complete ? status : 8'hFF, {sent_status[7:4], line[11:8]}));
+        ring.wait_cycles(8);
+        read_checked(line[34:32], line[31:24], line[7:0], 8'hFF, label);
     endtask
 
     // Ring reset alone while the stream runs
@@ -1524,6 +1615,7 @@ module echo_canceller_tb;
     // Resets in mid-traffic
     task automatic test_resets();
         int lines;
+        bit performed;
         if (!load_case("short"))
             finish_run();
         allow_streams(3.5, 3000000.0);
@@ -1545,6 +1637,15 @@ module echo_canceller_tb;
             fail("stream 1 ended prior the core reset");
         core_reset_in_traffic(1'b0, "core reset");
         note($sformatf("resets: stream 1 stopped after %0d words, %0d mismatches", word_count, mismatch_count));
+
+        note("resets: writes of window.hex across a core reset each");
+        if (!load_window("short"))
+            finish_run();
+        foreach (window_lines[i])
+            window_write(window_lines[i], WINDOW_PHASES[i % 3], $sformatf("window.hex line %0d", i), performed);
+        reset_pulse(1'b1, 1'b0, 5.0);
+        ring.wait_cycles(8);
+        shadow_reset();
 
         note("resets: stream 2 from the start, both resets at 50% of it");
         do_setup();
@@ -2382,6 +2483,10 @@ module echo_canceller_tb;
         int         start;
         int         landing;
         int         first;
+        int         byte2_edge;
+        int         early;
+        int         late;
+        string      label;
         bit         performed;
         bit         known;
         bit         refused;
@@ -2448,17 +2553,46 @@ module echo_canceller_tb;
                 conv_mode = CONV_IDLE;
                 wait (core_rst_n == 1'b1);
                 start = ($realtime < ring.cycle_time + RING_PERIOD / 2.0 - 1.0) ? ring.cycle : ring.cycle + 1;
+                byte2_edge = start + 3 - ring.cycle;
                 ring.send_at(start, {ring_node_id, 1'b1, 3'd0}, 8'h01, 8'h06, 8'h00);
                 realign_write_outcome(start, 8'h06, "realign in the first ring cycle after a core reset",
                                       performed, known);
             end
         join
+        note($sformatf("realign_resets: realign in the first ring cycle after a core reset, byte 2 at ring edge %0d",
+                       byte2_edge));
         first = core_cycle + 40;
         stream_pattern(first, first + 16, first + 16);
         while (core_cycle < first + 64)
             @(negedge core_clk);
         check_realign_write(8'h06, performed, known, 1'b0, "realign in the first ring cycle after a core reset");
         conv_mode = CONV_IDLE;
+
+        // Realigns of window.hex at ring edges 2 and 4 after a core reset, then a pause at a slot end
+        if (!load_window("short"))
+            return;
+        early = 0;
+        late = 0;
+        foreach (window_lines[i]) begin
+            if (window_lines[i][39:24] != 16'h0001 || !window_lines[i][18])
+                continue;
+            label = $sformatf("realign at ring edge %0d after a core reset", window_lines[i][47:40]);
+            window_write(window_lines[i], window_lines[i][47:40] == 8'd2 ? WINDOW_PHASES[0] : WINDOW_PHASES[2], label,
+                         performed);
+            first = core_cycle + 40;
+            stream_pattern(first, first + 16, first + 16);
+            while (core_cycle < first + 64)
+                @(negedge core_clk);
+            check_realign_write(window_lines[i][23:16], performed, 1'b1, 1'b0, label);
+            conv_mode = CONV_IDLE;
+            if (window_lines[i][47:40] == 8'd2)
+                early++;
+            else
+                late++;
+        end
+        if (early == 0 || late == 0)
+            fail($sformatf("window.hex of short: %0d realigns at ring edge 2 and %0d at edge 4, at least one of each needed",
+                           early, late));
 
         // First ring cycle after a ring reset, with conv_valid paused over the slot ends that can follow it
         reset_pulse(1'b1, 1'b0, 5.0);
