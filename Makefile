@@ -51,7 +51,7 @@ endef
 .PHONY: release carrier_canceller-drc-whole-deck echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
-.PHONY: worst-paths worst-paths-bad step-recovery-bad power-breakdown power-breakdown-bad
+.PHONY: worst-paths worst-paths-bad step-recovery-bad reset-window-bad power-breakdown power-breakdown-bad
 .PHONY: carrier_canceller-synth carrier_canceller-floorplan carrier_canceller-place carrier_canceller-picture
 .PHONY: carrier_canceller-equivalence carrier_canceller-equivalence-placed carrier_canceller-abstract echo_canceller-blackbox echo_canceller-bench
 
@@ -71,6 +71,7 @@ help:
 	@echo "  estimator-lockstep             the estimator beside release 1.2's on random stimulus, sum for sum and output for output"
 	@echo "                                 (LOCKSTEP_SEEDS, LOCKSTEP_CYCLES; the design review's size is 11 and 5000000)"
 	@echo "  estimator-lockstep-bad         the lockstep seen to fail on a partial sum left standing and a limit one too low"
+	@echo "  reset-window-bad               the busy window after a core reset seen to fail on a bridge one ring edge late or early"
 	@echo "  echo_canceller-place           floorplan, scan chains and placement of the top on the partition's views"
 	@echo "  echo_canceller-cts, -route, -final   clock tree, routing, and the top's DEF, netlist and merged GDS"
 	@echo "  echo_canceller-views           the top's LEF and its slow, typical and fast timing views"
@@ -257,6 +258,44 @@ step-recovery-bad:
 		&& ! grep -q "^FIGURE step_recovery_samples" $(STEP_RECOVERY_BAD)/run.log \
 		|| { tail -20 $(STEP_RECOVERY_BAD)/run.log; echo "step-recovery-bad: failed for another reason"; exit 1; }
 	@echo "step-recovery-bad: the bench reports no recovery after the step at sample 500, with every word matching"
+
+# Busy window after a core reset seen to fail on two copies of the register bridge
+# The late copy sets bridge_active one ring edge after the RTL does, which only the write with ring edge 1 close
+# to the rise shows. The early copy takes bridge_active out of reset with the core reset root, without the ring
+# side's synchronizer, so every write at ring edge 2 is accepted.
+RESET_WINDOW_BAD = $(BUILD)/reset_window_bad
+reset_window_files = $(patsubst rtl/register_bridge.sv,$(RESET_WINDOW_BAD)/$(1)/register_bridge.sv,$(TOP_FILES)) \
+	$(call bench_words,files) $(BENCH_MODELS)
+reset_window_end = ^\[.*\] $(1) bench errors, 0 output mismatches, 0 ring errors, 0 framer errors
+
+reset-window-bad:
+	@mkdir -p $(RESET_WINDOW_BAD)/late $(RESET_WINDOW_BAD)/early
+	@sed -e 's/^\(    logic  *both_reset_n;\)$$/\1\n    logic             bridge_ready;/' \
+		-e "s/^\(  *\)bridge_active <= 1'b0;/\1bridge_active <= 1'b0;\n\1bridge_ready <= 1'b0;/" \
+		-e "s/^\(  *\)bridge_active <= 1'b1;/\1bridge_ready <= 1'b1;\n\1bridge_active <= bridge_ready;/" \
+		rtl/register_bridge.sv > $(RESET_WINDOW_BAD)/late/register_bridge.sv
+	@sed -e '/Mark the bridge usable/{n;s/negedge ring_side_reset_n/negedge both_reset_n/;n;s/!ring_side_reset_n/!both_reset_n/;}' \
+		rtl/register_bridge.sv > $(RESET_WINDOW_BAD)/early/register_bridge.sv
+	@test "$$(diff rtl/register_bridge.sv $(RESET_WINDOW_BAD)/late/register_bridge.sv | grep -c '^>')" -eq 4 \
+		&& test "$$(diff rtl/register_bridge.sv $(RESET_WINDOW_BAD)/early/register_bridge.sv | grep -c '^>')" -eq 2 \
+		|| { echo "reset-window-bad: the bridge no longer takes the changes"; exit 1; }
+	@for variant in late early; do \
+		echo "reset-window-bad: run +test=resets +seed=7 on the $$variant bridge"; \
+		printf '%s\n' $(call reset_window_files,$$variant) > $(RESET_WINDOW_BAD)/$$variant/echo_canceller.f; \
+		$(call simulate,$(RESET_WINDOW_BAD)/$$variant/echo_canceller.f,echo_canceller_tb,1,+test=resets +seed=7 +period_ns=8.47) \
+			> $(RESET_WINDOW_BAD)/$$variant/run.log 2>&1; \
+		if grep -q "^BENCH PASS" $(RESET_WINDOW_BAD)/$$variant/run.log || ! grep -q "^BENCH FAIL" $(RESET_WINDOW_BAD)/$$variant/run.log; then \
+			tail -20 $(RESET_WINDOW_BAD)/$$variant/run.log; echo "reset-window-bad: the bench did not fail on the $$variant bridge"; exit 1; fi; \
+	done
+	@grep -q "window.hex line 5: byte 2 at ring edge 4 after the core reset, status .2, the model gives .0$$" $(RESET_WINDOW_BAD)/late/run.log \
+		&& grep -q "$(call reset_window_end,2)" $(RESET_WINDOW_BAD)/late/run.log \
+		|| { tail -20 $(RESET_WINDOW_BAD)/late/run.log; echo "reset-window-bad: the late bridge failed for another reason"; exit 1; }
+	@for line in 0 2 4; do \
+		grep -q "window.hex line $$line: byte 2 at ring edge 2 after the core reset, status .0, the model gives .2$$" \
+			$(RESET_WINDOW_BAD)/early/run.log || exit 1; \
+	done && grep -q "$(call reset_window_end,5)" $(RESET_WINDOW_BAD)/early/run.log \
+		|| { tail -20 $(RESET_WINDOW_BAD)/early/run.log; echo "reset-window-bad: the early bridge failed for another reason"; exit 1; }
+	@echo "reset-window-bad: the late bridge answers busy at ring edge 4 and the early one accepts at edge 2, as the bench reports"
 
 # Early sign-off of a level's constraints, on the placed partition or the top's netlist
 EARLY_INPUT_carrier_canceller = $(PARTITION_BUILD)/placed.def

@@ -8,8 +8,8 @@ LOGS=build/ci
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 STEPS="partition-place early-partition placed-check-bad partition-equivalent floorplan-check function-top
-    function-partition early-top step-recovery-bad model-tests cases-current floorplan-check-bad em-check-bad
-    measure-bad delay-path-bad"
+    function-partition early-top step-recovery-bad reset-window-bad model-tests cases-current floorplan-check-bad
+    em-check-bad measure-bad delay-path-bad"
 
 # Run one named step into its own log and note its result
 step() {
@@ -47,6 +47,7 @@ lanes=()
     step function-partition   make signoff-function LEVEL=carrier_canceller
     step early-top            make signoff-early LEVEL=echo_canceller
     step step-recovery-bad    make step-recovery-bad
+    step reset-window-bad     make reset-window-bad
     wait
 } &
 lanes+=($!)
