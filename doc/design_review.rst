@@ -394,10 +394,10 @@ review showed in the text. No requirement was eased.
        a reset), derived from the RTL's reset synchronizers and
        ``bridge_active``. Counted in ring edges from the rise of
        ``core_rst_n``, a packet whose byte 2 comes at edge 2 or earlier is
-       busy, at edge 3 either, and at edge 4 or later accepted. Open until a
-       bench run holds a packet to that window, which waits until the bench
-       is unlocked after release 1.2.
-     - none yet; ``realign_resets`` and ``resets`` accept either answer
+       busy, at edge 3 either, and at edge 4 or later accepted.
+     - ``resets`` and ``realign_resets``, the writes of the ``short``
+       case's ``window.hex`` at ring edges 2 and 4 after a core reset, whose
+       status byte and register must equal the model's bit for bit
    * - V9
      - The specification cited its companion documents by file name.
      - minor

@@ -276,9 +276,8 @@ Open in release 1.1
   recovery measure.
 - V8. Whether a packet in the first ring cycles after a core reset is
   accepted or marked busy is not given in ring cycles. The interface
-  description now gives the window. The bench run that checks it waits
-  until the bench is unlocked after release 1.2, and V8 stays open until
-  then.
+  description now gives the window. No bench run checked it in this
+  release.
 - Bit 5 records one cycle. A single missing sample in cycle 14 refuses a
   realign of an aligned stream, and taking up an odd stream still needs a
   core reset.
@@ -409,7 +408,7 @@ Open in release 1.2
   difference with bit 5 inverted, which changes the accumulators too little
   to move a read register in any case. No case for it was written.
 - The close-step case that design review P9 proposes was not added.
-- V8's bench run waits until the bench is unlocked.
+- No bench run checked V8's window.
 - The kit's extra drc rules were not run on release 1.2's top.
 - The partition's layout holds two inverters in the channel filter whose
   outputs drive nothing. Synthesis leaves none: the timing-driven global
@@ -526,4 +525,6 @@ Open in release 1.3
   (``make carrier_canceller-drc-whole-deck``, 3,104 s), but their run on the
   top had not ended after three and a half hours, so the top's extra rules
   are not checked for release 1.3.
-- V8's bench run waits until the bench is unlocked.
+- No bench run checked V8's window. After the release, ``resets`` and
+  ``realign_resets`` hold writes at ring edges 2 and 4 after a core reset
+  to it (verification notes).

@@ -48,7 +48,8 @@ Runs and the review findings
        neighbouring carriers 5 MHz away, S3
    * - ``resets``
      - each reset alone and both together in mid-traffic, an access right
-       after each reset
+       after each reset, writes at ring edges 2 and 4 after a core reset,
+       V8
    * - ``ring``
      - every block's registers through the ring, pass-through, fetch, busy,
        packet spacing, two node numbers, R6, R13, S5
@@ -65,8 +66,8 @@ Runs and the review findings
      - a realign aimed at every cycle of a slot, V1, V4, after
        ``framer_pacing`` in the same run
    * - ``realign_resets``
-     - realigns before the stream and around both resets, V2, V3, V7, after
-       ``ring`` in the same run
+     - realigns before the stream and around both resets, V2, V3, V7, V8,
+       after ``ring`` in the same run
    * - ``delay_walk``
      - eight direct steps of -1 that take the tap offset through every
        value, so that each lane holds window positions 0 and ``TAPS`` - 1
@@ -474,12 +475,15 @@ the copy and the runs below were made.
    * - ``+test=ring +seed=8 +also=realign_resets``
      - a realign 4, 16 and 64 cycles before the stream, one cut by a core
        reset before its slot ends, one in the first ring cycle after a core
-       reset and after a ring reset, and a ring reset in each ring cycle from
-       2 before to 8 after the realign's packet start, with ``conv_valid``
-       paused over every slot end that the write can reach
+       reset, one at ring edge 2 and one at ring edge 4 after a core reset,
+       one in the first ring cycle after a ring reset, and a ring reset in
+       each ring cycle from 2 before to 8 after the realign's packet start,
+       with ``conv_valid`` paused over every slot end that the write can
+       reach
      - bit 5 clear before the stream, after the core reset and for a write
        that was not performed; set exactly when ``control`` shows the write's
-       bits 1:0, and never for a write answered as busy
+       bits 1:0, and never for a write answered as busy; at edges 2 and 4
+       the status byte and ``control`` as the model gives them
 
 The cycle in which a register write lands is not visible at the ports, and
 the bridge's own latency is known to about two cycles. ``realign_cycles``
@@ -814,6 +818,114 @@ of 5.2 to 5.3 million cycles in 533 s, with 450 sums at the limit and no
 output apart, and ``make estimator-lockstep-bad`` sees it fail on two
 planted faults. CI runs neither.
 
+Busy window after a core reset
+------------------------------
+
+Design review V8 left the window of the interface description (ring packet,
+after a reset) without a run: a register packet whose byte 2 comes at ring
+edge 2 or earlier after the rise of ``core_rst_n`` is busy, one at edge 4 or
+later is accepted, and one at edge 3 may go either way. While the bench was
+locked, its runs sent a write only in the first ring cycle after the
+release, and either answer passed. The bench now holds writes to edges 2
+and 4, within its 12 runs. These parts changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - changed
+     - change
+     - reason
+   * - ``short`` case
+     - The case generator writes ``window.hex``: ``threshold`` = 0xA5,
+       partition 2's ``mu_shift`` = 0x3B and a realign (``control`` = 0x06),
+       each at edge 2 and at edge 4, with the status bits and read-back of
+       the model. Its other files are unchanged.
+     - The expected answer comes from the model, and 0x3B reads 0x0B, so
+       the bits that do not exist are checked too. ``resets`` cannot host a
+       case with ``+also`` (Known gaps), so an existing case carries the
+       writes.
+   * - ``resets`` run
+     - After stream 1, the six writes, each across a core reset of its own
+       that rises 1.5, 17 or 37 ns after a ring edge, by turns. The status
+       byte and the register must equal the model's.
+     - The run's only write after a core reset alone took its byte 2 at
+       edge 3 with this seed.
+   * - ``realign_resets``
+     - The two realigns, at edge 2 with the rise 1.5 ns after a ring edge
+       and at edge 4 with it 37 ns after, then a pause at a slot end and
+       bit 5 checked as for the first-cycle realign.
+     - The same, and the realign is the write of V7 that must be neither
+       lost nor performed twice.
+   * - first-cycle writes of both runs
+     - Their log line gives the ring edge of byte 2. Their checks are
+       unchanged.
+     - At seeds 7 and 8 both take byte 2 at edge 3 after a core reset alone,
+       where either answer is right, so a stricter check there could never
+       fail.
+
+No check was removed or eased. The phase of the rise matters. A rise just
+after a ring edge leaves edge 1 38.5 ns away, the hardest case for a busy
+answer at edge 2, and a rise just before one brings edge 1 within 2.5 ns,
+the hardest case for acceptance at edge 4. A reset placed elsewhere than
+planned fails the run. The ``resets`` run's lines::
+
+    window.hex line 0: ring edge 1 38.50 ns after the rise, byte 2 at ring edge 2, status 92
+    window.hex line 1: ring edge 1 22.40 ns after the rise, byte 2 at ring edge 4, status a0
+    window.hex line 2: ring edge 1 2.70 ns after the rise, byte 2 at ring edge 2, status c2
+    window.hex line 3: ring edge 1 38.50 ns after the rise, byte 2 at ring edge 4, status c0
+    window.hex line 4: ring edge 1 23.00 ns after the rise, byte 2 at ring edge 2, status c2
+    window.hex line 5: ring edge 1 2.50 ns after the rise, byte 2 at ring edge 4, status 70
+
+Bits 7:4 of the status are the ones that the ring host sent. Two copies of
+the register bridge, made in the build folder and never committed, show
+that the new writes catch a bridge one ring edge off, and that the bench
+before the change passed both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - copy of the bridge
+     - bench before
+     - bench now
+   * - ``bridge_active`` set one ring edge later
+     - ``resets`` and ``realign_resets`` pass, the first-cycle writes
+       answered busy at edge 3
+     - ``resets`` fails on line 5 alone (status 72, the model 70,
+       ``control`` 01 against 02), and ``realign_resets`` on the realign at
+       edge 4 (status d2 against d0)
+   * - ``bridge_active`` out of reset with the core reset root, without
+       the ring side's synchronizer
+     - both pass
+     - ``resets`` fails on lines 0, 2 and 4 (status x0 against x2,
+       ``threshold`` a5 against 20, ``control`` 02 against 01), and
+       ``realign_resets`` on the realign at edge 2 (status 80 against 82)
+
+With the late copy, lines 1 and 3 at edge 4 were still accepted, because
+edge 1 came 22.4 and 38.5 ns after the rise, so only the early edge 1 shows
+that fault. With the early copy, the partition write of line 2, whose
+edge 1 came 2.7 ns after the rise, was answered as accepted but never
+performed, because the ring side of the bridge was still in reset when the
+request came, and only the status shows it. ``make reset-window-bad`` repeats the two
+``resets`` runs and passes only when each fails on these writes alone. CI
+runs it.
+
+``make echo_canceller-bench THREADS=2`` passed all 12 runs in 65 s with the
+build. The ``resets`` run now takes 22,883 cycles against 21,868, and
+``ring`` with ``realign_resets`` 50,131 against 49,007. The sign-off's lock,
+design and bench checks (``--only lock,design,bench -j 2``) passed at both
+levels, 16 of 16 bench items at the top and 15 of 15 in the partition,
+whose bench has the ``resets`` run too. Their runs took 43 s and 42 s
+together, over the 40 s that the sign-off asks for, on a machine with a load
+of about 7.7. The same check on commit 2020af4, before the change, took
+51 s in the same quarter of an hour. The new writes add 18 us of simulated
+time, about 0.15 s. The model's tests (65 passed) and ``make cases-check``
+passed. The mutant checks were not run at either level. The RTL did not
+change, so they draw the same mutants, and the bench only gained checks,
+but the later parts of ``resets`` now run later, so their counts are not
+known until the checks run again.
+
 Known gaps
 ----------
 
@@ -878,11 +990,10 @@ Known gaps
   fetch that follows its read closely.
 - A register access performed twice is visible only through the
   write-one-to-clear tests.
-- No run holds a packet after a core reset to the busy window that the
-  interface description gives. ``resets`` and ``realign_resets`` send a
-  write in the first ring cycle after the release and accept either answer
-  (design review V8). The run waits until the bench is unlocked after
-  release 1.2.
+- The writes at ring edges 2 and 4 after a core reset run at one core
+  period, 8.47 ns, and at three phases of the rise against the ring clock.
+  A packet at edge 3 is not held to either answer, as the interface
+  description allows both.
 - The bench itself runs no scan: ``scan_en`` and ``test_mode`` are 0 after
   the power-up reset. Scan is flushed only on the netlist, without a capture
   cycle.

@@ -79,7 +79,6 @@ signed off, and what each closed and left open.
 
 | item | argued in |
 | --- | --- |
-| V8: the interface description gives the window after a core reset in which a ring packet is marked busy, but no bench run checks it while the bench is locked | design review (realign change); interface description (ring packet, after a reset) |
 | bit 5 records one cycle, so a single missing sample in cycle 14 refuses a realign, and taking up an odd stream needs a core reset | design review (V4); specification (realign command) |
 | five older surviving mutants, which no port shows or only a stretched slot would show; the sample capture survivor of release 1.2 cannot be reached from the ports; release 1.3's new survivor (`rtl/correlator.sv` line 113) is caught only from commit 6768041, after the release | verification notes (results); releases (open in release 1.3) |
 | the hand-off SDC's port slack lies 6.1 ps from the project's SDC at the top's `core_clk` ports, for a reason not found; the comparison's tolerance is 10 ps | integration notes (hand-off SDCs) |
@@ -104,7 +103,8 @@ bench, coverage, mutants) on both levels, takes the partition through
 placement, proves the placed netlist equal to the RTL, runs the early
 sign-off of both levels, and runs the project's floorplan, scan and
 placed-design checks, each also on a bad input, and the grid current,
-floorplan measure, delay stage and step recovery checks on their bad inputs.
+floorplan measure, delay stage, step recovery and reset window checks on
+their bad inputs.
 The steps that take 8 threads run one after another, and the others run
 beside them, so that no more than 15 threads are in use. Each step writes its
 output to `build/ci/NAME.log`. At the end you get every step's log, then a
