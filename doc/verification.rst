@@ -917,10 +917,11 @@ build. The ``resets`` run now takes 22,883 cycles against 21,868, and
 design and bench checks (``--only lock,design,bench -j 2``) passed at both
 levels, 16 of 16 bench items at the top and 15 of 15 in the partition,
 whose bench has the ``resets`` run too. Their runs took 43 s and 42 s
-together, over the 40 s that the sign-off asks for, on a machine with a load
-of about 7.7. The same check on commit 2020af4, before the change, took
-51 s in the same quarter of an hour. The new writes add 18 us of simulated
-time, about 0.15 s. The model's tests (65 passed) and ``make cases-check``
+together in one pass and 63 s and 25 s in another, on a machine with a load
+of 6 to 8, against the 40 s that the sign-off asks for. The same check at
+the top on commit 2020af4, before the change, took 51 s between the two.
+The new writes add 18 us of simulated time, about 0.15 s, so the load sets
+these times. The model's tests (65 passed) and ``make cases-check``
 passed. The mutant checks were not run at either level. The RTL did not
 change, so they draw the same mutants, and the bench only gained checks,
 but the later parts of ``resets`` now run later, so their counts are not
