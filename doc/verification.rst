@@ -907,9 +907,9 @@ edge 1 came 22.4 and 38.5 ns after the rise, so only the early edge 1 shows
 that fault. With the early copy, the partition write of line 2, whose
 edge 1 came 2.7 ns after the rise, was answered as accepted but never
 performed, because the ring side of the bridge was still in reset when the
-request came, and only the status shows it. ``make reset-window-bad`` repeats the two
-``resets`` runs and passes only when each fails on these writes alone. CI
-runs it.
+request came, and only the status shows it. ``make reset-window-bad``
+repeats the two ``resets`` runs and passes only when each fails on these
+writes alone. CI runs it.
 
 ``make echo_canceller-bench THREADS=2`` passed all 12 runs in 65 s with the
 build. The ``resets`` run now takes 22,883 cycles against 21,868, and
