@@ -382,12 +382,10 @@ HANDOFF_CORNERS = slow fast
 handoff_sdc_func = $(1).sdc
 handoff_sdc_shift = $(1)_shift.sdc
 
-# Routed layout, final netlist, extracted wires and libraries of each level
+# Final netlist, extracted wires and libraries of each level
 # CORNER in a SPEF's path stands for the corner's name: each corner is timed on its own extraction.
-HANDOFF_ODB_carrier_canceller ?= $(PARTITION_RESULTS)/6_final.odb
 HANDOFF_SPEF_carrier_canceller ?= $(PARTITION_BUILD)/spef/CORNER.spef
 HANDOFF_NETLIST_carrier_canceller ?= $(PARTITION_BUILD)/final.v
-HANDOFF_ODB_echo_canceller ?= $(ECHO_CANCELLER_RESULTS)/6_final.odb
 HANDOFF_SPEF_echo_canceller ?= $(ECHO_CANCELLER_SPEF)/CORNER.spef
 HANDOFF_NETLIST_echo_canceller ?= $(ECHO_CANCELLER_BUILD)/final.v
 handoff_libraries_carrier_canceller = $(call $(1)_libraries,$(PARTITION_SRAMS))
@@ -396,6 +394,17 @@ handoff_libraries_echo_canceller = $(call echo_canceller_libraries_with_partitio
 # Hand-off SDCs, which tools/handoff.mk writes with the arrivals measured on each routed level
 HANDOFF_CONSTRAINTS = $(BUILD)/handoff_sdc
 include tools/handoff.mk
+
+# Clock arrival at a level's flip-flops, one session a corner and mode
+# OpenSTA times the level here as the port slack comparison below does. The layout tool's figures on the routed
+# database put release 1.3's top 6.1 ps from the project's SDC.
+STA ?= sta
+# $(call clock_arrival,LEVEL,CORNER,MODE)
+clock_arrival = ARRIVAL_CORNER=$(2) ARRIVAL_MODE=$(3) ARRIVAL_LIBRARIES="$(call handoff_libraries_$(1),$(2))" \
+	ARRIVAL_NETLIST=$(HANDOFF_NETLIST_$(1)) ARRIVAL_TOP=$(1) ARRIVAL_SPEF=$(subst CORNER,$(2),$(HANDOFF_SPEF_$(1))) \
+	ARRIVAL_SDC=constraints/$(call handoff_sdc_$(3),$(1)) ARRIVAL_TABLE=$(HANDOFF_CONSTRAINTS)/$(1)/arrival_$(3)_$(2).txt \
+	$(STA) -no_init -exit flow/clock_arrival.tcl > $(HANDOFF_CONSTRAINTS)/$(1)/arrival_$(3)_$(2).log 2>&1 \
+	|| { tail -20 $(HANDOFF_CONSTRAINTS)/$(1)/arrival_$(3)_$(2).log; exit 1; }
 
 # Check that each hand-off SDC reads on its own
 # A hand-off SDC fails if it still sources a file, calls the sign-off's arrival procs, names a reference pin or holds
@@ -412,7 +421,6 @@ check_standalone = for file in $(1); do \
 # On release 1.3's top every core_clk port's setup slack lay 6.1 ps apart, with the reference flip-flop's own arrival
 # taken in and alike with the clock reconvergence credit turned off. The cause was not found, so the tolerance is
 # 10 ps, and the bad case below moves the inputs by 20 ps.
-STA ?= sta
 HANDOFF_TOLERANCE_PS = 10
 # $(call port_slack,LEVEL,MODE,CORNER,SDC,STEM,REFERENCE_STEM)
 port_slack = PORT_SLACK_LABEL="$(1) $(2) $(3)" PORT_SLACK_LIBRARIES="$(call handoff_libraries_$(1),$(3))" \

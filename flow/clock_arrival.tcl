@@ -1,39 +1,45 @@
 # Clock arrival at the registers
 
-# Measures each clock's arrival at its flip-flops on the routed layout, at one corner and in one mode, and writes
-# it as a table row for the hand-off constraints. One corner a session, so that each figure is that corner's alone.
-foreach name {ARRIVAL_CORNER ARRIVAL_MODE ARRIVAL_LIBRARIES ARRIVAL_ODB ARRIVAL_SPEF ARRIVAL_SDC ARRIVAL_TABLE} {
+# Measures each clock's arrival at its flip-flops on the level's final netlist and extracted wires, at one corner and
+# in one mode, and writes it as a table row for the hand-off constraints. One corner a session, so that each figure
+# is that corner's alone.
+# The level is timed in OpenSTA from the files that handoff-sdc-timing reads, so that the reference flip-flop and its
+# arrival are those of the project's SDC there. The layout tool's routed database holds the antenna diodes, which the
+# final netlist lacks, and its session of the SDC helper leaves the partitions' clock pins out of the top's mean.
+# Its figures put release 1.3's top 6.1 ps from the project's SDC.
+foreach name {ARRIVAL_CORNER ARRIVAL_MODE ARRIVAL_LIBRARIES ARRIVAL_NETLIST ARRIVAL_TOP ARRIVAL_SPEF ARRIVAL_SDC ARRIVAL_TABLE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "clock_arrival.tcl: $name is not set" }
 }
 set corner $::env(ARRIVAL_CORNER)
 set mode $::env(ARRIVAL_MODE)
+set design $::env(ARRIVAL_TOP)
 
-# Read the routed layout with the corner's libraries
+# Read the level with the corner's libraries and extracted wires
 foreach library $::env(ARRIVAL_LIBRARIES) {
     read_liberty $library
 }
-read_db $::env(ARRIVAL_ODB)
-set block [ord::get_db_block]
-set design [$block getName]
+read_verilog $::env(ARRIVAL_NETLIST)
+if {![link_design $design]} { error "clock_arrival.tcl: $design does not link" }
+read_spef $::env(ARRIVAL_SPEF)
 
-# Read the mode's constraints on the built tree, then the extracted wires
+# Read the mode's constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(ARRIVAL_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(ARRIVAL_SPEF)
 
 # Average the early, late and midway arrival of each clock's rising-edge flip-flops
-# Macros and clock gates are left out: they are no sinks of the tree, and the port budgets count from its sinks.
-# The port budgets count from one reference flip-flop near the mean, which the constraints' at_mean_arrival picks.
-# Its early and late arrival are written beside the means.
+# Macros, memories and clock gates are left out: they are no sinks of the tree, and the port budgets count from its
+# sinks. The port budgets count from one reference flip-flop near the mean, which the constraints' at_mean_arrival
+# picks. Its early and late arrival are written beside the means.
 set rows {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set early {}
     set late {}
     foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
-        set cell [get_full_name [get_cells -of_objects $pin]]
-        if {[[[$block findInst $cell] getMaster] isBlock]} continue
+        set instance [get_cells -of_objects $pin]
+        if {[get_property $instance is_macro] || [get_property $instance is_memory]} continue
+        set cell [get_full_name $instance]
         set min [get_property $pin arrival_min_rise]
         set max [get_property $pin arrival_max_rise]
         if {![string is double -strict $min] || ![string is double -strict $max] || $min > $max || abs($max) > 1e3} {

@@ -146,10 +146,10 @@ puts $out "[string trimright [lindex $body 0]], hand-off"
 puts $out "#"
 set note "Written by flow/handoff_sdc.tcl from $source, to be read on its own. The port budgets there count\
     from the mean clock arrival at the flip-flops of $level. Here each port delay is a plain figure against its clock\
-    with that arrival taken in: an input delay adds it and an output delay subtracts it. The arrivals were measured on\
-    the routed layout with its extracted wires, one corner a session. Each is the derated arrival at the flip-flop\
-    nearest the mean, late for -max at the slow corner and early for -min at the fast corner, as the sign-off's timer\
-    takes that flip-flop as its reference pin:"
+    with that arrival taken in: an input delay adds it and an output delay subtracts it. The arrivals were measured in\
+    OpenSTA on the final netlist with the corner's extracted wires, one corner a session. Each is the derated arrival\
+    at the flip-flop that the project's SDC takes there as its reference pin, late for -max at the slow corner and\
+    early for -min at the fast corner:"
 set line "#"
 foreach word [regexp -all -inline {\S+} $note] {
     if {[string length "$line $word"] > 116} {
