@@ -1,13 +1,5 @@
 # Hand-off constraints
 
-# Clock arrival at a level's flip-flops on its routed layout, one session a corner and mode
-# $(call clock_arrival,LEVEL,CORNER,MODE)
-clock_arrival = ARRIVAL_CORNER=$(2) ARRIVAL_MODE=$(3) ARRIVAL_LIBRARIES="$(call handoff_libraries_$(1),$(2))" \
-	ARRIVAL_ODB=$(HANDOFF_ODB_$(1)) ARRIVAL_SPEF=$(subst CORNER,$(2),$(HANDOFF_SPEF_$(1))) ARRIVAL_SDC=constraints/$(call handoff_sdc_$(3),$(1)) \
-	ARRIVAL_TABLE=$(HANDOFF_CONSTRAINTS)/$(1)/arrival_$(3)_$(2).txt \
-	$(LAYPNR) -threads $(THREADS) -no_init -exit -log $(HANDOFF_CONSTRAINTS)/$(1)/arrival_$(3)_$(2).log \
-	flow/clock_arrival.tcl > /dev/null || { tail -20 $(HANDOFF_CONSTRAINTS)/$(1)/arrival_$(3)_$(2).log; exit 1; }
-
 # Hand-off SDC of one mode from the project's SDC and the arrivals of both corners
 # $(call handoff_sdc,LEVEL,MODE)
 handoff_sdc = HANDOFF_SOURCE=constraints/$(call handoff_sdc_$(2),$(1)) HANDOFF_MODE=$(2) \
@@ -18,7 +10,7 @@ handoff_sdc = HANDOFF_SOURCE=constraints/$(call handoff_sdc_$(2),$(1)) HANDOFF_M
 
 # Inputs of a level's hand-off constraints
 # $(call handoff_inputs,LEVEL)
-handoff_inputs = $(HANDOFF_ODB_$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(HANDOFF_SPEF_$(1)))) \
+handoff_inputs = $(HANDOFF_NETLIST_$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(HANDOFF_SPEF_$(1)))) \
 	$(foreach mode,$(HANDOFF_MODES),constraints/$(call handoff_sdc_$(mode),$(1))) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libraries_$(1),$(corner))) \
 	flow/clock_arrival.tcl flow/handoff_sdc.tcl tools/handoff.mk tools/tools.mk
