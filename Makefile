@@ -79,8 +79,8 @@ help:
 	@echo "  echo_canceller-pin-map-bad     the pin map seen to fail on a copy of the DEF with three broken pins"
 	@echo "  handoff                        GDS, LEF, Liberty, netlist, SPEF and hand-off SDC of both levels and the pin map"
 	@echo "  handoff-sdc                    each level's hand-off SDCs, with the clock arrivals of its routed layout"
-	@echo "  handoff-sdc-timing             port slack of each hand-off SDC against the project's SDC"
-	@echo "  handoff-sdc-timing-bad         the port slack comparison seen to fail on input delays 20 ps late"
+	@echo "  handoff-sdc-timing             port slack of each hand-off SDC against the project's SDC, kinder by 1 ps at most"
+	@echo "  handoff-sdc-timing-bad         the port slack comparison seen to fail on outputs 3 ps kinder, inputs 12 ps more pessimistic"
 	@echo "  handoff-sdc-bad                the hand-off SDC check seen to fail on copies with a source, a path or a helper"
 	@echo "  echo_canceller-flat-timing     flat timing of both levels at the slow and fast corner in func and shift mode"
 	@echo "  echo_canceller-flat-timing-bad the flat timing seen to fail without a partition's SPEF"
@@ -418,15 +418,16 @@ check_standalone = for file in $(1); do \
 
 # Port slack of each hand-off SDC against the project's SDC, each read alike with the level's netlist, libraries and SPEF
 # Setup is compared at the slow corner and hold at the fast corner, whose arrivals the hand-off figures take in.
-# On release 1.3's top every core_clk port's setup slack lay 6.1 ps apart, with the reference flip-flop's own arrival
-# taken in and alike with the clock reconvergence credit turned off. The cause was not found, so the tolerance is
-# 10 ps, and the bad case below moves the inputs by 20 ps.
-HANDOFF_TOLERANCE_PS = 10
+# A port fails if the hand-off SDC gives it more slack than the project's SDC by over 1 ps, which the figures' rounding
+# to 0.1 ps stays well inside, or less slack by over 10 ps.
+HANDOFF_KINDER_PS = 1
+HANDOFF_PESSIMISM_PS = 10
 # $(call port_slack,LEVEL,MODE,CORNER,SDC,STEM,REFERENCE_STEM)
 port_slack = PORT_SLACK_LABEL="$(1) $(2) $(3)" PORT_SLACK_LIBRARIES="$(call handoff_libraries_$(1),$(3))" \
 	PORT_SLACK_NETLIST=$(HANDOFF_NETLIST_$(1)) PORT_SLACK_TOP=$(1) PORT_SLACK_SPEF=$(subst CORNER,$(3),$(HANDOFF_SPEF_$(1))) \
 	PORT_SLACK_SDC=$(strip $(4)) PORT_SLACK_TABLE=$(strip $(5)).txt $(if $(strip $(6)),PORT_SLACK_REFERENCE=$(strip $(6)).txt \
-	PORT_SLACK_SIDE=$(if $(filter slow,$(3)),max,min) PORT_SLACK_TOLERANCE=$(HANDOFF_TOLERANCE_PS)) \
+	PORT_SLACK_SIDE=$(if $(filter slow,$(3)),max,min) \
+	PORT_SLACK_KINDER=$(HANDOFF_KINDER_PS) PORT_SLACK_PESSIMISM=$(HANDOFF_PESSIMISM_PS)) \
 	$(STA) -no_init -exit scripts/port_slack.tcl > $(strip $(5)).log 2>&1
 handoff_slack_stem = $(HANDOFF_CONSTRAINTS)/$(1)/slack_$(2)_$(3)
 
@@ -439,9 +440,9 @@ handoff-sdc-timing: handoff-sdc
 	    $(call port_slack,$(level),$(mode),$(corner),$(HANDOFF_CONSTRAINTS)/$(level)/$(call handoff_sdc_$(mode),$(level)), \
 	        $(call handoff_slack_stem,$(level),$(mode),$(corner))_handoff,$(call handoff_slack_stem,$(level),$(mode),$(corner))_project) \
 	    || failed="$$failed $(level)_$(mode)_$(corner)"; \
-	    grep -h "^port_slack.tcl: .*\(difference\|FAIL\)" $(call handoff_slack_stem,$(level),$(mode),$(corner))_handoff.log;))) \
+	    grep -h "^port_slack.tcl: .*\(kindest\|FAIL\)" $(call handoff_slack_stem,$(level),$(mode),$(corner))_handoff.log;))) \
 	if [ -n "$$failed" ]; then echo "handoff-sdc-timing: failed in$$failed"; exit 1; fi
-	@echo "handoff-sdc-timing: every hand-off SDC times its ports within $(HANDOFF_TOLERANCE_PS) ps of the project's SDC"
+	@echo "handoff-sdc-timing: no hand-off SDC is kinder than the project's SDC by over $(HANDOFF_KINDER_PS) ps or more pessimistic by over $(HANDOFF_PESSIMISM_PS) ps"
 
 # $(call hand_off,LEVEL,BUILD_DIR,VIEWS_DIR,SPEF)
 hand_off = mkdir -p $(HANDOFF)/$(1) && \
@@ -485,23 +486,35 @@ handoff-sdc-bad: $(HANDOFF_CONSTRAINTS)/carrier_canceller/carrier_canceller_cloc
 	done < tests/cases/handoff_sdc_bad/faults.txt; \
 	[ $$count -gt 0 ] || { echo "handoff-sdc-bad: no faults in tests/cases/handoff_sdc_bad/faults.txt"; exit 1; }
 
-# Port slack comparison seen to fail on a copy of the partition's hand-off SDC with its input delays 20 ps late
+# Port slack comparison seen to fail on two copies of the partition's hand-off SDC, each on its own side alone
+# One has its output delays 3 ps early, which makes it kinder than the project's SDC, and the other its input delays
+# 12 ps late, just past the pessimism limit.
 HANDOFF_TIMING_BAD = $(BUILD)/handoff_sdc_timing_bad
+# $(call move_delays,COMMAND,PICOSECONDS,COPY)
+move_delays = awk '/^$(1) .* -max / { $$2 = sprintf("%.4f", $$2 + ($(2)) / 1000); changed++ } { print } END { exit !changed }' \
+	$(HANDOFF_CONSTRAINTS)/carrier_canceller/carrier_canceller.sdc > $(HANDOFF_TIMING_BAD)/$(3).sdc \
+	|| { echo "handoff-sdc-timing-bad: no $(1) -max to move"; exit 1; }
+# $(call timing_bad,COPY,WHAT,FAILED_GROUP,PASSED_GROUP,COUNTS)
+timing_bad = if $(call port_slack,carrier_canceller,func,slow,$(HANDOFF_TIMING_BAD)/$(1).sdc,$(HANDOFF_TIMING_BAD)/$(1), \
+	$(HANDOFF_TIMING_BAD)/project); then echo "handoff-sdc-timing-bad: the comparison passed $(2)"; exit 1; fi; \
+	grep -q "$(strip $(3))" $(HANDOFF_TIMING_BAD)/$(1).log && grep -q "$(strip $(4)) .*: PASS$$" $(HANDOFF_TIMING_BAD)/$(1).log \
+	&& grep -q "FAIL: carrier_canceller func slow: $(strip $(5))" $(HANDOFF_TIMING_BAD)/$(1).log \
+	|| { tail -12 $(HANDOFF_TIMING_BAD)/$(1).log; echo "handoff-sdc-timing-bad: $(2) failed for another reason"; exit 1; }; \
+	echo "handoff-sdc-timing-bad: the comparison rejects $(2)"
 
 handoff-sdc-timing-bad: handoff-sdc
 	@rm -rf $(HANDOFF_TIMING_BAD)
 	@mkdir -p $(HANDOFF_TIMING_BAD)
-	@awk '/^set_input_delay .* -max / { $$2 = sprintf("%.4f", $$2 + 0.020); changed++ } { print } END { exit !changed }' \
-		$(HANDOFF_CONSTRAINTS)/carrier_canceller/carrier_canceller.sdc > $(HANDOFF_TIMING_BAD)/late_inputs.sdc \
-		|| { echo "handoff-sdc-timing-bad: no input delay to move"; exit 1; }
 	@$(call port_slack,carrier_canceller,func,slow,constraints/carrier_canceller.sdc,$(HANDOFF_TIMING_BAD)/project) \
 		|| { tail -5 $(HANDOFF_TIMING_BAD)/project.log; exit 1; }
-	@if $(call port_slack,carrier_canceller,func,slow,$(HANDOFF_TIMING_BAD)/late_inputs.sdc,$(HANDOFF_TIMING_BAD)/late_inputs, \
-		$(HANDOFF_TIMING_BAD)/project); then echo "handoff-sdc-timing-bad: the comparison passed input delays 20 ps late"; exit 1; fi
-	@grep -q "input setup core_clk largest difference -10.* FAIL" $(HANDOFF_TIMING_BAD)/late_inputs.log \
-		&& grep -q "output setup core_clk largest difference .* PASS" $(HANDOFF_TIMING_BAD)/late_inputs.log \
-		|| { tail -12 $(HANDOFF_TIMING_BAD)/late_inputs.log; echo "handoff-sdc-timing-bad: failed for another reason"; exit 1; }
-	@echo "handoff-sdc-timing-bad: the comparison rejects the partition's input delays 20 ps late"
+	@$(call move_delays,set_output_delay,-3,early_outputs)
+	@$(call timing_bad,early_outputs,output delays 3 ps early, \
+		output setup core_clk kindest +[23]\.[0-9] ps .*: FAIL$(comma) kinder$$,input setup core_clk, \
+		[1-9][0-9]* port checks kinder .*$(comma) 0 more pessimistic)
+	@$(call move_delays,set_input_delay,12,late_inputs)
+	@$(call timing_bad,late_inputs,input delays 12 ps late, \
+		input setup core_clk .* most pessimistic -1[12]\.[0-9] ps .*: FAIL$(comma) more pessimistic$$,output setup core_clk, \
+		0 port checks kinder .*$(comma) [1-9][0-9]* more pessimistic)
 
 # Supply grid currents of a level's sign-off against the LEF's limits, and the check seen to fail on a bad input
 PARTITION_LEF = $(PARTITION_BUILD)/views/carrier_canceller.lef

@@ -2,7 +2,7 @@
 
 # Reads a level's netlist, libraries and extracted wires with one SDC and writes each port's worst setup and hold
 # slack as a table. Given the table of another SDC in the same setup, it fails where a port's slack on the checked
-# side differs from it by more than the tolerance.
+# side is larger than there by more than the kinder limit, or smaller by more than the pessimism limit.
 proc fail {message} {
     puts "port_slack.tcl: FAIL: $message"
     exit 1
@@ -100,12 +100,17 @@ dict for {key row} $groups {
 }
 
 # Compare each port with the reference table on the checked side
+# A positive difference is more slack here than in the reference, so this SDC is the kinder one at that port.
 if {![info exists ::env(PORT_SLACK_REFERENCE)] || $::env(PORT_SLACK_REFERENCE) eq ""} { exit 0 }
-foreach name {PORT_SLACK_SIDE PORT_SLACK_TOLERANCE} {
+foreach name {PORT_SLACK_SIDE PORT_SLACK_KINDER PORT_SLACK_PESSIMISM} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 set checked $::env(PORT_SLACK_SIDE)
-set tolerance $::env(PORT_SLACK_TOLERANCE)
+set kinder_limit $::env(PORT_SLACK_KINDER)
+set pessimism_limit $::env(PORT_SLACK_PESSIMISM)
+foreach limit [list $kinder_limit $pessimism_limit] {
+    if {![string is double -strict $limit] || $limit < 0} { fail "limit '$limit' is not a figure of ps" }
+}
 set channel [open $::env(PORT_SLACK_REFERENCE)]
 set reference {}
 foreach line [split [string trim [read $channel]] \n] {
@@ -116,26 +121,52 @@ close $channel
 if {[dict size $reference] != [llength $rows]} {
     fail "$label: the reference times [dict size $reference] port checks, this SDC [llength $rows]"
 }
-set largest {}
-set failed 0
+set kindest {}
+set harshest {}
+set kinder 0
+set harsher 0
 foreach row $rows {
     set key [lrange $row 0 2]
     if {![dict exists $reference $key]} { fail "$label: [join $key] is not timed in the reference" }
     set difference [expr {1000 * ([lindex $row 3] - [lindex [dict get $reference $key] 3])}]
     set group [group_of $row]
-    if {![dict exists $largest $group] || abs($difference) > abs([lindex [dict get $largest $group] 0])} {
-        dict set largest $group [list $difference [lindex $row 1]]
+    if {![dict exists $kindest $group] || $difference > [lindex [dict get $kindest $group] 0]} {
+        dict set kindest $group [list $difference [lindex $row 1]]
     }
-    if {[lindex $row 2] eq $checked && abs($difference) > $tolerance} {
-        incr failed
-        puts [format "port_slack.tcl: %s: %s %s differs by %+.1f ps" $label [lindex $row 1] [lindex $row 2] $difference]
+    if {![dict exists $harshest $group] || $difference < [lindex [dict get $harshest $group] 0]} {
+        dict set harshest $group [list $difference [lindex $row 1]]
+    }
+    if {[lindex $row 2] ne $checked} continue
+    if {$difference > $kinder_limit} {
+        incr kinder
+        puts [format "port_slack.tcl: %s: %s %s is kinder by %+.1f ps" $label [lindex $row 1] [lindex $row 2] $difference]
+    } elseif {$difference < -$pessimism_limit} {
+        incr harsher
+        puts [format "port_slack.tcl: %s: %s %s is more pessimistic by %+.1f ps" $label [lindex $row 1] [lindex $row 2] \
+            $difference]
     }
 }
-dict for {group found} $largest {
-    lassign $found difference port
-    set verdict [expr {[lindex $group 1] ne [expr {$checked eq "max" ? "setup" : "hold"}] ? "not checked" :
-        abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
-    puts [format "port_slack.tcl: %s: %s %s %s largest difference %+.1f ps at %s: %s" $label {*}$group $difference $port $verdict]
+
+# Report the kindest and the most pessimistic port of each group
+set checked_check [expr {$checked eq "max" ? "setup" : "hold"}]
+dict for {group found} $kindest {
+    lassign $found most_kind kind_port
+    lassign [dict get $harshest $group] most_harsh harsh_port
+    set faults {}
+    if {$most_kind > $kinder_limit} { lappend faults kinder }
+    if {$most_harsh < -$pessimism_limit} { lappend faults "more pessimistic" }
+    if {[lindex $group 1] ne $checked_check} {
+        set verdict "not checked"
+    } elseif {[llength $faults]} {
+        set verdict "FAIL, [join $faults { and }]"
+    } else {
+        set verdict PASS
+    }
+    puts [format "port_slack.tcl: %s: %s %s %s kindest %+.1f ps at %s, most pessimistic %+.1f ps at %s: %s" \
+        $label {*}$group $most_kind $kind_port $most_harsh $harsh_port $verdict]
 }
-if {$failed} { fail "$label: $failed port checks differ by more than $tolerance ps" }
+if {$kinder || $harsher} {
+    fail "$label: $kinder port checks kinder than the reference by more than $kinder_limit ps,\
+        $harsher more pessimistic by more than $pessimism_limit ps"
+}
 puts "port_slack.tcl: $label: PASS"
