@@ -189,8 +189,8 @@ is 0, as if the other side's register stood at the pin.
 Every delay is against ``core_clk`` and counts from the mean arrival of
 ``core_clk`` at the partition's flip-flops, not from its clock pin. The
 hand-off SDC gives the same budgets as plain figures with that arrival taken
-in (1.7938 ns for ``-max`` at the slow corner, 0.6035 ns for ``-min`` at the
-fast corner, in release 1.3). Inputs are driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` for
+in (1.7924 ns for ``-max`` at the slow corner, 0.6032 ns for ``-min`` at the
+fast corner, on release 1.3's layout in run ``handoff-sdc-2``). Inputs are driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` for
 ``core_clk``, ``core_rst_n``, ``scan_en`` and ``test_mode``), and each output
 drives 10 fF.
 
@@ -206,24 +206,24 @@ drives 10 fF.
        ``cfg_write``, ``cfg_address``, ``cfg_wdata``, ``scan_in``
      - func
      - 4.11 / 0
-     - 5.9038 / 0.6035
+     - 5.9024 / 0.6032
    * - the same inputs
      - shift
      - 19.875 / 0
-     - 21.6688 / 0.6035
+     - 21.6674 / 0.6032
    * - input ``scan_en``
      - func
      - 4.11 / 0
-     - 5.9038 / 0.6035
+     - 5.9024 / 0.6032
    * - outputs ``cleaned_data``, ``cleaned_valid``, ``received_data``,
        ``received_valid``, ``cfg_rdata``, ``scan_out``
      - func
      - 4.11 / 0
-     - 2.3162 / -0.6035
+     - 2.3176 / -0.6032
    * - the same outputs
      - shift
      - 19.875 / 0
-     - 18.0812 / -0.6035
+     - 18.0826 / -0.6032
    * - input ``core_rst_n``
      - func
      - at most 8.47 ns to the reset synchronizer, clock latency ignored,
@@ -613,17 +613,22 @@ limits and exceptions, with each port delay as a plain figure against its
 clock. The arrival is already in the figure: an input delay is the budget
 plus the arrival, and an output delay is the budget less the arrival. The
 partition's functional input budget of 4.11 ns, for example, becomes
-``set_input_delay 5.9038 -max`` and its output budget becomes
-``set_output_delay 2.3162 -max``. The last command of each file propagates
+``set_input_delay 5.9024 -max`` and its output budget becomes
+``set_output_delay 2.3176 -max``. The last command of each file propagates
 the clocks, which the figures need.
 
-Each arrival is the derated arrival at the flip-flop that the sign-off's
-SDC helper takes as the reference pin, the one nearest the mean over the
-level's flip-flops with macros and clock gates left out: the late one for
-``-max`` delays at the slow corner and the early one for ``-min`` delays at
-the fast corner. Run ``signoff-9`` measured them on the routed layouts of
-release 1.3 with the max-RC and min-RC extraction, one session a corner.
-Both modes gave the same figures.
+Each arrival is the derated arrival at the flip-flop that the project's SDC
+takes as its reference pin when OpenSTA reads it with the level's final
+netlist and the corner's SPEF, as ``make handoff-sdc-timing`` does. The
+figures take its late arrival for ``-max`` delays at the slow corner and its
+early arrival for ``-min`` delays at the fast corner. In that reading the
+SDC helper counts the clock pins of the SRAMs, and at the top those of the
+four partitions, in its mean, so the reference flip-flop can lie a few
+picoseconds from the mean over the flip-flops alone (2.6 ps for the top's
+``core_clk`` at the slow corner). Run ``handoff-sdc-2`` measured the
+arrivals on release 1.3's final netlists with the max-RC and min-RC
+extraction, one session a corner. Both modes gave the same figures. The
+means in the table leave out the macros and clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -638,43 +643,89 @@ Both modes gave the same figures.
    * - ``carrier_canceller``
      - ``core_clk``
      - 5,686
-     - 1.7086
-     - 1.7938
-     - 0.6354
-     - 0.6035
+     - 1.7073
+     - 1.7924
+     - 0.6350
+     - 0.6032
    * - ``echo_canceller``
      - ``core_clk``
      - 3,163
-     - 2.9103
-     - 3.0554
-     - 1.0876
-     - 1.0330
+     - 2.9067
+     - 3.0493
+     - 1.0862
+     - 1.0311
    * - ``echo_canceller``
      - ``ring_clk``
      - 72
-     - 1.1022
-     - 1.1575
-     - 0.4128
-     - 0.3919
+     - 1.1011
+     - 1.1563
+     - 0.4122
+     - 0.3914
 
 The top's bounds between its two clocks ignore clock latency, and the
 sign-off's timer then also drops the reference pin's arrival from an output
 delay. The top's functional hand-off SDC therefore gives each output a bound
-of its own, which is the bound between the clocks less the arrival: 5.4146 ns
-from ``ring_clk`` to the outputs of ``core_clk`` and 7.3125 ns from
+of its own, which is the bound between the clocks less the arrival: 5.4207 ns
+from ``ring_clk`` to the outputs of ``core_clk`` and 7.3137 ns from
 ``core_clk`` to the ring outputs. In this layout only ``scan_out[3]``, the end
 of a chain in the ring domain, has such a path, and it keeps its budget.
 
 ``make handoff-sdc-timing`` reads every hand-off SDC alone in OpenSTA with the
 level's netlist, libraries and the corner's SPEF, and the project's SDC in the
-same setup. It fails if the setup slack of any port at the slow corner, or its
-hold slack at the fast corner, differs by more than 10 ps. In run
-``signoff-9`` the largest difference was 6.1 ps, at every ``core_clk`` port
-of the top, with the reference flip-flop's own arrival in the figures. It is
-the same with the clock reconvergence credit turned off, and its cause was
-not found. The partition's ports differ by at most 1.7 ps. ``make handoff`` runs this comparison, and fails if a hand-off SDC still
-sources a file, calls the helper, names a reference pin or holds an absolute
-path.
+same setup. It compares each port's setup slack at the slow corner and its
+hold slack at the fast corner. It fails if the hand-off SDC gives a port more
+slack than the project's SDC by over 1 ps, or less slack by over 10 ps. In
+run ``handoff-sdc-2`` every port of both levels, in both modes and at both
+corners, lay within 0.1 ps of the project's SDC.
+``make handoff-sdc-timing-bad`` shows the comparison failing on a copy of the
+partition's SDC with its output delays 3 ps early (kinder) and on one with
+its input delays 12 ps late (more pessimistic). ``make handoff`` runs the
+comparison, and fails if a hand-off SDC still sources a file, calls the
+helper, names a reference pin or holds an absolute path.
+
+The hand-off SDCs of release 1.3's own folder were written before run
+``handoff-sdc-2``, from arrivals that the layout tool measured on the routed
+database. That database holds the antenna diodes, which the final netlist
+lacks, and the layout tool's session of the SDC helper leaves the
+partitions' clock pins out of its mean. At the top it therefore took another
+reference flip-flop, whose late arrival of 3.0554 ns lies 6.1 ps after that
+of the project's reference flip-flop in OpenSTA. Those SDCs are kinder than
+the project's SDC at every output in setup and at every input in hold, and
+more pessimistic at the other ports, by these amounts (a positive figure is
+more slack with the hand-off SDC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - setup, inputs, ps
+     - setup, outputs, ps
+     - hold, inputs, ps
+     - hold, outputs, ps
+   * - ``carrier_canceller``
+     - ``core_clk``
+     - -1.5 to -1.4
+     - +1.4 to +1.5
+     - +0.3 to +0.4
+     - -0.4 to -0.3
+   * - ``echo_canceller``
+     - ``core_clk``
+     - -6.1 to -6.0
+     - +6.0 to +6.1
+     - +1.9 to +2.0
+     - -2.0 to -1.9
+   * - ``echo_canceller``
+     - ``ring_clk``
+     - -1.2 to -1.1
+     - +1.1 to +1.2
+     - +0.4 to +0.5
+     - -0.5 to -0.4
+
+The functional setup of ``scan_out[3]`` is the exception, at 0.0 ps,
+because its own bound across the clocks sets it. If you time with release
+1.3's hand-off SDCs, allow for these amounts at the outputs' setup and the
+inputs' hold.
 
 Note these limits when you time the block with the hand-off SDCs:
 

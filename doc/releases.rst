@@ -518,9 +518,14 @@ Open in release 1.3
   on commit e74216d caught 30 of 30 and 19 of 20 at the top.
 - The fold's negative saturation is not reached by any case (branch
   coverage).
-- The hand-off SDCs time the top's ``core_clk`` ports 6.1 ps away from the
-  project's SDC, for a reason not found, and the comparison's tolerance was
-  raised from 5 to 10 ps.
+- The hand-off SDCs give the top's ``core_clk`` outputs 6.0 to 6.1 ps more
+  setup slack than the project's SDC, and its inputs 1.9 to 2.0 ps more hold
+  slack (the partition's outputs 1.4 to 1.5 ps in setup). The layout tool
+  measured their clock arrivals on the routed database, which holds antenna
+  diodes that the final netlist lacks, and its session of the SDC helper
+  took another reference flip-flop than OpenSTA. Run handoff-sdc-2 measured
+  them in OpenSTA on the final netlist, which puts every port within 0.1 ps,
+  and the comparison now fails a hand-off SDC that is kinder by over 1 ps.
 - The kit's extra drc rules found nothing on release 1.3's partition
   (``make carrier_canceller-drc-whole-deck``, 3,104 s), but their run on the
   top had not ended after three and a half hours, so the top's extra rules

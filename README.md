@@ -81,7 +81,7 @@ signed off, and what each closed and left open.
 | --- | --- |
 | bit 5 records one cycle, so a single missing sample in cycle 14 refuses a realign, and taking up an odd stream needs a core reset | design review (V4); specification (realign command) |
 | five older surviving mutants, which no port shows or only a stretched slot would show; the sample capture survivor of release 1.2 cannot be reached from the ports; release 1.3's new survivor (`rtl/correlator.sv` line 113) is caught only from commit 6768041, after the release | verification notes (results); releases (open in release 1.3) |
-| the hand-off SDC's port slack lies 6.1 ps from the project's SDC at the top's `core_clk` ports, for a reason not found; the comparison's tolerance is 10 ps | integration notes (hand-off SDCs) |
+| release 1.3's hand-off SDCs give the top's `core_clk` outputs up to 6.1 ps more setup slack than the project's SDC, and its inputs 2.0 ps more hold slack, because the layout tool measured their clock arrivals on the routed database. Measured in OpenSTA on the final netlist (run handoff-sdc-2), every port lies within 0.1 ps, and the comparison fails a hand-off SDC that is kinder by over 1 ps | integration notes (hand-off constraints) |
 | steps in adjacent slots cannot be driven through the ring, so the close-step case steps every third slot | verification notes (estimator block sums and close steps) |
 | compare points of the `rtl` check on random simulation: 259 of 17,300 in the partition, 13 of 10,469 at the top | verification notes (known gaps) |
 | checks left out or waived: the kit's extra drc rules in release runs and on release 1.3's top, density, SRAM black boxes, scan mode in the equivalence checks, two crossing entries, glitch power, the partition's removal check, mutants set aside, no planted faults | releases (open in releases 1.0 to 1.3) |
