@@ -173,7 +173,7 @@ Run handoff-sdc-2: arrivals measured in OpenSTA
 
 Release 1.3's hand-off SDCs had passed the comparison with the top's ``core_clk`` ports 6.1 ps from the project's
 SDC, under a tolerance of 10 ps either way. Run ``handoff-sdc-2`` found the cause, wrote the hand-off SDCs of both
-levels and modes again on release 1.3's routed layouts at commit 4083262, and timed them with the comparison made
+levels and modes again on release 1.3's routed layouts at commit 4d3f6aa, and timed them with the comparison made
 one-sided. It read the final netlists, corner SPEFs and partition views of release 1.3's build through links, so
 only the hand-off stages ran, on 3 threads: ``make handoff-sdc`` took 245 s, ``make handoff-sdc-timing`` 494 s and
 ``make handoff-sdc-timing-bad`` 121 s, on a machine shared with other runs.

@@ -515,7 +515,7 @@ the work, partition before top.
      - equal to signoff-9
      - ``release-5.rst``
    * - handoff-sdc-2
-     - both levels, commit 4083262, release 1.3's routed layouts
+     - both levels, commit 4d3f6aa, release 1.3's routed layouts
      - hand-off SDCs of both modes written again with the arrivals measured in OpenSTA, every port timed against
        the project's SDC, kinder by 1 ps at most
      - +0.377 (top's ports, hand-off SDC)
