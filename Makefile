@@ -24,7 +24,8 @@ PARTITION_FILES ?= $(call design_files,designs/carrier_canceller.json)
 PARTITION_PARAMETERS =
 PARTITION_SDC = constraints/carrier_canceller.sdc
 PARTITION_CONFIG = flow/carrier_canceller/config.mk
-PARTITION_HOOKS = $(wildcard flow/carrier_canceller/*.tcl)
+SPARE_SCRIPTS = flow/spares.tcl flow/add_spares.tcl flow/keep_spares.tcl flow/place_spares.tcl
+PARTITION_HOOKS = $(wildcard flow/carrier_canceller/*.tcl) $(SPARE_SCRIPTS)
 PARTITION_BUILD = $(BUILD)/carrier_canceller
 PARTITION_SYNTH = $(PARTITION_BUILD)/synth
 PARTITION_FLOW = $(PARTITION_BUILD)/flow
@@ -57,7 +58,7 @@ endef
 
 help:
 	@echo "Targets, each built from committed files under $(BUILD)/:"
-	@echo "  carrier_canceller-synth        synthesis of the partition at the slow corner"
+	@echo "  carrier_canceller-synth        synthesis of the partition at the slow corner, with its spare cells"
 	@echo "  carrier_canceller-equivalence  proof of the partition's netlist against its RTL"
 	@echo "  carrier_canceller-equivalence-placed  proof of the placed netlist, scan held off, against the RTL"
 	@echo "  carrier_canceller-floorplan    floorplan, pins, scan swap and power grid"
@@ -110,19 +111,30 @@ help:
 	@echo "  clean                          remove $(PARTITION_BUILD) and $(TOP_SYNTH)"
 	@echo "A stage runs again only when the contents of its inputs change. Tools use $(THREADS) threads."
 
-# Partition synthesis
+# Partition synthesis, and the spare cells that the layout tool adds to its netlist
 carrier_canceller-synth: $(PARTITION_SYNTH)/carrier_canceller.v
 
 $(PARTITION_BUILD)/synth.key: FORCE
 	$(call key,$@,$(SYNTHESIS_VERSION) $(PARTITION_PARAMETERS) $(THREADS),$(PARTITION_FILES) $(PARTITION_SDC) \
 		$(call slow_libraries,$(PARTITION_SRAMS)) $(call lefs,$(PARTITION_SRAMS)) tools/synthesize.tcl tools/tools.mk)
 
-$(PARTITION_SYNTH)/carrier_canceller.v: $(PARTITION_BUILD)/synth.key
+$(PARTITION_SYNTH)/carrier_canceller_synthesized.v: $(PARTITION_BUILD)/synth.key
 	rm -rf $(PARTITION_SYNTH)
 	$(call synthesize,carrier_canceller,$(PARTITION_SDC),$(PARTITION_SYNTH),$(PARTITION_PARAMETERS),, \
 		$(call slow_libraries,$(PARTITION_SRAMS)),$(call lefs,$(PARTITION_SRAMS)),$(PARTITION_FILES)) \
 		> $(PARTITION_BUILD)/synth.log 2>&1 || { tail -20 $(PARTITION_BUILD)/synth.log; exit 1; }
 	@grep -E "$(SYNTHESIS_SUMMARY)" $(PARTITION_BUILD)/synth.log
+
+$(PARTITION_BUILD)/spares.key: $(PARTITION_SYNTH)/carrier_canceller_synthesized.v FORCE
+	$(call key,$@,$(LAYOUT_VERSION),$< $(SPARE_SCRIPTS) $(PARTITION_CONFIG) $(call typical_libraries,$(PARTITION_SRAMS)) \
+		$(call lefs,$(PARTITION_SRAMS)) tools/tools.mk)
+
+$(PARTITION_SYNTH)/carrier_canceller.v: $(PARTITION_BUILD)/spares.key
+	rm -rf $(PARTITION_BUILD)/spares
+	$(call layout_flow,$(PARTITION_CONFIG),$(PARTITION_BUILD)/spares,,run RUN_SCRIPT=$(abspath flow/add_spares.tcl) \
+		RUN_LOG_NAME_STEM=spares SPARES_INPUT=$(abspath $(PARTITION_SYNTH))/carrier_canceller_synthesized.v \
+		SPARES_OUTPUT=$(abspath $@)) > $(PARTITION_BUILD)/spares.log 2>&1 || { tail -20 $(PARTITION_BUILD)/spares.log; exit 1; }
+	@grep -E "^add_spares\.tcl: [0-9]" $(PARTITION_BUILD)/spares.log
 
 # Partition equivalence of netlist and RTL
 carrier_canceller-equivalence: $(PARTITION_SYNTH)/carrier_canceller.v
@@ -207,13 +219,13 @@ $(PARTITION_ABSTRACT)/carrier_canceller_fast.lib: $(PARTITION_BUILD)/placed.def 
 	@grep -h "^abstract.tcl" $(PARTITION_ABSTRACT)/slow.log $(PARTITION_ABSTRACT)/fast.log
 
 # Top synthesis, with the partitions as black boxes for an early check of the top's constraints
-echo_canceller-blackbox: $(TOP_SYNTH)/echo_canceller.v
+echo_canceller-blackbox: $(TOP_SYNTH)/echo_canceller_synthesized.v
 
 $(TOP_BUILD)/blackbox.key: FORCE
 	$(call key,$@,$(SYNTHESIS_VERSION) $(THREADS),$(TOP_FILES) $(TOP_SDC) $(call slow_libraries,$(TOP_SRAMS)) \
 		$(call lefs,$(TOP_SRAMS)) tools/synthesize.tcl tools/tools.mk)
 
-$(TOP_SYNTH)/echo_canceller.v: $(TOP_BUILD)/blackbox.key
+$(TOP_SYNTH)/echo_canceller_synthesized.v: $(TOP_BUILD)/blackbox.key
 	rm -rf $(TOP_SYNTH)
 	$(call synthesize,echo_canceller,$(TOP_SDC),$(TOP_SYNTH),,carrier_canceller, \
 		$(call slow_libraries,$(TOP_SRAMS)),$(call lefs,$(TOP_SRAMS)),$(TOP_FILES)) \
@@ -299,7 +311,7 @@ reset-window-bad:
 
 # Early sign-off of a level's constraints, on the placed partition or the top's netlist
 EARLY_INPUT_carrier_canceller = $(PARTITION_BUILD)/placed.def
-EARLY_INPUT_echo_canceller = $(TOP_SYNTH)/echo_canceller.v
+EARLY_INPUT_echo_canceller = $(TOP_SYNTH)/echo_canceller_synthesized.v
 
 signoff-early: $(EARLY_INPUT_$(LEVEL))
 	@test -n "$(EARLY_INPUT_$(LEVEL))" || { echo "signoff-early: LEVEL is carrier_canceller or echo_canceller"; exit 1; }

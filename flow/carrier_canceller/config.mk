@@ -11,6 +11,24 @@ export PARTITION_BUILD_DIR ?= $(PROJECT_ROOT)/build/carrier_canceller
 export SYNTH_NETLIST_FILES = $(PARTITION_BUILD_DIR)/synth/carrier_canceller.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/carrier_canceller.sdc
 
+# Spare cells
+# add_spares.tcl adds the groups to the synthesized netlist and keep_spares.tcl keeps them from the first database
+# on. After global placement, place_spares.tcl sets 20 groups on a grid of 5 columns by 4 rows over the core below
+# the SRAMs' keep-out and one beside the registers of each SPARE_BESIDE entry: the canceller's slot schedule,
+# delay command, delay shift and update control, then the configuration registers.
+export SPARE_CLOCK = core_clk
+export SPARE_GRID = 5 4
+export SPARE_BESIDE = \
+    u_core.cycle,u_core.slot_count,u_core.out_valid,u_core.product_,u_core.multiplicand_,u_core.multiplier_,u_core.addend_,u_core.square_,u_core.window_advance \
+    u_core.delay,u_core.pending_value,u_core.clear_pending,u_core.clear_active \
+    u_core.offset,u_core.drop_,u_core.sample_load,u_core.power_slide \
+    u_core.tap_write_,u_core.step_shift,u_core.error_imaginary,u_core.window_adapt,u_core.window_cancel,u_core.window_pilot,u_core.sample_adapt,u_core.sample_cancel,u_core.sample_pilot,u_core.power_running \
+    u_registers.phase_increment \
+    u_registers.phase_byte \
+    u_registers.read_data \
+    u_registers.mu_shift,u_registers.epsilon,u_registers.pilot_,u_registers.adapt_enable,u_registers.cancel_enable,u_registers.clear_taps,u_registers.delay_clamped_status
+export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/keep_spares.tcl
+
 # SRAM views from the kit, which the platform folder lacks
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -36,7 +54,8 @@ export MAKE_TRACKS = $(DESIGN_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 
 # Scan: flip-flops swapped after the floorplan, chains stitched after global placement
-# global_place.tcl stitches the chains and then removes the cells that placement's repair left without a load.
+# global_place.tcl places the spare groups, stitches the chains and then removes the cells that placement's repair
+# left without a load.
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export SCAN_CHAINS = 4

@@ -39,13 +39,21 @@ if {!$placed} {
 
     # Swap each flip-flop for its twin under the same name
     # The database swaps only masters of equal pins, so a new instance takes the connections. SCE joins
-    # scan_en, and SCD holds the flip-flop's own output until the chains are stitched.
+    # scan_en, and SCD holds the flip-flop's own output until the chains are stitched. A spare flip-flop and the
+    # nets of its ties are dont_touch, which the swap lifts. The nets are kept again, and the twin stays free for
+    # the clock tree builder.
     set swapped 0
     foreach inst $flops {
         set name [$inst getName]
         set master_name [[$inst getMaster] getName]
         if {[[$inst getMaster] findMTerm SCE] ne "NULL"} continue
         if {![dict exists $twins $master_name]} { error "scan.tcl: $name ($master_name) has no scan twin" }
+        set kept [lmap iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            expr {$net ne "NULL" && [$net isDoNotTouch] ? $net : [continue]}
+        }]
+        foreach net $kept { $net setDoNotTouch 0 }
+        $inst setDoNotTouch 0
         set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master_name]] "${name}__scan"]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -60,6 +68,7 @@ if {!$placed} {
         [$twin findITerm SCD] connect $output
         odb::dbInst_destroy $inst
         $twin rename $name
+        foreach net $kept { $net setDoNotTouch 1 }
         incr swapped
     }
     puts "scan.tcl: swapped $swapped flip-flops for scan cells"

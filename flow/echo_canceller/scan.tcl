@@ -47,9 +47,18 @@ if {[llength $ring_flops] != [llength $ring_names]} {
 }
 
 # Swap each flip-flop for the scan cell of the same drive under the same name, place and fence
-# SCE joins scan_en, and SCD is joined below.
+# SCE joins scan_en, and SCD is joined below. A spare flip-flop and the nets of its ties are dont_touch, which the
+# swap lifts. The nets are kept again, and the twin stays free for the clock tree builder.
 proc scan_twin {db block inst scan_enable} {
     set name [$inst getName]
+    set kept [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        expr {$net ne "NULL" && [$net isDoNotTouch] ? $net : [continue]}
+    }]
+    foreach net $kept {
+        $net setDoNotTouch 0
+    }
+    $inst setDoNotTouch 0
     set drive [lindex [split [[$inst getMaster] getName] _] end]
     set master [$db findMaster sg13g2_sdfrbpq_$drive]
     if {$master eq "NULL"} {
@@ -72,6 +81,9 @@ proc scan_twin {db block inst scan_enable} {
     set group [$inst getGroup]
     odb::dbInst_destroy $inst
     $twin rename $name
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
     if {$group ne "NULL"} {
         $group addInst $twin
     }
