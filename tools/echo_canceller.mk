@@ -70,10 +70,26 @@ echo_canceller-synth: carrier_canceller-views
 	grep -E 'FLOW-040|PROOF-001|^(cells|registers|area|worst slack|total negative slack) ' \
 	    $(ECHO_CANCELLER_BUILD)/synth/synthesis.log
 
+# Spare cells, added by the layout tool to the synthesized netlist, whose content keys the step
+ECHO_CANCELLER_SPARES_INPUTS = $(ECHO_CANCELLER_BUILD)/synth/echo_canceller_synthesized.v flow/spares.tcl \
+    flow/add_spares.tcl flow/echo_canceller/config.mk $(call echo_canceller_libraries_with_partition,slow) \
+    $(ECHO_CANCELLER_KIT)/lef/sg13g2_tech.lef $(ECHO_CANCELLER_KIT)/lef/sg13g2_stdcell.lef \
+    $(ECHO_CANCELLER_SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(ECHO_CANCELLER_PARTITION)/carrier_canceller.lef \
+    tools/echo_canceller.mk
+
+$(ECHO_CANCELLER_BUILD)/spares.key: echo_canceller-synth FORCE
+	$(call key,$@,$(LAYOUT_VERSION),$(ECHO_CANCELLER_SPARES_INPUTS))
+
+$(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v: $(ECHO_CANCELLER_BUILD)/spares.key
+	$(ECHO_CANCELLER_FLOW) run RUN_SCRIPT=$(abspath flow/add_spares.tcl) RUN_LOG_NAME_STEM=spares \
+	    SPARES_INPUT=$(abspath $(ECHO_CANCELLER_BUILD))/synth/echo_canceller_synthesized.v SPARES_OUTPUT=$(abspath $@) \
+	    > $(ECHO_CANCELLER_BUILD)/spares.log 2>&1 || { tail -n 40 $(ECHO_CANCELLER_BUILD)/spares.log; exit 1; }
+	grep -E '^add_spares\.tcl: [0-9]' $(ECHO_CANCELLER_BUILD)/spares.log
+
 # Floorplan and power grid
 # The flow does not see changes in the netlist (named with -o) or in the hooks, so those clear its results here.
-ECHO_CANCELLER_HOOKS = $(wildcard flow/echo_canceller/*.tcl) flow/echo_canceller/config.mk
-echo_canceller-floorplan: echo_canceller-synth
+ECHO_CANCELLER_HOOKS = $(wildcard flow/echo_canceller/*.tcl) $(wildcard flow/*spares.tcl) flow/echo_canceller/config.mk
+echo_canceller-floorplan: $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v
 	mkdir -p $(ECHO_CANCELLER_RESULTS)
 	if ! cmp -s $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v $(ECHO_CANCELLER_RESULTS)/1_2_yosys.v || \
 	    ! cmp -s $(ECHO_CANCELLER_SDC) $(ECHO_CANCELLER_RESULTS)/1_2_yosys.sdc; then \

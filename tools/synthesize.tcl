@@ -67,6 +67,8 @@ report_checks -path_count 5 > $out/paths.txt
 write_register_record -flat $out/registers.tsv
 
 # Write the netlist and the reference for the equivalence check
-write_netlist $out/$top.v
+# The netlist takes a name of its own, because the layout starts from $top.v, which the spare cells' step writes
+# from it.
+write_netlist $out/${top}_synthesized.v
 write_reference -findings $out/reference_findings.txt $out/reference.v
-puts "synthesize.tcl: wrote $out/$top.v and $out/reference.v"
+puts "synthesize.tcl: wrote $out/${top}_synthesized.v and $out/reference.v"
