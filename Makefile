@@ -49,6 +49,7 @@ define key
 endef
 
 .PHONY: FORCE help clean signoff-early signoff-function cases-check floorplan-check floorplan-check-bad placed-check-bad signoff ci
+.PHONY: spares-check-bad
 .PHONY: release carrier_canceller-drc-whole-deck echo_canceller-drc-whole-deck
 .PHONY: echo_canceller-pin-map echo_canceller-pin-map-bad handoff handoff-sdc-timing handoff-sdc-timing-bad handoff-sdc-bad
 .PHONY: em-check em-check-bad floorplan-measure floorplan-measure-bad delay-path-check delay-path-check-bad
@@ -90,7 +91,8 @@ help:
 	@echo "  signoff-early LEVEL=NAME       early sign-off of a level's constraints (carrier_canceller, echo_canceller)"
 	@echo "  signoff-function LEVEL=NAME    lock, design, bench, coverage and mutants of a level"
 	@echo "  cases-check                    the committed cases against the model's"
-	@echo "  floorplan-check                floorplan and scan targets of the placed partition"
+	@echo "  floorplan-check                floorplan, spare cell and scan targets of the placed partition"
+	@echo "  spares-check-bad               the spare cell check seen to fail on a spare cell missing and one on a keep-out"
 	@echo "  scan-shift-check               flush of all 20 chains of the assembled netlist in shift mode"
 	@echo "  control-x-check                four-state run of the netlist: no control output unknown after reset"
 	@echo "  em-check LEVEL=NAME            current of each supply grid segment of a level's sign-off against the LEF's limit"
@@ -174,7 +176,7 @@ carrier_canceller-place: $(PARTITION_BUILD)/placed.def
 
 $(PARTITION_BUILD)/place.key: $(PARTITION_RESULTS)/2_floorplan.odb FORCE
 	$(call key,$@,$(LAYOUT_VERSION) $(THREADS),$< $(PARTITION_SDC) $(PARTITION_CONFIG) $(PARTITION_HOOKS) \
-		$(call slow_libraries,$(PARTITION_SRAMS)) tools/tools.mk tools/report_placed.tcl)
+		$(call slow_libraries,$(PARTITION_SRAMS)) tools/tools.mk tools/report_placed.tcl flow/check_placed.tcl)
 
 $(PARTITION_BUILD)/placed.def: $(PARTITION_BUILD)/place.key
 	rm -f $(PARTITION_RESULTS)/3_*
@@ -189,16 +191,26 @@ $(PARTITION_BUILD)/placed.def: $(PARTITION_BUILD)/place.key
 # Picture of the placed partition
 carrier_canceller-picture: $(PARTITION_BUILD)/placed.png
 
+# The spare cells stand out in the picture, each group named, and the log counts them.
 define picture_script
 foreach lef {$(call lefs,$(PARTITION_SRAMS))} { read_lef $$lef }
 read_def $(abspath $(PARTITION_BUILD))/placed.def
-save_image -width 2400 $(abspath $(PARTITION_BUILD))/placed.png
+source $(abspath flow/spares.tcl)
+set block [ord::get_db_block]
+show_spares $$block picture
+set die [$$block getDieArea]
+set units [$$block getDbUnitsPerMicron]
+save_image -area [lmap value [list [$$die xMin] [$$die yMin] [$$die xMax] [$$die yMax]] {expr {double($$value) / $$units}}] \
+    -resolution [expr {double([$$die dx]) / $$units / 2400}] $(abspath $(PARTITION_BUILD))/placed.png
 endef
 
-$(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.def
+$(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.def flow/spares.tcl
+	rm -f $@
 	$(file >$(PARTITION_BUILD)/picture.tcl,$(picture_script))
-	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit $(PARTITION_BUILD)/picture.tcl \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) -exit $(PARTITION_BUILD)/picture.tcl \
 		> $(PARTITION_BUILD)/picture.log 2>&1 || { tail -20 $(PARTITION_BUILD)/picture.log; exit 1; }
+	@test -s $@ || { tail -20 $(PARTITION_BUILD)/picture.log; echo "carrier_canceller-picture: no picture written"; exit 1; }
+	@grep -E "^picture: [0-9]+ spare|^picture: groups" $(PARTITION_BUILD)/picture.log
 
 # Partition abstract from the placed database, one session for each corner
 # The views are written from the SDC without its driving cells, which would otherwise enter every arc.
@@ -348,6 +360,26 @@ floorplan-check-bad:
 		cat $(BUILD)/floorplan_bad.log; echo "floorplan-check-bad: the check passed a bad floorplan"; exit 1; fi
 	@grep -q "clock pin: FAIL" $(BUILD)/floorplan_bad.log || { cat $(BUILD)/floorplan_bad.log; echo "floorplan-check-bad: failed for another reason"; exit 1; }
 	@echo "floorplan-check-bad: the check rejects the misplaced clock pin"
+
+# Spare cell check of the placed partition seen to fail on a copy of its DEF with one spare cell gone and another
+# moved onto the SRAMs' keep-out, which the SRAM's own keep-out check also finds
+SPARES_BAD = $(BUILD)/spares_check_bad
+
+spares-check-bad: $(PARTITION_BUILD)/placed.def
+	@rm -rf $(SPARES_BAD)
+	@mkdir -p $(SPARES_BAD)
+	@awk '$$2 == "spare_g03_xor2_0" && $$3 ~ /^sg13g2_/ { next } \
+		$$2 == "spare_g05_nand2_0" && $$3 ~ /^sg13g2_/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 400320 1100160 )") } { print }' \
+		$< > $(SPARES_BAD)/placed.def
+	@if python3 scripts/check_floorplan.py --def $(SPARES_BAD)/placed.def --config $(PARTITION_CONFIG) \
+		> $(SPARES_BAD)/check.log 2>&1; then \
+		cat $(SPARES_BAD)/check.log; echo "spares-check-bad: the check passed a missing spare cell and one on the keep-out"; exit 1; fi
+	@grep -q "spare cells: FAIL: .*spare_g03_xor2_0 is missing" $(SPARES_BAD)/check.log \
+		&& grep -q "spare keep-outs: FAIL: 1 spare cells .* such as spare_g05_nand2_0" $(SPARES_BAD)/check.log \
+		&& grep -q "keep-out u_core.*: FAIL: .* 1 cells in it such as spare_g05_nand2_0" $(SPARES_BAD)/check.log \
+		&& [ $$(grep -c ": FAIL: " $(SPARES_BAD)/check.log) -eq 3 ] \
+		|| { cat $(SPARES_BAD)/check.log; echo "spares-check-bad: failed for another reason"; exit 1; }
+	@echo "spares-check-bad: the check rejects a missing spare cell and a spare cell on the SRAMs' keep-out"
 
 # Placed-design check seen to fail on constraints with an exception that matches nothing
 placed-check-bad: $(PARTITION_BUILD)/placed.def

@@ -1,6 +1,7 @@
 # Placed design checks
-# Stops the flow on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply. Expects the design, its libraries and its SDC already read.
+# Stops the flow on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
+# unconnected supply, a cell other than a spare that drives nothing, or a spare group that is not whole, kept and
+# clear. Expects the design, its libraries and its SDC already read.
 set failures {}
 
 # Read the constraints again and keep what the reader says
@@ -68,6 +69,72 @@ if {$loose > 10} {
     lappend failures "[expr {$loose - 10}] more supply pins on no net"
 }
 
+# Check the spare cells: whole groups of the planned cells, kept, clear of every obstacle, and their ties serving
+# spares alone
+source [file join [file dirname [info script]] spares.tcl]
+set census [report_spares $block check_placed.tcl]
+set obstacles [spare_obstacles $block]
+dict for {group members} [dict get $census groups] {
+    foreach {cell master inputs} $spare_cells {
+        set inst [$block findInst ${group}_$cell]
+        if {$inst eq "NULL"} {
+            lappend failures "spare ${group}_$cell is missing"
+            continue
+        }
+        set placed_master [[$inst getMaster] getName]
+        if {$placed_master ne $master && $placed_master ne [string map {dfrbpq sdfrbpq} $master]} {
+            lappend failures "spare ${group}_$cell is $placed_master, not $master"
+        }
+        if {$master ne "sg13g2_dfrbpq_1" && ![$inst isDoNotTouch]} {
+            lappend failures "spare ${group}_$cell is not dont_touch"
+        }
+        set box [$inst getBBox]
+        if {[spare_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $obstacles]} {
+            lappend failures "spare ${group}_$cell lies on a blockage, a fence or a macro"
+        }
+    }
+    if {[llength $members] != [llength $spare_cells] / 3} {
+        lappend failures "$group has [llength $members] cells, not [expr {[llength $spare_cells] / 3}]"
+    }
+}
+foreach net [$block getNets] {
+    if {![regexp {^spare_g[0-9]+_(low_[0-9]+|high)$} [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![string match spare_g* [[$iterm getInst] getName]]} {
+            lappend failures "spare net [$net getName] reaches [[$iterm getInst] getName]"
+        }
+    }
+}
+
+# Check that no cell but the spares drives nothing
+set unloaded {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match spare_g* [$inst getName]]} {
+        continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [lmap other [$net getITerms] \
+                {expr {[$other isInputSignal] ? $other : [continue]}}]])} {
+            incr loaded
+        }
+    }
+    if {$outputs && !$loaded} {
+        lappend unloaded [$inst getName]
+    }
+}
+if {[llength $unloaded]} {
+    lappend failures "[llength $unloaded] cells other than spares drive nothing, such as [lindex $unloaded 0]"
+}
+
 # Report the outcome, and stop on any failure
 puts "check_placed.tcl: [llength $macros] macros, [llength [$block getInsts]] instances"
 if {[llength $failures] > 0} {
@@ -76,4 +143,5 @@ if {[llength $failures] > 0} {
     }
     error "check_placed.tcl: [llength $failures] failures"
 }
-puts "check_placed.tcl: no unconstrained endpoint, unmatched constraint, illegal macro or loose supply pin"
+puts "check_placed.tcl: no unconstrained endpoint, unmatched constraint, illegal macro, loose supply pin or\
+    unloaded cell but the spares, and every spare group whole, kept and clear"

@@ -302,6 +302,7 @@ class Design:
         self.nets = {}
         self.special_layers = set()
         self.blockages = []
+        self.regions = []
         self.scanchains = 0
 
 
@@ -370,6 +371,8 @@ def read_def(path):
                     read_net(path, design, item_line, item)
                 elif word == "SCANCHAINS":
                     design.scanchains += 1
+                elif word == "REGIONS":
+                    read_region(path, design, item_line, item)
         elif word == "END" and words.peek(1) == "DESIGN":
             words.position += 2
             break
@@ -468,6 +471,15 @@ def read_blockage(path, design, line, item):
     values = numbers_of(item[item.index("RECT") + 1:], design.units)
     for index in range(0, len(values) - 3, 4):
         design.blockages.append(tuple(values[index:index + 4]))
+
+
+def read_region(path, design, line, item):
+    end = item.index("+") if "+" in item else len(item)
+    values = numbers_of(item[2:end], design.units)
+    if not values or len(values) % 4:
+        raise ParseError(f"{path}:{line}: region {item[1]} without whole boxes")
+    for index in range(0, len(values), 4):
+        design.regions.append(tuple(values[index:index + 4]))
 
 
 def routed_layers(item):
@@ -877,6 +889,7 @@ def run(arguments, report):
         check_partition(design, settings, environment, macros, core, blocks, cells, report)
     else:
         check_top(design, settings, environment, macros, core, blocks, cells, report, arguments)
+    check_spares(design, settings, environment, macros, blocks, report)
 
     # Check the scan chains
     connectivity = Connectivity(design, macros)
@@ -901,6 +914,98 @@ def run(arguments, report):
                      f"{len(complete)} of {CHAINS_PER_LEVEL} chains from scan_in to scan_out, "
                      f"{sum(complete)} of {scan_cells} scan flip-flops on them"
                      + (f", DEF lists {design.scanchains}" if design.scanchains else ""))
+
+
+# Spare cells
+
+SPARE_CELLS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "spares.tcl")
+
+
+def spare_mix(path):
+    """The cells of one spare group, name to master, from the table that the flow's spare scripts share."""
+    if not os.path.isfile(path):
+        raise ParseError(f"missing spare cell table {path}")
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^set spare_cells \{\n(.*?)^\}", text, re.M | re.S)
+    if not match:
+        raise ParseError(f"{path}: no spare_cells table")
+    mix = {}
+    for line in match.group(1).strip().split("\n"):
+        row = re.fullmatch(r"\s*([a-z0-9_]+)\s+(sg13g2_[a-z0-9_]+)\s+\{[A-Z0-9_ ]*\}\s*", line)
+        if not row:
+            raise ParseError(f"{path}: unparsed line of spare_cells: {line.strip()}")
+        mix[row.group(1)] = row.group(2)
+    return mix
+
+
+def check_spares(design, settings, environment, macros, blocks, report):
+    # Count the planned groups: the grid's and one for each SPARE_BESIDE entry
+    grid = setting(settings, "SPARE_GRID", environment)
+    beside = setting(settings, "SPARE_BESIDE", environment) or ""
+    if grid is None:
+        planned = 0
+    else:
+        try:
+            columns, rows = (int(word) for word in grid.split())
+        except ValueError:
+            raise ParseError(f"SPARE_GRID = {grid} is not two whole numbers")
+        planned = columns * rows + len(beside.split())
+    mix = spare_mix(SPARE_CELLS)
+
+    # Sort the spare cells into their groups
+    groups = {}
+    strays = []
+    for name, component in design.components.items():
+        match = re.fullmatch(r"(spare_g\d+)_([a-z0-9_]+)", name)
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = component
+        elif name.startswith("spare_"):
+            strays.append(name)
+    wanted = [f"spare_g{index:02d}" for index in range(planned)]
+    report.check("spare groups", sorted(groups) == wanted and not strays,
+                 f"{len(groups)} groups in the DEF, {planned} planned" +
+                 (f" (SPARE_GRID {grid} and {len(beside.split())} SPARE_BESIDE entries)" if grid else
+                  " (no SPARE_GRID)") + (f"; spare cells outside a group such as {strays[0]}" if strays else ""))
+
+    # Check each group's cells against the table, the flip-flop as its scan twin or not
+    counts = {}
+    wrong = []
+    for group, members in sorted(groups.items()):
+        for cell, component in members.items():
+            counts[component["master"]] = counts.get(component["master"], 0) + 1
+        for cell, master in mix.items():
+            placed = members.get(cell, {}).get("master")
+            if placed not in (master, master.replace("sg13g2_dfrbpq", "sg13g2_sdfrbpq")):
+                wrong.append(f"{group}_{cell} is {placed or 'missing'}")
+        wrong += [f"{group}_{cell} is not in the table" for cell in members if cell not in mix]
+    report.check("spare cells", not wrong,
+                 f"{sum(counts.values())} cells" + "".join(f", {count} {master}" for master, count in sorted(counts.items()))
+                 + (f"; {', '.join(wrong[:3])}" if wrong else ""))
+
+    # Check that no spare lies on a blockage, a fence or a macro
+    obstacles = list(design.blockages) + list(design.regions) + \
+        [placed_box(component, macros[component["master"]]) for component in blocks.values()]
+    covered = [f"{group}_{cell}" for group, members in groups.items() for cell, component in members.items()
+               if component["status"] != "UNPLACED" and
+               any(overlaps(placed_box(component, macros[component["master"]]), box) for box in obstacles)]
+    report.check("spare keep-outs", not covered,
+                 f"{len(covered)} spare cells on a blockage, fence or macro" + (f" such as {covered[0]}" if covered else ""))
+
+    # Report each group's centre and the distance to its nearest neighbour
+    centres = {}
+    for group, members in sorted(groups.items()):
+        points = [placed_box(component, macros[component["master"]]) for component in members.values()]
+        centres[group] = (sum(box[0] + box[2] for box in points) / 2 / len(points),
+                          sum(box[1] + box[3] for box in points) / 2 / len(points))
+    nearest = {}
+    for group, (x, y) in centres.items():
+        others = [((x - ox) ** 2 + (y - oy) ** 2) ** 0.5 for other, (ox, oy) in centres.items() if other != group]
+        nearest[group] = min(others) if others else 0.0
+        print(f"check_floorplan: {group} at {x:.1f} {y:.1f}, nearest group {nearest[group]:.1f} um away", flush=True)
+    if len(nearest) > 1:
+        print(f"check_floorplan: spare groups {min(nearest.values()):.1f} to {max(nearest.values()):.1f} um from "
+              f"their nearest neighbour", flush=True)
 
 
 def check_partition(design, settings, environment, macros, core, blocks, cells, report):

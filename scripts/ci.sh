@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 LOGS=build/ci
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
-STEPS="partition-place early-partition placed-check-bad partition-equivalent floorplan-check function-top
+STEPS="partition-place early-partition placed-check-bad partition-equivalent floorplan-check spares-check-bad function-top
     function-partition early-top step-recovery-bad reset-window-bad model-tests cases-current floorplan-check-bad
     em-check-bad measure-bad delay-path-bad"
 
@@ -42,6 +42,7 @@ lanes=()
     {
         step partition-equivalent make carrier_canceller-equivalence-placed
         step floorplan-check      make floorplan-check
+        step spares-check-bad     make spares-check-bad
     } &
     step function-top         make signoff-function LEVEL=echo_canceller
     step function-partition   make signoff-function LEVEL=carrier_canceller

@@ -19,9 +19,13 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
+# Mark and count the spare cells
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. spares.tcl]
+show_spares $block picture.tcl
+
 # Save the whole die
 # Offscreen, the window has no size to fit, so the area is given.
-set block [ord::get_db_block]
 set die [lmap value [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] \
     [[$block getDieArea] yMax]] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
 save_image -area $die -resolution [expr {([lindex $die 3] - [lindex $die 1]) / 1400}] $::env(PICTURE)
