@@ -120,8 +120,9 @@ $(PARTITION_BUILD)/synth.key: FORCE
 	$(call key,$@,$(SYNTHESIS_VERSION) $(PARTITION_PARAMETERS) $(THREADS),$(PARTITION_FILES) $(PARTITION_SDC) \
 		$(call slow_libraries,$(PARTITION_SRAMS)) $(call lefs,$(PARTITION_SRAMS)) tools/synthesize.tcl tools/tools.mk)
 
+# Clearing the folder takes the spare cells' netlist too, so their key goes with it.
 $(PARTITION_SYNTH)/carrier_canceller_synthesized.v: $(PARTITION_BUILD)/synth.key
-	rm -rf $(PARTITION_SYNTH)
+	rm -rf $(PARTITION_SYNTH) $(PARTITION_BUILD)/spares.key
 	$(call synthesize,carrier_canceller,$(PARTITION_SDC),$(PARTITION_SYNTH),$(PARTITION_PARAMETERS),, \
 		$(call slow_libraries,$(PARTITION_SRAMS)),$(call lefs,$(PARTITION_SRAMS)),$(PARTITION_FILES)) \
 		> $(PARTITION_BUILD)/synth.log 2>&1 || { tail -20 $(PARTITION_BUILD)/synth.log; exit 1; }

@@ -53,12 +53,17 @@ def measure_partition(arguments, library, report):
         raise ParseError(f"{arguments.partition_def} holds {layout.name}, not {PARTITION}")
     netlist = read_netlist(arguments.netlist)
     cells = 0.0
-    for master, _ in netlist.instances.values():
+    spares = 0
+    spare_area = 0.0
+    for name, (master, _) in netlist.instances.items():
         macro = library.macros.get(master)
         if macro is None:
             raise ParseError(f"no LEF for {master} of the netlist")
         if not macro.kind.startswith("BLOCK"):
             cells += macro.width * macro.height
+        if name.startswith("spare_"):
+            spares += 1
+            spare_area += macro.width * macro.height
     core = core_of(layout, library)
     boxes = boxes_of(layout, library)
     macros = sum(area(box) for box, _, kind in boxes.values() if kind.startswith("BLOCK"))
@@ -71,6 +76,7 @@ def measure_partition(arguments, library, report):
                  f"{start:.2f}% = ({cells:.0f} um2 of synthesized cells + {macros:.0f} um2 of SRAMs) / "
                  f"{core_area:.0f} um2 of core ({core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um), "
                  f"wanted {PARTITION_UTILIZATION:g}% within {UTILIZATION_TOLERANCE:g} point")
+    report.figure("partition spare cells", f"{spares} cells, {spare_area:.0f} um2 of the {cells:.0f} um2 of synthesized cells")
     report.figure("partition cells in the free core",
                   f"{100.0 * cells / (core_area - macros):.2f}% = {cells:.0f} um2 of synthesized cells / "
                   f"{core_area - macros:.0f} um2 of core less the SRAMs")
