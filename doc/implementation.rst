@@ -110,3 +110,53 @@ From release 1.2 on, the realign change stands in ``rtl/``, ``model/`` and
 ``tb/``, and both levels are laid out again from them. The status register
 is then placed and stitched like every other register of the top, and the
 scan flush names no flip-flop outside the chains.
+
+Spare cells
+-----------
+
+The layout carries the spare cells that the specification plans (Spare
+cells) through four steps, each a script in ``flow/``.
+
+#. ``add_spares.tcl`` reads synthesis's ``LEVEL_synthesized.v`` and writes
+   ``LEVEL.v`` in the same folder with the groups ``spare_g00`` and on. This
+   is the netlist that the layout starts from and that the sign-off compares
+   with. The cells of a group, and the order in which its three low ties share
+   the 20 tied inputs (7, 7 and 6), are the table in ``spares.tcl``.
+#. ``keep_spares.tcl`` runs when the flow reads the netlist and marks every
+   spare cell and every tie net of a group dont_touch, so that the removal of
+   unloaded cells, the tie and buffer repairs and the resizer leave them. The
+   scan swap lifts the mark from each spare flip-flop and its tie nets for the
+   swap and sets it on the nets again, so that the scan twin stays free for
+   the clock tree builder.
+#. ``place_spares.tcl`` runs after global placement, ahead of the chain
+   stitching, and puts each group as a block of three rows at its point. The
+   legalization that follows puts the cells on sites around it.
+#. The placed check (``check_placed.tcl``), the floorplan check and both
+   layout pictures count the spares by type and give each group's place and
+   its distance to the nearest group.
+
+Each level's flow settings give the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - partition
+     - top
+   * - ``SPARE_CLOCK``, the clock of the flip-flops
+     - ``core_clk``
+     - ``core_clk``
+   * - ``SPARE_GRID``, columns and rows of the spread groups
+     - 5 4, over the core below the SRAMs' keep-out
+     - 4 2, along the band
+   * - ``SPARE_STAGGER``, shift of every second row in column pitches
+     - 0
+     - 0.5
+   * - ``SPARE_BESIDE``, one entry of name prefixes for each dense group
+     - 8
+     - 6, the last on ``ring_clk``
+
+A group that would overlap a placement blockage, a fence, a macro or another
+group takes the nearest place clear of them. A metal-only change that uses a
+spare must first lift dont_touch from the cell and from its tie net, because
+the database refuses to reconnect either while it is set.

@@ -525,3 +525,13 @@ the work, partition before top.
      - not run
      - 
      - ``handoff-sdc.rst``
+   * - spare-cells
+     - both levels, release 1.3's design with the planned spare cells
+     - partition routed with its views, top routed to GDS; the sign-off's equiv, rtl, structure and slack, and the partition's power
+     - partition +0.843, top +0.185
+     - 0
+     - partition +0.107, top +0.139
+     - 0
+     - not run
+     - partition 706,130 (cells)
+     - ``spare-cells.rst``

@@ -101,8 +101,8 @@ It runs the model's self-tests, checks that the committed test cases equal
 the model's, runs the sign-off command's function checks (lock, design,
 bench, coverage, mutants) on both levels, takes the partition through
 placement, proves the placed netlist equal to the RTL, runs the early
-sign-off of both levels, and runs the project's floorplan, scan and
-placed-design checks, each also on a bad input, and the grid current,
+sign-off of both levels, and runs the project's floorplan, spare cell, scan
+and placed-design checks, each also on a bad input, and the grid current,
 floorplan measure, delay stage, step recovery and reset window checks on
 their bad inputs.
 The steps that take 8 threads run one after another, and the others run
