@@ -19,17 +19,14 @@ if {[llength [get_cells -quiet spare_*]]} {
     error "add_spares.tcl: $::env(SPARES_INPUT) already holds spare cells"
 }
 
-# Add each group with its ties and the flip-flop on its clock
+# Add each group with its ties
 set groups [spare_groups]
 set tied [llength [concat {*}[lmap {cell master inputs} $spare_cells {set inputs}]]]
 set per_tie [expr {($tied + 2) / 3}]
 if {$per_tie > $spare_tie_limit} {
     error "add_spares.tcl: $tied tied inputs are more than three low ties can drive"
 }
-foreach {group clock prefixes} $groups {
-    if {[get_ports -quiet $clock] eq ""} {
-        error "add_spares.tcl: $group is to be clocked by $clock, which is no port of $::env(DESIGN_NAME)"
-    }
+foreach {group prefixes} $groups {
     foreach {cell master inputs} $spare_cells {
         make_instance ${group}_$cell $master
     }
@@ -49,12 +46,11 @@ foreach {group clock prefixes} $groups {
         }
     }
     connect_pin ${group}_high ${group}_dfrbpq_0/RESET_B
-    connect_pin [get_full_name [get_nets -of_objects [get_ports $clock]]] ${group}_dfrbpq_0/CLK
 }
 
 # Write the netlist that the layout starts from
 write_verilog $::env(SPARES_OUTPUT)
 set after [llength [$block getInsts]]
-puts "add_spares.tcl: [expr {[llength $groups] / 3}] groups of [expr {[llength $spare_cells] / 3}] spare cells,\
+puts "add_spares.tcl: [expr {[llength $groups] / 2}] groups of [expr {[llength $spare_cells] / 3}] spare cells,\
     $before cells before and $after after"
 report_spares $block add_spares.tcl 0

@@ -20,7 +20,7 @@ set block_height [expr {3 * $row_height}]
 
 # Check that the netlist holds each group of the plan whole, and no other spare
 set census [spare_census $block]
-set planned [lmap {group clock prefixes} $groups {set group}]
+set planned [lmap {group prefixes} $groups {set group}]
 foreach group [dict keys [dict get $census groups]] {
     if {$group ni $planned} {
         error "place_spares.tcl: $group is in the netlist but not in the plan"
@@ -123,7 +123,7 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # Add the middle of each other group's cells
-foreach {group clock prefixes} [lrange $groups [expr {3 * $columns * $rows}] end] {
+foreach {group prefixes} [lrange $groups [expr {2 * $columns * $rows}] end] {
     set x 0.0
     set y 0.0
     set count 0
@@ -151,7 +151,7 @@ set orients {}
 foreach row [$block getRows] {
     dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
 }
-foreach {group clock prefixes} $groups target $targets {
+foreach {group prefixes} $groups target $targets {
     lassign $target x y
     lassign [clear_spot $x $y $core $obstacles $block_width $block_height $units] centre_x centre_y
     set left [expr {[$core xMin] + round(($centre_x - $block_width / 2 - [$core xMin]) / double($site_width)) * $site_width}]
@@ -173,10 +173,9 @@ foreach {group clock prefixes} $groups target $targets {
     }
     lappend obstacles [list [expr {$left - 5 * $units}] [expr {$bottom - $row_height}] [expr {$left + $block_width + 5 * $units}] \
         [expr {$bottom + $block_height + $row_height}]]
-    puts [format "place_spares.tcl: %s %s at %.1f %.1f, %.1f um from its point%s" $group \
+    puts [format "place_spares.tcl: %s %s at %.1f %.1f, %.1f um from its point" $group \
         [expr {[llength $prefixes] ? "beside [join $prefixes ,]" : "on the grid"}] \
         [expr {double($centre_x) / $units}] [expr {double($centre_y) / $units}] \
-        [expr {hypot($centre_x - [lindex $target 0], $centre_y - [lindex $target 1]) / $units}] \
-        [expr {$clock ne $::env(SPARE_CLOCK) ? ", flip-flop on $clock" : ""}]]
+        [expr {hypot($centre_x - [lindex $target 0], $centre_y - [lindex $target 1]) / $units}]]
 }
 report_spares $block place_spares.tcl

@@ -27,10 +27,15 @@ if {[info exists ::env(CORNER_SPEF)] && $::env(CORNER_SPEF) ne ""} {
 puts "report_corner.tcl: [file tail $::env(CORNER_ODB)] at the $corner corner, $wires"
 
 # Sort the clock pins into flip-flops, SRAMs and clock gates
+# Only the clocked registers count. The spare flip-flops' clock pins are tied low, and the timer gives them no
+# arrival.
 set block [ord::get_db_block]
 set flops {}
 set macros {}
-foreach pin [all_registers -clock_pins] {
+set clocked [all_registers -clock [all_clocks] -clock_pins]
+puts [format "report_corner.tcl: %s: %d register clock pins on no clock left out" $corner \
+    [expr {[llength [all_registers -clock_pins]] - [llength $clocked]}]]
+foreach pin $clocked {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     if {[[$inst getMaster] isBlock]} {
         lappend macros $pin

@@ -1,8 +1,9 @@
 # Spare cells
 
 # Cells of one group and the inputs that its low ties drive
-# The 20 tied inputs are shared out in this order over the three low ties, 7, 7 and 6, within the library's
-# fan-out limit of 8, and the high tie holds the flip-flop's reset off.
+# The 21 tied inputs are shared out in this order over the three low ties, 7 each, within the library's fan-out
+# limit of 8, and the high tie holds the flip-flop's reset off. The flip-flop's clock pin is tied low with its D,
+# so it is no clock sink and stays out of the scan chains.
 set spare_cells {
     nand2_0  sg13g2_nand2_1  {A B}
     nand2_1  sg13g2_nand2_1  {A B}
@@ -14,7 +15,7 @@ set spare_cells {
     a21oi_0  sg13g2_a21oi_1  {A1 A2 B1}
     xor2_0   sg13g2_xor2_1   {A B}
     buf_0    sg13g2_buf_2    {A}
-    dfrbpq_0 sg13g2_dfrbpq_1 {D}
+    dfrbpq_0 sg13g2_dfrbpq_1 {D CLK}
     tielo_0  sg13g2_tielo    {}
     tielo_1  sg13g2_tielo    {}
     tielo_2  sg13g2_tielo    {}
@@ -22,21 +23,17 @@ set spare_cells {
 }
 set spare_tie_limit 8
 
-# Groups of the level as name, clock and name prefixes of the cells that it sits beside
-# The grid's groups come first, spare_g00 and on, then one for each entry of SPARE_BESIDE. An entry is a list of
-# prefixes joined by commas, with @ and a clock where the group's flip-flop is not on SPARE_CLOCK.
+# Groups of the level as name and name prefixes of the cells that it sits beside
+# The grid's groups come first, spare_g00 and on, then one for each entry of SPARE_BESIDE, a list of prefixes
+# joined by commas.
 proc spare_groups {} {
     lassign $::env(SPARE_GRID) columns rows
     set groups {}
     for {set index 0} {$index < $columns * $rows} {incr index} {
-        lappend groups [format spare_g%02d $index] $::env(SPARE_CLOCK) {}
+        lappend groups [format spare_g%02d $index] {}
     }
     foreach entry $::env(SPARE_BESIDE) {
-        lassign [split $entry @] prefixes clock
-        if {$clock eq ""} {
-            set clock $::env(SPARE_CLOCK)
-        }
-        lappend groups [format spare_g%02d [expr {[llength $groups] / 3}]] $clock [split $prefixes ,]
+        lappend groups [format spare_g%02d [expr {[llength $groups] / 2}]] [split $entry ,]
     }
     return $groups
 }

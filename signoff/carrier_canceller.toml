@@ -59,7 +59,7 @@ sdc = ["constraints/carrier_canceller_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flip-flop for a scan cell after the floorplan and stitches four chains after placement"
+reason = "the layout swaps every flip-flop but the spares (spare_*) for a scan cell after the floorplan and stitches four chains after placement"
 
 # Core reset
 [[crossing]]

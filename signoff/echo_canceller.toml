@@ -73,7 +73,7 @@ sdc = ["constraints/echo_canceller_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flip-flop for a scan cell and stitches the top's four chains and the partitions' chains"
+reason = "the layout swaps every flip-flop but the spares (spare_*) for a scan cell and stitches the top's four chains and the partitions' chains"
 
 # Resets
 [[crossing]]

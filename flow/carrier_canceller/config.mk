@@ -15,8 +15,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/carrier_canceller.sdc
 # add_spares.tcl adds the groups to the synthesized netlist and keep_spares.tcl keeps them from the first database
 # on. After global placement, place_spares.tcl sets 20 groups on a grid of 5 columns by 4 rows over the core below
 # the SRAMs' keep-out and one beside the registers of each SPARE_BESIDE entry: the canceller's slot schedule,
-# delay command, delay shift and update control, then the configuration registers.
-export SPARE_CLOCK = core_clk
+# delay command, delay shift and update control, then the configuration registers. The spare flip-flops stay plain
+# and outside the chains, their clock pins tied low.
 export SPARE_GRID = 5 4
 export SPARE_BESIDE = \
     u_core.cycle,u_core.slot_count,u_core.out_valid,u_core.product_,u_core.multiplicand_,u_core.multiplier_,u_core.addend_,u_core.square_,u_core.window_advance \
@@ -53,7 +53,7 @@ export CORE_AREA = 4.320 7.560 1185.600 1183.140
 export MAKE_TRACKS = $(DESIGN_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 
-# Scan: flip-flops swapped after the floorplan, chains stitched after global placement
+# Scan: flip-flops other than the spares swapped after the floorplan, chains stitched after global placement
 # global_place.tcl places the spare groups, stitches the chains and then removes the cells that placement's repair
 # left without a load.
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan.tcl

@@ -5,13 +5,21 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Find the flip-flops and whether placement has run
+# Flip-flops whose names begin with spare_ are the spares, which stay plain and outside the chains with their clock
+# pins tied low.
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isSequential] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
+        }
         lappend flops $inst
     }
 }
+puts "scan.tcl: [llength $flops] flip-flops for the chains, $spares spare flip-flops left out"
 set placed 0
 foreach inst $flops { if {[$inst isPlaced]} { incr placed } }
 
@@ -39,21 +47,13 @@ if {!$placed} {
 
     # Swap each flip-flop for its twin under the same name
     # The database swaps only masters of equal pins, so a new instance takes the connections. SCE joins
-    # scan_en, and SCD holds the flip-flop's own output until the chains are stitched. A spare flip-flop and the
-    # nets of its ties are dont_touch, which the swap lifts. The nets are kept again, and the twin stays free for
-    # the clock tree builder.
+    # scan_en, and SCD holds the flip-flop's own output until the chains are stitched.
     set swapped 0
     foreach inst $flops {
         set name [$inst getName]
         set master_name [[$inst getMaster] getName]
         if {[[$inst getMaster] findMTerm SCE] ne "NULL"} continue
         if {![dict exists $twins $master_name]} { error "scan.tcl: $name ($master_name) has no scan twin" }
-        set kept [lmap iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            expr {$net ne "NULL" && [$net isDoNotTouch] ? $net : [continue]}
-        }]
-        foreach net $kept { $net setDoNotTouch 0 }
-        $inst setDoNotTouch 0
         set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master_name]] "${name}__scan"]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -68,7 +68,6 @@ if {!$placed} {
         [$twin findITerm SCD] connect $output
         odb::dbInst_destroy $inst
         $twin rename $name
-        foreach net $kept { $net setDoNotTouch 1 }
         incr swapped
     }
     puts "scan.tcl: swapped $swapped flip-flops for scan cells"

@@ -16,8 +16,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/echo_canceller.sdc
 # on. After global placement, place_spares.tcl sets 8 groups in two rows of four along the band, the second row
 # half a column's pitch east of the first, and one beside the registers of each SPARE_BESIDE entry: the estimator's
 # search sequencer and delay tracker, the delay command to the northern and to the southern partitions, the
-# register bridge, and the ring node, whose group's flip-flop is on ring_clk.
-export SPARE_CLOCK = core_clk
+# register bridge and the ring node. The spare flip-flops stay plain and outside the chains, their clock pins tied
+# low.
 export SPARE_GRID = 4 2
 export SPARE_STAGGER = 0.5
 export SPARE_BESIDE = \
@@ -26,7 +26,7 @@ export SPARE_BESIDE = \
     u_slot_timer.g_partition[0].,u_slot_timer.g_partition[1].,u_slot_timer.partition_delay_load[0],u_slot_timer.partition_delay_load[1] \
     u_slot_timer.g_partition[2].,u_slot_timer.g_partition[3].,u_slot_timer.partition_delay_load[2],u_slot_timer.partition_delay_load[3] \
     u_register_bridge. \
-    u_ring_node.@ring_clk
+    u_ring_node.
 export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/keep_spares.tcl
 
 # Partition abstract and estimator SRAMs
@@ -75,9 +75,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # Scan and core reset tree
-# After global placement, place_spares.tcl places the spare groups, and scan.tcl then swaps the flip-flops and
-# stitches the chains, the ring domain at the end of chain 3. reset_tree.tcl then builds the core reset root's buffer tree on the placed loads, ahead of the
-# placement's repair, and keeps it through every later repair.
+# After global placement, place_spares.tcl places the spare groups, and scan.tcl then swaps every flip-flop but the
+# spares and stitches the chains, the ring domain at the end of chain 3. reset_tree.tcl then builds the core reset
+# root's buffer tree on the placed loads, ahead of the placement's repair, and keeps it through every later repair.
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export SCAN_CHAINS = 4
 

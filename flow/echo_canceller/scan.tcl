@@ -27,13 +27,19 @@ $enable_buffer setPlacementStatus PLACED
 [$enable_buffer findITerm X] connect $scan_enable
 
 # Find the flip-flops of each clock
-# The names are compared without the escapes that the timer and the database put before brackets.
+# The names are compared without the escapes that the timer and the database put before brackets. Flip-flops whose
+# names begin with spare_ are the spares, which stay plain and outside the chains with their clock pins tied low.
 set ring_names [lmap cell [all_registers -clock ring_clk -edge_triggered -cells] {string map {\\ {}} [get_full_name $cell]}]
 set core_flops {}
 set ring_flops {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm D] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
         continue
     }
     if {[string map {\\ {}} [$inst getName]] in $ring_names} {
@@ -47,18 +53,9 @@ if {[llength $ring_flops] != [llength $ring_names]} {
 }
 
 # Swap each flip-flop for the scan cell of the same drive under the same name, place and fence
-# SCE joins scan_en, and SCD is joined below. A spare flip-flop and the nets of its ties are dont_touch, which the
-# swap lifts. The nets are kept again, and the twin stays free for the clock tree builder.
+# SCE joins scan_en, and SCD is joined below.
 proc scan_twin {db block inst scan_enable} {
     set name [$inst getName]
-    set kept [lmap iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        expr {$net ne "NULL" && [$net isDoNotTouch] ? $net : [continue]}
-    }]
-    foreach net $kept {
-        $net setDoNotTouch 0
-    }
-    $inst setDoNotTouch 0
     set drive [lindex [split [[$inst getMaster] getName] _] end]
     set master [$db findMaster sg13g2_sdfrbpq_$drive]
     if {$master eq "NULL"} {
@@ -81,9 +78,6 @@ proc scan_twin {db block inst scan_enable} {
     set group [$inst getGroup]
     odb::dbInst_destroy $inst
     $twin rename $name
-    foreach net $kept {
-        $net setDoNotTouch 1
-    }
     if {$group ne "NULL"} {
         $group addInst $twin
     }
@@ -91,7 +85,8 @@ proc scan_twin {db block inst scan_enable} {
 }
 set core_flops [lmap inst $core_flops {scan_twin $db $block $inst $scan_enable}]
 set ring_flops [lmap inst $ring_flops {scan_twin $db $block $inst $scan_enable}]
-puts "scan.tcl: swapped [llength $core_flops] core_clk and [llength $ring_flops] ring_clk flip-flops for scan cells"
+puts "scan.tcl: swapped [llength $core_flops] core_clk and [llength $ring_flops] ring_clk flip-flops for scan cells,\
+    $spares spare flip-flops left out"
 
 # Order a set of flip-flops through strips about 20 um high, snaking from west to east
 proc snake {cells units} {
