@@ -92,7 +92,8 @@ help:
 	@echo "  signoff-function LEVEL=NAME    lock, design, bench, coverage and mutants of a level"
 	@echo "  cases-check                    the committed cases against the model's"
 	@echo "  floorplan-check                floorplan, spare cell and scan targets of the placed partition"
-	@echo "  spares-check-bad               the spare cell check seen to fail on a spare cell missing and one on a keep-out"
+	@echo "  spares-check-bad               the spare cell check seen to fail on a spare cell missing and one on a keep-out,"
+	@echo "                                 and the chain check on a plain flip-flop that is not a spare"
 	@echo "  scan-shift-check               flush of all 20 chains of the assembled netlist in shift mode"
 	@echo "  control-x-check                four-state run of the netlist: no control output unknown after reset"
 	@echo "  em-check LEVEL=NAME            current of each supply grid segment of a level's sign-off against the LEF's limit"
@@ -363,7 +364,8 @@ floorplan-check-bad:
 	@echo "floorplan-check-bad: the check rejects the misplaced clock pin"
 
 # Spare cell check of the placed partition seen to fail on a copy of its DEF with one spare cell gone and another
-# moved onto the SRAMs' keep-out, which the SRAM's own keep-out check also finds
+# moved onto the SRAMs' keep-out, which the SRAM's own keep-out check also finds, and the chain check on a copy
+# with one spare flip-flop renamed out of the spare_ prefix
 SPARES_BAD = $(BUILD)/spares_check_bad
 
 spares-check-bad: $(PARTITION_BUILD)/placed.def
@@ -381,6 +383,16 @@ spares-check-bad: $(PARTITION_BUILD)/placed.def
 		&& [ $$(grep -c ": FAIL: " $(SPARES_BAD)/check.log) -eq 3 ] \
 		|| { cat $(SPARES_BAD)/check.log; echo "spares-check-bad: failed for another reason"; exit 1; }
 	@echo "spares-check-bad: the check rejects a missing spare cell and a spare cell on the SRAMs' keep-out"
+	@sed 's/\bspare_g07_dfrbpq_0\b/u_core.stray_flop/g' $< > $(SPARES_BAD)/renamed.def
+	@if python3 scripts/check_floorplan.py --def $(SPARES_BAD)/renamed.def --config $(PARTITION_CONFIG) \
+		> $(SPARES_BAD)/renamed.log 2>&1; then \
+		cat $(SPARES_BAD)/renamed.log; echo "spares-check-bad: the check passed a plain flip-flop outside the chains"; exit 1; fi
+	@grep -q "scan chains: FAIL: .* 27 spare flip-flops outside the chains, 1 other plain flip-flops such as u_core.stray_flop" \
+		$(SPARES_BAD)/renamed.log \
+		&& grep -q "spare cells: FAIL: .*spare_g07_dfrbpq_0 is missing" $(SPARES_BAD)/renamed.log \
+		&& [ $$(grep -c ": FAIL: " $(SPARES_BAD)/renamed.log) -eq 2 ] \
+		|| { cat $(SPARES_BAD)/renamed.log; echo "spares-check-bad: failed for another reason"; exit 1; }
+	@echo "spares-check-bad: the chain check rejects a plain flip-flop whose name does not begin with spare_"
 
 # Placed-design check seen to fail on constraints with an exception that matches nothing
 placed-check-bad: $(PARTITION_BUILD)/placed.def

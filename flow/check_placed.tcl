@@ -1,7 +1,8 @@
 # Placed design checks
 # Stops the flow on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
-# unconnected supply, a cell other than a spare that drives nothing, or a spare group that is not whole, kept and
-# clear. Expects the design, its libraries and its SDC already read.
+# unconnected supply, a flip-flop other than a spare that is no scan cell, a cell other than a spare that drives
+# nothing, or a spare group that is not whole, kept, tied and clear. Expects the design, its libraries and its SDC
+# already read.
 set failures {}
 
 # Read the constraints again and keep what the reader says
@@ -13,12 +14,38 @@ foreach line [split $sdc_messages "\n"] {
 }
 
 # Find endpoints and clocks without constraints
+# The spare flip-flops' clock pins are tied low, so the timer lists them as unclocked. Those pins, of instances
+# whose names begin with spare_, are counted and left out, and every other line fails.
 with_output_to_variable setup_messages { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops }
+set unclocked_spares 0
+set listed -1
 foreach line [split $setup_messages "\n"] {
-    if {[string trim $line] ne ""} {
-        lappend failures "check_setup: [string trim $line]"
+    if {[string trim $line] eq ""} {
+        continue
     }
+    if {[regexp {^Warning: There (?:is|are) ([0-9]+) unclocked register/latch pins?\.$} $line -> count]} {
+        set listed $count
+        continue
+    }
+    if {$listed > 0 && [regexp {^  (\S+)$} $line -> pin]} {
+        incr listed -1
+        if {[string match spare_*/CLK [string map {\\ {}} $pin]]} {
+            incr unclocked_spares
+        } else {
+            lappend failures "check_setup: unclocked register pin $pin"
+        }
+        continue
+    }
+    if {$listed > 0} {
+        lappend failures "check_setup: $listed unclocked register pins not listed"
+    }
+    set listed -1
+    lappend failures "check_setup: [string trim $line]"
 }
+if {$listed > 0} {
+    lappend failures "check_setup: $listed unclocked register pins not listed"
+}
+puts "check_placed.tcl: $unclocked_spares unclocked register pins, each a spare flip-flop's clock pin"
 
 # Check each macro: placed, fixed, inside the core, on the grid and apart from the others
 set block [ord::get_db_block]
@@ -69,8 +96,8 @@ if {$loose > 10} {
     lappend failures "[expr {$loose - 10}] more supply pins on no net"
 }
 
-# Check the spare cells: whole groups of the planned cells, kept, clear of every obstacle, and their ties serving
-# spares alone
+# Check the spare cells: whole groups of the planned cells, kept, tied in their group, clear of every obstacle, and
+# their ties serving spares alone
 source [file join [file dirname [info script]] spares.tcl]
 set census [report_spares $block check_placed.tcl]
 set obstacles [spare_obstacles $block]
@@ -82,11 +109,23 @@ dict for {group members} [dict get $census groups] {
             continue
         }
         set placed_master [[$inst getMaster] getName]
-        if {$placed_master ne $master && $placed_master ne [string map {dfrbpq sdfrbpq} $master]} {
+        if {$placed_master ne $master} {
             lappend failures "spare ${group}_$cell is $placed_master, not $master"
         }
-        if {$master ne "sg13g2_dfrbpq_1" && ![$inst isDoNotTouch]} {
+        if {![$inst isDoNotTouch]} {
             lappend failures "spare ${group}_$cell is not dont_touch"
+        }
+        set tied [lmap input $inputs {list $input low}]
+        if {[$inst findITerm RESET_B] ne "NULL"} {
+            lappend tied {RESET_B high}
+        }
+        foreach pair $tied {
+            lassign $pair input level
+            set iterm [$inst findITerm $input]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$net eq "NULL" || ![regexp "^${group}_$level\(_\[0-9\]+\)?\$" [$net getName]]} {
+                lappend failures "spare ${group}_$cell/$input is not on its group's $level tie"
+            }
         }
         set box [$inst getBBox]
         if {[spare_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $obstacles]} {
@@ -106,6 +145,19 @@ foreach net [$block getNets] {
             lappend failures "spare net [$net getName] reaches [[$iterm getInst] getName]"
         }
     }
+}
+
+# Check that every flip-flop but the spares is a scan cell
+set plain {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL" &&
+            [$master findMTerm SCE] eq "NULL" && ![string match spare_* [$inst getName]]} {
+        lappend plain [$inst getName]
+    }
+}
+if {[llength $plain]} {
+    lappend failures "[llength $plain] flip-flops other than spares are not scan cells, such as [lindex $plain 0]"
 }
 
 # Check that no cell but the spares drives nothing
@@ -143,5 +195,5 @@ if {[llength $failures] > 0} {
     }
     error "check_placed.tcl: [llength $failures] failures"
 }
-puts "check_placed.tcl: no unconstrained endpoint, unmatched constraint, illegal macro, loose supply pin or\
-    unloaded cell but the spares, and every spare group whole, kept and clear"
+puts "check_placed.tcl: no unconstrained endpoint, unmatched constraint, illegal macro, loose supply pin, plain\
+    flip-flop or unloaded cell but the spares, and every spare group whole, kept, tied and clear"

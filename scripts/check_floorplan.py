@@ -645,6 +645,8 @@ def cell_kind(macro):
     names = {name for name, pin in macro.pins.items() if pin["use"] not in ("POWER", "GROUND")}
     if {"SCD", "SCE"} <= names:
         return "scan"
+    if {"CLK", "D"} <= names:
+        return "flop"
     inputs = [name for name in names if macro.pins[name]["direction"] == "INPUT"]
     outputs = [name for name in names if macro.pins[name]["direction"] == "OUTPUT"]
     if "D" in inputs and any(name.startswith("GATE") for name in inputs) and "Q" in outputs:
@@ -736,6 +738,15 @@ class Connectivity:
             if net is not None and net not in own and not self.tied(net):
                 fed += 1
         return cells, fed
+
+    def plain_flops(self):
+        """Names of the flip-flops that are not scan cells."""
+        names = []
+        for instance, component in self.design.components.items():
+            macro = self.macros.get(component["master"])
+            if macro is not None and cell_kind(macro) == "flop":
+                names.append(instance)
+        return sorted(names)
 
     def tied(self, net):
         for instance, pin in self.design.nets[net]["connections"]:
@@ -892,8 +903,15 @@ def run(arguments, report):
     check_spares(design, settings, environment, macros, blocks, report)
 
     # Check the scan chains
+    # The spare flip-flops, whose names begin with spare_, stay plain and outside the chains, and any other plain
+    # flip-flop fails the check once the chains are stitched
     connectivity = Connectivity(design, macros)
     scan_cells, fed = connectivity.scan_data_sources()
+    plain = connectivity.plain_flops()
+    spare_flops = [name for name in plain if name.startswith("spare_")]
+    strays = [name for name in plain if not name.startswith("spare_")]
+    outside = f", {len(spare_flops)} spare flip-flops outside the chains" + \
+        (f", {len(strays)} other plain flip-flops such as {strays[0]}" if strays else "")
     complete = []
     for chain in range(CHAINS_PER_LEVEL):
         start = design.pins.get(f"scan_in[{chain}]")
@@ -906,13 +924,13 @@ def run(arguments, report):
     if wanted_chains is not None and int(wanted_chains) != CHAINS_PER_LEVEL:
         report.check("scan chain setting", False, f"SCAN_CHAINS = {wanted_chains}, wanted {CHAINS_PER_LEVEL}")
     if not complete and fed == 0:
-        detail = f"not yet stitched: {scan_cells} scan flip-flops, none fed from another cell"
+        detail = f"not yet stitched: {scan_cells} scan flip-flops, none fed from another cell, {len(plain)} plain ones"
         report.check("scan chains", not arguments.require_chains, detail +
                      (" (--require-chains)" if arguments.require_chains else ""))
     else:
-        report.check("scan chains", len(complete) == CHAINS_PER_LEVEL and sum(complete) == scan_cells,
+        report.check("scan chains", len(complete) == CHAINS_PER_LEVEL and sum(complete) == scan_cells and not strays,
                      f"{len(complete)} of {CHAINS_PER_LEVEL} chains from scan_in to scan_out, "
-                     f"{sum(complete)} of {scan_cells} scan flip-flops on them"
+                     f"{sum(complete)} of {scan_cells} scan flip-flops on them" + outside
                      + (f", DEF lists {design.scanchains}" if design.scanchains else ""))
 
 
@@ -922,7 +940,8 @@ SPARE_CELLS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "fl
 
 
 def spare_mix(path):
-    """The cells of one spare group, name to master, from the table that the flow's spare scripts share."""
+    """The cells of one spare group, name to master and tied inputs, from the table that the flow's spare scripts
+    share."""
     if not os.path.isfile(path):
         raise ParseError(f"missing spare cell table {path}")
     with open(path) as handle:
@@ -932,10 +951,10 @@ def spare_mix(path):
         raise ParseError(f"{path}: no spare_cells table")
     mix = {}
     for line in match.group(1).strip().split("\n"):
-        row = re.fullmatch(r"\s*([a-z0-9_]+)\s+(sg13g2_[a-z0-9_]+)\s+\{[A-Z0-9_ ]*\}\s*", line)
+        row = re.fullmatch(r"\s*([a-z0-9_]+)\s+(sg13g2_[a-z0-9_]+)\s+\{([A-Z0-9_ ]*)\}\s*", line)
         if not row:
             raise ParseError(f"{path}: unparsed line of spare_cells: {line.strip()}")
-        mix[row.group(1)] = row.group(2)
+        mix[row.group(1)] = (row.group(2), row.group(3).split())
     return mix
 
 
@@ -968,20 +987,42 @@ def check_spares(design, settings, environment, macros, blocks, report):
                  (f" (SPARE_GRID {grid} and {len(beside.split())} SPARE_BESIDE entries)" if grid else
                   " (no SPARE_GRID)") + (f"; spare cells outside a group such as {strays[0]}" if strays else ""))
 
-    # Check each group's cells against the table, the flip-flop as its scan twin or not
+    # Check each group's cells against the table, the flip-flop plain and never its scan twin
     counts = {}
     wrong = []
     for group, members in sorted(groups.items()):
         for cell, component in members.items():
             counts[component["master"]] = counts.get(component["master"], 0) + 1
-        for cell, master in mix.items():
+        for cell, (master, inputs) in mix.items():
             placed = members.get(cell, {}).get("master")
-            if placed not in (master, master.replace("sg13g2_dfrbpq", "sg13g2_sdfrbpq")):
+            if placed != master:
                 wrong.append(f"{group}_{cell} is {placed or 'missing'}")
         wrong += [f"{group}_{cell} is not in the table" for cell in members if cell not in mix]
     report.check("spare cells", not wrong,
                  f"{sum(counts.values())} cells" + "".join(f", {count} {master}" for master, count in sorted(counts.items()))
                  + (f"; {', '.join(wrong[:3])}" if wrong else ""))
+
+    # Check that each tied input is on one of its group's low ties, and the flip-flop's reset on the high tie
+    net_of = {}
+    for name, net in design.nets.items():
+        for instance, pin in net["connections"]:
+            net_of[(instance, pin)] = name
+    tied = 0
+    loose = []
+    for group, members in sorted(groups.items()):
+        for cell, (master, inputs) in mix.items():
+            if members.get(cell, {}).get("master") != master:
+                continue
+            wanted = [(pin, rf"{group}_low_\d+") for pin in inputs]
+            if "RESET_B" in macros[master].pins:
+                wanted.append(("RESET_B", rf"{group}_high"))
+            for pin, pattern in wanted:
+                tied += 1
+                net = net_of.get((f"{group}_{cell}", pin))
+                if net is None or not re.fullmatch(pattern, net):
+                    loose.append(f"{group}_{cell}/{pin} on {net or 'no net'}")
+    report.check("spare ties", tied and not loose,
+                 f"{tied} tied pins, {len(loose)} off their group's ties" + (f" such as {loose[0]}" if loose else ""))
 
     # Check that no spare lies on a blockage, a fence or a macro
     obstacles = list(design.blockages) + list(design.regions) + \

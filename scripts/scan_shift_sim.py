@@ -17,6 +17,7 @@ CHECKS = CHAINS + 1 + PARTITIONS
 SCAN_FLOP = re.compile(r"^\s*sg13g2_sdf\w+\s+\S", re.MULTILINE)
 PLAIN_FLOP = re.compile(r"^\s*sg13g2_df\w+\s+(\S+)", re.MULTILINE)
 LATCH = re.compile(r"^\s*sg13g2_dl[lh]\w*\s+\S", re.MULTILINE)
+SPARE_PREFIX = "spare_"
 
 
 def chain_name(chain):
@@ -78,10 +79,15 @@ def check_chain(rows, chain, zeros):
 
 
 def count_cells(path, unscanned=()):
-    """Scan flip-flops, plain ones other than the named ones, and latches of a netlist."""
+    """Scan flip-flops, plain ones other than the spares and the named ones, spare ones, and latches of a netlist.
+
+    The spare flip-flops, whose names begin with spare_, are plain and outside the chains by design.
+    """
     text = open(path).read()
-    plain = [match for match in PLAIN_FLOP.finditer(text) if plain_name(match) not in unscanned]
-    return len(SCAN_FLOP.findall(text)), len(plain), len(LATCH.findall(text))
+    names = [plain_name(match) for match in PLAIN_FLOP.finditer(text)]
+    spares = [name for name in names if name.startswith(SPARE_PREFIX)]
+    plain = [name for name in names if not name.startswith(SPARE_PREFIX) and name not in unscanned]
+    return len(SCAN_FLOP.findall(text)), len(plain), len(spares), len(LATCH.findall(text))
 
 
 def plain_name(match):
@@ -163,7 +169,7 @@ def main():
             print(f"scan_out[{chain}] ({chain_name(chain)}): length {shown}, returns scan_in[{chain}]")
 
     # Check that the chains of each level hold all its scan flip-flops
-    top_flops, top_plain, top_latches = count_cells(arguments.top_netlist, arguments.unscanned)
+    top_flops, top_plain, top_spares, top_latches = count_cells(arguments.top_netlist, arguments.unscanned)
     top_all_plain = count_cells(arguments.top_netlist)[1]
     if top_all_plain - top_plain != len(arguments.unscanned):
         failed += 1
@@ -171,9 +177,11 @@ def main():
     elif arguments.unscanned:
         passed += 1
         print(f"unscanned flip-flops: {', '.join(arguments.unscanned)}, outside the chains by design")
-    partition_flops, partition_plain, partition_latches = count_cells(arguments.partition_netlist)
+    partition_flops, partition_plain, partition_spares, partition_latches = count_cells(arguments.partition_netlist)
     print(f"scan_shift_sim: netlists hold {top_flops} scan flip-flops, {top_plain} plain ones and {top_latches} latches "
           f"in the top, {partition_flops}, {partition_plain} and {partition_latches} in the partition")
+    print(f"scan_shift_sim: {top_spares} spare flip-flops ({SPARE_PREFIX}*) in the top and {partition_spares} in the "
+          f"partition stay outside the chains by design")
     top_lengths = [lengths[chain] for chain in range(TOP_CHAINS)]
     top_sum = None if None in top_lengths else sum(top_lengths)
     added = None if top_sum is None else top_sum - top_flops
