@@ -95,6 +95,7 @@ help:
 	@echo "  spares-check-bad               the spare cell check seen to fail on a spare cell missing and one on a keep-out,"
 	@echo "                                 and the chain check on a plain flip-flop that is not a spare"
 	@echo "  scan-shift-check               flush of all 20 chains of the assembled netlist in shift mode"
+	@echo "  scan-shift-check-bad           the flush check seen to fail on a plain flip-flop that is not a spare"
 	@echo "  control-x-check                four-state run of the netlist: no control output unknown after reset"
 	@echo "  em-check LEVEL=NAME            current of each supply grid segment of a level's sign-off against the LEF's limit"
 	@echo "  em-check-bad                   the current check seen to fail on a rail over its limit"
