@@ -24,7 +24,7 @@ PARTITION_FILES ?= $(call design_files,designs/carrier_canceller.json)
 PARTITION_PARAMETERS =
 PARTITION_SDC = constraints/carrier_canceller.sdc
 PARTITION_CONFIG = flow/carrier_canceller/config.mk
-SPARE_SCRIPTS = flow/spares.tcl flow/add_spares.tcl flow/keep_spares.tcl flow/place_spares.tcl
+SPARE_SCRIPTS = flow/spares.tcl flow/add_spares.tcl flow/place_spares.tcl
 PARTITION_HOOKS = $(wildcard flow/carrier_canceller/*.tcl) $(SPARE_SCRIPTS)
 PARTITION_BUILD = $(BUILD)/carrier_canceller
 PARTITION_SYNTH = $(PARTITION_BUILD)/synth
@@ -160,14 +160,16 @@ carrier_canceller-equivalence-placed: $(PARTITION_BUILD)/placed.def
 # Partition floorplan, pins, scan swap and power grid
 carrier_canceller-floorplan: $(PARTITION_RESULTS)/2_floorplan.odb
 
-$(PARTITION_BUILD)/floorplan.key: $(PARTITION_SYNTH)/carrier_canceller.v FORCE
+# The layout starts from the synthesized netlist and adds the spare cells after global placement. The netlist with
+# the spares, which the sign-off compares with, is built first.
+$(PARTITION_BUILD)/floorplan.key: $(PARTITION_SYNTH)/carrier_canceller_synthesized.v $(PARTITION_SYNTH)/carrier_canceller.v FORCE
 	$(call key,$@,$(LAYOUT_VERSION) $(THREADS),$< $(PARTITION_SDC) $(PARTITION_CONFIG) $(PARTITION_HOOKS) \
 		$(call lefs,$(PARTITION_SRAMS)) tools/tools.mk)
 
 $(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION_BUILD)/floorplan.key
 	rm -rf $(PARTITION_FLOW)
 	mkdir -p $(PARTITION_RESULTS)
-	cp $(PARTITION_SYNTH)/carrier_canceller.v $(PARTITION_RESULTS)/1_2_yosys.v
+	cp $(PARTITION_SYNTH)/carrier_canceller_synthesized.v $(PARTITION_RESULTS)/1_2_yosys.v
 	cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
 	$(call layout_flow,$(PARTITION_CONFIG),$(PARTITION_FLOW),$(PARTITION_RESULTS)/1_2_yosys.v \
 		$(PARTITION_RESULTS)/1_2_yosys.sdc,floorplan) > $(PARTITION_BUILD)/floorplan.log 2>&1 \

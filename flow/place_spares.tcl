@@ -1,7 +1,8 @@
-# Spare cell placement
+# Spare cells added and placed
 
-# Each group goes to its point after global placement as a block of three rows, and the legalization that follows
-# puts its cells on the sites around the point. The grid's groups stand at SPARE_GRID columns by rows over the core
+# The groups join the design after global placement, so that the placer sees the synthesized netlist alone and the
+# spares move no logic but their neighbours. Each group goes to its point as a block of three rows, and the
+# legalization that follows puts its cells on the sites around the point. The grid's groups stand at SPARE_GRID columns by rows over the core
 # between the obstacles along its north and south edges. Each row's points are spread evenly over the parts of the
 # row that no obstacle covers, and every second row moves by SPARE_STAGGER of a column's pitch. The other groups
 # stand at the middle of the cells whose names begin with one of their prefixes. A group that would overlap a
@@ -18,12 +19,21 @@ set groups [spare_groups]
 set block_width [expr {50 * $site_width}]
 set block_height [expr {3 * $row_height}]
 
-# Check that the netlist holds each group of the plan whole, and no other spare
+# Add the groups, join them to the supply nets and keep them
+# The supply rules of the floorplan are applied again, since new cells do not take them. Every spare cell and tie
+# net is dont_touch, so that neither the removal of unloaded cells, the buffer repairs nor the resizer takes or
+# changes them.
+add_spare_groups place_spares.tcl
+global_connect
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*]
+
+# Check that the design holds each group of the plan whole, and no other spare
 set census [spare_census $block]
 set planned [lmap {group prefixes} $groups {set group}]
 foreach group [dict keys [dict get $census groups]] {
     if {$group ni $planned} {
-        error "place_spares.tcl: $group is in the netlist but not in the plan"
+        error "place_spares.tcl: $group is in the design but not in the plan"
     }
 }
 foreach group $planned {

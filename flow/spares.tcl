@@ -38,6 +38,45 @@ proc spare_groups {} {
     return $groups
 }
 
+# Add every group of the level with its ties, and return the number of groups
+# The netlist step and the layout both call this, so that the layout's spares are those of the netlist that the
+# sign-off compares with. The cell table is taken from the caller, which sourced this file, in a hook perhaps
+# inside a proc.
+proc add_spare_groups {label} {
+    upvar 1 spare_cells spare_cells spare_tie_limit spare_tie_limit
+    if {[llength [get_cells -quiet spare_*]]} {
+        error "$label: the design already holds spare cells"
+    }
+    set tied [llength [concat {*}[lmap {cell master inputs} $spare_cells {set inputs}]]]
+    set per_tie [expr {($tied + 2) / 3}]
+    if {$per_tie > $spare_tie_limit} {
+        error "$label: $tied tied inputs are more than three low ties can drive"
+    }
+    set groups [spare_groups]
+    foreach {group prefixes} $groups {
+        foreach {cell master inputs} $spare_cells {
+            make_instance ${group}_$cell $master
+        }
+        foreach tie {0 1 2} {
+            make_net ${group}_low_$tie
+            connect_pin ${group}_low_$tie ${group}_tielo_$tie/L_LO
+        }
+        make_net ${group}_high
+        connect_pin ${group}_high ${group}_tiehi_0/L_HI
+
+        # Share the tied inputs out over the low ties in order
+        set loads 0
+        foreach {cell master inputs} $spare_cells {
+            foreach input $inputs {
+                connect_pin ${group}_low_[expr {$loads / $per_tie}] ${group}_$cell/$input
+                incr loads
+            }
+        }
+        connect_pin ${group}_high ${group}_dfrbpq_0/RESET_B
+    }
+    return [expr {[llength $groups] / 2}]
+}
+
 # Boxes that no spare may overlap: placement blockages (keep-outs, halos and channels), fences and macros
 proc spare_obstacles {block} {
     set boxes {}

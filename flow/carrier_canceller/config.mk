@@ -8,15 +8,15 @@ export PROJECT_ROOT ?= $(abspath $(DESIGN_DIR)/../..)
 export PARTITION_BUILD_DIR ?= $(PROJECT_ROOT)/build/carrier_canceller
 
 # Synthesized netlist and constraints
-export SYNTH_NETLIST_FILES = $(PARTITION_BUILD_DIR)/synth/carrier_canceller.v
+export SYNTH_NETLIST_FILES = $(PARTITION_BUILD_DIR)/synth/carrier_canceller_synthesized.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/carrier_canceller.sdc
 
 # Spare cells
-# add_spares.tcl adds the groups to the synthesized netlist and keep_spares.tcl keeps them from the first database
-# on. After global placement, place_spares.tcl sets 20 groups on a grid of 5 columns by 4 rows over the core below
-# the SRAMs' keep-out and one beside the registers of each SPARE_BESIDE entry: the canceller's slot schedule,
-# delay command, delay shift and update control, then the configuration registers. The spare flip-flops stay plain
-# and outside the chains, their clock pins tied low.
+# add_spares.tcl adds the groups to the synthesized netlist that the sign-off compares with. The layout starts from
+# the synthesized netlist without them, and after global placement place_spares.tcl adds the same groups: 20 on a
+# grid of 5 columns by 4 rows over the core below the SRAMs' keep-out and one beside the registers of each
+# SPARE_BESIDE entry, the canceller's slot schedule, delay command, delay shift and update control, then the
+# configuration registers. The spare flip-flops stay plain and outside the chains, their clock pins tied low.
 export SPARE_GRID = 5 4
 export SPARE_BESIDE = \
     u_core.cycle,u_core.slot_count,u_core.out_valid,u_core.product_,u_core.multiplicand_,u_core.multiplier_,u_core.addend_,u_core.square_,u_core.window_advance \
@@ -27,7 +27,6 @@ export SPARE_BESIDE = \
     u_registers.phase_byte \
     u_registers.read_data \
     u_registers.mu_shift,u_registers.epsilon,u_registers.pilot_,u_registers.adapt_enable,u_registers.cancel_enable,u_registers.clear_taps,u_registers.delay_clamped_status
-export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/keep_spares.tcl
 
 # SRAM views from the kit, which the platform folder lacks
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

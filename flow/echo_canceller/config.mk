@@ -8,16 +8,16 @@ export PROJECT_ROOT ?= $(abspath $(DESIGN_DIR)/../..)
 export TOP_BUILD ?= $(PROJECT_ROOT)/build/echo_canceller
 
 # Synthesized netlist and constraints
-export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/echo_canceller.v
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/echo_canceller_synthesized.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/echo_canceller.sdc
 
 # Spare cells
-# add_spares.tcl adds the groups to the synthesized netlist and keep_spares.tcl keeps them from the first database
-# on. After global placement, place_spares.tcl sets 8 groups in two rows of four along the band, the second row
-# half a column's pitch east of the first, and one beside the registers of each SPARE_BESIDE entry: the estimator's
-# search sequencer and delay tracker, the delay command to the northern and to the southern partitions, the
-# register bridge and the ring node. The spare flip-flops stay plain and outside the chains, their clock pins tied
-# low.
+# add_spares.tcl adds the groups to the synthesized netlist that the sign-off compares with. The layout starts from
+# the synthesized netlist without them, and after global placement place_spares.tcl adds the same groups: 8 in two
+# rows of four along the band, the second row half a column's pitch east of the first, and one beside the registers
+# of each SPARE_BESIDE entry, the estimator's search sequencer and delay tracker, the delay command to the northern
+# and to the southern partitions, the register bridge and the ring node. The spare flip-flops stay plain and
+# outside the chains, their clock pins tied low.
 export SPARE_GRID = 4 2
 export SPARE_STAGGER = 0.5
 export SPARE_BESIDE = \
@@ -27,7 +27,6 @@ export SPARE_BESIDE = \
     u_slot_timer.g_partition[2].,u_slot_timer.g_partition[3].,u_slot_timer.partition_delay_load[2],u_slot_timer.partition_delay_load[3] \
     u_register_bridge. \
     u_ring_node.
-export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/keep_spares.tcl
 
 # Partition abstract and estimator SRAMs
 export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/carrier_canceller/views
