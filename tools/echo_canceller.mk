@@ -88,13 +88,15 @@ $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v: $(ECHO_CANCELLER_BUILD)/spares.k
 
 # Floorplan and power grid
 # The flow does not see changes in the netlist (named with -o) or in the hooks, so those clear its results here.
+# The layout starts from the synthesized netlist and adds the spare cells after global placement. The netlist with
+# the spares, which the sign-off compares with, is built first.
 ECHO_CANCELLER_HOOKS = $(wildcard flow/echo_canceller/*.tcl) $(wildcard flow/*spares.tcl) flow/echo_canceller/config.mk
 echo_canceller-floorplan: $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v
 	mkdir -p $(ECHO_CANCELLER_RESULTS)
-	if ! cmp -s $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v $(ECHO_CANCELLER_RESULTS)/1_2_yosys.v || \
+	if ! cmp -s $(ECHO_CANCELLER_BUILD)/synth/echo_canceller_synthesized.v $(ECHO_CANCELLER_RESULTS)/1_2_yosys.v || \
 	    ! cmp -s $(ECHO_CANCELLER_SDC) $(ECHO_CANCELLER_RESULTS)/1_2_yosys.sdc; then \
 	    $(ECHO_CANCELLER_FLOW) clean_synth clean_floorplan; \
-	    cp -p $(ECHO_CANCELLER_BUILD)/synth/echo_canceller.v $(ECHO_CANCELLER_RESULTS)/1_2_yosys.v; \
+	    cp -p $(ECHO_CANCELLER_BUILD)/synth/echo_canceller_synthesized.v $(ECHO_CANCELLER_RESULTS)/1_2_yosys.v; \
 	    cp -p $(ECHO_CANCELLER_SDC) $(ECHO_CANCELLER_RESULTS)/1_2_yosys.sdc; \
 	fi
 	if [ -n "$$(find $(ECHO_CANCELLER_HOOKS) $(ECHO_CANCELLER_PARTITION)/carrier_canceller.lef \
