@@ -109,31 +109,44 @@ release.
 From release 1.2 on, the realign change stands in ``rtl/``, ``model/`` and
 ``tb/``, and both levels are laid out again from them. The status register
 is then placed and stitched like every other register of the top, and the
-scan flush names no flip-flop outside the chains.
+scan flush names no flip-flop outside the chains but the spare flip-flops
+(Spare cells below).
 
 Spare cells
 -----------
 
 The layout carries the spare cells that the specification plans (Spare
-cells) through four steps, each a script in ``flow/``.
+cells) through three scripts in ``flow/``, which share the cell table and
+the procedures of ``spares.tcl``.
 
 #. ``add_spares.tcl`` reads synthesis's ``LEVEL_synthesized.v`` and writes
    ``LEVEL.v`` in the same folder with the groups ``spare_g00`` and on. This
-   is the netlist that the layout starts from and that the sign-off compares
-   with. The cells of a group, and the order in which its three low ties share
-   the 20 tied inputs (7, 7 and 6), are the table in ``spares.tcl``.
-#. ``keep_spares.tcl`` runs when the flow reads the netlist and marks every
-   spare cell and every tie net of a group dont_touch, so that the removal of
-   unloaded cells, the tie and buffer repairs and the resizer leave them. The
-   scan swap lifts the mark from each spare flip-flop and its tie nets for the
-   swap and sets it on the nets again, so that the scan twin stays free for
-   the clock tree builder.
-#. ``place_spares.tcl`` runs after global placement, ahead of the chain
-   stitching, and puts each group as a block of three rows at its point. The
-   legalization that follows puts the cells on sites around it.
+   is the netlist that the sign-off and the equivalence checks compare with.
+   The cells of a group, and the order in which its three low ties share the
+   21 tied inputs (7 each, the flip-flop's ``CLK`` and ``D`` among them), are
+   the table in ``spares.tcl``.
+#. The layout starts from ``LEVEL_synthesized.v``, without the spares. After
+   global placement, ``place_spares.tcl`` adds the same groups with the same
+   procedure, joins them to the supply nets, marks every spare cell and tie
+   net dont_touch and puts each group as a block of three rows at its point,
+   ahead of the chain stitching. The legalization that follows puts the cells
+   on sites around it. The removal of unloaded cells, the buffer repairs and
+   the resizer leave the spares alone.
 #. The placed check (``check_placed.tcl``), the floorplan check and both
    layout pictures count the spares by type and give each group's place and
-   its distance to the nearest group.
+   its distance to the nearest group. The placed check also finds every
+   spare input on its group's ties.
+
+Because the spares join after global placement, the placer sees the
+synthesized netlist alone, and a level's placement is that of the same
+netlist without spares except next to the groups. Added to the netlist
+before placement, the same spares moved the partition's registers by a
+median of 220 to 470 um and cost it about 0.4 ns of setup (runs
+spare-cells and spare-cells-tied).
+
+The spare flip-flops stay plain. The scan swap and the stitching pass over
+every cell whose name begins with ``spare_``, and the scan checks accept a
+flip-flop outside the chains under that prefix alone.
 
 Each level's flow settings give the plan:
 
@@ -143,9 +156,6 @@ Each level's flow settings give the plan:
    * - setting
      - partition
      - top
-   * - ``SPARE_CLOCK``, the clock of the flip-flops
-     - ``core_clk``
-     - ``core_clk``
    * - ``SPARE_GRID``, columns and rows of the spread groups
      - 5 4, over the core below the SRAMs' keep-out
      - 4 2, along the band
@@ -154,7 +164,7 @@ Each level's flow settings give the plan:
      - 0.5
    * - ``SPARE_BESIDE``, one entry of name prefixes for each dense group
      - 8
-     - 6, the last on ``ring_clk``
+     - 6
 
 A group that would overlap a placement blockage, a fence, a macro or another
 group takes the nearest place clear of them. A metal-only change that uses a

@@ -114,7 +114,8 @@ Modes
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1, and
 both clocks run at 40 ns from the tester, in phase. Scan uses mux flip-flops on
-every register. Every clock gate is an ``sg13g2_slgcp_1`` behind the
+every register. The spare flip-flops (Spare cells) stay plain and outside the
+chains. Every clock gate is an ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with its test enable on ``scan_en``. Each partition has
 4 chains and the top has 4 chains of its own. The ring-domain flip-flops are at
 the end of top chain 3, behind a lockup latch. No chain ends on the first
@@ -1384,7 +1385,7 @@ small fixes in state machines, enables and register decodes are made of.
      - a buffer for a longer new wire
    * - ``sg13g2_dfrbpq_1``
      - 1
-     - ``D`` low, ``RESET_B`` high
+     - ``CLK`` and ``D`` low, ``RESET_B`` high
      - a new register with reset
    * - ``sg13g2_tielo``
      - 3
@@ -1395,13 +1396,25 @@ small fixes in state machines, enables and register decodes are made of.
      -
      - the flip-flop's ``RESET_B``
 
-The spare flip-flop's clock pin is on the clock of the logic that it sits
-beside, and it is in a scan chain like every other flip-flop. A change that
-uses it then needs new wires only to ``D``, ``Q`` and, where the register
-must be reset, ``RESET_B``, and the scan shift simulation flushes it with
-the rest of its chain. The stitching orders spares with the other
-flip-flops by location, so the four chains of each level stay balanced. Each
-group's flip-flop adds one clock pin to its clock tree.
+The spare flip-flop's clock pin is tied low like its ``D``. It is not
+swapped for a scan cell and stays outside the scan chains, so it adds no
+clock sink, no load on ``scan_en`` and no clock power. A change that uses
+it connects ``CLK`` to the clock of the logic beside it, besides ``D``,
+``Q`` and, where the register must be reset, ``RESET_B``. The new register
+is then outside the chains, and the change's own tests must cover it. Every
+other flip-flop is in a chain, and the four chains of each level keep their
+lengths without the spares. The scan checks (the chain item of the
+floorplan check, the placed-design check and the scan shift simulation)
+accept a flip-flop outside the chains only when its name begins with
+``spare_``, and fail any other.
+
+The tie was chosen over a clocked flip-flop in a chain on both designs laid
+out in full (runs spare-cells and spare-cells-tied). Clocked and chained,
+the 28 flip-flops of a partition added 28 sinks, 1,300 um of wire and 127
+hold buffers to its clock tree, and 0.28 mW of clock power, because no
+clock gate holds them. Tied, the partition's clock tree keeps release 1.3's
+5,688 sinks. The tie alone did not bring back the setup slack, which both
+variants lost with a whole new placement, as described below.
 
 .. list-table::
    :header-rows: 1
@@ -1415,18 +1428,19 @@ group's flip-flop adds one clock pin to its clock tree.
      - 28 (20 spread, 8 dense)
      - 420
      - 1.2% of 35,309
-     - 5,131 um2
+     - 4,725 um2
    * - top
      - 14 (8 spread, 6 dense)
      - 210
      - 1.7% of 12,052
-     - 2,566 um2
+     - 2,362 um2
 
 The shares follow the usual 1 to 2% of a level's cells. The partition's
 count is bounded by its ceiling of 36,000 synthesized cells, which leaves
 691 cells above release 1.3's netlist, and 420 of them leave room for the
-netlist to move by a few hundred cells. A group's leakage at the typical
-corner is 2.1 nW, 0.06 uW in a partition and 0.03 uW in the top.
+netlist to move by a few hundred cells. A group takes 168.7 um2 and leaks
+1.9 nW at the typical corner, 0.05 uW in a partition and 0.03 uW in the
+top.
 
 The spread groups stand in a regular pattern over the placeable part of the
 core: a grid of 5 by 4 points in the partition, and two staggered rows of
@@ -1456,16 +1470,49 @@ that a change is most likely to touch.
      - the register bridge
    * - top
      - 1
-     - the ring node, whose group is clocked by ``ring_clk``
+     - the ring node
 
 No spare sits inside an SRAM's halo, a placement keep-out, a port register
 strip or a channel between partitions. The spares are added to the
-synthesized netlist, under names that begin with ``spare_``, so that the
-layout's netlist equals the synthesized one. The layout places each group
-at its point after global placement, keeps the combinational spares and the
-ties through every repair, and removes every other cell that drives nothing.
-The placed-design check and the layout picture give the spares' count by
-type and their spread.
+synthesized netlist under names that begin with ``spare_``, and the
+sign-off compares the layout's netlist with that one. The layout itself
+starts from the netlist without them and adds the same groups after global
+placement, each at its point, so that the placer sees the synthesized
+netlist alone and the spares move only their neighbours. The layout keeps
+the spares and their ties through every repair, and removes every other
+cell that drives nothing. The placed-design check and the layout picture
+give the spares' count by type and their spread.
+
+The global placement does not keep its result when its netlist changes,
+even by cells that connect to nothing. With the spares in the placer's
+netlist the partition's registers moved by a median of 220 um (clocked
+flip-flops) and 470 um (tied) from their release 1.3 places, and its setup
+slack fell from +1.272 ns to +0.843 and +0.878 ns. Added after global
+placement (run spare-cells-late), they leave the registers a median of
+2.4 um from those places. The sign-off's figures of that run are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - with the spares
+   * - partition setup and hold slack
+     - +1.272 ns, +0.114 ns
+     - +1.253 ns, +0.103 ns
+   * - top setup and hold slack
+     - +0.384 ns, +0.138 ns
+     - +0.516 ns, +0.128 ns
+   * - partition power, ``workload``
+     - 24.76 mW
+     - 25.09 mW
+   * - block power, four partitions and the top's own
+     - 105.79 mW
+     - 106.96 mW
+
+The partition's clock tree builder made 1,455 buffers for the same 5,688
+sinks, against 1,204 in release 1.3, which accounts for 0.21 mW of the
+0.33 mW more.
 
 Power
 -----

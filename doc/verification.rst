@@ -97,8 +97,11 @@ a neighbour's pilot at d[n] (C7).
 R1 (scan shift with a long run of zeros) is covered by the scan shift check
 (``make scan-shift-check``), which flushes 2,000 zeros, 2,000 ones and a
 random pattern through all 20 chains of the routed top with its four
-partitions and compares every bit at the ports. R5 (two-stage multipliers
-at the slow corner) is covered by placed and routed timing. R2 is covered by
+partitions and compares every bit at the ports. It also counts each
+netlist's flip-flops and fails a plain one outside the chains unless its
+name begins with ``spare_`` (``make scan-shift-check-bad`` shows it fail).
+R5 (two-stage multipliers at the slow corner) is covered by placed and
+routed timing. R2 is covered by
 the sign-off's gate-level runs from random and all-ones memory contents.
 ``make control-x-check`` runs the routed netlist in four states from X and
 finds no framer or ring control output unknown after reset. Both run
