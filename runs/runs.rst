@@ -535,3 +535,23 @@ the work, partition before top.
      - not run
      - partition 706,130 (cells)
      - ``spare-cells.rst``
+   * - spare-cells-tied
+     - both levels, spare flip-flops with their clock pins tied low and outside the chains
+     - partition routed with its views, top routed to GDS; the sign-off's slack, clocks, constrained, structure, equiv and rtl, and the partition's power
+     - partition +0.878, top +0.140
+     - 0
+     - partition +0.104, top +0.140
+     - not read
+     - not run
+     - partition 707,130 (cells)
+     - ``spare-cells.rst``
+   * - spare-cells-late
+     - both levels, tied spare flip-flops, groups added after global placement
+     - as spare-cells-tied, with both levels' power and crossings
+     - partition +1.253, top +0.516
+     - 0
+     - partition +0.103, top +0.128
+     - not read
+     - not run
+     - partition 710,269 (cells)
+     - ``spare-cells.rst``

@@ -177,3 +177,193 @@ does not run that case.
 Not run: the whole sign-off of either level (drc, lvs, antennas, grid, drop,
 electrical, crossings and the rest), the top's power, flat timing and the
 hand-off views.
+
+Tied flip-flops and groups added after placement
+================================================
+
+Two more layouts of both levels followed, with the commands above and the
+sign-off's ``--only slack,clocks,constrained,structure,equiv,rtl -j 4``,
+``--only power`` and ``--only crossings``, out of the build folder.
+
+- Run spare-cells-tied: each spare flip-flop has ``CLK`` and ``D`` on a low
+  tie of its group and ``RESET_B`` on the high tie, stays a plain
+  ``sg13g2_dfrbpq_1`` and is left out of the scan swap and the chains. The
+  21 tied inputs take 7 loads on each low tie. The spares are still in the
+  netlist that the layout starts from.
+- Run spare-cells-late: the same tie, and the layout starts from the
+  synthesized netlist without spares. ``place_spares.tcl`` adds the same
+  groups after global placement, with the procedure that writes the
+  sign-off's netlist, so that the placer sees release 1.3's netlist.
+
+The tie gave the clock tree back its 5,688 sinks and the chains their
+release 1.3 lengths (1,422, 1,422, 1,422 and 1,420 in the partition; 809,
+809, 809 and 808 at the top, chain 3 ending at
+``u_register_bridge.hold_data[7]``), but not the setup slack. The
+partition's worst path became ``scan_en`` into the scan enable of
+``u_core.lanes[0].u_lane.u_multiplier.result[21]`` (+0.878 ns), whose input
+buffer the hold repair had made a delay cell:
+
+.. code-block:: text
+
+     1   23.9243    0.1608    0.3228    6.3352 ^ input822/X (sg13g2_dlygate4sd1_1)
+       ... 14 inverters and buffers of the scan_en tree
+                    0.1850    0.0031    8.7193 ^ u_core.lanes[0].u_lane.u_multiplier.result[21]$_DFF_PP0_/SCE (sg13g2_sdfrbpq_2)
+                                        0.8781   slack (MET)
+
+The spares did not crowd the critical logic. In legalization, cells within
+15 um of a group moved 4.3 um on average against 3.8 um elsewhere. The
+global placement, however, put every register elsewhere: a median of 219 um
+from its release 1.3 place in run spare-cells and 466 um in run
+spare-cells-tied, so each run timed a new layout. With the groups added
+after global placement the registers lie a median of 2.4 um from their
+release 1.3 places, and the partition's worst path is a lane multiplier
+again (``u_core.addend_accumulate`` to
+``u_core.lanes[4].u_lane.u_multiplier.result[31]``, +1.253 ns). The
+top's netlist changes with the partition's views in every run, so its
+placement moved in all three (medians of 63 to 79 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - clocked, in chains (spare-cells)
+     - tied (spare-cells-tied)
+     - tied, added late (spare-cells-late)
+   * - partition sign-off setup, hold
+     - +1.272, +0.114 ns
+     - +0.843, +0.107 ns
+     - +0.878, +0.104 ns
+     - +1.253, +0.103 ns
+   * - partition routed setup (slow), hold (fast), flow's report
+     - +1.163, +0.104 ns
+     - +0.756, +0.103 ns
+     - +0.824, +0.131 ns
+     - +1.170, +0.114 ns
+   * - partition ``scan_en`` setup in the slow view, rise and fall
+     - 1.12, 1.10 ns
+     - 1.50, 1.54 ns
+     - 1.49, 1.32 ns
+     - 1.07, 1.06 ns
+   * - partition clock tree sinks, buffers, wire
+     - 5,688, 1,204, 139,007 um
+     - 5,716, 1,414, 140,307 um
+     - 5,688, 1,222, 136,902 um
+     - 5,688, 1,455, 140,865 um
+   * - partition hold buffers after the tree
+     - 911
+     - 1,038
+     - 860
+     - 917
+   * - partition power (clock tree and gates)
+     - 24.76 mW (3.12)
+     - 25.06 mW (3.40)
+     - 24.94 mW (3.23)
+     - 25.09 mW (3.34)
+   * - partition placed instances, routed cell area
+     - 38,937, 702,311 um2
+     - 39,228, 706,130 um2
+     - 39,228, 707,130 um2
+     - 39,357, 710,269 um2
+   * - partition starting utilization, netlist with the spares
+     - 52.62%
+     - 52.96%
+     - 52.96%
+     - 52.96%
+   * - registers' median distance from release 1.3's places
+     - 0
+     - 219 um
+     - 466 um
+     - 2.4 um
+   * - top sign-off setup, hold
+     - +0.384, +0.138 ns
+     - +0.185, +0.139 ns
+     - +0.140, +0.140 ns
+     - +0.516, +0.128 ns
+   * - top worst setup path
+     - ``scan_en`` to ``u_register_bridge.hold_data[7]``
+     - ``scan_en`` into ``u_partition3``
+     - ``scan_en`` into ``u_partition1``
+     - ``scan_en`` to ``u_register_bridge.hold_data[1]``
+   * - top routed setup (slow), hold (fast), flow's report
+     - +0.378, +0.150 ns
+     - +0.054, +0.150 ns
+     - +0.033, +0.142 ns
+     - +0.401, +0.150 ns
+   * - top ``core_clk`` sinks, buffers, wire; hold buffers
+     - 3,170, 838, 100,155 um; 841
+     - 3,183, 878, 101,102 um; 843
+     - 3,170, 809, 103,420 um; 874
+     - 3,170, 888, 104,598 um; 854
+   * - top's own power; block
+     - 6.76 mW; 105.79 mW
+     - not run
+     - not run
+     - 6.61 mW; 106.96 mW
+
+The release 1.3 column is run signoff-9 and the flow's figures of release
+1.3's build. The block figure of run spare-cells-late is the top's own
+6.608 mW from its sign-off plus four times the partition's 25.087 mW,
+because the top's power run took the partition's power from its views
+alone (the check's note says so) when no whole partition sign-off stood
+beside it.
+
+Run spare-cells-late stays below release 1.3 by 19 ps of partition setup,
+11 ps of partition hold and 10 ps of top hold, and its partition draws
+0.33 mW more. The partition's clock tree builder made 1,455 buffers at 8
+levels for the same sinks, against 1,204 at 7, after the groups moved
+their neighbours, and those give 0.21 mW. The partition's worst hold path
+is ``u_core.out_valid`` to ``u_core.total[7]`` (+0.103 ns) and the top's
+``u_converter_input.pin_data[18]`` to ``stage_data[18]`` (+0.128 ns), both
+with the capture clock late. No further change was tried.
+
+Checks of run spare-cells-late
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - sign-off, partition
+     - structure 6 of 6, equiv 6 of 6, rtl 7 of 7 (257 of 17,444 compare
+       points on random runs), slack 39 of 39,
+       constrained 19 of 19, clocks 10 of 10, power 3 of 3, crossings 4 of 4
+   * - sign-off, top
+     - structure 7 of 7, equiv 6 of 6, rtl 7 of 7 (14 of 10,469 compare
+       points on random runs), slack 45 of 45, constrained 19 of 19, clocks
+       16 of 16, power 4 of 4, crossings 9 of 9
+   * - ``carrier_canceller-equivalence``, ``carrier_canceller-equivalence-placed``
+     - equivalent, 49 s and 45 s
+   * - ``floorplan-check``, ``check_floorplan.py`` on the partition's final DEF
+     - 17 and 17 passed, 616 tied spare pins on their group's ties
+   * - ``check_floorplan.py`` on the top's final DEF
+     - 31 passed, the chain item failed (3 of 4 chains traced)
+   * - ``scan-shift-check``, ``control-x-check``
+     - 25 and 3 passed, every chain flushed bit for bit, with 14 spare
+       flip-flops in the top and 28 in the partition named outside the chains
+   * - ``spares-check-bad``, ``scan-shift-check-bad``, ``floorplan-check-bad``, ``placed-check-bad``
+     - each fails its bad input for the reason it names
+   * - ``floorplan-measure``, ``delay-path-check``
+     - pass
+
+No sign-off check objected to the unclocked flip-flops. The constrained
+check's only note names ``core_rst_n`` (and ``ring_rst_n`` at the top),
+timed by ``set_max_delay`` alone, as in release 1.3. The crossing tables
+hold no spare flip-flop, and no sign-off entry was added.
+
+The top's floorplan check traces chain 3 through ``u_ring_reset.stage_last``,
+whose output reaches the next cell's ``SCD``
+(``u_register_bridge.hold_address[3]``) through 9 slew buffers of the ring
+reset net, one more than the check follows. The scan shift simulation
+flushes that chain bit for bit at 808 cells. The check was left as it is.
+
+The placed check's new items were seen to fail once by hand, on run
+spare-cells-tied's placed database with a flip-flop's clock pin moved to a
+new net, a spare flip-flop moved to ``core_clk`` and a new plain flip-flop:
+it named the unclocked pin, the spare's clock off its tie and the flip-flop
+that is no scan cell, and counted the other 27 spare clock pins apart.
+
+Not run: the rest of the sign-off at either level (drc, lvs, antennas, grid,
+drop, electrical and the others), a whole partition sign-off for the top's
+power, flat timing, the hand-off views and CI.
