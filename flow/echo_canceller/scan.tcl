@@ -1,10 +1,10 @@
 # Top-level scan chains
 
-# Swaps every flip-flop of the placed top for its scan twin in place, and stitches four chains by location. The
-# ring-domain flip-flops end chain 3 behind a lockup latch, which holds the last core flip-flop's output for the
-# low half of the core clock. Runs after global placement, so that the legalization that follows makes room for
-# the larger cells. Chain 3 ends at the ring-domain register that SCAN_CHAIN_END names, whatever the placement, so
-# that the crossing entry for scan_out[3] holds for every layout.
+# Swaps every flip-flop of the placed top but the spares for its scan twin in place, and stitches four chains by
+# location. The ring-domain flip-flops end chain 3 behind a lockup latch, which holds the last core flip-flop's
+# output for the low half of the core clock. Runs after global placement, so that the legalization that follows
+# makes room for the larger cells. Chain 3 ends at the ring-domain register that SCAN_CHAIN_END names, whatever the
+# placement, so that the crossing entry for scan_out[3] holds for every layout.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
