@@ -682,8 +682,9 @@ class Connectivity:
     def trace(self, net, goal):
         """Follow a chain from a net to the goal, a port name or an (instance, pin); the flip-flops on the way.
 
-        A scan flip-flop's SCD on a net is taken first. Buffers and lockup latches are tried next, at most eight
-        in a row, and a try that leads nowhere is undone.
+        A scan flip-flop's SCD on a net is taken first. Buffers and lockup latches are tried next, at most sixteen
+        in a row, and a try that leads nowhere is undone. The repair's slew buffers on a reset net that the chain
+        shares can stand nine deep.
         """
         flops = 0
         seen = set()
@@ -699,7 +700,7 @@ class Connectivity:
 
     def step(self, net, goal, seen, depth):
         """From a net to the next scan flip-flop's output net, "goal", or None."""
-        if net not in self.design.nets or net in seen or depth > 8:
+        if net not in self.design.nets or net in seen or depth > 16:
             return None
         seen.add(net)
         connections = self.design.nets[net]["connections"]
