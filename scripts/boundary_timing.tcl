@@ -103,10 +103,17 @@ if {[llength $drivers] != $unannotated} {
     fail "the report counts $unannotated drivers without wires and lists [llength $drivers]"
 }
 set open_outputs 0
+set spare_outputs 0
 foreach name $drivers {
     set pin [get_pins -quiet $name]
     set net [get_nets -quiet -of_objects $pin]
     set owner [lindex [split $name /] 0]
+
+    # Skip the spare cells' open outputs, in the top and in each partition
+    if {[llength $pin] && [string match spare_* [lindex [split $name /] end-1]] && ![llength $net]} {
+        incr spare_outputs
+        continue
+    }
     if {![llength $pin] || $owner ni $partitions || [get_property $pin direction] ne "output" ||
             [get_full_name [get_cells -of_objects $pin]] ne $owner ||
             ([llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1)} {
@@ -118,7 +125,8 @@ if {$partial > 0} {
     report_parasitic_annotation -report_unannotated
     fail "$partial drivers with part of their wires: a SPEF was not read in full"
 }
-puts "boundary_timing.tcl: $label: every driver has its wires but $open_outputs partition outputs that the top leaves open"
+puts "boundary_timing.tcl: $label: every driver has its wires but $open_outputs partition outputs that the top leaves open\
+    and $spare_outputs spare cell outputs"
 
 # Read the mode's constraints on the built trees
 set ::clock_tree_built 1

@@ -26,7 +26,8 @@ if {![link_design $::env(PORT_SLACK_TOP)]} { fail "$::env(PORT_SLACK_TOP) does n
 read_spef $::env(PORT_SLACK_SPEF)
 
 # Check that every driver with a load has its wires
-# A driver whose net reaches no pin or port here (a partition output that the top leaves open) has no wires to time.
+# A driver whose net reaches no pin or port here (a partition output that the top leaves open, or a spare cell's
+# output, which has no net) has no wires to time.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] || ![regexp {Found (\d+) partially} $annotation -> partial]} {
     fail "$label: the count of drivers without wires is not in the report"
@@ -42,7 +43,9 @@ foreach line [split $annotation \n] {
     } else {
         fail "$label: unannotated driver $name is not in the netlist"
     }
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+    if {![llength $net]} {
+        incr open
+    } elseif {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
         incr open
     }
 }
