@@ -110,7 +110,7 @@ foreach name $drivers {
     set owner [lindex [split $name /] 0]
 
     # Skip the spare cells' open outputs, in the top and in each partition
-    if {[llength $pin] && [string match spare_* [lindex [split $name /] end-1]] && ![llength $net]} {
+    if {[llength $pin] && [string match spare_* [lindex [split $name /] end-1]] && (![llength $net] || $net eq "NULL")} {
         incr spare_outputs
         continue
     }

@@ -43,7 +43,7 @@ foreach line [split $annotation \n] {
     } else {
         fail "$label: unannotated driver $name is not in the netlist"
     }
-    if {![llength $net]} {
+    if {![llength $net] || $net eq "NULL"} {
         incr open
     } elseif {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
         incr open
