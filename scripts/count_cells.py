@@ -18,7 +18,7 @@ KINDS = [
     ("inverter", r"sg13g2_inv"),
     ("tie", r"sg13g2_tie"),
     ("antenna diode", r"sg13g2_antenna"),
-    ("fill, decap and tap", r"sg13g2_(fill|decap|tap)"),
+    ("filler and tap", r"sg13g2_(fill|decap|tap)"),
     ("SRAM", r"RM_IHPSG13"),
     ("partition", r"carrier_canceller"),
     ("logic", r"sg13g2_"),
