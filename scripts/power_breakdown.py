@@ -502,14 +502,23 @@ class Level:
         self.flop_source = {}
         self.gate_flops = collections.defaultdict(list)
         self.gate_buffers = collections.defaultdict(set)
+        self.tied_spares = []
         for name, kind in self.kind.items():
             if kind != "flip-flops":
                 continue
             source, buffers = self.clock_source(name)
+
+            # Leave out the spare flip-flops, whose clock pins are tied until a change connects them
+            if source[0] == "logic" and name.startswith("spare_") and \
+                    self.instances[source[1]][0].startswith("sg13g2_tie"):
+                self.tied_spares.append(name)
+                continue
             self.flop_source[name] = source
             if source[0] == "gate":
                 self.gate_flops[source[1]].append(name)
                 self.gate_buffers[source[1]].update(buffers)
+        print(f"{self.label}: {len(self.tied_spares)} spare flip-flops with tied clocks left out of the clock tables",
+              flush=True)
 
     # Clock tree buffers by where their clock comes from and what their leaves are
     def clock_tree(self):
