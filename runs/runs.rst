@@ -555,3 +555,13 @@ the work, partition before top.
      - not run
      - partition 710,269 (cells)
      - ``spare-cells.rst``
+   * - signoff-10
+     - both levels, commit e5a43b9, ``make signoff --record``, spare cells in both levels
+     - signed off, SIGNOFF PASS at both levels
+     - partition +1.253, top +0.516, flat +0.498
+     - 0
+     - partition +0.103, top +0.128, flat +0.116
+     - 0
+     - 0
+     - partition 710,269, top 352,884 (cells)
+     - ``signoff-10.rst``
