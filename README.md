@@ -17,49 +17,46 @@ carriers east, and a register ring configures everything on its own clock.
 A release's column names the run and the commit of its figures, and a cell
 that names another run gives that run's figure.
 
-| target | limit | release 1.2 (signoff-8, 57c6bfe; release-4, 3ec2a18) | release 1.3 (signoff-9, 0df7fbc; release-5, cf5b384) |
+| target | limit | release 1.3 (signoff-9, 0df7fbc; release-5, cf5b384) | release 1.4 (signoff-10, e5a43b9; release-6, b9e1ff1) |
 | --- | --- | --- | --- |
-| partition setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +1.078 ns | slack +1.272 ns |
-| partition hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.084 ns | slack +0.114 ns |
+| partition setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +1.272 ns | slack +1.253 ns, 19 ps below release 1.3's (open) |
+| partition hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.114 ns | slack +0.103 ns, 11 ps below release 1.3's (open) |
 | partition DRC (main deck), LVS, antennas | none | 0, clean, 0 | 0, clean, 0 |
-| partition DRC with the kit's extra rules | none | 0 (`make carrier_canceller-drc-whole-deck`, run apart) | 0 (`make carrier_canceller-drc-whole-deck` on signoff-9's layout, run apart, 3,104 s) |
+| partition DRC with the kit's extra rules | none | 0 (`make carrier_canceller-drc-whole-deck` on signoff-9's layout, run apart, 3,104 s) | not run on release 1.4's layout (open) |
 | partition outline | 1189.670 um square, frozen (locked goal on die area) | unchanged, goal passed | unchanged, goal passed |
-| partition static IR drop | 2.0% | 0.092% | 0.085% |
-| partition grid current | the technology's DC limits | worst 0.130 of the limit on Metal1, no segment over (own check) | worst 0.124 of the limit on Metal1, no segment over (own check) |
-| top setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +0.309 ns | slack +0.384 ns, 45 ps below release 1.1's +0.429 ns (open) |
-| top hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.115 ns | slack +0.138 ns |
+| partition static IR drop | 2.0% | 0.085% | 0.071% |
+| partition grid current | the technology's DC limits | worst 0.124 of the limit on Metal1, no segment over (own check) | worst 0.114 of the limit on Metal1, no segment over (own check) |
+| top setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +0.384 ns | slack +0.516 ns |
+| top hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.138 ns | slack +0.128 ns, 10 ps below release 1.3's (open) |
 | top DRC (main deck), LVS, antennas | none | 0, clean, 0 | 0, clean, 0 |
-| top DRC with the kit's extra rules | none | not run | not checked: the run on signoff-9's layout had not ended after 3.5 hours (open) |
-| top static IR drop | 1.0% | 0.051% | 0.069% |
-| top grid current | the technology's DC limits | worst 0.115 of the limit on Metal1, no segment over (own check) | worst 0.139 of the limit on Metal1, no segment over (own check) |
-| flat timing across both levels, each corner on its own extraction | same targets | setup +0.358 ns (slow), hold +0.091 ns (fast) | setup +0.555 ns (slow), hold +0.110 ns (fast) |
-| whole-block power, `workload` case | goal: at most 108.3 mW, 15% below release 1.0's 127.46 mW (signoff-6, c7f59c9) | 114.02 mW, goal missed by 5.72 mW with its bound removed | 105.79 mW, goal met (partition 24.76 mW of its 25.3 mW) |
-| whole-block power with the SRAMs weighed as their pins are driven, the figure for a chip's power budget | none (release 1.0: 136.34 mW) | 122.90 mW | 113.20 mW (integration notes, Power) |
-| loop delay covered, outside the block | 135 us | `loop_limit` passes at 135 us with D = 1016 | as in release 1.2 |
+| top DRC with the kit's extra rules | none | not checked: the run on signoff-9's layout had not ended after 3.5 hours | not run yet on release 1.4's layout (open) |
+| top static IR drop | 1.0% | 0.069% | 0.067% |
+| top grid current | the technology's DC limits | worst 0.139 of the limit on Metal1, no segment over (own check) | worst 0.123 of the limit on Metal1, no segment over (own check) |
+| flat timing across both levels, each corner on its own extraction | same targets | setup +0.555 ns (slow), hold +0.110 ns (fast) | setup +0.498 ns (slow), 57 ps below release 1.3's (open); hold +0.116 ns (fast) |
+| whole-block power, `workload` case | goal: at most 108.3 mW, 15% below release 1.0's 127.46 mW (signoff-6, c7f59c9) | 105.79 mW, goal met (partition 24.76 mW of its 25.3 mW) | 106.96 mW, goal met (partition 25.09 mW of its 25.3 mW) |
+| whole-block power with the SRAMs weighed as their pins are driven, the figure for a chip's power budget | none (release 1.0: 136.34 mW) | 113.20 mW (integration notes, Power) | 114.38 mW |
+| loop delay covered, outside the block | 135 us | `loop_limit` passes at 135 us with D = 1016 | `loop_limit` passes at 135 us with D = 1016 |
 | settled echo suppression (specification, pilot dominating) | at least 14 dB | 17.62 dB | 17.62 dB |
-| framer output registers against the mean clock arrival | within 300 ps | clocks check passed (port skew 0.254 ns against 0.3 ns) | clocks check passed (port skew 0.190 ns) |
+| framer output registers against the mean clock arrival | within 300 ps | clocks check passed (port skew 0.190 ns) | clocks check passed (port skew 0.227 ns) |
 | carrier throughput (`cycles_per_sample`) | at most 16 | 16 | 16 |
 | delay command latency (`delay_apply_cycles`) | at most 24 | 10; one register stage to every partition (own check) | 10; one register stage to every partition (own check) |
-| recovery after a one-sample delay step | at most 200 carrier samples | 112 in the bench with the pilot alone at `mu_shift` 5, on the RTL and the netlists (gatesim) | 112, as in release 1.2 |
-| adjacent-carrier rejection, whole chain | at least 40 dB, 0.5 dB ripple over +-2.25 MHz | 49.3 dB, 0.40 dB (model tests, 0d0e51b) | unchanged (the filters are release 1.0's) |
-| partition size | planned 18,000 cells | 35,309 cells | 35,309 cells |
-| top's own size | planned 15,000 cells | 10,415 cells | 12,052 cells, with the estimator's block partial sums |
-| total | planned 87,000 cells, 10 SRAMs | 151,651 cells, 10 SRAMs | 153,288 cells (4 x 35,309 + 12,052), 10 SRAMs |
-| partition starting utilization | 52% | 52.62% (own check) | 52.62% (own check) |
+| recovery after a one-sample delay step | at most 200 carrier samples | 112 in the bench with the pilot alone at `mu_shift` 5, on the RTL and the netlists (gatesim) | 112 in the bench with the pilot alone at `mu_shift` 5, on the RTL and the netlists (gatesim) |
+| adjacent-carrier rejection, whole chain | at least 40 dB, 0.5 dB ripple over +-2.25 MHz | unchanged (the filters are release 1.0's) | unchanged (the filters are release 1.0's) |
+| partition size | planned 18,000 cells | 35,309 cells | 35,729 cells, 420 of them spare cells |
+| top's own size | planned 15,000 cells | 12,052 cells, with the estimator's block partial sums | 12,324 cells, 210 of them spare cells |
+| total | planned 87,000 cells, 10 SRAMs | 153,288 cells (4 x 35,309 + 12,052), 10 SRAMs | 155,240 cells (4 x 35,729 + 12,324), 10 SRAMs |
+| partition starting utilization | 52% | 52.62% (own check) | 52.96%, spare cells counted (own check) |
 | plain channels | at most 40 um | 40.000 um (own check) | 40.000 um (own check) |
-| scan chains | 4 per partition, 4 at the top | all 20 flushed bit for bit (top 671, 671, 671 and 670), every flip-flop in a chain | all 20 flushed bit for bit (top 809, 809, 809 and 808; each partition 1,422, 1,422, 1,422 and 1,420), every flip-flop in a chain |
-| bench coverage, lines and branches | 90% | top 99.694% and 99.576%; partition 100% and 100% | top 99.786% and 99.748%; partition 100% and 100% |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | top 29 and 19, partition 29 and 18 | top 29 and 19, partition 29 and 18; the top's new survivor is caught from commit 6768041 (30 and 19 in the mutant check of CI on e74216d) |
+| scan chains | 4 per partition, 4 at the top | all 20 flushed bit for bit (top 809, 809, 809 and 808; each partition 1,422, 1,422, 1,422 and 1,420), every flip-flop in a chain | all 20 flushed bit for bit, lengths as in release 1.3; every flip-flop in a chain but the 28 spare flip-flops of each partition and the 14 of the top, which stay outside by design |
+| bench coverage, lines and branches | 90% | top 99.786% and 99.748%; partition 100% and 100% | top 99.786% and 99.748%; partition 100% and 100% |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | top 29 and 19, partition 29 and 18; the top's new survivor is caught from commit 6768041 (30 and 19 in the mutant check of CI on e74216d) | top 30 and 19, partition 29 and 18 |
 
-Release 1.2 met every target of the requirements and missed its power goal,
-108.3 mW for the block and 23.6 mW for the partition, which the
-specification's power plan set for it. The goal's bound was removed from both
-levels' sign-off configurations before the release run, which records only
-the distance to it (`power_over_goal_mw`), so the release's SIGNOFF PASS does
-not cover the power goal. Release 1.3 binds the goal again, 108.3 mW for the
-block and 25.3 mW for the partition, and meets it by reading and writing the
-estimator's SRAM accumulators once in 16 dwell slots (specification, Search
-and Power).
+Release 1.4 places 28 groups of spare cells in each partition and 14 in
+the top, for changes made later in the metal layers alone (specification,
+Spare cells). Every target is met and the power goals hold with the spares
+in. Partition setup and hold, top hold and flat setup lie 10 to 57 ps below
+release 1.3's figures, which the releases guide lists as open, and the top's
+setup slack is 132 ps above.
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst).
 
@@ -71,6 +68,7 @@ The runs are recorded in [runs/runs.rst](runs/runs.rst).
 | 1.1 | 709c0c2 | release-3 | realign command refused where it would stretch a slot (design review F2), built as a change on release 1.0's routed top; partition unchanged |
 | 1.2 | 3ec2a18 | release-4 | power recovery: clock trees of sg13g2_buf_2, gates on rarely loading flip-flops, held operand selects and a running window power; both levels laid out again with the realign change in the RTL and every pin kept (specification, Power; runs power-analysis and power-recovery) |
 | 1.3 | cf5b384 | release-5 | the estimator's block partial sums, the power goal bound and met, a placed core reset tree, the partition without unloaded cells, new bench cases (runs estimator-blocks, top-reset-1.3, unloaded-cells) |
+| 1.4 | b9e1ff1 | release-6 | spare cells in both levels, V8's bench run, one-sided hand-off SDC comparison with arrivals from OpenSTA, the estimator lockstep against release 1.2 (runs spare-cells, signoff-10, handoff-sdc-2) |
 
 [doc/releases.rst](doc/releases.rst) tells how each release was built and
 signed off, and what each closed and left open.
@@ -79,14 +77,16 @@ signed off, and what each closed and left open.
 
 | item | argued in |
 | --- | --- |
+| partition setup and hold, top hold and flat setup lie 19, 11, 10 and 57 ps below release 1.3's figures, each target still met: the partition's clock tree came out one level deeper with the spare cells, and flat timing's worst path has 0.24 ns of clock skew against it in the top's peak tracker | run signoff-10; releases (open in release 1.4) |
+| the top's extra drc rules on release 1.4's layout: the run has to start alone at the beginning of a session, and its latch-up decks took 1.8 to 2.1 hours each at release 1.3's top | releases (open in release 1.4) |
+| a change that uses a spare flip-flop leaves a register outside the scan chains, which that change's own tests must cover | specification (spare cells) |
 | bit 5 records one cycle, so a single missing sample in cycle 14 refuses a realign, and taking up an odd stream needs a core reset | design review (V4); specification (realign command) |
-| five older surviving mutants, which no port shows or only a stretched slot would show; the sample capture survivor of release 1.2 cannot be reached from the ports; release 1.3's new survivor (`rtl/correlator.sv` line 113) is caught only from commit 6768041, after the release | verification notes (results); releases (open in release 1.3) |
-| release 1.3's hand-off SDCs give the top's `core_clk` outputs up to 6.1 ps more setup slack than the project's SDC, and its inputs 2.0 ps more hold slack, because the layout tool measured their clock arrivals on the routed database. Measured in OpenSTA on the final netlist (run handoff-sdc-2), every port lies within 0.1 ps, and the comparison fails a hand-off SDC that is kinder by over 1 ps | integration notes (hand-off constraints) |
+| five older surviving mutants, which no port shows or only a stretched slot would show; the sample capture survivor of release 1.2 cannot be reached from the ports | verification notes (results); releases (open in release 1.3) |
 | steps in adjacent slots cannot be driven through the ring, so the close-step case steps every third slot | verification notes (estimator block sums and close steps) |
-| compare points of the `rtl` check on random simulation: 259 of 17,300 in the partition, 13 of 10,469 at the top | verification notes (known gaps) |
-| checks left out or waived: the kit's extra drc rules in release runs and on release 1.3's top, density, SRAM black boxes, scan mode in the equivalence checks, two crossing entries, glitch power, the partition's removal check, mutants set aside, no planted faults | releases (open in releases 1.0 to 1.3) |
+| compare points of the `rtl` check on random simulation: 257 of 17,444 in the partition, 14 of 10,469 at the top | verification notes (known gaps) |
+| checks left out or waived: the kit's extra drc rules in release runs and on the top since release 1.0, density, SRAM black boxes, scan mode in the equivalence checks, two crossing entries, glitch power, the partition's removal check, mutants set aside, no planted faults | releases (open in releases 1.0 to 1.3) |
 | traffic-dominated suppression of 5 to 6 dB, the 12-cycle margin at 135 us, `mu_shift` 6 to 15, pilot-dominated step recovery at `mu_shift` 4 measured by the model only, no run with 12 or 16 taps | verification notes (known gaps) |
-| about 153,000 cells against the planned 87,000 | specification (sizes); implementation notes |
+| about 155,000 cells against the planned 87,000 | specification (sizes); implementation notes |
 
 [doc/releases.rst](doc/releases.rst) lists every item that each release left
 open, with its reason.
