@@ -30,6 +30,10 @@ bars at every level. No tag marks a release, so you find it by its commit.
      - cf5b384
      - release-5
      - the estimator's block partial sums, power goal met
+   * - 1.4
+     - b9e1ff1
+     - release-6
+     - spare cells in both levels
 
 To rebuild a release, check out its commit and run ``make release`` there:
 
@@ -47,6 +51,8 @@ To rebuild a release, check out its commit and run ``make release`` there:
      - ``git checkout 3ec2a18 && make release``
    * - 1.3
      - ``git checkout cf5b384 && make release``
+   * - 1.4
+     - ``git checkout b9e1ff1 && make release``
 
 From release 1.2 on, release 1.1's realign change stands in ``rtl/``,
 ``model/`` and ``tb/`` themselves, and both levels are laid out again from
@@ -533,3 +539,97 @@ Open in release 1.3
 - No bench run checked V8's window. After the release, ``resets`` and
   ``realign_resets`` hold writes at ring edges 2 and 4 after a core reset
   to it (verification notes).
+
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells to both levels, so that a later functional
+change can be made in the metal layers alone on its routed databases
+(specification, Spare cells). Each partition holds 28 groups of 15 cells and
+the top 14, spread in a regular pattern and denser beside the control logic
+most likely to change. Their inputs are tied, their outputs open, and their
+flip-flops' clocks tied and outside the scan chains. The synthesized netlist
+holds them, and the layout adds the same groups after global placement, so
+that the placer sees release 1.3's netlist (runs spare-cells,
+spare-cells-tied and spare-cells-late). The partition keeps its outline,
+pins and SRAM placement, and the top its floorplan, pins and macro
+placement.
+
+The bench holds V8's window after a core reset in ``resets`` and
+``realign_resets`` (verification notes). The hand-off SDCs take their clock
+arrivals from OpenSTA on the final netlist, and their comparison with the
+project's SDC fails one that is kinder by over 1 ps or more pessimistic by
+over 10 ps (integration notes; run handoff-sdc-2). ``make
+estimator-lockstep`` runs the estimator beside release 1.2's (design
+review, estimator block partial sums).
+
+Run signoff-10, ``make signoff SIGNOFF_OPTIONS=--record`` on the build of
+commit e5a43b9 with 8 threads, gave SIGNOFF PASS at the partition and the
+top in 3,333 s, with flat timing, the scan flush of all 20 chains, the
+four-state check and the grid current, floorplan and delay stage checks
+passing (``runs/signoff-10.rst``). Release 1.4 is commit b9e1ff1, which
+holds that record, and run release-6 is ``make release`` on a fresh clone of
+it (``runs/release-6.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (signoff-9)
+     - release 1.4 (signoff-10)
+   * - whole-block power, ``workload``, typical corner
+     - 105.79 mW
+     - 106.96 mW (goal 108.3 mW)
+   * - whole-block power with the SRAMs weighed as driven
+     - 113.20 mW
+     - 114.38 mW
+   * - partition power
+     - 24.76 mW
+     - 25.09 mW (goal 25.3 mW)
+   * - partition setup, hold
+     - +1.272, +0.114 ns
+     - +1.253, +0.103 ns
+   * - top setup, hold
+     - +0.384, +0.138 ns
+     - +0.516, +0.128 ns
+   * - flat timing, setup (slow) and hold (fast)
+     - +0.555, +0.110 ns
+     - +0.498, +0.116 ns
+   * - IR drop, partition and top (VDD)
+     - 0.085%, 0.069%
+     - 0.071%, 0.067%
+   * - synthesized cells, partition and top
+     - 35,309, 12,052
+     - 35,729, 12,324 (420 and 210 spares)
+   * - mutants, top and partition (all and control)
+     - 29 and 19, 29 and 18
+     - 30 and 19, 29 and 18
+
+Closed in release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+- V8: ``resets`` and ``realign_resets`` send writes whose byte 2 comes at
+  ring edges 2 and 4 after a core reset and check the answer bit for bit
+  against the model.
+- The hand-off SDCs lie within 0.1 ps of the project's SDC at every port,
+  and the comparison is one-sided.
+- The top's setup slack is above release 1.1's. Its worst path is still
+  ``scan_en``'s functional budget, which is stricter than the shift mode
+  needs, as the top's SDC says where it sets it.
+- The estimator's comparison with release 1.2 is a make target.
+
+Open in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+- Partition setup and hold, top hold and flat setup lie 19, 11, 10 and
+  57 ps below release 1.3's figures, each target met. With the spares the
+  partition's clock tree came out one level deeper (1,455 buffers against
+  1,204, cause not found), and flat timing's worst path, in the top's peak
+  tracker, has 0.24 ns of clock skew against it.
+- The kit's extra drc rules are not run yet on release 1.4's layouts. At
+  release 1.3's top their latch-up decks took 1.8 to 2.1 hours each beside
+  other runs, and two decks had not ended after four hours, so the run must
+  start alone at the beginning of a session.
+- A change that uses a spare flip-flop leaves a register outside the scan
+  chains, which that change's own tests must cover.
+- The fold's negative saturation is still not reached by any case.
