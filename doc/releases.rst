@@ -627,7 +627,7 @@ Open in release 1.4
   1,204, cause not found), and flat timing's worst path, in the top's peak
   tracker, has 0.24 ns of clock skew against it.
 - The kit's extra drc rules are not run yet on release 1.4's layouts. At
-  release 1.3's top their latch-up decks took 1.8 to 2.1 hours each beside
+  release 1.3's top their latch-up decks took 1.7 to 2.1 hours each beside
   other runs, and two decks had not ended after four hours, so the run must
   start alone at the beginning of a session.
 - A change that uses a spare flip-flop leaves a register outside the scan
