@@ -55,12 +55,14 @@ interface description gives the window.
 Clock insertion delay
 ---------------------
 
-The table gives the clock trees of the signed-off layout, from the routed
-reports of each level (``make carrier_canceller-final`` and
-``make echo_canceller-final``), each corner on its own extraction: max RC at
-the slow corner, nominal at typical and min RC at the fast corner. The
-partition's figures run from its own ``core_clk`` pin, the top's from its
-clock ports. Macros and clock gates are not counted among the flip-flops.
+The table gives the clock trees of release 1.4's layout (run
+``signoff-10``), from the routed reports of each level
+(``make carrier_canceller-final`` and ``make echo_canceller-final``), each
+corner on its own extraction: max RC at the slow corner, nominal at typical
+and min RC at the fast corner. The partition's figures run from its own
+``core_clk`` pin, the top's from its clock ports. Macros and clock gates are
+not counted among the flip-flops, and neither are the spare flip-flops,
+whose clocks are tied.
 
 .. list-table::
    :header-rows: 1
@@ -76,79 +78,105 @@ clock ports. Macros and clock gates are not counted among the flip-flops.
      - ``core_clk``
      - slow
      - 5,686
-     - 1.584 to 1.887
-     - 1.746
-     - 0.303
+     - 1.644 to 1.914
+     - 1.789
+     - 0.270
    * - ``carrier_canceller``
      - ``core_clk``
      - typical
      - 5,686
-     - 0.949 to 1.129
-     - 1.052
-     - 0.180
+     - 0.984 to 1.157
+     - 1.078
+     - 0.173
    * - ``carrier_canceller``
      - ``core_clk``
      - fast
      - 5,686
-     - 0.580 to 0.694
-     - 0.651
-     - 0.114
+     - 0.606 to 0.716
+     - 0.668
+     - 0.110
    * - ``echo_canceller``
      - ``core_clk``
      - slow
-     - 2,611
-     - 2.574 to 2.998
-     - 2.791
-     - 0.424
+     - 3,163
+     - 2.365 to 2.762
+     - 2.572
+     - 0.397
    * - ``echo_canceller``
      - ``core_clk``
      - typical
-     - 2,611
-     - 1.541 to 1.791
-     - 1.673
-     - 0.250
+     - 3,163
+     - 1.411 to 1.632
+     - 1.537
+     - 0.220
    * - ``echo_canceller``
      - ``core_clk``
      - fast
-     - 2,611
-     - 0.932 to 1.097
-     - 1.025
-     - 0.164
+     - 3,163
+     - 0.861 to 0.995
+     - 0.938
+     - 0.134
    * - ``echo_canceller``
      - ``ring_clk``
      - slow
      - 72
-     - 1.422 to 1.547
-     - 1.518
-     - 0.125
+     - 1.085 to 1.244
+     - 1.140
+     - 0.159
    * - ``echo_canceller``
      - ``ring_clk``
      - typical
      - 72
-     - 0.882 to 0.949
-     - 0.932
-     - 0.068
+     - 0.656 to 0.740
+     - 0.686
+     - 0.084
    * - ``echo_canceller``
      - ``ring_clk``
      - fast
      - 72
-     - 0.577 to 0.602
-     - 0.593
-     - 0.025
+     - 0.414 to 0.449
+     - 0.427
+     - 0.035
 
-In the top, ``core_clk`` reaches the four partitions' clock pins at 1.046 to
-1.088 ns (slow), 0.650 to 0.675 ns (typical) and 0.416 to 0.430 ns (fast),
-through a kept driver and one delay buffer for each partition. Adding the
-partition's own mean, a partition's flip-flops see the clock 1 to 43 ps
-(slow), 29 to 54 ps (typical) and 42 to 56 ps (fast) after the top's mean. The sum is approximate, because the partition's own
-figures were taken with the SDC's driving cell at its pin.
+In the top, ``core_clk`` reaches the four partitions' clock pins at 0.754 to
+0.801 ns (slow), 0.461 to 0.491 ns (typical) and 0.292 to 0.313 ns (fast),
+through a feed buffer, a delay buffer and a driver for each partition, all
+kept through the tree. Adding the partition's own mean, a partition's
+flip-flops see the clock between 29 ps before and 18 ps after the top's mean
+at the slow corner, 2 to 32 ps after it at the typical corner and 22 to 43 ps
+after it at the fast corner. The sum is approximate, because the partition's
+own figures were taken with the SDC's driving cell at its pin.
 
 The hand-off SDCs hold the derated arrivals of the table under Hand-off
-constraints, whose means equal the ones above. The sign-off's clock check
-gives its own means from its timing of the same layout (1.747 and 0.669 ns
-in the partition, 2.681 and 1.002 ns for the top's ``core_clk`` at the slow
-and the fast corner). No hand-off figure uses them. These are release 1.2's
-figures (run signoff-8).
+constraints, whose means lie within 2 ps of the ones above. The sign-off's
+clock check gives its own means from its timing of the same layout, as
+below (run ``signoff-10``, the same in both modes). They differ from the
+routed reports by up to 66 ps (the top's ``core_clk`` at the slow corner),
+and no hand-off figure uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - slow mean, ns
+     - typical mean, ns
+     - fast mean, ns
+   * - ``carrier_canceller``
+     - ``core_clk``
+     - 1.795
+     - 1.093
+     - 0.690
+   * - ``echo_canceller``
+     - ``core_clk``
+     - 2.506
+     - 1.508
+     - 0.929
+   * - ``echo_canceller``
+     - ``ring_clk``
+     - 1.088
+     - 0.659
+     - 0.415
 
 Interface budgets
 -----------------
@@ -189,8 +217,9 @@ is 0, as if the other side's register stood at the pin.
 Every delay is against ``core_clk`` and counts from the mean arrival of
 ``core_clk`` at the partition's flip-flops, not from its clock pin. The
 hand-off SDC gives the same budgets as plain figures with that arrival taken
-in (1.7924 ns for ``-max`` at the slow corner, 0.6032 ns for ``-min`` at the
-fast corner, on release 1.3's layout in run ``handoff-sdc-2``). Inputs are driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` for
+in (1.8767 ns for ``-max`` at the slow corner, 0.6343 ns for ``-min`` at the
+fast corner, on release 1.4's layout in run ``signoff-10``). Inputs are driven
+by ``sg13g2_buf_4`` (``sg13g2_buf_8`` for
 ``core_clk``, ``core_rst_n``, ``scan_en`` and ``test_mode``), and each output
 drives 10 fF.
 
@@ -206,24 +235,24 @@ drives 10 fF.
        ``cfg_write``, ``cfg_address``, ``cfg_wdata``, ``scan_in``
      - func
      - 4.11 / 0
-     - 5.9024 / 0.6032
+     - 5.9867 / 0.6343
    * - the same inputs
      - shift
      - 19.875 / 0
-     - 21.6674 / 0.6032
+     - 21.7517 / 0.6343
    * - input ``scan_en``
      - func
      - 4.11 / 0
-     - 5.9024 / 0.6032
+     - 5.9867 / 0.6343
    * - outputs ``cleaned_data``, ``cleaned_valid``, ``received_data``,
        ``received_valid``, ``cfg_rdata``, ``scan_out``
      - func
      - 4.11 / 0
-     - 2.3176 / -0.6032
+     - 2.2333 / -0.6343
    * - the same outputs
      - shift
      - 19.875 / 0
-     - 18.0826 / -0.6032
+     - 17.9983 / -0.6343
    * - input ``core_rst_n``
      - func
      - at most 8.47 ns to the reset synchronizer, clock latency ignored,
@@ -239,7 +268,8 @@ drives 10 fF.
      - the same
 
 The boundary timing of run ``boundary-1`` found every instance's boundary
-paths on these views within 8 ps of flat timing.
+paths on the views of an earlier layout within 8 ps of flat timing. It was
+not run on release 1.4's layout.
 
 Carrier spacing and the pilot
 -----------------------------
@@ -308,10 +338,10 @@ independent, but the RTL drives ``A_REN`` as ``A_MEN`` and not ``A_WEN``, so
 a read is as likely as ``A_REN`` is high (run ``power-analysis``). Weighed as
 their pins are driven, each reference buffer SRAM draws 0.86 mW more and each
 estimator SRAM 1.02 mW more, which adds 1.71 mW to each partition and
-8.88 mW to the block in release 1.2. Release 1.3's estimator SRAMs are
-accessed once in 16 dwell slots, and each draws 0.28 mW more than the
-sign-off's figure, so the block draws 7.42 mW more. Budget the chip's power
-with the figure as driven.
+8.88 mW to the block in release 1.2. From release 1.3 on, the estimator
+SRAMs are accessed once in 16 dwell slots, and each draws 0.28 mW more than
+the sign-off's figure, so the block draws 7.42 mW more in releases 1.3 and
+1.4. Budget the chip's power with the figure as driven.
 
 .. list-table::
    :header-rows: 1
@@ -344,17 +374,46 @@ with the figure as driven.
      - 6.76
      - 105.79
      - 113.20
+   * - 1.4
+     - ``signoff-10``
+     - 25.09
+     - 26.80
+     - 6.61
+     - 106.96
+     - 114.38
 
 The figures as driven come from ``make power-breakdown`` on the sign-off of
 each run (the breakdowns of runs ``release-3``, which rebuilt release 1.0's
-layout unchanged, ``signoff-8`` and ``signoff-9``). Release 1.1 changed only the top's
-realign logic and drew 127.47 mW (run ``signoff-7``). At 1.20 V, release
-1.2 draws 95.0 mA on average by the sign-off's figure and 102.4 mA as
-driven. Release 1.3 draws 88.2 mA by the sign-off's figure and 94.3 mA as
-driven.
+layout unchanged, ``signoff-8``, ``signoff-9`` and ``signoff-10``). Release
+1.1 changed only the top's realign logic and drew 127.47 mW (run
+``signoff-7``). The average current at 1.20 V is as follows.
 
-Release 1.2's and release 1.3's power split into the sign-off's classes as follows (run
-``signoff-8``). The clock column holds the clock gates as well as the tree.
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - run
+     - sign-off's figure, mA
+     - SRAMs as driven, mA
+   * - 1.2
+     - ``signoff-8``
+     - 95.0
+     - 102.4
+   * - 1.3
+     - ``signoff-9``
+     - 88.2
+     - 94.3
+   * - 1.4
+     - ``signoff-10``
+     - 89.1
+     - 95.3
+
+The power of releases 1.2, 1.3 and 1.4 splits into the sign-off's classes as
+follows (runs ``signoff-8``, ``signoff-9`` and ``signoff-10``). The clock
+column holds the clock gates as well as the tree. The spare cells of release
+1.4 draw only leakage, 50 nW in a partition and 25 nW in the top's own
+logic, because their inputs and their flip-flops' clocks are tied
+(specification, Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +460,28 @@ Release 1.2's and release 1.3's power split into the sign-off's classes as follo
      - 99.09 (four partitions at 24.76, and the remaining 0.06 in the two
        estimator SRAMs)
      - 0.005, without the partitions'
+   * - 1.4
+     - ``carrier_canceller``
+     - 25.09
+     - 3.34
+     - 11.64
+     - 9.45
+     - 0.66 (two SRAMs)
+     - 0.009
+   * - 1.4
+     - ``echo_canceller``, whole block
+     - 106.96
+     - 1.90
+     - 3.38
+     - 1.27
+     - 100.42 (four partitions at 25.09, and the remaining 0.07 in the two
+       estimator SRAMs)
+     - 0.005, without the partitions'
 
 The sign-off computes the static drop from ideal supplies at each level's
 pins: the partition's 16 VDD and 17 VSS pin shapes on TopMetal1, and the
-top's 56 of each on TopMetal2. Release 1.3's worst drops are these (run
-``signoff-9``).
+top's 56 of each on TopMetal2. Release 1.4's worst drops are these (run
+``signoff-10``).
 
 .. list-table::
    :header-rows: 1
@@ -418,25 +494,25 @@ top's 56 of each on TopMetal2. Release 1.3's worst drops are these (run
    * - ``carrier_canceller``
      - VDD
      - 2.0%
-     - 0.085% (1.01 mV)
-     - ``clkbuf_4_2__f_core_clk`` (1184.23, 926.38)
+     - 0.071% (0.852 mV)
+     - ``rebuffer4034`` (1167.87, 903.25)
    * - ``carrier_canceller``
      - VSS
      - 2.0%
-     - 0.050% (0.599 mV)
-     - ``_31516_`` (1168.78, 990.07)
+     - 0.058% (0.695 mV)
+     - ``clkbuf_leaf_97_core_clk`` (1179.06, 884.83)
    * - ``echo_canceller``
      - VDD
      - 1.0%
-     - 0.069% (0.826 mV)
-     - ``clkbuf_1_0_0_core_clk`` (1233.19, 1587.88)
+     - 0.067% (0.805 mV)
+     - ``clkbuf_leaf_49_core_clk`` (48.07, 1307.60)
    * - ``echo_canceller``
      - VSS
      - 1.0%
-     - 0.059% (0.707 mV)
-     - ``partition1_clock_feed3710`` (1223.28, 1590.99)
+     - 0.050% (0.595 mV)
+     - ``_11917_`` (82.90, 1304.33)
 
-The two levels' worst drops add up to 0.153% on VDD and 0.109% on VSS, far
+The two levels' worst drops add up to 0.138% on VDD and 0.108% on VSS, far
 inside the 3%. The dynamic drop was not computed.
 
 Flat timing
@@ -446,10 +522,11 @@ The sign-off times the top with the partitions as their timing views.
 ``make echo_canceller-flat-timing`` times both levels flat instead: it links
 the top's final netlist with the partition's, reads the top's SPEF of the
 corner and the partition's on each instance path, and times the mode's
-constraints on the built trees. It fails on an unlinked cell, a driver
-without wires or a negative slack. Run ``flat-timing-6``, the flat timing of
-run ``signoff-6`` on the layout of these views, gave the figures below. Its
-run record shows the worst paths.
+constraints on the built trees. It fails on an unlinked cell, a driver with
+loads but without wires, or a negative slack. The spare cells' open outputs
+(1,386 in the whole block) have neither loads nor wires and are only
+counted. The flat timing of run ``signoff-10``, on the layout of release
+1.4's views, gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -461,33 +538,39 @@ run record shows the worst paths.
      - inside each partition, setup / hold, ns
    * - slow
      - func
-     - +0.429
-     - +0.293
-     - +1.094 / +0.411
+     - +0.498
+     - +0.283
+     - +1.170 / +0.397
    * - slow
      - shift
-     - +16.949
-     - +0.293
-     - +32.624 / +0.411
+     - +16.561
+     - +0.283
+     - +32.700 / +0.397
    * - fast
      - func
-     - +2.213
-     - +0.099
-     - +5.315 / +0.127
+     - +2.069
+     - +0.116
+     - +5.363 / +0.134
    * - fast
      - shift
-     - +18.729
-     - +0.099
-     - +36.845 / +0.127
+     - +18.651
+     - +0.116
+     - +36.893 / +0.134
 
-TNS is 0 in all four. The worst setup path (slow, func) runs inside the top's
-delay estimator, and the worst hold path (fast) ends at an estimator SRAM's
-data input, so neither crosses a partition boundary. Both are tighter than
-the sign-off's own timing of the same paths (by 94 ps and at least 12 ps),
-and the run record compares the two. On the sign-off's own extraction flat
-timing gives the sign-off's slack on the peak tracker's path to 1 ps (run
-flat-extraction-1): the difference is the flow's extraction, which carries
-2.8% more capacitance than the sign-off's of the same layout.
+TNS is 0 in all four. The last column takes the worst path into the data
+inputs (``D``) of each instance's registers, which is the same for all four
+instances. The worst setup path (slow, func) runs inside the top's peak
+tracker, from ``u_estimator.u_peak.even_real[1]`` to ``even_magnitude[23]``.
+The worst hold path (fast) runs inside ``u_partition3``, from
+``u_core.out_valid`` to the scan data input of ``u_core.total[7]``, so it is
+not in the last column. Neither path crosses a partition boundary. The
+sign-off's own timing gives the peak tracker's path +0.638 ns, 140 ps more
+than flat timing, and the partition's hold path +0.103 ns, 13 ps less. On
+release 1.0's layout, flat timing on the sign-off's own extraction matched
+the sign-off's slack on the peak tracker's path to 1 ps (run
+flat-extraction-1). The difference there came from the flow's extraction,
+which carried 2.8% more capacitance than the sign-off's of the same layout.
+That comparison was not repeated on release 1.4's layout.
 
 Hand-off views
 --------------
@@ -500,8 +583,10 @@ no file in it names a path of the machine that built it. Release 1.1 keeps
 the partition's views and changes the top's for the realign command. Its
 views are those that ``make release`` writes at commit 709c0c2, where the
 top's change stage put them in ``build/handoff/release_1.1`` beside release
-1.0's. Take each release's views from a build of its own commit, because the
-sources of later commits describe the next release.
+1.0's. Release 1.4's views are those that run ``signoff-10`` wrote in
+``build/handoff`` from the layout that it signed off. Take each release's
+views from a build of its own commit, because the sources of later commits
+describe the next release.
 
 ``make handoff`` builds what is missing of each level's layout,
 writes the SDCs, times them against the project's (see below) and collects
@@ -557,8 +642,8 @@ GDS, netlist and SPEFs, the ``-views`` targets the LEF and Liberty,
      - the final netlist, for LVS, simulation and flat timing; the top's
        holds the partitions as instances of ``carrier_canceller``, so read
        the partition's netlist with it
-     - fill cells and antenna diodes (3 in the partition, 569 in the top),
-       which are in the GDS only
+     - fill cells and antenna diodes (4 in the partition, 571 in the top in
+       release 1.4), which are in the GDS only
    * - ``LEVEL.spef``
      - the nominal extraction of the level's own wires
      - the partitions' wires, which the top's does not hold; read the
@@ -590,7 +675,8 @@ constraints without their driving cells, so its arcs assume no driver. Add
 your own drivers when you time the block. The top's views leave out the clock
 crossing exceptions, so their arcs across the two clocks may be tighter than
 the layout's. When you read a SPEF with the netlist, the timer warns that the
-antenna diodes' pins are missing and leaves their capacitance out.
+antenna diodes' pins are missing and leaves their capacitance out. It also
+counts the spare cells' open outputs among the drivers without wires.
 
 ``make echo_canceller-pin-map`` fails if a port has no pin shape, if a pin
 does not touch the die's edge, or if it sits on another edge than the top
@@ -613,9 +699,9 @@ limits and exceptions, with each port delay as a plain figure against its
 clock. The arrival is already in the figure: an input delay is the budget
 plus the arrival, and an output delay is the budget less the arrival. The
 partition's functional input budget of 4.11 ns, for example, becomes
-``set_input_delay 5.9024 -max`` and its output budget becomes
-``set_output_delay 2.3176 -max``. The last command of each file propagates
-the clocks, which the figures need.
+``set_input_delay 5.9867 -max`` and its output budget becomes
+``set_output_delay 2.2333 -max`` in release 1.4. The last command of each
+file propagates the clocks, which the figures need.
 
 Each arrival is the derated arrival at the flip-flop that the project's SDC
 takes as its reference pin when OpenSTA reads it with the level's final
@@ -624,11 +710,12 @@ figures take its late arrival for ``-max`` delays at the slow corner and its
 early arrival for ``-min`` delays at the fast corner. In that reading the
 SDC helper counts the clock pins of the SRAMs, and at the top those of the
 four partitions, in its mean, so the reference flip-flop can lie a few
-picoseconds from the mean over the flip-flops alone (2.6 ps for the top's
-``core_clk`` at the slow corner). Run ``handoff-sdc-2`` measured the
-arrivals on release 1.3's final netlists with the max-RC and min-RC
-extraction, one session a corner. Both modes gave the same figures. The
-means in the table leave out the macros and clock gates.
+picoseconds from the mean over the flip-flops alone (3.0 ps for the top's
+``core_clk`` at the slow corner in release 1.4). This method dates from run
+``handoff-sdc-2``. Run ``signoff-10`` measured the arrivals below on release
+1.4's final netlists with the max-RC and min-RC extraction, one session a
+corner, and both modes gave the same figures. The means in the table leave
+out the macros, the clock gates and the spare flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -643,40 +730,41 @@ means in the table leave out the macros and clock gates.
    * - ``carrier_canceller``
      - ``core_clk``
      - 5,686
-     - 1.7073
-     - 1.7924
-     - 0.6350
-     - 0.6032
+     - 1.7875
+     - 1.8767
+     - 0.6678
+     - 0.6343
    * - ``echo_canceller``
      - ``core_clk``
      - 3,163
-     - 2.9067
-     - 3.0493
-     - 1.0862
-     - 1.0311
+     - 2.5705
+     - 2.6959
+     - 0.9376
+     - 0.8898
    * - ``echo_canceller``
      - ``ring_clk``
      - 72
-     - 1.1011
-     - 1.1563
-     - 0.4122
-     - 0.3914
+     - 1.1392
+     - 1.1962
+     - 0.4267
+     - 0.4062
 
 The top's bounds between its two clocks ignore clock latency, and the
 sign-off's timer then also drops the reference pin's arrival from an output
 delay. The top's functional hand-off SDC therefore gives each output a bound
-of its own, which is the bound between the clocks less the arrival: 5.4207 ns
-from ``ring_clk`` to the outputs of ``core_clk`` and 7.3137 ns from
-``core_clk`` to the ring outputs. In this layout only ``scan_out[3]``, the end
-of a chain in the ring domain, has such a path, and it keeps its budget.
+of its own, which is the bound between the clocks less the arrival. In
+release 1.4 these are 5.7741 ns from ``ring_clk`` to the outputs of
+``core_clk`` and 7.2738 ns from ``core_clk`` to the ring outputs. In this
+layout only ``scan_out[3]``, the end of a chain in the ring domain, has such
+a path, and it keeps its budget.
 
 ``make handoff-sdc-timing`` reads every hand-off SDC alone in OpenSTA with the
 level's netlist, libraries and the corner's SPEF, and the project's SDC in the
 same setup. It compares each port's setup slack at the slow corner and its
 hold slack at the fast corner. It fails if the hand-off SDC gives a port more
 slack than the project's SDC by over 1 ps, or less slack by over 10 ps. In
-run ``handoff-sdc-2`` every port of both levels, in both modes and at both
-corners, lay within 0.1 ps of the project's SDC.
+run ``signoff-10``, as in run ``handoff-sdc-2``, every port of both levels,
+in both modes and at both corners, lay within 0.1 ps of the project's SDC.
 ``make handoff-sdc-timing-bad`` shows the comparison failing on a copy of the
 partition's SDC with its output delays 3 ps early (kinder) and on one with
 its input delays 12 ps late (more pessimistic). ``make handoff`` runs the
@@ -725,7 +813,9 @@ more slack with the hand-off SDC).
 The functional setup of ``scan_out[3]`` is the exception, at 0.0 ps,
 because its own bound across the clocks sets it. If you time with release
 1.3's hand-off SDCs, allow for these amounts at the outputs' setup and the
-inputs' hold.
+inputs' hold. Release 1.4's hand-off folder holds the SDCs that run
+``signoff-10`` wrote from the arrivals in OpenSTA, so these amounts do not
+apply to it.
 
 Note these limits when you time the block with the hand-off SDCs:
 
@@ -735,8 +825,9 @@ Note these limits when you time the block with the hand-off SDCs:
 - Time setup at the slow corner and hold at the fast corner, each with that
   corner's SPEF. At another corner the registers' clock moves but the figures
   do not, so a port's slack there differs from the project's timing by up to
-  the change in arrival (1.3 ns at the top's ``core_clk`` from the slow to the
-  fast corner). The nominal ``LEVEL.spef`` gives an arrival 41 ps (partition)
-  and 87 ps (top) earlier than the max-RC extraction at the slow corner.
+  the change in arrival (1.6 ns at the top's ``core_clk`` from the slow to the
+  fast corner in release 1.4). On release 1.0's layout the nominal
+  ``LEVEL.spef`` gave an arrival 41 ps (partition) and 87 ps (top) earlier
+  than the max-RC extraction at the slow corner (run ``handoff-sdc-1``).
 - The figures hold the SDC's derates of 5% on the clock. A timer that derates
   the clock otherwise moves the registers but not the figures.
