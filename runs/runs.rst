@@ -565,3 +565,13 @@ the work, partition before top.
      - 0
      - partition 710,269, top 352,884 (cells)
      - ``signoff-10.rst``
+   * - release-6
+     - both levels, commit b9e1ff1, ``make release`` in a fresh clone
+     - signed off under the release bars, SIGNOFF PASS at both levels
+     - partition +1.253, top +0.516, flat +0.498
+     - 0
+     - partition +0.103, top +0.128, flat +0.116
+     - 0
+     - 0
+     - equal to signoff-10
+     - ``release-6.rst``
