@@ -569,7 +569,10 @@ top in 3,333 s, with flat timing, the scan flush of all 20 chains, the
 four-state check and the grid current, floorplan and delay stage checks
 passing (``runs/signoff-10.rst``). Release 1.4 is commit b9e1ff1, which
 holds that record, and run release-6 is ``make release`` on a fresh clone of
-it (``runs/release-6.rst``).
+it (``runs/release-6.rst``). It gave SIGNOFF PASS at both levels under the
+release bars in 3,515 s, with the power goals met at their bounds, the
+project's own checks passing, and both levels' netlists and DEFs equal to
+signoff-10's.
 
 .. list-table::
    :header-rows: 1
