@@ -629,7 +629,8 @@ Open in release 1.4
   partition's clock tree came out one level deeper (1,455 buffers against
   1,204, cause not found), and flat timing's worst path, in the top's peak
   tracker, has 0.24 ns of clock skew against it.
-- The kit's extra drc rules are not run yet on release 1.4's layouts. At
+- The kit's extra drc rules found nothing on release 1.4's partition
+  (2,684 s), but they have not run yet on its top. At
   release 1.3's top their latch-up decks took 1.7 to 2.1 hours each beside
   other runs, and two decks had not ended after four hours, so the run must
   start alone at the beginning of a session.

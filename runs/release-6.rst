@@ -22,5 +22,11 @@ run signoff-10 wrote, no item was open, and the power goals passed at their
 bounds (25.087 mW of 25.3 mW, 106.96 mW of 108.3 mW). Both levels' final
 netlists and DEFs equal those of signoff-10 byte for byte. All 20 scan
 chains returned their inputs. The kit's extra drc rules were not run in this
-run, because a release of over 10,000 cells leaves them out, and they have
-not yet run on release 1.4's layouts.
+run, because a release of over 10,000 cells leaves them out. On the
+partition they ran apart on signoff-10's layout, whose DEF is the same, with
+``make carrier_canceller-drc-whole-deck`` (6 threads, beside a CI run)::
+
+    PASS  drc          3 of 3 items passed, 2680 s
+    carrier_canceller-drc-whole-deck: 2684 s
+
+They have not yet run on release 1.4's top.

@@ -22,7 +22,7 @@ that names another run gives that run's figure.
 | partition setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +1.272 ns | slack +1.253 ns, 19 ps below release 1.3's (open) |
 | partition hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.114 ns | slack +0.103 ns, 11 ps below release 1.3's (open) |
 | partition DRC (main deck), LVS, antennas | none | 0, clean, 0 | 0, clean, 0 |
-| partition DRC with the kit's extra rules | none | 0 (`make carrier_canceller-drc-whole-deck` on signoff-9's layout, run apart, 3,104 s) | not run on release 1.4's layout (open) |
+| partition DRC with the kit's extra rules | none | 0 (`make carrier_canceller-drc-whole-deck` on signoff-9's layout, run apart, 3,104 s) | 0 (`make carrier_canceller-drc-whole-deck` on signoff-10's layout, 6 threads, beside CI, 2,684 s) |
 | partition outline | 1189.670 um square, frozen (locked goal on die area) | unchanged, goal passed | unchanged, goal passed |
 | partition static IR drop | 2.0% | 0.085% | 0.071% |
 | partition grid current | the technology's DC limits | worst 0.124 of the limit on Metal1, no segment over (own check) | worst 0.114 of the limit on Metal1, no segment over (own check) |
