@@ -620,6 +620,16 @@ Closed in release 1.4
   ``scan_en``'s functional budget, which is stricter than the shift mode
   needs, as the top's SDC says where it sets it.
 - The estimator's comparison with release 1.2 is a make target.
+- The kit's extra drc rules found nothing on release 1.4's partition
+  (``make carrier_canceller-drc-whole-deck``, 2,684 s) nor on its top
+  (run top-drc-whole-deck-2, ``make echo_canceller-drc-whole-deck`` with 9
+  threads, alone on the machine but for a seven-minute one-thread trial,
+  3,462 s; its slowest decks were the extra front-end rules,
+  2,701 s, and LU.c with LU.c1, 2,251 s, each on one thread). Both ran
+  after the release on signoff-10's layout, whose DEFs equal release-6's
+  and whose top GDS holds the same shapes (``runs/release-6.rst``). At
+  release 1.3's top the same decks ran beside other runs and two had not
+  ended after four hours.
 
 Open in release 1.4
 ~~~~~~~~~~~~~~~~~~~
@@ -629,11 +639,6 @@ Open in release 1.4
   partition's clock tree came out one level deeper (1,455 buffers against
   1,204, cause not found), and flat timing's worst path, in the top's peak
   tracker, has 0.24 ns of clock skew against it.
-- The kit's extra drc rules found nothing on release 1.4's partition
-  (2,684 s), but they have not run yet on its top. At
-  release 1.3's top their latch-up decks took 1.7 to 2.1 hours each beside
-  other runs, and two decks had not ended after four hours, so the run must
-  start alone at the beginning of a session.
 - A change that uses a spare flip-flop leaves a register outside the scan
   chains, which that change's own tests must cover.
 - The fold's negative saturation is still not reached by any case.

@@ -575,3 +575,13 @@ the work, partition before top.
      - 0
      - equal to signoff-10
      - ``release-6.rst``
+   * - top-drc-whole-deck-2
+     - top, signoff-10's layout (same DEF and shapes as release-6)
+     - the top's drc with the kit's extra rules, 862 rules in 58 minutes, 9 threads, alone but for a 7-minute one-thread trial
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 
+     - ``release-6.rst``

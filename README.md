@@ -29,7 +29,7 @@ that names another run gives that run's figure.
 | top setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +0.384 ns | slack +0.516 ns |
 | top hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.138 ns | slack +0.128 ns, 10 ps below release 1.3's (open) |
 | top DRC (main deck), LVS, antennas | none | 0, clean, 0 | 0, clean, 0 |
-| top DRC with the kit's extra rules | none | not checked: the run on signoff-9's layout had not ended after 3.5 hours | not run yet on release 1.4's layout (open) |
+| top DRC with the kit's extra rules | none | not checked: the run on signoff-9's layout had not ended after 3.5 hours | 0 (`make echo_canceller-drc-whole-deck` on signoff-10's layout, 9 threads, alone but for a 7-minute one-thread trial, 3,462 s; run top-drc-whole-deck-2) |
 | top static IR drop | 1.0% | 0.069% | 0.067% |
 | top grid current | the technology's DC limits | worst 0.139 of the limit on Metal1, no segment over (own check) | worst 0.123 of the limit on Metal1, no segment over (own check) |
 | flat timing across both levels, each corner on its own extraction | same targets | setup +0.555 ns (slow), hold +0.110 ns (fast) | setup +0.498 ns (slow), 57 ps below release 1.3's (open); hold +0.116 ns (fast) |
@@ -78,13 +78,12 @@ signed off, and what each closed and left open.
 | item | argued in |
 | --- | --- |
 | partition setup and hold, top hold and flat setup lie 19, 11, 10 and 57 ps below release 1.3's figures, each target still met: the partition's clock tree came out one level deeper with the spare cells, and flat timing's worst path has 0.24 ns of clock skew against it in the top's peak tracker | run signoff-10; releases (open in release 1.4) |
-| the top's extra drc rules on release 1.4's layout: the run has to start alone at the beginning of a session, and its latch-up decks took 1.8 to 2.1 hours each at release 1.3's top | releases (open in release 1.4) |
 | a change that uses a spare flip-flop leaves a register outside the scan chains, which that change's own tests must cover | specification (spare cells) |
 | bit 5 records one cycle, so a single missing sample in cycle 14 refuses a realign, and taking up an odd stream needs a core reset | design review (V4); specification (realign command) |
 | five older surviving mutants, which no port shows or only a stretched slot would show; the sample capture survivor of release 1.2 cannot be reached from the ports | verification notes (results); releases (open in release 1.3) |
 | steps in adjacent slots cannot be driven through the ring, so the close-step case steps every third slot | verification notes (estimator block sums and close steps) |
 | compare points of the `rtl` check on random simulation: 257 of 17,444 in the partition, 14 of 10,469 at the top | verification notes (known gaps) |
-| checks left out or waived: the kit's extra drc rules in release runs and on the top since release 1.0, density, SRAM black boxes, scan mode in the equivalence checks, two crossing entries, glitch power, the partition's removal check, mutants set aside, no planted faults | releases (open in releases 1.0 to 1.3) |
+| checks left out or waived: the kit's extra drc rules in release runs and on the top in releases 1.1 to 1.3, density, SRAM black boxes, scan mode in the equivalence checks, two crossing entries, glitch power, the partition's removal check, mutants set aside, no planted faults | releases (open in releases 1.0 to 1.3) |
 | traffic-dominated suppression of 5 to 6 dB, the 12-cycle margin at 135 us, `mu_shift` 6 to 15, pilot-dominated step recovery at `mu_shift` 4 measured by the model only, no run with 12 or 16 taps | verification notes (known gaps) |
 | about 155,000 cells against the planned 87,000 | specification (sizes); implementation notes |
 
