@@ -637,8 +637,15 @@ Open in release 1.4
 - Partition setup and hold, top hold and flat setup lie 19, 11, 10 and
   57 ps below release 1.3's figures, each target met. With the spares the
   partition's clock tree came out one level deeper (1,455 buffers against
-  1,204, cause not found), and flat timing's worst path, in the top's peak
-  tracker, has 0.24 ns of clock skew against it.
+  1,204), and flat timing's worst path, in the top's peak tracker, has
+  0.24 ns of clock skew against it. Run partition-clock-tree found the
+  tree's cause after the release. The spare groups join after global
+  placement, so legalization moved nearly every register by a few microns,
+  and the timing-driven tree builder gives from 1,204 to 1,455 buffers for
+  the same netlist over such moves. Adding the groups after detailed
+  placement, with the other cells held, gave release 1.3's tree on a trial
+  database (``runs/partition-clock-tree.rst``). A release whose change is
+  made in metal alone keeps release 1.4's tree.
 - A change that uses a spare flip-flop leaves a register outside the scan
   chains, which that change's own tests must cover.
 - The fold's negative saturation is still not reached by any case.

@@ -4,7 +4,7 @@ Partition clock tree of release 1.4
 Release 1.4's partition has a clock tree of 1,455 buffers at eight levels,
 against 1,204 at seven in release 1.3, for the same 5,688 sinks (5,686
 flip-flops and the two SRAMs). Its mean arrival is 89 ps later, and the tree
-draws 0.21 mW more (Record of release 1.4). Run partition-clock-tree found
+draws 0.21 mW more (run signoff-10). Run partition-clock-tree found
 the cause. The tree builder's result depends closely on where the flip-flops
 and clock gates stand, and the spare groups moved nearly all of them by a
 few microns. The spare cells themselves play no part in the tree.

@@ -585,3 +585,13 @@ the work, partition before top.
      - 0
      - 
      - ``release-6.rst``
+   * - partition-clock-tree
+     - partition, placed databases of releases 1.3 and 1.4 with one change each
+     - the clock tree stage alone, 4 threads: 1,204 to 1,455 clock buffers, following the registers' places and not the spare cells
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``partition-clock-tree.rst``

@@ -77,7 +77,7 @@ signed off, and what each closed and left open.
 
 | item | argued in |
 | --- | --- |
-| partition setup and hold, top hold and flat setup lie 19, 11, 10 and 57 ps below release 1.3's figures, each target still met: the partition's clock tree came out one level deeper with the spare cells, and flat timing's worst path has 0.24 ns of clock skew against it in the top's peak tracker | run signoff-10; releases (open in release 1.4) |
+| partition setup and hold, top hold and flat setup lie 19, 11, 10 and 57 ps below release 1.3's figures, each target still met: the partition's clock tree came out one level deeper, because the spare groups moved nearly every register by a few microns and the timing-driven tree builder's result spreads from 1,204 to 1,455 buffers over such moves, and flat timing's worst path has 0.24 ns of clock skew against it in the top's peak tracker | runs signoff-10 and partition-clock-tree; releases (open in release 1.4) |
 | a change that uses a spare flip-flop leaves a register outside the scan chains, which that change's own tests must cover | specification (spare cells) |
 | bit 5 records one cycle, so a single missing sample in cycle 14 refuses a realign, and taking up an odd stream needs a core reset | design review (V4); specification (realign command) |
 | five older surviving mutants, which no port shows or only a stretched slot would show; the sample capture survivor of release 1.2 cannot be reached from the ports | verification notes (results); releases (open in release 1.3) |
