@@ -643,6 +643,19 @@ def test_block_saturation_can_move_the_peak():
     assert find_peak(in_blocks, 0, 1, 0) == (7, True)
 
 
+def test_block_saturation_holds_either_limit():
+    # Lag 0 reaches -2^23 at the end of block 127, and block 128 turns back in its last seven slots only
+    slots = 16 * 129
+    products = np.zeros((slots, 2, 2), dtype=np.int64)
+    products[:2048 + 9, 0, 0] = -4096
+    products[2048 + 9:, 0, 0] = 4096
+    products[:, 0, 1] = -products[:, 0, 0]
+    in_blocks = accumulate_in_blocks(products)
+    assert in_blocks[0].tolist() == [-2**23, 2**23 - 1]
+    assert accumulate_every_slot(products)[0].tolist() == [-2**23 + 7 * 4096, 2**23 - 1 - 7 * 4096]
+    assert magnitude(in_blocks).tolist() == [2**23, 2**23 - 1]
+
+
 # Top
 
 def test_converter_rule():
