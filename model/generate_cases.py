@@ -619,7 +619,7 @@ def search_sums(received, start, base_lag, groups, dwell_length):
     lags = LAGS_PER_GROUP * groups
     in_blocks = np.zeros((2, lags), dtype=np.int64)
     every_slot = np.zeros((2, lags), dtype=np.int64)
-    extremes = {"partial": [0, 0], "block": [0, 0]}
+    extremes = {"partial": [0, 0], "block": [0, 0], "folds": [0, 0]}
     limit_slot = None
     for group in range(groups):
         first = LAGS_PER_GROUP * group
@@ -636,6 +636,10 @@ def search_sums(received, start, base_lag, groups, dwell_length):
                 kind[:] = [min(kind[0], int(partial.min())), max(kind[1], int(partial.max()))]
             if position == BLOCK_SLOTS - 1:
                 block = in_blocks[:, first:first + LAGS_PER_GROUP]
+                if dwell_slot >= BLOCK_SLOTS:
+                    folds = extremes["folds"]
+                    folds[0] += int(np.sum(block + partial < -2**23))
+                    folds[1] += int(np.sum(block + partial > 2**23 - 1))
                 in_blocks[:, first:first + LAGS_PER_GROUP] = partial if dwell_slot < BLOCK_SLOTS else saturate(
                     block + partial, 24)
             running = every_slot[:, first:first + LAGS_PER_GROUP]
@@ -650,7 +654,7 @@ def search_figures(scenario, top):
     """Each listed search again from the received samples, against the model's result and saturation in every slot."""
     notes = []
     received = top.partitions[scenario.correlated[0]].received
-    for start, base_lag, groups, dwell_length, threshold, expect in scenario.checks:
+    for start, base_lag, groups, dwell_length, threshold, expect, *peak_sum in scenario.checks:
         in_blocks, every_slot, extremes, limit_slot = search_sums(received, start, base_lag, groups, dwell_length)
         decision = start + groups * (FILL_SLOTS + BLOCK_SLOTS * (dwell_length + 1)) + 1
         model = [(measured, accepted) for slot, measured, accepted in top.estimator.results if slot == decision]
@@ -665,18 +669,25 @@ def search_figures(scenario, top):
                                f"{blocks}, where the case needs the two to {expect}")
         magnitudes = magnitude(in_blocks)
         total = int(magnitudes.sum())
+
+        # Check that the peak lag's real sum ends at the limit that the case needs, saturated by a fold
+        peak_real = int(in_blocks[0, magnitudes.argmax()])
+        if peak_sum and (peak_real != peak_sum[0] or extremes["folds"][int(peak_sum[0] > 0)] == 0):
+            raise RuntimeError(f"search from slot {start}: the peak lag's sum in blocks is {peak_real} after "
+                               f"{extremes['folds']} saturated folds, where the case needs {peak_sum[0]}")
         ratio = "every sum zero" if total == 0 else (
             f"peak {64 * groups * int(magnitudes.max()) / total:.4f} quarters of the mean")
         notes.append(f"Search from top slot {start} (base lag {base_lag}, G = {groups}, N = "
                      f"{BLOCK_SLOTS * (dwell_length + 1)}), decided in slot {decision}: M = {blocks[0]}, "
                      f"{'accepted' if blocks[1] else 'not accepted'} at threshold {threshold} ({ratio}). "
                      f"Partial sums of 15 products from {extremes['partial'][0]} to {extremes['partial'][1]}, "
-                     f"block sums from {extremes['block'][0]} to {extremes['block'][1]}.")
+                     f"block sums from {extremes['block'][0]} to {extremes['block'][1]}. Folds saturated at "
+                     f"-2^23: {extremes['folds'][0]}, at 2^23 - 1: {extremes['folds'][1]}.")
         if limit_slot is not None or blocks != slots:
             limit = "never reached" if limit_slot is None else f"first reached in top slot {limit_slot}"
             notes.append(f"  With sat24 in every slot: M = {slots[0]}, {'accepted' if slots[1] else 'not accepted'}; "
-                         f"the 24-bit limit {limit}; peak lag sums {int(in_blocks[0, magnitudes.argmax()])} in "
-                         f"blocks, {int(every_slot[0, magnitudes.argmax()])} in every slot.")
+                         f"the 24-bit limit {limit}; peak lag sums {peak_real} in blocks, "
+                         f"{int(every_slot[0, magnitudes.argmax()])} in every slot.")
     return notes
 
 
@@ -925,7 +936,7 @@ def saturation_scenario(neighbour_weight=0.072):
         correlated=(1, ((lag, 1.0, FILL_SLOTS, FILL_SLOTS + dwell), (lag + 1, neighbour_weight, FILL_SLOTS,
                                                                       FILL_SLOTS + dwell)),
                     ((flip_from, FILL_SLOTS + dwell, 9),)),
-        checks=((0, base_lag, 1, dwell_length, 22, "differs"),),
+        checks=((0, base_lag, 1, dwell_length, 22, "differs", 2**23 - 1),),
         reads=register_reads(0, [0x01, 0x10] + TOP_DELAY + TOP_TRACKER))
 
 
