@@ -912,32 +912,49 @@ def baseband_writes(carrier):
     return [(block, address, 0 if block == carrier + 1 else data) for block, address, data in increment_writes()]
 
 
-def saturation_scenario(neighbour_weight=0.072):
+def saturation_scenario(neighbour_weight=0.072, second_neighbour_weight=-0.06):
     dwell_length, base_lag, lag = 255, 92, 100
     dwell = BLOCK_SLOTS * (dwell_length + 1)
-    decision = FILL_SLOTS + dwell + 1
     flip_from = FILL_SLOTS + BLOCK_SLOTS * 220
+
+    # Run a second search of the opposite sign right after the first, shorter to save simulation time
+    second_dwell_length = 228
+    second_start = FILL_SLOTS + dwell
+    second_first = second_start + FILL_SLOTS
+    second_end = second_first + BLOCK_SLOTS * (second_dwell_length + 1)
+    second_flip_from = second_first + BLOCK_SLOTS * 222
+    decision = second_end + 1
     return Scenario(
         "block_saturation",
-        ["One search of G = 1 and N = 4,096 (dwell_length 255) on carrier 1 from base lag 92, threshold 22, in",
-         "tracking mode. Partition 1's mixer runs at zero frequency, and the converter stream is at full scale",
-         "in every sample, with each sign chosen so that d[n] correlates with the pilot at lag 100 as far as the",
-         "filters allow, and 0.072 as much at lag 101. The sum of lag 100 reaches the 24-bit limit in dwell block",
-         "218. From block 220 on, the stream's sign turns over in slots 9 to 15 of every block, so that a sum at",
-         "the limit falls by the last seven products and rises again in the next block. Saturated once a block,",
-         "the sum of lag 100 ends at 2^23 - 1 and the search is accepted; saturated in every slot, it would end",
-         "lower and the peak would fall short of the threshold. The estimator is switched off in slot "
-         f"{decision + 7}."],
+        ["Two searches of G = 1 on carrier 1 from base lag 92, threshold 22, in tracking mode. Partition 1's mixer",
+         "runs at zero frequency, and the converter stream is at full scale in every sample, with each sign chosen",
+         "so that d[n] correlates with the pilot at lag 100 as far as the filters allow, and a little at lag 101.",
+         "The first search has N = 4,096 (dwell_length 255) and correlates positively, with 0.072 as much at lag",
+         "101. The sum of lag 100 reaches the 24-bit limit in dwell block 218. From block 220 on, the stream's",
+         "sign turns over in slots 9 to 15 of every block, so that a sum at the limit falls by the last seven",
+         "products and rises again in the next block. Saturated once a block, the sum of lag 100 ends at 2^23 - 1",
+         "and the search is accepted; saturated in every slot, it would end lower and the peak would fall short",
+         "of the threshold.",
+         f"dwell_length {second_dwell_length} is written in slot 64, so the second search, from slot "
+         f"{second_start}, has N = {BLOCK_SLOTS * (second_dwell_length + 1):,}. It",
+         "correlates negatively at lag 100, with 0.06 as much at lag 101, also negatively. The sum of lag 100",
+         "reaches -2^23 in dwell block 217, and from block 222 on the sign turns over in slots 9 to 15 of every",
+         "block as before. Saturated once a block, the sum of lag 100 ends at -2^23, the search is accepted and",
+         "confirms the first, and D is commanded; saturated in every slot, it would end higher and the search",
+         f"would not be accepted. The estimator is switched off in slot {decision + 7}."],
         decision + 16 + TAIL_SAMPLES, 17, lead_in=3, wanted_dbfs=(-200.0,) * 4, echo_gain_db=None,
         noise_dbfs=-200.0,
         setup=baseband_writes(1) + [(0, 0x02, 1), (0, 0x03, base_lag), (0, 0x04, 0), (0, 0x05, 0),
                                     (0, 0x06, dwell_length), (0, 0x07, 22)],
-        events=[(decision + 7, 0, 0x01, 0x00)],
-        correlated=(1, ((lag, 1.0, FILL_SLOTS, FILL_SLOTS + dwell), (lag + 1, neighbour_weight, FILL_SLOTS,
-                                                                      FILL_SLOTS + dwell)),
-                    ((flip_from, FILL_SLOTS + dwell, 9),)),
-        checks=((0, base_lag, 1, dwell_length, 22, "differs", 2**23 - 1),),
-        reads=register_reads(0, [0x01, 0x10] + TOP_DELAY + TOP_TRACKER))
+        events=[(64, 0, 0x06, second_dwell_length), (decision + 7, 0, 0x01, 0x00)],
+        correlated=(1, ((lag, 1.0, FILL_SLOTS, FILL_SLOTS + dwell),
+                        (lag + 1, neighbour_weight, FILL_SLOTS, FILL_SLOTS + dwell),
+                        (lag, -1.0, second_first, second_end),
+                        (lag + 1, second_neighbour_weight, second_first, second_end)),
+                    ((flip_from, FILL_SLOTS + dwell, 9), (second_flip_from, second_end, 9))),
+        checks=((0, base_lag, 1, dwell_length, 22, "differs", 2**23 - 1),
+                (second_start, base_lag, 1, second_dwell_length, 22, "differs", -2**23)),
+        reads=register_reads(0, [0x01, 0x06, 0x10] + TOP_DELAY + TOP_TRACKER))
 
 
 def block_scenario():
