@@ -83,8 +83,9 @@ Runs and the review findings
        ``dwell_length`` 0, a core reset in a dwell and two searches of a
        silent stream, after ``controls`` in the same run
    * - ``block_saturation``
-     - sums at the 24-bit limit, saturated once a block, from random SRAM
-       contents, after ``reset_crossing`` in the same run
+     - sums at both 24-bit limits, 2\ :sup:`23` - 1 and -2\ :sup:`23`,
+       saturated once a block, from random SRAM contents, after
+       ``reset_crossing`` in the same run
 
 Every run with a stream compares every framer word with the model, which
 covers C1. The model's own tests cover the rest of the channel filter's
@@ -121,8 +122,17 @@ Verilator, with 12 runs taking about 22 s of simulation together. In the
 frozen design's sign-off (runs ``partition-signoff-3`` and
 ``top-signoff-4``), coverage is 99.7% of lines and 99.6% of branches at the
 top, and 100% and 100% in the partition. Before the channel filter it was
-99.5% and 99.4% at the top, and 99.7% and 99.8% in the partition. The first mutant check (run ``function-1``) left five
-survivors in the estimator and five in the partition. The runs
+99.5% and 99.4% at the top, and 99.7% and 99.8% in the partition. Release
+1.4's sign-off (run ``release-6``) left three of the top's 1,190 branches
+unreached, one of them the fold's negative saturation (``correlator.sv``
+line 115). The second search of ``block_saturation`` now reaches it, and the
+coverage check alone (``signoff run signoff/echo_canceller.toml --only
+coverage -j 3``, 147 s) gives 1,188 of 1,190 branches (99.83%) and 2,328 of
+2,333 lines at the top. The two branches left are the clamp of a tracking
+command above 1,023 (``delay_tracker.sv`` line 298) and the sample capture
+path of release 1.2's survivor below. The first mutant check (run
+``function-1``) left five survivors in the estimator and five in the
+partition. The runs
 ``estimator_move`` and ``controls`` and a core reset with the clock stopped
 in the ``resets`` run were added for them (run ``function-2``, commits
 248188e and 55debda), and each killed mutant was seen to fail its new test.
@@ -675,16 +685,30 @@ pass only part of the white pilot's band. A search therefore reaches the
 24-bit limit only after about 3,500 dwell slots, and at ``dwell_length``
 128 it stays near 5 million.
 
-``block_saturation`` runs one search of G = 1 and N = 4,096 from base lag
-92, whose lag 100 reaches 2\ :sup:`23` - 1 in dwell block 218. From block
-220 the stream's sign turns over in slots 9 to 15 of every block, so that a
-sum at the limit loses the block's last seven products when it saturates in
-every slot and stays at the limit when it saturates once a block. The peak
-then gives 22.0164 quarters of the mean in blocks and 21.9837 in every slot,
-against ``threshold`` 22, and only the first is accepted. The case shows a
-fold that saturates a block's sum anywhere but once, and a sum that wraps,
-in ``status`` and ``tracker_state``. It runs after ``reset_crossing``, whose
-random start also fills the SRAMs at random.
+``block_saturation`` runs two searches of G = 1 from base lag 92, one at
+each limit. In the first, of N = 4,096, lag 100 reaches 2\ :sup:`23` - 1 in
+dwell block 218. From block 220 the stream's sign turns over in slots 9 to
+15 of every block, so that a sum at the limit loses the block's last seven
+products when it saturates in every slot and stays at the limit when it
+saturates once a block. The peak then gives 22.0163 quarters of the mean in
+blocks and 21.9834 in every slot, against ``threshold`` 22, and only the
+first is accepted. The second search follows at once with N = 3,664
+(``dwell_length`` 228, written in slot 64 of the first), and the stream
+correlates with the pilot at lag 100 with the opposite sign. Its sum reaches
+-2\ :sup:`23` in dwell block 217, and from block 222 the sign turns over in
+slots 9 to 15 of every block as before. Eleven folds saturate at
+-2\ :sup:`23`, and the sum ends there (0x800000) when it saturates once a
+block, where it would end at -8,364,968 when saturated in every slot. The
+peak gives 22.0166 quarters of the mean against 21.9758, so only the block
+rule accepts the search. It then confirms the first, and D = 96 is
+commanded in slot 7,793. The case generator checks both outcomes of each
+search and that each peak sum ends at its limit after a saturated fold.
+The second search is 27 blocks shorter than the first to save simulation
+time. The case shows a fold that saturates a block's sum anywhere but once,
+a sum that wraps, and a negative sum saturated to the positive limit, in
+``status``, ``tracker_state``, the delay registers and the framer words
+after the command. It runs after ``reset_crossing``, whose random start
+also fills the SRAMs at random.
 
 ``block_sums`` runs seven searches of a correlated stream and two of a
 silent one, each checked against its own sums, and the run sees them
@@ -798,6 +822,49 @@ each copy. The same runs failed in both, and no copy was kept.
        ``estimator`` and ``estimator_move``; ``block_saturation`` passed,
        because its only search is the first after reset
 
+Three faults in the fold's negative saturation were made by hand in scratch
+copies of ``correlator.sv`` in the build folder, and none was kept. The run
+``+test=reset_crossing +seed=9 ... +also=block_saturation`` was made on each
+in the simulator, once with the case before the second search (at commit
+351539a) and once with the case now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - negative saturation value
+     - case before
+     - case now
+   * - 24'h7fffff, the positive limit
+     - BENCH PASS
+     - BENCH FAIL: 64 words from sample 7,793, ``status`` 0x09 against
+       0x11, ``delay_low`` 0x02 against 0x60, ``tracked_low`` and
+       ``tracked_high`` 0x00 against 0x40 and 0x06, ``tracker_state`` 0x00
+       against 0x05
+   * - ``total[23:0]``, a sum that wraps
+     - BENCH PASS
+     - BENCH FAIL, on the same words and reads
+   * - 24'h800001, one above the limit
+     - BENCH PASS
+     - BENCH PASS
+
+With either of the first two faults the second search is not accepted, so
+no delay is commanded and the partitions keep D = 2. The third moves the
+peak's magnitude by 1, and only decisions reach the ports (Known gaps). On
+the RTL the same run passes with the case now, in the simulator and in
+Verilator. With the same Verilator build of the bench, back to back on one
+machine, the run took 5.95 s for 92,790 cycles with the case before and
+10.54 s for 151,746 cycles with the case now. The sign-off's bench check
+(``signoff run signoff/echo_canceller.toml --only design,bench -j 3``)
+passed 16 of 16 items before and after, with the 12 runs taking 52 s and
+50 s together under different machine loads, 9.2 s and 11.1 s of it in this
+run. The second search therefore adds about 4.6 s to a total that was
+already over the 40 s that the sign-off asks for on a busy machine. The
+model's tests (66 passed, with a new one that holds the fold at
+-2\ :sup:`23` and 2\ :sup:`23` - 1 and fails with a symmetric sat24) and
+``make cases-check`` passed. The mutant and gate-level checks were not run
+with the new case.
+
 No block sum reaches -65,536 or 65,536. A product of 4,096 needs ar = ai =
 -2,048 together with one particular pilot symbol, and in 16 consecutive
 slots the pilot's I bit, whose longest run is 11, never keeps one value. Over
@@ -805,9 +872,10 @@ all 2,047 windows of the pilot, the parts of a block's sum lie within
 -65,532 and 65,528 for any received samples, and those of 15 products within
 -61,436 and 61,433. Through the filters, the largest block sum that a
 sign-chosen full-scale stream reached in model runs that were not kept was
-58,546. The committed cases reach block sums of 57,379 and -40,806 and
-partial sums of 15 products of 53,612 (``block_saturation``) and -36,763,
-so a partial sum of 16 bits fails them and one of 17 bits holds them.
+58,546. The committed cases reach block sums of 57,379 and -56,452 and
+partial sums of 15 products of 53,612 and -53,087, all in
+``block_saturation``, so a partial sum of 16 bits fails them and one of 17
+bits holds them.
 
 ``make estimator-lockstep`` runs the estimator of ``rtl/`` beside release
 1.2's, taken by git from commit 3ec2a18, on the same random stimulus, and
@@ -949,6 +1017,16 @@ Known gaps
 - No case brings a partial sum near its 17-bit limit. Fifteen products
   reach at most 61,433 for any received samples, and through the filters
   the cases reach 53,612.
+- The bench sees the estimator's sums only through its decisions, and the
+  peaks of ``block_saturation`` lie 0.0163 and 0.0166 quarters of the mean
+  above the threshold. A fold whose limit lies a little inside the right one
+  therefore passes, as a copy of the RTL with 24'h800001 for -2\ :sup:`23`
+  did. With the case's sums recomputed in the model, a negative limit
+  raised by 2\ :sup:`k` fails the case for k = 15 and 17 to 23. It passes
+  for k = 0 to 14, and for k = 16, where the later blocks bring the sum back
+  near the limit. A positive limit lowered by 2\ :sup:`k` fails it for k = 14 to
+  22 and passes it below. A mutant that inverts a low bit of either
+  constant would survive.
 - The ``sample_capture.sv`` survivor of release 1.2's draw has no case,
   because no stimulus at the ports brings a sample in the last slot cycle.
 - The echo suppression figures hold for echo streams like the testbench's,
