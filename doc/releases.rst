@@ -648,4 +648,8 @@ Open in release 1.4
   made in metal alone keeps release 1.4's tree.
 - A change that uses a spare flip-flop leaves a register outside the scan
   chains, which that change's own tests must cover.
-- The fold's negative saturation is still not reached by any case.
+- The fold's negative saturation was not reached by any case in the
+  release. From commit 2948bb3, after the release, a second search in
+  ``block_saturation`` reaches it and fails a fold that saturates a negative
+  sum to the positive limit or lets it wrap, though not one whose limit is
+  off by a little (verification notes).
