@@ -862,8 +862,13 @@ run. The second search therefore adds about 4.6 s to a total that was
 already over the 40 s that the sign-off asks for on a busy machine. The
 model's tests (66 passed, with a new one that holds the fold at
 -2\ :sup:`23` and 2\ :sup:`23` - 1 and fails with a symmetric sat24) and
-``make cases-check`` passed. The mutant and gate-level checks were not run
-with the new case.
+``make cases-check`` passed. With the new case at commit 9fbcf9f, ``signoff
+run signoff/echo_canceller.toml --only gatesim,mutants,bench,coverage -j 8``
+on release 1.4's routed top passed all four checks in 894 s: the bench 16 of
+16 items, gate-level simulation 24 of 24, mutants 30 of 30 and 19 of 20 of
+the control draw (as in run release-6), and coverage 1,188 of 1,190
+branches and 2,328 of 2,333 lines. Its 12 runs took 72 s together beside
+the other checks, against the 40 s that the sign-off asks for.
 
 No block sum reaches -65,536 or 65,536. A product of 4,096 needs ar = ai =
 -2,048 together with one particular pilot symbol, and in 16 consecutive
