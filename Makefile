@@ -77,6 +77,8 @@ help:
 	@echo "  echo_canceller-place           floorplan, scan chains and placement of the top on the partition's views"
 	@echo "  echo_canceller-cts, -route, -final   clock tree, routing, and the top's DEF, netlist and merged GDS"
 	@echo "  echo_canceller-views           the top's LEF and its slow, typical and fast timing views"
+	@echo "  echo_canceller-metal-eco-trial a function-neutral change in metal alone on the top's routed database, with its"
+	@echo "                                 DEF, netlist, SPEF, GDS and timing at each corner"
 	@echo "  echo_canceller-pin-map         the top's pin map as CSV and table, with each pin checked against its edge"
 	@echo "  echo_canceller-pin-map-bad     the pin map seen to fail on a copy of the DEF with three broken pins"
 	@echo "  handoff                        GDS, LEF, Liberty, netlist, SPEF and hand-off SDC of both levels and the pin map"
@@ -740,3 +742,36 @@ include tools/simulation_checks.mk
 
 # Estimator beside release 1.2's
 include tests/estimator/estimator_lockstep.mk
+
+# Metal-only trial on the top's routed database
+include tools/metal_eco.mk
+
+# Sign-off of the metal-only trial, on a copy of the top's configuration in the trial's folder
+# The copy reads the trial's DEF and GDS, and its frozen section holds it to the release's routed DEF: the same ports,
+# pin shapes, outline and base layers, with every cell where it was. The frozen check's layers are those that must
+# not change, so the list holds every layer from Via3 up, above the wires of the nets that the trial touches. drc
+# runs the kit's main deck alone, as in the top's own configuration.
+METAL_ECO_CHECKS = frozen,equiv,rtl,structure,drc,lvs,antenna,slack
+METAL_ECO_CONFIG = $(METAL_ECO_BUILD)/echo_canceller.toml
+define metal_eco_frozen
+
+# Layout kept from the release
+[frozen]
+start = "$(TOP_BUILD)/final.def"
+keep = ["ports", "pins", "outline", "base_layers"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the trial puts two spare inverters of group 8 in series on one net of the routed release, changing connections and the touched nets' wires alone"
+endef
+
+.PHONY: echo_canceller-metal-eco-signoff
+
+echo_canceller-metal-eco-signoff: echo_canceller-metal-eco-trial
+	$(file >$(METAL_ECO_CONFIG).frozen,$(metal_eco_frozen))
+	sed -e 's|^def = "$(TOP_BUILD)/final.def"$$|def = "$(METAL_ECO_BUILD)/final.def"|' \
+	    -e 's|^gds = "$(TOP_BUILD)/final.gds"$$|gds = "$(METAL_ECO_BUILD)/final.gds"|' \
+	    signoff/echo_canceller.toml | cat - $(METAL_ECO_CONFIG).frozen > $(METAL_ECO_CONFIG)
+	@grep -q '^def = "$(METAL_ECO_BUILD)/final.def"$$' $(METAL_ECO_CONFIG) \
+	    && grep -q '^gds = "$(METAL_ECO_BUILD)/final.gds"$$' $(METAL_ECO_CONFIG) && grep -q '^\[frozen\]$$' $(METAL_ECO_CONFIG) \
+	    || { echo "echo_canceller-metal-eco-signoff: the copy does not read the trial's layout"; exit 1; }
+	start=$$(date +%s); signoff run $(METAL_ECO_CONFIG) --only $(METAL_ECO_CHECKS) -j $(THREADS) --out $(METAL_ECO_BUILD)/signoff; \
+	    status=$$?; echo "echo_canceller-metal-eco-signoff: $$(($$(date +%s) - start)) s"; exit $$status
