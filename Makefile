@@ -79,6 +79,8 @@ help:
 	@echo "  echo_canceller-views           the top's LEF and its slow, typical and fast timing views"
 	@echo "  echo_canceller-metal-eco-trial a function-neutral change in metal alone on the top's routed database, with its"
 	@echo "                                 DEF, netlist, SPEF, GDS and timing at each corner"
+	@echo "  echo_canceller-metal-eco-signoff  the trial's frozen, equiv, rtl, structure, drc, lvs, antenna and slack checks,"
+	@echo "                                 on a copy of the top's sign-off configuration in the trial's folder"
 	@echo "  echo_canceller-pin-map         the top's pin map as CSV and table, with each pin checked against its edge"
 	@echo "  echo_canceller-pin-map-bad     the pin map seen to fail on a copy of the DEF with three broken pins"
 	@echo "  handoff                        GDS, LEF, Liberty, netlist, SPEF and hand-off SDC of both levels and the pin map"
