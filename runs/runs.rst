@@ -595,3 +595,13 @@ the work, partition before top.
      - not run
      - 
      - ``partition-clock-tree.rst``
+   * - metal-eco-trial
+     - top, release 1.4's routed database with two spare inverters in series on one net
+     - metal-only change routed on 4 nets; sign-off --only: frozen, equiv, rtl, structure, drc, lvs, antenna, slack pass
+     - +0.516
+     - 0
+     - +0.128
+     - not run
+     - 0
+     - 
+     - ``metal-eco-trial.rst``
