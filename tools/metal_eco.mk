@@ -10,6 +10,8 @@ METAL_ECO_LOGS = $(METAL_ECO_BUILD)/logs/ihp-sg13g2/echo_canceller/$(METAL_ECO_V
 METAL_ECO_START = $(ECHO_CANCELLER_RESULTS)/6_final.odb
 METAL_ECO_SPEF = $(METAL_ECO_BUILD)/spef
 metal_eco_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/echo_canceller/config.mk)
+# The router cures antennas with metal bridges alone under its own option, and adds no diode.
+METAL_ECO_ROUTE_ARGS = -bridge_antennas
 METAL_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/echo_canceller/config.mk) \
     WORK_HOME=$(abspath $(METAL_ECO_BUILD)) \
@@ -39,6 +41,7 @@ $(METAL_ECO_BUILD)/final.gds: $(BUILD)/metal_eco_trial.key
 	    METAL_ECO_ODB=$(abspath $(METAL_ECO_BUILD))/release.odb METAL_ECO_SDC=$(abspath $(ECHO_CANCELLER_SDC)) \
 	    METAL_ECO_OUT=$(abspath $(METAL_ECO_RESULTS)) PLATFORM_DIR=$(ECHO_CANCELLER_KIT) \
 	    MIN_ROUTING_LAYER=$(call metal_eco_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call metal_eco_setting,MAX_ROUTING_LAYER) \
+	    METAL_ECO_ROUTE_ARGS="$(METAL_ECO_ROUTE_ARGS)" \
 	    $(LAYPNR) -threads $(ECHO_CANCELLER_THREADS) -no_init -exit -log $(METAL_ECO_BUILD)/metal_eco.log \
 	    flow/echo_canceller/metal_eco.tcl > /dev/null || { tail -n 40 $(METAL_ECO_BUILD)/metal_eco.log; exit 1; }; \
 	    echo "echo_canceller-metal-eco-trial: change and route $$(($$(date +%s) - start)) s"
