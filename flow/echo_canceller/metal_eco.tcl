@@ -93,15 +93,21 @@ foreach name $touched {
 }
 global_route -end_incremental
 
-# Route the touched nets in detail
-# Antennas are cured with metal bridges alone, because a diode would be a new cell on the base layers.
-set drc_report $::env(METAL_ECO_OUT)/metal_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -bridge_antennas -verbose 1
-with_output_to_variable check {detailed_route -check_only}
-if {![regexp {Number of violations = ([0-9]+)} $check -> violations]} { error "metal_eco.tcl: no violation count in: $check" }
-set opens [check_wiring]
+# Route the touched nets in detail and count what is left
+# METAL_ECO_ROUTE_ARGS holds the router's own options: its antenna cure must add no diode, which would be a new cell
+# on the base layers.
+set route_args [expr {[info exists ::env(METAL_ECO_ROUTE_ARGS)] ? $::env(METAL_ECO_ROUTE_ARGS) : ""}]
+with_output_to_variable route_log {
+    detailed_route -output_drc $::env(METAL_ECO_OUT)/metal_eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_args
+}
+puts $route_log
+set counts [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
+if {![llength $counts]} { error "metal_eco.tcl: the router gave no violation count" }
+set violations [lindex $counts end]
+set unrouted [expr {![design_is_routed]}]
 set antennas [check_antennas]
-puts "metal_eco.tcl: $violations routing violations, $opens wiring faults and $antennas antenna violations left"
+puts "metal_eco.tcl: $violations routing violations and $antennas antenna violations left,\
+    [expr {$unrouted ? "with" : "no"}] unrouted nets"
 
 # Check that every cell kept its master and place
 set places_after [cell_places $block]
@@ -127,6 +133,6 @@ puts "metal_eco.tcl: [llength $rerouted] nets rerouted, [llength $touched] touch
 # Write the routed database as the flow's filled stage
 write_db $::env(METAL_ECO_OUT)/6_1_fill.odb
 puts "metal_eco.tcl: wrote $::env(METAL_ECO_OUT)/6_1_fill.odb"
-if {[llength $moved] || [dict size $places_after] != [dict size $places_before] || $violations || $opens || $antennas} {
+if {[llength $moved] || [dict size $places_after] != [dict size $places_before] || $violations || $unrouted || $antennas} {
     error "metal_eco.tcl: the change is not metal-only or not routed clean"
 }
