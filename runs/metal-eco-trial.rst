@@ -25,21 +25,21 @@ inverters' inputs off their low tie ``spare_g08_low_1`` (which keeps five
 spare inputs), connects them, removes the wires of the four touched nets,
 closes the global route and routes in detail. Antennas are cured with metal
 bridges alone, since a diode would be a new cell. The script stops if a cell
-moved or changed, or if a routing, wiring or antenna fault is left. Its
-result is the filled stage of a flow variant of its own, and the stock
-flow's final report and GDS steps then write the DEF, netlist, SPEF and
-merged GDS as for the release. The flow has no metal fill, and the fill
+moved or changed, or if a routing or antenna fault or an unrouted net is
+left. Its result is the filled stage of a flow variant of its own, and the
+stock flow's final report and GDS steps then write the DEF, netlist, SPEF
+and merged GDS as for the release. The flow has no metal fill, and the fill
 cells stay where they are, so no fill step runs again. For this run the
-build folder was seeded with copies of the top's and the partition's
-folders from run release-6's build instead of a new build.
+build folder was seeded with copies of the top's and the partition's folders
+from run release-6's build instead of a new build.
 
 ::
 
-    metal_eco.tcl: 0 routing violations, 0 wiring faults and 0 antenna violations left
+    metal_eco.tcl: 0 routing violations and 0 antenna violations left, no unrouted nets
     metal_eco.tcl: 0 cells moved, resized or removed, 0 added
     metal_eco.tcl: 4 nets rerouted, 4 touched by the change and 0 others
     echo_canceller-metal-eco-trial: change and route 3 s
-    echo_canceller-metal-eco-trial: final report and GDS 15 s
+    echo_canceller-metal-eco-trial: final report and GDS 18 s
 
 The rerouted nets are ``_09245_``, ``spare_g08_low_1`` and the two new nets
 ``metal_eco_inverted`` and ``metal_eco_restored``. Their new wires lie on
@@ -63,22 +63,23 @@ alone with the touched layers listed failed on exactly the touched nets.
 
 The list therefore names every layer from Via3 up to TopMetal2. The run of
 ``--only frozen,equiv,rtl,structure,drc,lvs,antenna,slack -j 6``, with the
-kit's main drc deck alone, passed every check in 1,077 s. It was the second
-such run, made from the committed script and targets after a clean rebuild
-of the trial, whose DEF equalled the first run's. The first had passed the
-same checks in 1,252 s.
+kit's main drc deck alone, passed every check in 1,206 s. It was the last of
+three such runs, each after a clean rebuild of the trial. The two before it
+ran earlier forms of the script, which counted the route's faults with other
+commands. They gave the same DEF and passed the same checks, in 1,252 s and
+1,077 s.
 
 ::
 
-    PASS  structure    7 of 7 items passed, 9 s
-    PASS  antenna      1 of 1 items passed, 68 s
-    PASS  equiv        6 of 6 items passed, 72 s
-    PASS  slack        45 of 45 items passed, 81 s
-    PASS  frozen       12 of 12 items passed, 123 s
-    PASS  rtl          7 of 7 items passed, 785 s
+    PASS  structure    7 of 7 items passed, 10 s
+    PASS  equiv        6 of 6 items passed, 64 s
+    PASS  antenna      1 of 1 items passed, 82 s
+    PASS  slack        45 of 45 items passed, 88 s
+    PASS  frozen       12 of 12 items passed, 129 s
+    PASS  rtl          7 of 7 items passed, 841 s
             note: not a full proof: 14 of 10469 compare points rest on 20000 random cycles (...)
-    PASS  lvs          11 of 11 items passed, 963 s
-    PASS  drc          3 of 3 items passed, 1071 s
+    PASS  lvs          11 of 11 items passed, 1067 s
+    PASS  drc          3 of 3 items passed, 1201 s
     SIGNOFF PARTIAL echo_canceller (not signed off): 8 passed; not run: lock, design, bench, ...
 
 The frozen check found 0 changes in ports, pins, outline, base layers and
