@@ -56,7 +56,14 @@ the top, for changes made later in the metal layers alone (specification,
 Spare cells). Every target is met and the power goals hold with the spares
 in. Partition setup and hold, top hold and flat setup lie 10 to 57 ps below
 release 1.3's figures, which the releases guide lists as open, and the top's
-setup slack is 132 ps above.
+setup slack is 132 ps above. After the release, `make
+echo_canceller-metal-eco-trial` put two spare inverters in series on one net
+of the routed top in metal alone, and `make echo_canceller-metal-eco-signoff`
+passed the frozen check with the base layers kept, equivalence, drc, lvs,
+antennas and slack on it (run metal-eco-trial). The bench's
+`block_saturation` reaches the fold's negative limit from commit 2948bb3,
+which brings the top's branch coverage to 1,188 of 1,190 (verification
+notes).
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst).
 
