@@ -293,8 +293,8 @@ step-recovery-bad:
 	@echo "step-recovery-bad: the bench reports no recovery after the step at sample 500, with every word matching"
 
 # Busy window after a core reset seen to fail on two copies of the register bridge
-# The late copy sets bridge_active one ring edge after the RTL does, which only the write with ring edge 1 close
-# to the rise shows. The early copy takes bridge_active out of reset with the core reset root, without the ring
+# The late copy moves bridge_active one ring edge after the RTL's at the fall and at the rise, which the packet at the
+# start of the reset and the write with ring edge 1 close to the rise show. The early copy takes bridge_active from the core side's active flag itself, without the ring
 # side's synchronizer, so every write at ring edge 2 is accepted.
 RESET_WINDOW_BAD = $(BUILD)/reset_window_bad
 reset_window_files = $(patsubst rtl/register_bridge.sv,$(RESET_WINDOW_BAD)/$(1)/register_bridge.sv,$(TOP_FILES)) \
@@ -303,14 +303,14 @@ reset_window_end = ^\[.*\] $(1) bench errors, 0 output mismatches, 0 ring errors
 
 reset-window-bad:
 	@mkdir -p $(RESET_WINDOW_BAD)/late $(RESET_WINDOW_BAD)/early
-	@sed -e 's/^\(    logic  *both_reset_n;\)$$/\1\n    logic             bridge_ready;/' \
+	@sed -e 's/^\(    logic  *core_active_sync;\)$$/\1\n    logic             bridge_ready;/' \
 		-e "s/^\(  *\)bridge_active <= 1'b0;/\1bridge_active <= 1'b0;\n\1bridge_ready <= 1'b0;/" \
-		-e "s/^\(  *\)bridge_active <= 1'b1;/\1bridge_ready <= 1'b1;\n\1bridge_active <= bridge_ready;/" \
+		-e "s/^\(  *\)bridge_active <= core_active_sync;/\1bridge_ready <= core_active_sync;\n\1bridge_active <= bridge_ready;/" \
 		rtl/register_bridge.sv > $(RESET_WINDOW_BAD)/late/register_bridge.sv
-	@sed -e '/Mark the bridge usable/{n;s/negedge ring_side_reset_n/negedge both_reset_n/;n;s/!ring_side_reset_n/!both_reset_n/;}' \
+	@sed -e 's/^\(  *\)bridge_active <= core_active_sync;/\1bridge_active <= core_active;/' \
 		rtl/register_bridge.sv > $(RESET_WINDOW_BAD)/early/register_bridge.sv
 	@test "$$(diff rtl/register_bridge.sv $(RESET_WINDOW_BAD)/late/register_bridge.sv | grep -c '^>')" -eq 4 \
-		&& test "$$(diff rtl/register_bridge.sv $(RESET_WINDOW_BAD)/early/register_bridge.sv | grep -c '^>')" -eq 2 \
+		&& test "$$(diff rtl/register_bridge.sv $(RESET_WINDOW_BAD)/early/register_bridge.sv | grep -c '^>')" -eq 1 \
 		|| { echo "reset-window-bad: the bridge no longer takes the changes"; exit 1; }
 	@for variant in late early; do \
 		echo "reset-window-bad: run +test=resets +seed=7 on the $$variant bridge"; \
@@ -321,14 +321,15 @@ reset-window-bad:
 			tail -20 $(RESET_WINDOW_BAD)/$$variant/run.log; echo "reset-window-bad: the bench did not fail on the $$variant bridge"; exit 1; fi; \
 	done
 	@grep -q "window.hex line 5: byte 2 at ring edge 4 after the core reset, status .2, the model gives .0$$" $(RESET_WINDOW_BAD)/late/run.log \
-		&& grep -q "$(call reset_window_end,2)" $(RESET_WINDOW_BAD)/late/run.log \
+		&& grep -q "packet during the core reset: status 00, expected busy$$" $(RESET_WINDOW_BAD)/late/run.log \
+		&& grep -q "$(call reset_window_end,4)" $(RESET_WINDOW_BAD)/late/run.log \
 		|| { tail -20 $(RESET_WINDOW_BAD)/late/run.log; echo "reset-window-bad: the late bridge failed for another reason"; exit 1; }
 	@for line in 0 2 4; do \
 		grep -q "window.hex line $$line: byte 2 at ring edge 2 after the core reset, status .0, the model gives .2$$" \
 			$(RESET_WINDOW_BAD)/early/run.log || exit 1; \
-	done && grep -q "$(call reset_window_end,5)" $(RESET_WINDOW_BAD)/early/run.log \
+	done && grep -q "$(call reset_window_end,6)" $(RESET_WINDOW_BAD)/early/run.log \
 		|| { tail -20 $(RESET_WINDOW_BAD)/early/run.log; echo "reset-window-bad: the early bridge failed for another reason"; exit 1; }
-	@echo "reset-window-bad: the late bridge answers busy at ring edge 4 and the early one accepts at edge 2, as the bench reports"
+	@echo "reset-window-bad: the late bridge accepts a packet at the start of the reset and answers busy at ring edge 4 after it, and the early one accepts at edge 2, as the bench reports"
 
 # Early sign-off of a level's constraints, on the placed partition or the top's netlist
 EARLY_INPUT_carrier_canceller = $(PARTITION_BUILD)/placed.def

@@ -180,11 +180,17 @@ review follows in a section of its own as C1 to C7.
      - A ring reset alone cleared the request toggle, and the core side could
        see a new request and repeat the last access before it saw the reset.
      - serious
-     - Each side sees the other's reset through a reset synchronizer whose
-       output asserts asynchronously, and either reset clears both sides'
-       handshake state.
+     - Each side of the bridge runs on its own domain's reset alone and
+       sees the other side's reset through a two-flop synchronizer of that
+       side's active flag. The request toggle passes one flop more, so the
+       core sees a ring reset before the change that it makes to the toggle.
+       The core side's handshake register has no reset and realigns at a
+       ring reset, and the read data loads one edge before the acknowledge.
      - ``reset_crossing`` run, a ring reset alone after an odd number of
-       writes
+       writes; the bridge reset skew bench (``make bridge-reset-skew``), a
+       ring reset alone swept in 10 ps steps across a core period with one
+       clear of the core side late, and a core reset alone swept across the
+       ring edge of a fetch with one clear of the ring side off
    * - F1
      - The pilot's I bit is state[1] and its Q bit state[0], so I[t] equals
        Q[t - 1]. The symbol's correlation with itself one slot apart is half

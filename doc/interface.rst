@@ -311,18 +311,30 @@ read always finds the read complete.
 After a reset
 ~~~~~~~~~~~~~
 
-While ``core_rst_n`` is low, a packet for this node with a register block is
-marked ``busy``. After ``core_rst_n`` rises, the bridge stays closed for two
-or three more ring cycles, because the release passes through two reset
-synchronizers in turn:
+The core side of the bridge tells the ring side that it is out of reset
+through an active flag (``u_register_bridge.core_active``), which the ring
+side takes through a two-flop synchronizer (``u_core_active_sync``) and then
+into ``bridge_active``. Count the ``ring_clk`` rising edges after
+``core_rst_n`` falls as edge 1, 2, 3 and so on. A packet for this node with
+a register block whose byte 2 is taken at edge 4 or later, until the bridge
+opens again, is marked ``busy``. One whose byte 2 is taken at edge 3 is
+marked ``busy`` too, unless the fall comes within a setup time of edge 1. One
+taken at edge 2 or earlier is accepted as at any other time, and the core
+performs it once after the reset. An access that the reset cuts short is
+performed again from its start after the reset, and a read then returns the
+value that it reads after the reset.
+
+After ``core_rst_n`` rises, the bridge stays closed for two or three more
+ring cycles, because the release passes through a reset synchronizer and a
+flag synchronizer in turn:
 
 #. The core reset root (``u_core_reset``) releases at the second
    ``core_clk`` edge after ``core_rst_n`` rises, or at the third if the
-   first edge comes too close to the rise.
-#. The ring side of the bridge (``u_register_bridge.u_ring_side_reset``,
-   which sees both reset roots) releases at the second ``ring_clk`` edge
-   after the core reset root, and ``bridge_active`` is set at the next ring
-   edge.
+   first edge comes too close to the rise, and ``core_active`` is set at the
+   next ``core_clk`` edge.
+#. The ring side of the bridge sees ``core_active`` at the second
+   ``ring_clk`` edge after it is set, and ``bridge_active`` is set at the
+   next ring edge.
 
 The node decides the status of a packet in the ring cycle after the edge
 that takes its byte 2, and marks the packet ``busy`` while ``bridge_active``
@@ -340,38 +352,45 @@ edge 1, 2, 3 and so on.
      - ``busy``, nothing done
    * - edge 1
      - edge 3
-     - accepted if edge 1 comes more than 2 core cycles (16.94 ns) after
-       the rise, ``busy`` if it comes within 1 core cycle (8.47 ns); between
+     - accepted if edge 1 comes more than 3 core cycles (25.41 ns) after
+       the rise, ``busy`` if it comes within 2 core cycles (16.94 ns); between
        the two, either, as the core clock's phase decides
    * - edge 2 or later
      - edge 4 or later
      - accepted, unless the bridge is busy with an earlier packet
 
-The busy window therefore ends at ring edge 3 or 4, between 88 and 137 ns
+The busy window therefore ends at ring edge 3 or 4, between 97 and 146 ns
 after the rise. Which of the two edges ends it depends on the phase of the
 two clocks at the rise. Both crossings are asynchronous, and either can
 take one cycle more where a clock edge meets its input's change, so you
 cannot know the end to better than one ring cycle.
 
-An accepted packet is always performed. The core side of the bridge and
-every partition's reset root release two core cycles after the core reset
-root, at least 100 ns before an accepted request reaches the core domain.
-A fetch in the window is marked ``busy`` too, and a fetch after it finds no
-read waiting, because the core reset also clears the ring side's read data.
+An accepted packet is always performed. The bridge's access steps release
+with the core reset root, and every partition's reset root two core cycles
+after it. A request accepted before the window starts its access one core
+cycle after the root releases, and reaches a partition's pins one cycle
+later, after the partition's root has released. A request accepted after the
+window reaches the core domain at least 100 ns after the partitions' roots
+release. A fetch in the window is marked ``busy`` too. A core reset leaves
+the ring side's read data as it was, so a fetch after the window still finds
+a read that completed before the reset, and a read accepted before the window
+completes after the reset.
 A packet for block 5 or 6 is marked ``unknown_block`` in the window as at any
 other time.
 
 After ``ring_rst_n`` rises, count the ring edges from that rise instead. The
-node leaves reset at edge 2, the ring side of the bridge at edge 4, and
-``bridge_active`` is set at edge 5. A packet whose byte 0 comes at edge 2 or
+node and the ring side of the bridge leave reset at edge 2, the ring side
+sees ``core_active`` again at edge 4, and ``bridge_active`` is set at edge 5. A packet whose byte 0 comes at edge 2 or
 earlier is lost, because the node does not see its frame, and the bytes
 that the node takes from edge 3 on leave unchanged. A packet whose byte 0
 comes at edge 3 or later has its byte 2 at edge 5 or later and is accepted,
 so no packet is marked ``busy`` after a ring reset. Only the phase of
 ``ring_rst_n`` against ``ring_clk`` moves these edges, by at most one.
 
-With ``test_mode`` high the synchronizers are bypassed, and ``bridge_active``
-is set at the first ring edge after both resets are high.
+With ``test_mode`` high the reset synchronizers are bypassed, and
+``bridge_active`` is set at the third ring edge after both resets are high,
+or at the fourth if the first comes within one core cycle of the rise of
+``core_rst_n``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

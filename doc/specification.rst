@@ -79,22 +79,34 @@ which is the reset root of its domain.
      - Every core register of both levels returns to its reset value:
        registers, taps, fill counts, estimator state, FIFOs and counters. The
        slot timer waits for a new ``conv_valid``. The ring node keeps
-       forwarding packets, and a packet for this node during the reset is
-       marked busy and not performed.
+       forwarding packets. A packet for this node whose byte 2 the node takes
+       at the fourth ring edge after the fall or later is marked busy and not
+       performed. A request that the
+       ring side accepted earlier, and an access that the reset cuts short,
+       is performed once after the reset.
    * - ``ring_rst_n``
      - 160 ns (4 ``ring_clk`` cycles)
      - The ring node and the ring side of the bridge return to reset.
        ``ring_out_frame`` and ``ring_out_data`` are 0 during the reset. The
        core logic and its registers keep running and keep their values. The
-       core side of the bridge drops any request that it has not yet
-       performed and realigns its toggles.
+       core side of the bridge completes an access that it has started,
+       drops a request that it has not yet started, and realigns its
+       handshake register to the ring side's reset value.
 
-Each side of the register bridge sees the other side's reset through a
-reset synchronizer of its own domain, whose output asserts asynchronously.
-Either reset therefore clears both sides of the bridge at once, and the
-bridge accepts no transfer while either side is in reset. The minimum length
-is three cycles of the slower clock plus one for margin, so that the
-synchronizer of the other domain always sees it.
+Each side of the register bridge runs on the reset of its own domain alone,
+so every register of a side changes at an edge of its own clock and the
+logic that samples it sees one state. A side sees the other side's reset as
+data, through a two-flop synchronizer of the other side's active flag. The
+ring side marks packets busy while it sees the core side in reset. The core
+side's handshake registers have no reset, so a core reset alone keeps a
+request that the ring side has accepted. While the core side sees the ring
+side in reset, it starts no access and sets its acknowledge toggle to the
+ring side's reset value. A ring reset clears the request toggle together
+with the ring side's active flag, and the toggle passes one flop more on its
+way to the core, so the core sees the flag fall no later than the change
+that the reset makes to the toggle, and never takes it for a request. The
+minimum length is three cycles of the slower clock plus one for margin, so
+that the synchronizer of the other domain always sees it.
 
 A partition does nothing until the first ``slot_start`` after its reset ends.
 Its reset root releases before the first ``slot_start`` of the top can reach
@@ -1153,7 +1165,10 @@ The bridge uses a two-phase toggle handshake. The request's command, block,
 address and data sit in holding registers that have no reset and load only
 while the bridge is idle, so a request completes at most once and with its
 own contents, even across a reset of either side. Each side sees the other
-side's reset asynchronously, as described under Resets. Packets for one node
+side's reset only through a synchronizer, as described under Resets. The
+read data that the ring side takes sits in a holding register of the core
+side that has no reset and loads one edge before the acknowledge, so an
+acknowledged read always has its own data. Packets for one node
 whose data bytes are at least 8 ``ring_clk`` cycles apart are never refused.
 The node number comes from ``ring_node_id``, because the chip carries two of
 these subsystems on one ring.

@@ -353,7 +353,6 @@ module echo_canceller (
         .ring_reset_n        (ring_reset_n),
         .core_clk            (core_clk),
         .core_reset_n        (core_reset_n),
-        .test_mode           (test_mode),
         .scan_en             (scan_en),
         .request             (request),
         .request_write       (request_write),

@@ -5,7 +5,6 @@ module register_bridge (
     input  logic        ring_reset_n,
     input  logic        core_clk,
     input  logic        core_reset_n,
-    input  logic        test_mode,
     input  logic        scan_en,
     input  logic        request,
     input  logic        request_write,
@@ -35,9 +34,10 @@ module register_bridge (
     localparam logic [2:0] STEP_CAPTURE = 3'd5;
     localparam logic [2:0] STEP_DONE = 3'd6;
 
-    logic             both_reset_n;
-    logic             ring_side_reset_n;
-    logic             core_side_reset_n;
+    logic             ring_side_active;
+    logic             core_active;
+    logic             core_active_sync;
+    logic             ring_active_sync;
     logic             request_toggle;
     logic             acknowledge_sync;
     logic             hold_clock;
@@ -48,6 +48,7 @@ module register_bridge (
     logic             read_complete;
     logic             fetch_clock;
     logic             request_sync;
+    logic             request_late;
     logic             request_seen;
     logic             request_new;
     logic [2:0]       access_step;
@@ -55,42 +56,45 @@ module register_bridge (
     logic             access_done;
     logic             acknowledge_toggle;
     logic             capture_clock;
-    logic [3:0][7:0]  rdata_capture;
     logic [7:0]       selected_read_data;
-    logic             core_read_clock;
     logic [7:0]       core_read_data;
 
-    // Hold both sides of the handshake in reset while either side is in reset
-    assign both_reset_n = ring_reset_n & core_reset_n;
-
-    reset_synchronizer u_ring_side_reset (
-        .clock       (ring_clk),
-        .reset_in_n  (both_reset_n),
-        .test_mode   (test_mode),
-        .reset_out_n (ring_side_reset_n)
-    );
-
-    reset_synchronizer u_core_side_reset (
-        .clock       (core_clk),
-        .reset_in_n  (both_reset_n),
-        .test_mode   (test_mode),
-        .reset_out_n (core_side_reset_n)
-    );
+    // Each side runs on its own domain's reset alone and sees the other side's reset only through a synchronizer of
+    // that side's active flag, so its registers change only at its own clock edges.
 
     // Ring side
 
-    // Mark the bridge usable once both sides are out of reset
-    always_ff @(posedge ring_clk or negedge ring_side_reset_n) begin
-        if (!ring_side_reset_n) begin
+    // Mark the ring side out of reset, for the core side
+    always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
+            ring_side_active <= 1'b0;
+        end else begin
+            ring_side_active <= 1'b1;
+        end
+    end
+
+    // See the core side out of reset
+    synchronizer #(
+        .WIDTH (1)
+    ) u_core_active_sync (
+        .clock    (ring_clk),
+        .reset_n  (ring_reset_n),
+        .data_in  (core_active),
+        .data_out (core_active_sync)
+    );
+
+    // Mark the bridge usable while both sides are out of reset
+    always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
             bridge_active <= 1'b0;
         end else begin
-            bridge_active <= 1'b1;
+            bridge_active <= core_active_sync;
         end
     end
 
     // Toggle the request
-    always_ff @(posedge ring_clk or negedge ring_side_reset_n) begin
-        if (!ring_side_reset_n) begin
+    always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
             request_toggle <= 1'b0;
         end else if (request) begin
             request_toggle <= ~request_toggle;
@@ -116,7 +120,7 @@ module register_bridge (
         .WIDTH (1)
     ) u_acknowledge_sync (
         .clock    (ring_clk),
-        .reset_n  (ring_side_reset_n),
+        .reset_n  (ring_reset_n),
         .data_in  (acknowledge_toggle),
         .data_out (acknowledge_sync)
     );
@@ -126,8 +130,8 @@ module register_bridge (
     // Track a read until its data is back
     assign read_complete = read_in_flight & bridge_idle;
 
-    always_ff @(posedge ring_clk or negedge ring_side_reset_n) begin
-        if (!ring_side_reset_n) begin
+    always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
             read_in_flight <= 1'b0;
             read_waiting <= 1'b0;
         end else begin
@@ -154,8 +158,8 @@ module register_bridge (
         .gated_clock (fetch_clock)
     );
 
-    always_ff @(posedge fetch_clock or negedge ring_side_reset_n) begin
-        if (!ring_side_reset_n) begin
+    always_ff @(posedge fetch_clock or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
             read_data <= '0;
         end else begin
             read_data <= core_read_data;
@@ -164,25 +168,45 @@ module register_bridge (
 
     // Core side
 
+    // Mark the core side out of reset, for the ring side
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            core_active <= 1'b0;
+        end else begin
+            core_active <= 1'b1;
+        end
+    end
+
+    // The handshake registers of this side have no reset, so that a core reset keeps a request that the ring side
+    // has accepted. A ring reset, with both clocks running, sets them to the ring side's reset values.
+
+    // See the ring side out of reset
+    synchronizer #(
+        .WIDTH (1)
+    ) u_ring_active_sync (
+        .clock    (core_clk),
+        .reset_n  (1'b1),
+        .data_in  (ring_side_active),
+        .data_out (ring_active_sync)
+    );
+
+    // Pass the toggle one flop more than the active flag, so that the change a ring reset makes to it is never seen
+    // before the flag falls
     synchronizer #(
         .WIDTH (1)
     ) u_request_sync (
         .clock    (core_clk),
-        .reset_n  (core_side_reset_n),
+        .reset_n  (1'b1),
         .data_in  (request_toggle),
         .data_out (request_sync)
     );
 
-    // Accept a new request toggle while no access is in progress
-    assign request_new = (request_sync != request_seen) & (access_step == STEP_IDLE);
-
-    always_ff @(posedge core_clk or negedge core_side_reset_n) begin
-        if (!core_side_reset_n) begin
-            request_seen <= 1'b0;
-        end else if (request_new) begin
-            request_seen <= request_sync;
-        end
+    always_ff @(posedge core_clk) begin
+        request_late <= request_sync;
     end
+
+    // Accept a new request toggle while no access is in progress and the ring side is out of reset
+    assign request_new = (request_late != request_seen) & (access_step == STEP_IDLE) & ring_active_sync;
 
     // Step through the access
     // The steps run on the core reset alone, so that a ring reset cannot cut a cfg_ strobe short.
@@ -201,28 +225,24 @@ module register_bridge (
     assign access_start = (access_step == STEP_START);
     assign access_done = (access_step == STEP_DONE);
 
-    // Acknowledge with the accepted toggle value, which a reset of this side has cleared
-    always_ff @(posedge core_clk or negedge core_side_reset_n) begin
-        if (!core_side_reset_n) begin
-            acknowledge_toggle <= 1'b0;
+    // Take the toggle as seen and acknowledge it in one flop when the access ends, so that a core reset cannot
+    // leave a request seen but unacknowledged; an access that the reset cuts short starts again after it. Realign
+    // while the ring side is in reset.
+    always_ff @(posedge core_clk) begin
+        if (!ring_active_sync) begin
+            request_seen <= 1'b0;
         end else if (access_done) begin
-            acknowledge_toggle <= request_seen;
+            request_seen <= request_late;
         end
     end
+
+    assign acknowledge_toggle = request_seen;
 
     // Access the top registers
     assign register_select = access_start & (hold_block == 3'd0);
     assign register_write = hold_write;
     assign register_address = hold_address;
     assign register_write_data = hold_data;
-
-    // Capture the partitions' read data in the cycle before the access ends, the one cycle that uses it
-    clock_gate u_capture_gate (
-        .clock       (core_clk),
-        .enable      (access_step == STEP_CAPTURE),
-        .test_enable (scan_en),
-        .gated_clock (capture_clock)
-    );
 
     // Drive each partition's cfg_ pins from registers next to them
     for (genvar p = 0; p < 4; p++) begin : g_partition
@@ -239,14 +259,6 @@ module register_bridge (
                 cfg_select[p] <= 1'b0;
             end else begin
                 cfg_select[p] <= partition_access;
-            end
-        end
-
-        always_ff @(posedge capture_clock or negedge core_reset_n) begin
-            if (!core_reset_n) begin
-                rdata_capture[p] <= '0;
-            end else begin
-                rdata_capture[p] <= cfg_rdata[8*p +: 8];
             end
         end
 
@@ -274,30 +286,28 @@ module register_bridge (
         assign cfg_wdata[8*p +: 8] = wdata_hold;
     end
 
-    // Hold the read data until the ring side has taken it
+    // Capture the read data in the cycle before the access ends, the one cycle that uses the partitions' data, and
+    // hold it for the ring side. It loads one edge before the acknowledge and has no reset, so that an acknowledged
+    // read always has its own data.
     always_comb begin
         case (hold_block)
-            3'd1: selected_read_data = rdata_capture[0];
-            3'd2: selected_read_data = rdata_capture[1];
-            3'd3: selected_read_data = rdata_capture[2];
-            3'd4: selected_read_data = rdata_capture[3];
+            3'd1: selected_read_data = cfg_rdata[7:0];
+            3'd2: selected_read_data = cfg_rdata[15:8];
+            3'd3: selected_read_data = cfg_rdata[23:16];
+            3'd4: selected_read_data = cfg_rdata[31:24];
             default: selected_read_data = register_read_data;
         endcase
     end
 
-    clock_gate u_core_read_gate (
+    clock_gate u_capture_gate (
         .clock       (core_clk),
-        .enable      (access_done & ~hold_write),
+        .enable      ((access_step == STEP_CAPTURE) & ~hold_write),
         .test_enable (scan_en),
-        .gated_clock (core_read_clock)
+        .gated_clock (capture_clock)
     );
 
-    always_ff @(posedge core_read_clock or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            core_read_data <= '0;
-        end else begin
-            core_read_data <= selected_read_data;
-        end
+    always_ff @(posedge capture_clock) begin
+        core_read_data <= selected_read_data;
     end
 
 endmodule

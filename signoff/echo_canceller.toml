@@ -111,13 +111,8 @@ to = ["scan_out"]
 reason = "the last flop of chain 3 drives scan_out[3], which carries shift data only; nothing reads the port in functional mode"
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_bridge.acknowledge_toggle", "u_register_bridge.request_toggle"]
-reason = "two-phase handshake toggles, each through a two-flop synchronizer of the other domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage_last", "u_ring_reset.stage_last"]
-reason = "each reset root reaches the other domain only through a reset synchronizer there, so either reset clears both sides of the bridge"
+from = ["u_register_bridge.request_seen", "u_register_bridge.request_toggle", "u_register_bridge.core_active", "u_register_bridge.ring_side_active"]
+reason = "two-phase handshake toggles and each side's active flag, each through a two-flop synchronizer of the other domain; the core side's acknowledge toggle is the flop request_seen"
 
 [[crossing]]
 scheme = "qualified"
