@@ -199,7 +199,8 @@ partition next to its pin.
    * - ``cleaned_valid``
      - out
      - 1
-     - one cycle per slot
+     - one cycle per slot from partition slot 2, which carries y[0]; none in
+       slots 0 and 1
    * - ``received_data``
      - out
      - 32
@@ -207,7 +208,8 @@ partition next to its pin.
    * - ``received_valid``
      - out
      - 1
-     - one cycle per slot, in the same cycle as ``cleaned_valid``
+     - one cycle per slot from partition slot 2, which carries d[0], in the
+       same cycle as ``cleaned_valid``; none in slots 0 and 1
    * - ``cfg_select``
      - in
      - 1
@@ -264,14 +266,15 @@ two ring cycles after it arrived, with ``ring_out_frame`` delayed alike.
      - register address; bits 7:6 are ignored and passed on
    * - 2
      - 7:0
-     - write data; in a returned fetch, the read data
+     - write data; in a returned fetch, the read data; unchanged in every
+       other packet
    * - 3
      - 7:0
      - status, set as below in a packet for this node
 
-The node sets bits 3:0 of the status byte of a packet for this node and
-passes bits 7:4 unchanged. A packet for another node leaves exactly as it
-came.
+The node replaces bits 3:0 of the status byte of a packet for this node
+with the outcome below, 0 where none applies, and passes bits 7:4
+unchanged. A packet for another node leaves exactly as it came.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +308,8 @@ never fetched. A fetch is a read packet for block 7. It does not use the
 bridge, and its address and incoming data are ignored.
 
 Packets for one node whose data bytes are at least 8 ring cycles apart are
-never refused. A fetch sent at least 8 ring cycles after the data byte of a
-read always finds the read complete.
+never refused. A fetch whose byte 0 comes at least 8 ring cycles after the
+data byte of a read always finds the read complete.
 
 After a reset
 ~~~~~~~~~~~~~
@@ -422,6 +425,8 @@ Where requests meet
      - the increment in use does not change
    * - an access to an address with no register
      - a write is ignored and a read returns 0
+   * - a bit that a register's description does not name
+     - a write to it is ignored and it reads 0
    * - a ring reset during a packet that carries a register write
      - the write is performed once or not at all; the host can repeat it
    * - a realign command and a core reset

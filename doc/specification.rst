@@ -279,8 +279,10 @@ Here and below, ``>>`` is an arithmetic shift of a two's-complement integer
 N-bit range.
 
 A new phase increment is written in four bytes. Bytes 0 to 2 are held, and
-the whole increment takes effect on the write of byte 3, from the next
-wideband sample on.
+the whole increment takes effect on the write of byte 3. A write of byte 3
+with ``cfg_select`` at the pins in cycle *c* changes the increment that is
+added after every wideband sample at the ``wide_data`` pins from cycle
+*c* + 1 on.
 
 Carrier decimator
 ~~~~~~~~~~~~~~~~~
@@ -557,7 +559,9 @@ Bulk delay and tap shift
 
 The delay register D is 2 after reset. A command (``delay_value`` with a
 one-cycle ``delay_load``) is held in the partition's input register and
-taken at the next slot start. The partition clamps the value to 2 to
+taken at the next slot start. A ``delay_load`` at the pins in the cycle of a
+``slot_start`` is taken at that slot start, and of two commands before one
+slot start the later is taken. The partition clamps the value to 2 to
 1,024 - ``TAPS`` and sets a sticky status bit when it does. With
 s = D_new - D_old and s not 0, the order of events for the sample *m* whose
 window is read first with D_new is as follows.
@@ -575,8 +579,9 @@ k - s is out of range. A step of ``TAPS`` or more clears every tap. The
 first sample with the new D is filtered with taps that match its window.
 
 A command with s = 0 changes nothing. The clear-taps command of the control
-register clears every tap and the pending update at the next slot start,
-before a delay command of the same slot start is taken.
+register clears every tap and drops the update for e[m - 2] at the next slot
+start (slot *m*), before a delay command of the same slot start is taken.
+The update for e[m - 1] is added to the cleared taps.
 
 The figure ``step_recovery_samples`` is the number of carrier samples after
 a one-sample delay step until the echo residual is again within 1 dB of its
@@ -594,9 +599,10 @@ settled level counts as recovered, because the residual there is lower than
 it will stay. A step without such a block has no recovery and misses the
 limit.
 
-The limit holds for ``mu_shift`` from 0 to 5, which include the reset value
-4, and you should not set ``mu_shift`` above 5 while steps must recover
-within it. The channel filter spreads the echo over about +-5 samples, so
+The limit holds for ``mu_shift`` from 0 to 5, for an echo path that holds
+still during the recovery. The settings 0 to 5 include the reset value 4,
+and you should not set ``mu_shift`` above 5 while steps must recover within
+it. The channel filter spreads the echo over about +-5 samples, so
 the residual that lies outside the window changes with the window's place on
 the echo. With a reference dominated by the white pilot, a step of +1 that
 moves the echo peak from tap 4.4 to tap 3.4 lowers the settled level by
@@ -694,7 +700,9 @@ for echo streams like those of the testbench.
      - model, least and typical
    * - pilot about 14 dB above the wanted signal (``pilot_level`` = 255,
        wanted carriers at -30 dBFS), echo 6 dB under y, ``mu_shift`` and
-       ``epsilon`` at their reset values
+       ``epsilon`` at their reset values, no neighbour's echo inside the
+       carrier's band (each carrier's echo limited to +-2.5 MHz, integration
+       notes, Carrier spacing and the pilot)
      - at least 14 dB
      - 14.9 dB with the peak on tap 4.31, 17.6 dB at 135 us
    * - wanted signal about 26 dB above the pilot (``pilot_level`` = 8,
@@ -736,8 +744,9 @@ partition slot *n* + 1. The wideband samples of d[n] end in partition slot
        d[n]
    * - n
      - 0
-     - delay command and control registers taken, read addresses set with
-       the new D
+     - delay command and the registers ``control``, ``mu_shift``,
+       ``epsilon`` and ``pilot_level`` taken, for sample n; read addresses
+       set with the new D
    * - n
      - 1 to ``TAPS`` / 2
      - window reads, one from each SRAM per cycle, captured a cycle later
@@ -1093,7 +1102,8 @@ peak falls on tap 4 and a fractional echo keeps its samples on both sides.
 The decision is made in top slot t_last + 2, where t_last is the last dwell
 slot of the search, and the decision register is loaded in cycle 8 of that
 slot. The next search starts in top slot t_last + 1, so searches follow each
-other without a gap. Values written to ``base_lag``, ``group_count``,
+other without a gap. After a core reset the first search starts in top
+slot 0. Values written to ``base_lag``, ``group_count``,
 ``dwell_length`` and ``carrier_select`` take effect at the start of the next
 search. When the estimator is disabled it finishes nothing and starts a new
 search in the slot after it is enabled again.
@@ -1101,9 +1111,10 @@ search in the slot after it is enabled again.
 Every completed search updates the measured delay M in the status
 registers, accepted or not, and only an accepted search can lead to a
 command. Disabling the estimator drops the search in progress and any
-decision still due. The top's delay registers show D_cur, the last value
-sent, before the partitions clamp it. The sticky delay-commanded bit is set
-by every command, tracking or direct.
+decision still due. A search whose decision a disable drops updates nothing,
+and ``search_count`` does not count it. The top's delay registers show
+D_cur, the last value sent, before the partitions clamp it. The sticky
+delay-commanded bit is set by every command, tracking or direct.
 
 In direct mode the estimator still searches and tracks, for the status
 registers, but never commands. The direct value is held in two byte
