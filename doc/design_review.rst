@@ -133,10 +133,10 @@ review follows in a section of its own as C1 to C7.
        at and after the peak, so a fractional echo lost the samples before its
        peak and cancellation stayed at a few dB.
      - serious
-     - D is the rounded tracked delay minus ``lead`` (6 after reset), so the
+     - D is the rounded tracked delay minus ``lead`` (4 after reset), so the
        peak falls inside the window. The estimator's lag already includes the
        pilot-to-sample offset.
-     - ``estimator`` run (command of 134 for a delay of 140.4); ``workload``
+     - ``estimator`` run (command of 136 for a delay of 140.4); ``workload``
        run, absolute suppression at a fractional delay
    * - S2
      - A search that found only noise still moved D and cleared the taps of
