@@ -746,6 +746,9 @@ include tools/simulation_checks.mk
 # Estimator beside release 1.2's
 include tests/estimator/estimator_lockstep.mk
 
+# Register bridge against skewed reset clears, and release 1.4's bridge beside it
+include tests/bridge/bridge_reset_skew.mk
+
 # Metal-only trial on the top's routed database
 include tools/metal_eco.mk
 
