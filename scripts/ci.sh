@@ -8,8 +8,8 @@ LOGS=build/ci
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 STEPS="partition-place early-partition placed-check-bad partition-equivalent floorplan-check spares-check-bad function-top
-    function-partition early-top step-recovery-bad reset-window-bad model-tests cases-current floorplan-check-bad
-    em-check-bad measure-bad delay-path-bad"
+    function-partition early-top step-recovery-bad reset-window-bad bridge-reset-skew bridge-reset-skew-bad model-tests
+    cases-current floorplan-check-bad em-check-bad measure-bad delay-path-bad"
 
 # Run one named step into its own log and note its result
 step() {
@@ -29,7 +29,8 @@ step() {
 # Lanes
 # Every step that takes THREADS (8) threads runs in the first lane, one at a time, so that two of them never
 # share the 15 cores. The others hold at most 7 between them, because the model's tests run 3 processes, the
-# equivalence checker keeps about 2 cores busy and the remaining steps are single-threaded scripts.
+# equivalence checker keeps about 2 cores busy and the remaining steps are single-threaded scripts or simulations
+# on one thread.
 # Make runs that read the partition's stage keys are never concurrent, because each rewrites the keys; the
 # placed partition's own checks therefore start only once the last of the first lane's runs on it has ended.
 # Job control gives each lane a process group of its own, which the trap below stops whole.
@@ -62,6 +63,8 @@ lanes+=($!)
     step em-check-bad         make em-check-bad
     step measure-bad          make floorplan-measure-bad
     step delay-path-bad       make delay-path-check-bad
+    step bridge-reset-skew    make bridge-reset-skew
+    step bridge-reset-skew-bad make bridge-reset-skew-bad
 } &
 lanes+=($!)
 
