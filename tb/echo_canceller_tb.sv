@@ -527,10 +527,13 @@ module echo_canceller_tb;
     endfunction
 
     // Pulse one or both resets for the minimum length
+    realtime reset_fall = 0.0;
+
     task automatic reset_pulse(input bit core_side, input bit ring_side, input realtime delay);
         realtime moment;
         moment = reset_moment($realtime + delay);
         #(moment - $realtime);
+        reset_fall = $realtime;
         if (core_side)
             core_rst_n = 1'b0;
         if (ring_side)
@@ -2137,6 +2140,7 @@ module echo_canceller_tb;
         int         start;
         realtime    moment;
         string      label;
+        string      rule;
         label = $sformatf("%s reset %0d ring cycles after the packet start", core_side ? "core" : "ring", offset);
 
         // Known contents, the last write being to another block
@@ -2160,10 +2164,30 @@ module echo_canceller_tb;
         ring.wait_cycles(10);
 
         // Allowed outcomes
+        // An accepted write is always performed. After a core reset it reads back the new value when the reset
+        // fell before the request could reach the core's access steps, and the reset value when the reset fell
+        // after the bridge must have finished it. The ring side hands the request over at the edge after the one
+        // that takes byte 2, the toggle passes at least two core edges, and packets 8 ring cycles apart are never
+        // refused. Between the two bounds either value is allowed, as the ports cannot show when it completed.
         read_value(3'd0, 8'h07, threshold_now);
+        rule = "";
         if (core_side) begin
-            if (threshold_now !== 8'h20 && threshold_now !== new_threshold)
+            if (complete && status[3:0] == 4'h0 && reset_fall <= ring.edge_time(start + 4) + 2.0 * core_period) begin
+                rule = " (new value required)";
+                if (threshold_now !== new_threshold)
+                    fail($sformatf("%s: accepted before the access could start, threshold %02h, expected %02h", label,
+                                   threshold_now, new_threshold));
+            end else if (complete && status[3:0] == 4'h0 && reset_fall > ring.edge_time(start + 3 + 8)) begin
+                rule = " (reset value required)";
+                if (threshold_now !== 8'h20)
+                    fail($sformatf("%s: accepted and finished before the reset, threshold %02h, expected 20", label,
+                                   threshold_now));
+            end else if (complete && status[3:0] == 4'h2) begin
+                if (threshold_now !== 8'h20)
+                    fail($sformatf("%s: busy, threshold %02h, expected 20", label, threshold_now));
+            end else if (threshold_now !== 8'h20 && threshold_now !== new_threshold) begin
                 fail($sformatf("%s: threshold %02h, expected 20 or %02h", label, threshold_now, new_threshold));
+            end
             read_checked(3'd1, 8'h06, 8'h01, 8'hFF, {label, ": epsilon"});
         end else begin
             if (threshold_now !== old_threshold && threshold_now !== new_threshold)
@@ -2177,9 +2201,9 @@ module echo_canceller_tb;
             fail($sformatf("%s: status %02h", label, status));
         read_checked(3'd0, 8'h06, 8'h7F, 8'hFF, {label, ": dwell_length"});
         read_checked(3'd1, 8'h07, 8'h08, 8'hFF, {label, ": pilot_level"});
-        note($sformatf("%s: %s, threshold %s", label,
+        note($sformatf("%s: %s, threshold %s%s", label,
                        !complete ? "reply lost" : (status[3:0] == 4'h2 ? "busy" : "accepted"),
-                       threshold_now === new_threshold ? "written" : "unchanged"));
+                       threshold_now === new_threshold ? "written" : "unchanged", rule));
     endtask
 
     // Resets crossing register transfers
@@ -2205,7 +2229,7 @@ module echo_canceller_tb;
         for (int offset = -3; offset <= 10; offset++)
             crossing_trial(1'b0, offset);
         note("reset_crossing: core reset across a write");
-        for (int offset = -3; offset <= 10; offset++)
+        for (int offset = -3; offset <= 12; offset++)
             crossing_trial(1'b1, offset);
         conv_mode = CONV_IDLE;
     endtask
