@@ -91,6 +91,10 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4)
 # $(call simulate_one_thread,FILE_LIST,TOP)
 simulate_one_thread = $(POPPY) sim -f $(1) --top $(2) -DFUNCTIONAL --threads 1 --build-threads 1
 
+# Macro of a bench, defined on the simulator's command line
+# $(call simulator_define,NAME)
+simulator_define = -D$(1)
+
 # Log line of a failed assertion, as a grep pattern
 # $(call assertion_failure,FILE,LINE)
 assertion_failure = $(1):$(2): \[ProcAssertFail\]
