@@ -4,9 +4,13 @@
 BUILD ?= build
 SKEW_BUILD = $(BUILD)/bridge_reset_skew
 SKEW_BAD = $(BUILD)/bridge_reset_skew_bad
-SKEW_PLUSARGS ?= +seed=1 +skew_ps=30 +step_ps=10
+SKEW_PLUSARGS ?= +seed=1 +skew_ps=30 +step_ps=10 +flag_late_ps=5000
 SKEW_CONFIGURATIONS = 19
 SKEW_SKEWED = 18
+
+# Configurations that skew the current bridge's active flags, which release 1.4's bridge does not have
+SKEW_FLAG_DEFINES = $(call simulator_define,BRIDGE_ACTIVE_FLAGS)
+SKEW_FLAG_CONFIGURATIONS = 6
 
 # Release 1.4's commit, as the releases guide names it. Its bridge clears both sides on either reset.
 SKEW_RELEASE ?= b9e1ff1
@@ -14,8 +18,8 @@ skew_files = $(1) tb/ring_host.sv tests/bridge/bridge_reset_skew_tb.sv $(BENCH_M
 
 # Run the bench on a file list into a folder, its log shown as it runs
 # The simulator's exit status is written to the log, because a pipe through tee would hide it.
-# $(call skew_run,FOLDER)
-skew_run = { $(call simulate_one_thread,$(1)/files.f,bridge_reset_skew_tb) $(SKEW_PLUSARGS); echo "exit $$?"; } 2>&1 \
+# $(call skew_run,FOLDER,DEFINES)
+skew_run = { $(call simulate_one_thread,$(1)/files.f,bridge_reset_skew_tb) $(2) $(SKEW_PLUSARGS); echo "exit $$?"; } 2>&1 \
 	| tee $(1)/run.log | grep --line-buffered -E "^(\[|ERROR|SKEW|exit)"
 
 # Lines that the release 1.4 bridge must give, and the only errors allowed on it
@@ -32,14 +36,18 @@ bridge-reset-skew:
 	@rm -rf $(SKEW_BUILD)
 	@mkdir -p $(SKEW_BUILD)
 	@printf '%s\n' $(call skew_files,$(TOP_FILES)) > $(SKEW_BUILD)/files.f
-	@echo "bridge-reset-skew: run $(SKEW_PLUSARGS) on the RTL"
-	@$(call skew_run,$(SKEW_BUILD))
+	@echo "bridge-reset-skew: run $(SKEW_PLUSARGS) on the RTL, active flags skewed"
+	@$(call skew_run,$(SKEW_BUILD),$(SKEW_FLAG_DEFINES))
 	@grep -q "^exit 0$$" $(SKEW_BUILD)/run.log && grep -q "^SKEW PASS$$" $(SKEW_BUILD)/run.log \
 		&& ! grep -q "^ERROR" $(SKEW_BUILD)/run.log \
-		&& test "$$(grep -c "\] COUNT " $(SKEW_BUILD)/run.log)" -eq $(SKEW_CONFIGURATIONS) \
+		&& grep -q "active flags skewed$$" $(SKEW_BUILD)/run.log \
+		&& test "$$(grep -c "\] COUNT " $(SKEW_BUILD)/run.log)" -eq $$(($(SKEW_CONFIGURATIONS) + $(SKEW_FLAG_CONFIGURATIONS))) \
+		&& test "$$(grep -c "\] COUNT .* late by [0-9]* ps: " $(SKEW_BUILD)/run.log)" -eq $(SKEW_FLAG_CONFIGURATIONS) \
 		|| { tail -20 $(SKEW_BUILD)/run.log; echo "bridge-reset-skew: FAILED"; exit 1; }
-	@echo "bridge-reset-skew: $(SKEW_CONFIGURATIONS) configurations passed;" \
-		"$$(grep -c "\] COUNT .*, 0 clears held$$" $(SKEW_BUILD)/run.log) of the $(SKEW_SKEWED) skewed ones held no clear"
+	@echo "bridge-reset-skew: $$(($(SKEW_CONFIGURATIONS) + $(SKEW_FLAG_CONFIGURATIONS))) configurations passed;" \
+		"$$(grep -v " late by [0-9]* ps: " $(SKEW_BUILD)/run.log | grep -c "\] COUNT .*, 0 clears held$$") of the" \
+		"$(SKEW_SKEWED) skewed ones without the active flags held no clear, and the $(SKEW_FLAG_CONFIGURATIONS)" \
+		"with them held one clear a reset"
 
 # Release 1.4's bridge on a copy of the RTL
 # Its port list still has test_mode, which the current top no longer connects, so the copy takes release 1.4's top
@@ -56,7 +64,7 @@ bridge-reset-skew-bad:
 		|| { cat $(SKEW_BAD)/top.diff; echo "bridge-reset-skew-bad: release 1.4's top differs in more than the bridge's test_mode"; exit 1; }
 	@printf '%s\n' $(call skew_files,$(patsubst rtl/%,$(SKEW_BAD)/rtl/%,$(TOP_FILES))) > $(SKEW_BAD)/files.f
 	@echo "bridge-reset-skew-bad: run $(SKEW_PLUSARGS) on release 1.4's bridge and top"
-	@$(call skew_run,$(SKEW_BAD))
+	@$(call skew_run,$(SKEW_BAD),)
 	@if grep -q "^SKEW PASS$$" $(SKEW_BAD)/run.log || ! grep -q "^SKEW FAIL$$" $(SKEW_BAD)/run.log; then \
 		tail -20 $(SKEW_BAD)/run.log; echo "bridge-reset-skew-bad: the bench did not fail on release 1.4's bridge"; exit 1; fi
 	@grep -q -E "$(skew_bad_repeat)" $(SKEW_BAD)/run.log \
@@ -64,6 +72,7 @@ bridge-reset-skew-bad:
 		&& grep -q -E "$(skew_bad_fetch)" $(SKEW_BAD)/run.log \
 		&& grep -q -E "$(skew_bad_fetch_count)" $(SKEW_BAD)/run.log \
 		&& grep -q -E "$(skew_bad_lost)" $(SKEW_BAD)/run.log \
+		&& grep -q "active flags not compiled$$" $(SKEW_BAD)/run.log \
 		&& test "$$(grep -c "\] COUNT " $(SKEW_BAD)/run.log)" -eq $(SKEW_CONFIGURATIONS) \
 		&& grep -q "^\[.*\] [0-9]* bench errors, 0 ring errors" $(SKEW_BAD)/run.log \
 		&& ! grep "^ERROR" $(SKEW_BAD)/run.log | grep -q -v -E "$(skew_bad_errors)" \

@@ -7,7 +7,15 @@ module bridge_reset_skew_tb;
     localparam real     CORE_PERIOD = 8.47;
     localparam int      CORE_REGISTERS = 4;
     localparam int      RING_REGISTERS = 7;
-    localparam int      REGISTERS = CORE_REGISTERS + RING_REGISTERS;
+`ifdef BRIDGE_ACTIVE_FLAGS
+    localparam int      FLAG_REGISTERS = 2;
+`else
+    localparam int      FLAG_REGISTERS = 0;
+`endif
+    localparam int      REGISTERS = CORE_REGISTERS + RING_REGISTERS + FLAG_REGISTERS;
+    localparam int      REQUEST_TOGGLE = 8;
+    localparam int      RING_SIDE_ACTIVE = 11;
+    localparam int      CORE_ACTIVE = 12;
 
     // Write targets, with their reset values
     localparam logic [7:0] EPSILON = 8'h06;
@@ -20,6 +28,7 @@ module bridge_reset_skew_tb;
     int  skew_ps = 30;
     int  step_ps = 10;
     int  fetch_window_ps = 200;
+    int  flag_late_ps = 5000;
     real skew = 0.030;
 
     // Ports
@@ -122,7 +131,11 @@ module bridge_reset_skew_tb;
     string   register_names [REGISTERS] = '{
         "u_request_sync.stage_first", "u_request_sync.stage_last", "request_seen", "acknowledge_toggle",
         "bridge_active", "read_waiting", "read_in_flight", "read_data", "request_toggle",
-        "u_acknowledge_sync.stage_first", "u_acknowledge_sync.stage_last"};
+        "u_acknowledge_sync.stage_first", "u_acknowledge_sync.stage_last"
+`ifdef BRIDGE_ACTIVE_FLAGS
+        , "ring_side_active", "core_active"
+`endif
+        };
     realtime hold_time [REGISTERS];
     int      held [REGISTERS];
 
@@ -155,15 +168,20 @@ module bridge_reset_skew_tb;
     `HOLD_CLEAR(8, dut.u_register_bridge.request_toggle, 1, ring_edge)
     `HOLD_CLEAR(9, dut.u_register_bridge.u_acknowledge_sync.stage_first, 1, ring_edge)
     `HOLD_CLEAR(10, dut.u_register_bridge.u_acknowledge_sync.stage_last, 1, ring_edge)
+`ifdef BRIDGE_ACTIVE_FLAGS
+    `HOLD_CLEAR(11, dut.u_register_bridge.ring_side_active, 1, ring_edge)
+    `HOLD_CLEAR(12, dut.u_register_bridge.core_active, 1, core_edge)
+`endif
 
     `undef HOLD_CLEAR
 
     // Delay one register's clear (late), or every other register's of its side (early)
+    // The active flags are left out of a side's early configuration.
     function automatic void set_skew(input int index, input bit early);
         int first;
         int last;
         first = index < CORE_REGISTERS ? 0 : CORE_REGISTERS;
-        last = index < CORE_REGISTERS ? CORE_REGISTERS - 1 : REGISTERS - 1;
+        last = index < CORE_REGISTERS ? CORE_REGISTERS - 1 : CORE_REGISTERS + RING_REGISTERS - 1;
         foreach (hold_time[i]) begin
             hold_time[i] = 0.0;
             if (i >= first && i <= last && ((i == index) != early))
@@ -176,6 +194,12 @@ module bridge_reset_skew_tb;
             hold_time[i] = 0.0;
     endfunction
 
+    // Delay one register's clear alone, by any amount
+    function automatic void set_late(input int index, input int delay_ps);
+        clear_skew();
+        hold_time[index] = delay_ps / 1000.0;
+    endfunction
+
     function automatic int held_total();
         int total;
         total = 0;
@@ -186,6 +210,10 @@ module bridge_reset_skew_tb;
 
     function automatic string skew_label(input int index, input bit early);
         return $sformatf("%s %s", register_names[index], early ? "early" : "late");
+    endfunction
+
+    function automatic string late_label(input int index, input int delay_ps);
+        return $sformatf("%s late by %0d ps", register_names[index], delay_ps);
     endfunction
 
     // Register accesses at the bridge's pins
@@ -270,9 +298,12 @@ module bridge_reset_skew_tb;
     endtask
 
     // Ring reset after one accepted write, its fall swept across a core period
+    // A late configuration delays one register's clear by delay_ps. Where the bridge clears that register on this
+    // reset, every position must hold exactly one clear of it.
     int repeated [REGISTERS];
 
-    task automatic ring_reset_sweep(input int index);
+    task automatic ring_reset_sweep(input int index, input int delay_ps, input bit clears_expected,
+                                    input string label);
         int         steps;
         int         writes;
         int         accepted;
@@ -282,13 +313,23 @@ module bridge_reset_skew_tb;
         logic [7:0] value;
         logic [7:0] status;
         realtime    fall;
-        string      label;
-        label = skew_label(index, 1'b0);
-        set_skew(index, 1'b0);
+        int         held_index;
         steps = int'($ceil(CORE_PERIOD * 1000.0 / step_ps));
         repeated[index] = 0;
         accepted = 0;
         held_before = held_total();
+        held_index = held[index];
+
+        // Start both toggles at 0, as the previous sweep's read leaves them at 1
+        clear_skew();
+        @(posedge ring_clk);
+        #(RING_PERIOD / 2.0 + 0.003);
+        ring_rst_n = 1'b0;
+        #(RESET_LENGTH);
+        ring_rst_n = 1'b1;
+        ring.wait_cycles(8);
+        set_late(index, delay_ps);
+
         for (int position = 0; position < steps; position++) begin
             value = 8'h80 | 8'(position);
             first_writes = partition_writes;
@@ -304,6 +345,12 @@ module bridge_reset_skew_tb;
             if (partition_writes - first_writes != 1 || partition_data !== value)
                 fail($sformatf("ring reset, %s, position %0d: %0d accesses before the reset, data %02h", label, position,
                                partition_writes - first_writes, partition_data));
+
+            // Check that both toggles stand at 1
+            if (dut.u_register_bridge.request_toggle !== 1'b1 || dut.u_register_bridge.acknowledge_toggle !== 1'b1)
+                fail($sformatf("ring reset, %s, position %0d: toggles at %b and %b before the reset, not both 1", label,
+                               position, dut.u_register_bridge.request_toggle,
+                               dut.u_register_bridge.acknowledge_toggle));
 
             // Pulse the ring reset at the position's offset after a core edge
             fall = core_edge + 2.0 * CORE_PERIOD + 0.003 + position * step_ps / 1000.0;
@@ -323,6 +370,9 @@ module bridge_reset_skew_tb;
                                steps, repeated[index]));
         end
         clear_skew();
+        if (clears_expected && held[index] - held_index != steps)
+            fail($sformatf("ring reset, %s: %0d clears of %s held over %0d resets", label, held[index] - held_index,
+                           register_names[index], steps));
         ring.wait_cycles(2);
         read_checked(3'd1, EPSILON, value, $sformatf("ring reset, %s: epsilon after the sweep", label));
         note($sformatf("COUNT ring reset, %s: %0d writes accepted, %0d accesses, %0d repeated, %0d clears held",
@@ -330,9 +380,12 @@ module bridge_reset_skew_tb;
     endtask
 
     // Core reset around the edge that decides a fetch, the read's value waiting
+    // A nonzero delay_ps delays the clear of one register alone, and the reset then falls delay_ps earlier, so that
+    // the delayed clear sweeps the window around the deciding edge. Every position must hold exactly one clear of
+    // that register.
     int inconsistent [REGISTERS][2];
 
-    task automatic fetch_sweep(input int index, input bit early);
+    task automatic fetch_sweep(input int index, input bit early, input int delay_ps);
         int         positions;
         int         start;
         int         held_before;
@@ -347,11 +400,14 @@ module bridge_reset_skew_tb;
         realtime    decision;
         string      label;
         string      where;
-        label = skew_label(index, early);
+        int         held_index;
+        int         offset_ps;
+        label = delay_ps > 0 ? late_label(index, delay_ps) : skew_label(index, early);
         positions = 2 * ((fetch_window_ps + step_ps - 1) / step_ps) + 1;
         inconsistent[index][early] = 0;
         outcome = '{0, 0, 0, 0};
         held_before = held_total();
+        held_index = held[index];
         for (int position = 0; position < positions; position++) begin
             value = 8'h40 | 8'(random_word() & 32'h3F);
             carried = 8'h80 | 8'(random_word() & 32'h7F);
@@ -367,9 +423,13 @@ module bridge_reset_skew_tb;
                 fail($sformatf("fetch, %s, position %0d: read status %02h", label, position, status));
             start = ring.free_start(12);
             decision = ring.edge_time(start + 4);
-            fall = decision + 0.003 + (position - positions / 2) * step_ps / 1000.0;
+            offset_ps = 3 + (position - positions / 2) * step_ps - delay_ps;
+            fall = decision + offset_ps / 1000.0;
             ring.send_at(start, {ring_node_id, 1'b0, 3'd7}, 8'h00, carried, ring.status_out());
-            set_skew(index, early);
+            if (delay_ps > 0)
+                set_late(index, delay_ps);
+            else
+                set_skew(index, early);
             fork
                 begin
                     #(fall - $realtime);
@@ -379,8 +439,7 @@ module bridge_reset_skew_tb;
                 end
                 ring.reply_of(start, data, status, complete);
             join
-            where = $sformatf("fetch, %s, core reset %0d ps from the deciding edge", label,
-                              3 + (position - positions / 2) * step_ps);
+            where = $sformatf("fetch, %s, core reset %0d ps from the deciding edge", label, offset_ps);
 
             // One outcome bit, and a data byte that agrees with it
             if (!complete)
@@ -411,6 +470,9 @@ module bridge_reset_skew_tb;
         if (missed != 0)
             fail($sformatf("fetch, %s: %0d of %0d fetches with byte 2 taken before the core reset found no read waiting",
                            label, missed, positions));
+        if (delay_ps > 0 && held[index] - held_index != positions)
+            fail($sformatf("fetch, %s: %0d clears of %s held over %0d resets", label, held[index] - held_index,
+                           register_names[index], positions));
         write_checked(3'd1, EPSILON, 8'h3C, {"fetch, ", label, ": after the sweep"});
         read_checked(3'd1, EPSILON, 8'h3C, {"fetch, ", label, ": after the sweep"});
         note($sformatf("COUNT fetch, %s: %0d positions, %0d read_return, %0d busy, %0d no_data, %0d other, %0d inconsistent, %0d reads missed, %0d clears held",
@@ -515,13 +577,16 @@ module bridge_reset_skew_tb;
 
     // Core side, ring side and write cases
     int ring_side [] = '{4, 5, 6, 7, 8, 9, 10};
+    int flag_delays [2];
 
     initial begin
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("skew_ps=%d", skew_ps));
         void'($value$plusargs("step_ps=%d", step_ps));
         void'($value$plusargs("fetch_window_ps=%d", fetch_window_ps));
+        void'($value$plusargs("flag_late_ps=%d", flag_late_ps));
         skew = skew_ps / 1000.0;
+        flag_delays = '{skew_ps, flag_late_ps};
         random_state = 32'h9E37_79B9 ^ seed;
         void'(random_word());
         ring_node_id = 4'(random_word() % 16);
@@ -530,21 +595,39 @@ module bridge_reset_skew_tb;
         foreach (held[i])
             held[i] = 0;
         #1;
-        note($sformatf("bridge reset skew, seed %0d, node %0d, skew %0d ps, step %0d ps", seed, ring_node_id,
-                       skew_ps, step_ps));
+        note($sformatf("bridge reset skew, seed %0d, node %0d, skew %0d ps, step %0d ps, active flags %s", seed,
+                       ring_node_id, skew_ps, step_ps, FLAG_REGISTERS > 0 ? "skewed" : "not compiled"));
         if (step_ps < 1 || step_ps > 10)
             fail($sformatf("step %0d ps, must lie within 1 to 10 ps", step_ps));
+        if (flag_late_ps < 1 || flag_late_ps > 100000)
+            fail($sformatf("active flag delay %0d ps, must lie within 1 ps to 100 ns", flag_late_ps));
         initial_reset();
 
         note("ring reset after one write, each core-side register's clear late in turn");
         for (int index = 0; index < CORE_REGISTERS; index++)
-            ring_reset_sweep(index);
+            ring_reset_sweep(index, skew_ps, 1'b0, skew_label(index, 1'b0));
+`ifdef BRIDGE_ACTIVE_FLAGS
+
+        note($sformatf("ring reset after one write, ring_side_active's and request_toggle's clears late by %0d and %0d ps in turn",
+                       skew_ps, flag_late_ps));
+        foreach (flag_delays[i]) begin
+            ring_reset_sweep(RING_SIDE_ACTIVE, flag_delays[i], 1'b1, late_label(RING_SIDE_ACTIVE, flag_delays[i]));
+            ring_reset_sweep(REQUEST_TOGGLE, flag_delays[i], 1'b1, late_label(REQUEST_TOGGLE, flag_delays[i]));
+        end
+`endif
 
         note("core reset at a fetch, each ring-side register's clear early and late in turn");
         foreach (ring_side[i]) begin
-            fetch_sweep(ring_side[i], 1'b0);
-            fetch_sweep(ring_side[i], 1'b1);
+            fetch_sweep(ring_side[i], 1'b0, 0);
+            fetch_sweep(ring_side[i], 1'b1, 0);
         end
+`ifdef BRIDGE_ACTIVE_FLAGS
+
+        note($sformatf("core reset at a fetch, core_active's clear late by %0d and %0d ps in turn", skew_ps,
+                       flag_late_ps));
+        foreach (flag_delays[i])
+            fetch_sweep(CORE_ACTIVE, 1'b0, flag_delays[i]);
+`endif
 
         note("core reset across a write, no skew");
         write_sweep();
