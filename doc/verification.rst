@@ -55,7 +55,7 @@ Runs and the review findings
        packet spacing, two node numbers, R6, R13, S5
    * - ``reset_crossing``
      - resets at the minimum length in each ring cycle of a transfer, from a
-       random start, R7, S6
+       random start, an accepted write performed across a core reset, R7, S6
    * - ``framer_pacing``
      - sparsest legal pacing and an illegal one, R8
    * - ``realign_pause``
@@ -955,37 +955,31 @@ planned fails the run. The ``resets`` run's lines::
 
 Bits 7:4 of the status are the ones that the ring host sent. Two copies of
 the register bridge, made in the build folder and never committed, show
-that the new writes catch a bridge one ring edge off, and that the bench
-before the change passed both:
+that the writes catch a bridge one ring edge off. ``make reset-window-bad``
+makes them from the current bridge and runs ``resets`` on each:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 54
+   :widths: 30 70
 
    * - copy of the bridge
-     - bench before
-     - bench now
-   * - ``bridge_active`` set one ring edge later
-     - ``resets`` and ``realign_resets`` pass, the first-cycle writes
-       answered busy at edge 3
-     - ``resets`` fails on line 5 alone (status 72, the model 70,
-       ``control`` 01 against 02), and ``realign_resets`` on the realign at
-       edge 4 (status d2 against d0)
-   * - ``bridge_active`` out of reset with the core reset root, without
-       the ring side's synchronizer
-     - both pass
-     - ``resets`` fails on lines 0, 2 and 4 (status x0 against x2,
-       ``threshold`` a5 against 20, ``control`` 02 against 01), and
-       ``realign_resets`` on the realign at edge 2 (status 80 against 82)
+     - ``resets`` on it
+   * - ``bridge_active`` one ring edge later at the fall and at the rise
+       of ``core_rst_n``
+     - fails on line 5 (status 72, the model 70, ``control`` 01 against
+       02), and on the packet sent at the start of a core reset (status 00,
+       expected busy, and that write's register 0x09 reads 5a, not 03)
+   * - ``bridge_active`` taken from the core side's active flag itself,
+       without the ring side's synchronizer
+     - fails on lines 0, 2 and 4 (status x0 against x2, ``threshold`` a5
+       against 20, ``mu_shift`` 0b against 04, ``control`` 02 against 01)
 
-With the late copy, lines 1 and 3 at edge 4 were still accepted, because
-edge 1 came 22.4 and 38.5 ns after the rise, so only the early edge 1 shows
-that fault. With the early copy, the partition write of line 2, whose
-edge 1 came 2.7 ns after the rise, was answered as accepted but never
-performed, because the ring side of the bridge was still in reset when the
-request came, and only the status shows it. ``make reset-window-bad``
-repeats the two ``resets`` runs and passes only when each fails on these
-writes alone. CI runs it.
+With the late copy, lines 1 and 3 at edge 4 are still accepted, because
+edge 1 comes 22.4 and 38.5 ns after the rise, so only the early edge 1 shows
+that fault at the rise. The make target passes only when each copy fails on
+these checks alone. CI runs it. When the window was first held, copies of
+the release 1.4 bridge made in the same way failed ``resets`` and
+``realign_resets`` as well, and the bench before the window passed both.
 
 ``make echo_canceller-bench THREADS=2`` passed all 12 runs in 65 s with the
 build. The ``resets`` run now takes 22,883 cycles against 21,868, and
@@ -1003,9 +997,69 @@ change, so they draw the same mutants, and the bench only gained checks,
 but the later parts of ``resets`` now run later, so their counts are not
 known until the checks run again.
 
+Register bridge reset skew
+--------------------------
+
+A zero-delay simulation clears every flip-flop on a reset net in one time
+step, so the top bench cannot show a clock edge of one domain that falls
+between two clears of the other domain's reset a few tens of ps apart. The
+bench ``tests/bridge/bridge_reset_skew_tb.sv`` spreads the clears itself. It
+drives the top through its ports and the ring driver, and a watcher on each
+of the bridge's handshake registers holds its old value for the skew when
+the register changes away from an edge of its own clock, which only an
+asynchronous clear does. ``tests/bridge/README.rst`` gives its cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - sweep
+     - release 1.4's bridge
+     - the current bridge
+   * - ring reset alone after one accepted write, one core-side clear 30 ps
+       late
+     - the reset's fall in 10 ps steps over one core period, 847 positions
+     - ``request_seen`` or ``u_request_sync.stage_last`` late: 3 of 847
+       positions perform the write a second time
+     - 847 writes, 847 accesses in each configuration; no clear is held,
+       since no core-side register changes away from a core edge
+   * - the same with ``ring_side_active`` or ``request_toggle`` late by
+       30 ps or 5 ns
+     - the same
+     - not compiled (no such flag)
+     - 847 accesses for 847 writes in each
+   * - core reset alone at a fetch with a read waiting, one ring-side clear
+       30 ps early or late, or ``core_active`` late by 30 ps or 5 ns
+     - the fall in 10 ps steps over +-200 ps around the deciding ring edge
+     - ``read_data`` early: ``read_return`` with data 00 at three positions;
+       17 to 20 of 41 fetches find no read waiting
+     - 41 of 41 fetches return the read
+   * - core reset alone across a write
+     - three phases in each ring cycle from 4 before to 9 after the packet
+     - writes accepted at ring edges 4 and 5 never done
+     - every accepted write done once, no busy one done
+
+``make bridge-reset-skew`` runs it on the RTL in about 6 s and ``make
+bridge-reset-skew-bad`` on a copy with release 1.4's bridge and top, where it
+must fail with exactly these errors. CI runs both. By hand, with
+``ring_side_active``'s fall 20 ns late, more than two core periods, every one
+of the 847 ring resets repeated the write, as the specification's reasoning
+on the flag and the toggle gives.
+
+The top bench's ``reset_crossing`` run also holds an accepted write across a
+core reset to the new value while the reset falls within two core cycles of
+the ring edge that hands the request to the bridge, and to the reset value
+while it falls more than 8 ring cycles after byte 2. It failed release 1.4's
+bridge at offset 4 with seed 9, where the old check passed.
+
 Known gaps
 ----------
 
+- The reset skew bench skews only the bridge's handshake registers and
+  active flags, one at a time, by 30 ps or 5 ns, and the write case not at
+  all. The ring node, the reset synchronizers and every other register stay
+  zero-delay, and no delay between one and two core periods is run, so the
+  bench does not show where the flag's margin ends.
 - No run steps D in adjacent slots, the closest case that design review P9
   works through. A node takes a packet every 8 ring cycles, so two register
   writes land at least 3 slots apart at 118 MHz, and a tracking decision and
