@@ -189,8 +189,9 @@ review follows in a section of its own as C1 to C7.
      - ``reset_crossing`` run, a ring reset alone after an odd number of
        writes; the bridge reset skew bench (``make bridge-reset-skew``), a
        ring reset alone swept in 10 ps steps across a core period with one
-       clear of the core side late, and a core reset alone swept across the
-       ring edge of a fetch with one clear of the ring side off
+       clear of the core side, the ring side's flag or the request toggle
+       late, and a core reset alone swept across the ring edge of a fetch
+       with one clear of the ring side or the core's flag off
    * - F1
      - The pilot's I bit is state[1] and its Q bit state[0], so I[t] equals
        Q[t - 1]. The symbol's correlation with itself one slot apart is half
