@@ -82,8 +82,9 @@ help:
 	@echo "  echo_canceller-place           floorplan, scan chains and placement of the top on the partition's views"
 	@echo "  echo_canceller-cts, -route, -final   clock tree, routing, and the top's DEF, netlist and merged GDS"
 	@echo "  echo_canceller-views           the top's LEF and its slow, typical and fast timing views"
-	@echo "  echo_canceller-metal-eco-trial a function-neutral change in metal alone on the top's routed database, with its"
-	@echo "                                 DEF, netlist, SPEF, GDS and timing at each corner"
+	@echo "  echo_canceller-metal-eco-trial a function-neutral change in metal alone on release 1.4's routed top, with its"
+	@echo "                                 DEF, netlist, SPEF, GDS and timing at each corner; its net and cells are"
+	@echo "                                 those of release 1.4's layout, so run it at commit a931a4a"
 	@echo "  echo_canceller-metal-eco-signoff  the trial's frozen, equiv, rtl, structure, drc, lvs, antenna and slack checks,"
 	@echo "                                 on a copy of the top's sign-off configuration in the trial's folder"
 	@echo "  echo_canceller-pin-map         the top's pin map as CSV and table, with each pin checked against its edge"
@@ -758,6 +759,8 @@ include tests/bridge/bridge_reset_skew.mk
 include tools/metal_eco.mk
 
 # Sign-off of the metal-only trial, on a copy of the top's configuration in the trial's folder
+# The trial names a net and spare cells of release 1.4's routed top. Later layouts of the top name them otherwise,
+# so both trial targets run at commit a931a4a, the last whose top builds release 1.4's layout. CI runs neither.
 # The copy reads the trial's DEF and GDS, and its frozen section holds it to the release's routed DEF: the same ports,
 # pin shapes, outline and base layers, with every cell where it was. The frozen check's layers are those that must
 # not change, so the list holds every layer from Via3 up, above the wires of the nets that the trial touches. drc
