@@ -96,6 +96,11 @@ def phase_increment(frequency_mhz):
 
 INCREMENTS = tuple(phase_increment(frequency) for frequency in CARRIERS_MHZ)
 
+# Every carrier is a multiple of 7.5 MHz, 15/118 of the sample rate, so its phase takes about 118 values and
+# reads only 60 of the 256 table entries. This increment steps the table index by 633 in 1,024 (-22.528 MHz),
+# an odd step with no bits below it, so any 256 samples read every entry from whatever phase they start.
+TABLE_SWEEP_INCREMENT = 633 << 22
+
 
 @dataclass
 class Scenario:
@@ -907,6 +912,12 @@ def loop_scenario(loop_delay, base_lag):
         + all_partitions(PARTITION_DELAY))
 
 
+def table_sweep_setup(setup, carrier):
+    """Setup writes with the given partition's mixer at TABLE_SWEEP_INCREMENT."""
+    return [(block, address, (TABLE_SWEEP_INCREMENT >> (8 * address)) & 0xFF
+             if block == carrier + 1 and address <= 3 else data) for block, address, data in setup]
+
+
 def baseband_writes(carrier):
     """Increment writes with the given partition's mixer at zero frequency."""
     return [(block, address, 0 if block == carrier + 1 else data) for block, address, data in increment_writes()]
@@ -1067,8 +1078,10 @@ def scenarios():
             "delay_walk",
             ["The workload in direct mode with eight direct delay steps of -1, 80 samples apart, from 96 down to",
              "88. The tap offset passes every value, so each lane holds the newest and the oldest window position",
-             "in turn, each time for slots in which the window power follows from the running sum."],
-            760 + TAIL_SAMPLES, 16, lead_in=1, setup=base_setup(workload_delay),
+             "in turn, each time for slots in which the window power follows from the running sum. Partition 0's",
+             "phase increment is 0x9e400000 (-22.528 MHz, 28 kHz below carrier 0), whose table index step of 121",
+             "is odd, so its mixer reads every entry of the quarter-wave table in any 256 wideband samples."],
+            760 + TAIL_SAMPLES, 16, lead_in=1, setup=table_sweep_setup(base_setup(workload_delay), 0),
             events=[event for step in range(8) for event in direct_events(100 + 80 * step, workload_delay - 1 - step)],
             reads=all_partitions(PARTITION_DELAY)),
         Scenario(
