@@ -71,7 +71,8 @@ Runs and the review findings
    * - ``delay_walk``
      - eight direct steps of -1 that take the tap offset through every
        value, so that each lane holds window positions 0 and ``TAPS`` - 1
-       while the window power follows from its running sum, after
+       while the window power follows from its running sum, with partition
+       0's mixer reading every entry of the quarter-wave table, after
        ``estimator_move`` in the same run
    * - ``close_steps``
      - design review P9: direct steps of 256 three slots apart and of 1 six
@@ -1052,6 +1053,36 @@ the ring edge that hands the request to the bridge, and to the reset value
 while it falls more than 8 ring cycles after byte 2. It failed release 1.4's
 bridge at offset 4 with seed 9, where the old check passed.
 
+Quarter-wave table coverage
+---------------------------
+
+Every carrier is a multiple of 7.5 MHz, which is 15/118 of the sample rate,
+so the phase of each mixer takes only 118 values (it drifts by 6 LSBs in 118
+samples) and reads the same 60 of the table's 256 entries at the carriers'
+own increments. Up to commit a931a4a the partition's full coverage of the
+table came from the ``ring`` run alone. Its writes at 4-cycle spacing left
+partition 0's increment at 0xc9920000, and the zero stream of its sticky bit
+and counter test then read every entry. Since the register bridge keeps each
+side on its own domain's reset (commit 0b48657), writes reach the partitions
+one core cycle later, and 3 of those 12 writes are refused as busy, the
+write of ``phase_increment[3]`` among them. The increment stays 0, and the
+coverage check found 193 entries unread, with 86.4% of lines and 77.9% of
+branches.
+
+The ``delay_walk`` case now sets partition 0's increment to 0x9e400000 in
+its setup (-22.528 MHz, 28 kHz below carrier 0). Its table index steps by
+121 in every sample, an odd step with no bits below it, so any 256 wideband
+samples read every entry, whatever phase they start from and whenever the
+setup writes land. The run that hosts the case reads all 256 entries, and
+the partition's coverage check passes with no point unreached. The top's
+check passes too, with the two branches named under Results still unreached,
+and the 12 runs of the top's bench and the partition's bench check pass. A
+write of the increment during the stream was tried first and dropped. The
+model takes a write at the first sample of its slot, but the bench lands an
+event only to the nearest ring edge (40 ns, about two wideband samples), so
+61 of partition 0's words after the write differed from the model's in their
+low bits.
+
 Known gaps
 ----------
 
@@ -1086,6 +1117,10 @@ Known gaps
   near the limit. A positive limit lowered by 2\ :sup:`k` fails it for k = 14 to
   22 and passes it below. A mutant that inverts a low bit of either
   constant would survive.
+- Only partition 0's mixer reads every entry of the quarter-wave table in
+  a case. In the case streams partitions 1 to 3 read at most the 60 entries
+  of their carriers' increments. Coverage is counted in partition 0 alone,
+  and the four partitions are the same RTL.
 - The ``sample_capture.sv`` survivor of release 1.2's draw has no case,
   because no stimulus at the ports brings a sample in the last slot cycle.
 - The echo suppression figures hold for echo streams like the testbench's,
