@@ -340,8 +340,8 @@ their pins are driven, each reference buffer SRAM draws 0.86 mW more and each
 estimator SRAM 1.02 mW more, which adds 1.71 mW to each partition and
 8.88 mW to the block in release 1.2. From release 1.3 on, the estimator
 SRAMs are accessed once in 16 dwell slots, and each draws 0.28 mW more than
-the sign-off's figure, so the block draws 7.42 mW more in releases 1.3 and
-1.4. Budget the chip's power with the figure as driven.
+the sign-off's figure, so the block draws 7.42 mW more in releases 1.3 to
+1.5. Budget the chip's power with the figure as driven.
 
 .. list-table::
    :header-rows: 1
@@ -381,10 +381,17 @@ the sign-off's figure, so the block draws 7.42 mW more in releases 1.3 and
      - 6.61
      - 106.96
      - 114.38
+   * - 1.5
+     - ``signoff-11``
+     - 25.09
+     - 26.80
+     - 6.68
+     - 107.03
+     - 114.45
 
 The figures as driven come from ``make power-breakdown`` on the sign-off of
 each run (the breakdowns of runs ``release-3``, which rebuilt release 1.0's
-layout unchanged, ``signoff-8``, ``signoff-9`` and ``signoff-10``). Release
+layout unchanged, ``signoff-8`` to ``signoff-11``). Release
 1.1 changed only the top's realign logic and drew 127.47 mW (run
 ``signoff-7``). The average current at 1.20 V is as follows.
 
@@ -407,6 +414,10 @@ layout unchanged, ``signoff-8``, ``signoff-9`` and ``signoff-10``). Release
      - ``signoff-10``
      - 89.1
      - 95.3
+   * - 1.5
+     - ``signoff-11``
+     - 89.2
+     - 95.4
 
 The power of releases 1.2, 1.3 and 1.4 splits into the sign-off's classes as
 follows (runs ``signoff-8``, ``signoff-9`` and ``signoff-10``). The clock

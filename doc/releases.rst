@@ -34,6 +34,11 @@ bars at every level. No tag marks a release, so you find it by its commit.
      - b9e1ff1
      - release-6
      - spare cells in both levels
+   * - 1.5
+     - the commit that holds run signoff-11's record and this section
+     - release-7
+     - the register bridge keeps each side on its own domain's reset; the
+       top laid out again, the partition unchanged
 
 To rebuild a release, check out its commit and run ``make release`` there:
 
@@ -653,3 +658,98 @@ Open in release 1.4
   ``block_saturation`` reaches it and fails a fold that saturates a negative
   sum to the positive limit or lets it wrap, though not one whose limit is
   off by a little (verification notes).
+
+Release 1.5
+-----------
+
+Release 1.5 mends the register bridge. Up to release 1.4, either reset
+cleared both sides of the bridge through reset synchronizers that asserted
+asynchronously, so a ring reset alone cleared the core side's handshake
+registers at any phase of ``core_clk`` under access steps that kept running,
+and a core edge between two clears a few tens of ps apart could perform the
+last register access again. A core reset alone did the same to the ring side
+under the running ring node. Each side now runs on its own domain's reset
+alone and sees the other side's reset through a synchronizer of that side's
+active flag (specification, Resets; interface description, After a reset).
+A core reset keeps a request that the ring side accepted and performs it
+once after the reset. The bench ``tests/bridge/bridge_reset_skew_tb.sv``
+skews the clears by 30 ps and 5 ns, fails release 1.4's bridge and passes
+this one (verification notes, Register bridge reset skew; run bridge-reset).
+The ``delay_walk`` case now covers the quarter-wave sine table by design
+(verification notes, Quarter-wave table coverage). The specification, the
+interface description and the design review also settle points that their
+text left open, with no change to the design.
+
+The change was made as a new layout of the top from the RTL, not in metal.
+It adds six flip-flops and removes 36, and it would have put six of the top's
+14 spare flip-flops, which stay outside the scan chains, into the bridge.
+The metal-only trial of release 1.4 (``make echo_canceller-metal-eco-trial``)
+names a net and spare cells of release 1.4's layout, so it runs at commit
+a931a4a and not on this release. The partition was not changed: its DEF and
+netlist are equal byte for byte to a rebuild of release 1.4, and its GDS
+holds the same shapes.
+
+Run signoff-11, ``make signoff SIGNOFF_OPTIONS=--record`` on the build of
+commit 0624807 with 8 threads, gave SIGNOFF PASS at the partition and the
+top in 2,464 s, with flat timing, the scan flush of all 20 chains, the
+four-state check and the grid current, floorplan and delay stage checks
+passing (``runs/signoff-11.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (signoff-10)
+     - release 1.5 (signoff-11)
+   * - whole-block power, ``workload``, typical corner
+     - 106.96 mW (goal 108.3 mW)
+     - 107.03 mW (goal 108.3 mW)
+   * - whole-block power with the SRAMs weighed as driven
+     - 114.38 mW
+     - 114.45 mW
+   * - partition setup, hold
+     - +1.253, +0.103 ns
+     - +1.253, +0.103 ns (the same layout)
+   * - top setup, hold
+     - +0.516, +0.128 ns
+     - +0.238, +0.143 ns
+   * - flat timing, setup (slow) and hold (fast)
+     - +0.498, +0.116 ns
+     - +0.531, +0.097 ns
+   * - IR drop, partition and top (VDD)
+     - 0.071%, 0.067%
+     - 0.071%, 0.049%
+   * - synthesized cells, partition and top
+     - 35,729, 12,324 (420 and 210 spares)
+     - 35,729, 12,282 (420 and 210 spares)
+   * - mutants, top and partition (all and control)
+     - 30 and 19, 29 and 18
+     - 29 and 19, 29 and 19
+
+Closed in release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+- A ring reset alone performs no register access, and a core reset alone
+  leaves no fetch reply inconsistent with its status and no accepted
+  packet unperformed, with the clears of the other side skewed.
+- The crossing configuration no longer waives the reset crossing between
+  the two roots. Each root reaches only its own domain, and the check
+  passes without that entry.
+- The top's hold is above release 1.3's and 1.4's.
+
+Open in release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+- The top's setup slack is 278 ps below release 1.4's, target met. Its worst
+  path is ``scan_en``'s functional budget to the ring node's flip-flops,
+  which the new placement put farther along the port's buffers. The worst
+  path between registers has +0.663 ns.
+- Flat hold at the fast corner is 19 ps below release 1.4's, target met.
+- The partition's setup and hold stay 19 and 11 ps below release 1.3's,
+  with release 1.4's clock tree (Open in release 1.4), and flat setup is
+  24 ps below release 1.3's, though 33 ps above release 1.4's.
+- The reset skew bench skews only the bridge's handshake registers and
+  active flags, one at a time, and runs no delay of a flag between one and
+  two core periods (verification notes, Known gaps).
+- A change that uses a spare flip-flop leaves a register outside the scan
+  chains, which that change's own tests must cover.

@@ -1217,9 +1217,10 @@ cells in synthesis. The figures below are those of the frozen RTL.
    * - total as synthesized
      - about 87,000 cells and 10 SRAMs
      - about 155,200 cells and 10 SRAMs
-     - four partitions of 35,729 and the top's 12,324 (release 1.4, run
-       ``signoff-10``), of which 4 x 420 + 210 are spare cells (Spare
-       cells). Release 1.3 had 4 x 35,309 + 12,052 = 153,288.
+     - four partitions of 35,729 and the top's 12,282 (release 1.5, run
+       ``signoff-11``), of which 4 x 420 + 210 are spare cells (Spare
+       cells). Release 1.4's top had 12,324, and release 1.3 had
+       4 x 35,309 + 12,052 = 153,288.
    * - partition SRAM area
      - 0.160 mm2
      - 0.160 mm2

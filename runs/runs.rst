@@ -605,3 +605,23 @@ the work, partition before top.
      - 0
      - 
      - ``metal-eco-trial.rst``
+   * - bridge-reset
+     - top, the register bridge with each side on its own domain's reset; the reset skew bench on both bridges
+     - release 1.4's bridge repeats a write at 3 of 847 ring resets with a clear 30 ps late; the new bridge at none, and passes every skewed configuration
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``bridge-reset.rst``
+   * - signoff-11
+     - both levels, commit 0624807, ``make signoff --record``, the new bridge in a new layout of the top
+     - signed off, SIGNOFF PASS at both levels; partition equal to release 1.4's
+     - partition +1.253, top +0.238, flat +0.531
+     - 0
+     - partition +0.103, top +0.143, flat +0.097
+     - 0
+     - 0
+     - partition 710,269, top 349,359 (cells)
+     - ``signoff-11.rst``

@@ -23,19 +23,19 @@ echo_canceller,bench_loop_echo_suppression_db,17.62
 echo_canceller,bench_loop_latency_cycles,45
 echo_canceller,bench_loop_settled_residual_db,50.82
 echo_canceller,bench_step_recovery_samples,112
-echo_canceller,cell_area_um2,352884
+echo_canceller,cell_area_um2,349359
 echo_canceller,core_area_um2,6.73174e+06
 echo_canceller,die_area_um2,6.84317e+06
-echo_canceller,excepted_endpoints,6980
+echo_canceller,excepted_endpoints,6890
 echo_canceller,exceptions,11
-echo_canceller,hold_slack_ns,0.127771
+echo_canceller,hold_slack_ns,0.143047
 echo_canceller,max_delays_ns,48.47
 echo_canceller,period_ns,8.47
-echo_canceller,power_mw,106.957
-echo_canceller,setup_slack_ns,0.516158
-echo_canceller,synth_cells,12324
-echo_canceller,timed_endpoints,23739
-echo_canceller,wire_length_um,1.28536e+06
+echo_canceller,power_mw,107.029
+echo_canceller,setup_slack_ns,0.238295
+echo_canceller,synth_cells,12282
+echo_canceller,timed_endpoints,23500
+echo_canceller,wire_length_um,1.26944e+06
 echo_canceller_eco,bench_cycles,25833
 echo_canceller_eco,bench_cycles_per_sample,16
 echo_canceller_eco,bench_delay_apply_cycles,10
