@@ -105,7 +105,9 @@ ring side's reset value. A ring reset clears the request toggle together
 with the ring side's active flag, and the toggle passes one flop more on its
 way to the core, so the core sees the flag fall no later than the change
 that the reset makes to the toggle, and never takes it for a request. The
-minimum length is three cycles of the slower clock plus one for margin, so
+bridge reset skew bench holds these rules with the clears of one reset
+spread by 30 ps and 5 ns (verification notes, Register bridge reset skew).
+The minimum length is three cycles of the slower clock plus one for margin, so
 that the synchronizer of the other domain always sees it.
 
 A partition does nothing until the first ``slot_start`` after its reset ends.
