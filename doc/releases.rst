@@ -35,7 +35,7 @@ bars at every level. No tag marks a release, so you find it by its commit.
      - release-6
      - spare cells in both levels
    * - 1.5
-     - the commit that holds run signoff-11's record and this section
+     - 648ee3e
      - release-7
      - the register bridge keeps each side on its own domain's reset; the
        top laid out again, the partition unchanged
@@ -58,6 +58,8 @@ To rebuild a release, check out its commit and run ``make release`` there:
      - ``git checkout cf5b384 && make release``
    * - 1.4
      - ``git checkout b9e1ff1 && make release``
+   * - 1.5
+     - ``git checkout 648ee3e && make release``
 
 From release 1.2 on, release 1.1's realign change stands in ``rtl/``,
 ``model/`` and ``tb/`` themselves, and both levels are laid out again from
@@ -693,7 +695,15 @@ Run signoff-11, ``make signoff SIGNOFF_OPTIONS=--record`` on the build of
 commit 0624807 with 8 threads, gave SIGNOFF PASS at the partition and the
 top in 2,464 s, with flat timing, the scan flush of all 20 chains, the
 four-state check and the grid current, floorplan and delay stage checks
-passing (``runs/signoff-11.rst``).
+passing (``runs/signoff-11.rst``). Release 1.5 is commit 648ee3e, which
+holds that record, and run release-7 is ``make release`` on a fresh clone of
+it (``runs/release-7.rst``). It gave SIGNOFF PASS at both levels under the
+release bars in 2,498 s, with the power goals met, the project's own checks
+passing, and both levels' netlists and DEFs equal to signoff-11's. The kit's
+extra drc rules found nothing on the top (run top-drc-whole-deck-3, ``make
+echo_canceller-drc-whole-deck`` with 6 threads on signoff-11's layout,
+beside the release run, 1,943 s). On the partition they ran on release 1.4's
+layout, which this one equals.
 
 .. list-table::
    :header-rows: 1

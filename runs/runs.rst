@@ -625,3 +625,23 @@ the work, partition before top.
      - 0
      - partition 710,269, top 349,359 (cells)
      - ``signoff-11.rst``
+   * - release-7
+     - both levels, commit 648ee3e, ``make release`` in a fresh clone
+     - signed off under the release bars, SIGNOFF PASS at both levels
+     - partition +1.253, top +0.238, flat +0.531
+     - 0
+     - partition +0.103, top +0.143, flat +0.097
+     - 0
+     - 0
+     - equal to signoff-11
+     - ``release-7.rst``
+   * - top-drc-whole-deck-3
+     - top, signoff-11's layout (same DEF as release-7)
+     - the top's drc with the kit's extra rules, 862 rules in 32 minutes, 6 threads, beside release-7
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 
+     - ``release-7.rst``

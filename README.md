@@ -17,7 +17,7 @@ carriers east, and a register ring configures everything on its own clock.
 A release's column names the run and the commit of its figures, and a cell
 that names another run gives that run's figure.
 
-| target | limit | release 1.4 (signoff-10, e5a43b9; release-6, b9e1ff1) | release 1.5 (signoff-11, 0624807) |
+| target | limit | release 1.4 (signoff-10, e5a43b9; release-6, b9e1ff1) | release 1.5 (signoff-11, 0624807; release-7, 648ee3e) |
 | --- | --- | --- | --- |
 | partition setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +1.253 ns, 19 ps below release 1.3's (open) | slack +1.253 ns, the same layout as release 1.4 |
 | partition hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.103 ns, 11 ps below release 1.3's (open) | slack +0.103 ns, the same layout as release 1.4 |
@@ -29,7 +29,7 @@ that names another run gives that run's figure.
 | top setup at the slow corner, routed and extracted | 8.47 ns, 0.25 ns uncertainty, 5% OCV | slack +0.516 ns | slack +0.238 ns, 278 ps below release 1.4's (open) |
 | top hold at the fast corner, routed and extracted | 0.05 ns uncertainty | slack +0.128 ns, 10 ps below release 1.3's (open) | slack +0.143 ns |
 | top DRC (main deck), LVS, antennas | none | 0, clean, 0 | 0, clean, 0 |
-| top DRC with the kit's extra rules | none | 0 (`make echo_canceller-drc-whole-deck` on signoff-10's layout, 9 threads, alone but for a 7-minute one-thread trial, 3,462 s; run top-drc-whole-deck-2) | not run at this commit; run apart on signoff-11's layout after it |
+| top DRC with the kit's extra rules | none | 0 (`make echo_canceller-drc-whole-deck` on signoff-10's layout, 9 threads, alone but for a 7-minute one-thread trial, 3,462 s; run top-drc-whole-deck-2) | 0 (`make echo_canceller-drc-whole-deck` on signoff-11's layout, 6 threads, beside the release run, 1,943 s; run top-drc-whole-deck-3) |
 | top static IR drop | 1.0% | 0.067% | 0.049% |
 | top grid current | the technology's DC limits | worst 0.123 of the limit on Metal1, no segment over (own check) | worst 0.119 of the limit on Metal1, no segment over (own check) |
 | flat timing across both levels, each corner on its own extraction | same targets | setup +0.498 ns (slow), 57 ps below release 1.3's (open); hold +0.116 ns (fast) | setup +0.531 ns (slow); hold +0.097 ns (fast), 19 ps below release 1.4's (open) |
@@ -78,7 +78,7 @@ The runs are recorded in [runs/runs.rst](runs/runs.rst).
 | 1.2 | 3ec2a18 | release-4 | power recovery: clock trees of sg13g2_buf_2, gates on rarely loading flip-flops, held operand selects and a running window power; both levels laid out again with the realign change in the RTL and every pin kept (specification, Power; runs power-analysis and power-recovery) |
 | 1.3 | cf5b384 | release-5 | the estimator's block partial sums, the power goal bound and met, a placed core reset tree, the partition without unloaded cells, new bench cases (runs estimator-blocks, top-reset-1.3, unloaded-cells) |
 | 1.4 | b9e1ff1 | release-6 | spare cells in both levels, V8's bench run, one-sided hand-off SDC comparison with arrivals from OpenSTA, the estimator lockstep against release 1.2 (runs spare-cells, signoff-10, handoff-sdc-2) |
-| 1.5 | the commit of this README | release-7 | the register bridge with each side on its own domain's reset and its reset skew bench, the sine table covered by design, the top laid out again with the partition unchanged (runs bridge-reset, signoff-11) |
+| 1.5 | 648ee3e | release-7 | the register bridge with each side on its own domain's reset and its reset skew bench, the sine table covered by design, the top laid out again with the partition unchanged (runs bridge-reset, signoff-11) |
 
 [doc/releases.rst](doc/releases.rst) tells how each release was built and
 signed off, and what each closed and left open.
@@ -154,6 +154,7 @@ clone:
 | 1.2 | `git checkout 3ec2a18 && make release` |
 | 1.3 | `git checkout cf5b384 && make release` |
 | 1.4 | `git checkout b9e1ff1 && make release` |
+| 1.5 | `git checkout 648ee3e && make release` |
 
 The project needs:
 
