@@ -79,7 +79,7 @@
       "+test=weak_peak +seed=4 +also=full_scale_tone",
       "+test=converter_errors +seed=5 +also=realign_pause",
       "+test=clamp_direct +seed=6 +also=adjacent_carrier",
-      "+test=resets +seed=7",
+      "+test=resets +seed=7 +also=candidate_replace",
       "+test=ring +seed=8 +also=realign_resets",
       "+test=reset_crossing +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +also=block_saturation",
       "+test=framer_pacing +seed=10 +also=realign_cycles",

@@ -129,6 +129,7 @@ class Scenario:
     correlated: tuple = None
     checks: tuple = ()
     commands: tuple = ()
+    replacements: tuple = ()
     reset_packets: tuple = ()
 
 
@@ -749,6 +750,16 @@ def figures(scenario, top, clean, samples):
     missing = [slot for slot in scenario.commands if slot not in sent]
     if missing:
         raise RuntimeError(f"case {scenario.name}: no delay command in top slots {missing}")
+
+    # Held candidates that the case needs replaced by a new candidate, each in the decision of its slot
+    replaced = {slot: (candidate, measured) for slot, candidate, measured in top.estimator.replacements}
+    missing = [slot for slot in scenario.replacements if slot not in replaced]
+    if missing:
+        raise RuntimeError(f"case {scenario.name}: no held candidate replaced in top slots {missing}")
+    for slot in scenario.replacements:
+        candidate, measured = replaced[slot]
+        notes.append(f"Candidate C = {candidate} replaced by M = {measured} in top slot {slot}, "
+                     f"{abs(measured - candidate)} sixteenths away.")
     if scenario.name in ("delay_step", "step_recovery_bad"):
         step_notes, recovery = step_figures(scenario, top, clean, samples)
         notes += step_notes
@@ -866,9 +877,10 @@ def base_setup(direct_delay):
     return increment_writes() + [(0, 0x01, 0x03)] + direct_writes(direct_delay)
 
 
-def estimator_setup(base_lag, pilot_level, dwell_length=7):
+def estimator_setup(base_lag, pilot_level, dwell_length=7, group_count=1):
     return (increment_writes() + [(0, 0x02, 1), (0, 0x03, base_lag & 0xFF), (0, 0x04, base_lag >> 8),
-                                  (0, 0x05, 1), (0, 0x06, dwell_length)] + partition_writes(0x07, pilot_level))
+                                  (0, 0x05, group_count), (0, 0x06, dwell_length)]
+            + partition_writes(0x07, pilot_level))
 
 
 TOP_CONFIGURATION = [0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D]
@@ -1156,6 +1168,26 @@ def scenarios():
                     (1400, 0, 0x10, 0x08), (2910, 0, 0x01, 0x00)],
             delay_ramps=((565, 625, 103.0), (1140, 1180, 99.0)),
             reads=register_reads(0, [0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x10] + TOP_DELAY + TOP_TRACKER)
+            + all_partitions(PARTITION_DELAY)),
+        Scenario(
+            "candidate_replace",
+            ["Tracking mode with searches of G = 1 and N = 64 on carrier 1 from base lag 94, threshold 8 and",
+             "move_limit 16, one search every 80 slots. The loop delay steps between searches, so that a held",
+             "candidate meets an accepted measurement more than one sample away from it, outside move_limit of",
+             "any tracked delay. That measurement replaces the candidate and is confirmed only by the next search.",
+             "The second search holds a candidate at 100.4 samples. The delay then steps to 102.4, the third",
+             "search replaces the candidate, and the fourth confirms it and commands D = 98. The delay steps to",
+             "104.4, and the fifth search holds a new candidate. It steps back to 100.4, the sixth search replaces",
+             "that candidate, and the seventh confirms it and commands D = 96. A tracker that confirmed any held",
+             "candidate would command 98 in slot 241 and 97 in slot 481 instead. The threshold is 8, because",
+             "with 16 lags the peak-to-mean ratio that the pilot allows leaves some of these searches below 10.",
+             "The estimator is switched off in slot 570 so that its registers hold after the stream."],
+            580 + TAIL_SAMPLES, 17, lead_in=3, wanted_dbfs=(-30.0,) * 4,
+            setup=estimator_setup(94, 255, 3, 0) + [(0, 0x07, 8), (0, 0x0B, 16)],
+            events=[(570, 0, 0x01, 0x00)],
+            delay_ramps=((161, 175, 102.4), (321, 335, 104.4), (401, 415, 100.4)),
+            commands=(321, 561), replacements=(241, 481),
+            reads=register_reads(0, [0x01, 0x05, 0x07, 0x0B, 0x10] + TOP_DELAY + TOP_TRACKER)
             + all_partitions(PARTITION_DELAY)),
         Scenario(
             "short",

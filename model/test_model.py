@@ -9,7 +9,7 @@ import numpy as np
 import pytest
 
 from model.generate_cases import (
-    TAIL_SAMPLES, clean_outputs, one_sample_steps, partition_writes, residual_power, run_scenario, scenarios,
+    TAIL_SAMPLES, clean_outputs, figures, one_sample_steps, partition_writes, residual_power, run_scenario, scenarios,
     settled_suppression, step_recovery)
 from model.partition import (
     CHANNEL_FILTER, DELAY_MAX, HALF_BAND_STAGES, TAPS, Canceller, ChannelFilter, Decimator, HalfBandStage,
@@ -878,6 +878,17 @@ def test_step_recovery_bad_case_does_not_recover():
     samples = case.slots - TAIL_SAMPLES
     residual = residual_power(top, clean_outputs(case, wanted, samples), samples)
     assert step_recovery(residual, 500, samples) is None
+
+
+def test_candidate_replace_case_fails_without_a_listed_replacement():
+    case = [scenario for scenario in scenarios() if scenario.name == "candidate_replace"][0]
+    top, _, wanted = run_scenario(case)
+    samples = case.slots - TAIL_SAMPLES
+    clean = clean_outputs(case, wanted, samples)
+    assert [slot for slot, _, _ in top.estimator.replacements] == [241, 481]
+    figures(case, top, clean, samples)
+    with pytest.raises(RuntimeError, match=r"no held candidate replaced in top slots \[401\]"):
+        figures(replace(case, replacements=(241, 401)), top, clean, samples)
 
 
 def test_delay_step_case_recovers_with_the_pilot_alone():

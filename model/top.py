@@ -152,6 +152,7 @@ class Estimator:
         self.search_count = 0
         self.last_accepted = False
         self.results = []
+        self.replacements = []
         self.search = None
         self.finished = None
         self.next_start = 0
@@ -221,7 +222,12 @@ class Estimator:
         if not accepted:
             self.candidate_held = False
             return None, True
+
+        # Note each held candidate that a new one replaces, by its decision slot
+        held, candidate = self.candidate_held, self.candidate
         self.track(measured, registers)
+        if held and self.candidate_held:
+            self.replacements.append((search["decision_slot"], candidate, measured))
 
         # Command a new bulk delay when the tracked delay has moved
         if not self.tracked_valid or registers["direct_mode"]:
