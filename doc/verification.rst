@@ -87,6 +87,11 @@ Runs and the review findings
      - sums at both 24-bit limits, 2\ :sup:`23` - 1 and -2\ :sup:`23`,
        saturated once a block, from random SRAM contents, after
        ``reset_crossing`` in the same run
+   * - ``candidate_replace``
+     - rule 3 of the tracker with a candidate held, before and after the
+       first confirmation: two candidates replaced by measurements 29 and 56
+       sixteenths away, each confirmed by the next search, after ``resets``
+       in the same run
 
 Every run with a stream compares every framer word with the model, which
 covers C1. The model's own tests cover the rest of the channel filter's
@@ -1083,6 +1088,86 @@ event only to the nearest ring edge (40 ns, about two wideband samples), so
 61 of partition 0's words after the write differed from the model's in their
 low bits.
 
+Candidate replacement
+---------------------
+
+Rule 3 of the tracker (specification, Tracking and decision) replaces a
+held candidate with an accepted measurement that lies more than one sample
+from it and outside ``move_limit`` of any tracked delay. Only the
+``candidate_replace`` case shows it at the ports. With rule 2 of the model
+changed to confirm any held candidate, every other committed case gives the
+same framer words. ``close_steps`` replaces held candidates in three
+searches, and its reads and commands stay the same as well. An RTL fault
+that keeps ``candidate_base`` at its reset value (its assignment in
+``delay_tracker.sv`` removed) leaves ``candidate_offset`` equal to the
+fraction, within +-8, so it confirms every held candidate.
+
+The case runs searches of G = 1 and N = 64, one every 80 slots, with
+threshold 8 and ``move_limit`` 16. The loop delay steps by two or four
+samples in the fill slots between searches, and a ``move_limit`` of 16 lets
+a step of two samples leave the tracked delay. With 16 lags the
+peak-to-mean ratio that the pilot allows left some of these searches below
+a threshold of 10 in model runs that were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision slot
+     - loop delay, samples
+     - M
+     - the RTL and the model
+     - with the fault
+   * - 161
+     - 100.4
+     - 1,606
+     - candidate
+     - candidate
+   * - 241
+     - 102.4
+     - 1,635
+     - replaces the candidate, 29 away
+     - confirms it, D = 98
+   * - 321
+     - 102.4
+     - 1,636
+     - confirms it, D = 98
+     - tracks
+   * - 401
+     - 104.4
+     - 1,668
+     - candidate, 32 from T
+     - candidate
+   * - 481
+     - 100.4
+     - 1,612
+     - replaces the candidate, 56 away
+     - confirms it, D = 97
+   * - 561
+     - 100.4
+     - 1,607
+     - confirms it, D = 96
+     - tracks, T = 1,610
+
+The case generator fails unless the model replaces a held candidate in
+slots 241 and 481 and commands in slots 321 and 561, and a model test sees
+that check fail when slot 401, where no candidate is replaced, is listed
+instead of 481. The case runs after
+``resets`` (``+test=resets +seed=7 +also=candidate_replace``), because the
+sign-off allows 12 runs. With the sign-off's Verilator build of the bench,
+the run passed on the RTL in 2.05 s, against 1.47 s for ``resets`` alone.
+On a scratch copy of the RTL with the assignment replaced by an empty
+statement, the run failed with 1,356 framer words of the case wrong, the
+first at sample 241 of carrier 0, and six reads wrong: the top's
+``delay_low`` 0x61 and ``tracked_low`` 0x4a against 0x60 and 0x47, and
+each partition's ``delay_low`` 0x61. ``resets`` alone passed on that copy,
+which was not kept. The top's function check with the new run (``signoff
+run signoff/echo_canceller.toml --only lock,design,bench,coverage,mutants
+-j 6``) passed all five checks in 636 s. It caught 29 of 30 mutants and 19
+of 20 of the control draw, the survivors being the ``sample_capture.sv``
+line 74 and ``channel_filter.sv`` line 138 mutants under Results, and
+coverage reached 2,327 of 2,332 lines and 1,185 of 1,187 branches. Its 12
+runs took 48 s together, beside a compile of the bench on 8 threads.
+
 Known gaps
 ----------
 
@@ -1098,12 +1183,16 @@ Known gaps
   ``control`` between them. ``close_steps`` steps every third slot.
 - The ``resets`` run makes an access in the first ring cycle after a core
   reset that meets the default search in its dwell, but no search completes
-  after it in that run. ``block_sums`` checks every search after a core reset
-  in a dwell, and its first access comes 8 ring cycles after the release. A
-  run of ``resets`` followed by any case with ``+also`` fails in the bench
-  (``+seed=7``): the next case's first reset falls on a core clock edge at
-  which a framer word of the running stream is taken, and the bench reports
-  ``framer_valid`` high in reset. No case was hosted there.
+  after that reset. ``block_sums`` checks every search after a core reset in
+  a dwell, and its first access comes 8 ring cycles after the release. The
+  searches of ``candidate_replace``, which follows in the same run, start
+  after a reset of their own.
+- The cases hold the bound of rule 2 of the tracker, 16 sixteenths, only to
+  a range. In model runs of every case with the bound changed, each bound
+  from 9 to 28 gave the same words and reads, 8 changed ``block_sums`` and
+  29 ``candidate_replace``. The farthest confirmation in a case lies 9
+  sixteenths from its candidate and the nearest replacement seen at the
+  ports 29.
 - No case brings a partial sum near its 17-bit limit. Fifteen products
   reach at most 61,433 for any received samples, and through the filters
   the cases reach 53,612.

@@ -645,3 +645,13 @@ the work, partition before top.
      - 0
      - 
      - ``release-7.rst``
+   * - candidate-replace
+     - top, the ``candidate_replace`` case after ``resets``; the RTL and a scratch copy without the ``candidate_base`` assignment
+     - the RTL passes, the copy fails on 1,356 words and 6 reads; function check and gate-level check pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - ``candidate-replace.rst``
