@@ -90,6 +90,7 @@ signed off, and what each closed and left open.
 | the top's setup slack lies 278 ps below release 1.4's, on `scan_en`'s functional budget to the ring node, and flat hold 19 ps below, each target met | run signoff-11; releases (open in release 1.5) |
 | partition setup and hold lie 19 and 11 ps below release 1.3's figures, each target met: the partition's clock tree came out one level deeper, because the spare groups moved nearly every register by a few microns and the timing-driven tree builder's result spreads from 1,204 to 1,455 buffers over such moves | runs signoff-10 and partition-clock-tree; releases (open in release 1.4) |
 | the reset skew bench skews only the bridge's handshake registers and active flags, one at a time, and no flag by between one and two core periods | verification notes (known gaps) |
+| the cases hold the tracker's confirmation bound of 16 sixteenths only to the range 9 to 28 | verification notes (known gaps) |
 | a change that uses a spare flip-flop leaves a register outside the scan chains, which that change's own tests must cover | specification (spare cells) |
 | bit 5 records one cycle, so a single missing sample in cycle 14 refuses a realign, and taking up an odd stream needs a core reset | design review (V4); specification (realign command) |
 | five older surviving mutants, which no port shows or only a stretched slot would show; the sample capture survivor of release 1.2 cannot be reached from the ports | verification notes (results); releases (open in release 1.3) |
